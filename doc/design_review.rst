@@ -1,0 +1,156 @@
+===========================
+lss_scheduler design review
+===========================
+
+The plan was reviewed before design work began, by reviewers who had only the
+requirements and the plan, and again after its fixes had changed the
+architecture. Each finding below is a failing case that was worked through the
+design. The fixes are part of *lss_scheduler specification*. The last column
+names the testbench run (``+test=`` name) or the flow run that covers the
+finding. The results of these runs are recorded with the runs, in ``runs/``,
+and not in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A qubit idle for 64 or more ticks has a scoreboard slot that reads, modulo
+       128, as far ahead of the head, so its next operation lands up to 62 slots
+       late.
+     - High
+     - On each tick, an entry whose distance from the head becomes 1 is raised
+       to the new head + 2. Entries then stay 2 to 64 slots ahead.
+     - ``slots``
+   * - R2
+     - A tick in the cycle of a commit write makes the committed slot the head,
+       and the operation reaches the fabric after its slot has started. A low
+       ``issue_ready`` across a tick does the same.
+     - High
+     - The slot is compared with the head in the write cycle, counting that
+       cycle's tick. The header carries the slot, and a late operation is
+       counted with a sticky error bit. Tightened by S4.
+     - ``commit_tick``, ``errors``
+   * - R3
+     - A merge whose qubits are walled off by the tile map retries forever,
+       fills the window and stalls intake with no error.
+     - High
+     - A flood failure on an empty row retires the operation as unroutable,
+       with its engine and qubits released, a sticky bit, a counter and the
+       instruction readable. Narrowed by S2.
+     - ``unroutable``
+   * - R4
+     - A tile-map write, or ``cfg_rst_n`` alone, changes the map under a running
+       search, and a path crosses a patch.
+     - High
+     - The engines use a ``core_clk`` copy loaded at enable. ``cfg_rst_n`` does
+       not touch it, and a tile-map write while not disabled and idle gets
+       SLVERR.
+     - ``cfg_reset``, ``axi``
+   * - R5
+     - ``core_rst_n`` alone empties the ring while the fabric still holds
+       operations, and a new path takes the same tiles in the same slot.
+     - Medium
+     - After the reset all rows are written as fully occupied. Ticks free the
+       rows, or the ring clear frees them at once when the fabric is empty.
+     - ``core_reset``
+   * - R6
+     - After a move the tile map still calls the destination free, so a later
+       merge floods through the patch. Two chained moves onto one tile look
+       independent.
+     - High
+     - A patch occupancy map masks each flood. A move marks its destination at
+       commit and frees its source when the head passes its slot. A move to an
+       occupied tile retries.
+     - ``moves``
+   * - R7
+     - A retry from the last slot of the horizon lands in the head row, and the
+       next tick erases its reservation.
+     - High
+     - Every retry obeys the dispatch rules and waits for a tick when no slot
+       is left. Tightened by S5.
+     - ``horizon``
+   * - R8
+     - Searches that start in the same slot collide at commit, and one retry
+       per operation already costs about 24 cycles per operation at N = 4,
+       against 16.
+     - High
+     - Dispatch moves each start slot past the slots that other engines are
+       searching or committing. The workload states its tick period and qubit
+       count.
+     - ``workload``, ``horizon``
+   * - R9
+     - The engine strip gives each engine about 1,050 µm², which the placed
+       engine fills, and tiles sit up to 30 µm from the write pins.
+     - High
+     - The strip is 64 µm wide, each tile array is a 12 µm column against its
+       pin edge, and the rest of each engine sits in the middle band, about
+       1,750 µm² per engine.
+     - First placement (density map, placed timing of flood and trace steps)
+   * - R10
+     - Scan, clock tree, SRAM hold buffers and repair were left out of the
+       placed-cell estimate, so N = 4 lands near 36,000 to 45,000, and N = 5
+       needs a macro that the floorplan has no room for.
+     - Medium
+     - The placed count is derived step by step from the first synthesis, N is
+       set nearest 50,000, and with N = 5 the floorplan is redrawn before
+       freeze.
+     - First synthesis and placement
+   * - R11
+     - A 10% derate on the typical-only SRAM views is smaller than the kit's
+       own SS to TT spread of 1.35 to 1.5.
+     - Medium
+     - The constraints derate the SRAM late arcs by 1.5, and all SRAM figures
+       are marked as an estimate.
+     - Sign-off timing
+   * - S1
+     - A move places its patch on a tile that a path committed in a later slot
+       already uses.
+     - High
+     - A move commits only in a slot no earlier than the furthest committed
+       slot, and commit checks each path, except its own end tiles, against
+       the current patch map.
+     - ``moves``
+   * - S2
+     - Legal operations are retired as unroutable because a pending move blocks
+       them for a while, or because they reached 64 retries.
+     - High
+     - Retire only after a flood failure on an empty row with no move pending.
+       With a move pending the operation returns to the window and dispatches
+       again after a tick. There is no retry limit.
+     - ``unroutable``, ``moves``
+   * - S3
+     - Paths leave and enter patches through any side, whatever boundary the
+       operation needs.
+     - High
+     - The first front leaves the source only through its required sides, the
+       target is entered only through its required sides, and the first trace
+       step obeys the same limit.
+     - ``boundary``
+   * - S4
+     - An operation committed for the slot after the head reaches the fabric
+       after that slot has started.
+     - High
+     - Search, commit and issue only at distance 2 or more from the head. The
+       fabric must accept an operation within one tick period.
+     - ``commit_tick``, ``slots``
+   * - S5
+     - A reservation 64 slots after the head shares the head row and is erased
+       by the next tick.
+     - High
+     - The horizon is 63. A scoreboard value 64 slots ahead means that the
+       qubit waits for a tick.
+     - ``horizon``
+   * - S6
+     - Disabling and enabling the scheduler restores the patch positions from
+       before the moves, so paths cross moved patches.
+     - High
+     - The patch map is kept through disable and enable. Software reads and
+       loads the patch table while idle, and the map is rebuilt from the table
+       after a load or a core reset.
+     - ``moves``, ``core_reset``

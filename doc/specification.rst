@@ -1,0 +1,871 @@
+===========================
+lss_scheduler specification
+===========================
+
+``lss_scheduler`` schedules lattice-surgery operations for a 16 x 16 grid of
+surface-code tiles that holds up to 128 logical qubits. It takes 64-bit
+instructions from the compiler front end, finds a path of free routing tiles for
+each operation in a future logical slot, reserves that path in an occupancy ring
+of 64 slots and issues the operation, with its 256-bit path mask, to the
+tile-controller fabric. The block is one flat ASAP7 design on ``core_clk``
+(800 MHz), with an AXI4-Lite configuration port on ``cfg_clk`` (400 MHz). At the
+planned four engines it contains nine SRAM macros and about 50,000 placed
+standard cells.
+
+Ports, formats and registers are specified in *lss_scheduler interface*.
+
+Design overview
+===============
+
+Data flow
+---------
+
+An instruction passes through the units below in order. Each unit is one module
+in its own file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 34 30
+
+   * - Unit
+     - Module
+     - State
+     - Function
+   * - Intake
+     - ``intake``
+     - 256 x 64 SRAM queue, input register
+     - Accepts ``instr_*`` transfers and queues them in order
+   * - Window
+     - ``window``
+     - 16 entries in flops, age and dependency matrices
+     - Holds the next 16 instructions and selects the oldest ready one
+   * - Scoreboard
+     - ``scoreboard``
+     - 128 x 7-bit earliest free slot, in flops
+     - Gives each qubit's earliest free slot and takes updates from commit
+   * - Patch table
+     - ``patch_table``
+     - Two 128 x 64 SRAM copies, patch occupancy map, release queue
+     - Reads both operands' tile and orientation in one cycle and tracks which
+       tiles hold a patch
+   * - Dispatch
+     - ``dispatch``
+     - Start-slot and engine registers
+     - Computes the start slot, rejects illegal operations and hands the
+       operation to a free engine
+   * - Wavefront engine
+     - ``wavefront_engine``, ``ENGINES`` copies
+     - Front, reached, free and path registers (256 bits each), 64 x 256
+       step-store SRAM
+     - Floods one step a cycle, stores each front and traces the path back
+   * - Occupancy ring
+     - ``occupancy_ring``
+     - Two 64 x 256 SRAM copies (A and B), head pointer
+     - Holds 64 future slots by 256 tiles and clears the oldest slot on each tick
+   * - Commit
+     - ``commit_unit``
+     - Row, path and write-data registers
+     - Re-reads the slot row, checks for collisions, then writes the row or
+       sends the engine to retry
+   * - Issue
+     - ``issue_port``
+     - Two-entry 320-bit output buffer
+     - Presents ``issue_*`` to the fabric
+   * - Configuration
+     - ``config_regs``
+     - Tile map (256 x 2 bits), control, register bridge
+     - AXI4-Lite slave on ``cfg_clk``
+
+SRAMs and clock gates stand behind the wrappers ``sram_256x64``,
+``sram_128x64``, ``sram_64x256`` and ``clock_gate``. They instantiate the kit
+macros ``fakeram_256x64``, ``fakeram7_128x64`` and ``fakeram7_64x256`` and the
+``ICGx*`` cells. Each SRAM has a one-cycle read. On a write cycle the read data
+keeps the old word, and no logic uses read data from a write cycle.
+
+The engine count is the parameter ``ENGINES`` of ``lss_scheduler``. It is
+planned at 4 and is set to 3, 4 or 5 after the first synthesis (see `Cell count
+and ENGINES`_). Figures that depend on it are given for N = 4 until then.
+
+Grid and qubits
+---------------
+
+Tile *t* = 16 x row + col, with row 0 at the north and col 0 at the west. Its
+neighbours are t - 16 (north, row > 0), t + 16 (south, row < 15), t + 1 (east,
+col < 15) and t - 1 (west, col > 0). Side masks are 4 bits wide, with bit 0
+north, bit 1 east, bit 2 south and bit 3 west.
+
+The static tile map gives each tile a 2-bit code: 0 routing space, 1
+magic-state port, 2 reserved, 3 defective. Only code-0 tiles are routable. Each
+of the 128 logical qubits has its patch on one tile, recorded in the patch
+table, and a patch normally stands on a code-0 tile.
+
+Operation
+=========
+
+Intake
+------
+
+The front end writes instructions into the intake queue through an input
+register. Because the queue is a single-port SRAM, each cycle holds either a write
+from the port or a read into the window. A read takes priority whenever the
+window has a free entry and the queue is not empty. The rules for
+``instr_ready`` are given in *lss_scheduler interface*, section Instruction
+port.
+
+Window
+------
+
+The window holds 16 entries in flops, filled in order from the queue. When an
+entry is written, its qubits are compared with those of the older entries and
+the result is kept in a 16 x 16 dependency matrix. An entry is ready when no
+older valid entry and no operation in an engine or in commit shares a qubit
+with it. ``qubit_b`` counts only for merges. A move is also not ready while an
+older move is in the window or in flight. Moves are therefore handled one at a time.
+
+The oldest ready entry is selected through the age matrix and registered.
+Operations on one qubit therefore issue in instruction order. An entry leaves
+the window when its operation commits, is retired as unroutable or is rejected
+as illegal.
+
+Slots, head and horizon
+-----------------------
+
+The head *H* is the slot that the fabric executes now. It is a 7-bit count
+modulo 128. Slot *s* uses ring row s mod 64, and its distance from the head is
+d(s) = (s - H) mod 128. An operation is searched, committed and issued only for
+a slot with
+
+    2 <= d(s) <= 63.
+
+The lower bound gives the fabric at least one full tick period to accept an
+operation before its slot starts. The upper bound keeps reservations off
+the head's own row, which the next tick clears.
+
+Each tick advances the head by one. In the same cycle the row of the old head
+is cleared in both ring copies.
+
+The scoreboard holds sb[q], the earliest slot in which qubit *q* is free. Each
+entry is kept with 2 <= d(sb[q]) <= 64. On each tick, an entry whose distance
+has become 1 is raised to the new H + 2. An idle qubit then keeps a valid
+entry however many ticks pass. A value at distance 64 means that the qubit must wait
+for a tick. After reset all entries hold H + 2. On commit, sb[q] is set to the
+committed slot + 1 for each operand qubit (both qubits of a merge, ``qubit_a``
+otherwise).
+
+The furthest committed slot *F* is the latest slot that holds a committed
+reservation. Commit sets it to the later of *F* and the committed slot. When the
+head passes *F*, it is set to H + 1, which means that nothing is reserved. After
+a core reset *F* is H + 63, because the ring is then fully occupied, and a ring
+clear sets it to H + 1.
+
+Dispatch
+--------
+
+Dispatch reads the patch table for both operands (copy A by ``qubit_a``, copy B
+by ``qubit_b``) and the scoreboard, and rejects the operation if it is illegal
+(see `Illegal operations`_). The start slot is the later of the operands'
+scoreboard slots, compared by distance. For a move it is also no earlier than
+*F*. It is then advanced to the first slot that no other engine is searching or
+committing. Concurrent searches then see exact free maps. If no slot within the
+horizon is left, the operation waits in dispatch for a tick or for an engine to
+finish. Dispatch also holds while a patch-map rebuild runs, and a move waits
+while the release queue is full.
+
+Dispatch then hands the operation to a free engine with its source and target
+tiles, their allowed sides and the ring row of the start slot.
+
+Instruction semantics
+---------------------
+
+Each opcode gives the engine a source, a target and the sides through which the
+path may leave the source and enter the target. The bit layout is in *lss_scheduler
+interface*, section Instruction format.
+
+A patch's required sides for a basis follow from the orientation bit *o* of its
+patch-table entry and the basis bit *b* of the instruction. With b XOR o = 0 they
+are north and south, otherwise east and west. With o = 0 the Z boundaries
+therefore face north and south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 21 21
+
+   * - Opcode
+     - Source
+     - Target
+     - Exit sides of source
+     - Entry sides of target
+   * - merge
+     - tile of ``qubit_a``
+     - tile of ``qubit_b``
+     - required sides of ``qubit_a`` for ``basis_a``
+     - required sides of ``qubit_b`` for ``basis_b``
+   * - move
+     - tile of ``qubit_a``
+     - instruction ``tile``
+     - all four
+     - all four
+   * - inject
+     - instruction ``tile`` (a magic-state port)
+     - tile of ``qubit_a``
+     - all four
+     - required sides of ``qubit_a`` for ``basis_a``
+   * - split, measure
+     - tile of ``qubit_a``
+     - none
+     - no flood
+     - no flood
+
+A split or a measure reserves its patch's own tile for one slot, and its path
+mask is that tile alone. A move's destination must be routable and must not hold
+a patch. The scheduler does not check that an inject's tile is a magic-state
+port.
+
+Wavefront engines
+-----------------
+
+**Free-map load.** The engine requests the row of its slot from ring copy A. A
+write to copy A (commit, tick clear, initialisation or ring clear) takes
+priority, and the read then waits one cycle. The row returns through two
+register stages, a broadcast register shared by all engines and then the
+engine's own register, where the free map is formed:
+
+    free = routable AND NOT patch_map AND NOT row
+
+The source and target are allowed in the flood whatever their state, because
+they are patches or ports, but only through their allowed sides. The engine
+also records whether the row was all zeros (an empty row).
+
+**Flood.** Front 0 is the source tile alone and is written to row 0 of the step
+store. At step k (1 to 63), the next front is the union of the north, east,
+south and west neighbours of front k-1, masked by the free map and by the tiles
+already reached. At step 1 only the source's exit sides are expanded, and the
+target joins a front only from a tile across one of its entry sides. Each front
+is written to row k of the step store, one step a cycle. The flood succeeds
+when front k contains the target. It fails when front k is empty, or when step
+63 ends without the target.
+
+**Trace.** The trace starts at the target and reads the step store from row
+k-1 down to row 0, one row a cycle, with the address for row j issued while row
+j+1 is in use. At each row it moves to the neighbour of the current tile that is
+in that row, taking north, east, south and west in that order of priority. At
+row k-1 only the entry sides of the target are considered, and the path enters
+the target as the flood did. The tiles visited, source and target included, form
+the path mask, and the path length is its population count.
+
+A split or a measure skips the flood and the step store. Its path is the
+patch's tile, checked against the loaded row. If that tile is reserved in the
+row, the operation retries in the next slot.
+
+The engine reports ``done`` with ``found``, ``row_empty`` and the path, and
+holds them until commit or dispatch acknowledges them.
+
+Commit
+------
+
+Commit takes one finished engine at a time, oldest operation first. The cycles
+are counted from the grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Action
+   * - 0
+     - Grant the engine and read the slot's row from ring copy B.
+   * - 1
+     - Register the row, the engine's path mask and the slot.
+   * - 2
+     - Register the collision flag and the new row (row OR path). A collision
+       is any of: a path tile already set in the row, a path tile marked in the
+       patch map other than the operation's own end tiles, a move whose slot is
+       earlier than *F*, a move whose destination is marked in the patch map.
+   * - 3
+     - Compare the slot with the head, counting a tick registered in this
+       cycle. Without a collision and with 2 <= d(slot) <= 63, write the new row
+       to both ring copies, push the operation into the issue buffer, update the
+       scoreboard, *F* and (for a move) the patch map and patch table, and
+       release the window entry and the engine. Otherwise the engine retries.
+
+The own end tiles are the operand patches' tiles (both tiles for a merge, the
+tile of ``qubit_a`` for the other opcodes).
+
+If a tick clears the head row in cycle 3, the clear takes the write port. The
+commit repeats its head comparison and writes in cycle 4.
+
+Only one commit is in flight. The next grant, and with it the next read of copy
+B, comes in the cycle after the write. A read in the cycle after a write to the
+same row returns the new row. Back-to-back commits to one slot therefore see
+each other without a bypass. When the issue buffer has no free entry, commit waits
+before cycle 0.
+
+Issue
+-----
+
+The issue buffer holds two operations, and a single cycle of low
+``issue_ready`` does not hold commit back. Operations leave in commit order,
+with the slot in the header. An operation that is still in the buffer when its
+slot becomes the head is issued all the same, because withdrawing it would
+break the order on its qubits. The fabric's acceptance rule and the late-issue
+count are given in *lss_scheduler interface*, section Acceptance rule.
+
+Retries and unroutable operations
+---------------------------------
+
+An operation retries in the next slot after a commit collision, after a flood
+failure on a row that was not empty, and after a split or measure finds its tile
+reserved. The retry slot is the next slot after the failed one that obeys the
+dispatch rules. If none is left within the horizon, the engine waits for a tick
+and evaluates again. There is no limit on the number of retries.
+
+A flood that fails on an empty row met only the tile map and the patches. The
+operation is retired as unroutable only if, in addition, no move is pending. A
+move is pending while it is older in the window, in an engine, in the issue
+buffer or in the release queue. A retired operation releases its engine and its
+qubits, sets the sticky unroutable bit, increments the unroutable counter and
+leaves its instruction readable over AXI4-Lite.
+
+If a move is pending, the operation goes back to the window, its engine is
+freed, and it becomes ready again after the next tick, when a source tile may
+have been released.
+
+Illegal operations
+------------------
+
+Dispatch rejects an operation as illegal, and never issues it, in these cases:
+
+* opcode 5, 6 or 7,
+* a merge whose two qubits are equal,
+* a merge, inject or move whose operand entry in the patch table is not valid,
+* a move to a tile that is not routable.
+
+A rejected operation releases its qubits, sets the sticky illegal bit,
+increments the illegal counter and leaves its instruction readable, in the same
+way as an unroutable one. A split or measure on a qubit without a valid entry is
+not checked, and its path is the tile in the entry.
+
+A move to a routable tile on which another patch stands fails its commit check
+and retries like any collision. It completes once that patch has moved away. If
+that patch never moves, the move retries until a core reset and holds back
+every later move. Software must not issue such a move.
+
+Patch table and patch occupancy
+-------------------------------
+
+The patch table has 128 entries, one for each qubit, in two SRAM copies. An entry
+holds the tile, the orientation and a valid bit. Software writes both copies over
+AXI4-Lite while the scheduler is disabled and idle, and a committed move writes
+the new tile of ``qubit_a`` into both copies. A dispatch read never meets a
+move's write to the same entry, because no operation on the moving qubit is
+ready until the move has committed.
+
+The patch occupancy map has one bit for each tile on which a patch stands. It is
+kept in flops on ``core_clk`` and masks each flood. The rules for keeping it
+are these:
+
+* A move marks its destination when it commits.
+* A move's source tile is freed when the head passes the move's slot. Commit
+  places the tile and the slot in a release queue of 8 entries, and the tick
+  that moves the head past the slot frees the tile.
+* Commit checks each path, except its own end tiles, against the current
+  map. This catches an operation whose free map was loaded before a move
+  marked its destination.
+* A move commits only in a slot no earlier than *F*. No committed path in a
+  later slot can then cross its destination, which the patch will occupy from
+  that slot on.
+
+The map is kept as it is when the scheduler is disabled and enabled again. It is
+rebuilt from copy A of the patch table, by a sweep over the 128 entries that
+takes about 130 cycles, after a core reset and when the scheduler is enabled
+after software wrote the patch table. Software can therefore read the current
+patch positions from the table while the scheduler is idle, and load new ones.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``core_clk`` has a period of 1.25 ns. ``cfg_clk`` has a period of 2.5 ns, comes
+from the same source, and its rising edges coincide with every other rising
+edge of ``core_clk``. Only ``config_regs`` and the AXI4-Lite port run on
+``cfg_clk``. Paths between the two clocks are timed as a synchronous path
+of one ``core_clk`` period, and the block has no synchronisers. For this to
+hold, both clock trees must reach their registers within 30 ps of each other at
+every corner.
+
+The engines never read the AXI4-Lite copy of the tile map. They use a
+``core_clk`` copy of the routable bits, loaded when the scheduler is enabled.
+Counters and status live on ``core_clk`` and are read by ``config_regs``
+through a request and acknowledge between the two clocks.
+
+Enable
+------
+
+``STATUS.running`` shows the ``core_clk`` copy of ``CONTROL.enable``. The copy
+turns on in the first cycle in which ``CONTROL.enable`` is 1, the scheduler is
+idle, and no reset, initialisation or ring clear runs. In that cycle the tile
+map is copied, and a rebuild of the patch occupancy map starts if the patch
+table was written since the last rebuild. The copy turns off as soon as
+``CONTROL.enable`` is 0. Dispatch then stops, and the operations in the engines,
+in commit and in the issue buffer finish.
+
+The scheduler is idle when the copy is off and no engine, commit or
+issue-buffer entry is busy. Tile-map writes, patch-table accesses and the ring
+clear are accepted only when ``CONTROL.enable`` is 0 and the scheduler is idle.
+
+Resets
+------
+
+Each clock has its own active-low reset, ``core_rst_n`` sampled by
+``core_clk`` and ``cfg_rst_n`` sampled by ``cfg_clk``. Both are synchronous, so
+all registers can use scan flops without an asynchronous pin. Each reset is
+registered in its own domain before it fans out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - The pin register delays the reset by one cycle, and every ``core_clk``
+       register clears on the next edge. The ``cfg_clk`` side of the register
+       bridge must also see the reset at an edge after that, to hold its
+       access. ``cfg_clk`` samples on every second ``core_clk`` edge, and in the
+       worst phase that is the second ``cfg_clk`` edge of the reset. Four
+       ``core_clk`` cycles contain two ``cfg_clk`` edges in every phase.
+   * - ``cfg_rst_n``
+     - 2 ``cfg_clk`` cycles (4 ``core_clk`` cycles)
+     - The pin register takes one ``cfg_clk`` cycle, and every ``cfg_clk``
+       register clears on the next edge. The ``core_clk`` side of the bridge
+       sees the registered reset on two of its edges in that time.
+
+**core_rst_n alone** clears all ``core_clk`` state. The window, engines, commit
+and issue buffer are emptied (``issue_valid`` low), the intake queue is
+emptied, the head returns to 0, the scoreboard is set to H + 2, the counters,
+sticky bits and error instruction are cleared and the enable copy is turned
+off. The ``core_clk`` tile-map copy is cleared, and nothing is routable until
+the next enable. After the reset, initialisation writes all ring rows as fully
+occupied, one row a cycle in both copies (64 cycles), and rebuilds the patch
+occupancy map from the patch table, whose SRAMs keep their contents.
+``instr_ready`` stays low until both have ended.
+
+The rows start occupied because the fabric may still hold operations planned
+before the reset. A row becomes free when a tick clears it, or at once by the
+ring clear. The AXI4-Lite side is not reset. An access to a ``core_clk``
+register during the reset or the initialisation is held until both have ended.
+Because ``CONTROL.enable`` is not reset, a scheduler that was enabled turns on
+again by itself once initialisation ends.
+
+A tick while ``core_rst_n`` is low is ignored. A tick during initialisation
+advances the head and is counted. Whether its row clear or the initialisation
+write of that row comes last is free, and the row is then either empty or fully
+occupied. Both are safe, because the slot that the row then serves starts 63
+ticks later, when the fabric has executed every operation planned before the
+reset.
+
+**cfg_rst_n alone** resets the AXI4-Lite slave and the ``cfg_clk``
+registers. The tile map returns to all zeros and ``CONTROL.enable`` to 0. While
+the reset is low the port accepts nothing (``awready``, ``wready`` and
+``arready`` low) and gives no response. The ``core_clk`` copy of the tile map
+is not touched, and the running searches keep a consistent map. Clearing enable
+stops new dispatch, and the operations in flight finish.
+
+Ring clear
+----------
+
+``COMMAND.ring_clear`` writes all ring rows as empty, one row a cycle in both
+copies (64 cycles), and sets *F* to H + 1. It is accepted only while the
+scheduler is disabled and idle. Use it when the fabric holds no operation,
+for example after power-up, to avoid waiting 64 ticks for the occupied rows to
+drain. The patch occupancy map and the release queue are not changed.
+``STATUS.init_busy`` is high while the ring clear runs.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``core_clk`` 1.25 ns, ``cfg_clk`` 2.5 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``core_clk`` and ``cfg_clk`` 10 ns
+     - ``scan_en`` = 1
+
+The block has 16 scan chains. Chains 0 to 14 hold the ``core_clk`` registers and
+are balanced in length. Chain 15 holds the ``cfg_clk`` registers, because the
+approved cell list has no lockup latch and no chain can cross between the
+clocks. The chains are stitched by location after the first global placement.
+In the RTL ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports, and each
+``scan_out`` bit is tied low until stitching drives it.
+
+Clock gating
+------------
+
+The ``clock_gate`` wrapper instantiates ``ICGx1_ASAP7_75t_R``, or a larger
+``ICGx*`` cell where the fanout needs it, with its test enable tied to
+``scan_en``. One gate switches each engine's 256-bit arrays, one each window
+entry and one each group of scoreboard rows.
+
+Performance
+===========
+
+Workload
+--------
+
+Throughput is measured on a workload with a tick every 32 core cycles and 64
+active qubits, placed so that merge paths are near 20 tiles. Instructions are
+always offered, and the figures are taken after warm-up over at least 200
+operations. The run prints ``FIGURE cycles_per_op``, ``FIGURE engines`` (read
+from ``CAPABILITY``) and ``FIGURE path_tiles`` (mean population count of
+``issue_path`` over the measured operations). The specification's limits are
+cycles_per_op x engines <= 64 and path_tiles >= 18.
+
+The ring never fills on this workload, and the figure measures the engines
+rather than the fabric. At the target rate the scheduler commits 32 / (64/N) = N/2
+operations per tick period, 2 at N = 4 and 2.5 at N = 5. With at most two
+qubits per operation, that is at most five qubit uses per tick period, and a
+qubit is used on average once in about 13 tick periods. Its scoreboard entry
+has fallen back to H + 2 before it is used again, so operations start within a
+few slots of the head. Concurrent searches take different slots, and each row
+has room for several disjoint 20-tile paths among the 192 tiles that the
+patches leave. The reservations stay
+within about N + 2 slots of the head, far inside the horizon of 63.
+
+Throughput budget
+-----------------
+
+The requirement is one operation per 64/N core cycles, 16 at N = 4. One engine
+must then finish an operation every 64 cycles. A 20-tile operation holds an
+engine for about 49.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Step
+     - Cycles
+     - Basis
+   * - Hand-over from dispatch
+     - 1
+     - Start fields registered by the engine
+   * - Free-map load
+     - 3
+     - Copy A read, broadcast register, engine register
+   * - Flood
+     - 20
+     - 19 steps reach a tile 19 steps away, and one cycle registers the result
+   * - Trace
+     - 21
+     - 19 row reads, one cycle of read latency and one to present the path
+   * - Commit
+     - 4
+     - Cycles 0 to 3 of the commit table
+   * - Total
+     - 49
+     -
+
+This leaves 15 cycles per operation, about 23% of the engine budget, for
+dispatch waits, retries and queuing at commit. Because dispatch keeps
+concurrent searches in different slots, collisions occur only near a full ring
+and do not spend this margin on the workload. Commit takes at most 5 cycles per
+operation against 64/N. At N = 5 it is busy at most 40% of the time.
+
+Commit latency
+--------------
+
+The requirement allows at most 5 core cycles from a finished search to the
+written row, without contention. Commit grants in cycle 0 and writes in cycle 3,
+so the row is written 4 cycles after the search finishes. A tick that clears the
+head row in cycle 3 moves the write to cycle 4, which gives 5 cycles. Only
+contention for commit itself (another engine finishing first, or a full issue
+buffer) delays the grant.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.5 times as wide as it is tall, sized for the
+starting utilization of 56%, which counts the macros:
+
+    core area = (standard-cell area + macro area) / 0.56
+
+    width = sqrt(1.5 x core area), height = width / 1.5
+
+At N = 4 the macros are six ``fakeram7_64x256`` (33.25 x 46.8 µm, four step
+stores and two ring copies), two ``fakeram7_128x64`` (16.72 x 21.6 µm, the
+patch table) and one ``fakeram_256x64`` (16.72 x 42.0 µm, the intake queue):
+
+    macro area = 6 x 1,556.1 + 2 x 361.2 + 702.2 = 10,761 µm²
+
+The planned estimate of about 7,500 µm² of standard cells gives a core area of
+32,609 µm², or about 221 x 147 µm. The final figure is fixed at RTL freeze from
+the cell area of the first scan-inserted netlist, and the outline then joins
+the specification's limits.
+
+Placement
+---------
+
+The plan below is drawn for the 221 x 147 µm estimate and N = 4, with x
+measured from the west edge of the core. Each 64 x 256 macro is 46.8 µm tall.
+The north and south rows take 93.6 µm and leave a middle band of about 54 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Region
+     - x (µm)
+     - Contents
+   * - North row, flush with the north edge
+     - 0 to 17
+     - Intake SRAM, flush west, pins east
+   * -
+     - 17 to 31
+     - Intake logic
+   * -
+     - 31 to 64
+     - Engine 0 step store, pins east
+   * -
+     - 64 to 128
+     - Engine strip, with engine 0's tile array against x = 64 and engine 1's
+       against x = 128
+   * -
+     - 128 to 161
+     - Engine 1 step store, pins west
+   * -
+     - 161 to 188
+     - Commit datapath
+   * -
+     - 188 to 221
+     - Ring copy A, flush east, pins west
+   * - South row, mirrored about the centre line
+     - same
+     - Patch-table copies stacked at the west, engines 2 and 3, commit
+       datapath, ring copy B
+   * - Middle band
+     - 0 to 64
+     - Instruction pins and input register, window, scoreboard, patch-table
+       control and occupancy map, dispatch
+   * -
+     - 64 to 161
+     - Engine control and path registers, free-map broadcast registers
+   * -
+     - 161 to 221
+     - Commit control, issue buffer, issue pins on the east edge
+
+The SRAM pins all lie on one long edge, on M4. On a 64 x 256 macro the 256
+read-data pins fill one 12.3 µm window and the 256 write-data pins another.
+Each engine's tile array (front and reached registers with their neighbour
+logic, about 570 µm² at 60% density) is placed as a column about 12 µm wide
+against its store's pin edge, ordered by bit, so no tile is more than about
+25 µm from its write pin. The rest of each engine sits in the middle band
+beside its strip, which gives each engine about 1,750 µm² in all.
+
+Macros stand flush with the core edge or at least 14 µm from it, because
+shorter rows get no tap cells. Each pin edge keeps a 5 µm channel for hold
+buffers. The 1,024 path-mask wires of the four engines run along the middle
+band on M4 and M6 and over the macros on M5 to M7, which the SRAMs do not
+block. The scripts find the macros by master and hierarchy.
+
+If the first synthesis sets N to 5, the fifth store and its strip go in the
+middle band between the west logic and the engine control, and the floorplan is
+redrawn and its area derived again before RTL freeze. N = 3 leaves out the
+south row's second store.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Pins
+     - Ports
+   * - West
+     - 66
+     - ``instr_valid``, ``instr_ready``, ``instr_data[63:0]``
+   * - East
+     - 322
+     - ``issue_valid``, ``issue_ready``, ``issue_header[63:0]``,
+       ``issue_path[255:0]``
+   * - South
+     - 144
+     - Clocks, resets, ``tick``, 106 AXI4-Lite pins, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+
+The east edge is the densest, at one pin per 0.46 µm of a 147 µm edge, which
+the M4 and M6 tracks take easily. The pin order is given in *lss_scheduler
+interface*, section Pin order.
+
+Timing budget
+=============
+
+Register to register
+--------------------
+
+At the slow corner (SS, 0.63 V, 100 °C) a 1.25 ns period leaves 1.21 ns after
+40 ps of setup uncertainty, and about 1.15 ns after a 5% derate. Hold is
+checked with 10 ps of uncertainty at the slow and fast corners.
+
+The SRAMs have a typical view only, while the kit's own cells are 1.35 to 1.5
+times slower at SS than at TT. The constraints therefore derate the late arcs
+of the SRAMs (clock to output and setup) by 1.5, well beyond the 10% that the
+timing sign-off asks for. Their 218 ps clock to output becomes about 330 ps,
+which leaves about 0.8 ns for logic after an SRAM read. All SRAM figures in this
+document and in the run records are estimates. The 50 ps hold on each SRAM
+input costs one or two buffers a pin. The nine macros have 1,804 input pins, so
+this adds about 1,800 to 3,600 buffers.
+
+The paths most at risk are the trace step (read data through four 256-bit
+reductions to the next tile), the commit collision reduction, the 16-entry
+window select with its 64-bit output multiplexer, the 128-entry scoreboard read,
+and the free-map and path buses that cross the die. Each is registered at both
+ends. Each is split in the RTL if placed timing shows it within 5% of the
+period.
+
+Ports
+-----
+
+Each port has its register next to its pin. Budgets are external delays,
+counted from the mean arrival of the clock at the registers of the block. The
+insertion delay of the clock tree is not charged to the port. The internal share is
+what is left of the period after the external delay and 40 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Interface
+     - Clock
+     - Period
+     - External
+     - Internal share
+   * - ``instr_*``, in and out
+     - ``core_clk``
+     - 1.25 ns
+     - 500 ps
+     - 710 ps
+   * - ``issue_*``, out and in
+     - ``core_clk``
+     - 1.25 ns
+     - 650 ps
+     - 560 ps
+   * - ``tick``, ``core_rst_n``
+     - ``core_clk``
+     - 1.25 ns
+     - 550 ps
+     - 660 ps
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 2.5 ns
+     - 550 ps
+     - 1.91 ns
+   * - ``s_axi_*``, in and out
+     - ``cfg_clk``
+     - 2.5 ns
+     - 1.1 ns
+     - 1.36 ns
+   * - All ports in ``shift``
+     - both
+     - 10 ns
+     - 2.0 ns
+     - 7.96 ns
+
+Each input is driven by ``BUFx4_ASAP7_75t_R``, and each output carries 5 fF.
+
+Power
+=====
+
+Signals use M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps over
+the logic and the macros, and M8 and M9 straps that carry only power. The IR
+analysis feeds the grid from bump positions on M9, at a pitch that the power
+plan derives, rather than from each strap end.
+
+For IR analysis each 64 x 256 macro counts 3 mW and each smaller macro 1.5 mW,
+which gives 22.5 mW for the nine macros at N = 4. The power of the logic comes
+from the activity of the workload run. The static drop must stay within 3% of
+the supply on each rail. Because the block is flat, this limit is not shared
+with a lower level. The drop in the chip grid down to the M9 straps of the block adds
+to it and belongs to the chip budget.
+
+Cell count and ENGINES
+======================
+
+``ENGINES`` is set, from the first synthesis, to the value between 3 and 5 whose
+placed instance count comes nearest 50,000. The placed count is derived step by
+step from the synthesized netlist:
+
+* scan replaces flops one for one and adds no cells,
+* the clock tree adds about one buffer for 18 flops,
+* SRAM hold adds 1,800 to 3,600 buffers (see `Register to register`_), with
+  one more 64 x 256 macro per engine,
+* repair adds 5 to 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Quantity
+     - N = 3
+     - N = 4
+     - N = 5
+   * - Synthesized cells
+     - from the first synthesis
+     - from the first synthesis
+     - from the first synthesis
+   * - Flops
+     - from the first synthesis
+     - from the first synthesis
+     - from the first synthesis
+   * - Clock-tree buffers
+     - from the first synthesis
+     - from the first synthesis
+     - from the first synthesis
+   * - SRAM hold buffers
+     - from the first synthesis
+     - from the first synthesis
+     - from the first synthesis
+   * - Repair
+     - from the first synthesis
+     - from the first synthesis
+     - from the first synthesis
+   * - Placed instances
+     - from the first synthesis
+     - from the first synthesis
+     - from the first synthesis
+
+The plan's estimate at N = 4 is about 32,000 synthesized cells (4,500 for each
+engine, 3,500 for the window, 3,000 for the scoreboard, 3,000 for commit and
+the ring control, 2,200 for configuration and counters, 2,300 for intake, patch
+table, dispatch and issue). The steps above put that between about 36,000 and
+45,000 placed instances, and each further engine adds about 5,000.
+
+Approved cells
+==============
+
+The block uses only the approved subset of the kit. The flow derives it from
+the installed libraries at build time and removes these cells, and no others:
+
+* cells with a drive strength below x1,
+* AOI, OAI, AO and OA cells with a three-input group (for example
+  ``AOI33`` or ``OAI321``),
+* majority and adder cells,
+* latches other than integrated clock gates.
+
+RVT and LVT cells are otherwise free to use. SLVT cells may make up at most 32%
+of the instances. No instance may be off the list, counting buffers, the clock
+tree and hold fixes.

@@ -1,0 +1,23 @@
+# Tool recipes for each stage
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+
+# Synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RECIPE = DESIGN_DIR=$(DESIGN_DIR) THREADS=$(THREADS) SDC=$(SDC) ENGINES=$(ENGINES) \
+	DONT_USE=$(DONT_USE) LIB_FILES="$(SYNTH_LIB_FILES)" LEF_FILES="$(SYNTH_LEF_FILES)" \
+	RTL_FILES="$(RTL_FILES)" KEEP_MODULES="$(KEEP_MODULES)" \
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) 2>&1 | tee $(DESIGN_DIR)/1_synth.log
+
+# Layout stages
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
+FLOORPLAN_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/2_floorplan.log flow/2_floorplan.tcl
+PLACE_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/3_place.log flow/3_place.tcl
+
+# Versions as the tools print them
+tool-versions:
+	@gatesyn --version
+	@laypnr -version
+	@poppy --version
+	@eqcheck --version

@@ -1,0 +1,124 @@
+# lss_scheduler build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN := lss_scheduler
+ENGINES ?= 4
+THREADS ?= 4
+
+# Kit
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+LEF_DIR := $(PLATFORM)/lef
+VTS := RVT LVT SLVT
+MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_64x256
+
+# Every Liberty file of the three flavours, for the approved list
+CELL_LIBS := $(sort $(foreach vt,$(VTS),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_*.lib $(LIB_DIR)/asap7sc7p5t_*_$(vt)_*.lib.gz)))
+
+# Slow corner for synthesis, macros last
+SLOW_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+	SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SYNTH_LIB_FILES := $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_GROUPS)))) \
+	$(MACROS:%=$(LIB_DIR)/%.lib)
+SYNTH_LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACROS:%=$(LEF_DIR)/%.lef)
+
+# Project files
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+FLOW_SETTINGS := $(filter-out flow/[0-9]_%,$(wildcard flow/*.tcl))
+
+# Build folders and the names that the layout stages read
+BUILD := build
+LIB_OUT := $(BUILD)/lib
+TEST_DIR := $(BUILD)/test
+export DESIGN_DIR := $(BUILD)/$(DESIGN)
+export NETLIST := $(DESIGN_DIR)/1_synth.v
+export SDC := constraints/func.sdc
+export APPROVED := $(LIB_OUT)/approved.txt
+export THREADS
+DONT_USE := $(LIB_OUT)/dont_use.txt
+CENSUS_NETLIST ?= $(NETLIST)
+
+STAGE := scripts/stage.sh
+export STAMP_DIR := $(BUILD)/stamps
+KEEP_MODULES ?=
+UNITS := $(filter-out $(DESIGN) clock_gate sram_%,$(basename $(notdir $(RTL_FILES))))
+
+include tools/flow.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all cells synth synth-units floorplan place census model test-cell-list test-census test clean tool-versions
+
+all: place census
+
+# Stages
+cells:
+	@$(STAGE) cells "scripts/cell_list.tcl $(CELL_LIBS)" "$(APPROVED) $(LIB_OUT)/banned.txt $(DONT_USE)" \
+		"tclsh scripts/cell_list.tcl -out $(LIB_OUT) $(LIB_DIR)"
+
+synth: cells
+	@mkdir -p $(DESIGN_DIR)
+	@$(STAGE) synth "$(SYNTH_SCRIPT) $(SDC) $(DONT_USE) $(RTL_FILES) $(SYNTH_LIB_FILES) $(SYNTH_LEF_FILES)" \
+		"$(NETLIST)" '$(SYNTH_RECIPE)'
+
+# Count cells by unit in a separate run that keeps the units apart; its netlist is not used
+synth-units: DESIGN_DIR := $(BUILD)/$(DESIGN)/units
+synth-units: KEEP_MODULES := $(UNITS)
+synth-units: cells
+	@mkdir -p $(DESIGN_DIR)
+	$(SYNTH_RECIPE)
+	@awk '/^===/ { unit = $$2 } / cells$$/ { printf "%-18s %7d %10.1f\n", unit, $$1, $$2 }' \
+		$(DESIGN_DIR)/synth/cells.txt | tee $(DESIGN_DIR)/units.txt
+
+floorplan: synth
+	@$(STAGE) floorplan "flow/2_floorplan.tcl $(FLOW_SETTINGS) $(NETLIST) $(SDC) $(APPROVED)" \
+		"$(DESIGN_DIR)/2_floorplan.odb $(DESIGN_DIR)/2_floorplan.def" '$(FLOORPLAN_RECIPE)'
+
+place: floorplan
+	@$(STAGE) place "flow/3_place.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/2_floorplan.odb $(SDC) $(APPROVED)" \
+		"$(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def" '$(PLACE_RECIPE)'
+
+# Checks
+census: cells
+	python3 scripts/census.py --approved $(APPROVED) --out $(DESIGN_DIR)/census.txt $(CENSUS_NETLIST)
+
+# Protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# Check tests on bad inputs
+# expect_failure CASE,MESSAGE,COMMAND
+define expect_failure
+	@mkdir -p $(TEST_DIR)
+	@echo "test: $(1)"
+	@if $(3) > $(TEST_DIR)/$(1).log 2>&1; then \
+		sed 's/^/  /' $(TEST_DIR)/$(1).log; echo "test: $(1): FAIL, the bad input was accepted"; exit 1; fi
+	@if ! grep -q "$(2)" $(TEST_DIR)/$(1).log; then \
+		sed 's/^/  /' $(TEST_DIR)/$(1).log; echo "test: $(1): FAIL, rejected without '$(2)'"; exit 1; fi
+	@grep "error" $(TEST_DIR)/$(1).log | sed 's/^/  /'
+	@echo "test: $(1): ok, rejected"
+endef
+
+test-cell-list:
+	$(call expect_failure,cell_list_unparseable,cannot parse cell group,\
+		tclsh scripts/cell_list.tcl -out $(TEST_DIR)/cell_list tests/cases/cell_list/unparseable.lib)
+	$(call expect_failure,cell_list_unused_rule,rule latch matched no cell,\
+		tclsh scripts/cell_list.tcl -out $(TEST_DIR)/cell_list tests/cases/cell_list/no_latch.lib)
+
+test-census:
+	@mkdir -p $(TEST_DIR)
+	@echo "test: census_clean"
+	@python3 scripts/census.py --approved tests/cases/census/approved.txt tests/cases/census/clean.v \
+		> $(TEST_DIR)/census_clean.log 2>&1 || { cat $(TEST_DIR)/census_clean.log; exit 1; }
+	@echo "test: census_clean: ok, accepted"
+	$(call expect_failure,census_banned_cell,AOI311xp33_ASAP7_75t_R is not on the approved list,\
+		python3 scripts/census.py --approved tests/cases/census/approved.txt tests/cases/census/banned_cell.v)
+	$(call expect_failure,census_slvt_share,SLVT share 66.7% is above the cap,\
+		python3 scripts/census.py --approved tests/cases/census/approved.txt tests/cases/census/slvt_share.v)
+
+test: test-cell-list test-census
+
+clean:
+	rm -rf $(DESIGN_DIR) $(LIB_OUT) $(TEST_DIR) $(STAMP_DIR)

@@ -1,0 +1,16 @@
+library (no_latch_RVT_SS) {
+  time_unit : "1ps";
+  capacitive_load_unit (1, ff);
+  cell (AND2x2_ASAP7_75t_R) {
+    area : 0.087;
+  }
+  cell (INVxp33_ASAP7_75t_R) {
+    area : 0.044;
+  }
+  cell (AOI311xp33_ASAP7_75t_R) {
+    area : 0.087;
+  }
+  cell (FAx1_ASAP7_75t_R) {
+    area : 0.197;
+  }
+}

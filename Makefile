@@ -87,6 +87,7 @@ census: cells
 # Protocol models, outside CI
 model:
 	model/murphi/run.sh
+	model/murphi/run.sh --self-test
 
 # Check tests on bad inputs
 # expect_failure CASE,MESSAGE,COMMAND

@@ -1,0 +1,263 @@
+# Floorplan
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/platform.tcl
+source $flow_dir/settings.tcl
+set_thread_count $::env(THREADS)
+set design_dir $::env(DESIGN_DIR)
+
+# Read netlist and constraints
+read_verilog $::env(NETLIST)
+link_design $design_top
+set_platform_limits
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# Sum cell area with every flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $size}]
+    continue
+  }
+  set name [$master getName]
+  foreach {plain scan} $scan_twins {
+    if {[regsub "^${plain}(x\\d+_)" $name "${scan}\\1" twin_name]} {
+      set twin [$db findMaster $twin_name]
+      set size [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    }
+  }
+  set cell_area [expr {$cell_area + $size}]
+}
+
+# Derive the outline at the starting utilization
+foreach lib [$db getLibs] {
+  if {[set site [$lib findSite $site_name]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+  puts "floorplan: outline frozen at $core_width x $core_height um"
+}
+puts [format "floorplan: cells %.1f um2 (scan flops), macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Make die, rows and tracks
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Find macros by master and hierarchy
+set claimed {}
+foreach {role master_name pattern index row position pins} $macro_plan {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  set found [lsort -dictionary $found]
+  if {$index >= [llength $found]} {
+    error "floorplan: no $master_name instance $index matches '$pattern' for $role"
+  }
+  set name [lindex $found $index]
+  dict set macro_inst $role [$block findInst $name]
+  lappend claimed $name
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $claimed [$inst getName]] < 0} {
+    error "floorplan: macro [$inst getName] has no place in the plan"
+  }
+}
+
+# Place macro rows
+# The kit's SRAMs have every pin on the west edge in R0, so a pin edge picks the mirror.
+set orientation {north,west R0 north,east MY south,west MX south,east R180}
+set column_x {}
+foreach {role master_name pattern index row position pins} $macro_plan {
+  set inst [dict get $macro_inst $role]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set stack 0.0
+  switch $position {
+    flush_west {
+      set x 0.0
+      dict set column_x $row,west_end $width
+    }
+    stack_west {
+      set x 0.0
+      set stack [dict get $column_x $row,stack]
+    }
+    strip_west {
+      set x [expr {[dict get $column_x $row,west_end] + $intake_logic_width}]
+      dict set column_x $row,strip_start [expr {$x + $width}]
+    }
+    strip_east {
+      set x [expr {[dict get $column_x $row,strip_start] + $engine_strip_width}]
+    }
+    flush_east {
+      set x [expr {$core_width - $width}]
+    }
+  }
+  if {$position in {flush_west stack_west}} {
+    dict set column_x $row,stack [expr {$stack + $height}]
+  }
+  if {$row eq "north"} {
+    set y [expr {$core_height - $stack - $height}]
+  } else {
+    set y $stack
+  }
+  set orient [dict get $orientation $row,$pins]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  puts [format "floorplan: %-15s %-16s at (%.3f, %.3f) %s" $role [[$inst getMaster] getName] \
+    [expr {double([lindex [$inst getLocation] 0]) / $dbu}] \
+    [expr {double([lindex [$inst getLocation] 1]) / $dbu}] [$inst getOrient]]
+}
+set strip_x0 [dict get $column_x north,strip_start]
+set strip_x1 [expr {$strip_x0 + $engine_strip_width}]
+
+# Check edge distances
+set core [$block getCoreArea]
+foreach inst [dict values $macro_inst] {
+  set box [$inst getBBox]
+  foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
+                    [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
+    set gap [expr {double($gap) / $dbu}]
+    if {$gap < 0 || ($gap > 0.5 && $gap < $macro_edge_min)} {
+      error "floorplan: [$inst getName] stands [format %.2f $gap] um from the core edge"
+    }
+  }
+}
+
+# Cut rows and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Reserve hold-buffer channels at the pin edges
+# Soft blockages keep logic out in global placement but let later buffers in.
+foreach inst [dict values $macro_inst] {
+  set box [$inst getBBox]
+  set channel [expr {round($pin_channel_width * $dbu)}]
+  if {[$inst getOrient] in {R0 MX}} {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+  }
+  $blockage setSoft
+}
+
+# Place pins in order along their edges
+set band_y0 $macro_row_height
+set band_y1 [expr {$core_height - $macro_row_height}]
+proc place_pin_row {ports edge layers start end} {
+  set count [llength $ports]
+  set pitch [expr {($end - $start) / $count}]
+  set sizes {M4 {0.5 0.024} M5 {0.024 0.5} M6 {0.5 0.032} M7 {0.032 0.5}}
+  for {set i 0} {$i < $count} {incr i} {
+    set layer [lindex $layers [expr {$i % [llength $layers]}]]
+    set along [expr {$start + ($i + 0.5) * $pitch}]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      east  { set location [list $::core_width $along] }
+      south { set location [list $along 0] }
+    }
+    place_pin -pin_name [lindex $ports $i] -layer $layer -location $location \
+      -pin_size [dict get $sizes $layer] -force_to_die_boundary
+  }
+  puts [format "floorplan: %d pins on the %s edge from %.2f to %.2f um, pitch %.3f um" \
+    $count $edge $start $end $pitch]
+}
+foreach {edge patterns} $pin_plan {
+  set ports {}
+  foreach pattern $patterns {
+    lappend ports {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+  }
+  switch $edge {
+    west {
+      set ports [lreverse $ports]
+      place_pin_row $ports west [dict get $pin_layers west] \
+        [expr {$band_y0 + $pin_edge_margin}] [expr {$band_y1 - $pin_edge_margin}]
+    }
+    east {
+      set ports [lreverse $ports]
+      place_pin_row $ports east [dict get $pin_layers east] \
+        [expr {$band_y0 + $pin_edge_margin}] [expr {$band_y1 - $pin_edge_margin}]
+    }
+    south {
+      set first [lsearch -exact $ports [lindex $south_centre_pins 0]]
+      set last [expr {$first + [llength $south_centre_pins] - 1}]
+      set centre [expr {$core_width / 2.0}]
+      set layers [dict get $pin_layers south]
+      place_pin_row [lrange $ports 0 [expr {$first - 1}]] south $layers \
+        [expr {$strip_x0 + $pin_edge_margin}] [expr {$centre - 1.0}]
+      place_pin_row [lrange $ports $first $last] south $layers [expr {$centre - 1.0}] [expr {$centre + 1.0}]
+      place_pin_row [lrange $ports [expr {$last + 1}] end] south $layers \
+        [expr {$centre + 1.0}] [expr {$strip_x1 - $pin_edge_margin}]
+    }
+  }
+}
+
+# Swap flops for scan flops
+# Each twin keeps the QN output, so the data polarity is unchanged.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tie [odb::dbInst_create $block [$db findMaster $scan_tie_master] scan_tie_low]
+set tie_net [odb::dbNet_create $block scan_tie_low]
+[$tie findITerm L] connect $tie_net
+set swapped 0
+set missing {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match DFF* $master_name]} {
+    continue
+  }
+  set twin_name ""
+  foreach {plain scan} $scan_twins {
+    if {[regsub "^${plain}(x\\d+_)" $master_name "${scan}\\1" twin_name]} {
+      break
+    }
+  }
+  if {$twin_name eq $master_name} {
+    lappend missing "[$inst getName] ($master_name)"
+    continue
+  }
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [$db findMaster $twin_name] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  [$scan_inst findITerm SI] connect $tie_net
+  incr swapped
+}
+if {[llength $missing] > 0} {
+  error "floorplan: [llength $missing] flops have no scan twin: [lrange $missing 0 9]"
+}
+puts "floorplan: $swapped flops swapped for scan flops"
+
+# Build the power grid
+source $flow_dir/pdn.tcl
+
+# Save
+write_db $design_dir/2_floorplan.odb
+write_def $design_dir/2_floorplan.def
+puts "floorplan: saved $design_dir/2_floorplan.odb"

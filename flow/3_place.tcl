@@ -1,0 +1,147 @@
+# Placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design_dir $::env(DESIGN_DIR)
+read_db $design_dir/2_floorplan.odb
+source $flow_dir/platform.tcl
+source $flow_dir/settings.tcl
+set_platform_limits
+set_thread_count $::env(THREADS)
+read_sdc $::env(SDC)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set start_time [clock seconds]
+
+# Place globally, timing-driven
+global_placement -timing_driven -routability_driven -density $place_density
+puts "place: global placement done after [expr {[clock seconds] - $start_time}] s"
+
+# Sort scan flops into clock domains
+set domain_flops {}
+set seen {}
+foreach {clock_name chain_range} $scan_chain_clocks {
+  set flops {}
+  foreach register [all_registers -clock [get_clocks $clock_name] -edge_triggered] {
+    set inst [$block findInst [get_full_name $register]]
+    if {[$inst findITerm SI] ne "NULL"} {
+      if {[dict exists $seen [$inst getName]]} {
+        error "place: [$inst getName] is clocked by more than one clock"
+      }
+      dict set seen [$inst getName] $clock_name
+      lappend flops $inst
+    }
+  }
+  dict set domain_flops $clock_name $flops
+}
+set unclocked 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && ![dict exists $seen [$inst getName]]} {
+    incr unclocked
+  }
+}
+if {$unclocked > 0} {
+  error "place: $unclocked scan flops belong to no scan clock"
+}
+
+# Order each domain's flops into chains by location
+# Each chain takes one vertical stripe, runs north on its west half and back south on its east half,
+# so both ends lie near the scan pins on the south edge.
+set chain_order {}
+foreach {clock_name chain_range} $scan_chain_clocks {
+  lassign $chain_range first_chain last_chain
+  set stripes [expr {$last_chain - $first_chain + 1}]
+  set located {}
+  foreach inst [dict get $domain_flops $clock_name] {
+    set box [$inst getBBox]
+    lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set located [lsort -integer -index 1 $located]
+  set count [llength $located]
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set members [lrange $located [expr {$stripe * $count / $stripes}] [expr {($stripe + 1) * $count / $stripes - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set north [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+    dict set chain_order [expr {$first_chain + $stripe}] [lmap item [concat $north $south] {lindex $item 0}]
+  }
+}
+
+# Stitch chains from scan_in to scan_out
+set buffer_master [$db findMaster $scan_buffer_master]
+foreach chain [lsort -integer [dict keys $chain_order]] {
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst [dict get $chain_order $chain] {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    }
+    set previous [$output getNet]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  $port disconnect
+  set port_net [odb::dbNet_create $block "scan_chain_out_$chain"]
+  $port connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_chain_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "place: chain $chain holds [llength [dict get $chain_order $chain]] flops"
+}
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {H L} {
+    if {[set output [$inst findITerm $pin]] ne "NULL"} {
+      break
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Repair ports, wires and timing
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+puts "place: repair done after [expr {[clock seconds] - $start_time}] s"
+
+# Legalize and connect supplies of new cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+puts "place: placement done after [expr {[clock seconds] - $start_time}] s"
+
+# Report density and timing
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Save
+write_db $design_dir/3_place.odb
+write_def $design_dir/3_place.def
+puts "place: saved $design_dir/3_place.odb"
+
+# Draw the placed layout
+set env(PICTURE_DEF) $design_dir/3_place.def
+set env(PICTURE_PNG) $design_dir/3_place.png
+set env(QT_QPA_PLATFORM) offscreen
+exec openroad -no_init -exit $flow_dir/picture.tcl >@ stdout 2>@ stderr

@@ -1,0 +1,60 @@
+# Power grid
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+# Connect layers
+# Stock via arrays break the V6 and V8 spacing rules, so those two get a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join SRAM rails to the M5 straps
+define_pdn_grid -name sram -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# Derive bump sites on the M9 straps
+# Each rail gets a bump every bump_pitch in both directions, with VSS offset by half a pitch.
+set bump_file [open $design_dir/bumps.txt w]
+set bump_count 0
+foreach {net_name shift} {VDD 0.0 VSS 0.5} {
+  set columns {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set columns [lsort -real -unique $columns]
+  set next_x [expr {$shift * $bump_pitch}]
+  foreach x $columns {
+    if {$x < $next_x} {
+      continue
+    }
+    set next_x [expr {$x + $bump_pitch - 1.0}]
+    for {set y [expr {(0.25 + $shift) * $bump_pitch}]} {$y < $core_height} {set y [expr {$y + $bump_pitch}]} {
+      puts $bump_file [format "%s M9 %.3f %.3f" $net_name $x $y]
+      incr bump_count
+    }
+  }
+}
+close $bump_file
+puts "pdn: $bump_count bump sites at a $bump_pitch um pitch in $design_dir/bumps.txt"

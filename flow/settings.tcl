@@ -1,0 +1,86 @@
+# Layout settings
+
+# Floorplan
+set design_top lss_scheduler
+set core_utilization 0.56
+set core_aspect 1.5
+
+# Give the core as {width height} in um at RTL freeze, to stop deriving it from the netlist.
+set frozen_core {}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macro rows
+# Each entry: role, master, hierarchy pattern, index in name order, row, position, pin edge.
+# The south row mirrors the north row about the core's centre line.
+set macro_plan {
+  intake_queue   fakeram_256x64  intake 0 north flush_west east
+  engine_store_0 fakeram7_64x256 engine 0 north strip_west east
+  engine_store_1 fakeram7_64x256 engine 1 north strip_east west
+  ring_copy_a    fakeram7_64x256 ring   0 north flush_east west
+  patch_copy_a   fakeram7_128x64 patch  0 south flush_west east
+  patch_copy_b   fakeram7_128x64 patch  1 south stack_west east
+  engine_store_2 fakeram7_64x256 engine 2 south strip_west east
+  engine_store_3 fakeram7_64x256 engine 3 south strip_east west
+  ring_copy_b    fakeram7_64x256 ring   1 south flush_east west
+}
+set macro_row_height 46.8
+set intake_logic_width 14.0
+set engine_strip_width 64.0
+set macro_edge_min 14.0
+set macro_halo 1.0
+set pin_channel_width 5.0
+
+# Pins
+# Each entry: edge, ordered ports. West and east run north to south, south runs west to east.
+# The issue path follows tile order, so issue_path[0] (tile 0, north-west) is northmost.
+# The centre pins sit at the middle of the south edge, with the ports before and after them to either side.
+set pin_plan {
+  west  {instr_valid instr_ready instr_data[*]}
+  east  {issue_valid issue_ready issue_header[*] issue_path[*]}
+  south {
+    scan_en scan_in[*] scan_out[*] core_rst_n tick core_clk cfg_clk cfg_rst_n
+    s_axi_awvalid s_axi_awready s_axi_awaddr[*]
+    s_axi_wvalid s_axi_wready s_axi_wdata[*] s_axi_wstrb[*]
+    s_axi_bvalid s_axi_bready s_axi_bresp[*]
+    s_axi_arvalid s_axi_arready s_axi_araddr[*]
+    s_axi_rvalid s_axi_rready s_axi_rdata[*] s_axi_rresp[*]
+  }
+}
+set south_centre_pins {core_clk cfg_clk}
+set pin_layers {west {M4 M6} east {M4 M6} south {M5 M7}}
+set pin_edge_margin 2.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+
+# Straps: width, spacing, pitch, offset
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.2 10.8 2.0}
+set strap_m8 {1.6 2.0 20.0 4.0}
+set strap_m9 {1.6 2.0 20.0 4.0}
+set bump_pitch 40.0
+
+# Scan
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+set scan_tie_master TIELOx1_ASAP7_75t_R
+set scan_buffer_master BUFx2_ASAP7_75t_R
+set scan_chains 16
+set scan_chain_clocks {core_clk {0 14} cfg_clk {15 15}}
+
+# Placement
+set place_density 0.60
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_only_layers {M8 M9}
+
+# Apply a test override, if one is given
+if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)] && $::env(FLOW_SETTINGS_OVERRIDE) ne ""} {
+  puts "settings: override from $::env(FLOW_SETTINGS_OVERRIDE)"
+  source $::env(FLOW_SETTINGS_OVERRIDE)
+}

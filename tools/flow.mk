@@ -15,6 +15,13 @@ PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 FLOORPLAN_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/2_floorplan.log flow/2_floorplan.tcl
 PLACE_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/3_place.log flow/3_place.tcl
 
+# Equivalence of the placed netlist to the RTL
+EQUIV_BUDGET_S ?= 1200
+SYNTH_STAGES = $(DESIGN_DIR)/synth/stages
+EQUIV_RECIPE = DESIGN_DIR=$(DESIGN_DIR) THREADS=$(THREADS) ENGINES=$(ENGINES) \
+	LIB_FILES="$(SYNTH_LIB_FILES)" RTL_FILES="$(RTL_FILES)" STAGES_DIR=$(SYNTH_STAGES) \
+	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(DESIGN_DIR)/3_place.v 2>&1 | tee $(DESIGN_DIR)/equiv.log
+
 # Versions as the tools print them
 tool-versions:
 	@gatesyn --version

@@ -45,9 +45,9 @@ if {[llength $gates]} {
 
 read_sdc -read_dir /opt/signoff $env(SDC)
 
-# Build
+# Build, keeping the inner stages that guide the equivalence check
 puts "synth: synthesizing"
-synthesize
+synthesize -stages $reports/stages
 
 # Report
 report_results

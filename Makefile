@@ -49,7 +49,8 @@ UNITS := $(filter-out $(DESIGN) clock_gate sram_%,$(basename $(notdir $(RTL_FILE
 include tools/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all cells synth synth-units floorplan place census model test-cell-list test-census test clean tool-versions
+.PHONY: all cells synth synth-units floorplan place equiv census model test-cell-list test-census test-guards test clean \
+	tool-versions
 
 all: place census
 
@@ -61,7 +62,7 @@ cells:
 synth: cells
 	@mkdir -p $(DESIGN_DIR)
 	@$(STAGE) synth "$(SYNTH_SCRIPT) $(SDC) $(DONT_USE) $(RTL_FILES) $(SYNTH_LIB_FILES) $(SYNTH_LEF_FILES)" \
-		"$(NETLIST)" '$(SYNTH_RECIPE)'
+		"$(NETLIST) $(SYNTH_STAGES)/hints.lec" '$(SYNTH_RECIPE)'
 
 # Count cells by unit in a separate run that keeps the units apart; its netlist is not used
 synth-units: DESIGN_DIR := $(BUILD)/$(DESIGN)/units
@@ -78,9 +79,12 @@ floorplan: synth
 
 place: floorplan
 	@$(STAGE) place "flow/3_place.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/2_floorplan.odb $(SDC) $(APPROVED)" \
-		"$(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def" '$(PLACE_RECIPE)'
+		"$(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.v" '$(PLACE_RECIPE)'
 
 # Checks
+equiv: place
+	@$(EQUIV_RECIPE)
+
 census: cells
 	python3 scripts/census.py --approved $(APPROVED) --out $(DESIGN_DIR)/census.txt $(CENSUS_NETLIST)
 
@@ -118,6 +122,25 @@ test-census:
 		python3 scripts/census.py --approved tests/cases/census/approved.txt tests/cases/census/banned_cell.v)
 	$(call expect_failure,census_slvt_share,SLVT share 66.7% is above the cap,\
 		python3 scripts/census.py --approved tests/cases/census/approved.txt tests/cases/census/slvt_share.v)
+
+# Guards of the layout stages, each on one bad input
+GUARD_DIR := $(TEST_DIR)/guards
+GUARD_CASES := tests/cases/guards
+
+test-guards: place
+	@mkdir -p $(GUARD_DIR)
+	$(call expect_failure,guard_unmatched_port,constraint warning: .*instr_reday,\
+		DESIGN_DIR=$(GUARD_DIR) SDC=$(GUARD_CASES)/unmatched_port.sdc $(PNR_RUN) flow/2_floorplan.tcl)
+	$(call expect_failure,guard_unconstrained_output,unconstrained endpoints remain,\
+		$(PNR_RUN) $(GUARD_CASES)/unconstrained_output.tcl)
+	$(call expect_failure,guard_macro_overlap,overlaps,\
+		$(PNR_RUN) $(GUARD_CASES)/macro_overlap.tcl)
+	$(call expect_failure,guard_macro_outside,outside the core,\
+		$(PNR_RUN) $(GUARD_CASES)/macro_outside.tcl)
+	$(call expect_failure,guard_macro_off_grid,off the track grid,\
+		$(PNR_RUN) $(GUARD_CASES)/macro_off_grid.tcl)
+	$(call expect_failure,guard_supply_open,supply pins are unconnected,\
+		$(PNR_RUN) $(GUARD_CASES)/supply_open.tcl)
 
 test: test-cell-list test-census
 

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/guards.tcl
 set_thread_count $::env(THREADS)
 set design_dir $::env(DESIGN_DIR)
 
@@ -10,7 +11,7 @@ set design_dir $::env(DESIGN_DIR)
 read_verilog $::env(NETLIST)
 link_design $design_top
 set_platform_limits
-read_sdc $::env(SDC)
+tee -variable sdc_messages [list read_sdc $::env(SDC)]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -256,6 +257,11 @@ puts "floorplan: $swapped flops swapped for scan flops"
 
 # Build the power grid
 source $flow_dir/pdn.tcl
+
+# Run the layout guards
+check_macro_placement floorplan
+check_supply_pins floorplan
+check_constraint_matches floorplan $sdc_messages
 
 # Save
 write_db $design_dir/2_floorplan.odb

@@ -5,9 +5,10 @@ set design_dir $::env(DESIGN_DIR)
 read_db $design_dir/2_floorplan.odb
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/guards.tcl
 set_platform_limits
 set_thread_count $::env(THREADS)
-read_sdc $::env(SDC)
+tee -variable sdc_messages [list read_sdc $::env(SDC)]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
@@ -135,9 +136,17 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Run the layout guards
+check_unconstrained_endpoints place
+check_constraint_matches place $sdc_messages
+check_macro_placement place
+check_supply_pins place
+
 # Save
+# Tap cells stay out of the netlist because they have no function and no timing view.
 write_db $design_dir/3_place.odb
 write_def $design_dir/3_place.def
+write_verilog -remove_cells [list $tap_master] $design_dir/3_place.v
 puts "place: saved $design_dir/3_place.odb"
 
 # Draw the placed layout

@@ -50,6 +50,8 @@ include tools/flow.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all cells synth synth-units floorplan place equiv census model test-cell-list test-census test-guards test clean \
+	check-floorplan test-check-floorplan bench early ci ci-tools ci-test ci-bench ci-synth ci-place ci-check-floorplan \
+	ci-guards ci-equiv ci-early \
 	tool-versions
 
 all: place census
@@ -143,6 +145,39 @@ test-guards: place
 		$(PNR_RUN) $(GUARD_CASES)/supply_open.tcl)
 
 test: test-cell-list test-census
+
+# Placed design against the floorplan and scan targets
+check-floorplan: place
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+test-check-floorplan: place
+	$(call expect_failure,floorplan_pins_moved,instr_valid on the east edge,\
+		FLOW_SETTINGS_OVERRIDE=tests/cases/floorplan/instr_pins_east.tcl openroad -no_init -exit scripts/check_floorplan.tcl)
+
+# Sign-off runs, each in a folder of its own
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := $(BUILD)/signoff
+BENCH_CHECKS ?= lock,design,bench,mutants
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(DESIGN_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# Landing checks, as .ci/run calls them
+ci:
+	scripts/ci.sh
+
+ci-tools: tool-versions
+ci-test: test test-guards test-check-floorplan
+ci-bench: bench
+ci-synth: synth census
+ci-place: place
+ci-check-floorplan: check-floorplan
+ci-guards: place
+ci-equiv: equiv
+ci-early: early
 
 clean:
 	rm -rf $(DESIGN_DIR) $(LIB_OUT) $(TEST_DIR) $(STAMP_DIR)

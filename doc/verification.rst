@@ -1,0 +1,318 @@
+============
+Verification
+============
+
+The top-level testbench ``lss_tb`` (``tb/lss_tb.sv``) drives ``lss_scheduler``
+through its ports only and checks every operation that leaves the issue port
+against the reference model in ``model/lss_model.sv``. Both are written from
+*lss_scheduler specification* and *lss_scheduler interface*. The testbench has
+one top module, no DPI, no file access and no parameter override, and it runs
+in Verilator with ``--binary --timing``.
+
+Reference model
+===============
+
+The model is a SystemVerilog class in the package ``lss_model_pkg``. It keeps
+the state that the specification makes visible or predictable:
+
+* the tile map, the patch table, the patch occupancy map with its release
+  queue, and the ``core_clk`` copy of the routable tiles,
+* the head, counted in ticks from power-up, the ring row of every slot as the
+  union of the paths issued for it, the scoreboard and the furthest committed
+  slot *F*,
+* every instruction by its tag, with one queue of pending tags per qubit,
+* the counters, the sticky bits and the error instruction.
+
+The flood and trace follow the engine: the first front leaves the source
+only through its exit sides, the target joins a front only across one of its
+entry sides, and the trace takes north, east, south and west in that order.
+Because dispatch keeps concurrent searches in different slots, the row that the
+model holds for a slot when an operation is issued is the row its engine
+loaded. The model therefore predicts the exact path of every operation, also
+under full load.
+
+When an operation is issued, the model checks the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - Header
+     - Bits 63:37 equal the instruction, bits 29:24 are zero, the tag is known
+       and was not issued, rejected, retired or dropped by a reset.
+   * - Order
+     - The operation is the oldest pending one on each of its qubits.
+   * - Slot
+     - 1 <= d <= 63 when the fabric takes it (d = 2 at commit, less one tick in
+       the buffer). A slot at the head or behind it is a late issue, allowed only
+       where the test holds ``issue_ready`` low. The slot is no earlier than the
+       scoreboard entry of each qubit, and a move is no earlier than *F*.
+   * - Path
+     - Equal to the model's flood and trace for that slot. A path that matches
+       only with a just-released move source counted as free is accepted
+       within two ticks of the release, because the release queue may clear
+       the bit after the tick.
+   * - Ring
+     - No tile is shared with an earlier path of the same slot, counting the
+       fully occupied rows after a core reset. A second map, kept across core
+       resets and cleared only by a ring clear, holds what the fabric was given
+       for each logical cycle and must not overlap either.
+   * - Patches
+     - The path crosses no patch other than its own end tiles, and a move's
+       destination is free.
+
+For an operation sent while nothing else is in flight, the model also
+predicts the slot, the number of retries and the outcome (issue, wait for a
+tick, return to the window, unroutable, illegal). The testbench compares the
+slot and the ``RETRIES`` increment exactly. After a wait at the horizon the
+retry continues in the slot after the failed one, which after the tick is
+the new horizon slot.
+
+At the end of each step the testbench reads ``ISSUED``, ``ACCEPTED``,
+``ILLEGAL``, ``UNROUTABLE``, ``LATE_ISSUE``, ``TICKS``, ``STATUS`` and
+``ERROR_INSTR`` and compares them with the model. ``ERROR_INSTR`` must match
+the last error exactly only where the order of errors is fixed (nothing else
+pending), and otherwise one of the errors seen.
+
+Testbench
+=========
+
+The testbench drives its inputs a quarter period after each rising edge of
+``core_clk`` and samples the ports on the falling edge, so no process of the
+testbench races the design. ``cfg_clk`` runs at half the rate and rises with
+every other rising edge of ``core_clk``. The ``core_clk`` period comes from
+``+period_ns`` (default 1.25 ns).
+
+Port checks that run in every test:
+
+* ``instr_ready`` and ``issue_valid`` are low from the third edge of a core
+  reset on, and ``instr_ready`` stays low for at least the 64 cycles of ring
+  initialisation after it.
+* The AXI4-Lite readies and responses are low from the third ``cfg_clk`` edge
+  of a cfg reset on.
+* An offer on the issue port, and an AXI4-Lite response, stays unchanged until
+  it is taken.
+* A write response comes only after both its address and data were taken, and
+  a read response only after its address.
+* ``tick`` is never high in two consecutive cycles (a stimulus check).
+
+A watchdog ends a run after 600,000 ``core_clk`` cycles. A run prints
+``BENCH PASS`` as its last line only if every check passed, and otherwise
+``BENCH FAIL`` followed by ``$error``.
+
+You build and run it from the repository root::
+
+    verilator --binary --timing -Wno-fatal --top-module lss_tb -j 4 \
+      --Mdir build/tb/obj_dir -o lss_tb \
+      model/lss_model.sv tb/lss_tb.sv rtl/*.v tb/macros/*.v
+    build/tb/obj_dir/lss_tb +test=workload +period_ns=1.25
+
+``+seed=N`` changes the random stimulus, and ``+axi_trace`` prints the
+AXI4-Lite signals at every ``cfg_clk`` edge.
+
+Layouts
+-------
+
+The lattice layout has 64 patches on the odd rows and columns, routing on
+the even ones and four magic-state ports (tiles 0, 15, 128, 240) placed so
+that every patch keeps a route on both axes.
+
+The directed layout has a defective wall down column 8 with one gap (tile 136)
+between two patches, a patch walled in by four defective tiles (qubit 9), a
+corridor in the south-east that only a patch standing in it blocks (qubits 16
+to 18), two adjacent patches (qubits 7 and 8), two ports (48, 31) and a
+reserved tile (163).
+
+The ``sides`` run also uses three random layouts with 8 to 20% defective
+tiles, some reserved tiles and ports, and 28 patches.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Run
+     - Cases
+     - Review
+     - Protocol models
+   * - ``workload``
+     - Lattice layout, a tick every 32 cycles, merges on pairs with 19 to 21
+       tile paths, instructions always offered, ``issue_ready`` high. After 40
+       operations it measures 240 and prints ``FIGURE cycles_per_op``,
+       ``FIGURE engines`` (read from ``CAPABILITY``), ``FIGURE path_tiles`` and
+       ``FIGURE cycles``. Every path is checked.
+     - R8
+     -
+   * - ``axi``
+     - Every register and its reset or loaded value, address bits 1:0, unused
+       bits, unmapped addresses (SLVERR, reads zero), writes to read-only
+       registers, every partial ``wstrb``, AW before W, W before AW and both
+       together, refused ``TILE_MAP``, ``PATCH`` and ring clear while enabled
+       (no change, and no error clear in the same write), ``init_busy`` during
+       a ring clear, back-to-back writes in order, random response delays.
+     - R4
+     -
+   * - ``sides``
+     - Merges in all four basis combinations through patches on the wall, a
+       row and the grid edge, injects, splits, measures with unused fields set,
+       every kind of illegal operation and a later operation on their qubits,
+       then up to 120 single operations of every kind on three random layouts with
+       exact slot, path and retry prediction.
+     - S3
+     -
+   * - ``slots``
+     - A qubit idle for 195 and then 130 more ticks is placed at H + 2. A chain
+       of 62 splits reaches H + 63 and the next waits for a tick. 62 merges
+       fill the gap tile in every slot and a merge through it retries up to the
+       horizon, waits and lands in the new H + 63. Injects collide on one port
+       at commit. After a core reset an adjacent merge collides in every fully
+       occupied row and lands after the first tick.
+     - R1, R7, R8
+     - S4, S5
+   * - ``commit_tick``
+     - A tick at every offset from the instruction transfer to two cycles after
+       the issue of one merge, then bursts of three ticks two cycles apart at
+       every offset around the commit. Each merge must land in H + 2 or a later
+       legal slot, never at the head. A row cleared during the sweep then
+       serves a merge in the horizon slot. ``issue_ready`` low across one tick
+       (not late) and across two (late, counter and sticky bit, error clear).
+       One merge with ``issue_ready`` high gives one transfer, then 12 with
+       ``issue_ready`` toggling every cycle, then 60 with random
+       ``issue_ready``.
+     - R2
+     - S4, findings 2, 3 and 4
+   * - ``unroutable``
+     - A merge with a walled-off qubit retires, the error bit, counter and
+       instruction read back, and later operations on both qubits issue. 20
+       such merges among 40 routable ones all retire while the others issue.
+       A merge retries on four occupied rows and retires on the first empty
+       one. A merge blocked only by a moving patch returns to the window until
+       the source is released, and a walled-off merge is not retired while a
+       move is pending.
+     - R3
+     - S2
+   * - ``moves``
+     - A patch-table write with the scheduler disabled is seen by the next
+       search (rebuild), the map is kept through disable and enable while a
+       move source is still held, a move then merges across both of its tiles,
+       two chained moves onto one tile, merges with moved qubits as either
+       operand and a read-back of the moved entry, a move behind a merge
+       committed eight slots ahead, merges searched while a move commits, and
+       a move onto a standing patch that retries and holds back a later move
+       until a core reset.
+     - R6
+     - S1, S6, finding 1
+   * - ``cfg_reset``
+     - ``cfg_rst_n`` alone in mid-traffic: a refused ``TILE_MAP`` write before,
+       an access in the first cycle after, running operations finish on the
+       old ``core_clk`` tile map, counters are kept. Then a reset of minimum
+       length in each of 24 cycles of a ``TICKS`` read and of a ``PATCH``
+       write.
+     - R4
+     -
+   * - ``core_reset``
+     - ``core_rst_n`` alone in mid-traffic, with an instruction and a
+       ``core_clk`` register read in the first cycle after it, traffic on the
+       fully occupied ring with no overlap of earlier paths, a ``TILE_MAP``
+       write during initialisation, the same reset followed by a ring clear,
+       then a reset of minimum length in each of 24 cycles of a ``TICKS`` read
+       and of a ``PATCH`` write.
+     - R5
+     - S6
+   * - ``reset_random``
+     - Random levels on every input while both resets are low from time zero,
+       then six rounds of traffic ended by a core reset, a cfg reset or both at
+       their minimum length, on either phase of ``cfg_clk``, with random
+       instructions offered during the reset.
+     -
+     -
+   * - ``backpressure``
+     - Directed layout, 150 operations of every kind including illegal ones,
+       ``instr_valid`` offered 60% and ``issue_ready`` high 50% of the cycles,
+       a tick every 41 cycles.
+     - R8
+     -
+
+The findings of the protocol models are covered as follows. Finding 1 is
+tested as the specification settles it (the move retries and holds back
+later moves until a core reset) and not as the rule the models proposed.
+Finding 2 is covered by the tick sweep and the horizon-slot merge after it,
+finding 3 by the tick bursts and the stimulus check, and finding 4 by the
+transfer counts with ``issue_ready`` high and toggling.
+
+Results
+=======
+
+Figures from the RTL as it stands, at 1.25 ns, seed 1. All eleven runs
+together take about 6 s, and the build about 35 s on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - Run
+     - Cycles
+     - Result
+     - Note
+   * - ``workload``
+     - 6,843
+     - pass
+     - cycles_per_op 15.04, engines 4, path_tiles 21.39
+   * - ``axi``
+     - 4,617
+     - fail
+     - a read of 0x001 and a write to 0x006 get SLVERR
+   * - ``sides``
+     - 28,681
+     - pass
+     -
+   * - ``slots``
+     - 15,207
+     - pass
+     -
+   * - ``commit_tick``
+     - 42,585
+     - pass
+     -
+   * - ``unroutable``
+     - 9,181
+     - pass
+     -
+   * - ``moves``
+     - 11,245
+     - pass
+     -
+   * - ``cfg_reset``
+     - 8,939
+     - pass
+     -
+   * - ``core_reset``
+     - 14,175
+     - fail
+     - a ``TICKS`` read and a ``TILE_MAP`` write are accepted during
+       initialisation
+   * - ``reset_random``
+     - 15,697
+     - pass
+     -
+   * - ``backpressure``
+     - 3,381
+     - pass
+     -
+
+Seeds 2 to 5 pass in every run except ``axi`` and ``core_reset``, which
+were not repeated with other seeds. The path, boundary-side and horizon
+checks were seen to fail with a deliberately wrong model (trace priority
+reversed, sides swapped, horizon shortened by one), and the AXI4-Lite and
+reset-hold checks fail on the RTL as listed above.
+
+What is not checked
+-------------------
+
+The latency from a finished search to the written row is not visible at the
+ports, so the 5-cycle commit bound is not measured. Gate-level runs,
+coverage and mutants were not run.

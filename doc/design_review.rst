@@ -7,8 +7,8 @@ requirements and the plan, and again after its fixes had changed the
 architecture. Each finding below is a failing case that was worked through the
 design. The fixes are part of *lss_scheduler specification*. The last column
 names the testbench run (``+test=`` name) or the flow run that covers the
-finding. The results of these runs are recorded with the runs, in ``runs/``,
-and not in this table.
+finding. The results of these runs are given in *Verification*, section
+Results, and in the run records, and not in this table.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ and not in this table.
      - The slot is compared with the head in the write cycle, counting that
        cycle's tick. The header carries the slot, and a late operation is
        counted with a sticky error bit. Tightened by S4.
-     - ``commit_tick``, ``errors``
+     - ``commit_tick``
    * - R3
      - A merge whose qubits are walled off by the tile map retries forever,
        fills the window and stalls intake with no error.
@@ -65,8 +65,8 @@ and not in this table.
        independent.
      - High
      - A patch occupancy map masks each flood. A move marks its destination at
-       commit and frees its source when the head passes its slot. A move to an
-       occupied tile retries.
+       commit and frees its source when the head passes its slot. A move to a
+       tile whose patch is still waiting for release retries. Narrowed by F1.
      - ``moves``
    * - R7
      - A retry from the last slot of the horizon lands in the head row, and the
@@ -74,7 +74,7 @@ and not in this table.
      - High
      - Every retry obeys the dispatch rules and waits for a tick when no slot
        is left. Tightened by S5.
-     - ``horizon``
+     - ``slots``
    * - R8
      - Searches that start in the same slot collide at commit, and one retry
        per operation already costs about 24 cycles per operation at N = 4,
@@ -83,7 +83,7 @@ and not in this table.
      - Dispatch moves each start slot past the slots that other engines are
        searching or committing. The workload states its tick period and qubit
        count.
-     - ``workload``, ``horizon``
+     - ``workload``, ``slots``
    * - R9
      - The engine strip gives each engine about 1,050 µm², which the placed
        engine fills, and tiles sit up to 30 µm from the write pins.
@@ -100,7 +100,7 @@ and not in this table.
      - The placed count is derived step by step from the first synthesis, N is
        set nearest 50,000, and with N = 5 the floorplan is redrawn before
        freeze.
-     - First synthesis and placement
+     - *First synthesis and placement at ENGINES = 4*
    * - R11
      - A 10% derate on the typical-only SRAM views is smaller than the kit's
        own SS to TT spread of 1.35 to 1.5.
@@ -131,7 +131,7 @@ and not in this table.
      - The first front leaves the source only through its required sides, the
        target is entered only through its required sides, and the first trace
        step obeys the same limit.
-     - ``boundary``
+     - ``sides``
    * - S4
      - An operation committed for the slot after the head reaches the fabric
        after that slot has started.
@@ -145,7 +145,7 @@ and not in this table.
      - High
      - The horizon is 63. A scoreboard value 64 slots ahead means that the
        qubit waits for a tick.
-     - ``horizon``
+     - ``slots``
    * - S6
      - Disabling and enabling the scheduler restores the patch positions from
        before the moves, so paths cross moved patches.
@@ -154,3 +154,61 @@ and not in this table.
        loads the patch table while idle, and the map is rebuilt from the table
        after a load or a core reset.
      - ``moves``, ``core_reset``
+
+Faults found since
+------------------
+
+These faults were found after the reviews, F1 to F4 by the protocol models (see
+*Protocol models*, section Findings) and F5 in simulation of the RTL. Their
+fixes are also part of *lss_scheduler specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A move onto a tile where another patch stands passes its flood, fails
+       every commit and retries without end. Moves are handled one at a time,
+       so a later move that would free the tile never dispatches, and the
+       window fills.
+     - High
+     - Dispatch rejects as illegal a move whose destination holds a patch that
+       is not waiting for release. A move onto a pending release source
+       retries as a collision does.
+     - ``moves``
+   * - F2
+     - A commit grant reads copy B in the cycle in which a tick clears it.
+       The single port serves only one of them, so either the commit sees a
+       wrong row or the cleared row keeps its old paths.
+     - High
+     - Commit does not grant in a cycle with a tick clear, and grants in the
+       next one.
+     - ``commit_tick``
+   * - F3
+     - Ticks in consecutive cycles defer one commit twice, which breaks the
+       5-cycle commit latency and holds copy A reads for as long as the ticks
+       last.
+     - Medium
+     - Tick pulses keep a minimum spacing, so at most one tick clear falls
+       within a commit.
+     - ``commit_tick``
+   * - F4
+     - With ``issue_ready`` registered at the pin, the issue buffer pops one
+       cycle after a transfer and offers the same operation for a second
+       edge, which the fabric takes again.
+     - High
+     - ``issue_ready`` drives the pop of the issue buffer directly.
+     - ``commit_tick``
+   * - F5
+     - Searches that outlast a tick period reach commit at distance 1 from a
+       slot chosen at distance 2. Every retry fails the same way, and the
+       scheduler livelocks.
+     - High
+     - The minimum start distance grows with the ticks that the last resolved
+       search saw. The commit bounds are unchanged.
+     - ``workload``, ``slots``

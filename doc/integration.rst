@@ -5,9 +5,9 @@ lss_scheduler integration notes
 ``lss_scheduler`` is delivered as one flat ASAP7 hard block. It takes
 instructions on its west edge, issues operations to the tile-controller fabric
 on its east edge, and has its clocks, resets, tick, AXI4-Lite and test pins on
-the south edge. The outline is planned at about 221 x 147 µm and is fixed at
-RTL freeze (see *lss_scheduler specification*, section Floorplan). Ports,
-formats and registers are given in *lss_scheduler interface*.
+the south edge. The outline is derived from the synthesized netlist and is
+fixed at RTL freeze (see *lss_scheduler specification*, section Floorplan).
+Ports, formats and registers are given in *lss_scheduler interface*.
 
 Clocks
 ======
@@ -71,13 +71,12 @@ Bring-up
 #. Drive ``tick`` once per logical cycle of the fabric.
 
 To change the configuration later, clear ``CONTROL.enable`` and wait for
-``STATUS.idle``. You can then read the patch table, which holds the tile of
-each committed move, and write new tile-map words. Before you write the patch
-table, also wait 64 ticks after ``idle`` rises. The source tile of a recent move
-stays marked until the head passes the slot of the move, and a rebuild from the
-written table would free it while the fabric still has the patch there. When
-you enable again without writing the patch table, the scheduler keeps its patch
-occupancy map as it was.
+``STATUS.idle``. Keep ``tick`` running meanwhile, because ``idle`` also waits
+for the source tiles of recent moves to be released as the head passes their
+slots. You can then read the patch table, which holds the tile of each
+committed move, and write new tile-map words and patch entries. When you enable
+again without writing the patch table, the scheduler keeps its patch occupancy
+map as it was.
 
 A ``core_rst_n`` on its own leaves ``CONTROL.enable`` as it is. If it was 1, the
 scheduler runs again once initialisation has ended.
@@ -95,7 +94,8 @@ The fabric must meet these rules:
   ``issue_path``, in the bit order of *lss_scheduler interface*, section Pin
   order.
 * Send one ``tick`` pulse, one ``core_clk`` cycle long, at the start of each
-  logical cycle, within the 550 ps input budget.
+  logical cycle, within the 550 ps input budget and with the minimum spacing
+  given in *lss_scheduler interface*, section Tick.
 * Count its slots from the ticks it sends, in step with ``STATUS.head``. The
   head returns to 0 at a core reset.
 * Let software know when it holds no operation, because a ring clear is only
@@ -127,7 +127,8 @@ Pins
        ``cfg_rst_n``, ``tick``, ``s_axi_*``, ``scan_en``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
 
-Each port has its register next to its pin. The external budgets, counted from
+Each port has its register next to its pin, apart from the exceptions listed in
+*lss_scheduler interface*, section Ports. The external budgets, counted from
 the mean clock arrival at the block's registers, are 500 ps for ``instr_*``,
 650 ps for ``issue_*``, 550 ps for ``tick`` and the resets, and 1.1 ns for
 ``s_axi_*``. Inputs are characterised with a ``BUFx4_ASAP7_75t_R`` driver and
@@ -139,7 +140,9 @@ Scan
 The block has 16 scan chains, stitched by the flow. Chains 0 to 14 are on
 ``core_clk`` and chain 15 is on ``cfg_clk``. Connect ``scan_in[i]`` and
 ``scan_out[i]`` to the chip's test controller, and hold ``scan_en`` at 0 in
-functional mode and at 1 in shift, at up to 100 MHz.
+functional mode and at 1 in shift, at up to 100 MHz. Chain 15 is the longest
+and sets the number of shift cycles (see *lss_scheduler specification*,
+section Modes and scan).
 
 Power
 =====

@@ -12,8 +12,18 @@ Ports
 =====
 
 Every output is driven from a register next to its pin. Every input is
-registered before use, except the clocks, the resets (registered in their own
-domain before they fan out) and ``scan_en``, which is static in each mode.
+registered at its pin, with these exceptions:
+
+* the clocks,
+* the resets, which are registered in their own domain before they fan out,
+* ``scan_en``, which is static in each mode,
+* ``issue_ready``, which drives the pop of the issue buffer directly,
+* ``instr_valid`` and the AXI4-Lite valid and ready inputs, which reach their
+  pin registers through a gate or two of handshake logic.
+
+``issue_ready`` follows the usual valid and ready rule. Registered at the pin,
+it would let the block learn of a transfer one cycle late and offer the same
+operation for a second edge, which the fabric would take again.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +319,10 @@ the row of the old head and is counted in ``TICKS``. A tick while
 ``core_rst_n`` is low is ignored. The tick period is the fabric's logical cycle.
 The throughput workload uses 32 ``core_clk`` cycles.
 
+Tick pulses must be at least 8 ``core_clk`` cycles apart. A logical cycle is
+far longer, so the rule costs the fabric nothing, and it keeps a commit from
+being deferred by more than one tick clear.
+
 AXI4-Lite port
 ==============
 
@@ -331,9 +345,11 @@ A transfer gets SLVERR in these cases:
 Registers in the ``core_clk`` column are read and written through the register
 bridge between the clocks. While ``core_rst_n`` is low, and until the
 initialisation after it has ended, an access to such a register, or a
-``TILE_MAP`` write, is held. Its address is not accepted and no response is
-given until both have ended. While ``cfg_rst_n`` is low the port accepts nothing
-and gives no response.
+``TILE_MAP`` write, is held. Its address is not accepted (``s_axi_awready`` or
+``s_axi_arready`` stays low) and no response is given until both have ended.
+Accesses to the other ``cfg_clk`` registers are accepted and answered as usual
+in that time. While ``cfg_rst_n`` is low the port accepts nothing and gives no
+response.
 
 Address map
 -----------
@@ -470,6 +486,7 @@ Bits that are not listed read as zero and are ignored on writes.
      - 0
      - ``idle``
      - Scheduler disabled, with no engine, commit or issue-buffer entry busy
+       and the release queue empty
    * -
      - 1
      - ``running``
@@ -505,8 +522,9 @@ Bits that are not listed read as zero and are ignored on writes.
    * - ``RETRIES``
      - 31:0
      - count
-     - Commit collisions and flood failures that did not retire the
-       operation, including returns to the window
+     - Commit collisions, and failed searches that lead to a retry or a
+       return to the window. An operation retired as unroutable counts only
+       in ``UNROUTABLE``.
    * - ``UNROUTABLE``
      - 31:0
      - count
@@ -530,8 +548,10 @@ Bits that are not listed read as zero and are ignored on writes.
    * - ``ERROR_INSTR_LO``
      - 31:0
      - instruction
-     - Bits 31:0 of the last instruction retired as unroutable or rejected as
-       illegal
+     - Bits 31:0 of the most recently recorded instruction that was retired
+       as unroutable or rejected as illegal. Illegal operations are rejected
+       in window order, so the record need not follow program order. The
+       reserved bits 36:24 of the instruction read as zero.
    * - ``ERROR_INSTR_HI``
      - 31:0
      - instruction
@@ -602,8 +622,8 @@ resource. Where it says that the order is free, either outcome is correct.
        enable.
    * - Intake queue write and window read, same cycle
      - The read has priority, and ``instr_ready`` is low in that cycle.
-   * - Access to a ``core_clk`` register during a core reset or the
-       initialisation after it
+   * - Access to a ``core_clk`` register, or a ``TILE_MAP`` write, during a
+       core reset or the initialisation after it
      - Held until both have ended, then carried out.
    * - Access to a ``core_clk`` register in flight when ``core_rst_n`` falls
      - Completes either with its result from before the reset or after the
@@ -617,7 +637,7 @@ resource. Where it says that the order is free, either outcome is correct.
        initialisation has ended.
    * - ``CONTROL.enable`` cleared while operations are in flight
      - OKAY. Dispatch stops at once, and ``STATUS.idle`` rises when the
-       engines, commit and the issue buffer are empty.
+       engines, commit, the issue buffer and the release queue are empty.
    * - ``ring_clear`` while the scheduler is enabled or not idle
      - SLVERR, no change, and ``error_clear`` in the same write is not done.
    * - ``ring_clear`` during a ring clear already running
@@ -631,8 +651,8 @@ resource. Where it says that the order is free, either outcome is correct.
      - The read returns the value before or after the increment. The order is
        free, and the increment is never lost.
    * - Unroutable retirement and illegal rejection, same cycle
-     - Both bits and both counters are set. Either instruction may be kept in
-       ``ERROR_INSTR``.
+     - Cannot meet. Dispatch handles one of them in a cycle, and
+       ``ERROR_INSTR`` keeps the later one.
    * - ``ERROR_INSTR_LO`` and ``ERROR_INSTR_HI`` read while a new error arrives
      - The two reads can return halves of different instructions. Read them
        while the scheduler is idle, or check that ``UNROUTABLE`` and

@@ -341,7 +341,10 @@ the specification the same way.
   has passed that slot, or it lies beyond the horizon, the retry is computed
   as a fresh dispatch from the scoreboard.
 * An engine that waits for a tick computes its slot again from the
-  scoreboard and F after the tick, like a dispatch.
+  scoreboard and F after the tick, like a dispatch. The RTL instead continues
+  with the slot after the failed one, now within the horizon, which is
+  equivalent for safety because commit checks every slot against the present
+  state.
 * Commit grants the finished engine with the oldest operation. Copy A reads
   of engines that request in the same cycle go lowest engine index first.
   No engine starves, because an engine searches for several cycles after

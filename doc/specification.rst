@@ -8,9 +8,9 @@ instructions from the compiler front end, finds a path of free routing tiles for
 each operation in a future logical slot, reserves that path in an occupancy ring
 of 64 slots and issues the operation, with its 256-bit path mask, to the
 tile-controller fabric. The block is one flat ASAP7 design on ``core_clk``
-(800 MHz), with an AXI4-Lite configuration port on ``cfg_clk`` (400 MHz). At the
-planned four engines it contains nine SRAM macros and about 50,000 placed
-standard cells.
+(800 MHz), with an AXI4-Lite configuration port on ``cfg_clk`` (400 MHz). With
+its four engines it contains nine SRAM macros and about 50,000 placed standard
+cells.
 
 Ports, formats and registers are specified in *lss_scheduler interface*.
 
@@ -20,8 +20,8 @@ Design overview
 Data flow
 ---------
 
-An instruction passes through the units below in order. Each unit is one module
-in its own file.
+An instruction passes through the units below in order. Each module is in its
+own file.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ in its own file.
      - 128 x 7-bit earliest free slot, in flops
      - Gives each qubit's earliest free slot and takes updates from commit
    * - Patch table
-     - ``patch_table``
+     - ``patch_table``, ``patch_map``
      - Two 128 x 64 SRAM copies, patch occupancy map, release queue
      - Reads both operands' tile and orientation in one cycle and tracks which
        tiles hold a patch
@@ -82,9 +82,9 @@ macros ``fakeram_256x64``, ``fakeram7_128x64`` and ``fakeram7_64x256`` and the
 ``ICGx*`` cells. Each SRAM has a one-cycle read. On a write cycle the read data
 keeps the old word, and no logic uses read data from a write cycle.
 
-The engine count is the parameter ``ENGINES`` of ``lss_scheduler``. It is
-planned at 4 and is set to 3, 4 or 5 after the first synthesis (see `Cell count
-and ENGINES`_). Figures that depend on it are given for N = 4 until then.
+The engine count is the parameter ``ENGINES`` of ``lss_scheduler``. It was set
+to 4 from the first synthesis (see `Cell count and ENGINES`_), and figures that
+depend on it are given for N = 4.
 
 Grid and qubits
 ---------------
@@ -132,14 +132,29 @@ Slots, head and horizon
 
 The head *H* is the slot that the fabric executes now. It is a 7-bit count
 modulo 128. Slot *s* uses ring row s mod 64, and its distance from the head is
-d(s) = (s - H) mod 128. An operation is searched, committed and issued only for
-a slot with
+d(s) = (s - H) mod 128. An operation is committed and issued only for a slot
+with
 
     2 <= d(s) <= 63.
 
 The lower bound gives the fabric at least one full tick period to accept an
 operation before its slot starts. The upper bound keeps reservations off
 the head's own row, which the next tick clears.
+
+A search starts further ahead than the lower bound, because ticks pass while it
+runs. A search that outlasts a tick period reaches commit at distance 1 from a
+slot chosen at distance 2 and retries. Its retry starts at distance 2 again and
+fails the same way, so every operation retries for as long as searches outlast
+the tick period. This livelock was seen in simulation. Dispatch therefore keeps
+a lead, the number of ticks that the last resolved search saw between its start
+and its commit result, counted up to 3. A search is resolved when commit writes
+its row or sends it to retry, and only then is the lead updated. A core reset
+sets the lead to 0. The minimum start distance is
+
+    L = 2 + lead,
+
+so L lies between 2 and 5. Every new search and every retry starts at a
+distance of at least L, while commit keeps the bounds above.
 
 Each tick advances the head by one. In the same cycle the row of the old head
 is cleared in both ring copies.
@@ -164,9 +179,10 @@ Dispatch
 Dispatch reads the patch table for both operands (copy A by ``qubit_a``, copy B
 by ``qubit_b``) and the scoreboard, and rejects the operation if it is illegal
 (see `Illegal operations`_). The start slot is the later of the operands'
-scoreboard slots, compared by distance. For a move it is also no earlier than
-*F*. It is then advanced to the first slot that no other engine is searching or
-committing. Concurrent searches then see exact free maps. If no slot within the
+scoreboard slots, compared by distance, and at least L slots after the head.
+For a move it is also no earlier than *F*. It is then advanced to the first slot
+that no other engine is searching or committing. Concurrent searches then see
+exact free maps. If no slot within the
 horizon is left, the operation waits in dispatch for a tick or for an engine to
 finish. Dispatch also holds while a patch-map rebuild runs, and a move waits
 while the release queue is full.
@@ -291,8 +307,10 @@ are counted from the grant.
 The own end tiles are the operand patches' tiles (both tiles for a merge, the
 tile of ``qubit_a`` for the other opcodes).
 
-If a tick clears the head row in cycle 3, the clear takes the write port. The
-commit repeats its head comparison and writes in cycle 4.
+Copy B has a single port, which a tick clear takes for one cycle. Commit
+therefore does not grant in a cycle in which a tick clears the ring, and grants
+in the next cycle instead. If a tick clears the head row in cycle 3, the commit
+repeats its head comparison and writes in cycle 4.
 
 Only one commit is in flight. The next grant, and with it the next read of copy
 B, comes in the cycle after the write. A read in the cycle after a write to the
@@ -315,9 +333,13 @@ Retries and unroutable operations
 
 An operation retries in the next slot after a commit collision, after a flood
 failure on a row that was not empty, and after a split or measure finds its tile
-reserved. The retry slot is the next slot after the failed one that obeys the
-dispatch rules. If none is left within the horizon, the engine waits for a tick
-and evaluates again. There is no limit on the number of retries.
+reserved. The retry starts at the slot after the failed one, or at distance L
+if the head has passed the failed slot or the slot after it is closer than L,
+and then obeys the dispatch rules. If no slot is left within the horizon, the
+engine waits for a tick or for another engine to finish. The retry then
+continues with the slot after the failed one, which the tick has brought within
+the horizon, and is not dispatched afresh. There is no limit on the number of
+retries.
 
 A flood that fails on an empty row met only the tile map and the patches. The
 operation is retired as unroutable only if, in addition, no move is pending. A
@@ -337,18 +359,21 @@ Dispatch rejects an operation as illegal, and never issues it, in these cases:
 
 * opcode 5, 6 or 7,
 * a merge whose two qubits are equal,
-* a merge, inject or move whose operand entry in the patch table is not valid,
-* a move to a tile that is not routable.
+* an operation whose ``qubit_a`` entry in the patch table is not valid, or a
+  merge whose ``qubit_b`` entry is not valid,
+* a move to a tile that is not routable,
+* a move to a tile that holds a patch which is not waiting for release (marked
+  in the patch occupancy map and not the source of a release-queue entry).
 
 A rejected operation releases its qubits, sets the sticky illegal bit,
 increments the illegal counter and leaves its instruction readable, in the same
-way as an unroutable one. A split or measure on a qubit without a valid entry is
-not checked, and its path is the tile in the entry.
+way as an unroutable one.
 
-A move to a routable tile on which another patch stands fails its commit check
-and retries like any collision. It completes once that patch has moved away. If
-that patch never moves, the move retries until a core reset and holds back
-every later move. Software must not issue such a move.
+Every older move has committed before a move dispatches, so only the release
+queue can still free a marked destination. Without the last rule such a move
+would retry forever and hold back every later move. A move whose destination is
+the source of a pending release is legal. It fails its commit check and retries
+like any collision until the tick that frees the tile.
 
 Patch table and patch occupancy
 -------------------------------
@@ -378,8 +403,11 @@ are these:
 The map is kept as it is when the scheduler is disabled and enabled again. It is
 rebuilt from copy A of the patch table, by a sweep over the 128 entries that
 takes about 130 cycles, after a core reset and when the scheduler is enabled
-after software wrote the patch table. Software can therefore read the current
-patch positions from the table while the scheduler is idle, and load new ones.
+after software wrote the patch table. A rebuild drops the pending releases.
+Software can therefore read the current patch positions from the table while
+the scheduler is idle, and load new ones, and idle includes an empty release
+queue so that a rebuild cannot free a tile the fabric still holds (see
+`Enable`_).
 
 Clocks and resets
 =================
@@ -403,17 +431,20 @@ through a request and acknowledge between the two clocks.
 Enable
 ------
 
-``STATUS.running`` shows the ``core_clk`` copy of ``CONTROL.enable``. The copy
-turns on in the first cycle in which ``CONTROL.enable`` is 1, the scheduler is
-idle, and no reset, initialisation or ring clear runs. In that cycle the tile
-map is copied, and a rebuild of the patch occupancy map starts if the patch
-table was written since the last rebuild. The copy turns off as soon as
-``CONTROL.enable`` is 0. Dispatch then stops, and the operations in the engines,
-in commit and in the issue buffer finish.
+``STATUS.running`` shows the ``core_clk`` copy of ``CONTROL.enable``. The core
+follows ``CONTROL.enable`` as a level, not as an edge. The copy turns on in the
+first cycle in which ``CONTROL.enable`` is 1, the scheduler is idle, and no
+reset, initialisation or ring clear runs. In that cycle the routable tiles are
+copied from the tile map, and a rebuild of the patch occupancy map starts if
+the patch table was written since the last rebuild. The copy turns off as soon
+as ``CONTROL.enable`` is 0. Dispatch then stops, and the operations in the
+engines, in commit and in the issue buffer finish.
 
-The scheduler is idle when the copy is off and no engine, commit or
-issue-buffer entry is busy. Tile-map writes, patch-table accesses and the ring
-clear are accepted only when ``CONTROL.enable`` is 0 and the scheduler is idle.
+The scheduler is idle when the copy is off, no engine, commit or issue-buffer
+entry is busy and the release queue is empty. The release queue drains only as
+ticks pass the slots of recent moves. Tile-map writes, patch-table accesses and
+the ring clear are accepted only when ``CONTROL.enable`` is 0 and the scheduler
+is idle.
 
 Resets
 ------
@@ -462,11 +493,11 @@ Because ``CONTROL.enable`` is not reset, a scheduler that was enabled turns on
 again by itself once initialisation ends.
 
 A tick while ``core_rst_n`` is low is ignored. A tick during initialisation
-advances the head and is counted. Whether its row clear or the initialisation
-write of that row comes last is free, and the row is then either empty or fully
-occupied. Both are safe, because the slot that the row then serves starts 63
-ticks later, when the fabric has executed every operation planned before the
-reset.
+advances the head, is counted and clears the head row, as any tick does. The
+initialisation sweep may write that row as fully occupied afterwards, which
+only blocks more. A row left empty is also safe, because the slot that it then
+serves starts 63 ticks later, when the fabric has executed every operation
+planned before the reset.
 
 **cfg_rst_n alone** resets the AXI4-Lite slave and the ``cfg_clk``
 registers. The tile map returns to all zeros and ``CONTROL.enable`` to 0. While
@@ -503,9 +534,11 @@ Modes and scan
      - ``scan_en`` = 1
 
 The block has 16 scan chains. Chains 0 to 14 hold the ``core_clk`` registers and
-are balanced in length. Chain 15 holds the ``cfg_clk`` registers, because the
-approved cell list has no lockup latch and no chain can cross between the
-clocks. The chains are stitched by location after the first global placement.
+are balanced in length, 503 or 504 flops each at the first placement. Chain 15
+holds the 638 ``cfg_clk`` flops and is the longest, so it sets the shift
+length. Chains of equal length across the two clocks would need lockup latches,
+which the approved cell list does not have. The chains are stitched by location
+after the first global placement.
 In the RTL ``scan_in[15:0]`` and ``scan_out[15:0]`` are ports, and each
 ``scan_out`` bit is tied low until stitching drives it.
 
@@ -537,10 +570,10 @@ operations per tick period, 2 at N = 4 and 2.5 at N = 5. With at most two
 qubits per operation, that is at most five qubit uses per tick period, and a
 qubit is used on average once in about 13 tick periods. Its scoreboard entry
 has fallen back to H + 2 before it is used again, so operations start within a
-few slots of the head. Concurrent searches take different slots, and each row
-has room for several disjoint 20-tile paths among the 192 tiles that the
-patches leave. The reservations stay
-within about N + 2 slots of the head, far inside the horizon of 63.
+few slots of the minimum start distance L. Concurrent searches take different
+slots, and each row has room for several disjoint 20-tile paths among the 192
+tiles that the patches leave. The reservations therefore stay far inside the
+horizon of 63.
 
 Throughput budget
 -----------------
@@ -586,10 +619,14 @@ Commit latency
 
 The requirement allows at most 5 core cycles from a finished search to the
 written row, without contention. Commit grants in cycle 0 and writes in cycle 3,
-so the row is written 4 cycles after the search finishes. A tick that clears the
-head row in cycle 3 moves the write to cycle 4, which gives 5 cycles. Only
-contention for commit itself (another engine finishing first, or a full issue
-buffer) delays the grant.
+so the row is written 4 cycles after the search finishes. A tick clear takes
+copy B for one cycle. In the cycle in which commit would grant, it moves the
+grant one cycle later, and in cycle 3 it moves the write to cycle 4. Either
+case gives 5 cycles. Tick pulses are at least 8 cycles apart (see
+*lss_scheduler interface*, section Tick), so at most one tick clear falls
+within a commit and the latency never exceeds 5 cycles. Only contention for
+commit itself (another engine finishing first, or a full issue buffer) delays
+the grant further.
 
 Floorplan
 =========
@@ -610,17 +647,19 @@ patch table) and one ``fakeram_256x64`` (16.72 x 42.0 µm, the intake queue):
 
     macro area = 6 x 1,556.1 + 2 x 361.2 + 702.2 = 10,761 µm²
 
-The planned estimate of about 7,500 µm² of standard cells gives a core area of
-32,609 µm², or about 221 x 147 µm. The final figure is fixed at RTL freeze from
-the cell area of the first scan-inserted netlist, and the outline then joins
-the specification's limits.
+The netlist of the first synthesis gives a core of 213.84 x 142.56 µm
+(30,485 µm²), and the die is the same rectangle. The outline follows the
+netlist until RTL freeze, when it becomes fixed and joins the specification's
+limits.
 
 Placement
 ---------
 
-The plan below is drawn for the 221 x 147 µm estimate and N = 4, with x
-measured from the west edge of the core. Each 64 x 256 macro is 46.8 µm tall.
-The north and south rows take 93.6 µm and leave a middle band of about 54 µm.
+The plan below was drawn for an earlier estimate of 221 x 147 µm and N = 4,
+with x measured from the west edge of the core. The columns keep their widths
+from the west at the derived outline, and only the commit datapath narrows.
+Each 64 x 256 macro is 46.8 µm tall.
+The north and south rows take 93.6 µm and leave a middle band of about 49 µm.
 
 .. list-table::
    :header-rows: 1
@@ -707,8 +746,8 @@ Pins
      - Clocks, resets, ``tick``, 106 AXI4-Lite pins, ``scan_en``,
        ``scan_in[15:0]``, ``scan_out[15:0]``
 
-The east edge is the densest, at one pin per 0.46 µm of a 147 µm edge, which
-the M4 and M6 tracks take easily. The pin order is given in *lss_scheduler
+The east edge is the densest, at about one pin per 0.44 µm of edge, which the
+M4 and M6 tracks take easily. The pin order is given in *lss_scheduler
 interface*, section Pin order.
 
 Timing budget
@@ -740,7 +779,8 @@ period.
 Ports
 -----
 
-Each port has its register next to its pin. Budgets are external delays,
+Each port has its register next to its pin, with the exceptions given in
+*lss_scheduler interface*, section Ports. Budgets are external delays,
 counted from the mean arrival of the clock at the registers of the block. The
 insertion delay of the clock tree is not charged to the port. The internal share is
 what is left of the period after the external delay and 40 ps of uncertainty.
@@ -805,54 +845,68 @@ to it and belongs to the chip budget.
 Cell count and ENGINES
 ======================
 
-``ENGINES`` is set, from the first synthesis, to the value between 3 and 5 whose
-placed instance count comes nearest 50,000. The placed count is derived step by
-step from the synthesized netlist:
-
-* scan replaces flops one for one and adds no cells,
-* the clock tree adds about one buffer for 18 flops,
-* SRAM hold adds 1,800 to 3,600 buffers (see `Register to register`_), with
-  one more 64 x 256 macro per engine,
-* repair adds 5 to 10%.
+``ENGINES`` is set to the value between 3 and 5 whose placed instance count
+comes nearest 50,000. The first synthesis and placement at N = 4, recorded in
+the run record *First synthesis and placement at ENGINES = 4* in the runs
+folder, set it to 4. The placed count is derived from the synthesized netlist
+in the steps below. Scan replaces flops one for one and adds no cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 60 40
 
-   * - Quantity
-     - N = 3
+   * - Step
      - N = 4
-     - N = 5
-   * - Synthesized cells
-     - from the first synthesis
-     - from the first synthesis
-     - from the first synthesis
-   * - Flops
-     - from the first synthesis
-     - from the first synthesis
-     - from the first synthesis
-   * - Clock-tree buffers
-     - from the first synthesis
-     - from the first synthesis
-     - from the first synthesis
-   * - SRAM hold buffers
-     - from the first synthesis
-     - from the first synthesis
-     - from the first synthesis
-   * - Repair
-     - from the first synthesis
-     - from the first synthesis
-     - from the first synthesis
-   * - Placed instances
-     - from the first synthesis
-     - from the first synthesis
-     - from the first synthesis
+   * - Synthesized cells, with the 9 macros
+     - 41,781
+   * - Registers
+     - 8,194
+   * - Standard cells after placement, without taps, after the scan swap,
+       port buffers and repair
+     - 46,760
+   * - Clock-tree buffers, one for about 18 flops (estimate)
+     - about 460
+   * - SRAM hold buffers (estimate, see `Register to register`_)
+     - 1,800 to 3,600
+   * - Placed standard cells
+     - about 49,000 to 51,000
 
-The plan's estimate at N = 4 is about 32,000 synthesized cells (4,500 for each
-engine, 3,500 for the window, 3,000 for the scoreboard, 3,000 for commit and
-the ring control, 2,200 for configuration and counters, 2,300 for intake, patch
-table, dispatch and issue). The steps above put that between about 36,000 and
-45,000 placed instances, and each further engine adds about 5,000.
+One more engine adds about 5,200 synthesized cells and one more 64 x 256 macro,
+which puts N = 5 near 56,000 and N = 3 near 44,000 to 46,000. N = 4 is
+therefore the value nearest 50,000. N = 3 and N = 5 were not synthesized.
+
+The synthesized cells of each unit come from a run that keeps the units apart.
+That run is about 2,400 cells larger than the flat one, because synthesis does
+not optimise across the kept boundaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Unit
+     - Synthesized cells
+   * - ``wavefront_engine``, each
+     - 5,121 to 5,212
+   * - ``window``
+     - 5,231
+   * - ``config_regs``
+     - 4,093
+   * - ``scoreboard``
+     - 3,791
+   * - ``commit_unit``
+     - 3,221
+   * - ``dispatch``
+     - 2,622
+   * - ``patch_map``
+     - 2,263
+   * - ``issue_port``
+     - 1,984
+   * - ``occupancy_ring``
+     - 935
+   * - ``intake``
+     - 409
+   * - ``patch_table``
+     - 46
 
 Approved cells
 ==============

@@ -98,6 +98,10 @@ Port checks that run in every test:
   a read response only after its address.
 * ``tick`` is never high in two consecutive cycles (a stimulus check).
 
+The commit latency is not visible at the ports. An assertion in the commit unit
+checks it during every testbench run against the bound given in
+*lss_scheduler specification*, section Commit latency.
+
 A watchdog ends a run after 600,000 ``core_clk`` cycles. A run prints
 ``BENCH PASS`` as its last line only if every check passed, and otherwise
 ``BENCH FAIL`` followed by ``$error``.
@@ -238,8 +242,9 @@ Runs
      -
 
 The findings of the protocol models are covered as follows. Finding 1 is
-tested as the specification settles it (the move retries and holds back
-later moves until a core reset) and not as the rule the models proposed.
+tested against an earlier rule, in which the move retries and holds back
+later moves until a core reset, and not as *lss_scheduler specification*,
+section Illegal operations, now settles it.
 Finding 2 is covered by the tick sweep and the horizon-slot merge after it,
 finding 3 by the tick bursts and the stimulus check, and finding 4 by the
 transfer counts with ``issue_ready`` high and toggling.

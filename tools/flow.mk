@@ -28,3 +28,12 @@ tool-versions:
 	@laypnr -version
 	@poppy --version
 	@eqcheck --version
+
+# Gate-level simulation from unknown state, with the cells' timing off
+SIM_TOOL := poppy
+SIM_SEED ?= 1
+SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --seed $(SIM_SEED)
+SCAN_SHIFT_RECIPE = $(SIM_RUN) -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f --top scan_shift_tb \
+	2>&1 | tee $(SCAN_DIR)/scan_shift.log
+XCHECK_RECIPE = $(SIM_RUN) -f $(XCHECK_DIR)/files.f --top xcheck_tb $(XCHECK_PLUSARGS) \
+	2>&1 | tee $(XCHECK_DIR)/xcheck.log

@@ -181,3 +181,47 @@ ci-early: early
 
 clean:
 	rm -rf $(DESIGN_DIR) $(LIB_OUT) $(TEST_DIR) $(STAMP_DIR)
+
+# Gate-level simulation of the final netlist, or of the NETLIST given on the command line
+GATE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(DESIGN_DIR)/6_final.v)
+CELL_MODELS = $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v
+MACRO_MODELS := $(MACROS:%=tb/macros/%.v)
+SCAN_DIR = $(BUILD)/scan/$(basename $(notdir $(GATE_NETLIST)))
+XCHECK_DIR = $(BUILD)/xcheck/$(basename $(notdir $(GATE_NETLIST)))
+XCHECK_PLUSARGS ?=
+
+# gate_files TARGET,DIR,TESTBENCH: list the netlist, its cell models and the testbench in DIR/files.f
+define gate_files
+	@test -f $(GATE_NETLIST) || { echo "$(1): error: no netlist $(GATE_NETLIST)"; exit 1; }
+	@mkdir -p $(2)
+	@echo "$(1): $(GATE_NETLIST)"
+	@python3 scripts/vt_models.py $(GATE_NETLIST) $(2)/vt_models.v --models $(CELL_MODELS) $(MACRO_MODELS)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(2)/vt_models.v $(GATE_NETLIST) $(3) > $(2)/files.f
+endef
+
+.PHONY: scan-shift xcheck test-scan-shift test-xcheck
+
+scan-shift:
+	$(call gate_files,scan-shift,$(SCAN_DIR),tb/scan/scan_shift_tb.sv)
+	@python3 scripts/scan_chains.py $(GATE_NETLIST) --plusargs $(SCAN_DIR)/chains.f | tee $(SCAN_DIR)/chains.txt
+	@$(SCAN_SHIFT_RECIPE)
+	@grep -q "all 16 chains passed" $(SCAN_DIR)/scan_shift.log
+
+xcheck:
+	$(call gate_files,xcheck,$(XCHECK_DIR),tb/xcheck/xcheck_tb.sv)
+	@$(XCHECK_RECIPE)
+	@grep -q "no output unknown" $(XCHECK_DIR)/xcheck.log
+
+# Both simulations on broken copies of the same netlist
+test-scan-shift:
+	@python3 tests/cases/scan/break_chains.py $(GATE_NETLIST) $(TEST_DIR)/scan/swapped.v --mode swap
+	$(call expect_failure,scan_shift_swapped,follows scan_in\[15\],\
+		$(MAKE) --no-print-directory scan-shift NETLIST=$(TEST_DIR)/scan/swapped.v)
+	@python3 tests/cases/scan/break_chains.py $(GATE_NETLIST) $(TEST_DIR)/scan/tied.v --mode tie
+	$(call expect_failure,scan_shift_tied,no consistent length and polarity,\
+		$(MAKE) --no-print-directory scan-shift NETLIST=$(TEST_DIR)/scan/tied.v)
+
+test-xcheck:
+	@python3 tests/cases/xcheck/remove_reset.py $(GATE_NETLIST) $(TEST_DIR)/xcheck/no_reset.v
+	$(call expect_failure,xcheck_no_reset,first unknown on s_axi_rdata,\
+		$(MAKE) --no-print-directory xcheck NETLIST=$(TEST_DIR)/xcheck/no_reset.v)

@@ -167,8 +167,8 @@ module commit_unit #(
     end
 
     // Exclude the operation's own patches
-    // A move's destination stays in the check, so a move onto a marked
-    // tile fails as a collision does.
+    // A move's destination stays in the check, so a move onto a tile that
+    // still waits for its release fails as a collision does.
     wire [15:0]  source_row = (16'b1 << view_source[7:4]) & {16{view_opcode != OP_INJECT}};
     wire [15:0]  source_column = 16'b1 << view_source[3:0];
     wire [15:0]  target_row = (16'b1 << view_target[7:4]) & {16{view_opcode != OP_MOVE}};
@@ -260,5 +260,23 @@ module commit_unit #(
     end
 
     assign idle = state == IDLE;
+
+    // Check the commit latency
+    // The count starts in a cycle in which an engine shows a found path, no
+    // older engine does, commit is idle, the issue buffer has room and no
+    // tick arrives (cycle 0). It ends in the cycle whose edge writes the row
+    // or sends the engine to retry, which is cycle 3, or cycle 4 after a
+    // tick clear, so the row is written within 5 cycles. The check looks
+    // back from cycle 4 and skips starts that a reset cut short. It is one
+    // check over all engines, because the simulator mixes up the history of
+    // a past value taken inside a generate loop.
+    wire [ENGINES-1:0] latency_start = oldest & {ENGINES{(state == IDLE) & issue_space & ~tick}};
+    wire [ENGINES-1:0] latency_end = view_select & {ENGINES{result_valid}};
+
+    commit_latency: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        ($past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n))
+        |-> ~|($past(latency_start, 4) & ~(latency_end | $past(latency_end) | $past(latency_end, 2) | $past(latency_end, 3)))
+    ) else $error("commit took more than 5 cycles for engines %b", $past(latency_start, 4));
 
 endmodule

@@ -11,7 +11,9 @@ module config_regs #(
     input              scan_en,
     input              s_axi_awvalid,
     output reg         s_axi_awready,
+    /* verilator lint_off UNUSEDSIGNAL */
     input      [11:0]  s_axi_awaddr,
+    /* verilator lint_on UNUSEDSIGNAL */
     input              s_axi_wvalid,
     output reg         s_axi_wready,
     input      [31:0]  s_axi_wdata,
@@ -21,7 +23,9 @@ module config_regs #(
     output reg [1:0]   s_axi_bresp,
     input              s_axi_arvalid,
     output reg         s_axi_arready,
+    /* verilator lint_off UNUSEDSIGNAL */
     input      [11:0]  s_axi_araddr,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg         s_axi_rvalid,
     input              s_axi_rready,
     output reg [31:0]  s_axi_rdata,
@@ -29,6 +33,7 @@ module config_regs #(
     input              units_idle,
     input              sweep_busy,
     input              rebuild_busy,
+    input              release_pending,
     input      [6:0]   head,
     input      [4:0]   window_occupancy,
     input              accepted_event,
@@ -75,35 +80,53 @@ module config_regs #(
     // AXI side on cfg_clk
 
     reg          aw_full;
-    reg  [11:0]  aw_addr;
+    reg  [11:2]  aw_addr;
     reg          w_full;
     reg  [31:0]  w_data;
     reg  [3:0]   w_strb;
     reg          ar_full;
-    reg  [11:0]  ar_addr;
+    reg  [11:2]  ar_addr;
 
     wire         aw_take = s_axi_awvalid & s_axi_awready;
     wire         w_take = s_axi_wvalid & s_axi_wready;
     wire         ar_take = s_axi_arvalid & s_axi_arready;
 
     // Decode the write address
-    wire         w_aligned = aw_addr[1:0] == 2'b00;
     wire [9:0]   w_word = aw_addr[11:2];
-    wire         w_control = w_aligned & (w_word == 10'd1);
-    wire         w_command = w_aligned & (w_word == 10'd2);
-    wire         w_tile = w_aligned & (aw_addr[11:6] == 6'b000100);
-    wire         w_patch = w_aligned & (aw_addr[11:9] == 3'b010);
+    wire         w_control = w_word == 10'd1;
+    wire         w_command = w_word == 10'd2;
+    wire         w_tile = aw_addr[11:6] == 6'b000100;
+    wire         w_patch = aw_addr[11:9] == 3'b010;
 
     // Decode the read address
-    wire         r_aligned = ar_addr[1:0] == 2'b00;
     wire [9:0]   r_word = ar_addr[11:2];
-    wire         r_capability = r_aligned & (r_word == 10'd0);
-    wire         r_control = r_aligned & (r_word == 10'd1);
-    wire         r_command = r_aligned & (r_word == 10'd2);
-    wire         r_counter = r_aligned & (r_word >= 10'd3) & (r_word <= 10'd10);
-    wire         r_error = r_aligned & ((r_word == 10'd12) | (r_word == 10'd13));
-    wire         r_tile = r_aligned & (ar_addr[11:6] == 6'b000100);
-    wire         r_patch = r_aligned & (ar_addr[11:9] == 3'b010);
+    wire         r_capability = r_word == 10'd0;
+    wire         r_control = r_word == 10'd1;
+    wire         r_command = r_word == 10'd2;
+    wire         r_counter = (r_word >= 10'd3) & (r_word <= 10'd10);
+    wire         r_error = (r_word == 10'd12) | (r_word == 10'd13);
+    wire         r_tile = ar_addr[11:6] == 6'b000100;
+    wire         r_patch = ar_addr[11:9] == 3'b010;
+
+    // Find offered addresses that a core reset holds
+    // These are the core_clk registers and the tile-map writes. Their
+    // readies stay low through the reset and the initialisation after it,
+    // so during that time a ready rises only once the address is seen.
+    wire         core_hold = ~core_rst_n | init_phase;
+    wire [9:0]   aw_offered = s_axi_awaddr[11:2];
+    wire [9:0]   ar_offered = s_axi_araddr[11:2];
+    wire         aw_core = ((aw_offered >= 10'd2) & (aw_offered <= 10'd10))
+                         | (aw_offered == 10'd12)
+                         | (aw_offered == 10'd13)
+                         | (s_axi_awaddr[11:6] == 6'b000100)
+                         | (s_axi_awaddr[11:9] == 3'b010);
+    wire         ar_core = ((ar_offered >= 10'd2) & (ar_offered <= 10'd10))
+                         | (ar_offered == 10'd12)
+                         | (ar_offered == 10'd13)
+                         | (s_axi_araddr[11:9] == 3'b010);
+    wire         aw_open = ~core_hold | (s_axi_awvalid & ~aw_core);
+    wire         w_open = ~core_hold | aw_full | (s_axi_awvalid & ~aw_core);
+    wire         ar_open = ~core_hold | (s_axi_arvalid & ~ar_core);
 
     // Gate the table and ring writes
     // Software may change the tile map, the patch table or the ring only
@@ -149,22 +172,22 @@ module config_regs #(
             s_axi_wready <= 1'b0;
             s_axi_arready <= 1'b0;
         end else begin
-            s_axi_awready <= ~aw_next;
-            s_axi_wready <= ~w_next;
-            s_axi_arready <= ~ar_next;
+            s_axi_awready <= ~aw_next & aw_open;
+            s_axi_wready <= ~w_next & w_open;
+            s_axi_arready <= ~ar_next & ar_open;
         end
     end
 
     always @(posedge cfg_clk) begin
         if (aw_take) begin
-            aw_addr <= s_axi_awaddr;
+            aw_addr <= s_axi_awaddr[11:2];
         end
         if (w_take) begin
             w_data <= s_axi_wdata;
             w_strb <= s_axi_wstrb;
         end
         if (ar_take) begin
-            ar_addr <= s_axi_araddr;
+            ar_addr <= s_axi_araddr[11:2];
         end
     end
 
@@ -401,13 +424,16 @@ module config_regs #(
         end
     end
 
+    // Report idle only once the release queue has drained
+    // A patch-table write leads to a rebuild, which empties the queue, so
+    // the table stays closed while a moved patch still holds its old tile.
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             init_phase <= 1'b1;
             core_idle <= 1'b1;
         end else begin
             init_phase <= init_phase & (sweep_busy | rebuild_busy);
-            core_idle <= ~enable & units_idle;
+            core_idle <= ~enable & units_idle & ~release_pending;
         end
     end
 

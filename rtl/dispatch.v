@@ -33,6 +33,7 @@ module dispatch #(
     input      [255:0]               routable,
     input                            release_full,
     input                            release_pending,
+    input                            destination_held,
     output reg [ENGINES-1:0]         start,
     output reg [7:0]                 start_source,
     output reg [7:0]                 start_target,
@@ -182,11 +183,16 @@ module dispatch #(
         end
     end
 
+    // Reject a move onto a patch that stays
+    // Every older move has committed by now, so only the release queue can
+    // still free a marked destination. Without it the move would retry for
+    // ever and hold back every later move.
     wire         illegal = (sel_opcode > OP_INJECT)
                          | (is_merge & (sel_qubit_a == sel_qubit_b))
                          | ~patch_entry_a[9]
                          | (is_merge & ~patch_entry_b[9])
-                         | (is_move & ~destination_routable);
+                         | (is_move & ~destination_routable)
+                         | (is_move & destination_held);
 
     reg  [7:0]   new_source;
     reg  [7:0]   new_target;

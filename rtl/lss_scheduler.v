@@ -199,6 +199,7 @@ module lss_scheduler #(
     wire [7:0]     release_tile;
     wire           release_full;
     wire           release_pending;
+    wire           destination_held;
     wire [255:0]   patch_map;
 
     patch_map occupancy (
@@ -218,6 +219,8 @@ module lss_scheduler #(
         .release_tile    (release_tile),
         .release_full    (release_full),
         .release_pending (release_pending),
+        .check_tile      (sel_tile),
+        .check_held      (destination_held),
         .map             (patch_map)
     );
 
@@ -291,6 +294,7 @@ module lss_scheduler #(
         .routable           (routable),
         .release_full       (release_full),
         .release_pending    (release_pending),
+        .destination_held   (destination_held),
         .start              (start),
         .start_source       (start_source),
         .start_target       (start_target),
@@ -528,6 +532,7 @@ module lss_scheduler #(
         .units_idle       (units_idle),
         .sweep_busy       (sweep_busy),
         .rebuild_busy     (rebuild_busy),
+        .release_pending  (release_pending),
         .head             (head),
         .window_occupancy (window_occupancy),
         .accepted_event   (accepted_event),

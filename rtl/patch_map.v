@@ -17,6 +17,8 @@ module patch_map (
     input      [7:0]   release_tile,
     output             release_full,
     output             release_pending,
+    input      [7:0]   check_tile,
+    output             check_held,
     output reg [255:0] map
 );
 
@@ -113,5 +115,30 @@ module patch_map (
 
     assign release_full = queue_count[3];
     assign release_pending = queue_count != 4'd0;
+
+    // Look up the checked tile by row, then by column
+    wire [15:0]  check_column = 16'b1 << check_tile[3:0];
+    wire [15:0]  check_row = 16'b1 << check_tile[7:4];
+    reg          check_marked;
+    always @(*) begin
+        check_marked = 1'b0;
+        for (i = 0; i < 16; i = i + 1) begin
+            check_marked = check_marked | (check_row[i] & |(map[16 * i +: 16] & check_column));
+        end
+    end
+
+    // Match it against the queued sources
+    reg  [2:0]   check_offset;
+    reg          check_queued;
+    always @(*) begin
+        check_queued = 1'b0;
+        for (i = 0; i < 8; i = i + 1) begin
+            check_offset = i[2:0] - queue_head;
+            check_queued = check_queued | (({1'b0, check_offset} < queue_count) & (queue[i][7:0] == check_tile));
+        end
+    end
+
+    // Report a patch that no queued release will remove
+    assign check_held = check_marked & ~check_queued;
 
 endmodule

@@ -37,3 +37,16 @@ SCAN_SHIFT_RECIPE = $(SIM_RUN) -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f --
 	2>&1 | tee $(SCAN_DIR)/scan_shift.log
 XCHECK_RECIPE = $(SIM_RUN) -f $(XCHECK_DIR)/files.f --top xcheck_tb $(XCHECK_PLUSARGS) \
 	2>&1 | tee $(XCHECK_DIR)/xcheck.log
+
+# Clock tree with its report, routing, routed repair and finishing
+CLOCK_REPORT_RECIPE = CLOCK_REPORT_DEF=$(DESIGN_DIR)/4_cts.def openroad -no_init -no_splash -exit -threads $(THREADS) \
+	scripts/clock_report.tcl 2>&1 | tee $(DESIGN_DIR)/4_cts_clocks.log
+CTS_RECIPE = CTS_HOOK=tools/hooks/cts.tcl $(PNR_RUN) -log $(DESIGN_DIR)/4_cts.log flow/4_cts.tcl && $(CLOCK_REPORT_RECIPE)
+ROUTE_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/5_route.log flow/5_route.tcl
+ECO_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/7_eco.log flow/7_eco.tcl
+FINISH_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/6_finish.log flow/6_finish.tcl
+
+# GDS merge in KLayout, with the macros left empty because the kit ships no layout for them
+GDS_RECIPE = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt \
+	$(addprefix --lef ,$(SYNTH_LEF_FILES)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty "fakeram*" \
+	--out $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/6_final.def 2>&1 | tee $(DESIGN_DIR)/6_final_gds.log

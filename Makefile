@@ -27,7 +27,7 @@ SYNTH_LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 
 # Project files
 RTL_FILES := $(sort $(wildcard rtl/*.v))
-FLOW_SETTINGS := $(filter-out flow/[0-9]_%,$(wildcard flow/*.tcl))
+FLOW_SETTINGS := $(filter-out $(wildcard flow/[0-9]_*.tcl),$(wildcard flow/*.tcl))
 
 # Build folders and the names that the layout stages read
 BUILD := build
@@ -225,3 +225,44 @@ test-xcheck:
 	@python3 tests/cases/xcheck/remove_reset.py $(GATE_NETLIST) $(TEST_DIR)/xcheck/no_reset.v
 	$(call expect_failure,xcheck_no_reset,first unknown on s_axi_rdata,\
 		$(MAKE) --no-print-directory xcheck NETLIST=$(TEST_DIR)/xcheck/no_reset.v)
+
+# Clock tree, routing, routed repair and finishing
+# Finishing reads the repaired database, so fill and the GDS come last.
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+.PHONY: cts route eco finish gds
+
+cts: place
+	@$(STAGE) cts "flow/4_cts.tcl tools/hooks/cts.tcl scripts/clock_report.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/3_place.odb $(SDC) $(APPROVED)" \
+		"$(DESIGN_DIR)/4_cts.odb $(DESIGN_DIR)/4_cts.def" '$(CTS_RECIPE)'
+
+route: cts
+	@$(STAGE) route "flow/5_route.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/4_cts.odb $(SDC) $(APPROVED)" \
+		"$(DESIGN_DIR)/5_route.odb $(DESIGN_DIR)/5_route.def" '$(ROUTE_RECIPE)'
+
+eco: route
+	@$(STAGE) eco "flow/7_eco.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_route.odb $(SDC) $(APPROVED)" \
+		"$(DESIGN_DIR)/7_eco.odb $(DESIGN_DIR)/7_eco.def" '$(ECO_RECIPE)'
+
+finish: eco
+	@$(STAGE) finish "flow/6_finish.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/7_eco.odb $(SDC) $(APPROVED)" \
+		"$(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v $(DESIGN_DIR)/6_final.sdc" \
+		'$(FINISH_RECIPE)'
+
+gds: finish
+	@$(STAGE) gds "scripts/merge_gds.py $(DESIGN_DIR)/6_final.def $(SYNTH_LEF_FILES) $(GDS_FILES)" \
+		"$(DESIGN_DIR)/6_final.gds" '$(GDS_RECIPE)'
+
+# Bump feed points for the static drop, from the power grid stage
+bump-sources: floorplan
+	python3 scripts/bump_sources.py $(DESIGN_DIR)/bumps.txt --out signoff/$(DESIGN).bumps.toml
+
+# Clock insertion and skew on the routed design
+clock-report: finish
+	CLOCK_REPORT_DEF=$(DESIGN_DIR)/6_final.def openroad -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/clock_report.tcl 2>&1 | tee $(DESIGN_DIR)/6_final_clocks.log
+
+# The whole sign-off from a clean build: the command, then the project's own checks
+signoff:
+	scripts/signoff.sh
+
+.PHONY: bump-sources clock-report signoff

@@ -137,13 +137,16 @@ row mirrored about the core's centre line.
      - MX
      - west
 
-The origins are snapped so that the SRAM pins lie on M4 tracks, which leaves a
-macro up to 0.05 µm off the core edge. Each macro stands flush with the core
-edge or at least 14 µm from it, because shorter rows get no taps. Rows are cut
-1 µm around every macro. In front of each pin edge a 5 µm soft placement
-blockage keeps the logic out during global placement, so that hold buffers can
-be placed there after the clock tree. Taps (``TAPCELL_ASAP7_75t_R``) stand
-every 25 µm in each row and at both row ends.
+The two patch-table copies stand 0.144 µm apart, because a pin 48 nm from the
+obstruction of the SRAM above it breaks the 72 nm spacing that M4 needs next to
+wide metal once the pin is wired. The origins are snapped so that the SRAM
+pins lie on M4 tracks, which leaves a macro up to 0.05 µm off the core edge.
+Each macro stands flush with the core edge or at least 14 µm from it, because
+shorter rows get no taps. Rows are cut 1 µm around every macro. In front of
+each pin edge a 5 µm soft placement blockage keeps the logic out during
+global placement, so that hold buffers can be placed there after the clock
+tree. Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 µm in each row and at both
+row ends.
 
 Pins
 ====

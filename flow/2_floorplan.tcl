@@ -100,7 +100,7 @@ foreach {role master_name pattern index row position pins} $macro_plan {
     }
     stack_west {
       set x 0.0
-      set stack [dict get $column_x $row,stack]
+      set stack [expr {[dict get $column_x $row,stack] + $macro_stack_gap}]
     }
     strip_west {
       set x [expr {[dict get $column_x $row,west_end] + $intake_logic_width}]

@@ -70,7 +70,9 @@ foreach {clock_name chain_range} $scan_chain_clocks {
 }
 
 # Stitch chains from scan_in to scan_out
-set buffer_master [$db findMaster $scan_buffer_master]
+# Each chain leaves through an AND with scan_en, so scan_out stays low in functional mode as the RTL ties it.
+set gate_master [$db findMaster $scan_out_gate_master]
+set scan_enable [[$block findBTerm scan_en] getNet]
 foreach chain [lsort -integer [dict keys $chain_order]] {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst [dict get $chain_order $chain] {
@@ -87,11 +89,12 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
   $port disconnect
   set port_net [odb::dbNet_create $block "scan_chain_out_$chain"]
   $port connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_chain_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $port_net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
+  set gate [odb::dbInst_create $block $gate_master "scan_chain_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $port_net
+  $gate setLocation {*}[$inst getLocation]
+  $gate setPlacementStatus PLACED
   puts "place: chain $chain holds [llength [dict get $chain_order $chain]] flops"
 }
 

@@ -30,6 +30,9 @@ set intake_logic_width 14.0
 set engine_strip_width 64.0
 set macro_edge_min 14.0
 set macro_halo 1.0
+# Stacked SRAMs stand apart, because a pin 48 nm from the next macro's obstruction breaks the
+# 72 nm wide-metal spacing on M4 once it is wired.
+set macro_stack_gap 0.144
 set pin_channel_width 5.0
 
 # Pins
@@ -67,17 +70,40 @@ set bump_pitch 40.0
 # Scan
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set scan_tie_master TIELOx1_ASAP7_75t_R
-set scan_buffer_master BUFx2_ASAP7_75t_R
+set scan_out_gate_master AND2x2_ASAP7_75t_R
 set scan_chains 16
 set scan_chain_clocks {core_clk {0 14} cfg_clk {15 15}}
 
 # Placement
 set place_density 0.60
 
+# Clock tree
+# Times are in ps, the Liberty unit.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+# The report holds each clock's registers within 50 ps of each other, 4% of the core_clk period,
+# midway between early and late arrival with the 5% derates.
+set clock_skew_limit 50
+set clock_balance_limit 30
+set clock_balance_step_limit 8
+set hold_margin 15
+
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_only_layers {M8 M9}
+
+# Global-route capacity held back on each layer
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_time_limit 3600
+
+# Finishing
+# Each flavour needs its own fillers, because a filler must carry the implant of the cells beside it.
+set fill_cells {}
+foreach flavor {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # Apply a test override, if one is given
 if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)] && $::env(FLOW_SETTINGS_OVERRIDE) ne ""} {

@@ -1,4 +1,4 @@
-include = "signoff/lss_scheduler.limits.toml"
+include = ["signoff/lss_scheduler.limits.toml", "signoff/lss_scheduler.bumps.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,241 @@
+# Clock tree
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design_dir $::env(DESIGN_DIR)
+read_db $design_dir/3_place.odb
+source $flow_dir/platform.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/guards.tcl
+set_platform_limits
+set_thread_count $::env(THREADS)
+read_sdc $::env(SDC)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start_time [clock seconds]
+
+# Take the SRAM clock pins off the clock nets
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers,
+# which costs hold buffers on every SRAM input. They are hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    set ports [[$pin getNet] getBTerms]
+    if {[llength $ports] != 1} {
+      error "cts: [$inst getName] is not clocked straight from a clock port"
+    }
+    lappend sram_clock_pins $pin [[lindex $ports 0] getName]
+    $pin disconnect
+  }
+}
+puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the clock nets"
+
+# Take the tool's own tree options from its hook
+set clock_tree_options {}
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
+
+# Build the register trees
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_clustering_buffer $clock_buffer \
+  -apply_ndr none {*}$clock_tree_options
+puts "cts: trees built after [expr {[clock seconds] - $start_time}] s"
+
+# List a clock network's nets from its port, each with its polarity
+# The walk passes buffers and inverters, and clock gates only when asked to.
+proc clock_network_nets {port through_gates} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set pending [list [list [[$block findBTerm $port] getNet] 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $inverted
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(INV|CKINV)} $master_name]} {
+        set next [expr {!$inverted}]
+      } elseif {[regexp {^BUF} $master_name] || ($through_gates && [regexp {^ICG} $master_name])} {
+        set next $inverted
+      } else {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Give each SRAM a leaf buffer of its own beside its clock pin
+# The new buffer copies the nearest ungated, upright leaf buffer and shares its input, so the SRAM is
+# clocked with the registers around it and is never gated. A long wire hung on a shared leaf net
+# instead delays every register on it.
+foreach {pin clock_port} $sram_clock_pins {
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 0
+  dict for {net_name inverted} [clock_network_nets $clock_port 0] {
+    set net [$block findNet $net_name]
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {![regexp {^(BUF|INV|CKINV|ICG)} $master_name] && ![[[$iterm getInst] getMaster] isBlock]} {
+        incr registers
+      }
+    }
+    if {$inverted || $registers == 0 || $driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set inst [$pin getInst]
+  if {$nearest eq ""} {
+    error "cts: no ungated $clock_port leaf buffer for [$inst getName]"
+  }
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      $pin connect [$iterm getNet]
+    }
+  }
+  set macro_box [$inst getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {double([$macro_box xMax]) / $dbu + 1.0}]
+  } else {
+    set buffer_x [expr {double([$macro_box xMin]) / $dbu - 1.5}]
+  }
+  insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins "[$inst getName]/clk"] \
+    -location [list $buffer_x [expr {double($pin_y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
+  puts [format "cts: %s gets a copy of leaf buffer %s, %.1f um away" [$inst getName] \
+    [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+}
+
+# Read the constraints again so that the port budgets follow the tree
+set ::clock_tree_built 1
+tee -variable sdc_messages [list read_sdc $::env(SDC)]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the mean register arrival of both clocks at each corner and return the largest gap
+proc clock_arrival_gap {stage} {
+  set largest 0.0
+  foreach corner {slow fast} {
+    set core_mean [mean_clock_arrival core_clk $corner]
+    set cfg_mean [mean_clock_arrival cfg_clk $corner]
+    set gap [expr {$cfg_mean - $core_mean}]
+    puts [format "cts: %s, %s corner: core_clk mean %.1f ps, cfg_clk mean %.1f ps, gap %+.1f ps" \
+      $stage $corner $core_mean $cfg_mean $gap]
+    if {abs($gap) > abs($largest)} {
+      set largest $gap
+    }
+  }
+  return $largest
+}
+
+# Balance the two trees at their roots
+# The cfg_clk tree is far smaller than the core_clk tree, so its root is delayed by buffers
+# until the mean arrivals agree within half the limit at both corners.
+set gap [clock_arrival_gap "tree"]
+set steps 0
+while {abs($gap) > $clock_balance_limit / 2.0 && $steps < $clock_balance_step_limit} {
+  if {$gap < 0} {
+    set early_clock cfg_clk
+  } else {
+    set early_clock core_clk
+  }
+  set root_net [[$block findBTerm $early_clock] getNet]
+  insert_buffer -net [$root_net getName] -buffer_cell $clock_buffer \
+    -buffer_name ${early_clock}_balance -net_name ${early_clock}_balance
+  incr steps
+  estimate_parasitics -placement
+  set gap [clock_arrival_gap "balance step $steps on $early_clock"]
+}
+if {abs($gap) > $clock_balance_limit} {
+  error "cts: the clocks' mean arrivals differ by [format %.1f $gap] ps, over the $clock_balance_limit ps limit"
+}
+
+# Repair setup, then hold at both corners with a margin
+repair_timing -setup
+puts "cts: setup repair done after [expr {[clock seconds] - $start_time}] s"
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: hold repair done after [expr {[clock seconds] - $start_time}] s"
+
+# Legalize and connect supplies of new cells
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Give the trunk nets double spacing
+# A trunk net drives only buffers and inverters of the tree, and the nets at the registers keep the default rule.
+# ASAP7's width tables allow only the minimum width or about five times it, so the rule keeps the width.
+create_ndr -name clock_trunk -spacing *2
+set trunk_count 0
+set clock_net_count 0
+foreach port {core_clk cfg_clk} {
+  foreach net_name [dict keys [clock_network_nets $port 1]] {
+    incr clock_net_count
+    set loads 0
+    set trunk 1
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set trunk 0
+      }
+    }
+    if {$trunk && $loads > 0} {
+      assign_ndr -ndr clock_trunk -net $net_name
+      incr trunk_count
+    }
+  }
+}
+puts "cts: $trunk_count of $clock_net_count clock nets are trunk nets, given double spacing"
+
+# Report the tree and timing
+estimate_parasitics -placement
+clock_arrival_gap "final"
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Run the layout guards
+check_constraint_matches cts $sdc_messages
+check_unconstrained_endpoints cts
+check_macro_placement cts
+check_supply_pins cts
+
+# Save
+write_db $design_dir/4_cts.odb
+write_def $design_dir/4_cts.def
+puts "cts: saved $design_dir/4_cts.odb after [expr {[clock seconds] - $start_time}] s"

@@ -63,6 +63,11 @@ When an operation is issued, the model checks the following:
      - The path crosses no patch other than its own end tiles, and a move's
        destination is free.
 
+A move is judged illegal as dispatch judges it, after every older move has
+finished. The model checks its destination when the move becomes the oldest
+pending one. A destination that holds a patch and is not the source of a
+queued release makes the move illegal.
+
 For an operation sent while nothing else is in flight, the model also
 predicts the slot, the number of retries and the outcome (issue, wait for a
 tick, return to the window, unroutable, illegal). The testbench compares the
@@ -96,11 +101,16 @@ Port checks that run in every test:
   it is taken.
 * A write response comes only after both its address and data were taken, and
   a read response only after its address.
-* ``tick`` is never high in two consecutive cycles (a stimulus check).
+* Tick pulses are at least 8 ``core_clk`` cycles apart (a stimulus check).
+* After ``CONTROL.enable`` is cleared, ``STATUS.idle`` stays low while the
+  model still holds the release of a move source. The testbench sends ticks
+  until ``idle`` rises, as the integration notes ask, before it touches the
+  patch table.
 
 The commit latency is not visible at the ports. An assertion in the commit unit
 checks it during every testbench run against the bound given in
-*lss_scheduler specification*, section Commit latency.
+*lss_scheduler specification*, section Commit latency. Its window opens at
+the grant, so a grant that a tick clear moves by one cycle is not counted.
 
 A watchdog ends a run after 600,000 ``core_clk`` cycles. A run prints
 ``BENCH PASS`` as its last line only if every check passed, and otherwise
@@ -157,7 +167,8 @@ Runs
        registers, every partial ``wstrb``, AW before W, W before AW and both
        together, refused ``TILE_MAP``, ``PATCH`` and ring clear while enabled
        (no change, and no error clear in the same write), ``init_busy`` during
-       a ring clear, back-to-back writes in order, random response delays.
+       a ring clear, back-to-back writes in order, every ``TILE_MAP`` bit
+       written as 1 and as 0, random response delays.
      - R4
      -
    * - ``sides``
@@ -165,7 +176,8 @@ Runs
        row and the grid edge, injects, splits, measures with unused fields set,
        every kind of illegal operation and a later operation on their qubits,
        then up to 120 single operations of every kind on three random layouts with
-       exact slot, path and retry prediction.
+       exact slot, path and retry prediction, and 40 concurrent routable
+       merges with a tick every 37 cycles on each of them.
      - S3
      -
    * - ``slots``
@@ -174,16 +186,23 @@ Runs
        fill the gap tile in every slot and a merge through it retries up to the
        horizon, waits and lands in the new H + 63. Injects collide on one port
        at commit. After a core reset an adjacent merge collides in every fully
-       occupied row and lands after the first tick.
+       occupied row and lands after the first tick. On a layout with 128
+       patches, every qubit gets a slot far ahead through a merge that its
+       neighbour's chain of splits pushes, as ``qubit_a`` and as ``qubit_b``,
+       and its next operations, also after a tick, must not land earlier.
+       A chain of splits whose unused ``qubit_b`` field names the next qubit
+       must leave that qubit at H + 2.
      - R1, R7, R8
      - S4, S5
    * - ``commit_tick``
      - A tick at every offset from the instruction transfer to two cycles after
-       the issue of one merge, then bursts of three ticks two cycles apart at
-       every offset around the commit. Each merge must land in H + 2 or a later
-       legal slot, never at the head. A row cleared during the sweep then
-       serves a merge in the horizon slot. ``issue_ready`` low across one tick
-       (not late) and across two (late, counter and sticky bit, error clear).
+       the issue of one merge, then bursts of three ticks 8 cycles apart (the
+       minimum spacing) at every offset around the commit. Each merge must
+       land in H + 2 or a later legal slot, never at the head. A row cleared
+       during the sweep then serves a merge in the horizon slot.
+       ``issue_ready`` is held low across one tick (not late), across two with
+       two merges buffered, and across ten with one (late, counter and sticky
+       bit, error clear).
        One merge with ``issue_ready`` high gives one transfer, then 12 with
        ``issue_ready`` toggling every cycle, then 60 with random
        ``issue_ready``.
@@ -201,13 +220,18 @@ Runs
      - S2
    * - ``moves``
      - A patch-table write with the scheduler disabled is seen by the next
-       search (rebuild), the map is kept through disable and enable while a
-       move source is still held, a move then merges across both of its tiles,
-       two chained moves onto one tile, merges with moved qubits as either
-       operand and a read-back of the moved entry, a move behind a merge
-       committed eight slots ahead, merges searched while a move commits, and
-       a move onto a standing patch that retries and holds back a later move
-       until a core reset.
+       search (rebuild), a merge while a move source is still held, the
+       idle wait across the release, the map kept through disable and
+       enable, a move then merges across both of its tiles, two chained moves
+       onto one tile, merges with moved qubits as either operand and a
+       read-back of the moved entry, a move behind a merge committed eight
+       slots ahead, merges searched while a move commits, a move that marks
+       a tile on the path of a merge still searching (the merge must retry), a
+       move onto a
+       standing patch (illegal) that holds back no later move, a move onto
+       the tile that an older move in the window takes (illegal) and one onto
+       the tile it leaves (legal), and after a core reset a move onto the
+       qubit's own tile (illegal) and back to its old tile.
      - R6
      - S1, S6, finding 1
    * - ``cfg_reset``
@@ -237,87 +261,173 @@ Runs
    * - ``backpressure``
      - Directed layout, 150 operations of every kind including illegal ones,
        ``instr_valid`` offered 60% and ``issue_ready`` high 50% of the cycles,
-       a tick every 41 cycles.
+       a tick every 41 cycles. Then the window is filled while the scheduler
+       is stopped, 13 times, with a chain of merges on one qubit and one
+       independent split in entry 1 to 13. The split must issue before every
+       later merge of the chain, and entry 15 must wait for entry 14, with
+       which it shares a qubit.
      - R8
      -
 
 The findings of the protocol models are covered as follows. Finding 1 is
-tested against an earlier rule, in which the move retries and holds back
-later moves until a core reset, and not as *lss_scheduler specification*,
-section Illegal operations, now settles it.
-Finding 2 is covered by the tick sweep and the horizon-slot merge after it,
-finding 3 by the tick bursts and the stimulus check, and finding 4 by the
-transfer counts with ``issue_ready`` high and toggling.
+covered by the illegal moves of the ``moves`` run and by the chained moves,
+whose second move waits for the release of its destination. Finding 2 is
+covered by the tick sweep and the horizon-slot merge after it, finding 3 by
+the tick bursts, the stimulus check and the commit-latency assertion, and
+finding 4 by the transfer counts with ``issue_ready`` high and toggling.
 
 Results
 =======
 
-Figures from the RTL as it stands, at 1.25 ns, seed 1. All eleven runs
-together take about 6 s, and the build about 35 s on 4 threads.
+The figures below come from the sign-off function checks, run from the
+repository root on commit ``c43f551`` with the testbench, model and this
+document as described here (not yet committed)::
+
+    signoff run signoff/lss_scheduler.toml -j 4 \
+      --only lock,design,bench,coverage,mutants --out build/signoff/tb2
+
+All eleven runs pass at 1.25 ns with seed 1. Together they take about 7.6 s
+of wall time, against the 40 s that the sign-off allows, and the build about
+40 s on 4 threads. The commit-latency assertion did not fire in any run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 15 50
+   :widths: 20 15 12 15 38
 
    * - Run
      - Cycles
+     - Time (s)
      - Result
      - Note
    * - ``workload``
      - 6,843
+     - 0.31
      - pass
-     - cycles_per_op 15.04, engines 4, path_tiles 21.39
+     - cycles_per_op 15.28, engines 4, path_tiles 21.30
    * - ``axi``
-     - 4,617
-     - fail
-     - a read of 0x001 and a write to 0x006 get SLVERR
+     - 5,145
+     - 0.19
+     - pass
+     -
    * - ``sides``
-     - 28,681
+     - 32,069
+     - 1.18
      - pass
      -
    * - ``slots``
-     - 15,207
+     - 34,323
+     - 1.96
      - pass
      -
    * - ``commit_tick``
-     - 42,585
+     - 47,215
+     - 1.65
      - pass
      -
    * - ``unroutable``
-     - 9,181
+     - 10,009
+     - 0.22
      - pass
      -
    * - ``moves``
-     - 11,245
+     - 11,953
+     - 0.26
      - pass
      -
    * - ``cfg_reset``
      - 8,939
+     - 0.21
      - pass
      -
    * - ``core_reset``
-     - 14,175
-     - fail
-     - a ``TICKS`` read and a ``TILE_MAP`` write are accepted during
-       initialisation
+     - 14,289
+     - 0.54
+     - pass
+     -
    * - ``reset_random``
      - 15,697
+     - 0.57
      - pass
      -
    * - ``backpressure``
-     - 3,381
+     - 10,387
+     - 0.47
      - pass
      -
 
-Seeds 2 to 5 pass in every run except ``axi`` and ``core_reset``, which
-were not repeated with other seeds. The path, boundary-side and horizon
-checks were seen to fail with a deliberately wrong model (trace priority
-reversed, sides swapped, horizon shortened by one), and the AXI4-Lite and
-reset-hold checks fail on the RTL as listed above.
+Before the testbench was updated, ``moves`` failed at HEAD for two settled
+changes of the specification. It waited for ``STATUS.idle`` after a disable
+without sending ticks, while a move source was still queued for release, and
+it expected a move onto a standing patch to retry.
+
+.. list-table:: Coverage and mutants
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Figure
+     - Limit
+   * - Lines
+     - 835 of 835 (100%)
+     - 90%
+   * - Branches
+     - 362 of 364 (99.5%)
+     - 90%
+   * - Mutants, all modules
+     - 28 of 30
+     - 26 of 30
+   * - Mutants, control logic
+     - 17 of 20
+     - 14 of 20
+
+The two branches that no run reaches are both in ``dispatch``. One is the
+return of a window entry whose launch is cancelled because the scheduler was
+disabled, or a rebuild started, while the entry waited for an engine. The other
+is a retry that finds no slot in the same cycle as a tick, a commit result or
+a failed search, and so stays ready instead of parking.
+
+The first sign-off run of the updated testbench caught 21 of 30 mutants over
+all modules and 16 of 20 in control logic. The tile-map, window, scoreboard
+and late-issue cases were then added, and they catch the survivors in the
+tile-map register, the window's dependency matrix, the scoreboard's read,
+write and raise logic and the late count of the port entry. These mutants
+still survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Status
+   * - ``commit_unit``, own tiles forced to all tiles
+     - The commit's patch-map check is off. The race in ``moves`` retries the
+       merge, but it lands in the same slot with the mutant, so its retry has
+       another cause and the race is not yet isolated.
+   * - ``wavefront_engine`` 2, free bit of tile 172 stuck at 1
+     - Needs engine 2 to flood next to tile 172 while the tile is blocked by
+       the tile map or a patch, which the concurrent merges on random layouts
+       do not reach.
+   * - ``dispatch``, ``exclude[2]`` inverted (control)
+     - Not yet analysed.
+   * - ``intake``, port reset term of ``instr_ready`` stuck at 0 (control)
+     - Not yet analysed. The port check of ``instr_ready`` starts at the third
+       edge of a core reset.
+   * - ``dispatch``, ``wake`` inverted for parked retries (control)
+     - Not yet analysed. A parked retry that wakes without cause retries
+       again, which changes timing only.
+
+Seeds 2 and 3 pass in all eleven runs. Each new check was seen to fail once
+on a bad input. With copies of the RTL in which dispatch does not reject a
+move onto a held tile and ``STATUS.idle`` ignores the release queue,
+``moves`` fails on the illegal count, the error record and the idle check.
+Bursts of ticks 7 or 2 cycles apart fail the stimulus check. The
+commit-latency assertion fires when its bound is cut by one cycle in a copy
+of the commit unit.
 
 What is not checked
 -------------------
 
-The latency from a finished search to the written row is not visible at the
-ports, so the 5-cycle commit bound is not measured. Gate-level runs,
-coverage and mutants were not run.
+The assertion in the commit unit measures from the grant, so a grant that a
+tick clear moves by one cycle is not counted, and the 5-cycle bound from a
+finished search is seen only as at most 5 cycles from the grant. Gate-level
+runs and the other sign-off checks were not run.

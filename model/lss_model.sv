@@ -159,6 +159,11 @@ package lss_model_pkg;
     tiles_t    recent_free;
     longint    recent_free_head;
 
+    // Pending moves in transfer order. Dispatch checks a move's destination only once every older move has
+    // committed, so the first move is checked when it reaches the front and the others wait.
+    int        move_queue [$];
+    bit        move_front_checked;
+
     // instructions by tag
     bit [63:0] instr_of [int];
     int        state_of [int];
@@ -216,6 +221,8 @@ package lss_model_pkg;
       furthest = head + 63;
       release_slot.delete();
       release_tile.delete();
+      move_queue.delete();
+      move_front_checked = 1'b0;
       recent_free = '0;
       routable = '0;
       enabled = 1'b0;
@@ -346,7 +353,15 @@ package lss_model_pkg;
       return 1'b1;
     endfunction
 
-    function bit is_illegal(bit [63:0] instr);
+    // a marked tile that no queued release will free
+    function bit destination_held(int tile);
+      if (!patch_map[tile]) return 1'b0;
+      foreach (release_tile[i]) if (release_tile[i] == tile) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // rules that do not change while the scheduler runs
+    function bit is_illegal_fixed(bit [63:0] instr);
       bit [2:0] opcode = instr[63:61];
       int qubit_a = instr[60:54];
       int qubit_b = instr[53:47];
@@ -356,6 +371,11 @@ package lss_model_pkg;
       if (opcode == OP_MERGE && !patch_entry[qubit_b][9]) return 1'b1;
       if (opcode == OP_MOVE && !routable[instr[44:37]]) return 1'b1;
       return 1'b0;
+    endfunction
+
+    function bit is_illegal(bit [63:0] instr);
+      if (is_illegal_fixed(instr)) return 1'b1;
+      return instr[63:61] == OP_MOVE && destination_held(instr[44:37]);
     endfunction
 
     function tiles_t own_tiles(bit [63:0] instr);
@@ -428,16 +448,50 @@ package lss_model_pkg;
       if (instr_of.exists(tag) && state_of[tag] == STATE_PENDING)
         fail($sformatf("bench reused pending tag %0d", tag));
       instr_of[tag] = instr;
-      if (is_illegal(instr)) begin
-        state_of[tag] = STATE_ILLEGAL;
-        count_illegal++;
-        sticky_illegal = 1'b1;
-        note_error(instr);
+      if (is_illegal_fixed(instr)) begin
+        reject(tag);
         return;
       end
       state_of[tag] = STATE_PENDING;
       queue_of[instr[60:54]].push_back(tag);
       if (instr[63:61] == OP_MERGE) queue_of[instr[53:47]].push_back(tag);
+      if (instr[63:61] == OP_MOVE) begin
+        move_queue.push_back(tag);
+        check_front_move();
+      end
+    endfunction
+
+    function void reject(int tag);
+      bit [63:0] instr = instr_of[tag];
+      state_of[tag] = STATE_ILLEGAL;
+      count_illegal++;
+      sticky_illegal = 1'b1;
+      note_error(instr);
+    endfunction
+
+    // destination check of the oldest pending move, once the moves before it have finished
+    function void check_front_move();
+      while (move_queue.size() > 0 && !move_front_checked) begin
+        int tag = move_queue[0];
+        bit [63:0] instr = instr_of[tag];
+        if (destination_held(instr[44:37])) begin
+          void'(move_queue.pop_front());
+          remove_from_queue(instr[60:54], tag);
+          reject(tag);
+        end else move_front_checked = 1'b1;
+      end
+    endfunction
+
+    // a move left the pending ones, so the next may dispatch
+    function void finish_move(int tag);
+      foreach (move_queue[i])
+        if (move_queue[i] == tag) begin
+          if (i != 0) fail($sformatf("move tag %0d finished ahead of older move tag %0d", tag, move_queue[0]));
+          move_queue.delete(i);
+          break;
+        end
+      move_front_checked = 1'b0;
+      check_front_move();
     endfunction
 
     // an operation expected to retire unroutable
@@ -450,6 +504,7 @@ package lss_model_pkg;
       note_error(instr);
       remove_from_queue(instr[60:54], tag);
       if (instr[63:61] == OP_MERGE) remove_from_queue(instr[53:47], tag);
+      if (instr[63:61] == OP_MOVE) finish_move(tag);
     endfunction
 
     // Errors are recorded in the order the window reaches them, which program order gives only when
@@ -581,6 +636,7 @@ package lss_model_pkg;
         release_tile.push_back(patch_entry[qubit_a][7:0]);
         patch_map[instr[44:37]] = 1'b1;
         patch_entry[qubit_a][7:0] = instr[44:37];
+        finish_move(tag);
       end
       issue_path_of[tag] = path;
       path_tile_sum += popcount(path);

@@ -182,8 +182,10 @@ module lss_tb;
   // ---------------------------------------------------------------------------
   // core_clk side: what the next rising edge will take
 
+  localparam int MIN_TICK_SPACING = 8;
+
   bit           instr_taken;
-  bit           tick_last;
+  longint       last_tick_cycle;
   int           tick_spacing;
   bit           held_valid;
   logic [63:0]  held_header;
@@ -219,12 +221,13 @@ module lss_tb;
       instr_taken = 1'b1;
     end
 
-    // tick, never in two cycles in a row
+    // tick, at least MIN_TICK_SPACING cycles after the one before
     if (tick && core_rst_n && ports_live) begin
-      if (tick_last) fail("stimulus error: tick high in two consecutive cycles");
+      if (cycle - last_tick_cycle < MIN_TICK_SPACING)
+        fail($sformatf("stimulus error: tick %0d cycles after the one before", cycle - last_tick_cycle));
       model.tick();
     end
-    tick_last = tick && core_rst_n;
+    if (tick && core_rst_n) last_tick_cycle = cycle;
 
     // issue transfer, and an offer not taken must stay as it is
     if (core_rst_n && held_valid && hold_checks) begin
@@ -641,6 +644,12 @@ module lss_tb;
     layout_code[240] = 2'd1;
   endfunction
 
+  // 128 patches on the odd rows, each reached from the row to its north
+  function automatic void full_layout();
+    clear_layout();
+    for (int q = 0; q < 128; q++) place(q, 2 * (q / 16) + 1, q % 16, 1'b0);
+  endfunction
+
   // a defective wall with one gap, a walled-off patch and a corridor
   function automatic void directed_layout();
     clear_layout();
@@ -719,17 +728,32 @@ module lss_tb;
     model.enable();
   endtask
 
+  // STATUS.idle waits for the release of recent move sources, so ticks keep running while one is due
   task automatic disable_and_wait_idle();
     bit [31:0] status;
     int polls = 0;
+    int ticks = 0;
     write_reg(REG_CONTROL, 32'h0);
     model.cfg_enable = 1'b0;
     model.disable_scheduler();
     do begin
+      bit releasing = model.move_pending();
       read_reg(REG_STATUS, status);
       polls++;
+
+      // The model frees a source at the tick itself, ahead of the design, so a release that the model
+      // still holds after the read was surely pending when STATUS was sampled.
+      if (status[0] && releasing && model.move_pending())
+        fail($sformatf("STATUS.idle set while %0d move sources wait for release", model.release_tile.size()));
+
+      // poll twice without a tick, so a held idle bit is seen
+      if (!status[0] && model.move_pending() && polls > 2) begin
+        send_ticks(1);
+        ticks++;
+      end
     end while (!status[0] && polls < 200);
     if (!status[0]) fail("scheduler never became idle after disable");
+    if (ticks > 0) $display("%0.1f ns: idle after %0d ticks that released move sources", $realtime, ticks);
   endtask
 
   task automatic enable_scheduler();
@@ -865,7 +889,8 @@ module lss_tb;
     wait_sent();
 
     // horizon or pending move: tick until the operation can be placed
-    while ((outcome == OUTCOME_WAIT || outcome == OUTCOME_RETURN) && rounds < 6) begin
+    // a return waits for the release of a move source, which can be up to 63 ticks away
+    while ((outcome == OUTCOME_WAIT || outcome == OUTCOME_RETURN) && rounds < ((outcome == OUTCOME_RETURN) ? 66 : 6)) begin
       wait_issued(tag, 150 + 30 * retries, seen);
       if (seen) fail($sformatf("%s: issued before the tick it must wait for", what));
       if (outcome == OUTCOME_RETURN) begin
@@ -1090,6 +1115,16 @@ module lss_tb;
       write_reg(REG_PATCH + 12'h1FC, {22'd0, layout_patch[127]});
     end
 
+    $display("%0.1f ns: every tile-map bit set and cleared", $realtime);
+    for (int w = 0; w < 16; w++) begin
+      bit [31:0] word = '0;
+      for (int i = 0; i < 16; i++) word[2*i +: 2] = layout_code[16 * w + i];
+      write_reg(REG_TILE_MAP + 12'(4 * w), ~word);
+      expect_reg(REG_TILE_MAP + 12'(4 * w), ~word, '1, $sformatf("TILE_MAP[%0d] inverted", w));
+      write_reg(REG_TILE_MAP + 12'(4 * w), word);
+      expect_reg(REG_TILE_MAP + 12'(4 * w), word, '1, $sformatf("TILE_MAP[%0d] restored", w));
+    end
+
     $display("%0.1f ns: writes to read-only registers get SLVERR and change nothing", $realtime);
     for (int a = 0; a <= 12'h034; a += 4) begin
       if (a == REG_CONTROL || a == REG_COMMAND || a == 12'h02C) continue;
@@ -1195,6 +1230,25 @@ module lss_tb;
         else run_op(op(OP_MEASURE, a), "random measure");
         if ($urandom_range(3) == 0) send_ticks($urandom_range(1, 3));
       end
+      $display("%0.1f ns: concurrent merges on random layout %0d", $realtime, layout);
+      send_ticks(70);
+      tick_period = 37;
+      for (int i = 0; i < 40; i++) begin
+        int a = $urandom_range(qubits - 1);
+        int b = (a + 1 + $urandom_range(qubits - 2)) % qubits;
+        bit [1:0] basis = 2'($urandom_range(3));
+        bit [63:0] probe = make_instr(OP_MERGE, 7'(a), 7'(b), basis[0], basis[1], 8'd0, 24'd0);
+        tiles_t path;
+
+        // only merges that an empty row can route, so none is retired
+        if (model.expected_path(probe, model.head + 1000, '0, path)) send(op(OP_MERGE, a, b, basis[0], basis[1]));
+      end
+      wait_drained(40000);
+      tick_period = 0;
+
+      // a search that sees no tick sets the lead back to 0, as the exact predictions assume
+      send(op(OP_MEASURE, 0));
+      wait_drained();
       send_ticks(70);
       check_counters($sformatf("random layout %0d", layout));
     end
@@ -1243,6 +1297,52 @@ module lss_tb;
     run_op(op(OP_MERGE, 0, 4, 1, 0), "merge with no free row waits");
     send_ticks(70);
     check_counters("after the full ring");
+
+    // Each qubit q gets a slot far ahead through a merge that its neighbour's chain pushes, while its own
+    // tile stays free in the earlier slots. An operation that reads or keeps a stale entry then lands
+    // early, which the model's earliest-slot check catches.
+    $display("%0.1f ns: every scoreboard entry written through qubit_a and read through both operands", $realtime);
+    disable_and_wait_idle();
+    full_layout();
+    load_layout();
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int q = phase; q < 128; q += 4) begin
+        int neighbour = q ^ 1;
+        repeat (3) send(op(OP_SPLIT, neighbour));
+        send(op(OP_MERGE, q, neighbour));
+        send(op(OP_MERGE, q ^ 2, q));
+        send(op(OP_MEASURE, q));
+      end
+      wait_drained();
+      send_ticks(3);
+    end
+
+    $display("%0.1f ns: every scoreboard entry written through qubit_b", $realtime);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int q = phase; q < 128; q += 2) begin
+        repeat (3) send(op(OP_SPLIT, q ^ 1));
+        send(op(OP_MERGE, q ^ 1, q));
+        send(op(OP_MEASURE, q));
+      end
+      wait_drained();
+      send_ticks(3);
+    end
+
+    $display("%0.1f ns: a tick leaves every entry that is still ahead of the head", $realtime);
+    for (int q = 0; q < 128; q++) repeat (3) send(op(OP_SPLIT, q));
+    wait_drained();
+    send_ticks(1);
+    for (int q = 0; q < 128; q++) send(op(OP_MEASURE, q));
+    wait_drained();
+    check_counters("after the scoreboard sweep");
+
+    // the unused qubit_b field of a split must leave that qubit's entry alone
+    $display("%0.1f ns: splits with the unused qubit_b field naming the next qubit", $realtime);
+    send_ticks(70);
+    for (int q = 0; q < 128; q++)
+      run_op(op(OP_SPLIT, q, (q + 1) % 128, 1, 1, 255), $sformatf("split %0d naming qubit %0d", q, (q + 1) % 128));
+    send_ticks(70);
+    check_counters("after the unused-field splits");
   endtask
 
   // R2: a tick in every cycle of a search and commit, and late issue
@@ -1285,9 +1385,9 @@ module lss_tb;
     end
     check_counters("after the tick sweep");
 
-    $display("%0.1f ns: ticks two cycles apart at each offset across the search and commit", $realtime);
-    tick_spacing = 2;
-    for (int offset = latency - 12; offset <= latency + 3; offset++) begin
+    $display("%0.1f ns: ticks %0d cycles apart at each offset across the search and commit", $realtime,
+             MIN_TICK_SPACING);
+    for (int offset = latency - 3 * MIN_TICK_SPACING; offset <= latency + 3; offset++) begin
       bit [63:0] instr = op(OP_MERGE, 0, 36, 0, 1);
       longint head_before = model.head;
       tag = instr[23:0];
@@ -1303,7 +1403,6 @@ module lss_tb;
       while (tick_requests > 0 || tick) @(posedge drive_clk);
       send_ticks(2);
     end
-    tick_spacing = 4;
     check_counters("after the tick bursts");
 
     $display("%0.1f ns: a row cleared by the sweep serves the horizon slot", $realtime);
@@ -1355,6 +1454,20 @@ module lss_tb;
       core_cycles(20);
       ready_percent = 100;
       wait_drained();
+    end
+    begin
+      int late_before = model.count_late;
+      bit [63:0] lone = op(OP_MERGE, 9, 20, 1, 0);
+      $display("%0.1f ns: issue_ready low until the head passes the slot of a lone operation", $realtime);
+      ready_percent = 0;
+      send(lone);
+      wait_sent();
+      core_cycles(latency + 20);
+      send_ticks(10);
+      ready_percent = 100;
+      wait_drained();
+      if (model.count_late != late_before + 1) fail("bench did not make the lone operation late");
+      check_counters("after a lone late issue");
     end
     late_allowed = 1'b0;
     if (model.count_late == 0) fail("bench did not make a late issue");
@@ -1460,16 +1573,17 @@ module lss_tb;
 
     $display("%0.1f ns: S6, patch map kept through disable and enable", $realtime);
     for (int i = 0; i < 20; i++) run_op(op(OP_SPLIT, 12), $sformatf("split 12 number %0d", i));
-    run_op(op(OP_MOVE, 12, 0, 0, 0, 164), "move 12 off row 11, twenty slots ahead");
+    run_op(op(OP_MOVE, 12, 0, 0, 0, 179), "move 12 west by one tile, twenty slots ahead");
     send_ticks(21);
-    disable_and_wait_idle();
-    enable_scheduler();
     run_op(op(OP_MERGE, 10, 13, 0, 0), "merge 10-13 while the old tile is still held");
-    send_ticks(3);
-    run_op(op(OP_MERGE, 10, 13, 0, 0), "merge 10-13 after the old tile is released");
+    if (!model.move_pending()) fail("bench lost the pending release of tile 180");
+    disable_and_wait_idle();
+    if (model.move_pending()) fail("idle wait ended before the release of tile 180");
+    enable_scheduler();
+    run_op(op(OP_MERGE, 10, 13, 0, 0), "merge 10-13 around the moved patch after the old tile is released");
 
     $display("%0.1f ns: R6, a move then merges across both tiles", $realtime);
-    run_op(op(OP_MOVE, 12, 0, 0, 0, 180), "move 12 back onto row 11");
+    run_op(op(OP_MOVE, 12, 0, 0, 0, 180), "move 12 back to tile 180");
     send_ticks(3);
     run_op(op(OP_MOVE, 12, 0, 0, 0, 181), "move 12 along row 11");
     run_op(op(OP_MERGE, 10, 13, 0, 0), "merge 10-13 across both tiles of the move");
@@ -1510,37 +1624,99 @@ module lss_tb;
     send_ticks(70);
     check_counters("after the move cases");
 
-    $display("%0.1f ns: a move onto a standing patch retries and holds back later moves", $realtime);
+    $display("%0.1f ns: S1, a move marks a tile on the path of a merge that is still searching", $realtime);
     begin
-      bit [63:0] stuck = op(OP_MOVE, 7, 0, 0, 0, 228);
+      bit [63:0] merge, move;
+      bit [31:0] retries_before, retries_after;
+      find_race(merge, move);
+      if (merge == '0) fail("no merge and move on the directed layout make the race");
+      else begin
+        read_reg(REG_RETRIES, retries_before);
+        send(merge);
+        send(move);
+        wait_drained();
+        read_reg(REG_RETRIES, retries_after);
+        if (retries_after == retries_before) fail("the merge committed without meeting the moved patch");
+      end
+      send_ticks(70);
+    end
+
+    $display("%0.1f ns: F1, a move onto a standing patch is illegal and holds back no later move", $realtime);
+    run_op(op(OP_MOVE, 7, 0, 0, 0, 228), "move 7 onto qubit 8 on tile 228");
+    begin
+      bit [63:0] onto = op(OP_MOVE, 7, 0, 0, 0, 228);
       bit [63:0] merge = op(OP_MERGE, 4, 6, 0, 0);
       bit [63:0] later_move = op(OP_MOVE, 14, 0, 0, 0, 82);
-      bit [31:0] retries_before, retries_after;
-      read_reg(REG_RETRIES, retries_before);
-      send(stuck);
+      send(onto);
       send(merge);
       send(later_move);
       tick_period = 40;
-      core_cycles(3000);
+      wait_drained();
       tick_period = 0;
-      read_reg(REG_RETRIES, retries_after);
-      if (was_issued(stuck[23:0]) || was_issued(later_move[23:0])) fail("a move issued behind a move onto a patch");
-      if (!was_issued(merge[23:0])) fail("independent merge held back by a move onto a patch");
-      if (retries_after - retries_before < 62) fail($sformatf("only %0d retries of the move onto a patch",
-                                                              retries_after - retries_before));
-      expect_reg(REG_UNROUTABLE, model.count_unroutable, '1, "UNROUTABLE with a move onto a patch");
-      expect_reg(REG_ILLEGAL, model.count_illegal, '1, "ILLEGAL with a move onto a patch");
-      core_cycles(8);
-      pulse_core_reset(4);
-      wait_init();
-      disable_and_wait_idle();
-      write_reg(REG_COMMAND, 32'h1);
-      model.ring_clear();
-      enable_scheduler();
-      run_op(op(OP_MOVE, 14, 0, 0, 0, 82), "move after the core reset");
-      check_counters("after recovery by core reset");
+      if (model.state_of[int'(onto[23:0])] != STATE_ILLEGAL) fail("bench expected the move onto tile 228 to be illegal");
+      if (!was_issued(later_move[23:0])) fail("move 14 held back by an illegal move");
+      check_counters("after a move onto a standing patch");
     end
+
+    $display("%0.1f ns: F1, moves onto the tile that an older move in the window takes or leaves", $realtime);
+    begin
+      bit [63:0] first = op(OP_MOVE, 5, 0, 0, 0, 212);
+      bit [63:0] onto = op(OP_MOVE, 4, 0, 0, 0, 212);
+      bit [63:0] behind = op(OP_MOVE, 15, 0, 0, 0, 213);
+      send_ticks(70);
+      send(first);
+      send(onto);
+      send(behind);
+      tick_period = 40;
+      wait_drained();
+      tick_period = 0;
+      if (model.state_of[int'(onto[23:0])] != STATE_ILLEGAL) fail("bench expected the second move onto tile 212 to be illegal");
+      if (!was_issued(behind[23:0])) fail("move 15 onto the tile that qubit 5 left was not issued");
+      check_counters("after moves behind a move");
+    end
+
+    $display("%0.1f ns: S6, patch map rebuilt after a core reset", $realtime);
+    send_ticks(70);
+    core_cycles(8);
+    pulse_core_reset(4);
+    wait_init();
+    disable_and_wait_idle();
+    write_reg(REG_COMMAND, 32'h1);
+    model.ring_clear();
+    enable_scheduler();
+    run_op(op(OP_MOVE, 14, 0, 0, 0, 82), "move 14 onto its own tile after the core reset");
+    run_op(op(OP_MOVE, 14, 0, 0, 0, 66), "move 14 back to tile 66 after the core reset");
+    check_counters("after the core reset");
   endtask
+
+  // A long merge and a one-step move onto a tile of its path. The move is younger and finishes first.
+  function automatic void find_race(output bit [63:0] merge, output bit [63:0] move);
+    merge = '0;
+    move = '0;
+    for (int a = 0; a < 20; a++)
+      for (int b = 0; b < 20; b++)
+        for (int basis = 0; basis < 4; basis++) begin
+          bit [63:0] probe = make_instr(OP_MERGE, 7'(a), 7'(b), basis[0], basis[1], 8'd0, 24'd0);
+          tiles_t path, crossed;
+          if (a == b || !model.patch_entry[a][9] || !model.patch_entry[b][9]) continue;
+          if (!model.expected_path(probe, model.head + 2, '0, path) || popcount(path) < 14) continue;
+          crossed = path & ~model.own_tiles(probe);
+          for (int t = 0; t < 256; t++) begin
+            if (!crossed[t]) continue;
+            for (int m = 0; m < 20; m++) begin
+              int from = model.patch_entry[m][7:0];
+              bit near = 1'b0;
+              if (m == a || m == b || !model.patch_entry[m][9]) continue;
+              for (int side = 0; side < 4; side++) if (neighbour(from, side) == t) near = 1'b1;
+              if (near) begin
+                merge = op(OP_MERGE, a, b, basis[0], basis[1]);
+                move = op(OP_MOVE, m, 0, 0, 0, t);
+                return;
+              end
+            end
+          end
+        end
+  endfunction
 
   // random traffic on the lattice, or on the west half of the directed layout
   task automatic offer_traffic(input int count, input bit lattice);
@@ -1930,6 +2106,34 @@ module lss_tb;
     ready_percent = 100;
     core_cycles(50);
     check_counters("after back-pressure");
+
+    // Entries fill the window from index 0 while the scheduler is stopped. A chain of merges 7-8 holds
+    // every entry but one, which has an independent split and must not wait for the chain. Entry 14 waits
+    // on the chain through qubit 7 and entry 15 waits on entry 14 through qubit 5.
+    $display("%0.1f ns: window dependencies with a full window", $realtime);
+    for (int free_entry = 1; free_entry < 14; free_entry++) begin
+      bit [63:0] entries [16];
+      bit [31:0] status;
+      int polls = 0;
+      disable_and_wait_idle();
+      for (int e = 0; e < 14; e++) entries[e] = (e == free_entry) ? op(OP_SPLIT, 10) : op(OP_MERGE, 7, 8, 1, 1);
+      entries[14] = op(OP_MERGE, 5, 7, 0, 1);
+      entries[15] = op(OP_MERGE, 15, 5, 0, 0);
+      foreach (entries[e]) send(entries[e]);
+      wait_sent();
+      do begin
+        read_reg(REG_STATUS, status);
+        polls++;
+      end while (status[20:16] != 16 && polls < 50);
+      if (status[20:16] != 16) fail($sformatf("window holds %0d entries, expected 16", status[20:16]));
+      enable_scheduler();
+      wait_drained();
+      for (int e = 1; e < 14; e++)
+        if (e != free_entry && issue_cycle_of[int'(entries[free_entry][23:0])] > issue_cycle_of[int'(entries[e][23:0])])
+          fail($sformatf("split in window entry %0d waited for the merge in entry %0d", free_entry, e));
+      send_ticks(20);
+    end
+    check_counters("after the full-window cases");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1946,8 +2150,8 @@ module lss_tb;
     tick_period = 0;
     tick_phase = 0;
     tick_requests = 0;
-    tick_spacing = 4;
-    tick_last = 1'b0;
+    tick_spacing = MIN_TICK_SPACING;
+    last_tick_cycle = -MIN_TICK_SPACING;
     next_tag = 0;
     core_reset_edges = 0;
     cfg_reset_edges = 0;

@@ -72,6 +72,7 @@ foreach {clock_name chain_range} $scan_chain_clocks {
 # Stitch chains from scan_in to scan_out
 # Each chain leaves through an AND with scan_en, so scan_out stays low in functional mode as the RTL ties it.
 set gate_master [$db findMaster $scan_out_gate_master]
+set buffer_master [$db findMaster $scan_out_buffer_master]
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach chain [lsort -integer [dict keys $chain_order]] {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -85,16 +86,35 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
     }
     set previous [$output getNet]
   }
+  # Take the RTL's tie-off driver off the port's own net
+  # The net keeps the port's name, so a second net of that name can't appear in the written netlist.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  $port disconnect
-  set port_net [odb::dbNet_create $block "scan_chain_out_$chain"]
-  $port connect $port_net
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  set gate_net [odb::dbNet_create $block "scan_chain_gated_$chain"]
   set gate [odb::dbInst_create $block $gate_master "scan_chain_out_gate_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gate_net
   $gate setLocation {*}[$inst getLocation]
   $gate setPlacementStatus PLACED
+
+  # Drive the port from a buffer of its own
+  # buffer_ports passes over an output that case analysis holds constant, and repair would remove a plain buffer.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_chain_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   puts "place: chain $chain holds [llength [dict get $chain_order $chain]] flops"
 }
 
@@ -120,7 +140,12 @@ foreach inst [$block getInsts] {
 # Repair ports, wires and timing
 buffer_ports
 estimate_parasitics -placement
+
+# Free scan_en while repair_design runs
+# Case analysis holds it constant, which hides its slew and load from repair, so it would get no buffer tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 puts "place: repair done after [expr {[clock seconds] - $start_time}] s"
 

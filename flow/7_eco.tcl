@@ -24,6 +24,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# Count limit misses with scan_en free, because case analysis hides its slew
+unset_case_analysis [get_ports scan_en]
 tee -variable limit_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
@@ -37,6 +39,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -62,6 +65,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   puts "eco: nothing to repair"
   set repaired 0
 }
+set_case_analysis 0 [get_ports scan_en]
 
 # Run the layout guards
 check_constraint_matches eco $sdc_messages

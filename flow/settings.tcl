@@ -71,6 +71,7 @@ set bump_pitch 40.0
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set scan_tie_master TIELOx1_ASAP7_75t_R
 set scan_out_gate_master AND2x2_ASAP7_75t_R
+set scan_out_buffer_master BUFx2_ASAP7_75t_R
 set scan_chains 16
 set scan_chain_clocks {core_clk {0 14} cfg_clk {15 15}}
 

@@ -116,6 +116,16 @@ A watchdog ends a run after 600,000 ``core_clk`` cycles. A run prints
 ``BENCH PASS`` as its last line only if every check passed, and otherwise
 ``BENCH FAIL`` followed by ``$error``.
 
+Every run must also pass from any start state of the design and of the
+testbench, because the gate-level runs start all registers, memories and
+uninitialised testbench variables random or at all ones. The testbench
+therefore sets its variables in its main ``initial`` block before their use, and
+its clocks start low in their declarations, so that no edge occurs at time
+zero. The model's associative arrays default to zero, because the simulator
+adds a missing key with that default when it is read, and the model reads a
+slot only after checking that it exists. No port is judged before a reset has
+acted, as the port checks above show.
+
 You build and run it from the repository root::
 
     verilator --binary --timing -Wno-fatal --top-module lss_tb -j 4 \
@@ -424,10 +434,99 @@ Bursts of ticks 7 or 2 cycles apart fail the stimulus check. The
 commit-latency assertion fires when its bound is cut by one cycle in a copy
 of the commit unit.
 
+Random start state
+------------------
+
+At commit ``5b7a772`` every run passed from a zero start, but every gate-level
+run failed, and the failure was repeated in RTL simulation with a random start
+(``+verilator+rand+reset+2 +verilator+seed+1``), here in ``axi`` and
+``workload``::
+
+    ERROR 2599.6 ns: tag 3 op 1 qubits 5,0 slot 3 overlaps a path the fabric already holds at tiles 213
+    ERROR 2266.8 ns: tag 3 op 0 qubits 0,58 slot 10 overlaps a path the fabric already holds at tiles 17 34 ...
+
+The design was not at fault. The model kept the paths that the fabric holds
+in an associative array by slot and read it as ``fabric.exists(slot) ?
+fabric[slot] : '0``. The simulator evaluates ``fabric[slot]`` ahead of the
+test, and a read of a missing key adds the key with the array's default value.
+A random start fills that default as any other variable, so the first issue in
+every slot found a row of random tiles, and from all ones a full row. The
+tiles listed above were random bits, not earlier paths.
+
+The model now reads the array through a function that tests for the key first,
+as it already did for the ring rows, and its associative arrays of tiles and
+slots default to zero. Its statistics counters are set in the constructor.
+In the testbench the clocks start low in their declarations. With the
+clocks set in an ``initial`` block, a start at 1 gave a falling edge at time
+zero, and the cycle count of every run was one higher than from a zero
+start. No register of the RTL was changed. With the fix, the messages and
+counts of all runs from the random starts equal those from a zero start, line
+for line. A model that keeps the fabric's paths across a ring clear still
+fails ``sides`` on the overlap check.
+
+.. list-table:: Runs passed, of 11, on commit ``5b7a772`` with the fix
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Start state
+     - Before
+     - After
+     - Time (s)
+   * - Zero
+     - 11
+     - 11
+     - 6.9
+   * - Random, ``+verilator+seed+1``
+     - 0
+     - 11
+     - 8.2
+   * - Random, ``+verilator+seed+2``
+     - 0
+     - 11
+     - 7.3
+   * - Random, ``+verilator+seed+3``
+     - 0
+     - 11
+     - 8.0
+   * - All ones (``+verilator+rand+reset+1``)
+     - 0
+     - 11
+     - 6.9
+
+The times are totals of the eleven runs at seed 1, with four start states
+running side by side. The stimulus seeds 2 and 3 also pass from a random start
+and from all ones. The sign-off checks were then run from the repository
+root::
+
+    signoff run signoff/lss_scheduler.toml -j 4 \
+      --only lock,design,bench,gatesim --out build/signoff/randinit
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Check
+     - Items passed
+     - Note
+   * - ``lock``
+     - 2 of 2
+     -
+   * - ``design``
+     - 14 of 14
+     -
+   * - ``bench``
+     - 15 of 15
+     - 8.2 s for all runs, cycles_per_op 15.28, path_tiles 21.30
+   * - ``gatesim``
+     - 22 of 22
+     - Each run on the synthesized and on the final netlist, from three
+       random starts and from all ones
+
 What is not checked
 -------------------
 
 The assertion in the commit unit measures from the grant, so a grant that a
 tick clear moves by one cycle is not counted, and the 5-cycle bound from a
-finished search is seen only as at most 5 cycles from the grant. Gate-level
-runs and the other sign-off checks were not run.
+finished search is seen only as at most 5 cycles from the grant. Coverage and
+mutants were not run again after the random-start fix, and the other sign-off
+checks were not run.

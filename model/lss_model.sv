@@ -148,8 +148,11 @@ package lss_model_pkg;
     // slots, counted from power-up in ticks; the design numbers them from its own reset
     longint    head;
     longint    head_base;
-    tiles_t    row_of [longint];
-    tiles_t    fabric [longint];
+
+    // Reading a missing key adds it with the array's default in the simulator, and a random start fills that
+    // default. The default is therefore set to empty, and slots are read through row() and held() only.
+    tiles_t    row_of [longint] = '{default: '0};
+    tiles_t    fabric [longint] = '{default: '0};
     longint    earliest [128];
     longint    furthest;
 
@@ -190,12 +193,16 @@ package lss_model_pkg;
     int        move_tolerance_used;
     longint    path_tile_sum;
     int        path_count;
-    int        issue_slot_of [int];
-    tiles_t    issue_path_of [int];
+    int        issue_slot_of [int] = '{default: 0};
+    tiles_t    issue_path_of [int] = '{default: '0};
 
     function new();
       errors = 0;
       quiet = 0;
+      move_tolerance_used = 0;
+      path_tile_sum = 0;
+      path_count = 0;
+      recent_free_head = 0;
       head = 0;
       head_base = 0;
       for (int t = 0; t < 256; t++) tile_code[t] = 2'd0;
@@ -262,6 +269,11 @@ package lss_model_pkg;
 
     function tiles_t row(longint slot);
       if (row_of.exists(slot)) return row_of[slot];
+      return '0;
+    endfunction
+
+    function tiles_t held(longint slot);
+      if (fabric.exists(slot)) return fabric[slot];
       return '0;
     endfunction
 
@@ -617,9 +629,9 @@ package lss_model_pkg;
       // legality of the reservation
       if ((row(slot) & path) != '0)
         fail($sformatf("%s slot %0d shares tiles%s with an earlier path", what, slot, tiles_list(row(slot) & path)));
-      if ((fabric.exists(slot) ? (fabric[slot] & path) : '0) != '0)
+      if ((held(slot) & path) != '0)
         fail($sformatf("%s slot %0d overlaps a path the fabric already holds at tiles%s", what, slot,
-                       tiles_list(fabric[slot] & path)));
+                       tiles_list(held(slot) & path)));
       if ((path & patch_map & ~own_tiles(instr)) != '0)
         fail($sformatf("%s slot %0d crosses patch tiles%s", what, slot, tiles_list(path & patch_map & ~own_tiles(instr))));
       if (opcode == OP_MOVE && patch_map[instr[44:37]])
@@ -627,7 +639,7 @@ package lss_model_pkg;
 
       // reserve and update
       if (slot >= head) row_of[slot] = row(slot) | path;
-      fabric[slot] = (fabric.exists(slot) ? fabric[slot] : '0) | path;
+      fabric[slot] = held(slot) | path;
       earliest[qubit_a] = slot + 1;
       if (opcode == OP_MERGE) earliest[qubit_b] = slot + 1;
       if (slot > furthest) furthest = slot;

@@ -30,8 +30,8 @@ module lss_tb;
 
   // clocks and resets
   real  period_ns;
-  logic core_clk;
-  logic cfg_clk;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
   logic core_rst_n;
   logic cfg_rst_n;
 
@@ -155,16 +155,13 @@ module lss_tb;
   endfunction
 
   // Clocks rising together, cfg_clk at half rate. The bench drives its inputs a quarter period after each rising
-  // edge (drive_clk, cfg_drive) and samples on the falling edge, so no bench process races the design.
-  logic drive_clk;
-  logic cfg_drive;
+  // edge (drive_clk, cfg_drive) and samples on the falling edge, so no bench process races the design. All four
+  // start low in their declarations, so that a random start gives them no edge at time zero.
+  logic drive_clk = 1'b0;
+  logic cfg_drive = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
-    core_clk = 1'b0;
-    cfg_clk = 1'b0;
-    drive_clk = 1'b0;
-    cfg_drive = 1'b0;
     forever begin
       #(period_ns / 2.0);
       core_clk = 1'b1;
@@ -2173,6 +2170,7 @@ module lss_tb;
     drive_ports = 1'b1;
     ports_live = 1'b0;
     test_started = 1'b0;
+    instr_taken = 1'b0;
     held_valid = 1'b0;
     held_bvalid = 1'b0;
     held_rvalid = 1'b0;

@@ -5,8 +5,10 @@ set design_top lss_scheduler
 set core_utilization 0.56
 set core_aspect 1.5
 
-# Give the core as {width height} in um at RTL freeze, to stop deriving it from the netlist.
-set frozen_core {}
+# Outline fixed at RTL freeze
+# Derived once from the scan-inserted netlist of c43f551: (6,341.9 + 10,761.1) um2 / 0.56 at 1.5:1,
+# rounded up to whole rows and sites. The die is the core, with no margin.
+set frozen_core {214.272 142.830}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -63,9 +65,12 @@ set rail_pitch 0.54
 set strap_m5 {0.12 0.072 5.4 0.3}
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.2 10.8 2.0}
-set strap_m8 {1.6 2.0 20.0 4.0}
-set strap_m9 {1.6 2.0 20.0 4.0}
+set strap_m8 {1.6 2.0 10.0 4.0}
+set strap_m9 {1.6 2.0 10.0 4.0}
+
+# Bumps
 set bump_pitch 40.0
+set bump_pad 16.0
 
 # Scan
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}

@@ -243,6 +243,26 @@ proc clock_port {iterm} {
   }
   return ""
 }
+proc from_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 proc scan_successors {net} {
   set found {}
   set pending [list $net]
@@ -260,6 +280,12 @@ proc scan_successors {net} {
         lappend found $inst
       } elseif {[$term isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[$term isInputSignal] && [string match AND2* [[$inst getMaster] getName]]} {
+        # Pass the AND that holds scan_out low outside shift
+        set other [$inst findITerm [expr {$name eq "A" ? "B" : "A"}]]
+        if {[from_port [$other getNet] scan_en]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
       }
     }
   }

@@ -104,7 +104,7 @@ define expect_failure
 		sed 's/^/  /' $(TEST_DIR)/$(1).log; echo "test: $(1): FAIL, the bad input was accepted"; exit 1; fi
 	@if ! grep -q "$(2)" $(TEST_DIR)/$(1).log; then \
 		sed 's/^/  /' $(TEST_DIR)/$(1).log; echo "test: $(1): FAIL, rejected without '$(2)'"; exit 1; fi
-	@grep "error" $(TEST_DIR)/$(1).log | sed 's/^/  /'
+	@grep -m3 "$(2)" $(TEST_DIR)/$(1).log | sed 's/^/  /'
 	@echo "test: $(1): ok, rejected"
 endef
 

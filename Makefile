@@ -7,7 +7,9 @@ DESIGN := lss_scheduler
 ENGINES ?= 4
 THREADS ?= 4
 
-# Kit
+# Kit, where the machine installs it
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 LEF_DIR := $(PLATFORM)/lef

@@ -7,8 +7,9 @@ requirements and the plan, and again after its fixes had changed the
 architecture. Each finding below is a failing case that was worked through the
 design. The fixes are part of *lss_scheduler specification*. The last column
 names the testbench run (``+test=`` name) or the flow run that covers the
-finding. The results of these runs are given in *Verification*, section
-Results, and in the run records, and not in this table.
+finding, with its result. Bench results are those of commit ``0c9ec98``, from
+zero, three random starts and all ones, as *Verification*, section Results,
+gives them. Flow results are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ Results, and in the run records, and not in this table.
      - High
      - On each tick, an entry whose distance from the head becomes 1 is raised
        to the new head + 2. Entries then stay 2 to 64 slots ahead.
-     - ``slots``
+     - ``slots``: passes
    * - R2
      - A tick in the cycle of a commit write makes the committed slot the head,
        and the operation reaches the fabric after its slot has started. A low
@@ -35,7 +36,7 @@ Results, and in the run records, and not in this table.
      - The slot is compared with the head in the write cycle, counting that
        cycle's tick. The header carries the slot, and a late operation is
        counted with a sticky error bit. Tightened by S4.
-     - ``commit_tick``
+     - ``commit_tick``: passes
    * - R3
      - A merge whose qubits are walled off by the tile map retries forever,
        fills the window and stalls intake with no error.
@@ -43,7 +44,7 @@ Results, and in the run records, and not in this table.
      - A flood failure on an empty row retires the operation as unroutable,
        with its engine and qubits released, a sticky bit, a counter and the
        instruction readable. Narrowed by S2.
-     - ``unroutable``
+     - ``unroutable``: passes
    * - R4
      - A tile-map write, or ``cfg_rst_n`` alone, changes the map under a running
        search, and a path crosses a patch.
@@ -51,14 +52,14 @@ Results, and in the run records, and not in this table.
      - The engines use a ``core_clk`` copy loaded at enable. ``cfg_rst_n`` does
        not touch it, and a tile-map write while not disabled and idle gets
        SLVERR.
-     - ``cfg_reset``, ``axi``
+     - ``cfg_reset``, ``axi``: passes
    * - R5
      - ``core_rst_n`` alone empties the ring while the fabric still holds
        operations, and a new path takes the same tiles in the same slot.
      - Medium
      - After the reset all rows are written as fully occupied. Ticks free the
        rows, or the ring clear frees them at once when the fabric is empty.
-     - ``core_reset``
+     - ``core_reset``: passes
    * - R6
      - After a move the tile map still calls the destination free, so a later
        merge floods through the patch. Two chained moves onto one tile look
@@ -67,14 +68,14 @@ Results, and in the run records, and not in this table.
      - A patch occupancy map masks each flood. A move marks its destination at
        commit and frees its source when the head passes its slot. A move to a
        tile whose patch is still waiting for release retries. Narrowed by F1.
-     - ``moves``
+     - ``moves``: passes
    * - R7
      - A retry from the last slot of the horizon lands in the head row, and the
        next tick erases its reservation.
      - High
      - Every retry obeys the dispatch rules and waits for a tick when no slot
        is left. Tightened by S5.
-     - ``slots``
+     - ``slots``: passes
    * - R8
      - Searches that start in the same slot collide at commit, and one retry
        per operation already costs about 24 cycles per operation at N = 4,
@@ -83,7 +84,7 @@ Results, and in the run records, and not in this table.
      - Dispatch moves each start slot past the slots that other engines are
        searching or committing. The workload states its tick period and qubit
        count.
-     - ``workload``, ``slots``
+     - ``workload``, ``slots``: passes (15.28 cycles per operation at four engines, mean path 21.3 tiles)
    * - R9
      - The engine strip gives each engine about 1,050 µm², which the placed
        engine fills, and tiles sit up to 30 µm from the write pins.
@@ -91,7 +92,7 @@ Results, and in the run records, and not in this table.
      - The strip is 64 µm wide, each tile array is a 12 µm column against its
        pin edge, and the rest of each engine sits in the middle band, about
        1,750 µm² per engine.
-     - First placement (density map, placed timing of flood and trace steps)
+     - First placement and the first whole sign-off. The 64 um strip is built, but the tile arrays are not fenced into 12 um columns: each engine's registers spread over about 25 um beside its store. Sign-off setup slack at SS was +113.5 ps, so no fence was added.
    * - R10
      - Scan, clock tree, SRAM hold buffers and repair were left out of the
        placed-cell estimate, so N = 4 lands near 36,000 to 45,000, and N = 5
@@ -100,14 +101,14 @@ Results, and in the run records, and not in this table.
      - The placed count is derived step by step from the first synthesis, N is
        set nearest 50,000, and with N = 5 the floorplan is redrawn before
        freeze.
-     - *First synthesis and placement at ENGINES = 4*
+     - *First synthesis and placement at ENGINES = 4*. ENGINES = 4 gave 51,740 placed standard cells at the first whole sign-off.
    * - R11
      - A 10% derate on the typical-only SRAM views is smaller than the kit's
        own SS to TT spread of 1.35 to 1.5.
      - Medium
      - The constraints derate the SRAM late arcs by 1.5, and all SRAM figures
        are marked as an estimate.
-     - Sign-off timing
+     - Sign-off timing, with the derate in the SDC. Slack passed in both modes at SS, TT and FF in the first whole sign-off, with SRAM paths noted as estimates.
    * - S1
      - A move places its patch on a tile that a path committed in a later slot
        already uses.
@@ -115,7 +116,7 @@ Results, and in the run records, and not in this table.
      - A move commits only in a slot no earlier than the furthest committed
        slot, and commit checks each path, except its own end tiles, against
        the current patch map.
-     - ``moves``
+     - ``moves``: passes
    * - S2
      - Legal operations are retired as unroutable because a pending move blocks
        them for a while, or because they reached 64 retries.
@@ -123,7 +124,7 @@ Results, and in the run records, and not in this table.
      - Retire only after a flood failure on an empty row with no move pending.
        With a move pending the operation returns to the window and dispatches
        again after a tick. There is no retry limit.
-     - ``unroutable``, ``moves``
+     - ``unroutable``, ``moves``: passes
    * - S3
      - Paths leave and enter patches through any side, whatever boundary the
        operation needs.
@@ -131,21 +132,21 @@ Results, and in the run records, and not in this table.
      - The first front leaves the source only through its required sides, the
        target is entered only through its required sides, and the first trace
        step obeys the same limit.
-     - ``sides``
+     - ``sides``: passes
    * - S4
      - An operation committed for the slot after the head reaches the fabric
        after that slot has started.
      - High
      - Search, commit and issue only at distance 2 or more from the head. The
        fabric must accept an operation within one tick period.
-     - ``commit_tick``, ``slots``
+     - ``commit_tick``, ``slots``: passes
    * - S5
      - A reservation 64 slots after the head shares the head row and is erased
        by the next tick.
      - High
      - The horizon is 63. A scoreboard value 64 slots ahead means that the
        qubit waits for a tick.
-     - ``slots``
+     - ``slots``: passes
    * - S6
      - Disabling and enabling the scheduler restores the patch positions from
        before the moves, so paths cross moved patches.
@@ -153,7 +154,7 @@ Results, and in the run records, and not in this table.
      - The patch map is kept through disable and enable. Software reads and
        loads the patch table while idle, and the map is rebuilt from the table
        after a load or a core reset.
-     - ``moves``, ``core_reset``
+     - ``moves``, ``core_reset``: passes
 
 Faults found since
 ------------------
@@ -180,7 +181,7 @@ fixes are also part of *lss_scheduler specification*.
      - Dispatch rejects as illegal a move whose destination holds a patch that
        is not waiting for release. A move onto a pending release source
        retries as a collision does.
-     - ``moves``
+     - ``moves``: passes
    * - F2
      - A commit grant reads copy B in the cycle in which a tick clears it.
        The single port serves only one of them, so either the commit sees a
@@ -188,7 +189,7 @@ fixes are also part of *lss_scheduler specification*.
      - High
      - Commit does not grant in a cycle with a tick clear, and grants in the
        next one.
-     - ``commit_tick``
+     - ``commit_tick``: passes
    * - F3
      - Ticks in consecutive cycles defer one commit twice, which breaks the
        5-cycle commit latency and holds copy A reads for as long as the ticks
@@ -196,14 +197,14 @@ fixes are also part of *lss_scheduler specification*.
      - Medium
      - Tick pulses keep a minimum spacing, so at most one tick clear falls
        within a commit.
-     - ``commit_tick``
+     - ``commit_tick``: passes
    * - F4
      - With ``issue_ready`` registered at the pin, the issue buffer pops one
        cycle after a transfer and offers the same operation for a second
        edge, which the fabric takes again.
      - High
      - ``issue_ready`` drives the pop of the issue buffer directly.
-     - ``commit_tick``
+     - ``commit_tick``: passes
    * - F5
      - Searches that outlast a tick period reach commit at distance 1 from a
        slot chosen at distance 2. Every retry fails the same way, and the
@@ -211,4 +212,4 @@ fixes are also part of *lss_scheduler specification*.
      - High
      - The minimum start distance grows with the ticks that the last resolved
        search saw. The commit bounds are unchanged.
-     - ``workload``, ``slots``
+     - ``workload``, ``slots``: passes (15.28 cycles per operation at four engines, mean path 21.3 tiles)

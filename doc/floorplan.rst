@@ -209,21 +209,59 @@ Power grid
      - straps that join M6 to M8
      - 0.544, 10.8
    * - M8, M9
-     - power only
-     - 1.6, 20
+     - power only, 2.0 µm between a VSS and a VDD strap
+     - 1.6, 10
 
 The M6 to M7 vias use a cut pitch of 0.078 µm and the M8 to M9 vias 0.114 µm,
 because the default via arrays break the V6 and V8 spacing rules. Signals use
 M2 to M7, and the clock M4 to M7.
 
 Supply enters from bumps on the M9 straps, one bump of each rail every 40 µm in
-both directions, with the VSS bumps offset by half a pitch. The floorplan stage
-writes their positions (net, layer, x, y) to ``bumps.txt`` in the design
-folder, 24 for VDD and 15 for VSS at the present outline, for the IR-drop
-analysis. A vectorless estimate on the placed design (54 mW at the slow corner,
-with bumps on a 40 µm grid) dropped 1.2% on VDD and 1.5% on VSS, against the
-specification's 3%. Sign-off's analysis with the workload's activity is the one
-that counts, and it has not been run yet.
+both directions, with the VSS bumps offset by half a pitch. Each bump lands on
+a 16 µm pad, which joins the M9 strap of its own net beneath it over the pad's
+length. The floorplan stage therefore writes ten strap-wide feed points (net,
+layer, x, y) along that strap for each bump to ``bumps.txt`` in the design
+folder, and ``make bump-sources`` turns them into the sign-off configuration's
+feed points. At the present outline VDD has 24 bumps and VSS 15, because the
+offset lattice loses one column and one row of VSS bumps at the east and north
+edges.
+
+The drop is set by the SRAMs and by M9. The nine SRAMs draw 43 of the 49 mW
+that sign-off counts for the workload (their own power plus the
+specification's allowance of 3 mW for a 64x256 and 1.5 mW for a smaller one),
+so about 60 of the 70 mA on each rail enter the grid at the macro rows, and the
+worst drop is at the two stacked patch-table SRAMs in the south-west corner.
+M9 has 0.4 Ω per square in sign-off's extraction, or 0.25 Ω/µm for a 1.6 µm
+strap. With one strap-wide feed point for each bump, each bump's 3 to 5 mA
+crowded into that square, and even the cells nearest a bump saw 12 mV of
+drop. Feeding the strap along the pad removes most of
+that, and the 10 µm pitch on M8 and M9 halves the resistance of the top mesh
+between the bumps. The 1.6 µm width is kept, since it is known to pass the
+deck's rules for the V7 and V8 arrays. M5 to M7 are unchanged, so the signal
+routing keeps its resources.
+
+.. list-table:: Static drop at sign-off, workload power, ideal supplies at the bumps
+   :header-rows: 1
+
+   * - grid and feed points
+     - VDD
+     - VSS
+   * - M8, M9 at 20 µm, one point a bump
+     - 4.75% (33.2 mV)
+     - 5.66% (39.6 mV)
+   * - M8, M9 at 10 µm, ten points along each pad
+     - 1.13% (7.9 mV)
+     - 1.58% (11.1 mV)
+
+The specification's limit is 3% of the 0.7 V supply on each rail. Both rows
+come from sign-off's ``ir`` check on the routed design at 49 mW, the first
+from the whole sign-off of the frozen outline and the second from
+``signoff run`` with only the grid, power and ir checks. On the placed design,
+with the same instance power and the 20 µm straps, the pad feed points alone
+gave 1.44% on VDD and 2.10% on VSS, so the pads account for most of the gain
+and the denser top straps for the rest. The worst points on both rails are the
+patch-table SRAMs, whose M4 rails reach only three M5 straps each, and VSS
+stays the higher rail because it has fewer bumps.
 
 Scan
 ====

@@ -30,31 +30,59 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Derive bump sites on the M9 straps
+# Derive bump feed points on the M9 straps
 # Each rail gets a bump every bump_pitch in both directions, with VSS offset by half a pitch.
+# A bump's pad joins the straps of its net beneath it over its whole width, so each bump is written
+# as strap-wide points along those straps. One point a bump crowds the current into a single
+# square of the thin M9 and nearly tripled the drop.
 set bump_file [open $design_dir/bumps.txt w]
 set bump_count 0
+set point_count 0
 foreach {net_name shift} {VDD 0.0 VSS 0.5} {
-  set columns {}
+  set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {double([$box xMax] - [$box xMin]) / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
       }
     }
   }
-  set columns [lsort -real -unique $columns]
+  set straps [lsort -real -index 0 -unique $straps]
+
+  # Pick bump columns on the straps
+  set columns {}
   set next_x [expr {$shift * $bump_pitch}]
-  foreach x $columns {
-    if {$x < $next_x} {
-      continue
+  foreach strap $straps {
+    set x [lindex $strap 0]
+    if {$x >= $next_x} {
+      lappend columns $x
+      set next_x [expr {$x + $bump_pitch - 1.0}]
     }
-    set next_x [expr {$x + $bump_pitch - 1.0}]
+  }
+
+  # Write the feed points under each pad
+  foreach site_x $columns {
     for {set y [expr {(0.25 + $shift) * $bump_pitch}]} {$y < $core_height} {set y [expr {$y + $bump_pitch}]} {
-      puts $bump_file [format "%s M9 %.3f %.3f" $net_name $x $y]
       incr bump_count
+      foreach strap $straps {
+        lassign $strap x width y_min y_max
+        if {abs($x - $site_x) > ($bump_pad - $width) / 2.0 + 1e-6} {
+          continue
+        }
+        set steps [expr {int(floor(($bump_pad - $width) / $width + 1e-6))}]
+        for {set step 0} {$step <= $steps} {incr step} {
+          set point_y [expr {$y - ($bump_pad - $width) / 2.0 + $step * $width}]
+          if {$point_y - $width / 2.0 >= $y_min && $point_y + $width / 2.0 <= $y_max} {
+            puts $bump_file [format "%s M9 %.3f %.3f" $net_name $x $point_y]
+            incr point_count
+          }
+        }
+      }
     }
   }
 }
 close $bump_file
-puts "pdn: $bump_count bump sites at a $bump_pitch um pitch in $design_dir/bumps.txt"
+puts "pdn: $bump_count bump sites at a $bump_pitch um pitch, $point_count feed points under\
+  $bump_pad um pads, in $design_dir/bumps.txt"

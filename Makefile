@@ -268,3 +268,10 @@ signoff:
 	scripts/signoff.sh
 
 .PHONY: bump-sources clock-report signoff
+
+# README picture, generated from the routed layout's picture
+readme-picture: finish
+	@mkdir -p doc/images
+	convert $(DESIGN_DIR)/6_final.png -resize 900x -strip doc/images/lss_scheduler_routed.png
+
+.PHONY: readme-picture

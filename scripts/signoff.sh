@@ -31,7 +31,12 @@ step() {
 step build make --no-print-directory THREADS="$threads" gds
 
 # Run the sign-off command on the routed block
-step command signoff run signoff/lss_scheduler.toml -j "$threads" --out build/signoff/lss_scheduler
+# Give RECORD=1 to renew runs/signoff.csv from this run
+record=()
+if [[ ${RECORD:-0} == 1 ]]; then
+    record=(--record)
+fi
+step command signoff run signoff/lss_scheduler.toml -j "$threads" --out build/signoff/lss_scheduler "${record[@]}"
 
 # Run the project's own checks on the routed netlist
 step census make --no-print-directory census CENSUS_NETLIST="$final"

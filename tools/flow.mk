@@ -50,3 +50,6 @@ FINISH_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/6_finish.log flow/6_finish.tcl
 GDS_RECIPE = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt \
 	$(addprefix --lef ,$(SYNTH_LEF_FILES)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty "fakeram*" \
 	--out $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/6_final.def 2>&1 | tee $(DESIGN_DIR)/6_final_gds.log
+
+# Hand-off views, one corner a session
+HANDOFF_RECIPE = $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_$$corner.log flow/8_handoff.tcl

@@ -174,6 +174,7 @@ ci:
 ci-tools: tool-versions
 ci-test: test test-guards test-check-floorplan
 ci-bench: bench
+ci-sim: sim
 ci-synth: synth census
 ci-place: place
 ci-check-floorplan: check-floorplan
@@ -275,3 +276,25 @@ readme-picture: finish
 	convert $(DESIGN_DIR)/6_final.png -resize 900x -strip doc/images/lss_scheduler_routed.png
 
 .PHONY: readme-picture
+
+# Hand-off views for chip integration
+HANDOFF_DIR := $(BUILD)/handoff
+export HANDOFF_DIR
+
+handoff: gds
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v "^set_driving_cell" $(SDC) > $(HANDOFF_DIR)/$(DESIGN).sdc
+	for corner in slow typical fast; do HANDOFF_CORNER=$$corner $(HANDOFF_RECIPE); done
+	cp $(DESIGN_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(DESIGN_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	python3 scripts/census.py --approved $(APPROVED) --out $(HANDOFF_DIR)/census.txt $(DESIGN_DIR)/6_final.v
+	@ls -l $(HANDOFF_DIR)
+
+.PHONY: handoff
+
+# Bench runs in the four-state simulator
+sim:
+	tools/sim_bench.sh
+
+.PHONY: sim

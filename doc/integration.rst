@@ -154,6 +154,13 @@ nine macros at N = 4. The block keeps its static drop within 3% of the supply
 on each rail, measured from its M9 straps. The drop in the chip grid above
 those straps adds to it and must be budgeted at chip level.
 
+The block's drop was analysed with bumps on a 40 um pitch for each rail (VSS
+offset by half a pitch) and a 16 um pad over each bump that joins the M9
+straps beneath it over its whole width. The sites are listed in
+*lss_scheduler floorplan*, section Power grid. A chip grid that feeds the
+block through fewer or narrower contacts must repeat the analysis, because M9
+is thin and most of the drop arises next to the feed points.
+
 Hand-off views
 ==============
 

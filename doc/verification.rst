@@ -522,6 +522,17 @@ root::
      - Each run on the synthesized and on the final netlist, from three
        random starts and from all ones
 
+Four-state runs
+---------------
+
+``make sim`` runs all eleven runs of the testbench on the RTL in the
+four-state simulator, from an unknown start, and passes only if each one ends
+with ``BENCH PASS``. On commit ``b8128cf`` all eleven pass in about 15 s in all.
+The simulator draws its own random stream, so the workload differs from the
+Verilator run (15.69 cycles per operation and a mean path of 21.17 tiles with
+seed 1). A copy of the RTL whose issue buffer drops a push fails the
+``backpressure`` run there. CI runs it on every landing.
+
 What is not checked
 -------------------
 

@@ -273,7 +273,7 @@ signoff:
 # README picture, generated from the routed layout's picture
 readme-picture: finish
 	@mkdir -p doc/images
-	convert $(DESIGN_DIR)/6_final.png -resize 900x -strip doc/images/lss_scheduler_routed.png
+	convert $(DESIGN_DIR)/6_final.png -resize 640x -colors 48 -strip doc/images/lss_scheduler_routed.png
 
 .PHONY: readme-picture
 

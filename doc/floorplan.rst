@@ -18,22 +18,22 @@ netlist, with every flop counted at the area of its scan twin, adds the macro
 area and divides by 0.56. The height is rounded up to whole rows (0.27 µm) and
 the width to whole sites (0.054 µm). Die and core are the same rectangle.
 
-.. list-table:: Outline from the first synthesized netlist (N = 4)
+.. list-table:: Outline fixed at RTL freeze, from the netlist of ``c43f551`` (N = 4)
    :header-rows: 1
 
    * - item
      - value
    * - standard cells, flops as scan flops
-     - 6,504 µm²
+     - 6,341.9 µm²
    * - macros (six 64x256, two 128x64, one 256x64)
-     - 10,761 µm²
+     - 10,761.1 µm²
    * - core and die
-     - 215.082 x 143.370 µm (30,836 µm²)
+     - 214.272 x 142.830 µm (30,604 µm²)
    * - utilization at the floorplan
-     - 55.99%
+     - 55.9%
 
-The outline follows the netlist until RTL freeze, when it is fixed as a die
-size.
+The outline is fixed in ``flow/settings.tcl`` (``frozen_core``), so the
+floorplan no longer derives it from the netlist.
 
 Regions
 =======
@@ -277,7 +277,9 @@ are cut into 15 vertical stripes of equal count for chains 0 to 14, and the
 ``cfg_clk`` flops form chain 15. Each chain runs north on the west half of its
 stripe and back south on the east half, so both ends lie near the south edge.
 Note that the chains invert at every flop, because each ``SI`` is fed from the
-previous ``QN``. A buffer drives each ``scan_out`` port.
+previous ``QN``. Each chain ends in an AND with ``scan_en``, so ``scan_out``
+stays low in functional mode as the RTL ties it, and a buffer that repair
+keeps drives each ``scan_out`` port.
 
 Placement
 =========
@@ -287,7 +289,7 @@ of 0.6. The ports then get buffers, and the design is repaired for slew,
 capacitance and setup before detailed placement. Timing uses the slow corner
 for setup, ideal clocks and wires estimated from placement.
 
-.. list-table:: Placed results on the first synthesized netlist
+.. list-table:: Placed results on an early netlist, before RTL freeze
    :header-rows: 1
 
    * - figure
@@ -318,8 +320,8 @@ those figures are estimates. Two placements of the same netlist with different
 pin orders gave +50 and +104 ps, so treat a few tens of picoseconds as noise.
 Each engine's registers sit in the engine strip and the middle band beside
 their store, but they spread over about 25 µm rather than a 12 µm column
-against the pin edge. No clock tree, hold repair or routing has been run on
-this placement.
+against the pin edge. The routed results of the frozen outline are in the run records, *Whole
+sign-off pass*.
 
 Checking the floorplan
 ======================

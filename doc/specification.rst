@@ -647,10 +647,10 @@ patch table) and one ``fakeram_256x64`` (16.72 x 42.0 µm, the intake queue):
 
     macro area = 6 x 1,556.1 + 2 x 361.2 + 702.2 = 10,761 µm²
 
-The netlist of the first synthesis gives a core of 213.84 x 142.56 µm
-(30,485 µm²), and the die is the same rectangle. The outline follows the
-netlist until RTL freeze, when it becomes fixed and joins the specification's
-limits.
+The netlist of the first synthesis gave a core of 213.84 x 142.56 µm. At RTL
+freeze (commit ``c43f551``) the scan-inserted netlist held 6,341.9 µm² of
+standard cells, which fixes the core at 214.272 x 142.830 µm (30,604 µm²,
+55.9%), rounded up to whole rows and sites. The die is the same rectangle.
 
 Placement
 ---------

@@ -19,20 +19,22 @@ foreach master {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }
 
-# Read the view's constraints and the extracted wires
+# Read the constraints and the extracted wires
 # The view's SDC leaves out the port drivers, which a timing model would otherwise count into every arc.
 set ::clock_tree_built 1
 read_sdc $handoff_dir/lss_scheduler.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Read the wires back, so the timing model sees them
+write_spef $handoff_dir/lss_scheduler_$corner.spef
+read_spef $handoff_dir/lss_scheduler_$corner.spef
 
 # Write the timing model
 write_timing_model $handoff_dir/lss_scheduler_$corner.lib
 puts "handoff: wrote $handoff_dir/lss_scheduler_$corner.lib"
 
-# Write the corner-free views once, with the slow corner
+# Write the abstract once, with the slow corner
 if {$corner eq "slow"} {
-  write_spef $handoff_dir/lss_scheduler.spef
   write_abstract_lef -bloat_occupied_layers $handoff_dir/lss_scheduler.lef
-  puts "handoff: wrote the SPEF and LEF in $handoff_dir"
+  puts "handoff: wrote the LEF in $handoff_dir"
 }

@@ -37,10 +37,28 @@ is in this folder under the title given.
      - 18,069 with macros
    * - First whole sign-off
      - ``fb0b06a``
-     - sign-off
-     - see record
-     - see record
-     - see record
+     - sign-off, FAIL
+     - +113.5
      - 0
-     - see record
-     - see record
+     - +7.9
+     - 0
+     - 0
+     - 7,204 standard cells, 30,604 core
+   * - Static drop at the bump pads
+     - ``dddb7bd``
+     - routed, ir only
+     - +122.2
+     - 0
+     - +15.0
+     - 0
+     - partly run
+     - as above
+   * - Whole sign-off pass
+     - ``17c9388``
+     - sign-off, PASS
+     - +123.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 7,192 standard cells, 30,604 core

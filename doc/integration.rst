@@ -164,8 +164,11 @@ is thin and most of the drop arises next to the feed points.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from the routed database. None of them
-has been produced yet.
+``make handoff`` builds the views below in ``build/handoff/`` from the routed
+database. They were last built on commit ``568a97f`` from the database of the
+passing sign-off run. Each timing model is written in a session with its
+corner alone and from a constraint file without the port drivers, so that no
+view takes another corner's clock-to-output or counts a driver into its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -178,10 +181,14 @@ has been produced yet.
    * - LEF
      - Abstract with pins, obstructions and the power straps
    * - Liberty
-     - Timing model of the ports, with the SRAM figures as estimates
+     - Timing models of the ports for the slow, typical and fast corners
+       (``lss_scheduler_slow.lib`` and so on), with the SRAM figures as
+       estimates
    * - Netlist
      - Routed gate-level netlist, with a census by cell master
+       (``census.txt``: no cell off the approved list, SLVT 0.6%)
    * - SPEF
-     - Extracted parasitics
+     - Extracted parasitics, one file for each corner's session (the kit has
+       one set of extraction rules)
    * - SDC
      - Constraints for ``func`` and ``shift``

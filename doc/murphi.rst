@@ -218,8 +218,9 @@ compilation included, takes about 2.5 minutes.
      - no error
 
 Both pass only with the four rules proposed under Findings. Each broken case
-in ``tests/cases/murphi/`` is rejected by ``run.sh --self-test`` with its own
-message.
+in ``tests/cases/murphi/`` is a patch that turns one rule off, or back to its
+drafted form. ``run.sh --self-test`` applies it to a copy of its model, and
+rumur rejects each copy with its own message.
 
 .. list-table::
    :header-rows: 1
@@ -227,22 +228,22 @@ message.
    * - case
      - change
      - rumur reports
-   * - ring_messages_no_distance_check.m
+   * - ring_messages_no_distance_check.patch
      - commit drops d >= 2
      - scoreboard entry outside 2 to 4
-   * - ring_messages_held_destination.m
+   * - ring_messages_held_destination.patch
      - Finding 1 rule removed
      - liveness violated (program 2)
-   * - commit_pipeline_no_clear_priority.m
+   * - commit_pipeline_no_clear_priority.patch
      - commit writes in a tick cycle against the old head
      - operation pushed at d = 1
-   * - commit_pipeline_grant_during_clear.m
+   * - commit_pipeline_grant_during_clear.patch
      - Finding 2 rule removed
      - copy B read and clear in one cycle
-   * - commit_pipeline_back_to_back_ticks.m
+   * - commit_pipeline_back_to_back_ticks.patch
      - Finding 3 rule removed
      - commit deferred twice
-   * - commit_pipeline_registered_ready.m
+   * - commit_pipeline_registered_ready.patch
      - Finding 4 rule removed
      - fabric takes one operation twice
 

@@ -48,7 +48,13 @@ if [[ ${1:-} == --self-test ]]; then
   )
   failures=0
   for name in "${!expect[@]}"; do
-    build_model "$root/tests/cases/murphi/$name.m" "$name"
+    # Apply the broken rule to a copy of its model
+    case $name in
+      ring_messages_*) model=ring_messages ;;
+      commit_pipeline_*) model=commit_pipeline ;;
+    esac
+    patch --quiet --output="$build/$name.m" "$root/model/murphi/$model.m" "$root/tests/cases/murphi/$name.patch"
+    build_model "$build/$name.m" "$name"
     if run_model "$name"; then
       echo "FAIL: $name passed but must be rejected"
       failures=$((failures + 1))

@@ -105,3 +105,8 @@ max = 64.0
 [[goal]]
 figure = "bench_path_tiles"
 min = 18.0
+
+# Outline fixed at RTL freeze: 214.272 x 142.830 um, 1.5:1, from a starting utilization of 56%
+[[goal]]
+figure = "die_area_um2"
+max = 30605.0

@@ -172,7 +172,7 @@ ci:
 	scripts/ci.sh
 
 ci-tools: tool-versions
-ci-test: test test-guards test-check-floorplan
+ci-test: test test-guards test-check-floorplan test-hold-census
 ci-bench: bench
 ci-sim: sim
 ci-synth: synth census
@@ -258,6 +258,24 @@ gds: finish
 # Bump feed points for the static drop, from the power grid stage
 bump-sources: floorplan
 	python3 scripts/bump_sources.py $(DESIGN_DIR)/bumps.txt --out signoff/$(DESIGN).bumps.toml
+
+# Hold buffers of the routed design by the class of their endpoint
+HOLD_DIR := $(DESIGN_DIR)/hold
+HOLD_DEF ?= $(DESIGN_DIR)/6_final.def
+
+hold-census: finish
+	@mkdir -p $(HOLD_DIR)
+	SPEF_DEF=$(HOLD_DEF) SPEF_OUT=$(HOLD_DIR)/final.spef openroad -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/handoff_spef.tcl > $(HOLD_DIR)/spef.log 2>&1
+	HOLD_DEF=$(HOLD_DEF) HOLD_SPEF_SLOW=$(HOLD_DIR)/final.spef HOLD_SPEF_FAST=$(HOLD_DIR)/final.spef \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/census.log
+
+test-hold-census: place
+	$(call expect_failure,hold_census_no_buffers,holds no hold buffer,\
+		HOLD_DEF=$(DESIGN_DIR)/3_place.def HOLD_SPEF_SLOW=none HOLD_SPEF_FAST=none \
+		openroad -no_init -no_splash -exit scripts/hold_buffers.tcl)
+
+.PHONY: hold-census test-hold-census
 
 # Clock insertion and skew on the routed design
 clock-report: finish

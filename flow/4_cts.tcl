@@ -176,6 +176,77 @@ if {abs($gap) > $clock_balance_limit} {
   error "cts: the clocks' mean arrivals differ by [format %.1f $gap] ps, over the $clock_balance_limit ps limit"
 }
 
+# Reorder each scan chain by clock leaf
+# A shift path between flops on different leaves sees the skew between them, which hold repair pays for with
+# buffers. The flops of each chain keep their chain, and those on one leaf net become neighbours. Leaves follow
+# the mean position of their flops in the placed order, so the chain keeps its course.
+set reordered_links 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set gate_pin [[$block findInst "scan_chain_out_gate_$chain"] findITerm A]
+  set order {}
+  set passed {}
+  set net [$gate_pin getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm SI] eq "NULL"} {
+      if {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        lappend passed $driver
+        set net [[$driver findITerm A] getNet]
+        continue
+      }
+      break
+    }
+    set order [linsert $order 0 $driver]
+    set net [[$driver findITerm SI] getNet]
+  }
+  set head [[[lindex $order 0] findITerm SI] getNet]
+  set position 0
+  set leaves [dict create]
+  foreach inst $order {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
+    incr position
+  }
+  set ranked {}
+  dict for {leaf members} $leaves {
+    set positions [lmap member $members {lindex $member 0}]
+    lappend ranked [list [expr {double([tcl::mathop::+ {*}$positions]) / [llength $positions]}] $leaf]
+  }
+  set new_order {}
+  foreach item [lsort -real -index 0 $ranked] {
+    foreach member [dict get $leaves [lindex $item 1]] {
+      lappend new_order [lindex $member 1]
+    }
+  }
+  set previous $head
+  foreach inst $new_order {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne $previous} {
+      $scan_input disconnect
+      $scan_input connect $previous
+      incr reordered_links
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $gate_pin disconnect
+  $gate_pin connect $previous
+
+  # Remove repair buffers that the chain alone had used
+  foreach inst $passed {
+    set output_net [[$inst findITerm Y] getNet]
+    if {[llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
+  }
+  puts "cts: chain $chain holds [llength $new_order] flops on [dict size $leaves] clock leaves"
+}
+puts "cts: $reordered_links scan links changed"
+
 # Repair setup, then hold at both corners with a margin
 repair_timing -setup
 puts "cts: setup repair done after [expr {[clock seconds] - $start_time}] s"

@@ -93,6 +93,8 @@ set clock_max_skew 30
 set clock_skew_limit 50
 set clock_balance_limit 30
 set clock_balance_step_limit 8
+# Hold repair aims 15 ps above the check. The flow's estimate reads hold 4 to 6 ps better than the sign-off
+# extraction, and a block's hold reads up to 6 ps worse in flat timing at the top than alone.
 set hold_margin 15
 
 # Routing

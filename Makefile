@@ -146,7 +146,20 @@ test-guards: place
 	$(call expect_failure,guard_supply_open,supply pins are unconnected,\
 		$(PNR_RUN) $(GUARD_CASES)/supply_open.tcl)
 
-test: test-cell-list test-census
+# Floorplan tables from a DEF, with the kit's macro views
+FLOORPLAN_TABLES = python3 scripts/floorplan_tables.py --lef $(MACROS:%=$(LEF_DIR)/%.lef)
+
+# Floorplan tables of a small layout, and of the same without its COMPONENTS section
+test-floorplan-tables:
+	@mkdir -p $(TEST_DIR)
+	@echo "test: floorplan_tables_small"
+	@$(FLOORPLAN_TABLES) --out $(TEST_DIR)/floorplan_tables_small.rst -- tests/cases/floorplan_tables/small.def \
+		> $(TEST_DIR)/floorplan_tables_small.log 2>&1 || { cat $(TEST_DIR)/floorplan_tables_small.log; exit 1; }
+	@echo "test: floorplan_tables_small: ok, accepted"
+	$(call expect_failure,floorplan_tables_no_components,no COMPONENTS section,\
+		$(FLOORPLAN_TABLES) --out $(TEST_DIR)/floorplan_tables_bad.rst -- tests/cases/floorplan_tables/no_components.def)
+
+test: test-cell-list test-census test-floorplan-tables
 
 # Placed design against the floorplan and scan targets
 check-floorplan: place
@@ -294,6 +307,15 @@ readme-picture: finish
 	convert $(DESIGN_DIR)/6_final.png -resize 640x -colors 48 -strip doc/images/lss_scheduler_routed.png
 
 .PHONY: readme-picture
+
+# Floorplan tables of the notes, from the routed layout or the DEF given on the command line
+DEF ?= $(DESIGN_DIR)/6_final.def
+
+floorplan-tables:
+	$(FLOORPLAN_TABLES) --out doc/floorplan_tables.rst -- $(DEF)
+
+.PHONY: floorplan-tables test-floorplan-tables
+
 
 # Hand-off views for chip integration
 HANDOFF_DIR := $(BUILD)/handoff

@@ -9,6 +9,13 @@ scripts are in ``flow/``, one for each stage, and the stage settings are in
 writes ``2_floorplan.odb`` and ``.def``, and the placement stage writes
 ``3_place.odb``, ``.def`` and a picture, ``3_place.png``.
 
+The macro origins, rows, pins and power straps are fixed by the floorplan
+stage and do not move in later stages. The tables of the outline, columns,
+macros, blockages, pins and supply straps are generated from the routed DEF by
+``make floorplan-tables`` (see `Generating the tables`_). The present ones
+come from the routed DEF of the whole sign-off of commit ``17c9388``
+(``RECORD=1 make signoff``, run record *Whole sign-off pass*).
+
 Outline
 =======
 
@@ -33,45 +40,32 @@ the width to whole sites (0.054 µm). Die and core are the same rectangle.
      - 55.9%
 
 The outline is fixed in ``flow/settings.tcl`` (``frozen_core``), so the
-floorplan no longer derives it from the netlist.
+floorplan no longer derives it from the netlist. The layout has exactly that
+outline, with the rows filling it from edge to edge.
+
+.. include:: floorplan_tables.rst
+   :start-after: .. outline-start
+   :end-before: .. outline-end
 
 Regions
 =======
 
 Both macro rows are 46.8 µm tall, the height of a 64x256 store. The columns
 are filled from the west, so that only the commit column changes with the
-outline.
+outline. From the west, the intake SRAM (north) and the two stacked
+patch-table copies (south) take the first 16.72 µm. The next 14.0 µm hold the
+intake logic and the patch-table logic. The engine 0 and engine 2 stores
+follow, then the 64 µm engine strip, then the engine 1 and engine 3 stores.
+At the frozen outline the commit datapath is left 19.80 µm, from x = 161.22
+to 181.02 µm, and ring copies A and B stand flush with the east edge.
 
-.. list-table:: Columns, x from the west core edge
-   :header-rows: 1
+.. include:: floorplan_tables.rst
+   :start-after: .. columns-start
+   :end-before: .. columns-end
 
-   * - x (µm)
-     - north row
-     - south row
-   * - 0 to 16.7
-     - intake SRAM, flush west
-     - both patch-table copies, stacked
-   * - 16.7 to 30.7
-     - intake logic
-     - patch-table logic
-   * - 30.7 to 64.0
-     - engine 0 store
-     - engine 2 store
-   * - 64.0 to 128.0
-     - engine strip (64 µm)
-     - engine strip (64 µm)
-   * - 128.0 to 161.2
-     - engine 1 store
-     - engine 3 store
-   * - 161.2 to 181.8
-     - commit datapath
-     - commit datapath
-   * - 181.8 to 215.1
-     - ring copy A, flush east
-     - ring copy B, flush east
-
-The middle band, from y = 46.8 to 96.5 µm, holds the window, scoreboard,
-dispatch, engine control, commit control and the issue buffer.
+In the layout of commit ``17c9388`` the middle band runs from y = 46.824 to
+96.000 µm. It holds the window, scoreboard, dispatch, engine control, commit
+control and the issue buffer.
 
 Macros
 ======
@@ -83,105 +77,39 @@ claim stops the floorplan stage. Every kit SRAM has its pins on the west edge
 in R0, so the pin edge sets the orientation, and the south row is the north
 row mirrored about the core's centre line.
 
-.. list-table:: Macro placement
-   :header-rows: 1
-
-   * - macro
-     - master
-     - origin (µm)
-     - orientation
-     - pins face
-   * - intake queue
-     - ``fakeram_256x64``
-     - (0.000, 101.328)
-     - MY
-     - east
-   * - engine 0 store
-     - ``fakeram7_64x256``
-     - (30.720, 96.528)
-     - MY
-     - east
-   * - engine 1 store
-     - ``fakeram7_64x256``
-     - (127.970, 96.528)
-     - R0
-     - west
-   * - ring copy A
-     - ``fakeram7_64x256``
-     - (181.832, 96.528)
-     - R0
-     - west
-   * - patch table copy A
-     - ``fakeram7_128x64``
-     - (0.000, 0.024)
-     - R180
-     - east
-   * - patch table copy B
-     - ``fakeram7_128x64``
-     - (0.000, 21.624)
-     - R180
-     - east
-   * - engine 2 store
-     - ``fakeram7_64x256``
-     - (30.720, 0.024)
-     - R180
-     - east
-   * - engine 3 store
-     - ``fakeram7_64x256``
-     - (127.970, 0.024)
-     - MX
-     - west
-   * - ring copy B
-     - ``fakeram7_64x256``
-     - (181.832, 0.024)
-     - MX
-     - west
+.. include:: floorplan_tables.rst
+   :start-after: .. macros-start
+   :end-before: .. macros-end
 
 The two patch-table copies stand 0.144 µm apart, because a pin 48 nm from the
 obstruction of the SRAM above it breaks the 72 nm spacing that M4 needs next to
-wide metal once the pin is wired. The origins are snapped so that the SRAM
-pins lie on M4 tracks, which leaves a macro up to 0.05 µm off the core edge.
-Each macro stands flush with the core edge or at least 14 µm from it, because
-shorter rows get no taps. Rows are cut 1 µm around every macro. In front of
-each pin edge a 5 µm soft placement blockage keeps the logic out during
-global placement, so that hold buffers can be placed there after the clock
-tree. Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 µm in each row and at both
-row ends.
+wide metal once the pin is wired. The origins are snapped so that the SRAM pins
+lie on M4 tracks, which in the layout of commit ``17c9388`` leaves the north
+row 0.030 µm below the north edge and the south row 0.024 µm above the south
+edge. Each macro stands flush with the core edge or at least 14 µm from it,
+because shorter rows get no taps. Rows are cut 1 µm around every macro. In
+front of each pin edge a 5 µm soft placement blockage keeps the logic out
+during global placement, so that hold buffers can be placed there after the
+clock tree. Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 µm in each row and at
+both row ends.
+
+.. include:: floorplan_tables.rst
+   :start-after: .. blockages-start
+   :end-before: .. blockages-end
 
 Pins
 ====
 
-.. list-table:: Pin placement
-   :header-rows: 1
+The west and east pins run from north to south in the order of
+*lss_scheduler interface*, section Pin order, spread evenly over the middle
+band with 2 µm kept clear at each end. The south pins run from west to east,
+with ``core_clk`` and ``cfg_clk`` at the centre of the edge, the scan pins,
+``core_rst_n`` and ``tick`` to the west of them and ``cfg_rst_n`` and the
+AXI4-Lite pins to the east.
 
-   * - edge
-     - order
-     - span (µm)
-     - layers
-   * - west
-     - north to south: ``instr_valid``, ``instr_ready``, ``instr_data[0]`` to
-       ``[63]``
-     - y 48.8 to 94.6, pitch 0.69
-     - M4, M6
-   * - east
-     - north to south: ``issue_valid``, ``issue_ready``, ``issue_header[0]``
-       to ``[63]``, ``issue_path[0]`` to ``[255]``
-     - y 48.8 to 94.6, pitch 0.14
-     - M4, M6
-   * - south, west of centre
-     - west to east: ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]``
-       to ``[15]``, ``core_rst_n``, ``tick``
-     - x 66.0 to 106.5, pitch 1.16
-     - M5, M7
-   * - south, centre
-     - ``core_clk``, ``cfg_clk``
-     - x 106.5 to 108.5
-     - M5, M7
-   * - south, east of centre
-     - west to east: ``cfg_rst_n``, then the AXI4-Lite channels AW, W, B, AR,
-       R, each in the order of the port table
-     - x 108.5 to 126.0, pitch 0.16
-     - M5, M7
+.. include:: floorplan_tables.rst
+   :start-after: .. pins-start
+   :end-before: .. pins-end
 
 Alternate pins take alternate layers. The west and east pins face the middle
 band, and the south pins lie inside the engine strip, so that no pin wire has
@@ -190,31 +118,24 @@ to cross an SRAM.
 Power grid
 ==========
 
-.. list-table:: Grid
-   :header-rows: 1
+The grid has rails on M1 and M2 along the rows, straps on M5 to M7 over
+the logic and the SRAMs, and M8 and M9 straps that carry power only. The M5
+straps are joined to the SRAMs' own M4 rails, and the M7 straps join M6 to
+M8. On M8 and M9 a VSS and a VDD strap stand 2.0 µm apart. The VDD and VSS
+pins of the block are its 21 M9 straps of each net, which run over the full
+height of the block, together with short stubs of the M1, M2, M6 and M8
+straps at the east and west edges.
 
-   * - layer
-     - use
-     - width, pitch (µm)
-   * - M1, M2
-     - rails along the rows
-     - 0.018, 0.54
-   * - M5
-     - straps over logic and SRAMs, joined to the SRAMs' M4 rails
-     - 0.12, 5.4
-   * - M6
-     - straps
-     - 0.288, 5.4
-   * - M7
-     - straps that join M6 to M8
-     - 0.544, 10.8
-   * - M8, M9
-     - power only, 2.0 µm between a VSS and a VDD strap
-     - 1.6, 10
+.. include:: floorplan_tables.rst
+   :start-after: .. straps-start
+   :end-before: .. straps-end
+
+In the routed layout of commit ``17c9388`` the M5 straps end up to 0.023 µm
+beyond the north and south edges, and the M9 straps 0.009 µm beyond them.
 
 The M6 to M7 vias use a cut pitch of 0.078 µm and the M8 to M9 vias 0.114 µm,
-because the default via arrays break the V6 and V8 spacing rules. Signals use
-M2 to M7, and the clock M4 to M7.
+because the default via arrays break the V6 and V8 spacing rules. The router
+uses M2 to M7 for signals and M4 to M7 for the clock.
 
 Supply enters from bumps on the M9 straps, one bump of each rail every 40 µm in
 both directions, with the VSS bumps offset by half a pitch. Each bump lands on
@@ -222,19 +143,24 @@ a 16 µm pad, which joins the M9 strap of its own net beneath it over the pad's
 length. The floorplan stage therefore writes ten strap-wide feed points (net,
 layer, x, y) along that strap for each bump to ``bumps.txt`` in the design
 folder, and ``make bump-sources`` turns them into the sign-off configuration's
-feed points. At the present outline VDD has 24 bumps and VSS 15, because the
+feed points. At the present outline VDD has 24 bumps and VSS 15 (the feed
+points that the whole sign-off of commit ``17c9388`` read), because the
 offset lattice loses one column and one row of VSS bumps at the east and north
-edges.
+edges. The VDD bumps sit on the M9 straps at x = 7.6, 47.6, 87.6, 127.6, 167.6
+and 207.6 µm and y = 10, 50, 90 and 130 µm, the VSS bumps at x = 24, 64, 104,
+144 and 184 µm and y = 30, 70 and 110 µm.
 
-The drop is set by the SRAMs and by M9. The nine SRAMs draw 43 of the 49 mW
-that sign-off counts for the workload (their own power plus the
-specification's allowance of 3 mW for a 64x256 and 1.5 mW for a smaller one),
-so about 60 of the 70 mA on each rail enter the grid at the macro rows, and the
-worst drop is at the two stacked patch-table SRAMs in the south-west corner.
-M9 has 0.4 Ω per square in sign-off's extraction, or 0.25 Ω/µm for a 1.6 µm
-strap. With one strap-wide feed point for each bump, each bump's 3 to 5 mA
-crowded into that square, and even the cells nearest a bump saw 12 mV of
-drop. Feeding the strap along the pad removes most of
+The drop is set by the SRAMs and by M9. The nine SRAMs draw 43.0 of the 49.0 mW
+that sign-off counts for the workload in the whole sign-off of commit
+``17c9388`` (their own power plus the specification's allowance of 3 mW for a
+64x256 and 1.5 mW for a smaller one), so about 60 of the 70 mA on each rail
+enter the grid at the macro rows, and the worst drop is at the two stacked
+patch-table SRAMs in the south-west corner. M9 has 0.4 Ω per square in
+sign-off's extraction, or 0.25 Ω/µm for a 1.6 µm strap (run record *Static drop
+at the bump pads*, commit ``dddb7bd``). With one strap-wide feed point for each
+bump, each bump's 3 to 5 mA crowded into that square, and even the cells
+nearest a bump saw about 12 mV of drop (run record *Static drop at the bump
+pads*, commit ``dddb7bd``). Feeding the strap along the pad removes most of
 that, and the 10 µm pitch on M8 and M9 halves the resistance of the top mesh
 between the bumps. The 1.6 µm width is kept, since it is known to pass the
 deck's rules for the V7 and V8 arrays. M5 to M7 are unchanged, so the signal
@@ -246,20 +172,24 @@ routing keeps its resources.
    * - grid and feed points
      - VDD
      - VSS
-   * - M8, M9 at 20 µm, one point a bump
+   * - M8, M9 at 20 µm, one point a bump (*First whole sign-off*, ``fb0b06a``)
      - 4.75% (33.2 mV)
      - 5.66% (39.6 mV)
-   * - M8, M9 at 10 µm, ten points along each pad
+   * - M8, M9 at 10 µm, ten points along each pad (*Whole sign-off pass*,
+       ``17c9388``)
      - 1.13% (7.9 mV)
      - 1.58% (11.1 mV)
 
 The specification's limit is 3% of the 0.7 V supply on each rail. Both rows
 come from sign-off's ``ir`` check on the routed design at 49 mW, the first
-from the whole sign-off of the frozen outline and the second from
-``signoff run`` with only the grid, power and ir checks. On the placed design,
-with the same instance power and the 20 µm straps, the pad feed points alone
-gave 1.44% on VDD and 2.10% on VSS, so the pads account for most of the gain
-and the denser top straps for the rest. The worst points on both rails are the
+from the whole sign-off of the frozen outline (``make signoff`` on commit
+``fb0b06a``) and the second from the whole sign-off of commit ``17c9388``
+(``RECORD=1 make signoff``). A ``signoff run`` with only the grid, power and
+ir checks on commit ``dddb7bd`` had given the same figures. On the placed
+design, with the same instance power and the 20 µm straps, the pad feed points
+alone gave 1.44% on VDD and 2.10% on VSS (*Static drop at the bump pads*,
+commit ``dddb7bd``), so the pads account for most of the gain and the denser
+top straps for the rest. The worst points on both rails are the
 patch-table SRAMs, whose M4 rails reach only three M5 straps each, and VSS
 stays the higher rail because it has fewer bumps.
 
@@ -279,7 +209,10 @@ stripe and back south on the east half, so both ends lie near the south edge.
 Note that the chains invert at every flop, because each ``SI`` is fed from the
 previous ``QN``. Each chain ends in an AND with ``scan_en``, so ``scan_out``
 stays low in functional mode as the RTL ties it, and a buffer that repair
-keeps drives each ``scan_out`` port.
+keeps drives each ``scan_out`` port. In the routed netlist of the whole
+sign-off of commit ``17c9388`` chains 0 to 14 hold 503 or 504 ``core_clk``
+flops each and chain 15 holds the 634 ``cfg_clk`` flops (``make scan-shift``
+in that run).
 
 Placement
 =========
@@ -289,39 +222,31 @@ of 0.6. The ports then get buffers, and the design is repaired for slew,
 capacitance and setup before detailed placement. Timing uses the slow corner
 for setup, ideal clocks and wires estimated from placement.
 
-.. list-table:: Placed results on an early netlist, before RTL freeze
+.. list-table:: Placement in the whole sign-off of commit ``17c9388``
    :header-rows: 1
 
    * - figure
      - value
-   * - placed cells (without taps and macros)
-     - 47,884
-   * - standard-cell area after repair
-     - 6,898 µm²
-   * - utilization with taps and macros
-     - 57.6%
-   * - densest 10 µm bin
-     - 63%
-   * - cells in the pin-edge channels
-     - 0 to 3.2% of their area
-   * - worst setup slack at SS, ``core_clk``
-     - +104 ps (``window.valid[1]`` to ``dispatch.error_instr[16]``)
-   * - worst setup slack at SS, ``cfg_clk``
-     - +391 ps
-   * - total negative slack
-     - 0
-   * - scan chains
-     - 15 of 521 or 522 ``core_clk`` flops, one of 638 ``cfg_clk`` flops
-   * - run time, 4 threads
-     - 3 s floorplan, about 20 s placement
+   * - placed standard cells (without taps, fillers and macros)
+     - 51,355
+   * - standard-cell area
+     - 7,191.8 µm²
+   * - utilization
+     - 59.0%
+   * - farthest cell from a tap
+     - 12.42 µm
 
-The SRAM paths rest on a typical-only SRAM model with the SDC's derate, so
-those figures are estimates. Two placements of the same netlist with different
-pin orders gave +50 and +104 ps, so treat a few tens of picoseconds as noise.
-Each engine's registers sit in the engine strip and the middle band beside
-their store, but they spread over about 25 µm rather than a 12 µm column
-against the pin edge. The routed results of the frozen outline are in the run records, *Whole
-sign-off pass*.
+The first placement, of the netlist of ``1c4d710`` at the pre-freeze outline
+of 213.84 x 142.56 µm, is in the run record *First synthesis and placement at
+ENGINES = 4*. The SRAM paths rest on a typical-only SRAM model with the SDC's
+derate, so the timing figures of every placement are estimates. Two placements
+of that netlist that differed only in pin order, made when the placement stage
+was added at commit ``cae8034``, gave +50 and +104 ps of setup slack, so treat
+a few tens of picoseconds as noise. Each engine's registers sit in the engine
+strip and the middle band beside their store, but they are not held in a
+12 µm column against the pin edge (*lss_scheduler design review*, R9). The
+routed results of the frozen outline are in the run record *Whole sign-off
+pass*.
 
 Checking the floorplan
 ======================
@@ -343,3 +268,25 @@ the east edge. It then fails with, among others,
 
     FLOW_SETTINGS_OVERRIDE=tests/cases/floorplan/instr_pins_east.tcl \
       DESIGN_DIR=build/lss_scheduler openroad -no_init -exit scripts/check_floorplan.tcl
+
+Generating the tables
+=====================
+
+``scripts/floorplan_tables.py`` reads a DEF and the kit's LEF views of the
+three SRAM masters and writes ``doc/floorplan_tables.rst``, which this
+document includes in parts. It needs no layout tool. A component whose master
+is a block in the LEF views counts as a macro, its pin edge is the side that
+holds most of its signal pins, and its row is the half of the core that holds
+its centre. The core is the extent of the rows. The straps are the stripes and
+followpins of the DEF's special nets. The script stops with an error if the
+DEF lacks its DIEAREA, rows, COMPONENTS, PINS or SPECIALNETS section, if a
+section holds fewer statements than it declares, or if a macro or pin is not
+placed. Regenerate the tables after every floorplan change with::
+
+    make floorplan-tables
+
+which reads ``build/lss_scheduler/6_final.def``, or name another DEF with
+``DEF=path/to/layout.def``. ``make test`` shows the script failing on
+``tests/cases/floorplan_tables/no_components.def``, a small layout without its
+COMPONENTS section, with ``no COMPONENTS section``, and accepting the same
+layout with that section in place.

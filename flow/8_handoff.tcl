@@ -1,10 +1,10 @@
 # Hand-off views
 
-set design_dir $::env(DESIGN_DIR)
+set source_dir $::env(HANDOFF_SOURCE)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 set_thread_count $::env(THREADS)
-read_db $design_dir/6_final.odb
+read_db $source_dir/6_final.odb
 
 # Read Liberty for this corner alone
 # One corner a session, because with several loaded every timing view takes the slow corner's clock-to-output.
@@ -19,14 +19,9 @@ foreach master {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }
 
-# Read the constraints and the extracted wires
-# The view's SDC leaves out the port drivers, which a timing model would otherwise count into every arc.
-set ::clock_tree_built 1
-read_sdc $handoff_dir/lss_scheduler.sdc
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-# Read the wires back, so the timing model sees them
-write_spef $handoff_dir/lss_scheduler_$corner.spef
+# Read the hand-off constraints of this corner and the hand-off parasitics
+# The SDC has no port drivers, which a timing model would otherwise count into every arc.
+read_sdc $::env(HANDOFF_SDC)
 read_spef $handoff_dir/lss_scheduler_$corner.spef
 
 # Write the timing model

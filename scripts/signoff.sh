@@ -30,6 +30,9 @@ step() {
 # Build every stage to the GDS, the routed repair included
 step build make --no-print-directory THREADS="$threads" gds
 
+# Build the hand-off views, which the command compares with the committed copies
+step handoff make --no-print-directory THREADS="$threads" handoff
+
 # Run the sign-off command on the routed block
 # Give RECORD=1 to renew runs/signoff.csv from this run
 record=()
@@ -44,6 +47,11 @@ step floorplan make --no-print-directory check-floorplan
 step clocks make --no-print-directory clock-report
 step scan-shift make --no-print-directory scan-shift NETLIST="$final"
 step xcheck make --no-print-directory xcheck NETLIST="$final"
+step hold-census make --no-print-directory THREADS="$threads" hold-census
+
+# Check the hand-off views against the sign-off timing
+step handoff-sdc make --no-print-directory THREADS="$threads" check-handoff
+step model-vs-flat make --no-print-directory THREADS="$threads" model-vs-flat
 
 # Summarise
 grep -h "^SIGNOFF" build/signoff/command.log || echo "signoff: the command printed no verdict"

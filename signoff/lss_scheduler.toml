@@ -46,3 +46,33 @@ workload = "test=workload"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word and the interface ignores address bits 1:0, as AXI4-Lite byte addresses of a 32-bit slave allow"
+
+# Hand-off views, committed from make handoff
+[[rebuilt]]
+committed = "handoff/lss_scheduler.lef"
+built = "build/handoff/lss_scheduler.lef"
+
+[[rebuilt]]
+committed = "handoff/lss_scheduler_*.lib"
+built = "build/handoff/lss_scheduler_*.lib"
+
+[[rebuilt]]
+committed = "handoff/lss_scheduler_*.sdc"
+built = "build/handoff/lss_scheduler_*.sdc"
+
+# Deliberate test bugs in the routed netlist, each caught by a check of the project's own
+[[fault]]
+name = "unapproved_cell"
+build = "python3 tests/faults/unapproved_cell.py"
+command = "make census CENSUS_NETLIST=build/lss_scheduler/6_final.v"
+says = "INVxp33_ASAP7_75t_R is not on the approved list"
+release = true
+needs = ["build/lss_scheduler/6_final.v"]
+
+[[fault]]
+name = "scan_loop"
+build = "python3 tests/faults/scan_loop.py"
+command = "make scan-shift NETLIST=build/lss_scheduler/6_final.v"
+says = "1 of 16 chains failed"
+release = true
+needs = ["build/lss_scheduler/6_final.v"]

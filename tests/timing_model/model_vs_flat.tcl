@@ -1,0 +1,77 @@
+# Test top timed with the block's timing model or flat
+
+source [file dirname [info script]]/../../scripts/kit_liberty.tcl
+sta::suppress_msg_id 1212
+
+set view $::env(TOP_VIEW)
+set corner $::env(TOP_CORNER)
+set handoff $::env(TOP_HANDOFF)
+set process [dict get {slow SS typical TT fast FF} $corner]
+
+# Read the top with the block as its model or as its routed netlist
+read_kit_liberty $process
+if {$view eq "model"} {
+  read_liberty $handoff/lss_scheduler_$corner.lib
+} else {
+  read_verilog $handoff/lss_scheduler.v
+}
+read_verilog $::env(TOP_NETLIST)
+link_design model_top
+if {$view eq "flat"} {
+  read_spef -path u_block $handoff/lss_scheduler_$corner.spef
+}
+
+# Clocks as the block's constraints give them, from the top's own ports
+create_clock -name core_clk -period 1250 -waveform {0 625} [get_ports core_clk]
+create_clock -name cfg_clk -period 2500 -waveform {0 1250} [get_ports cfg_clk]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Derate the top's registers, and the block's cells only when flat, because the model holds its own derates
+set top_registers [get_cells {launch_* capture_*}]
+if {$view eq "flat"} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+  set_timing_derate -late 1.50 -cell_delay [get_lib_cells */fakeram*]
+  set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeram*]
+} else {
+  set_timing_derate -early 0.95 -cell_delay $top_registers
+  set_timing_derate -late 1.05 -cell_delay $top_registers
+}
+
+# Report the worst slack through each port group of the block
+set groups {
+  instructions {instr_valid instr_data[*] instr_ready}
+  issue {issue_valid issue_header[*] issue_path[*] issue_ready}
+  tick {tick}
+  axi {s_axi_*}
+  scan {scan_in[*] scan_out[*]}
+  resets {core_rst_n cfg_rst_n}
+}
+set out [open $::env(TOP_OUT) w]
+foreach {group patterns} $groups {
+  foreach direction {in out} {
+    set pins [get_pins -quiet [lmap pattern $patterns { string cat u_block/ $pattern }] -filter "direction == ${direction}put"]
+    if {![llength $pins]} continue
+    foreach side {max min} {
+      set slacks [lmap path [find_timing_paths -path_delay $side -through $pins -group_path_count 1] { get_property $path slack }]
+      # A port that case analysis holds constant has no path, flat or modelled
+      set worst [expr {[llength $slacks] ? [format %.2f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+      puts $out "$group $direction $side $corner $worst"
+    }
+  }
+}
+close $out
+puts "model_vs_flat: $view at the $corner corner written to $::env(TOP_OUT)"
+
+# Show the worst path of each side
+report_checks -path_delay max -through [get_pins u_block/*] -format full_clock_expanded -digits 2
+report_checks -path_delay min -through [get_pins u_block/*] -format full_clock_expanded -digits 2

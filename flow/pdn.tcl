@@ -30,6 +30,55 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Clip the straps and supply pins to the die
+# pdngen ends every M9 strap 9 nm beyond the die edge, which the abstract would show as pins outside the block's
+# outline. The rails on the edge rows stay whole, since half a rail breaks the M2 width rule, and so do the vias on them.
+set die [$block getDieArea]
+set clipped 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE" || ([$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin]
+          && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax])} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+        [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+        [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType] [$box getDirection]
+      odb::dbSBox_destroy $box
+      incr clipped
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      set outside 0
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+          [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+          [expr {min([$box yMax], [$die yMax])}]]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax]
+            || [$box yMax] > [$die yMax]} {
+          set outside 1
+        }
+      }
+      if {!$outside} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set new_pin [odb::dbBPin_create $bterm]
+      $new_pin setPlacementStatus $status
+      foreach box $boxes {
+        odb::dbBox_create $new_pin {*}$box
+      }
+      incr clipped
+    }
+  }
+}
+puts "pdn: $clipped supply shapes and pins clipped to the die"
+
 # Derive bump feed points on the M9 straps
 # Each rail gets a bump every bump_pitch in both directions, with VSS offset by half a pitch.
 # A bump's pad joins the straps of its net beneath it over its whole width, so each bump is written

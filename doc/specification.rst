@@ -154,7 +154,10 @@ sets the lead to 0. The minimum start distance is
     L = 2 + lead,
 
 so L lies between 2 and 5. Every new search and every retry starts at a
-distance of at least L, while commit keeps the bounds above.
+distance of at least L, while commit keeps the bounds above. The retry of a
+search that commit has just sent back is prepared in the cycle of that result,
+so it still takes L from the lead before the update. Later searches and
+retries use the new lead.
 
 Each tick advances the head by one. In the same cycle the row of the old head
 is cleared in both ring copies.
@@ -259,7 +262,9 @@ already reached. At step 1 only the source's exit sides are expanded, and the
 target joins a front only from a tile across one of its entry sides. Each front
 is written to row k of the step store, one step a cycle. The flood succeeds
 when front k contains the target. It fails when front k is empty, or when step
-63 ends without the target.
+63 ends without the target. An inject whose tile is its own patch's tile has
+the target as its source. Its flood succeeds at once, and its path is that
+tile alone.
 
 **Trace.** The trace starts at the target and reads the step store from row
 k-1 down to row 0, one row a cycle, with the address for row j issued while row
@@ -340,6 +345,13 @@ engine waits for a tick or for another engine to finish. The retry then
 continues with the slot after the failed one, which the tick has brought within
 the horizon, and is not dispatched afresh. There is no limit on the number of
 retries.
+
+A waiting retry is woken by a tick, a commit result or a failed search of
+another engine. It looks for a slot again in the cycle after a commit result or
+failed search, and in the second cycle after the rising edge that samples a
+tick, however long it has waited. Its search therefore restarts a fixed number
+of cycles after the tick. A retry that finds no slot in the same cycle as one of
+these events does not wait, and looks again in the next cycle.
 
 A flood that fails on an empty row met only the tile map and the patches. The
 operation is retired as unroutable only if, in addition, no move is pending. A
@@ -484,6 +496,11 @@ the next enable. After the reset, initialisation writes all ring rows as fully
 occupied, one row a cycle in both copies (64 cycles), and rebuilds the patch
 occupancy map from the patch table, whose SRAMs keep their contents.
 ``instr_ready`` stays low until both have ended.
+
+``instr_ready`` and ``issue_valid`` are low from the first rising edge of
+``core_clk`` that samples ``core_rst_n`` low, because their registers also take
+the reset pin directly. The rest of the ``core_clk`` state clears one edge
+later, through the pin register.
 
 The rows start occupied because the fabric may still hold operations planned
 before the reset. A row becomes free when a tick clears it, or at once by the

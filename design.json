@@ -68,7 +68,8 @@
       "+test=cfg_reset",
       "+test=core_reset",
       "+test=reset_random",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=floods"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,9 @@ package lss_model_pkg;
   localparam tiles_t WEST_COLUMN = {16{16'h0001}};
   localparam tiles_t EAST_COLUMN = {16{16'h8000}};
 
+  // instr_ready and issue_valid are low after this many rising edges that sample core_rst_n low
+  localparam int PORT_RESET_EDGES = 1;
+
   // Outcomes of a prediction
   localparam int OUTCOME_ISSUE      = 0;
   localparam int OUTCOME_WAIT       = 1;
@@ -86,6 +89,12 @@ package lss_model_pkg;
     int current;
 
     path = '0;
+
+    // an inject from its own patch's tile ends at once
+    if (source == target) begin
+      path[target] = 1'b1;
+      return 1'b1;
+    end
     fronts[0] = '0;
     fronts[0][source] = 1'b1;
     reached = fronts[0];

@@ -60,6 +60,11 @@ built = "build/handoff/lss_scheduler_*.lib"
 committed = "handoff/lss_scheduler_*.sdc"
 built = "build/handoff/lss_scheduler_*.sdc"
 
+# Deliberate test bug in the RTL, caught by the bench
+[[fault]]
+patch = "tests/faults/commit_no_map_check.patch"
+fails = "bench:test=moves"
+
 # Deliberate test bugs in the routed netlist, each caught by a check of the project's own
 [[fault]]
 name = "unapproved_cell"

@@ -122,6 +122,7 @@ module lss_tb;
   int         tick_requests;
   int         next_tag;
   longint     issue_cycle_of [int];
+  longint     accept_cycle_of [int];
   int         issue_order [$];
   bit [1:0]   layout_code [256];
   bit [9:0]   layout_patch [128];
@@ -198,9 +199,12 @@ module lss_tb;
       core_release_cycle = cycle;
     end else core_reset_edges = 0;
     if (core_reset_edges >= 3) ports_live = 1'b1;
-    if (core_reset_edges >= 3) begin
-      if (instr_ready !== 1'b0) fail("instr_ready not low during core reset");
-      if (issue_valid !== 1'b0) fail("issue_valid not low during core reset");
+    // The reset is driven after a rising edge, so the count runs one ahead of the edges that sampled it
+    if (core_reset_edges > PORT_RESET_EDGES) begin
+      if (instr_ready !== 1'b0)
+        fail($sformatf("instr_ready not low after %0d edges of core reset", core_reset_edges - 1));
+      if (issue_valid !== 1'b0)
+        fail($sformatf("issue_valid not low after %0d edges of core reset", core_reset_edges - 1));
     end
     if (core_rst_n && awaiting_init && instr_ready === 1'b1) begin
       awaiting_init = 1'b0;
@@ -215,6 +219,7 @@ module lss_tb;
     instr_taken = 1'b0;
     if (instr_valid && instr_ready === 1'b1 && core_rst_n && ports_live) begin
       model.accept(instr_data);
+      accept_cycle_of[int'(instr_data[23:0])] = cycle;
       instr_taken = 1'b1;
     end
 
@@ -813,14 +818,18 @@ module lss_tb;
       fail($sformatf("%s: STATUS.head %0d, expected %0d", where, status[14:8], model.head_slot()));
     if (model.pending_count() == 0 && status[20:16] != 0)
       fail($sformatf("%s: window occupancy %0d with nothing pending", where, status[20:16]));
-    if (model.count_illegal + model.count_unroutable > 0) begin
+    begin
       bit [31:0] low, high;
       bit known = 1'b0;
       read_reg(REG_ERROR_LO, low);
       read_reg(REG_ERROR_HI, high);
-      foreach (model.error_instrs[i]) if (model.error_instrs[i] == {high, low}) known = 1'b1;
-      if (!known || (model.error_order_known && {high, low} != model.last_error_instr))
-        fail($sformatf("%s: ERROR_INSTR %h, expected %h", where, {high, low}, model.last_error_instr));
+      if (model.count_illegal + model.count_unroutable == 0) begin
+        if ({high, low} != 0) fail($sformatf("%s: ERROR_INSTR %h with no error since the core reset", where, {high, low}));
+      end else begin
+        foreach (model.error_instrs[i]) if (model.error_instrs[i] == {high, low}) known = 1'b1;
+        if (!known || (model.error_order_known && {high, low} != model.last_error_instr))
+          fail($sformatf("%s: ERROR_INSTR %h, expected %h", where, {high, low}, model.last_error_instr));
+      end
     end
   endtask
 
@@ -1276,14 +1285,18 @@ module lss_tb;
     $display("%0.1f ns: R7, fill the gap tile in every slot, then retry at the horizon", $realtime);
     for (int i = 0; i < 62; i++) run_op(op(OP_MERGE, 2, 3), $sformatf("merge 2-3 number %0d", i));
     run_op(op(OP_MERGE, 0, 1), "merge 0-1 through the filled gap");
+    test_parked_engines();
     send_ticks(70);
     check_counters("after the horizon cases");
+    test_retry_engines();
 
     $display("%0.1f ns: R8, inject collisions on one port", $realtime);
     run_op(op(OP_INJECT, 14, 0, 0, 0, 48), "first inject from port 48");
     run_op(op(OP_INJECT, 4, 0, 0, 0, 48), "second inject collides on the port");
     run_op(op(OP_INJECT, 6, 0, 1, 0, 48), "third inject collides twice");
     send_ticks(70);
+
+    test_parked_wake();
 
     $display("%0.1f ns: R8, adjacent merge in a full ring after core reset", $realtime);
     pulse_core_reset(6);
@@ -1340,6 +1353,181 @@ module lss_tb;
       run_op(op(OP_SPLIT, q, (q + 1) % 128, 1, 1, 255), $sformatf("split %0d naming qubit %0d", q, (q + 1) % 128));
     send_ticks(70);
     check_counters("after the unused-field splits");
+
+    // Each qubit as qubit_b of a merge with its neighbour, one at a time at an exact slot, at two heads
+    // 32 slots apart so that every entry is read through both ports with bit 5 of its slot clear
+    $display("%0.1f ns: every scoreboard entry read through qubit_b at an exact slot", $realtime);
+    for (int pass = 0; pass < 2; pass++) begin
+      send_ticks(pass == 0 ? 4 : 32);
+      for (int q = 0; q < 128; q++) begin
+        bit [63:0] instr = op(OP_MERGE, q ^ 1, q);
+        longint slot;
+        tiles_t path;
+        int retries;
+        bit seen;
+        if (model.predict(instr, -1, slot, path, retries) != OUTCOME_ISSUE) fail($sformatf("merge %0d-%0d has no slot", q ^ 1, q));
+        send(instr);
+        wait_issued(instr[23:0], 400, seen);
+        if (!seen || model.issue_slot_of[int'(instr[23:0])] != slot)
+          fail($sformatf("merge %0d-%0d in slot %0d, expected %0d", q ^ 1, q, model.issue_slot_of[int'(instr[23:0])], slot));
+      end
+    end
+    send_ticks(70);
+    check_counters("after the reads through qubit_b");
+  endtask
+
+  // After a core reset a measure fails in every fully occupied row and parks at the horizon. One tick
+  // wakes it, at offsets from before its last retry to after it has parked. A parked retry starts again
+  // a fixed time after the tick, so the last offsets must give the same latency to the issue.
+  localparam int PARK_OFFSET = 440;
+
+  task automatic test_parked_wake();
+    longint latency [$];
+    bit seen;
+
+    $display("%0.1f ns: a measure parked at the horizon, woken by a tick at each offset", $realtime);
+    for (int offset = PARK_OFFSET - 2; offset <= PARK_OFFSET + 4; offset++) begin
+      bit [63:0] instr = op(OP_MEASURE, 6);
+      int tag = instr[23:0];
+      longint head_before;
+      pulse_core_reset(4);
+      wait_init();
+      disable_and_wait_idle();
+      enable_scheduler();
+      head_before = model.head;
+      send(instr);
+      wait_sent();
+      while (cycle < accept_cycle_of[tag] + offset) @(posedge drive_clk);
+      tick_requests = 1;
+      wait_issued(tag, 3000, seen);
+      if (!seen) fail($sformatf("offset %0d: parked measure not issued after the tick", offset));
+      else begin
+        if (model.issue_slot_of[tag] != head_before + 64)
+          fail($sformatf("offset %0d: parked measure in slot %0d, expected %0d", offset, model.issue_slot_of[tag],
+                         head_before + 64));
+        latency.push_back(issue_cycle_of[tag] - last_tick_cycle);
+        $display("%0.1f ns: tick %0d cycles after the transfer, issue %0d cycles after the tick", $realtime,
+                 last_tick_cycle - accept_cycle_of[tag], latency[$]);
+      end
+      while (tick_requests > 0 || tick) @(posedge drive_clk);
+    end
+    for (int i = latency.size() - 4; i < latency.size() - 1; i++)
+      if (i >= 0 && latency[i] != latency[latency.size() - 1])
+        fail($sformatf("parked retry issued %0d cycles after its tick, another %0d", latency[i],
+                       latency[latency.size() - 1]));
+
+  endtask
+
+  // Two merges keep engines 0 and 1 busy while a merge through the gap fails in engine 2 in every slot
+  // whose gap tile is taken. Each retry moves to the slot after its own failed one.
+  task automatic test_retry_engines();
+    bit [63:0] west [2];
+    bit [63:0] through;
+    longint head_before;
+    longint expected;
+    tiles_t path;
+    int retries;
+
+    $display("%0.1f ns: retries of a merge through the gap in engine 2", $realtime);
+    send_ticks(70);
+    send(op(OP_MEASURE, 6));
+    wait_drained();
+    for (int i = 0; i < 8; i++) begin
+      send(op(OP_MERGE, 2, 3));
+      wait_drained();
+    end
+    head_before = model.head;
+    west[0] = op(OP_MERGE, 4, 5, 0, 0);
+    west[1] = op(OP_MERGE, 14, 7, 0, 1);
+    through = op(OP_MERGE, 0, 1, 0, 0);
+    foreach (west[i])
+      if (!model.expected_path(west[i], head_before + 2 + i, '0, path) || popcount(path) < 10)
+        fail($sformatf("merge %h is not a long west merge", west[i]));
+    if (model.predict(through, head_before + 4, expected, path, retries) != OUTCOME_ISSUE)
+      fail("the merge through the gap has no slot");
+    send(west[0]);
+    send(west[1]);
+    send(through);
+    wait_drained();
+    if (model.issue_slot_of[int'(through[23:0])] != expected)
+      fail($sformatf("merge through the gap in slot %0d, expected %0d after %0d retries",
+                     model.issue_slot_of[int'(through[23:0])], expected, retries));
+    check_counters("after the retries in engine 2");
+  endtask
+
+  // The gap tile is taken in every slot up to the horizon. Merges 0-1 and 4-11 cross it in turn, each
+  // behind k west merges so that it runs in engine k, and wait at the horizon. Once the west merges are
+  // done, a tick 300 or 301 cycles after the transfer wakes the waiting merge alone, and both offsets
+  // must give the same latency to the issue.
+  task automatic test_parked_engines();
+    bit [63:0] west [$];
+    bit [63:0] pairs [2];
+    int qubits [8] = '{5, 6, 7, 8, 10, 12, 13, 14};
+    longint latency [2][2];
+    bit seen;
+
+    $display("%0.1f ns: a merge waiting at the horizon in engines 1 to 3", $realtime);
+    pairs[0] = make_instr(OP_MERGE, 7'd0, 7'd1, 1'b0, 1'b0, 8'd0, 24'd0);
+    pairs[1] = make_instr(OP_MERGE, 7'd4, 7'd11, 1'b0, 1'b0, 8'd0, 24'd0);
+    for (int a = 0; a < 8 && west.size() < 3; a++)
+      for (int b = 0; b < 8 && west.size() < 3; b++) begin
+        bit [63:0] probe = make_instr(OP_MERGE, 7'(qubits[a]), 7'(qubits[b]), 1'b0, 1'b0, 8'd0, 24'd0);
+        tiles_t path;
+        bit used = 1'b0;
+        foreach (west[i])
+          if (west[i][60:54] == qubits[a] || west[i][53:47] == qubits[a] || west[i][60:54] == qubits[b] ||
+              west[i][53:47] == qubits[b]) used = 1'b1;
+        if (a == b || used) continue;
+        if (model.expected_path(probe, model.head + 2, '0, path) && popcount(path) >= 10 && !path[136])
+          west.push_back(probe);
+      end
+    if (west.size() < 3) fail("directed layout gives too few long west merges");
+
+    // first use of merge 4-11 retries through every slot
+    begin
+      bit [63:0] first = pairs[1];
+      bit [31:0] retries_before, retries;
+      int polls = 0;
+      first[23:0] = 24'(++next_tag);
+      read_reg(REG_RETRIES, retries_before);
+      send(first);
+      do begin
+        core_cycles(100);
+        read_reg(REG_RETRIES, retries);
+        polls++;
+      end while (retries < retries_before + 62 && polls < 100);
+      send_ticks(1);
+      wait_issued(first[23:0], 1000, seen);
+      if (!seen) fail("merge 4-11 through the filled gap not issued after the tick");
+    end
+
+    for (int engine = 1; engine < 4; engine++) begin
+      for (int offset = 0; offset < 2; offset++)
+        foreach (pairs[p]) begin
+          bit [63:0] waiting = pairs[p];
+          waiting[23:0] = 24'(++next_tag);
+          for (int i = 0; i < engine; i++) begin
+            bit [63:0] busy = west[i];
+            busy[23:0] = 24'(++next_tag);
+            send(busy);
+          end
+          send(waiting);
+          wait_sent();
+          while (cycle < accept_cycle_of[int'(waiting[23:0])] + 300 + offset) @(posedge drive_clk);
+          tick_requests = 1;
+          wait_issued(waiting[23:0], 1000, seen);
+          if (!seen) fail($sformatf("engine %0d: waiting merge not issued after the tick", engine));
+          else latency[p][offset] = issue_cycle_of[int'(waiting[23:0])] - last_tick_cycle;
+          while (tick_requests > 0 || tick) @(posedge drive_clk);
+          wait_drained();
+        end
+      $display("%0.1f ns: engine %0d: waiting merges issued %0d, %0d and %0d, %0d cycles after the tick", $realtime,
+               engine, latency[0][0], latency[0][1], latency[1][0], latency[1][1]);
+      foreach (pairs[p])
+        if (latency[p][0] != latency[p][1])
+          fail($sformatf("engine %0d: waiting merge issued %0d cycles after one tick, %0d after another", engine,
+                         latency[p][0], latency[p][1]));
+    end
   endtask
 
   // R2: a tick in every cycle of a search and commit, and late issue
@@ -1488,6 +1676,162 @@ module lss_tb;
     ready_percent = 100;
     core_cycles(50);
     check_counters("after random back-pressure");
+
+    test_burst();
+  endtask
+
+  // Merges of 10 or more tiles on the lattice, sorted by length, on distinct qubits
+  function automatic void long_merges(input int count, input bit [63:0] skip, output bit [63:0] merges [$],
+                                     input int longest = 26);
+    bit used [64];
+    merges.delete();
+    foreach (used[q]) used[q] = skip[q];
+    for (int length = longest; length >= 10 && merges.size() < count; length--)
+      for (int a = 0; a < 64 && merges.size() < count; a++)
+        for (int b = 0; b < 64 && merges.size() < count; b++)
+          for (int basis = 0; basis < 4; basis++) begin
+            bit [63:0] probe = make_instr(OP_MERGE, 7'(a), 7'(b), basis[0], basis[1], 8'd0, 24'd0);
+            tiles_t path;
+            if (a == b || used[a] || used[b]) continue;
+            if (model.expected_path(probe, model.head + 2, '0, path) && popcount(path) == length) begin
+              merges.push_front(probe);
+              used[a] = 1'b1;
+              used[b] = 1'b1;
+              break;
+            end
+          end
+  endfunction
+
+  // Concurrent searches take the first slots that no other search holds, so four merges sent together
+  // land in H + 2 to H + 5 in order. The first is the shortest, and a fifth merge takes its engine while
+  // the others still search. Its qubit holds it to H + 5, H + 3 or H + 4, so it passes one, three or two
+  // of their slots and lands in H + 6.
+  task automatic test_burst();
+    bit [63:0] merges [$];
+    bit [63:0] first [$];
+    bit [63:0] fifth;
+    longint head_before;
+    bit [63:0] skip = '0;
+    int fifth_distance [3] = '{5, 3, 4};
+
+    foreach (fifth_distance[variant]) begin
+      $display("%0.1f ns: four concurrent merges and a fifth held to H + %0d", $realtime, fifth_distance[variant]);
+      send_ticks((variant == 0) ? 70 : 8);
+      skip = '0;
+      skip[40] = 1'b1;
+      skip[41] = 1'b1;
+      long_merges(1, skip, first, 16);
+      foreach (first[i]) begin
+        skip[first[i][60:54]] = 1'b1;
+        skip[first[i][53:47]] = 1'b1;
+      end
+      long_merges(3, skip, merges);
+      merges.push_front(first[0]);
+      if (first.size() < 1 || merges.size() < 4) fail("lattice gives too few long merges");
+
+      // a search that sees no tick sets the lead back to 0, then splits hold qubit 40
+      send(op(OP_MEASURE, 40));
+      wait_drained();
+      while (model.earliest_of(40) < model.head + fifth_distance[variant]) begin
+        send(op(OP_SPLIT, 40));
+        wait_drained();
+      end
+      head_before = model.head;
+      foreach (merges[i]) begin
+        merges[i][23:0] = 24'(++next_tag);
+        send(merges[i]);
+      end
+      fifth = op(OP_MERGE, 40, 41, 0, 1);
+      send(fifth);
+      wait_drained();
+      foreach (merges[i])
+        if (model.issue_slot_of[int'(merges[i][23:0])] != head_before + 2 + i)
+          fail($sformatf("merge %0d of the burst in slot %0d, expected %0d", i,
+                         model.issue_slot_of[int'(merges[i][23:0])], head_before + 2 + i));
+      if (model.issue_slot_of[int'(fifth[23:0])] != head_before + 6)
+        fail($sformatf("merge held to H + %0d behind the burst in slot %0d, expected %0d", fifth_distance[variant],
+                       model.issue_slot_of[int'(fifth[23:0])], head_before + 6));
+    end
+    check_counters("after the bursts");
+
+    // Disable while the later merges wait for an engine, so each returns to the window and issues after enable
+    $display("%0.1f ns: disable while merges wait for an engine", $realtime);
+    send_ticks(70);
+    long_merges(8, '0, merges);
+    foreach (merges[i]) begin
+      merges[i][23:0] = 24'(++next_tag);
+      send(merges[i]);
+    end
+    core_cycles(20);
+    disable_and_wait_idle();
+    $display("%0.1f ns: %0d merges still pending after the disable", $realtime, model.pending_count());
+    enable_scheduler();
+    wait_drained();
+    check_counters("after the disable in a burst");
+
+    // Four ticks at the minimum spacing while four merges search, so every commit finds its slot at the
+    // head or behind it. The retry of the first resolved search takes the lead before its own result and
+    // starts at L = 2. The others follow a search that saw at least 3 ticks and start at L = 5. In the
+    // second round the merge in engine 3 is the shortest and resolves first.
+    for (int round = 0; round < 2; round++) begin
+      int first_resolved = (round == 0) ? 0 : 3;
+      int rank = 0;
+      $display("%0.1f ns: four ticks across four concurrent searches, engine %0d resolved first", $realtime,
+               first_resolved);
+      send_ticks(70);
+      send(op(OP_MEASURE, 40));
+      wait_drained();
+      if (round == 0) long_merges(4, '0, merges);
+      else begin
+        bit [63:0] skip = '0;
+        long_merges(3, '0, merges);
+        foreach (merges[i]) begin
+          skip[merges[i][60:54]] = 1'b1;
+          skip[merges[i][53:47]] = 1'b1;
+        end
+        long_merges(1, skip, first, 14);
+        merges.push_back(first[0]);
+      end
+      foreach (merges[i]) begin
+        merges[i][23:0] = 24'(++next_tag);
+        send(merges[i]);
+      end
+      core_cycles(20);
+      tick_requests = 4;
+      wait_drained();
+      foreach (merges[i]) begin
+        longint distance = model.issue_slot_of[int'(merges[i][23:0])] - model.head;
+        longint expected = 2;
+        if (i != first_resolved) begin
+          expected = 5 + rank;
+          rank++;
+        end
+        $display("%0.1f ns: merge %0d of the burst in slot H + %0d", $realtime, i, distance);
+        if (distance != expected)
+          fail($sformatf("merge %0d retried after four ticks in slot H + %0d, expected H + %0d", i, distance, expected));
+      end
+    end
+    check_counters("after ticks across a burst");
+
+    // An inject from its own patch's tile behind k long merges, so it runs in engine k
+    $display("%0.1f ns: injects from the patch's own tile in every engine", $realtime);
+    for (int k = 0; k < 4; k++) begin
+      bit [63:0] inject = op(OP_INJECT, 50, 0, 1'(k), 0, model.patch_entry[50][7:0]);
+      bit [63:0] skip = '0;
+      skip[50] = 1'b1;
+      send_ticks(8);
+      long_merges(k, skip, merges);
+      foreach (merges[i]) begin
+        merges[i][23:0] = 24'(++next_tag);
+        send(merges[i]);
+      end
+      send(inject);
+      wait_drained();
+      if (popcount(model.issue_path_of[int'(inject[23:0])]) != 1)
+        fail($sformatf("inject from its own tile behind %0d merges has a path of %0d tiles", k,
+                       popcount(model.issue_path_of[int'(inject[23:0])])));
+    end
+    check_counters("after the injects from the own tile");
   endtask
 
   // R3 and S2: walled-off qubit, pending moves
@@ -1541,6 +1885,88 @@ module lss_tb;
     write_reg(REG_COMMAND, 32'h2);
     model.error_clear();
     check_counters("after error clear");
+
+    $display("%0.1f ns: S2, a walled-off merge in each window entry behind a move still in the window", $realtime);
+    for (int entry = 0; entry < 16; entry++) return_in_entry(entry, (entry == 15) ? 14 : 15);
+    return_in_entry(5, 10);
+    move_behind_move(7);
+    send_ticks(70);
+    check_counters("after the returns from every entry");
+  endtask
+
+  // While the scheduler is stopped a long merge 0-1 and splits of qubit 0 fill the window from entry 0,
+  // with a quick split of qubit 10 in the given entry and a move of qubit 0 in another. Once the split
+  // has left, the walled-off merge 9-11 takes its entry, fails on an empty row and waits in the window
+  // for a tick, because the move is older. It is retired only after the move issued and its source
+  // was released. While it waits it must not fail again.
+  task automatic return_in_entry(input int entry, input int move_entry);
+    bit [63:0] split = op(OP_SPLIT, 10);
+    bit [63:0] move = op(OP_MOVE, 0, 0, 0, 0, (model.patch_entry[0][7:0] == 8'd130) ? 114 : 130);
+    bit [63:0] walled;
+    bit [31:0] retries_before, retries_after, count;
+    bit seen;
+
+    fill_window(entry, split, move_entry, move);
+    enable_scheduler();
+    wait_issued(split[23:0], 400, seen);
+    if (!seen) fail($sformatf("entry %0d: the split did not leave the window", entry));
+    walled = op(OP_MERGE, 9, 11, 0, 0);
+    send(walled);
+    core_cycles(60);
+    read_reg(REG_RETRIES, retries_before);
+    wait_issued(move[23:0], 4000, seen);
+    if (!seen) fail($sformatf("entry %0d: the move in entry %0d was not issued", entry, move_entry));
+    read_reg(REG_UNROUTABLE, count);
+    if (count != model.count_unroutable)
+      fail($sformatf("entry %0d: walled-off merge retired while the move in entry %0d was pending", entry, move_entry));
+    read_reg(REG_RETRIES, retries_after);
+    if (retries_after != retries_before)
+      fail($sformatf("entry %0d: walled-off merge failed %0d more times before any tick", entry,
+                     retries_after - retries_before));
+
+    // tick until the source of the move is released and the merge is retired
+    for (int polls = 0; polls < 80 && count == model.count_unroutable; polls++) begin
+      send_ticks(1);
+      read_reg(REG_UNROUTABLE, count);
+    end
+    if (count != model.count_unroutable + 1) fail($sformatf("entry %0d: walled-off merge never retired", entry));
+    model.retire_unroutable(walled[23:0]);
+    wait_drained();
+  endtask
+
+  // fill the window while the scheduler is stopped, with two operations in given entries
+  task automatic fill_window(input int entry, input bit [63:0] first, input int other_entry, input bit [63:0] second);
+    bit [31:0] status;
+    int count = ((entry > other_entry) ? entry : other_entry) + 1;
+    int polls = 0;
+    disable_and_wait_idle();
+    for (int i = 0; i < count; i++) begin
+      if (i == entry) send(first);
+      else if (i == other_entry) send(second);
+      else if (i == 0 || (i == 1 && entry == 0)) send(op(OP_MERGE, 0, 1, 0, 0));
+      else send(op(OP_SPLIT, 0));
+    end
+    wait_sent();
+    do begin
+      read_reg(REG_STATUS, status);
+      polls++;
+    end while (status[20:16] != count && polls < 50);
+    if (status[20:16] != count) fail($sformatf("window holds %0d entries, expected %0d", status[20:16], count));
+  endtask
+
+  // A younger move onto the tile that the move in the given entry takes waits for it, and is illegal
+  task automatic move_behind_move(input int entry);
+    int destination = (model.patch_entry[0][7:0] == 8'd130) ? 114 : 130;
+    bit [63:0] move = op(OP_MOVE, 0, 0, 0, 0, destination);
+    bit [63:0] onto = op(OP_MOVE, 10, 0, 0, 0, destination);
+    fill_window(entry, move, entry + 1, onto);
+    enable_scheduler();
+    tick_period = 40;
+    wait_drained();
+    tick_period = 0;
+    if (model.state_of[int'(onto[23:0])] != STATE_ILLEGAL)
+      fail($sformatf("bench expected the move behind the move in entry %0d to be illegal", entry));
+    check_counters("after a move behind a move");
   endtask
 
   // R6, S1 and S6
@@ -1684,7 +2110,68 @@ module lss_tb;
     run_op(op(OP_MOVE, 14, 0, 0, 0, 82), "move 14 onto its own tile after the core reset");
     run_op(op(OP_MOVE, 14, 0, 0, 0, 66), "move 14 back to tile 66 after the core reset");
     check_counters("after the core reset");
+
+    $display("%0.1f ns: S1, moves that mark a tile of a merge path after the merge loaded its free map", $realtime);
+    begin
+      int race_tiles [$] = '{131, 138};
+      foreach (race_tiles[i]) race_at(race_tiles[i]);
+    end
+    check_counters("after the races at single tiles");
   endtask
+
+  // The merge is older and takes H + 2, the move takes H + 3 and commits first. Their rows never overlap,
+  // so only the patch-map check at commit can stop the merge.
+  task automatic race_at(input int tile);
+    bit [63:0] merge, move;
+    bit [31:0] retries_before, retries_after;
+    longint head_before;
+    bit seen;
+
+    send_ticks(4);
+    find_race_at(tile, merge, move);
+    if (merge == '0) begin
+      fail($sformatf("no merge and move make the race at tile %0d", tile));
+      return;
+    end
+    head_before = model.head;
+    read_reg(REG_RETRIES, retries_before);
+    send(merge);
+    send(move);
+    wait_drained();
+    read_reg(REG_RETRIES, retries_after);
+    if (!was_issued(move[23:0]) || model.issue_slot_of[int'(move[23:0])] != head_before + 3)
+      fail($sformatf("race at tile %0d: the move did not commit in H + 3 beside the searching merge", tile));
+    if (!was_issued(merge[23:0]) || model.issue_slot_of[int'(merge[23:0])] == head_before + 2 ||
+        retries_after == retries_before)
+      fail($sformatf("race at tile %0d: the merge committed in H + 2 across the moved patch", tile));
+    $display("%0.1f ns: race at tile %0d: move in slot %0d, merge retried into slot %0d", $realtime, tile,
+             model.issue_slot_of[int'(move[23:0])], model.issue_slot_of[int'(merge[23:0])]);
+  endtask
+
+  // A merge of at least 12 tiles that crosses the tile, and a move onto it at least 7 tiles shorter
+  function automatic void find_race_at(int tile, output bit [63:0] merge, output bit [63:0] move);
+    merge = '0;
+    move = '0;
+    for (int a = 0; a < 20; a++)
+      for (int b = 0; b < 20; b++)
+        for (int basis = 0; basis < 4; basis++) begin
+          bit [63:0] probe = make_instr(OP_MERGE, 7'(a), 7'(b), basis[0], basis[1], 8'd0, 24'd0);
+          tiles_t path;
+          if (a == b || !model.patch_entry[a][9] || !model.patch_entry[b][9]) continue;
+          if (!model.expected_path(probe, model.head + 2, '0, path) || popcount(path) < 12) continue;
+          if (!path[tile] || model.own_tiles(probe)[tile]) continue;
+          for (int m = 0; m < 20; m++) begin
+            bit [63:0] shift = make_instr(OP_MOVE, 7'(m), 7'd0, 1'b0, 1'b0, 8'(tile), 24'd0);
+            tiles_t short_path;
+            if (m == a || m == b || model.is_illegal(shift)) continue;
+            if (!model.expected_path(shift, model.head + 3, '0, short_path) || popcount(short_path) + 7 > popcount(path))
+              continue;
+            merge = op(OP_MERGE, a, b, basis[0], basis[1]);
+            move = op(OP_MOVE, m, 0, 0, 0, tile);
+            return;
+          end
+        end
+  endfunction
 
   // A long merge and a one-step move onto a tile of its path. The move is younger and finishes first.
   function automatic void find_race(output bit [63:0] merge, output bit [63:0] move);
@@ -1884,6 +2371,10 @@ module lss_tb;
       begin
         bit [31:0] word = '0;
         core_cycles(6);
+
+        // CONTROL lives on cfg_clk, so its write is answered during initialisation
+        write_reg(REG_CONTROL, 32'h0);
+        if (!awaiting_init) fail("CONTROL write held until the initialisation ended");
         for (int i = 0; i < 16; i++) word[2*i +: 2] = layout_code[16 * 6 + i];
         write_reg(REG_TILE_MAP + 12'h18, word);
         if (last_aw_cycle < init_end_cycle - 2 || awaiting_init)
@@ -2075,6 +2566,175 @@ module lss_tb;
       core_cycles(20);
       check_counters($sformatf("round %0d", round));
     end
+  endtask
+
+  // Every tile blocked in turn beside a short inject, in every engine. Each site blocks tile t, by the tile
+  // map or by a patch, and injects from the free tile X beside t into the patch T on a side of t across
+  // which T may be entered. The path must go round t to the far side of T, and an engine that takes t as
+  // free gives the three tiles X, t, T instead.
+  task automatic test_floods();
+    bit [1:0] old_code [256];
+    bit [9:0] old_patch [128];
+    bit [63:0] sites [$];
+
+    bring_up();
+    $display("%0.1f ns: floods beside blocked tiles", $realtime);
+    for (int frame = 0; frame < 16; frame++) begin
+      int row_offset = frame / 4;
+      int column_offset = frame % 4;
+
+      // lay out 16 sites 4 tiles apart
+      old_code = layout_code;
+      old_patch = layout_patch;
+      clear_layout();
+      sites.delete();
+      for (int site = 0; site < 16; site++) begin
+        int r = 4 * (site / 4) + row_offset;
+        int c = 4 * (site % 4) + column_offset;
+        int blocked = 16 * r + c;
+        int target = (r < 8) ? blocked + 16 : blocked - 16;
+        int source = (c < 8) ? blocked + 1 : blocked - 1;
+        if ((site + frame) % 2 == 0) layout_code[blocked] = 2'd3;
+        else place(16 + site, r, c, 1'b0);
+        place(site, target / 16, target % 16, 1'b0);
+        sites.push_back(make_instr(OP_INJECT, 7'(site), 7'd0, 1'b0, 1'b0, 8'(source), 24'd0));
+      end
+      disable_and_wait_idle();
+      send_ticks(6);
+      write_layout_changes(old_code, old_patch);
+      write_reg(REG_COMMAND, 32'h1);
+      model.ring_clear();
+      enable_scheduler();
+      foreach (sites[i]) begin
+        tiles_t path;
+        if (!model.expected_path(sites[i], model.head + 2, '0, path) || popcount(path) < 5)
+          fail($sformatf("frame %0d site %0d: the inject does not need a detour", frame, i));
+      end
+
+      run_in_every_engine(sites);
+    end
+    check_counters("after the floods");
+
+    // Straight paths along every row and column, and round each corner, cross every tile
+    $display("%0.1f ns: straight floods across every tile", $realtime);
+    for (int frame = 0; frame < 3; frame++) begin
+      old_code = layout_code;
+      old_patch = layout_patch;
+      clear_layout();
+      sites.delete();
+      for (int i = 0; i < 16 && frame < 2; i++) begin
+        if (frame == 0) place(i, i, 15, 1'b1);
+        else place(i, 15, i, 1'b0);
+        sites.push_back(make_instr(OP_INJECT, 7'(i), 7'd0, 1'b0, 1'b0, 8'((frame == 0) ? 16 * i : i), 24'd0));
+      end
+      if (frame == 2) begin
+        int corner_target [4] = '{16, 31, 224, 239};
+        int corner_source [4] = '{1, 14, 241, 254};
+        foreach (corner_target[i]) begin
+          place(i, corner_target[i] / 16, corner_target[i] % 16, 1'b0);
+          sites.push_back(make_instr(OP_INJECT, 7'(i), 7'd0, 1'b0, 1'b0, 8'(corner_source[i]), 24'd0));
+        end
+      end
+      disable_and_wait_idle();
+      send_ticks(6);
+      write_layout_changes(old_code, old_patch);
+      write_reg(REG_COMMAND, 32'h1);
+      model.ring_clear();
+      enable_scheduler();
+      run_in_every_engine(sites);
+    end
+    check_counters("after the straight floods");
+
+    // Every tile defective but one patch, so a move of that patch onto any tile is illegal
+    $display("%0.1f ns: a move onto every tile of a defective map", $realtime);
+    old_code = layout_code;
+    old_patch = layout_patch;
+    clear_layout();
+    foreach (layout_code[t]) layout_code[t] = 2'd3;
+    place(0, 0, 0, 1'b0);
+    disable_and_wait_idle();
+    write_layout_changes(old_code, old_patch);
+    enable_scheduler();
+    for (int t = 0; t < 256; t++) send(op(OP_MOVE, 0, 0, 0, 0, t));
+    wait_sent();
+
+    // the model rejects them on arrival, the design one move at a time
+    begin
+      bit [31:0] count;
+      int polls = 0;
+      do begin
+        core_cycles(100);
+        read_reg(REG_ILLEGAL, count);
+        polls++;
+      end while (count < model.count_illegal && polls < 100);
+    end
+    core_cycles(20);
+    check_counters("after the moves onto defective tiles");
+
+    // Qubit 0 steps east along row 8 and qubit 1 follows onto the tile it left, while the release of that
+    // tile waits in the queue. An extra move after four pairs puts the release in every queue entry.
+    $display("%0.1f ns: a move onto a released tile from every release-queue entry", $realtime);
+    old_code = layout_code;
+    old_patch = layout_patch;
+    clear_layout();
+    place(0, 8, 1, 1'b0);
+    place(1, 8, 0, 1'b0);
+    place(2, 0, 0, 1'b0);
+    disable_and_wait_idle();
+    write_layout_changes(old_code, old_patch);
+    write_reg(REG_COMMAND, 32'h1);
+    model.ring_clear();
+    enable_scheduler();
+    for (int pair = 0; pair < 8; pair++) begin
+      bit [63:0] lead_move = op(OP_MOVE, 0, 0, 0, 0, 130 + pair);
+      bit [63:0] follow = op(OP_MOVE, 1, 0, 0, 0, 129 + pair);
+      bit seen;
+      if (pair == 4) begin
+        send(op(OP_MOVE, 2, 0, 0, 0, 1));
+        wait_drained();
+      end
+      send(lead_move);
+      wait_issued(lead_move[23:0], 400, seen);
+      send(follow);
+      core_cycles(30);
+      while (model.move_pending()) send_ticks(1);
+      wait_drained();
+    end
+    check_counters("after the moves onto released tiles");
+  endtask
+
+  // Groups of four sent together after the engines drained, rotated so each starts once in each engine
+  task automatic run_in_every_engine(input bit [63:0] sites [$]);
+    for (int round = 0; round < 4; round++)
+      for (int group = 0; group < sites.size(); group += 4) begin
+        for (int k = 0; k < 4; k++) begin
+          bit [63:0] instr = sites[group + (k + round) % 4];
+          instr[23:0] = 24'(++next_tag);
+          send(instr);
+        end
+        wait_drained(3000);
+      end
+  endtask
+
+  // write only the tile-map words and patch entries that differ from the old layout
+  task automatic write_layout_changes(input bit [1:0] old_code [256], input bit [9:0] old_patch [128]);
+    for (int w = 0; w < 16; w++) begin
+      bit [31:0] word = '0;
+      bit changed = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        word[2*i +: 2] = layout_code[16 * w + i];
+        if (layout_code[16 * w + i] != old_code[16 * w + i]) changed = 1'b1;
+      end
+      if (changed) begin
+        write_reg(REG_TILE_MAP + 12'(4 * w), word);
+        model.write_tile_word(w, word);
+      end
+    end
+    for (int q = 0; q < 128; q++)
+      if (layout_patch[q] != old_patch[q]) begin
+        write_reg(REG_PATCH + 12'(4 * q), {22'd0, layout_patch[q]});
+        model.write_patch(q, layout_patch[q]);
+      end
   endtask
 
   // random back-pressure on both ports with every operation kind
@@ -2295,8 +2955,16 @@ module lss_tb;
   end
 
   initial begin
-    string known [11] = '{"workload", "axi", "sides", "slots", "commit_tick", "unroutable", "moves",
-                          "cfg_reset", "core_reset", "reset_random", "backpressure"};
+    wait (test_started);
+    if (test_name == "floods") begin
+      test_floods();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string known [12] = '{"workload", "axi", "sides", "slots", "commit_tick", "unroutable", "moves",
+                          "cfg_reset", "core_reset", "reset_random", "backpressure", "floods"};
     bit found = 1'b0;
     wait (test_started);
     foreach (known[i]) if (known[i] == test_name) found = 1'b1;

@@ -26,6 +26,7 @@ the state that the specification makes visible or predictable:
 The flood and trace follow the engine: the first front leaves the source
 only through its exit sides, the target joins a front only across one of its
 entry sides, and the trace takes north, east, south and west in that order.
+An inject from its own patch's tile has that tile alone as its path.
 Because dispatch keeps concurrent searches in different slots, the row that the
 model holds for a slot when an operation is issued is the row its engine
 loaded. The model therefore predicts the exact path of every operation, also
@@ -77,9 +78,10 @@ the new horizon slot.
 
 At the end of each step the testbench reads ``ISSUED``, ``ACCEPTED``,
 ``ILLEGAL``, ``UNROUTABLE``, ``LATE_ISSUE``, ``TICKS``, ``STATUS`` and
-``ERROR_INSTR`` and compares them with the model. ``ERROR_INSTR`` must match
-the last error exactly only where the order of errors is fixed (nothing else
-pending), and otherwise one of the errors seen.
+``ERROR_INSTR`` and compares them with the model. ``ERROR_INSTR`` must read
+zero while no error has occurred since the last core reset. After an error it
+must match the last one exactly only where the order of errors is fixed
+(nothing else pending), and otherwise one of the errors seen.
 
 Testbench
 =========
@@ -92,9 +94,10 @@ every other rising edge of ``core_clk``. The ``core_clk`` period comes from
 
 Port checks that run in every test:
 
-* ``instr_ready`` and ``issue_valid`` are low from the third edge of a core
-  reset on, and ``instr_ready`` stays low for at least the 64 cycles of ring
-  initialisation after it.
+* ``instr_ready`` and ``issue_valid`` are low from the first rising edge that
+  samples ``core_rst_n`` low (``PORT_RESET_EDGES`` in the model package), and
+  ``instr_ready`` stays low for at least the 64 cycles of ring initialisation
+  after the reset.
 * The AXI4-Lite readies and responses are low from the third ``cfg_clk`` edge
   of a cfg reset on.
 * An offer on the issue port, and an AXI4-Lite response, stays unchanged until
@@ -201,7 +204,14 @@ Runs
        neighbour's chain of splits pushes, as ``qubit_a`` and as ``qubit_b``,
        and its next operations, also after a tick, must not land earlier.
        A chain of splits whose unused ``qubit_b`` field names the next qubit
-       must leave that qubit at H + 2.
+       must leave that qubit at H + 2. Every qubit is then ``qubit_b`` of a
+       merge at an exact slot, at two heads 32 slots apart. With the gap tile
+       taken in every slot, merges through it wait at the horizon in engines
+       1, 2 and 3 and are woken by a tick 300 or 301 cycles after their
+       transfer, and a merge through it retries slot by slot in engine 2. After
+       a core reset a measure waits at the horizon and a tick wakes it at seven
+       offsets, the first of them in the cycle of its last retry. Ticks after
+       the wait must give equal latencies to the issue.
      - R1, R7, R8
      - S4, S5
    * - ``commit_tick``
@@ -215,7 +225,13 @@ Runs
        bit, error clear).
        One merge with ``issue_ready`` high gives one transfer, then 12 with
        ``issue_ready`` toggling every cycle, then 60 with random
-       ``issue_ready``.
+       ``issue_ready``. Four merges sent together must take H + 2 to H + 5, and
+       a fifth held to H + 3, H + 4 or H + 5 must pass the slots of the
+       searches still running and land in H + 6. A disable while merges wait
+       for an engine returns them to the window. Four ticks across four
+       concurrent searches send every commit back, and the retries must land
+       in H + 2 (the first, with the lead before its own result) and H + 5 to
+       H + 7. An inject from its own patch's tile runs in each engine.
      - R2
      - S4, findings 2, 3 and 4
    * - ``unroutable``
@@ -225,7 +241,11 @@ Runs
        A merge retries on four occupied rows and retires on the first empty
        one. A merge blocked only by a moving patch returns to the window until
        the source is released, and a walled-off merge is not retired while a
-       move is pending.
+       move is pending. With a move of qubit 0 still in the window, a
+       walled-off merge in each of the 16 window entries, and in entry 5 with
+       the move in entry 10, must wait in the window without failing again and
+       retire only after the move's source is released. A move onto the tile
+       that the move in entry 7 takes must wait for it and be illegal.
      - R3
      - S2
    * - ``moves``
@@ -241,7 +261,10 @@ Runs
        standing patch (illegal) that holds back no later move, a move onto
        the tile that an older move in the window takes (illegal) and one onto
        the tile it leaves (legal), and after a core reset a move onto the
-       qubit's own tile (illegal) and back to its old tile.
+       qubit's own tile (illegal) and back to its old tile. Last, a move marks
+       tile 131 and then tile 138 on the path of an older merge that loaded its
+       free map before, in the next slot, so that only the patch-map check of
+       commit can stop the merge.
      - R6
      - S1, S6, finding 1
    * - ``cfg_reset``
@@ -256,7 +279,8 @@ Runs
      - ``core_rst_n`` alone in mid-traffic, with an instruction and a
        ``core_clk`` register read in the first cycle after it, traffic on the
        fully occupied ring with no overlap of earlier paths, a ``TILE_MAP``
-       write during initialisation, the same reset followed by a ring clear,
+       write during initialisation and a ``CONTROL`` write answered during it,
+       the same reset followed by a ring clear,
        then a reset of minimum length in each of 24 cycles of a ``TICKS`` read
        and of a ``PATCH`` write.
      - R5
@@ -278,6 +302,19 @@ Runs
        which it shares a qubit.
      - R8
      -
+   * - ``floods``
+     - Sixteen layouts of 16 sites 4 tiles apart block every tile once, by the
+       tile map or by a patch. Each site injects from a free tile beside the
+       blocked one into a patch beyond it that may only be entered across the
+       blocked tile or from its far side, so the path must go round. Each site
+       runs once in each engine, in groups of four sent after the engines
+       drained. Straight injects along every row and column, and round each
+       corner, then cross every tile in each engine. A move onto every tile of
+       a fully defective map is illegal. Qubit 0 steps along row 8 and qubit 1
+       follows onto the tile it left, with that tile's release in each of the
+       8 release-queue entries.
+     -
+     -
 
 The findings of the protocol models are covered as follows. Finding 1 is
 covered by the illegal moves of the ``moves`` run and by the chained moves,
@@ -288,6 +325,383 @@ finding 4 by the transfer counts with ``issue_ready`` high and toggling.
 
 Results
 =======
+
+The figures below come from the sign-off function checks, run from the
+repository root on the testbench, model and documents of commit ``bf60f9d``::
+
+    signoff run signoff/lss_scheduler.toml -j 2 \
+      --only design,bench,coverage --out build/signoff/v-cov
+
+All twelve runs pass at 1.25 ns with seed 1. Together they take about
+15.6 s of wall time against the 40 s that the sign-off allows. The
+workload figures are unchanged (cycles_per_op 15.28, path_tiles 21.30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 12 15 38
+
+   * - Run
+     - Cycles
+     - Time (s)
+     - Result
+     - Note
+   * - ``workload``
+     - 6,863
+     - 0.29
+     - pass
+     - cycles_per_op 15.28, engines 4, path_tiles 21.30
+   * - ``axi``
+     - 5,165
+     - 0.17
+     - pass
+     -
+   * - ``sides``
+     - 32,069
+     - 1.05
+     - pass
+     -
+   * - ``slots``
+     - 53,465
+     - 3.10
+     - pass
+     -
+   * - ``commit_tick``
+     - 51,501
+     - 4.88
+     - pass
+     -
+   * - ``unroutable``
+     - 20,607
+     - 0.78
+     - pass
+     -
+   * - ``moves``
+     - 12,357
+     - 0.46
+     - pass
+     -
+   * - ``cfg_reset``
+     - 8,979
+     - 0.36
+     - pass
+     -
+   * - ``core_reset``
+     - 14,345
+     - 0.51
+     - pass
+     -
+   * - ``reset_random``
+     - 15,877
+     - 0.46
+     - pass
+     -
+   * - ``backpressure``
+     - 10,387
+     - 0.55
+     - pass
+     -
+   * - ``floods``
+     - 33,679
+     - 2.95
+     - pass
+     - New
+
+Seeds 2 and 3 also pass in all twelve runs, and so do a random start
+(``+verilator+rand+reset+2 +verilator+seed+5``) and an all-ones start
+(``+verilator+rand+reset+1``), in a Verilator build of commit ``bf60f9d``. The
+gate-level check passes 24 of 24 items with the new runs, each run on the
+synthesized and on the final netlist from three random starts and from all
+ones, on the netlists that the build folder held at the time::
+
+    signoff run signoff/lss_scheduler.toml -j 8 --only gatesim \
+      --out build/signoff/v-gatesim
+
+The cases added here cost about 68,400 cycles, 265,294 in all against
+196,869 before. The ``floods`` run takes 33,679 of them, and ``slots``,
+``unroutable``, ``commit_tick`` and ``moves`` grow by 19,142, 10,598, 4,286
+and 404. The times were taken while three mutant draws ran on the same
+machine.
+
+Coverage
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Figure
+     - Limit
+   * - Lines
+     - 835 of 835 (100%)
+     - 90%
+   * - Branches
+     - 364 of 364 (100%)
+     - 90%
+
+The two branches of ``dispatch`` that earlier runs missed are reached by
+directed cases. A disable written while merges wait for an engine
+(``commit_tick``) cancels the launch of the waiting entry and returns it to
+the window. A tick that reaches dispatch in the cycle of the last, failed
+retry of a measure at the horizon (``slots``, the first of its seven offsets)
+leaves the retry ready, and it takes its slot in the next cycle. Both were
+seen in a copy of the testbench that prints the dispatch decisions, which is
+not committed.
+
+Mutants
+-------
+
+Each draw was run on the testbench of commit ``0b744ef`` and again on the
+testbench of commit ``bf60f9d``, with its own output folder under
+``build/signoff``::
+
+    signoff run signoff/lss_scheduler.toml -j 2 --only mutants [--seed N] \
+      --out build/signoff/v-final-...
+
+The default draw before the change is the recorded sign-off run of commit
+``17c9388``, whose survivors are the five of `Earlier sign-off run`_. The
+draws with seeds 11 and 12 before the change ran with ``-j 3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Draw
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - Default
+     - 28 of 30
+     - 30 of 30
+     - 17 of 20
+     - 19 of 20
+   * - Seed 11
+     - 22 of 30
+     - 30 of 30
+     - 17 of 20
+     - 20 of 20
+   * - Seed 12
+     - 23 of 30
+     - 29 of 30
+     - 17 of 20
+     - 20 of 20
+
+Seed 11 also had 2 mutants proved equivalent and 3 set aside by rule, and
+seed 12 had 1 proved equivalent and 1 set aside. Before the change the
+draws with seeds 11 and 12 missed the bar of 26 of 30.
+
+Every survivor of the three draws is listed below with the case that now
+catches it, or with the argument why no port or specified state can differ.
+Where a mutant sits in one engine, one window entry or one tile, the case
+covers every engine, entry or tile where that was practical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Draw
+     - Mutant
+     - Test or argument
+   * - Default
+     - ``commit_unit``, own tile 131 forced (``own_tiles`` source term stuck
+       at 1)
+     - ``moves``, race at tile 131. A move onto tile 131 commits in H + 3
+       while the older merge 0-1 across it still searches in H + 2, so only the
+       patch-map check of commit can send the merge back.
+   * - Default
+     - ``wavefront_engine`` 2, open bit of tile 172 stuck at 1
+     - ``floods``, every tile blocked once beside an inject in every engine.
+   * - Default
+     - ``dispatch``, ``exclude[2]`` inverted for the fourth candidate slot
+       (control)
+     - Argument, no test. When dispatch looks for a slot, at most three other
+       engines are searching, because a new launch needs a free engine and a
+       retry's own engine is not searching. The fourth candidate is taken
+       only if the three before it are, so no fourth engine can hold it, and
+       a taken term of the fourth candidate never changes the slot. The
+       ``commit_tick`` bursts cover the first three candidates.
+   * - Default
+     - ``intake``, port reset term of ``instr_ready`` stuck at 0 (control)
+     - Port check from the first rising edge that samples ``core_rst_n`` low,
+       a timing settled in *lss_scheduler specification*, section Resets.
+   * - Default
+     - ``dispatch``, ``wake`` inverted for a parked retry of engine 2
+       (control)
+     - ``slots``, a merge waiting at the horizon in engines 1, 2 and 3, woken
+       by ticks one cycle apart, must issue at equal latency. Engine 0 has the
+       measure after a core reset. The timing is settled in *lss_scheduler
+       specification*, section Retries and unroutable operations.
+   * - 11
+     - ``dispatch``, ``searching[2]`` stuck at 0 for the second candidate
+     - ``commit_tick``, fifth merge held to H + 3 behind the burst.
+   * - 11
+     - ``dispatch``, constant bit 4 of the retry distance inverted
+     - ``commit_tick``, four ticks across four concurrent searches, retries
+       in exact slots.
+   * - 11
+     - ``wavefront_engine`` 3, ``same_tile`` stuck at 0 in the flood enables
+     - ``commit_tick``, an inject from its own patch's tile in each engine.
+       The one-tile path is settled in *lss_scheduler specification*, section
+       Wavefront engines, and in the model.
+   * - 11
+     - ``dispatch``, bit 15 of the destination row match inverted
+     - ``floods``, a move onto every tile of a fully defective map.
+   * - 11
+     - ``commit_unit``, own tile 138 forced
+     - ``moves``, race at tile 138.
+   * - 11
+     - ``window``, wait flag of entry 10 not set on a return
+     - ``unroutable``, a walled-off merge in every window entry must not fail
+       again before a tick.
+   * - 11
+     - ``scoreboard``, bit 5 of qubit 82 stuck at 1 on the ``qubit_b`` read
+     - ``slots``, every qubit as ``qubit_b`` at an exact slot, at two heads 32
+       slots apart.
+   * - 11
+     - ``patch_map``, bit 6 of one release-queue tile inverted in the
+       destination check
+     - ``floods``, a move onto a released tile from every queue entry.
+   * - 11
+     - ``dispatch``, slot-taken term of engine 2 for the third candidate
+       stuck at 0 (control)
+     - ``commit_tick``, the fourth merge of the burst.
+   * - 11
+     - ``config_regs``, ``aw_core`` stuck at 1 (control)
+     - ``core_reset``, a ``CONTROL`` write during initialisation must be
+       answered before it ends.
+   * - 11
+     - ``dispatch``, bit 0 of the failed entry index stuck at 0 in the
+       pending-move look-up (control)
+     - ``unroutable``, walled-off merge in the odd window entries.
+   * - 12
+     - ``wavefront_engine`` 1, front bit of tile 31 stuck at 0
+     - ``floods``, straight injects across every tile in every engine.
+   * - 12
+     - ``window``, entry 10 left out of the older-move look-up of entry 5
+     - ``unroutable``, walled-off merge in entry 5 with the move in entry 10.
+   * - 12
+     - ``clock_gate`` of scoreboard entry 1 clocked on the inverted clock
+     - Argument, no test. The entry then takes the same value half a cycle
+       early, and dispatch registers it one edge early. A commit update comes
+       at least four cycles before an operation on that qubit can launch, and
+       a tick raise only lifts an entry to H + 2, which the clamp to L gives
+       in any case, so no port can differ. Not proved formally.
+   * - 12
+     - ``dispatch``, tick count of a search stuck (``searching && tick``
+       term at 0)
+     - ``commit_tick``, four ticks across four concurrent searches.
+   * - 12
+     - ``dispatch``, routable bit of tile 214 stuck at 1 in the destination
+       check
+     - ``floods``, a move onto every tile of a fully defective map.
+   * - 12
+     - ``dispatch``, retry distance of engine 2 taken from engine 0's slot
+     - ``slots``, retries of a merge through the gap in engine 2, exact slot.
+   * - 12
+     - ``window``, ``is_move[7]`` inverted in the move dependency
+     - ``unroutable``, a move onto the tile that the move in entry 7 takes.
+   * - 12
+     - ``patch_map``, release-queue tile match stuck at 0 (control)
+     - ``floods``, a move onto a released tile from every queue entry.
+   * - 12
+     - ``dispatch``, saturation of the tick count of engine 3 stuck at 0
+       (control)
+     - ``commit_tick``, second round of four ticks, with engine 3 resolved
+       first.
+   * - 12
+     - ``dispatch``, ``fail_retire`` inverted in ``error_valid`` (control)
+     - ``ERROR_INSTR`` must read zero with no error since the core reset.
+
+On the testbench of commit ``bf60f9d`` two mutants survive, both with the arguments
+above. They are the fourth candidate of dispatch in the default draw and the
+inverted clock of scoreboard entry 1 in the draw with seed 12.
+
+Faults seen failing
+-------------------
+
+Every new check was seen to fail once on a copy of the RTL under the build
+folder with one change, built with the testbench as it stood when the case was
+added, while the unchanged RTL passed. None of these copies is committed
+except the patch below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Copy of the RTL
+     - Run
+     - Failure
+   * - Commit patch-map check off
+       (``tests/faults/commit_no_map_check.patch``)
+     - ``moves``
+     - Merge across tiles 131 and 138 in H + 2, chained move and the older
+       race fail too
+   * - Own tile 131 forced in commit
+     - ``moves``
+     - Path crosses patch tile 131, merge not sent back
+   * - Open bit of tile 172 stuck at 1 in engine 2
+     - ``floods``
+     - Inject never issued (path across a patch)
+   * - ``exclude`` of engine 2 inverted for every candidate
+     - ``commit_tick``
+     - Burst slots H + 6 and H + 5 swapped
+   * - Port reset term of ``instr_ready`` removed
+     - ``core_reset``
+     - ``instr_ready`` high after the first reset edge
+   * - Parked retries woken when nothing happens, all engines
+     - ``slots``
+     - Latencies 13 and 12 after the tick
+   * - The same for engine 2 only
+     - ``slots``
+     - Latencies 59 and 60 after the tick
+   * - Retry distance of engine 2 from engine 0's slot
+     - ``slots``
+     - Merge through the gap never issued
+   * - Tick count of a search never raised, all engines and engine 3
+     - ``commit_tick``
+     - Retries in H + 3 to H + 5 instead of H + 5 to H + 7
+   * - ``fail_retire`` inverted in ``error_valid``
+     - ``core_reset``
+     - ``ERROR_INSTR`` nonzero after a core reset
+   * - ``aw_core`` stuck at 1
+     - ``core_reset``
+     - ``CONTROL`` write held until the initialisation ended
+   * - Routable bit of tile 214 stuck at 1 for moves
+     - ``floods``
+     - 255 illegal moves and one unroutable, 256 illegal expected
+   * - Wait flag of entry 10 never set
+     - ``unroutable``
+     - 16 more failures before the tick
+   * - Failed entry index bit 0 stuck at 0
+     - ``unroutable``
+     - Merge retired while the move was pending
+   * - Entry 10 left out of the look-up of entry 5
+     - ``unroutable``
+     - Merge retired while the move was pending
+   * - ``is_move[7]`` inverted
+     - ``unroutable``
+     - Younger move issued ahead of the older one
+   * - Bit 6 of queue entry 3 inverted in the destination check
+     - ``floods``
+     - Follow-on move held back, moves out of order
+   * - ``same_tile`` ignored in the flood enables of engine 3
+     - ``commit_tick``
+     - Path of 5 tiles for the inject from its own tile
+   * - Bit 5 of qubit 82 stuck at 1 on the ``qubit_b`` read
+     - ``slots``
+     - Merge 83-82 in slot 920, expected 888
+
+The patch is the deliberate fault for the sign-off faults check. It fails
+``test=moves`` on a patched copy and the unpatched RTL passes. The entry for
+``signoff/lss_scheduler.toml`` is::
+
+    [[fault]]
+    patch = "tests/faults/commit_no_map_check.patch"
+    fails = "bench:test=moves"
+
+Earlier sign-off run
+--------------------
 
 The figures below come from the sign-off function checks, run from the
 repository root on commit ``c43f551`` with the testbench, model and this
@@ -390,41 +804,19 @@ it expected a move onto a standing patch to retry.
      - 17 of 20
      - 14 of 20
 
-The two branches that no run reaches are both in ``dispatch``. One is the
+The two branches that no run reached are both in ``dispatch``. One is the
 return of a window entry whose launch is cancelled because the scheduler was
 disabled, or a rebuild started, while the entry waited for an engine. The other
 is a retry that finds no slot in the same cycle as a tick, a commit result or
-a failed search, and so stays ready instead of parking.
+a failed search, and so stays ready instead of parking. Both are reached now
+(see `Coverage`_).
 
 The first sign-off run of the updated testbench caught 21 of 30 mutants over
 all modules and 16 of 20 in control logic. The tile-map, window, scoreboard
 and late-issue cases were then added, and they catch the survivors in the
 tile-map register, the window's dependency matrix, the scoreboard's read,
-write and raise logic and the late count of the port entry. These mutants
-still survive:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Mutant
-     - Status
-   * - ``commit_unit``, own tiles forced to all tiles
-     - The commit's patch-map check is off. The race in ``moves`` retries the
-       merge, but it lands in the same slot with the mutant, so its retry has
-       another cause and the race is not yet isolated.
-   * - ``wavefront_engine`` 2, free bit of tile 172 stuck at 1
-     - Needs engine 2 to flood next to tile 172 while the tile is blocked by
-       the tile map or a patch, which the concurrent merges on random layouts
-       do not reach.
-   * - ``dispatch``, ``exclude[2]`` inverted (control)
-     - Not yet analysed.
-   * - ``intake``, port reset term of ``instr_ready`` stuck at 0 (control)
-     - Not yet analysed. The port check of ``instr_ready`` starts at the third
-       edge of a core reset.
-   * - ``dispatch``, ``wake`` inverted for parked retries (control)
-     - Not yet analysed. A parked retry that wakes without cause retries
-       again, which changes timing only.
+write and raise logic and the late count of the port entry. The five mutants
+that still survived are answered in `Mutants`_ below.
 
 Seeds 2 and 3 pass in all eleven runs. Each new check was seen to fail once
 on a bad input. With copies of the RTL in which dispatch does not reject a
@@ -525,9 +917,11 @@ root::
 Four-state runs
 ---------------
 
-``make sim`` runs all eleven runs of the testbench on the RTL in the
+``make sim`` runs every run of the testbench on the RTL in the
 four-state simulator, from an unknown start, and passes only if each one ends
 with ``BENCH PASS``. On commit ``b8128cf`` all eleven pass in about 15 s in all.
+On the testbench of commit ``bf60f9d`` all twelve pass in about 13 s on 2 threads
+(``SIM_DIR=build/v/sim THREADS=2 tools/sim_bench.sh``).
 The simulator draws its own random stream, so the workload differs from the
 Verilator run (15.69 cycles per operation and a mean path of 21.17 tiles with
 seed 1). A copy of the RTL whose issue buffer drops a push fails the
@@ -538,6 +932,16 @@ What is not checked
 
 The assertion in the commit unit measures from the grant, so a grant that a
 tick clear moves by one cycle is not counted, and the 5-cycle bound from a
-finished search is seen only as at most 5 cycles from the grant. Coverage and
-mutants were not run again after the random-start fix, and the other sign-off
-checks were not run.
+finished search is seen only as at most 5 cycles from the grant.
+
+Two survivors rest on arguments and have no test: the fourth candidate slot
+of dispatch and the inverted clock of one scoreboard entry (see `Mutants`_).
+Neither argument was checked by a formal tool. The mutant draws cover one bit
+of each kind in one engine, entry or tile. The cases added here sweep every
+engine, every tile and every window entry for the kinds drawn, but the taken
+terms of dispatch are covered only for the candidate and engine pairs that the
+bursts reach (engine 0 at the first candidate, engine 1 at the first two, and
+engines 2 and 3 at the first three), the patch-map check of commit only at tiles 131 and 138 and
+at the move destinations of the other cases, and the older-move look-up of the
+window only for the move in entry 15, 14 or 10. The other sign-off checks
+were not run.

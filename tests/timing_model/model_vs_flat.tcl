@@ -21,6 +21,36 @@ if {$view eq "flat"} {
   read_spef -path u_block $handoff/lss_scheduler_$corner.spef
 }
 
+# Lump each input port's wire onto the top's net
+# Parasitics of a net whose driver lies outside the block are not applied across the hierarchy, so the flat view
+# would drive the input ports without their wires, which the model counts in its pin capacitance.
+proc port_wire_loads {spef_file} {
+  set names [dict create]
+  set loads [dict create]
+  set spef [open $spef_file]
+  while {[gets $spef line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+      dict set names $index [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET (\S+) (\S+)} $line -> index picofarads] && [dict exists $names $index]} {
+      dict set loads [dict get $names $index] [expr {$picofarads * 1000.0}]
+    }
+  }
+  close $spef
+  return $loads
+}
+if {$view eq "flat"} {
+  set loads [port_wire_loads $handoff/lss_scheduler_$corner.spef]
+  set lumped 0
+  foreach pin [get_pins u_block/* -filter "direction == input"] {
+    set port [string map {\\ {}} [string range [get_full_name $pin] [string length u_block/] end]]
+    if {[dict exists $loads $port]} {
+      set_load [dict get $loads $port] [get_nets -of_objects $pin]
+      incr lumped
+    }
+  }
+  puts "model_vs_flat: $lumped input port wires lumped onto the top's nets"
+}
+
 # Clocks as the block's constraints give them, from the top's own ports
 create_clock -name core_clk -period 1250 -waveform {0 625} [get_ports core_clk]
 create_clock -name cfg_clk -period 2500 -waveform {0 1250} [get_ports cfg_clk]

@@ -62,3 +62,21 @@ is in this folder under the title given.
      - 0
      - 0
      - 7,192 standard cells, 30,604 core
+   * - Hold buffers by endpoint class
+     - ``bafdd63``
+     - GDS, hold census
+     - +135.8 (flow)
+     - 0
+     - +8.8
+     - 0
+     - 0 router violations
+     - 3,137 hold buffers, from 4,835
+   * - Closure sign-off at the frozen outline
+     - ``aee0003`` with the bench of ``bf60f9d``
+     - sign-off, PASS
+     - +138.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,093 standard cells, 30,604 core

@@ -130,8 +130,10 @@ straps at the east and west edges.
    :start-after: .. straps-start
    :end-before: .. straps-end
 
-In the routed layout of commit ``17c9388`` the M5 straps end up to 0.023 µm
-beyond the north and south edges, and the M9 straps 0.009 µm beyond them.
+The straps and the M9 supply pins are cut at the die edge. The M1 and M2 rails
+of the north and south edge rows are centred on the edge, so half of each rail
+(9 nm) lies outside the die, and so do the landings of the vias that join those
+rails to the M5 straps (up to 23 nm on M5).
 
 The M6 to M7 vias use a cut pitch of 0.078 µm and the M8 to M9 vias 0.114 µm,
 because the default via arrays break the V6 and V8 spacing rules. The router
@@ -179,6 +181,10 @@ routing keeps its resources.
        ``17c9388``)
      - 1.13% (7.9 mV)
      - 1.58% (11.1 mV)
+   * - The same, chains reordered by clock leaf and straps clipped to the die
+       (*Closure sign-off at the frozen outline*, ``aee0003``)
+     - 1.82% (12.7 mV)
+     - 1.58% (11.1 mV)
 
 The specification's limit is 3% of the 0.7 V supply on each rail. Both rows
 come from sign-off's ``ir`` check on the routed design at 49 mW, the first
@@ -189,9 +195,10 @@ ir checks on commit ``dddb7bd`` had given the same figures. On the placed
 design, with the same instance power and the 20 µm straps, the pad feed points
 alone gave 1.44% on VDD and 2.10% on VSS (*Static drop at the bump pads*,
 commit ``dddb7bd``), so the pads account for most of the gain and the denser
-top straps for the rest. The worst points on both rails are the
-patch-table SRAMs, whose M4 rails reach only three M5 straps each, and VSS
-stays the higher rail because it has fewer bumps.
+top straps for the rest. In the first two rows the worst points on both rails are the
+patch-table SRAMs, whose M4 rails reach only three M5 straps each. In the
+closure run the VDD peak moved to the clock buffer of ``engine[3]``'s SRAM in
+the south edge row, for a cause that was not analysed.
 
 Scan
 ====
@@ -207,10 +214,13 @@ are cut into 15 vertical stripes of equal count for chains 0 to 14, and the
 ``cfg_clk`` flops form chain 15. Each chain runs north on the west half of its
 stripe and back south on the east half, so both ends lie near the south edge.
 Note that the chains invert at every flop, because each ``SI`` is fed from the
-previous ``QN``. Each chain ends in an AND with ``scan_en``, so ``scan_out``
+previous ``QN``. Once the clock tree is built, each chain keeps its flops but
+takes those on one clock leaf in a row, with the leaves in the order of their
+mean position in the placed chain, which keeps shift paths off the skew
+between leaves (run record *Hold buffers by endpoint class*). Each chain ends in an AND with ``scan_en``, so ``scan_out``
 stays low in functional mode as the RTL ties it, and a buffer that repair
-keeps drives each ``scan_out`` port. In the routed netlist of the whole
-sign-off of commit ``17c9388`` chains 0 to 14 hold 503 or 504 ``core_clk``
+keeps drives each ``scan_out`` port. In the routed netlist of the closure
+sign-off (layout of ``aee0003``) chains 0 to 14 hold 503 or 504 ``core_clk``
 flops each and chain 15 holds the 634 ``cfg_clk`` flops (``make scan-shift``
 in that run).
 
@@ -222,17 +232,17 @@ of 0.6. The ports then get buffers, and the design is repaired for slew,
 capacitance and setup before detailed placement. Timing uses the slow corner
 for setup, ideal clocks and wires estimated from placement.
 
-.. list-table:: Placement in the whole sign-off of commit ``17c9388``
+.. list-table:: Placement in the closure sign-off (layout of ``aee0003``)
    :header-rows: 1
 
    * - figure
      - value
    * - placed standard cells (without taps, fillers and macros)
-     - 51,355
+     - 49,997
    * - standard-cell area
-     - 7,191.8 µm²
+     - 7,092.9 µm²
    * - utilization
-     - 59.0%
+     - 58.7%
    * - farthest cell from a tap
      - 12.42 µm
 

@@ -63,7 +63,7 @@ built = "build/handoff/lss_scheduler_*.sdc"
 # Deliberate test bug in the RTL, caught by the bench
 [[fault]]
 patch = "tests/faults/commit_no_map_check.patch"
-fails = "bench:test=moves"
+fails = "bench:run/test=moves"
 
 # Deliberate test bugs in the routed netlist, each caught by a check of the project's own
 [[fault]]

@@ -80,3 +80,21 @@ is in this folder under the title given.
      - 0
      - 0
      - 7,093 standard cells, 30,604 core
+   * - Release 1.0, first attempt
+     - ``0fbb10c``
+     - release, FAIL (faults)
+     - +138.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,093 standard cells, 30,604 core
+   * - Release 1.0
+     - ``861c90a``
+     - release, PASS
+     - +138.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,093 standard cells, 30,604 core

@@ -1,0 +1,170 @@
+============================
+lss_scheduler release notes
+============================
+
+Version 1.0
+===========
+
+Version 1.0 of ``lss_scheduler`` is the flat ASAP7 block at 800 MHz with four
+wavefront engines and nine SRAMs, at the outline fixed at RTL freeze
+(214.272 x 142.830 µm). It is released from commit ``861c90a``.
+
+The release run started from a clean clone of that commit with an empty build
+folder, on one machine at four threads:
+
+#. ``make signoff`` (58 minutes in all) rebuilt every stage from the RTL to the GDS (4.9
+   minutes), built the hand-off views (2.8 minutes), ran the whole sign-off
+   command and then the project's own checks.
+#. ``signoff run signoff/lss_scheduler.toml --release`` ran the release bars
+   on the same build, which adds the two faults planted in the routed netlist
+   and allows nothing open. It ran beside the command of the first step,
+   since both only read the build.
+
+Both ended with SIGNOFF PASS (31 checks passed; frozen, antenna and levels
+had nothing to judge), and every project check of ``make signoff`` passed
+(11 of 11 steps: the build, the hand-off views, the command, the census, the
+floorplan and scan targets, the clock report, the scan shift through all 16
+chains, the four-state run, the hold census, the hand-off SDC against the
+sign-off and the timing model against flat timing). The release bars ran the
+three planted faults, the two of the routed netlist included, and each failed
+the check it targets. The lock of the specification's limits was compared
+and passed. A first release run on ``0fbb10c`` failed the ``faults`` check
+only, because the commit fault named its bench item wrongly (run record
+*Release 1.0*).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      10 of 10 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+
+The routed DEF and netlist of the release run are byte-equal to those of the
+closure sign-off (run record *Closure sign-off at the frozen outline*), and
+every committed view in ``handoff/`` equals the one the release run built.
+
+Targets
+=======
+
+Each figure is from the release run, and equals that of the closure sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 20 38
+
+   * - Target
+     - Limit
+     - Release 1.0
+   * - Setup slack, every mode, SS 0.63 V 100 °C, 5% OCV
+     - at least 0
+     - +138.5 ps (``func``), +7.53 ns (``shift``)
+   * - Hold slack, every mode, FF and SS
+     - at least 0
+     - +8.8 ps at FF, +44.7 ps at SS
+   * - Cycles per operation times engines (bench run ``workload``)
+     - at most 64
+     - 15.28 x 4 = 61.1
+   * - Mean path of the workload
+     - at least 18 tiles
+     - 21.3 tiles
+   * - Die area
+     - at most 30,605 µm²
+     - 30,604.5 µm²
+   * - Placed standard cells
+     - about 50,000
+     - 49,997, and 9 SRAMs
+   * - Utilization
+     - starts at 56%
+     - 55.9% at the floorplan, 58.7% routed
+   * - Cells off the approved list
+     - 0
+     - 0
+   * - SLVT share
+     - at most 32%
+     - 0.3%
+   * - Static drop per rail
+     - at most 3%
+     - VDD 1.82%, VSS 1.58%
+   * - Mean clock arrival, ``cfg_clk`` less ``core_clk``
+     - within 30 ps
+     - -8.0 ps at SS, -1.2 ps at FF
+   * - Router violations, DRC markers beyond the stock rules
+     - 0
+     - 0, 0
+   * - Line and branch coverage
+     - at least 90%
+     - 100%, 100%
+   * - Mutants caught, all and control logic
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20
+   * - Workload power (estimate, typical-only SRAM views)
+     - recorded
+     - 49.0 mW, 43.0 mW of it in the SRAMs
+
+Views
+=====
+
+The committed views are in ``handoff/``. The larger views are build outputs
+of ``make handoff`` and are not committed. Their sizes and SHA-256 sums are
+those of the release run. The GDS header holds the date it was written, so
+its sum changes with every build while its content does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``lss_scheduler.gds``
+     - 101,290,172
+     - ``621419910b55d5b031a742afcafbc925b2e53f1a25b6ad75d4c04aae583a9b69``
+   * - ``lss_scheduler.v``
+     - 5,875,874
+     - ``f3a3eb134acd75e59ff573696e5925a82ada3057b4dbae9522534df93b905780``
+   * - ``lss_scheduler_{slow,typical,fast}.spef``
+     - 109,047,250 each
+     - ``7cfbd8c38404abf4b9440f9aa443ffb665ed1e0ca29ab72df0df491aaa1488fa``
+       (the three are equal, since the kit has one set of extraction rules)
+   * - ``lss_scheduler.lef`` (committed)
+     - 124,404
+     - ``3e47a233e1d294db7bc2ef7f1ebccd94d05d00452cc2f524d93914e770ecdc12``
+   * - ``lss_scheduler_slow.lib`` (committed)
+     - 1,415,512
+     - ``7cc26d20bb342f4973d1a28ecb517c9f82774fdbde2e547dd644a118cb3372e7``
+   * - ``lss_scheduler_typical.lib`` (committed)
+     - 1,433,734
+     - ``e2c7fab8e84694a825e9807ca2ee18f16429d6301662b1cb65be3a33c4fa27a2``
+   * - ``lss_scheduler_fast.lib`` (committed)
+     - 1,473,960
+     - ``b80f650e54023497a0c25d8d0a4d72403b599acf3ab6ce658f92af084844130d``
+
+The six SDCs (``lss_scheduler_{func,shift}_{slow,typical,fast}.sdc``) are
+committed as well. *lss_scheduler integration notes*, section Hand-off views,
+gives the check that each view passed.
+
+Open items
+==========
+
+Nothing is pending. These limits of the evidence remain, each written up in
+the document named:
+
+* The SRAM views are typical-only and have no layout. SRAM timing is derated
+  by 1.5 and is an estimate, the SRAMs are black boxes in DRC and LVS, and the
+  SRAM power, and with it the drop, is an estimate (*lss_scheduler integration
+  notes*, section Limits of the evidence).
+* ASAP7 has no antenna rules and no LVS deck. DRC samples 66 of the die's 330
+  windows a draw; three draws covered 128 distinct windows.
+* Two mutants rest on written arguments instead of tests (*Verification*,
+  section Mutants).
+* The timing model is up to 4.8 ps optimistic on output hold against flat
+  timing, so the top should keep 5 ps of hold margin on the block's ports.
+* The edge rows' M1 and M2 rails, and the vias on them, reach up to 23 nm
+  beyond the die (*lss_scheduler integration notes*, section Layers and
+  keep-outs).
+* The VDD drop rose from 1.13% to 1.82% with the closure layout, for a cause
+  not analysed.

@@ -148,16 +148,36 @@ fails the same way, so every operation retries for as long as searches outlast
 the tick period. This livelock was seen in simulation. Dispatch therefore keeps
 a lead, the number of ticks that the last resolved search saw between its start
 and its commit result, counted up to 3. A search is resolved when commit writes
-its row or sends it to retry, and only then is the lead updated. A core reset
+its row or sends it to retry, and only then is the lead updated. Commit resolves
+a search only in a cycle without a tick, so a tick that falls at the end of a
+search defers the result by a cycle and is counted in the lead. A core reset
 sets the lead to 0. The minimum start distance is
 
     L = 2 + lead,
 
 so L lies between 2 and 5. Every new search and every retry starts at a
-distance of at least L, while commit keeps the bounds above. The retry of a
-search that commit has just sent back is prepared in the cycle of that result,
-so it still takes L from the lead before the update. Later searches and
-retries use the new lead.
+distance of at least L, taken from the lead that applies to it as follows,
+while commit keeps the bounds above. A start is prepared in the cycle before it
+launches. A retry prepared in the cycle of a
+commit result takes L from the lead that this result sets. The retry of the
+search that the result sends back is one of them, and so is a parked retry that
+the result wakes. A new search prepared in that cycle takes L from the lead
+before the update. Later searches and retries use the new lead.
+
+Release 1.0 prepared that retry from the lead before the update as well. When
+the result raised the lead, the retry started too close to the head and could
+be sent back once more. Release 1.1 removes the retry that this stale lead
+caused. A retry that sees more ticks than the search before it can still be
+sent back, as any search can.
+
+Because the lead counts at most 3 ticks, a search that sees 4 or more reaches
+commit behind its minimum distance, and its retry starts at L = 5 and fails
+the same way. Operations therefore make progress only while no search sees
+more than 3 ticks. A search of k flood steps takes about 2k + 11 cycles from
+launch to result, so the longest one (63 steps) needs a tick period of at least
+46 core cycles, and a 20-tile operation one of at least 17. The fabric's
+logical cycle is far longer. Below these periods the RETRIES count rises
+without bound and the operation stays in the window.
 
 Each tick advances the head by one. In the same cycle the row of the old head
 is cleared in both ring copies.

@@ -53,3 +53,10 @@ GDS_RECIPE = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM)/KLayout/asap7
 
 # Hand-off views, one corner a session
 HANDOFF_RECIPE = $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_$$corner.log flow/8_handoff.tcl
+
+# Functional change on the routed database, and its equivalence to the patched RTL
+PATCH_RECIPE = DESIGN_DIR=$(ECO_DIR) PATCH_START=$(DESIGN_DIR)/6_final.odb PATCH_CONE=$(ECO_CONE) SDC=$(ECO_SDC) \
+	$(PNR_RUN) -log $(ECO_DIR)/9_patch.log flow/9_patch.tcl
+PATCH_EQUIV_RECIPE = DESIGN_DIR=$(DESIGN_DIR) THREADS=$(THREADS) ENGINES=$(ENGINES) \
+	LIB_FILES="$(SYNTH_LIB_FILES)" RTL_FILES="$(RTL_FILES)" STAGES_DIR=$(SYNTH_STAGES) \
+	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(DESIGN_DIR)/6_final.v 2>&1 | tee $(DESIGN_DIR)/equiv.log

@@ -5,14 +5,16 @@ cd "$(dirname "$0")/.."
 
 sim_dir=${SIM_DIR:-build/sim}
 threads=${THREADS:-4}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$sim_dir"
 
-# List the RTL, models and bench as design.json gives them
-python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
-    > "$sim_dir/files.f" || exit 1
-mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+# List the RTL, models and bench as the design file gives them
+echo "sim: runs of $design"
+python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print('\n'.join(d['files'] + d['bench']['files']))" \
+    "$design" > "$sim_dir/files.f" || exit 1
+mapfile -t runs < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
 if (( ${#runs[@]} == 0 )); then
-    echo "sim: design.json lists no bench run" >&2
+    echo "sim: $design lists no bench run" >&2
     exit 1
 fi
 

@@ -159,6 +159,14 @@ test-floorplan-tables:
 	$(call expect_failure,floorplan_tables_no_components,no COMPONENTS section,\
 		$(FLOORPLAN_TABLES) --out $(TEST_DIR)/floorplan_tables_bad.rst -- tests/cases/floorplan_tables/no_components.def)
 
+# Cone and exception scripts of the change, each on one bad input
+test-eco: eco-synth
+	$(call expect_failure,eco_cone_unmatched,no register matches dispatch.no_such_register,\
+		python3 scripts/eco_cone.py $(ECO_DIR)/1_synth.v --registers tests/cases/eco/unmatched_registers.txt \
+		--lef $(SYNTH_LEF_FILES) --sequential $(SEQ_SLOW_LIBS) --out $(TEST_DIR)/eco_cone.tcl)
+	$(call expect_failure,eco_frozen_unparsed,cannot parse 'moved,\
+		python3 scripts/eco_frozen.py tests/cases/eco/bad_changes.txt --out $(TEST_DIR)/eco_frozen.toml)
+
 test: test-cell-list test-census test-floorplan-tables
 
 # Placed design against the floorplan and scan targets
@@ -177,6 +185,15 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
 
+# The same checks on the patched copy of release 1.1
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+
+eco-bench: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/eco_bench
+
+eco-sim: eco-sources
+	DESIGN_JSON=$(ECO_SRC)/design.json SIM_DIR=$(BUILD)/eco/sim tools/sim_bench.sh
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(DESIGN_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
@@ -185,15 +202,18 @@ ci:
 	scripts/ci.sh
 
 ci-tools: tool-versions
-ci-test: test test-guards test-check-floorplan test-hold-census
-ci-bench: bench
-ci-sim: sim
+ci-test: test test-eco test-guards test-check-floorplan test-hold-census
+ci-bench: eco-bench
+ci-bench-1.0: BENCH_CHECKS := lock,design,bench
+ci-bench-1.0: bench
+ci-sim: eco-sim
 ci-synth: synth census
 ci-place: place
 ci-check-floorplan: check-floorplan
 ci-guards: place
 ci-equiv: equiv
 ci-early: early
+ci-eco-cone: eco-cone
 
 clean:
 	rm -rf $(DESIGN_DIR) $(LIB_OUT) $(TEST_DIR) $(STAMP_DIR)
@@ -291,15 +311,22 @@ test-hold-census: place
 .PHONY: hold-census test-hold-census
 
 # Clock insertion and skew on the routed design
+CLOCK_DEF ?= $(DESIGN_DIR)/6_final.def
+CLOCK_LOG ?= $(DESIGN_DIR)/6_final_clocks.log
+
 clock-report: finish
-	CLOCK_REPORT_DEF=$(DESIGN_DIR)/6_final.def openroad -no_init -no_splash -exit -threads $(THREADS) \
-		scripts/clock_report.tcl 2>&1 | tee $(DESIGN_DIR)/6_final_clocks.log
+	CLOCK_REPORT_DEF=$(CLOCK_DEF) openroad -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/clock_report.tcl 2>&1 | tee $(CLOCK_LOG)
 
 # The whole sign-off from a clean build: the command, then the project's own checks
+# Release 1.1, the change on the 1.0 layout, is the product. signoff-1.0 repeats release 1.0's.
 signoff:
-	scripts/signoff.sh
+	RELEASE=1.1 scripts/signoff.sh
 
-.PHONY: bump-sources clock-report signoff
+signoff-1.0:
+	RELEASE=1.0 scripts/signoff.sh
+
+.PHONY: bump-sources clock-report signoff signoff-1.0
 
 # README picture, generated from the routed layout's picture
 readme-picture: finish
@@ -317,6 +344,7 @@ floorplan-tables:
 .PHONY: floorplan-tables test-floorplan-tables
 
 # Hand-off views for chip integration, from the routed folder HANDOFF_SOURCE
+# These targets build release 1.0's views. The eco-handoff targets run them on the changed layout.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SOURCE ?= $(DESIGN_DIR)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
@@ -357,10 +385,12 @@ handoff-views: cells
 	python3 scripts/census.py --approved $(APPROVED) --out $(HANDOFF_DIR)/census.txt $(HANDOFF_DIR)/$(DESIGN).v
 	@ls -l $(HANDOFF_DIR)
 
-# Copy the views that are committed
+# Copy the views that are committed, those of release 1.0 to their own folder
+HANDOFF_COMMITTED ?= handoff/1.0
+
 handoff-copy:
-	@mkdir -p handoff
-	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_*.lib $(HANDOFF_DIR)/$(DESIGN)_*.sdc handoff/
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_*.lib $(HANDOFF_DIR)/$(DESIGN)_*.sdc $(HANDOFF_COMMITTED)/
 
 # Timing model against flat timing on a test top, which is not shipped
 model-vs-flat:
@@ -387,4 +417,93 @@ test-check-handoff:
 sim:
 	tools/sim_bench.sh
 
-.PHONY: sim
+.PHONY: sim eco-sim eco-bench ci-bench-1.0
+
+# Release 1.1: the functional change, as patches applied to a copy of the 1.0 sources
+# rtl/ stays the 1.0 RTL, which builds the start database of the change.
+ECO := eco/retry_lead
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard $(ECO)/*.patch))
+
+# The copy is made aside and then swapped in, so that a run reading the old one sees whole files.
+eco-sources:
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb model constraints design.json $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco-sources: $$patch"; patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -i $(abspath .)/$$patch; done
+	@sed -E -i 's#"(rtl|tb|model|constraints)/#"$(ECO_SRC)/\1/#' $(ECO_SRC).new/design.json
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@echo "eco-sources: patched copy in $(ECO_SRC)"
+
+.PHONY: eco-sources
+
+# Synthesis of the patched RTL, the netlist that the change's cones come from
+ECO_DIR := $(ECO_BUILD)/$(DESIGN)
+ECO_RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_SRC)/rtl/%)
+ECO_SDC := $(ECO_SRC)/$(SDC)
+
+eco-synth: private DESIGN_DIR := $(ECO_DIR)
+eco-synth: private RTL_FILES := $(ECO_RTL_FILES)
+eco-synth: private SDC := $(ECO_SDC)
+eco-synth: cells eco-sources
+	@mkdir -p $(DESIGN_DIR)
+	@$(STAGE) eco-synth "$(SYNTH_SCRIPT) $(SDC) $(DONT_USE) $(RTL_FILES) $(SYNTH_LIB_FILES) $(SYNTH_LEF_FILES)" \
+		"$(DESIGN_DIR)/1_synth.v $(SYNTH_STAGES)/hints.lec" '$(SYNTH_RECIPE)'
+
+.PHONY: eco-synth
+
+# The change on the routed 1.0 database
+# The cones of the registers that eco/retry_lead/registers.txt names are copied from the patched
+# netlist into the routed database, the old cones' dead gates removed, and only the changed nets
+# routed again. Its folder holds the same file names as the 1.0 build, so that the project's own
+# checks run on it with DESIGN_DIR=$(ECO_DIR).
+ECO_CONE := $(ECO_DIR)/cone.tcl
+SEQ_SLOW_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+eco-cone: eco-synth
+	@$(STAGE) eco-cone "scripts/eco_cone.py $(ECO)/registers.txt $(ECO_DIR)/1_synth.v $(SYNTH_LEF_FILES) $(SEQ_SLOW_LIBS)" \
+		"$(ECO_CONE)" "python3 scripts/eco_cone.py $(ECO_DIR)/1_synth.v --registers $(ECO)/registers.txt \
+		--lef $(SYNTH_LEF_FILES) --sequential $(SEQ_SLOW_LIBS) --out $(ECO_CONE) | tee $(ECO_DIR)/cone.log"
+
+eco-layout: finish eco-cone
+	@$(STAGE) eco-layout "flow/9_patch.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/6_final.odb $(ECO_CONE) $(ECO_SDC) $(APPROVED)" \
+		"$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.sdc" '$(PATCH_RECIPE)'
+
+eco-gds: private DESIGN_DIR := $(ECO_DIR)
+eco-gds: eco-layout
+	@$(STAGE) eco-gds "scripts/merge_gds.py $(DESIGN_DIR)/6_final.def $(SYNTH_LEF_FILES) $(GDS_FILES)" \
+		"$(DESIGN_DIR)/6_final.gds" '$(GDS_RECIPE)'
+
+# Equivalence of the changed layout's netlist to the patched RTL
+eco-equiv: private DESIGN_DIR := $(ECO_DIR)
+eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
+eco-equiv: eco-layout
+	@$(STAGE) eco-equiv "tools/equiv.sh $(DESIGN_DIR)/6_final.v $(RTL_FILES) $(SYNTH_LIB_FILES)" \
+		"$(DESIGN_DIR)/equiv.log" '$(PATCH_EQUIV_RECIPE)'
+
+eco-patch: eco-gds eco-equiv
+
+.PHONY: eco-cone eco-layout eco-gds eco-equiv eco-patch test-eco
+
+# Frozen-layout exceptions of the change, generated into the configuration
+ECO_FROZEN := signoff/$(DESIGN)_eco.frozen.toml
+
+eco-frozen: eco-layout
+	python3 scripts/eco_frozen.py $(ECO_DIR)/9_patch_changes.txt --out $(ECO_FROZEN)
+
+# The committed exceptions against those of this build
+eco-frozen-check: eco-layout
+	python3 scripts/eco_frozen.py $(ECO_DIR)/9_patch_changes.txt --out $(ECO_DIR)/frozen.toml
+	diff $(ECO_FROZEN) $(ECO_DIR)/frozen.toml && echo "eco-frozen-check: $(ECO_FROZEN) matches this build"
+
+# Hand-off views of the changed layout
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+
+eco-handoff: eco-gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF)
+
+eco-handoff-copy:
+	@$(MAKE) --no-print-directory handoff-copy HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_COMMITTED=handoff
+
+.PHONY: eco-frozen eco-frozen-check eco-handoff eco-handoff-copy

@@ -1,0 +1,2 @@
+# Deliberate bad input: a pattern that matches no register
+dispatch.no_such_register*

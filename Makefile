@@ -479,12 +479,20 @@ eco-gds: eco-layout
 eco-equiv: private DESIGN_DIR := $(ECO_DIR)
 eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
 eco-equiv: eco-layout
-	@$(STAGE) eco-equiv "tools/equiv.sh $(DESIGN_DIR)/6_final.v $(RTL_FILES) $(SYNTH_LIB_FILES)" \
+	@$(STAGE) eco-equiv "tools/equiv.sh $(DESIGN_DIR)/1_synth.v $(DESIGN_DIR)/6_final.v $(RTL_FILES) $(SYNTH_LIB_FILES)" \
 		"$(DESIGN_DIR)/equiv.log" '$(PATCH_EQUIV_RECIPE)'
 
 eco-patch: eco-gds eco-equiv
 
-.PHONY: eco-cone eco-layout eco-gds eco-equiv eco-patch test-eco
+# The gate-for-gate proof against the unpatched netlist, which must find the change
+test-eco-equiv: private DESIGN_DIR := $(ECO_DIR)
+test-eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
+test-eco-equiv: eco-layout
+	$(call expect_failure,eco_equiv_unpatched,FAILED with exit 1,\
+		$(PATCH_EQUIV_ENV) EQUIV_DIR=$(abspath $(TEST_DIR))/eco_equiv GOLDEN_NETLIST=$(BUILD)/$(DESIGN)/1_synth.v \
+		tools/equiv.sh $(DESIGN_DIR)/6_final.v)
+
+.PHONY: eco-cone eco-layout eco-gds eco-equiv eco-patch test-eco test-eco-equiv
 
 # Frozen-layout exceptions of the change, generated into the configuration
 ECO_FROZEN := signoff/$(DESIGN)_eco.frozen.toml

@@ -17,8 +17,13 @@ proc check {condition message} {
   }
 }
 
-# Read the placed design
-read_def $design_dir/3_place.def
+# Read the placed design, or the routed one that CHECK_FLOORPLAN_DEF names
+set placed_def $design_dir/3_place.def
+if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
+  set placed_def $::env(CHECK_FLOORPLAN_DEF)
+}
+puts "check_floorplan: reading $placed_def"
+read_def $placed_def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -336,6 +341,9 @@ check {[lindex $core_lengths end] - [lindex $core_lengths 0] <= 1} "core_clk cha
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 puts [format "check_floorplan: %d scan flops, placed utilization %.2f%% with taps and macros" $scan_flops \

@@ -47,17 +47,17 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word and the interface ignores address bits 1:0, as AXI4-Lite byte addresses of a 32-bit slave allow"
 
-# Hand-off views, committed from make handoff
+# Hand-off views of release 1.0, committed from make handoff
 [[rebuilt]]
-committed = "handoff/lss_scheduler.lef"
+committed = "handoff/1.0/lss_scheduler.lef"
 built = "build/handoff/lss_scheduler.lef"
 
 [[rebuilt]]
-committed = "handoff/lss_scheduler_*.lib"
+committed = "handoff/1.0/lss_scheduler_*.lib"
 built = "build/handoff/lss_scheduler_*.lib"
 
 [[rebuilt]]
-committed = "handoff/lss_scheduler_*.sdc"
+committed = "handoff/1.0/lss_scheduler_*.sdc"
 built = "build/handoff/lss_scheduler_*.sdc"
 
 # Deliberate test bug in the RTL, caught by the bench

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import scan_chains  # noqa: E402
 
-NETLIST = "build/lss_scheduler/6_final.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/lss_scheduler/6_final.v"
 
 # Trace the chains of the good netlist
 netlist = scan_chains.Netlist(NETLIST)

@@ -5,7 +5,7 @@
 import re
 import sys
 
-NETLIST = "build/lss_scheduler/6_final.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/lss_scheduler/6_final.v"
 
 # Downsize one inverter to INVxp33, which the cell list bars for its drive
 with open(NETLIST) as handle:

@@ -328,10 +328,13 @@ signoff-1.0:
 
 .PHONY: bump-sources clock-report signoff signoff-1.0
 
-# README picture, generated from the routed layout's picture
-readme-picture: finish
+# README picture, generated from the changed layout's picture
+PICTURE_SOURCE ?= $(ECO_DIR)/6_final.png
+
+readme-picture:
+	@test -f $(PICTURE_SOURCE) || { echo "readme-picture: error: no picture $(PICTURE_SOURCE)"; exit 1; }
 	@mkdir -p doc/images
-	convert $(DESIGN_DIR)/6_final.png -resize 640x -colors 48 -strip doc/images/lss_scheduler_routed.png
+	convert $(PICTURE_SOURCE) -resize 640x -colors 48 -strip doc/images/lss_scheduler_routed.png
 
 .PHONY: readme-picture
 
@@ -488,7 +491,7 @@ eco-patch: eco-gds eco-equiv
 test-eco-equiv: private DESIGN_DIR := $(ECO_DIR)
 test-eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
 test-eco-equiv: eco-layout
-	$(call expect_failure,eco_equiv_unpatched,FAILED with exit 1,\
+	$(call expect_failure,eco_equiv_unpatched,dispatch.retry_distance.* differs,\
 		$(PATCH_EQUIV_ENV) EQUIV_DIR=$(abspath $(TEST_DIR))/eco_equiv GOLDEN_NETLIST=$(BUILD)/$(DESIGN)/1_synth.v \
 		tools/equiv.sh $(DESIGN_DIR)/6_final.v)
 

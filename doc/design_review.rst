@@ -213,3 +213,135 @@ fixes are also part of *lss_scheduler specification*.
      - The minimum start distance grows with the ticks that the last resolved
        search saw. The commit bounds are unchanged.
      - ``workload``, ``slots``: passes (15.28 cycles per operation at four engines, mean path 21.3 tiles)
+
+Release 1.1 change
+------------------
+
+The change of release 1.1 (retries prepared from the lead that the commit
+result sets) was reviewed from the specification and the RTL patch alone,
+working the cases below cycle by cycle. Where the review could not see the
+logic that decides a case, the row says what the RTL does. The checks named
+in the last column are in the release 1.1 bench (``eco/retry_lead``) at
+commit ``adc606d``, and passed on the patched RTL. Where a check also fails
+on the 1.0 RTL, the column says so. The other checks pass on both releases
+and have not been seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A tick falls in commit cycle 3 of a search that it sends back. The
+       retry must start from the head after that tick, at the new L.
+     - None
+     - Dispatch and commit both use the head after that cycle's tick.
+     - ``commit_tick``, "tick at the commit result" and "lead raised by a
+       returned search": pass, fail on 1.0
+   * - E2
+     - A tick in the result cycle is not counted in the lead, so the retry
+       starts one slot short and, with ticks phased on every result, is sent
+       back for ever.
+     - None
+     - Commit resolves only in a cycle without a tick, so that tick defers
+       the result by a cycle and is counted. Stated in the specification.
+     - ``commit_tick``, "deferred result" and "no tick": pass
+   * - E3
+     - The specification does not say which ticks the lead counts.
+     - Low
+     - The specification now says that a tick at the end of a search is
+       counted. A tick in the launch cycle is not counted, as in 1.0.
+     - ``commit_tick``, "launch tick": passes, fails on 1.0 for the tick one
+       cycle after launch
+   * - E4
+     - A result lowers the lead from 3 to 0. Retries prepared in that cycle
+       start at L = 2, where 1.0 gave 5, and a long one can be sent back once
+       more.
+     - Low
+     - As specified. The new search and the retry follow the lead that
+       applies to each.
+     - ``commit_tick``, "two returned searches" (the second result lowers
+       the lead from 3 to 2): passes, fails on 1.0
+   * - E5
+     - A retry at distance 63 must wait for a tick and not land in the head's
+       row.
+     - None
+     - L is at most 5, so the new floor never reaches the horizon.
+     - ``commit_tick``, "horizon": passes on both
+   * - E6
+     - Two results in consecutive cycles.
+     - None
+     - One commit is in flight at a time, so results are at least 4 cycles
+       apart. Back-to-back commits follow the rule.
+     - ``commit_tick``, "two returned searches" (results in back-to-back
+       commits): passes, fails on 1.0
+   * - E7
+     - A parked retry woken by a result.
+     - None
+     - Its distance is prepared from the new lead, but a retry parks only at
+       the horizon or behind F, which set its start. The effect is not
+       visible at the ports, so no check covers it.
+     - not covered
+   * - E8
+     - A core reset in the result cycle leaves a stale retry distance.
+     - None
+     - The engines are emptied and the distance is prepared again every
+       cycle.
+     - ``commit_tick``, "reset at result" (7 offsets): passes
+   * - E9
+     - The lead counts at most 3 ticks. A search that sees 4 or more is sent
+       back for ever. Tick pulses 8 cycles apart allow this for a 20-tile
+       operation.
+     - High
+     - Not changed in 1.1. The specification and the integration notes now
+       give the tick periods that avoid it (46 cycles for the longest
+       search, 17 for a 20-tile operation). The fabric's logical cycle is far
+       longer. Widening the lead is left for a later release.
+     - ``floods``, "longest search" (63 steps at 46 cycles): passes; the
+       behaviour below the bound was not simulated
+   * - E10
+     - A tick count that wraps would reset the lead after 4 ticks.
+     - None
+     - Each engine's count saturates at 3.
+     - not covered by a separate check
+   * - E11
+     - A new search prepared in the result cycle uses the lead before the
+       update and can be sent back once.
+     - None
+     - As specified.
+     - ``commit_tick``, "result cycle": passes
+   * - E12
+     - "Removes that extra retry" overstated the change.
+     - Low
+     - Reworded: 1.1 removes the retry caused by the stale lead. A retry that
+       sees more ticks than its search can still be sent back.
+     - specification text
+   * - E13
+     - Short searches reset the lead, so long ones that follow start close
+       and can be sent back.
+     - Low
+     - Not changed. The throughput workload is not affected (95 RETRIES on
+       both releases).
+     - ``workload``: passes, same figures on both
+   * - E14
+     - A new path from the commit result into every retry distance.
+     - Low
+     - Timed by the sign-off. The worst setup path of 1.1 now ends at a retry
+       distance (+97.4 ps at SS).
+     - run record *Release 1.1 change on the routed 1.0 layout*
+   * - E15
+     - A move prepared in a commit cycle that raises F uses the old F and can
+       be sent back once.
+     - Low
+     - Not changed in 1.1. Left for a later release.
+     - not covered
+   * - E16
+     - "Every search starts at least at L" conflicts with the result-cycle
+       rule.
+     - Low
+     - Reworded to the lead that applies to each start.
+     - specification text

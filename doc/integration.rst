@@ -19,6 +19,15 @@ sign-off run below, and each figure names it or another source. The release
 run of version 1.0 repeated it from a clean checkout (*lss_scheduler release
 notes*).
 
+Version 1.1 is a functional change on that layout (run record *Release 1.1
+change on the routed 1.0 layout*). Its outline, pins, clock tree, power grid
+and every 1.0 cell are unchanged, so the rules below hold for it as they
+stand. Where its sign-off (``RECORD=1 make signoff`` at ``0fac6a0``) gave
+other figures, they are named; it moved the worst setup path into the new
+logic (+97.4 ps at SS) and left the port timing, clock arrivals, power and
+drop as they were. The views in ``handoff/`` are those of 1.1, and the 1.0
+views stay in ``handoff/1.0``.
+
 Clocks
 ======
 
@@ -158,7 +167,11 @@ The fabric must meet these rules:
   logical cycle, within the 550 ps input budget. Tick pulses must be at least
   8 ``core_clk`` cycles apart (*lss_scheduler interface*, section Tick).
   Closer ticks can defer a commit twice and break its 5-cycle bound
-  (*Protocol models*, section Findings, finding 3).
+  (*Protocol models*, section Findings, finding 3). Keep the tick period at
+  46 cycles or more, which a logical cycle exceeds by far: below it the
+  longest searches can see more than 3 ticks and are sent back for as long as
+  that lasts (*lss_scheduler specification*, section Slots, head and
+  horizon).
 * Accept each operation on ``issue_*`` before its slot becomes the head. A
   fabric that keeps ``issue_ready`` high meets this. A fabric that stalls must
   accept each operation in less than half a tick period from the cycle in
@@ -400,10 +413,11 @@ chip's own cells and wells against the block's edge rows with the chip's DRC.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below in ``build/handoff/`` from the routed
-block, and ``handoff/`` in the repository holds the committed copies of the
-small ones, which the sign-off's ``rebuilt`` check compares with each new
-build. Each timing model is written in a session with its corner alone, from
+``make eco-handoff`` builds the views of 1.1 below in ``build/eco/handoff/``
+from the changed layout, and ``handoff/`` in the repository holds the
+committed copies of the small ones, which the sign-off's ``rebuilt`` check
+compares with each new build. ``make handoff`` does the same for 1.0 into
+``build/handoff/``, compared with ``handoff/1.0``. Each timing model is written in a session with its corner alone, from
 the functional constraints of that corner without port drivers. The checks
 below ran in the whole sign-off of *Closure sign-off at the frozen outline*
 (layout of commit ``aee0003``), with ``make check-handoff`` and ``make

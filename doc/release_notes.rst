@@ -2,6 +2,84 @@
 lss_scheduler release notes
 ============================
 
+Version 1.1
+===========
+
+Version 1.1 changes one rule of dispatch. The retry that dispatch prepares in
+the cycle of a commit result now takes its minimum start distance L from the
+lead that this result sets, where 1.0 took it from the lead before the
+update. A search that commit sends back after it raised the lead is
+therefore not sent back a second time for that reason (*lss_scheduler
+specification*, section Slots, head and horizon). Nothing else in the
+function, the ports, the registers or the timing constraints changed.
+
+The change was made on the routed 1.0 database as a functional ECO
+(run record *Release 1.1 change on the routed 1.0 layout*). The outline, the
+pins, the clock tree, M8 and M9 and every 1.0 cell stay where they were. 191
+gates of the old retry distance logic were removed and 260 cells added, and
+682 nets were routed again. Version 1.1 is not released until its release
+runs from a clean checkout pass.
+
+What changed against 1.0
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Source
+   * - Retries of the directed case in ``commit_tick``
+     - 2 (slot H + 5)
+     - 1 (slot H + 4)
+     - bench
+   * - Workload: cycles per operation, RETRIES
+     - 15.28, 95
+     - 15.28, 95
+     - bench run ``workload``
+   * - Setup slack, func, SS
+     - +138.5 ps
+     - +97.4 ps
+     - sign-off ``slack``
+   * - Hold slack, FF
+     - +8.8 ps
+     - +9.1 ps
+     - sign-off ``slack``
+   * - Placed standard cells
+     - 49,997
+     - 50,066
+     - sign-off ``placement``
+   * - Power on the workload
+     - 49.0 mW
+     - 49.0 mW
+     - sign-off ``power``
+   * - Static drop, VDD and VSS
+     - 1.82%, 1.58%
+     - 1.82%, 1.58%
+     - sign-off ``ir``
+
+The workload gains nothing, because none of its 95 retries comes from a
+raised lead. The worst setup path of 1.1 runs from the registered tick
+through the new retry distance logic. For chip integration, the hand-off
+views in ``handoff/`` are those of 1.1 and replace the 1.0 views, which stay
+in ``handoff/1.0``. The ports, pins and the LEF abstract's outline are
+unchanged, and so are the integration notes' rules.
+
+Sign-off of 1.1
+---------------
+
+``RECORD=1 make signoff`` at ``0fac6a0`` ended with SIGNOFF PASS (31 checks
+passed; antenna and levels had nothing to judge, and record was being
+written) and passed all 12 of its steps, among them the frozen-layout
+exceptions against the build, the census, the floorplan and scan targets,
+the clock report, the scan shift through all 16 chains, the four-state run,
+the hold census (3,137 hold buffers, as in 1.0), the hand-off SDC against the
+sign-off (every figure within 2 ps) and the timing model against flat timing
+(nowhere over 5 ps optimistic). The release runs from a clean checkout had
+not ended when these notes were written.
+
 Version 1.0
 ===========
 

@@ -520,7 +520,14 @@ covers every engine, entry or tile where that was practical.
        retry's own engine is not searching. The fourth candidate is taken
        only if the three before it are, so no fourth engine can hold it, and
        a taken term of the fourth candidate never changes the slot. The
-       ``commit_tick`` bursts cover the first three candidates.
+       ``commit_tick`` bursts cover the first three candidates. The sign-off
+       replaces a survivor with another mutant when its equivalence proof
+       finishes within the time that the proof gets. On this machine it did
+       not, so the draw gives 19 of 20. A clean-checkout ``make signoff`` of
+       ``48a4a2d`` on another machine finished that proof, replaced the
+       mutant as equivalent and gave 20 of 20. The outcome of this mutant
+       therefore depends on whether its proof finishes in the time it gets,
+       and both figures pass the bar of 14 of 20.
    * - Default
      - ``intake``, port reset term of ``instr_ready`` stuck at 0 (control)
      - Port check from the first rising edge that samples ``core_rst_n`` low,
@@ -945,3 +952,47 @@ engines 2 and 3 at the first three), the patch-map check of commit only at tiles
 at the move destinations of the other cases, and the older-move look-up of the
 window only for the move in entry 15, 14 or 10. The other sign-off checks
 were not run.
+
+Release 1.1
+===========
+
+The bench of release 1.1 is the 1.0 bench with the patch in
+``eco/retry_lead/bench.patch``, run on the patched RTL by the configuration
+``signoff/lss_scheduler_eco.toml`` (``make eco-bench``). It keeps the twelve
+runs. ``commit_tick`` now expects the 1.1 rule wherever a retry follows a
+raised lead, and adds the directed case of the change (a search sent back
+after raising the lead retries in H + 4 after 1 retry, where 1.0 gives H + 5
+after 2) and the checks for the review of the change (*lss_scheduler design
+review*, section Release 1.1 change). ``floods`` adds a 63-step search at a
+tick period of 46 cycles. The reference model does not model the lead, so the
+bench predicts the retry slots itself and the model is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Patched RTL
+     - 1.0 RTL
+   * - The 1.1 bench
+     - 16 of 16 items pass
+     - ``commit_tick`` fails (the directed case, the launch tick, the tick at
+       the commit result, the two returned searches)
+   * - The 1.0 bench
+     - ``commit_tick`` fails (a retry in H + 4 where 1.0 expects H + 2 or 3)
+     - 16 of 16 items pass
+   * - Coverage, lines and branches
+     - 836 of 836, 366 of 366
+     - 
+   * - Mutants, all and control
+     - 30 of 30, 19 of 20
+     - 
+
+The draw on the patched RTL has one new mutant, on the changed line (the
+retry floor compare stuck at 1), which ``unroutable`` catches. The survivor is
+the same ``exclude[2]`` mutant as in 1.0. These figures are from the bench
+runs at ``adc606d`` (``signoff run signoff/lss_scheduler_eco.toml --only
+lock,design,bench,coverage,mutants``). Five of the checks added for the review
+pass on 1.0 too ("deferred result", "no tick", "result cycle", "reset at
+result" and "longest search"), and none of them has been seen to fail on a bad
+input.

@@ -98,3 +98,12 @@ is in this folder under the title given.
      - 0
      - 0
      - 7,093 standard cells, 30,604 core
+   * - Release 1.1 change on the routed 1.0 layout
+     - ``0fac6a0``
+     - sign-off of the change, PASS
+     - +97.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,098 standard cells, 30,604 core; 260 added, 191 removed, 0 moved

@@ -17,8 +17,8 @@ The change was made on the routed 1.0 database as a functional ECO
 (run record *Release 1.1 change on the routed 1.0 layout*). The outline, the
 pins, the clock tree, M8 and M9 and every 1.0 cell stay where they were. 191
 gates of the old retry distance logic were removed and 260 cells added, and
-682 nets were routed again. Version 1.1 is not released until its release
-runs from a clean checkout pass.
+682 nets were routed again. Version 1.1 is released from commit
+``a6a8b23``.
 
 What changed against 1.0
 ------------------------
@@ -77,8 +77,34 @@ exceptions against the build, the census, the floorplan and scan targets,
 the clock report, the scan shift through all 16 chains, the four-state run,
 the hold census (3,137 hold buffers, as in 1.0), the hand-off SDC against the
 sign-off (every figure within 2 ps) and the timing model against flat timing
-(nowhere over 5 ps optimistic). The release runs from a clean checkout had
-not ended when these notes were written.
+(nowhere over 5 ps optimistic).
+
+The release runs started from a clean clone of ``a6a8b23`` with an empty
+build folder, at four threads. ``make signoff`` rebuilt the 1.0 database,
+whose routed DEF is byte-equal to the released 1.0 one, applied the change,
+whose DEF is byte-equal to that of the run above, built the views and ran the
+command and the project's checks (76 minutes in all). ``signoff run
+signoff/lss_scheduler_eco.toml --release`` ran beside it on the same build.
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF PASS lss_scheduler_eco: 32 passed; not applicable: antenna, levels
+   12 passed, 0 failed
+
+   signoff run signoff/lss_scheduler_eco.toml --release:
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       10 of 10 items passed
+   PASS  rebuilt      10 of 10 items passed
+   PASS  mutants      2 of 2 items passed (30 of 30, 19 of 20)
+   PASS  goals        4 of 4 items passed
+   PASS  faults       3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS lss_scheduler_eco: 32 passed; not applicable: antenna, levels
+
+The control mutant ``dispatch`` ``exclude[2]`` survived again. Whether its
+equivalence proof finishes in the time it gets decides between 19 and 20 of
+20 (*Verification*, section Mutants).
 
 Version 1.0
 ===========

@@ -200,6 +200,19 @@ searches, none from a raised lead, so the change gains nothing there. It
 removes one retry in the directed case of ``commit_tick`` (H + 4 after 1
 retry, where 1.0 gives H + 5 after 2).
 
+Release runs
+------------
+
+A clean clone of ``a6a8b23`` with an empty build folder ran ``make signoff``
+at four threads (76 minutes) and ``signoff run
+signoff/lss_scheduler_eco.toml --release`` beside it on the same build. The
+rebuilt 1.0 DEF equals the released one and the changed DEF equals that of
+the run above. Both ended with ``SIGNOFF PASS lss_scheduler_eco: 32 passed;
+not applicable: antenna, levels``, with lock, frozen (10 of 10), rebuilt (10
+of 10), goals (4 of 4), faults (3 of 3) and record (19 of 19) passed, and
+``make signoff`` passed its 12 steps. Version 1.1 is released from
+``a6a8b23``.
+
 Not checked
 -----------
 

@@ -107,3 +107,12 @@ is in this folder under the title given.
      - 0
      - 0
      - 7,098 standard cells, 30,604 core; 260 added, 191 removed, 0 moved
+   * - Release 1.1
+     - ``a6a8b23``
+     - release, PASS
+     - +97.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,098 standard cells, 30,604 core

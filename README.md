@@ -25,7 +25,7 @@ as a functional ECO on the routed 1.0 database (`make eco-patch`, run record
 the clock tree and the grid stayed in place. `make signoff` now rebuilds the
 1.0 database, applies the change and signs off the changed layout with
 `signoff/lss_scheduler_eco.toml`; `make signoff-1.0` still runs the 1.0
-configuration. Version 1.1 is not signed off yet: its release runs from a clean checkout (`make signoff` and `signoff run signoff/lss_scheduler_eco.toml --release`) have not ended.
+configuration. Version 1.1 is released from commit `a6a8b23`. From a clean checkout with an empty build folder, `make signoff` and then `signoff run signoff/lss_scheduler_eco.toml --release` both ended with **SIGNOFF PASS** (32 checks passed; antenna and levels had nothing to judge), and all 12 steps of `make signoff` passed (run record *Release 1.1 change on the routed 1.0 layout*, section Release runs).
 
 The figures below come from `RECORD=1 make signoff` at commit `0fac6a0`,
 which ended with **SIGNOFF PASS** (31 passed; antenna and levels had nothing

@@ -132,8 +132,13 @@ module dispatch #(
     // close to the head, and its retry two after the head would fail the
     // same way for as long as searches outlast the tick period. The ticks
     // seen by the last resolved search are added to the minimum distance.
+    // A retry is prepared from the lead that this cycle's commit result sets,
+    // so that the retry of the search that commit sends back already starts
+    // at the updated distance. New searches keep the registered lead.
     reg  [1:0]   lead;
+    wire [1:0]   next_lead;
     wire [6:0]   lead_floor = 7'd2 + {5'b0, lead};
+    wire [6:0]   retry_floor = 7'd2 + {5'b0, next_lead};
 
     wire [6:0]   distance_a = slot_a - next_head;
     wire [6:0]   distance_b = slot_b - next_head;
@@ -153,8 +158,8 @@ module dispatch #(
             wire [6:0] behind = slot[g] - next_head;
             wire [6:0] after = behind + 7'd1;
             always @(posedge clk) begin
-                if (behind[6] || after < lead_floor) begin
-                    retry_distance[g] <= lead_floor;
+                if (behind[6] || after < retry_floor) begin
+                    retry_distance[g] <= retry_floor;
                 end else begin
                     retry_distance[g] <= after;
                 end
@@ -354,6 +359,8 @@ module dispatch #(
             lead <= resolved_ticks;
         end
     end
+
+    assign next_lead = commit_result ? resolved_ticks : lead;
 
     // Wake parked retries on anything that can free a slot
     wire         wake = tick | commit_result | do_fail;

@@ -53,15 +53,3 @@ GDS_RECIPE = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM)/KLayout/asap7
 
 # Hand-off views, one corner a session
 HANDOFF_RECIPE = $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_$$corner.log flow/8_handoff.tcl
-
-# Functional change on the routed database, and its equivalence to the patched RTL
-PATCH_RECIPE = DESIGN_DIR=$(ECO_DIR) PATCH_START=$(DESIGN_DIR)/6_final.odb PATCH_CONE=$(ECO_CONE) SDC=$(ECO_SDC) \
-	$(PNR_RUN) -log $(ECO_DIR)/9_patch.log flow/9_patch.tcl
-# The patched netlist is proved equal to the patched RTL, and the changed layout's netlist to that
-# netlist gate for gate. eqcheck finds no register relation between the patched RTL and the changed
-# layout directly, because the layout keeps the 1.0 mapping that the patched synthesis stages do not guide.
-PATCH_EQUIV_ENV = DESIGN_DIR=$(DESIGN_DIR) THREADS=$(THREADS) ENGINES=$(ENGINES) \
-	LIB_FILES="$(SYNTH_LIB_FILES)" RTL_FILES="$(RTL_FILES)" STAGES_DIR=$(SYNTH_STAGES) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)
-PATCH_EQUIV_RECIPE = { $(PATCH_EQUIV_ENV) EQUIV_DIR=$(DESIGN_DIR)/equiv_synth tools/equiv.sh $(DESIGN_DIR)/1_synth.v && \
-	$(PATCH_EQUIV_ENV) EQUIV_DIR=$(DESIGN_DIR)/equiv GOLDEN_NETLIST=$(DESIGN_DIR)/1_synth.v \
-	tools/equiv.sh $(DESIGN_DIR)/6_final.v; } 2>&1 | tee $(DESIGN_DIR)/equiv.log

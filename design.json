@@ -83,6 +83,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/clocks_800.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -1,3 +1,4 @@
+# The 800 MHz grade, judged on the same layout as the 900 MHz grade (signoff/lss_scheduler_900.toml)
 include = ["signoff/lss_scheduler.limits.toml", "signoff/lss_scheduler.bumps.toml"]
 design = "design.json"
 patience = 3
@@ -12,7 +13,7 @@ gds = "build/lss_scheduler/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/clocks_800.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -47,18 +48,19 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word and the interface ignores address bits 1:0, as AXI4-Lite byte addresses of a 32-bit slave allow"
 
-# Hand-off views of release 1.0, committed from make handoff
+# Hand-off views of the layout, committed from make handoff: the abstract and timing models, which
+# serve both grades, and the constraints of the 800 MHz grade
 [[rebuilt]]
-committed = "handoff/1.0/lss_scheduler.lef"
+committed = "handoff/lss_scheduler.lef"
 built = "build/handoff/lss_scheduler.lef"
 
 [[rebuilt]]
-committed = "handoff/1.0/lss_scheduler_*.lib"
+committed = "handoff/lss_scheduler_*.lib"
 built = "build/handoff/lss_scheduler_*.lib"
 
 [[rebuilt]]
-committed = "handoff/1.0/lss_scheduler_*.sdc"
-built = "build/handoff/lss_scheduler_*.sdc"
+committed = "handoff/lss_scheduler_800_*.sdc"
+built = "build/handoff/lss_scheduler_800_*.sdc"
 
 # Deliberate test bug in the RTL, caught by the bench
 [[fault]]

@@ -1,2 +1,0 @@
-# Registers whose next state the change alters
-dispatch.retry_distance*

@@ -167,7 +167,26 @@ test-floorplan-tables:
 	$(call expect_failure,floorplan_tables_no_components,no COMPONENTS section,\
 		$(FLOORPLAN_TABLES) --out $(TEST_DIR)/floorplan_tables_bad.rst -- tests/cases/floorplan_tables/no_components.def)
 
-test: test-cell-list test-census test-floorplan-tables
+# Setup endpoints by path class and unit, at placement unless a DEF and its extraction are given
+PATH_CENSUS_DEF ?= $(DESIGN_DIR)/3_place.def
+PATH_CENSUS_SPEF ?=
+PATH_CENSUS_DIR ?= $(DESIGN_DIR)/path_census
+PATH_CENSUS_SLACK_PS ?= 200
+
+path-census: place
+	@mkdir -p $(PATH_CENSUS_DIR)
+	CENSUS_DEF=$(PATH_CENSUS_DEF) CENSUS_SPEF=$(PATH_CENSUS_SPEF) CENSUS_SLACK_MAX_PS=$(PATH_CENSUS_SLACK_PS) \
+		CENSUS_OUT=$(PATH_CENSUS_DIR)/endpoints.txt openroad -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/path_census.tcl > $(PATH_CENSUS_DIR)/census.log 2>&1 || { tail -20 $(PATH_CENSUS_DIR)/census.log; exit 1; }
+	python3 scripts/path_classes.py $(PATH_CENSUS_DIR)/endpoints.txt | tee $(PATH_CENSUS_DIR)/classes.txt
+
+test-path-classes:
+	$(call expect_failure,path_classes_short_line,cannot parse line 4,\
+		python3 scripts/path_classes.py tests/cases/path_classes/short_line.txt)
+
+.PHONY: path-census test-path-classes
+
+test: test-cell-list test-census test-floorplan-tables test-path-classes
 
 # Placed design against the floorplan and scan targets
 check-floorplan: place

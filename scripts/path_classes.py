@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Setup endpoints by path class and unit"""
+
+import argparse
+import collections
+import sys
+
+AXI_PREFIX = "s_axi_"
+
+
+def path_class(launch, capture, start_unit, end_unit, start, end):
+    """Name the class of one path by its clocks and whether it starts or ends at a port."""
+    if start_unit == "port":
+        interface = "axi" if start.startswith(AXI_PREFIX) else start.split("[")[0]
+        return f"input {interface}"
+    if end_unit == "port":
+        interface = "axi" if end.startswith(AXI_PREFIX) else end.split("[")[0]
+        return f"output {interface}"
+    if launch == capture:
+        return f"{launch}"
+    return f"{launch} to {capture}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("census", help="endpoint list written by scripts/path_census.tcl")
+    parser.add_argument("--bands", default="0,55.6,111.1,200",
+                        help="upper slack bound of each band in ps (default: 0, 5%% and 10%% of 1111 ps, 200)")
+    arguments = parser.parse_args()
+    bands = [float(value) for value in arguments.bands.split(",")]
+
+    counts = collections.defaultdict(lambda: [0] * len(bands))
+    worst = {}
+    total = 0
+    with open(arguments.census) as census:
+        for number, line in enumerate(census, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 7:
+                sys.exit(f"path_classes: error: cannot parse line {number}: {line.strip()}")
+            slack = float(fields[0])
+            launch, capture, start_unit, end_unit, start, end = fields[1:]
+            key = (path_class(launch, capture, start_unit, end_unit, start, end),
+                   end_unit if end_unit != "port" else start_unit)
+            for index, bound in enumerate(bands):
+                if slack < bound:
+                    counts[key][index] += 1
+                    break
+            else:
+                continue
+            worst[key] = min(worst.get(key, slack), slack)
+            total += 1
+    if total == 0:
+        sys.exit("path_classes: error: no endpoint in the bands")
+
+    edges = ["below 0"] + [f"{low:g} to {high:g}" for low, high in zip(bands, bands[1:])]
+    print(f"{'class':<22} {'unit':<12} " + " ".join(f"{edge:>13}" for edge in edges) + f" {'worst ps':>9}")
+    for key in sorted(counts, key=lambda item: worst[item]):
+        print(f"{key[0]:<22} {key[1]:<12} " + " ".join(f"{count:>13}" for count in counts[key])
+              + f" {worst[key]:>9.1f}")
+    print(f"path_classes: {total} endpoints in {len(counts)} classes")
+
+
+if __name__ == "__main__":
+    main()

@@ -5,10 +5,15 @@ source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
 
 # Read the layout with estimated wires, or with its extraction when one is given
+# With the tree built, the port budgets count from the registers' mean clock arrival.
 read_def $::env(CENSUS_DEF)
 set_platform_limits
+set extracted [expr {[info exists ::env(CENSUS_SPEF)] && $::env(CENSUS_SPEF) ne ""}]
+if {$extracted} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
-if {[info exists ::env(CENSUS_SPEF)] && $::env(CENSUS_SPEF) ne ""} {
+if {$extracted} {
   read_spef $::env(CENSUS_SPEF)
   set_propagated_clock [all_clocks]
   set wires "extracted wires, propagated clocks"

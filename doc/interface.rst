@@ -40,13 +40,13 @@ operation for a second edge, which the fabric would take again.
      - 1
      -
      - south
-     - 800 MHz scheduler clock
+     - Scheduler clock, 900 or 800 MHz
    * - ``cfg_clk``
      - in
      - 1
      -
      - south
-     - 400 MHz configuration clock, same source
+     - Configuration clock, 450 or 400 MHz, same source
    * - ``core_rst_n``
      - in
      - 1

@@ -7,10 +7,11 @@ surface-code tiles that holds up to 128 logical qubits. It takes 64-bit
 instructions from the compiler front end, finds a path of free routing tiles for
 each operation in a future logical slot, reserves that path in an occupancy ring
 of 64 slots and issues the operation, with its 256-bit path mask, to the
-tile-controller fabric. The block is one flat ASAP7 design on ``core_clk``
-(800 MHz), with an AXI4-Lite configuration port on ``cfg_clk`` (400 MHz). With
-its four engines it contains nine SRAM macros and about 50,000 placed standard
-cells.
+tile-controller fabric. The block is one flat ASAP7 design on ``core_clk``,
+with an AXI4-Lite configuration port on ``cfg_clk`` at half that rate. With its
+four engines it contains nine SRAM macros and about 50,000 placed standard
+cells. Release 2.0 has two speed grades, 900 MHz and 800 MHz on ``core_clk``,
+and one layout serves both.
 
 Ports, formats and registers are specified in *lss_scheduler interface*.
 
@@ -168,7 +169,9 @@ Release 1.0 prepared that retry from the lead before the update as well. When
 the result raised the lead, the retry started too close to the head and could
 be sent back once more. Release 1.1 removes the retry that this stale lead
 caused. A retry that sees more ticks than the search before it can still be
-sent back, as any search can.
+sent back, as any search can. Release 2.0 adds the 900 MHz grade without a
+functional change. Its RTL is the release 1.1 RTL, this rule included, frozen
+at commit ``c3a1edd``.
 
 Because the lead counts at most 3 ticks, a search that sees 4 or more reaches
 commit behind its minimum distance, and its retry starts at L = 5 and fails
@@ -447,13 +450,34 @@ Clocks and resets
 Clocks
 ------
 
-``core_clk`` has a period of 1.25 ns. ``cfg_clk`` has a period of 2.5 ns, comes
-from the same source, and its rising edges coincide with every other rising
-edge of ``core_clk``. Only ``config_regs`` and the AXI4-Lite port run on
-``cfg_clk``. Paths between the two clocks are timed as a synchronous path
-of one ``core_clk`` period, and the block has no synchronisers. For this to
-hold, both clock trees must reach their registers within 30 ps of each other at
-every corner.
+The block is specified in two speed grades. One layout must meet both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Grade
+     - ``core_clk`` period
+     - ``cfg_clk`` period
+   * - 900 MHz
+     - 1.111 ns
+     - 2.222 ns
+   * - 800 MHz
+     - 1.25 ns
+     - 2.5 ns
+
+The 900 MHz periods are 1111 ps and 2222 ps. The exact 1111.1 ps is not used
+because it lies above the specification's 1.111 ns. In both grades ``cfg_clk``
+comes from the same source as ``core_clk``, and its rising edges coincide with
+every other rising edge of ``core_clk``. Only ``config_regs`` and the AXI4-Lite
+port run on ``cfg_clk``. Paths between the two clocks are timed as a
+synchronous path of one ``core_clk`` period, and the block has no
+synchronisers. For this to hold, both clock trees must reach their registers
+within 30 ps of each other at every corner.
+
+The constraints of a grade set only its two clocks. They are read ahead of the
+functional constraints, which give every budget in absolute time and are the
+same for both grades.
 
 The engines never read the AXI4-Lite copy of the tile map. They use a
 ``core_clk`` copy of the routable bits, loaded when the scheduler is enabled.
@@ -563,7 +587,10 @@ Modes and scan
    * - Mode
      - Clocks
      - Case analysis
-   * - ``func``
+   * - ``func``, 900 MHz
+     - ``core_clk`` 1.111 ns, ``cfg_clk`` 2.222 ns
+     - ``scan_en`` = 0
+   * - ``func``, 800 MHz
      - ``core_clk`` 1.25 ns, ``cfg_clk`` 2.5 ns
      - ``scan_en`` = 0
    * - ``shift``
@@ -599,7 +626,13 @@ always offered, and the figures are taken after warm-up over at least 200
 operations. The run prints ``FIGURE cycles_per_op``, ``FIGURE engines`` (read
 from ``CAPABILITY``) and ``FIGURE path_tiles`` (mean population count of
 ``issue_path`` over the measured operations). The specification's limits are
-cycles_per_op x engines <= 64 and path_tiles >= 18.
+cycles_per_op x engines <= 64 and path_tiles >= 18. The 900 MHz grade must
+also sustain at least 56.25 operations per microsecond, one operation per 16
+cycles of its clock, counted as
+
+    1000 / (cycles_per_op x period in ns) >= 56.25.
+
+The 800 MHz grade has no limit in time.
 
 The ring never fills on this workload, and the figure measures the engines
 rather than the fabric. At the target rate the scheduler commits 32 / (64/N) = N/2
@@ -793,16 +826,38 @@ Timing budget
 Register to register
 --------------------
 
-At the slow corner (SS, 0.63 V, 100 °C) a 1.25 ns period leaves 1.21 ns after
-40 ps of setup uncertainty, and about 1.15 ns after a 5% derate. Hold is
-checked with 10 ps of uncertainty at the slow and fast corners.
+Timing is signed off at the slow corner (SS, 0.63 V, 100 °C) with 40 ps of
+setup uncertainty and a 5% derate. This leaves the following time for a path
+between ``core_clk`` registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - 900 MHz
+     - 800 MHz
+   * - Period
+     - 1.111 ns
+     - 1.25 ns
+   * - After setup uncertainty
+     - 1.071 ns
+     - 1.21 ns
+   * - After the derate
+     - about 1.02 ns
+     - about 1.15 ns
+   * - After an SRAM read (see below)
+     - about 0.7 ns
+     - about 0.8 ns
+
+Hold is checked with 10 ps of uncertainty at the slow and fast corners.
 
 The SRAMs have a typical view only, while the kit's own cells are 1.35 to 1.5
 times slower at SS than at TT. The constraints therefore derate the late arcs
 of the SRAMs (clock to output and setup) by 1.5, well beyond the 10% that the
 timing sign-off asks for. Their 218 ps clock to output becomes about 330 ps,
-which leaves about 0.8 ns for logic after an SRAM read. All SRAM figures in this
-document and in the run records are estimates. The 50 ps hold on each SRAM
+which the last row of the table takes off the derated period. All SRAM figures
+in this document and in the run records are estimates. The 50 ps hold on each SRAM
 input costs one or two buffers a pin. The nine macros have 1,804 input pins, so
 this adds about 1,800 to 3,600 buffers.
 
@@ -811,7 +866,12 @@ reductions to the next tile), the commit collision reduction, the 16-entry
 window select with its 64-bit output multiplexer, the 128-entry scoreboard read,
 and the free-map and path buses that cross the die. Each is registered at both
 ends. Each is split in the RTL if placed timing shows it within 5% of the
-period.
+period. For release 2.0 this was judged at 1.111 ns. The first placement at
+that period had no endpoint within 5% of it, and its worst setup slack was
++73.9 ps (run record *First placement and route at 900 MHz*, section Placement
+by path class). No path was split. A flood step still takes one cycle, the
+commit latency stays within 5 cycles, and the workload gives the cycle counts
+of release 1.1.
 
 Ports
 -----
@@ -819,48 +879,57 @@ Ports
 Each port has its register next to its pin, with the exceptions given in
 *lss_scheduler interface*, section Ports. Budgets are external delays,
 counted from the mean arrival of the clock at the registers of the block. The
-insertion delay of the clock tree is not charged to the port. The internal share is
+insertion delay of the clock tree is not charged to the port. The external
+delays are the same in both grades, in nanoseconds, because the logic and
+wires outside the block do not speed up with its clock. The internal share is
 what is left of the period after the external delay and 40 ps of uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 28
+   :widths: 28 14 14 22 22
 
    * - Interface
      - Clock
-     - Period
      - External
-     - Internal share
+     - Internal share, 900 MHz
+     - Internal share, 800 MHz
    * - ``instr_*``, in and out
      - ``core_clk``
-     - 1.25 ns
      - 500 ps
+     - 571 ps
      - 710 ps
    * - ``issue_*``, out and in
      - ``core_clk``
-     - 1.25 ns
      - 650 ps
+     - 421 ps
      - 560 ps
    * - ``tick``, ``core_rst_n``
      - ``core_clk``
-     - 1.25 ns
      - 550 ps
+     - 521 ps
      - 660 ps
    * - ``cfg_rst_n``
      - ``cfg_clk``
-     - 2.5 ns
      - 550 ps
+     - 1.632 ns
      - 1.91 ns
    * - ``s_axi_*``, in and out
      - ``cfg_clk``
-     - 2.5 ns
      - 1.1 ns
+     - 1.082 ns
      - 1.36 ns
    * - All ports in ``shift``
      - both
-     - 10 ns
      - 2.0 ns
      - 7.96 ns
+     - 7.96 ns
+
+The issue port is the tightest. At 900 MHz each direction keeps 421 ps, about
+0.40 ns after the derate. The timing sign-off accepts a port register whose
+clock arrives up to 55.6 ps from the mean at 900 MHz, and a register away
+from the mean gains or loses that offset on its port path. The issue
+registers and the logic that ``issue_ready`` steers are therefore placed at
+the east edge, with a clock arrival near the mean.
 
 Each input is driven by ``BUFx4_ASAP7_75t_R``, and each output carries 5 fF.
 
@@ -872,12 +941,30 @@ the logic and the macros, and M8 and M9 straps that carry only power. The IR
 analysis feeds the grid from bump positions on M9, at a pitch that the power
 plan derives, rather than from each strap end.
 
-For IR analysis each 64 x 256 macro counts 3 mW and each smaller macro 1.5 mW,
-which gives 22.5 mW for the nine macros at N = 4. The power of the logic comes
-from the activity of the workload run. The static drop must stay within 3% of
-the supply on each rail. Because the block is flat, this limit is not shared
-with a lower level. The drop in the chip grid down to the M9 straps of the block adds
-to it and belongs to the chip budget.
+For IR analysis the macro power is scaled with the clock of each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Grade
+     - 64 x 256 macro
+     - Smaller macro
+     - Nine macros (N = 4)
+   * - 900 MHz
+     - 3.375 mW
+     - 1.6875 mW
+     - 25.3 mW
+   * - 800 MHz
+     - 3 mW
+     - 1.5 mW
+     - 22.5 mW
+
+The power of the logic comes from the activity of the workload run. The static
+drop must stay within 3% of the supply on each rail in both grades. Because the
+block is flat, this limit is not shared with a lower level. The drop in the
+chip grid down to the M9 straps of the block adds to it and belongs to the chip
+budget.
 
 Cell count and ENGINES
 ======================

@@ -288,7 +288,8 @@ eco: route
 		"$(DESIGN_DIR)/7_eco.odb $(DESIGN_DIR)/7_eco.def" '$(ECO_RECIPE)'
 
 finish: eco
-	@$(STAGE) finish "flow/6_finish.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/7_eco.odb $(SDC) $(APPROVED)" \
+	@$(STAGE) finish "flow/6_finish.tcl scripts/kit_extraction.tcl scripts/handoff_spef.tcl $(FLOW_SETTINGS) \
+		$(DESIGN_DIR)/7_eco.odb $(SDC) $(APPROVED)" \
 		"$(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v $(DESIGN_DIR)/6_final.sdc" \
 		'$(FINISH_RECIPE)'
 
@@ -317,6 +318,40 @@ test-hold-census: place
 		openroad -no_init -no_splash -exit scripts/hold_buffers.tcl)
 
 .PHONY: hold-census test-hold-census
+
+# Flow timing against the 900 MHz sign-off on its 20 worst setup and hold endpoints
+# The layout is timed as the finish stage times it, on the kit's extraction or, with
+# CORRELATION_PARASITICS=estimate, on the placement estimate of the routing and routed repair stages.
+CORRELATION_LAYOUT ?= $(DESIGN_DIR)
+CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)_900
+CORRELATION_PARASITICS ?= extraction
+CORRELATION_OUT ?= $(BUILD)/correlation
+CORRELATION_SDC ?= $(SDC)
+CORRELATION_CASES := tests/cases/correlation
+CORRELATION_RUN = CORRELATION_LAYOUT=$(CORRELATION_LAYOUT) CORRELATION_SIGNOFF=$(CORRELATION_SIGNOFF) \
+	CORRELATION_PARASITICS=$(CORRELATION_PARASITICS) CORRELATION_OUT=$(CORRELATION_OUT) SDC=$(CORRELATION_SDC) \
+	$(PNR_RUN) scripts/timer_correlation.tcl
+
+# Another build's SDC is only read, never made again here
+timer-correlation: cells $(filter $(SDC),$(CORRELATION_SDC))
+	@mkdir -p $(CORRELATION_OUT)
+	$(CORRELATION_RUN) 2>&1 | tee $(CORRELATION_OUT)/correlation_$(CORRELATION_PARASITICS).log
+
+test-timer-correlation: cells $(SDC)
+	$(call expect_failure,correlation_unparseable,cannot parse line 5 of,\
+		$(MAKE) --no-print-directory timer-correlation CORRELATION_SIGNOFF=$(CORRELATION_CASES)/unparseable \
+		CORRELATION_OUT=$(TEST_DIR)/correlation)
+	$(call expect_failure,correlation_truncated,has no closing line,\
+		$(MAKE) --no-print-directory timer-correlation CORRELATION_SIGNOFF=$(CORRELATION_CASES)/truncated \
+		CORRELATION_OUT=$(TEST_DIR)/correlation)
+	$(call expect_failure,correlation_report_disagrees,gives occupancy.map.190.* 49.0 ps,\
+		$(MAKE) --no-print-directory timer-correlation CORRELATION_SIGNOFF=$(CORRELATION_CASES)/report_disagrees \
+		CORRELATION_OUT=$(TEST_DIR)/correlation)
+	$(call expect_failure,correlation_missing_endpoint,occupancy.map.999.* is missing from the layout,\
+		$(MAKE) --no-print-directory timer-correlation CORRELATION_SIGNOFF=$(CORRELATION_CASES)/missing_endpoint \
+		CORRELATION_PARASITICS=estimate CORRELATION_OUT=$(TEST_DIR)/correlation)
+
+.PHONY: timer-correlation test-timer-correlation
 
 # Clock insertion and skew on the routed design
 CLOCK_DEF ?= $(DESIGN_DIR)/6_final.def

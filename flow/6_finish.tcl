@@ -6,6 +6,7 @@ read_db $design_dir/7_eco.odb
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/guards.tcl
+source $flow_dir/../scripts/kit_extraction.tcl
 set_platform_limits
 set_thread_count $::env(THREADS)
 set start_time [clock seconds]
@@ -40,7 +41,7 @@ write_sdc -no_timestamp $design_dir/6_final.sdc
 puts "finish: saved $design_dir/6_final.odb after [expr {[clock seconds] - $start_time}] s"
 
 # Report on extracted wires, setup at the slow corner and hold at the fast one
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_kit_extraction $design_dir/6_final.def $design_dir/6_final.spef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -142,6 +142,7 @@ restored `build/` folder is reused.
 | `make handoff-copy` | copies the LEF, Liberty and SDC views into `handoff/`, which the sign-off compares with each build |
 | `make check-handoff`, `make model-vs-flat` | the hand-off SDC against the sign-off, and the timing model against flat timing on a test top |
 | `make hold-census` | hold buffers of the routed block by endpoint class |
+| `make timer-correlation` | the flow's slack against a sign-off run (`CORRELATION_SIGNOFF`) on its 20 worst setup and hold endpoints, flagged over 20 ps |
 | `make floorplan-tables` | the floorplan notes' tables from the routed DEF |
 | `make readme-picture` | the README's layout picture, scaled from the routed layout's |
 | `make sim` | the bench runs in the four-state simulator |

@@ -391,8 +391,16 @@ HANDOFF_SOURCE ?= $(DESIGN_DIR)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SEQ_LIBS := $(foreach vt,$(VTS),$(foreach process,SS TT FF,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(process)_nldm_220123.lib))
-SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(DESIGN)/report.json
-SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/$(DESIGN)/timing
+
+# Speed grade of the hand-off checks, and the sign-off run of that grade
+GRADES := 900 800
+GRADE ?= 900
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not '$(GRADE)')
+endif
+GRADE_SIGNOFF := $(SIGNOFF_OUT)/$(DESIGN)$(if $(filter 900,$(GRADE)),_900)
+SIGNOFF_REPORT ?= $(GRADE_SIGNOFF)/report.json
+SIGNOFF_TIMING ?= $(GRADE_SIGNOFF)/timing
 export HANDOFF_DIR HANDOFF_SOURCE
 
 handoff: gds
@@ -408,12 +416,15 @@ handoff-views: cells
 		sed 's/^\*DATE .*/*DATE ""/' $(HANDOFF_WORK)/extracted.spef > $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; done
 	@# Constraints of each mode and corner, measured on the kit's Liberty with its clock gates passing the clock
 	python3 scripts/icg_liberty.py --out $(HANDOFF_WORK)/liberty $(HANDOFF_SEQ_LIBS)
-	python3 scripts/handoff_sdc.py --netlist $(HANDOFF_SOURCE)/6_final.v --spef "$(HANDOFF_DIR)/$(DESIGN)_{corner}.spef" \
-		--liberty $(HANDOFF_WORK)/liberty --out $(HANDOFF_DIR) --work $(HANDOFF_WORK)/sdc --jobs $(THREADS) \
-		constraints/func.sdc constraints/shift.sdc
-	@# Timing models from the functional constraints without port drivers, and the abstract
+	for grade in $(GRADES); do \
+		python3 scripts/handoff_sdc.py --netlist $(HANDOFF_SOURCE)/6_final.v --spef "$(HANDOFF_DIR)/$(DESIGN)_{corner}.spef" \
+			--liberty $(HANDOFF_WORK)/liberty --clocks func=constraints/clocks_$$grade.sdc --prefix $(DESIGN)_$$grade \
+			--out $(HANDOFF_DIR) --work $(HANDOFF_WORK)/sdc_$$grade --jobs $(THREADS) constraints/func.sdc constraints/shift.sdc; \
+	done
+	@# Timing models from the 900 MHz functional constraints without port drivers, and the abstract
+	@# The models do not depend on the clock periods, so they serve the 800 MHz grade as well.
 	for corner in $(HANDOFF_CORNERS); do \
-		grep -v "^set_driving_cell" $(HANDOFF_DIR)/$(DESIGN)_func_$$corner.sdc > $(HANDOFF_WORK)/model_$$corner.sdc; \
+		grep -v "^set_driving_cell" $(HANDOFF_DIR)/$(DESIGN)_900_func_$$corner.sdc > $(HANDOFF_WORK)/model_$$corner.sdc; \
 		HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/model_$$corner.sdc $(HANDOFF_RECIPE); done
 	@# Derate the output arcs, which the model writer leaves plain, and replace its first line with the name of the build
 	for corner in $(HANDOFF_CORNERS); do \
@@ -431,26 +442,35 @@ HANDOFF_COMMITTED ?= handoff
 
 handoff-copy:
 	@mkdir -p $(HANDOFF_COMMITTED)
-	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_*.lib $(HANDOFF_DIR)/$(DESIGN)_*.sdc $(HANDOFF_COMMITTED)/
+	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
+		$(foreach grade,$(GRADES),$(foreach mode,func shift,$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_$(grade)_$(mode)_%.sdc))) \
+		$(HANDOFF_COMMITTED)/
 
-# Timing model against flat timing on a test top, which is not shipped
+# Timing model against flat timing on a test top, which is not shipped, clocked as the grade's SDC
 model-vs-flat:
-	python3 tests/timing_model/run.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK)/model_vs_flat \
-		--table $(HANDOFF_DIR)/model_vs_flat.txt --jobs $(THREADS)
+	python3 tests/timing_model/run.py --handoff $(HANDOFF_DIR) --prefix $(DESIGN)_$(GRADE) \
+		--work $(HANDOFF_WORK)/model_vs_flat_$(GRADE) --table $(HANDOFF_DIR)/model_vs_flat_$(GRADE).txt --jobs $(THREADS)
 
-# Hand-off SDC against the sign-off slack, and once on an arrival 10 ps off
+# Hand-off SDC of the grade against its sign-off slack, then once on an arrival 10 ps off and once with the other grade's SDC
 check-handoff:
-	python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF_DIR) --report $(SIGNOFF_REPORT) \
-		--timing $(SIGNOFF_TIMING) --liberty $(HANDOFF_WORK)/liberty --work $(HANDOFF_WORK)/check --jobs $(THREADS)
+	python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF_DIR) --prefix $(DESIGN)_$(GRADE) --report $(SIGNOFF_REPORT) \
+		--timing $(SIGNOFF_TIMING) --liberty $(HANDOFF_WORK)/liberty --work $(HANDOFF_WORK)/check_$(GRADE) --jobs $(THREADS)
+
+HANDOFF_TEST := $(TEST_DIR)/handoff_$(GRADE)
+BAD_SDC := $(DESIGN)_$(GRADE)_func_fast.sdc
+OTHER_GRADE := $(filter-out $(GRADE),$(GRADES))
 
 test-check-handoff:
-	@rm -rf $(TEST_DIR)/handoff && mkdir -p $(TEST_DIR)/handoff
-	@for file in $(abspath $(HANDOFF_DIR))/$(DESIGN)*; do ln -s $$file $(TEST_DIR)/handoff/; done
-	@rm $(TEST_DIR)/handoff/$(DESIGN)_func_fast.sdc
-	python3 tests/cases/handoff/shift_arrival.py $(HANDOFF_DIR)/$(DESIGN)_func_fast.sdc $(TEST_DIR)/handoff/$(DESIGN)_func_fast.sdc
-	$(call expect_failure,handoff_arrival_off,hold/func/FF endpoints: .* FAIL,\
-		python3 scripts/check_handoff_sdc.py --handoff $(TEST_DIR)/handoff --report $(SIGNOFF_REPORT) \
-		--timing $(SIGNOFF_TIMING) --liberty $(HANDOFF_WORK)/liberty --work $(TEST_DIR)/handoff/check --jobs $(THREADS))
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
+	@for file in $(abspath $(HANDOFF_DIR))/$(DESIGN)*; do ln -s $$file $(HANDOFF_TEST)/; done
+	@rm $(HANDOFF_TEST)/$(BAD_SDC)
+	python3 tests/cases/handoff/shift_arrival.py $(HANDOFF_DIR)/$(BAD_SDC) $(HANDOFF_TEST)/$(BAD_SDC)
+	$(call expect_failure,handoff_arrival_off_$(GRADE),hold/func/FF endpoints: .* FAIL,\
+		python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF_TEST) --prefix $(DESIGN)_$(GRADE) --report $(SIGNOFF_REPORT) \
+		--timing $(SIGNOFF_TIMING) --liberty $(HANDOFF_WORK)/liberty --work $(HANDOFF_TEST)/check --jobs $(THREADS))
+	$(call expect_failure,handoff_other_grade_$(GRADE),setup/func/SS .* FAIL,\
+		python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF_DIR) --prefix $(DESIGN)_$(OTHER_GRADE) --report $(SIGNOFF_REPORT) \
+		--timing $(SIGNOFF_TIMING) --liberty $(HANDOFF_WORK)/liberty --work $(HANDOFF_TEST)/other --jobs $(THREADS))
 
 .PHONY: handoff handoff-views handoff-copy model-vs-flat check-handoff test-check-handoff
 

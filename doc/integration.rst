@@ -437,8 +437,8 @@ model-vs-flat`` (after the fix of ``51d16a0``).
      - Timing models, derated as the SDC
      - Equal to the committed copies, and within 5 ps of flat timing on a test
        top
-   * - ``lss_scheduler_{func,shift}_{slow,typical,fast}.sdc``
-     - Constraints of each mode and corner
+   * - ``lss_scheduler_{900,800}_{func,shift}_{slow,typical,fast}.sdc``
+     - Constraints of each speed grade, mode and corner
      - Every endpoint within 2 ps of the sign-off at the slow (setup) and fast
        (hold) corners
    * - ``lss_scheduler_{slow,typical,fast}.spef``
@@ -448,7 +448,11 @@ model-vs-flat`` (after the fix of ``51d16a0``).
      - Routed netlist with its census, and the merged layout
      - No cell off the approved list
 
-Each SDC stands alone and names no file. Clocks are propagated, and the port
+Each SDC stands alone and names no file. The functional SDC of a grade holds
+that grade's clocks, and the two grades differ in nothing else. The shift
+SDC is the same in both grades. The timing models are written from the 900
+MHz functional constraints and do not depend on the clock periods, so they
+serve both grades. Clocks are propagated, and the port
 budgets count from the mean clock arrival at the block's registers, given as
 numbers for the file's corner. The late arrival is added to each ``-max``
 figure and the early one to each ``-min`` figure. Every input, the clocks

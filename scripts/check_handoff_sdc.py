@@ -24,7 +24,7 @@ def run(arguments, mode, corner, process, side):
     env = dict(os.environ, SLACK_CORNER=process, SLACK_SIDE=side, SLACK_OUT=out,
                SLACK_NETLIST=os.path.join(arguments.handoff, "lss_scheduler.v"),
                SLACK_SPEF=os.path.join(arguments.handoff, f"lss_scheduler_{corner}.spef"),
-               SLACK_SDC=os.path.join(arguments.handoff, f"lss_scheduler_{mode}_{corner}.sdc"),
+               SLACK_SDC=os.path.join(arguments.handoff, f"{arguments.prefix}_{mode}_{corner}.sdc"),
                SLACK_SEQ_DIR=arguments.liberty)
     with open(log, "w") as handle:
         status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", SCRIPT],
@@ -62,7 +62,8 @@ def endpoints(arguments, mode, corner, process, side):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="hand-off folder")
-    parser.add_argument("--report", required=True, help="report.json of the sign-off run")
+    parser.add_argument("--prefix", required=True, help="start of the SDC names of one grade, such as lss_scheduler_900")
+    parser.add_argument("--report", required=True, help="report.json of the sign-off run of that grade")
     parser.add_argument("--timing", required=True, help="timing folder of the sign-off run, with MODE/CORNER/sta.tsv")
     parser.add_argument("--liberty", required=True, help="folder of the run-time SEQ Liberty copies")
     parser.add_argument("--work", required=True)

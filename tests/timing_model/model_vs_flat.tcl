@@ -51,11 +51,20 @@ if {$view eq "flat"} {
   puts "model_vs_flat: $lumped input port wires lumped onto the top's nets"
 }
 
-# Clocks as the block's constraints give them, from the top's own ports
-create_clock -name core_clk -period 1250 -waveform {0 625} [get_ports core_clk]
-create_clock -name cfg_clk -period 2500 -waveform {0 1250} [get_ports cfg_clk]
-set_clock_uncertainty -setup 40 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
+# Take the clocks and their uncertainty from the grade's functional SDC, on the top's own clock ports
+set sdc [open $::env(TOP_SDC)]
+while {[gets $sdc line] >= 0} {
+  if {[regexp {^(create_clock|set_clock_uncertainty) } $line]} {
+    eval $line
+  }
+}
+close $sdc
+if {[llength [all_clocks]] != 2} {
+  error "model_vs_flat: $::env(TOP_SDC) creates [llength [all_clocks]] clocks, not core_clk and cfg_clk"
+}
+foreach clock [all_clocks] {
+  puts "model_vs_flat: [get_name $clock] period [get_property $clock period] from $::env(TOP_SDC)"
+}
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_operating_conditions -analysis_type on_chip_variation

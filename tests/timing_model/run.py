@@ -18,8 +18,9 @@ def session(arguments, top, view, corner):
     log = os.path.join(arguments.work, f"{view}_{corner}.log")
     if os.path.exists(out):
         os.remove(out)
+    sdc = os.path.join(arguments.handoff, f"{arguments.prefix}_func_{corner}.sdc")
     env = dict(os.environ, TOP_VIEW=view, TOP_CORNER=corner, TOP_HANDOFF=arguments.handoff,
-               TOP_NETLIST=top, TOP_OUT=out)
+               TOP_NETLIST=top, TOP_SDC=sdc, TOP_OUT=out)
     print(f"model_vs_flat: timing the top {view} at the {corner} corner", flush=True)
     with open(log, "w") as handle:
         status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", "1",
@@ -38,6 +39,7 @@ def session(arguments, top, view, corner):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="hand-off folder")
+    parser.add_argument("--prefix", required=True, help="start of the SDC names of one grade, such as lss_scheduler_900")
     parser.add_argument("--work", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--limit", type=float, default=5.0, help="largest optimism of the model in ps")

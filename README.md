@@ -138,9 +138,9 @@ restored `build/` folder is reused.
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make scan-shift`, `make xcheck` | scan shift and four-state runs of a gate-level netlist |
 | `make model` | the Murphi models of the ring protocol |
-| `make handoff` | GDS, LEF, Liberty for three corners, netlist with its census, SPEF and a standalone SDC for each mode and corner in `build/handoff/` |
-| `make handoff-copy` | copies the LEF, Liberty and SDC views into `handoff/`, which the sign-off compares with each build |
-| `make check-handoff`, `make model-vs-flat` | the hand-off SDC against the sign-off, and the timing model against flat timing on a test top |
+| `make handoff` | GDS, LEF, Liberty for three corners, netlist with its census, SPEF and a standalone SDC for each grade, mode and corner in `build/handoff/` |
+| `make handoff-copy` | copies the LEF, Liberty and SDC views into `handoff/`, which the sign-off of each grade compares with each build |
+| `make check-handoff GRADE=900`, `make model-vs-flat GRADE=900` | the grade's hand-off SDC against its sign-off, and the timing model against flat timing on a test top clocked at that grade (`GRADE=800` for the other grade) |
 | `make hold-census` | hold buffers of the routed block by endpoint class |
 | `make timer-correlation` | the flow's slack against a sign-off run (`CORRELATION_SIGNOFF`) on its 20 worst setup and hold endpoints, flagged over 20 ps |
 | `make floorplan-tables` | the floorplan notes' tables from the routed DEF |

@@ -53,12 +53,15 @@ if {[llength $frozen_core] == 2} {
   puts "floorplan: outline frozen at $core_width x $core_height um"
 }
 puts [format "floorplan: cells %.1f um2 (scan flops), macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set core_y0 $core_inset
+set core_y1 [expr {$core_height - $core_inset}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
+  $core_width [expr {$core_y1 - $core_y0}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * ($core_y1 - $core_y0))}]]
 
 # Make die, rows and tracks
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height] -site $site_name
+  -core_area [list 0 $core_y0 $core_width $core_y1] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Find macros by master and hierarchy
@@ -117,12 +120,26 @@ foreach {role master_name pattern index row position pins} $macro_plan {
     dict set column_x $row,stack [expr {$stack + $height}]
   }
   if {$row eq "north"} {
-    set y [expr {$core_height - $stack - $height}]
+    set y [expr {$core_y1 - $stack - $height}]
   } else {
-    set y $stack
+    set y [expr {$core_y0 + $stack}]
   }
   set orient [dict get $orientation $row,$pins]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+  # Step a macro back inside the core by whole M4 tracks
+  # place_macro snaps the pins to the nearest track, which can push a macro flush with the inset core edge past it.
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  set step [expr {double([lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]) / $dbu}]
+  set over [expr {max([$box yMax] - [$core yMax], [$core yMin] - [$box yMin], 0) / double($dbu)}]
+  if {$over > 0} {
+    set tracks [expr {int(ceil($over / $step - 1e-6))}]
+    set y [expr {double([lindex [$inst getLocation] 1]) / $dbu + ($row eq "north" ? -1 : 1) * $tracks * $step}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list [expr {double([lindex [$inst getLocation] 0]) / $dbu}] $y] \
+      -orientation $orient
+  }
   puts [format "floorplan: %-15s %-16s at (%.3f, %.3f) %s" $role [[$inst getMaster] getName] \
     [expr {double([lindex [$inst getLocation] 0]) / $dbu}] \
     [expr {double([lindex [$inst getLocation] 1]) / $dbu}] [$inst getOrient]]

@@ -10,8 +10,13 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+# The grid measures the offsets of the M6 and M8 straps from the core's south edge, so the inset is taken
+# off to keep them where they are on the die.
 foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
   lassign $strap width spacing pitch offset
+  if {$layer in {M6 M8}} {
+    set offset [expr {$offset - $core_inset}]
+  }
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
@@ -30,40 +35,54 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Clip the straps and supply pins to the die
-# pdngen ends every M9 strap 9 nm beyond the die edge, which the abstract would show as pins outside the block's
-# outline. The rails on the edge rows stay whole, since half a rail breaks the M2 width rule, and so do the vias on them.
+# Run the M9 straps and supply pins from die edge to die edge
+# pdngen ends the M9 straps at the core, which is inset from the die. The straps are the block's supply pins,
+# so they are stretched to the north and south die edges, and every other strap is kept inside the die.
 set die [$block getDieArea]
-set clipped 0
+set stretched 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE" || ([$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin]
-          && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax])} {
+      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
         continue
       }
-      odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
-        [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
-        [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType] [$box getDirection]
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        set y_min [$die yMin]
+        set y_max [$die yMax]
+      } else {
+        set y_min [expr {max([$box yMin], [$die yMin])}]
+        set y_max [expr {min([$box yMax], [$die yMax])}]
+      }
+      set x_min [expr {max([$box xMin], [$die xMin])}]
+      set x_max [expr {min([$box xMax], [$die xMax])}]
+      if {[list $x_min $y_min $x_max $y_max] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] $x_min $y_min $x_max $y_max [$box getWireShapeType] \
+        [$box getDirection]
       odb::dbSBox_destroy $box
-      incr clipped
+      incr stretched
     }
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       set boxes {}
-      set outside 0
+      set changed 0
       foreach box [$bpin getBoxes] {
-        lappend boxes [list [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
-          [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
-          [expr {min([$box yMax], [$die yMax])}]]
-        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax]
-            || [$box yMax] > [$die yMax]} {
-          set outside 1
+        set layer [$box getTechLayer]
+        set shape [list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+          [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
+        if {[$layer getName] eq "M9"} {
+          lset shape 1 [$die yMin]
+          lset shape 3 [$die yMax]
         }
+        if {$shape ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          set changed 1
+        }
+        lappend boxes [list $layer {*}$shape]
       }
-      if {!$outside} {
+      if {!$changed} {
         continue
       }
       set status [$bpin getPlacementStatus]
@@ -73,11 +92,11 @@ foreach net_name {VDD VSS} {
       foreach box $boxes {
         odb::dbBox_create $new_pin {*}$box
       }
-      incr clipped
+      incr stretched
     }
   }
 }
-puts "pdn: $clipped supply shapes and pins clipped to the die"
+puts "pdn: $stretched supply straps and pins fitted to the die"
 
 # Derive bump feed points on the M9 straps
 # Each rail gets a bump every bump_pitch in both directions, with VSS offset by half a pitch.

@@ -7,8 +7,13 @@ set core_aspect 1.5
 
 # Outline fixed at RTL freeze
 # Derived once from the scan-inserted netlist of c43f551: (6,341.9 + 10,761.1) um2 / 0.56 at 1.5:1,
-# rounded up to whole rows and sites. The die is the core, with no margin.
+# rounded up to whole rows and sites.
 set frozen_core {214.272 142.830}
+# Inset the core by two rows at the north and south edges of the same die.
+# The edge rows' M1 and M2 rails are centred on the core edge, so with no inset half of each rail
+# and the via landings on it lay outside the die. Two rows keep every rail on the net it had before,
+# so the supply pins at the rail ends stay where they were.
+set core_inset 0.54
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -62,7 +67,11 @@ set rail_width 0.018
 set rail_pitch 0.54
 
 # Straps: width, spacing, pitch, offset
-set strap_m5 {0.12 0.072 5.4 0.3}
+# The M5 pitch, offset and pair spacing put every VSS and VDD strap between the south-edge M5 pins
+# with at least the 72 nm M5 spacing, so that no strap is cut short above a pin and loses its rail vias.
+# The AXI4-Lite pins stand 0.336 um apart (0.288 um at three places), which leaves room for one strap
+# per gap, so the pair's VDD strap sits one pin pitch east of its VSS strap.
+set strap_m5 {0.12 0.216 5.352 0.996}
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.2 10.8 2.0}
 set strap_m8 {1.6 2.0 10.0 4.0}

@@ -195,6 +195,12 @@ check-floorplan: place
 test-check-floorplan: place
 	$(call expect_failure,floorplan_pins_moved,instr_valid on the east edge,\
 		FLOW_SETTINGS_OVERRIDE=tests/cases/floorplan/instr_pins_east.tcl openroad -no_init -exit scripts/check_floorplan.tcl)
+	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/pin_moved.def --mode pin
+	$(call expect_failure,floorplan_pin_off_abstract,pin s_axi_awready differs from handoff/1.1/lss_scheduler.lef,\
+		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/pin_moved.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/edge_rail.def --mode rail
+	$(call expect_failure,floorplan_rail_beyond_die,M1 or M2 shapes and vias of VSS lie beyond the die,\
+		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/edge_rail.def openroad -no_init -exit scripts/check_floorplan.tcl)
 
 # Sign-off runs, each in a folder of its own
 SIGNOFF_CONFIG := signoff/$(DESIGN)_900.toml

@@ -89,6 +89,62 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ([microns [$core_box
 puts [format "check_floorplan: die %.3f x %.3f um, floorplan utilization %.2f%%" $width $height $utilization]
 check {abs($utilization - 56.0) <= 1.0} [format "floorplan utilization %.2f%% is not within a point of 56%%" $utilization]
 
+# Check that no rail, strap, via, pin or cell lies beyond the die
+puts "check_floorplan: die edge"
+proc outside_die {box} {
+  set die $::die
+  return [expr {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax]
+    || [$box yMax] > [$die yMax]}]
+}
+proc box_text {box} {
+  return [format "(%.3f %.3f %.3f %.3f)" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] \
+    [microns [$box yMax]]]
+}
+set supply_shapes 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  set beyond {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      incr supply_shapes
+      if {[$box isVia]} {
+        set kind "via [[$box getBlockVia] getName]"
+      } elseif {[[$box getTechLayer] getName] in {M1 M2}} {
+        set kind "[[$box getTechLayer] getName] [string tolower [$box getWireShapeType]]"
+      } else {
+        continue
+      }
+      if {[outside_die $box]} {
+        lappend beyond "$kind [box_text $box]"
+      }
+    }
+  }
+  check {[llength $beyond] == 0} "[llength $beyond] M1 or M2 shapes and vias of [$net getName] lie beyond the die,\
+    such as [lrange $beyond 0 2]"
+}
+set beyond {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[outside_die $box]} {
+        lappend beyond "[$bterm getName] [[$box getTechLayer] getName] [box_text $box]"
+      }
+    }
+  }
+}
+check {[llength $beyond] == 0} "[llength $beyond] pin shapes lie beyond the die, such as [lrange $beyond 0 2]"
+set beyond {}
+foreach inst [$block getInsts] {
+  if {[outside_die [$inst getBBox]]} {
+    lappend beyond [$inst getName]
+  }
+}
+check {[llength $beyond] == 0} "[llength $beyond] instances lie beyond the die, such as [lrange $beyond 0 2]"
+check {$supply_shapes > 0} "the design has no supply wiring to check against the die"
+puts "check_floorplan: $supply_shapes supply shapes checked against the die"
+
 # Check macros against the plan
 puts "check_floorplan: macros"
 set orientation {north,west R0 north,east MY south,west MX south,east R180}
@@ -218,6 +274,123 @@ foreach clock_name {core_clk cfg_clk} {
   check {abs($offset) <= 2.0} [format "%s is %.2f um from the centre of the south edge" $clock_name $offset]
 }
 puts "check_floorplan: $checked_pins signal pins checked"
+
+# Compare every pin with the committed abstract of release 1.1
+# Each pin is a sorted list of layer and rectangle in database units, so any moved, added or lost shape shows.
+set pin_reference_lef handoff/1.1/lss_scheduler.lef
+set reference_lef [file join $root_dir $pin_reference_lef]
+
+# List the supply pin shapes of release 1.1 that the core inset gives up
+# Each is the M1 or M2 end of the rail in the row next to a macro row, on the west or east die edge. The macro
+# rows moved 0.528 um towards the middle of the die with the inset core, and their halos now cover these row ends.
+set dropped_pin_shapes {
+  VDD {M1 0 44.541 0.018 44.559} VDD {M2 0 44.541 0.018 44.559}
+  VDD {M1 0 99.621 0.018 99.639} VDD {M2 0 99.621 0.018 99.639}
+  VDD {M1 214.254 48.321 214.272 48.339} VDD {M2 214.254 48.321 214.272 48.339}
+  VDD {M1 214.254 94.761 214.272 94.779} VDD {M2 214.254 94.761 214.272 94.779}
+  VSS {M1 0 44.811 0.018 44.829} VSS {M2 0 44.811 0.018 44.829}
+  VSS {M1 0 99.351 0.018 99.369} VSS {M2 0 99.351 0.018 99.369}
+  VSS {M1 214.254 48.051 214.272 48.069} VSS {M2 214.254 48.051 214.272 48.069}
+  VSS {M1 214.254 94.491 214.272 94.509} VSS {M2 214.254 94.491 214.272 94.509}
+}
+puts "check_floorplan: pins against $pin_reference_lef"
+set reference {}
+set pin_name ""
+set layer ""
+set in_macro 0
+set stream [open $reference_lef]
+while {[gets $stream line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    MACRO { set in_macro 1 }
+    PIN {
+      set pin_name [lindex $words 1]
+      dict set reference $pin_name {}
+    }
+    OBS { set pin_name "" }
+    LAYER { set layer [lindex $words 1] }
+    RECT {
+      if {$pin_name ne ""} {
+        if {[llength $words] != 6 || [lindex $words 5] ne ";"} {
+          close $stream
+          error "check_floorplan: cannot parse '$line' in $reference_lef"
+        }
+        dict lappend reference $pin_name [list $layer {*}[lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]]
+      }
+    }
+    END {
+      if {[lindex $words 1] eq $pin_name} {
+        set pin_name ""
+      }
+    }
+  }
+}
+close $stream
+check {$in_macro && [dict size $reference] > 0} "$pin_reference_lef holds no macro pins"
+proc shape_text {shape} {
+  lassign $shape layer x_min y_min x_max y_max
+  return [format "%s (%.3f %.3f %.3f %.3f)" $layer [microns $x_min] [microns $y_min] [microns $x_max] [microns $y_max]]
+}
+set compared 0
+set dropped_total 0
+foreach bterm [$block getBTerms] {
+  set name [string map {\\ ""} [$bterm getName]]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set shapes [lsort $shapes]
+  if {![dict exists $reference $name]} {
+    check 0 "pin $name is not in $pin_reference_lef"
+    continue
+  }
+  set expected {}
+  set dropped 0
+  foreach shape [lsort [dict get $reference $name]] {
+    set listed 0
+    foreach {pin listed_shape} $dropped_pin_shapes {
+      lassign $listed_shape layer x_min y_min x_max y_max
+      if {$pin eq $name && $shape eq [list $layer {*}[lmap value [list $x_min $y_min $x_max $y_max] \
+            {expr {round($value * $dbu)}}]]} {
+        set listed 1
+      }
+    }
+    if {$listed} {
+      incr dropped
+      incr dropped_total
+    } else {
+      lappend expected $shape
+    }
+  }
+  if {$dropped > 0} {
+    puts "check_floorplan: pin $name leaves out $dropped rail ends of $pin_reference_lef beside the macro rows, as listed"
+  }
+  set lost {}
+  foreach shape $expected {
+    if {$shape ni $shapes} {
+      lappend lost [shape_text $shape]
+    }
+  }
+  set added {}
+  foreach shape $shapes {
+    if {$shape ni $expected} {
+      lappend added [shape_text $shape]
+    }
+  }
+  check {[llength $lost] == 0 && [llength $added] == 0} \
+    "pin $name differs from $pin_reference_lef: [llength $added] shapes such as [lrange $added 0 1] in place of\
+    [llength $lost] such as [lrange $lost 0 1]"
+  dict unset reference $name
+  incr compared
+}
+dict for {name shapes} $reference {
+  check 0 "pin $name of $pin_reference_lef is missing from the design"
+}
+set listed_count [expr {[llength $dropped_pin_shapes] / 2}]
+check {$dropped_total == $listed_count} "$dropped_total of the $listed_count listed rail ends were found in $pin_reference_lef"
+puts "check_floorplan: $compared pins compared with $pin_reference_lef"
 
 # Trace scan chains
 puts "check_floorplan: scan chains"

@@ -219,7 +219,7 @@ ci:
 	scripts/ci.sh
 
 ci-tools: tool-versions
-ci-test: test test-guards test-check-floorplan test-hold-census
+ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report
 ci-bench: bench
 ci-sim: sim
 ci-synth: synth census
@@ -371,7 +371,15 @@ clock-report: finish
 signoff:
 	scripts/signoff.sh
 
-.PHONY: bump-sources clock-report signoff
+# Clock report on the tree with one SRAM clock leaf buffer moved into edge row 1
+test-clock-report: cts
+	@mkdir -p $(TEST_DIR)/clock
+	@python3 tests/cases/clock/edge_buffer.py $(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/edge_buffer.def
+	$(call expect_failure,clock_report_edge_buffer,lies within 2 rows of the die edge,\
+		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/edge_buffer.def openroad -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/clock_report.tcl)
+
+.PHONY: bump-sources clock-report signoff test-clock-report
 
 # README picture, generated from the routed layout's picture
 PICTURE_SOURCE ?= $(DESIGN_DIR)/6_final.png

@@ -19,6 +19,42 @@ set start_time [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density
 puts "place: global placement done after [expr {[clock seconds] - $start_time}] s"
 
+# Move the issue port's registers to the east edge
+# A register farther from the edge than the limit goes to the limit, level with its port pin if it drives
+# an issue output, or with the input that steers it. Those already near the edge stay, so that fewer
+# cells are pushed aside there.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set edge_x [expr {[$die xMax] - round($issue_register_edge_distance * $dbu)}]
+set issue_registers [dict create]
+foreach {ports search} [list $issue_outputs {get_fanin -flat -startpoints_only -only_cells -to} \
+    $issue_inputs {get_fanout -flat -endpoints_only -only_cells -from}] {
+  foreach port [get_ports $ports] {
+    set port_box [[$block findBTerm [get_full_name $port]] getBBox]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    foreach cell [{*}$search $port] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]] && ![dict exists $issue_registers [$inst getName]]} {
+        dict set issue_registers [$inst getName] $port_y
+      }
+    }
+  }
+}
+if {[dict size $issue_registers] == 0} {
+  error "place: no register drives or samples an issue port"
+}
+set moved 0
+dict for {name port_y} $issue_registers {
+  set inst [$block findInst $name]
+  if {[[$inst getBBox] xMax] >= $edge_x} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$edge_x - [$master getWidth]}] [expr {$port_y - [$master getHeight] / 2}]
+  incr moved
+}
+puts "place: $moved of [dict size $issue_registers] issue port registers moved to the east edge"
+
 # Sort scan flops into clock domains
 set domain_flops {}
 set seen {}

@@ -43,19 +43,19 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -sink_
   -apply_ndr none {*}$clock_tree_options
 puts "cts: trees built after [expr {[clock seconds] - $start_time}] s"
 
-# List a clock network's nets from its port, each with its polarity
+# List a clock network's nets from its port, each with its polarity and its depth in buffers
 # The walk passes buffers and inverters, and clock gates only when asked to.
 proc clock_network_nets {port through_gates} {
   set block [ord::get_db_block]
   set found [dict create]
-  set pending [list [list [[$block findBTerm $port] getNet] 0]]
+  set pending [list [list [[$block findBTerm $port] getNet] 0 0]]
   while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] net inverted
+    lassign [lindex $pending 0] net inverted depth
     set pending [lrange $pending 1 end]
     if {[dict exists $found [$net getName]]} {
       continue
     }
-    dict set found [$net getName] $inverted
+    dict set found [$net getName] [list $inverted $depth]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -71,7 +71,7 @@ proc clock_network_nets {port through_gates} {
       }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [list [$output getNet] $next]
+          lappend pending [list [$output getNet] $next [expr {$depth + 1}]]
         }
       }
     }
@@ -79,29 +79,47 @@ proc clock_network_nets {port through_gates} {
   return $found
 }
 
-# Give each SRAM a leaf buffer of its own beside its clock pin
-# The new buffer copies the nearest ungated, upright leaf buffer and shares its input, so the SRAM is
-# clocked with the registers around it and is never gated. A long wire hung on a shared leaf net
-# instead delays every register on it.
+# Return the instance that drives a net, or nothing
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Keep a new clock buffer clear of the edge rows
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set lowest_y [expr {[$die yMin] + ($sram_clock_edge_rows + 1) * $row_height}]
+set highest_y [expr {[$die yMax] - ($sram_clock_edge_rows + 2) * $row_height}]
+proc clear_of_edge_rows {y} {
+  return [expr {min(max($y, $::lowest_y), $::highest_y)}]
+}
+
+# Give each SRAM a clock branch of its own from a tap net high in the register tree
+# A tap buffer beside the tap net's driver keeps the long wire off the tap net, which would otherwise
+# delay every register below it. A leaf buffer beside the SRAM drives its clock pin. Gated nets are
+# never taps, so the SRAM clock is never gated.
+set sram_clock_buffers {}
 foreach {pin clock_port} $sram_clock_pins {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set inst [$pin getInst]
+
+  # Find the nearest tap driver at the planned depth
   set nearest ""
   set nearest_distance 0
-  dict for {net_name inverted} [clock_network_nets $clock_port 0] {
-    set net [$block findNet $net_name]
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-      set master_name [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {![regexp {^(BUF|INV|CKINV|ICG)} $master_name] && ![[[$iterm getInst] getMaster] isBlock]} {
-        incr registers
-      }
+  dict for {net_name polarity} [clock_network_nets $clock_port 0] {
+    lassign $polarity inverted depth
+    if {$inverted || $depth != $sram_clock_tap_depth} {
+      continue
     }
-    if {$inverted || $registers == 0 || $driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+    set net [$block findNet $net_name]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
       continue
     }
     set box [$driver getBBox]
@@ -109,27 +127,36 @@ foreach {pin clock_port} $sram_clock_pins {
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $driver
       set nearest_distance $distance
+      set tap_net $net
     }
   }
-  set inst [$pin getInst]
   if {$nearest eq ""} {
-    error "cts: no ungated $clock_port leaf buffer for [$inst getName]"
+    error "cts: no ungated $clock_port net at depth $sram_clock_tap_depth for [$inst getName]"
   }
-  foreach iterm [$nearest getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      $pin connect [$iterm getNet]
-    }
-  }
+  $pin connect $tap_net
+
+  # Place the leaf buffer beside the SRAM's clock pin
   set macro_box [$inst getBBox]
   if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [expr {double([$macro_box xMax]) / $dbu + 1.0}]
+    set leaf_x [expr {double([$macro_box xMax]) / $dbu + 1.0}]
   } else {
-    set buffer_x [expr {double([$macro_box xMin]) / $dbu - 1.5}]
+    set leaf_x [expr {double([$macro_box xMin]) / $dbu - 1.5}]
   }
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins "[$inst getName]/clk"] \
-    -location [list $buffer_x [expr {double($pin_y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
-  puts [format "cts: %s gets a copy of leaf buffer %s, %.1f um away" [$inst getName] \
-    [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+  set leaf_y [expr {double([clear_of_edge_rows $pin_y]) / $dbu}]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
+    -location [list $leaf_x $leaf_y] -buffer_name sram_clock -net_name sram_clock
+  set leaf [net_driver [$pin getNet]]
+
+  # Place the tap buffer beside the tap net's driver
+  set driver_box [$nearest getBBox]
+  set tap_x [expr {double([$driver_box xMax]) / $dbu + 0.5}]
+  set tap_y [expr {double([clear_of_edge_rows [$driver_box yMin]]) / $dbu}]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$leaf getName]/A"] \
+    -location [list $tap_x $tap_y] -buffer_name sram_clock_tap -net_name sram_clock_tap
+  set tap [net_driver [[$leaf findITerm A] getNet]]
+  lappend sram_clock_buffers $leaf $tap
+  puts [format "cts: %s taps %s at depth %d, %.1f um away" [$inst getName] [$tap_net getName] \
+    $sram_clock_tap_depth [expr {double($nearest_distance) / $dbu}]]
 }
 
 # Read the constraints again so that the port budgets follow the tree
@@ -257,6 +284,24 @@ puts "cts: hold repair done after [expr {[clock seconds] - $start_time}] s"
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Check the SRAM clock buffers against the edge rows and fix them in place
+set faults 0
+foreach inst $sram_clock_buffers {
+  set box [$inst getBBox]
+  set south_rows [expr {([$box yMin] - [$die yMin]) / $row_height}]
+  set north_rows [expr {([$die yMax] - [$box yMax]) / $row_height}]
+  puts "cts: [$inst getName] has $south_rows rows to the south edge and $north_rows to the north edge"
+  if {min($south_rows, $north_rows) < $sram_clock_edge_rows} {
+    puts "cts: error: [$inst getName] lies within $sram_clock_edge_rows rows of the die edge"
+    incr faults
+  }
+  $inst setPlacementStatus FIRM
+}
+if {$faults > 0} {
+  error "cts: $faults SRAM clock buffers lie in the edge rows"
+}
+puts "cts: [llength $sram_clock_buffers] SRAM clock buffers lie at least $sram_clock_edge_rows rows from the north and south edges"
 
 # Give the trunk nets double spacing
 # A trunk net drives only buffers and inverters of the tree, and the nets at the registers keep the default rule.

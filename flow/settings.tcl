@@ -91,6 +91,11 @@ set scan_chain_clocks {core_clk {0 14} cfg_clk {15 15}}
 
 # Placement
 set place_density 0.60
+# The issue port's registers are brought within this distance (um) of the east edge after global
+# placement, because the specification gives the port 0.421 ns each way at 900 MHz.
+set issue_outputs {issue_valid issue_header[*] issue_path[*]}
+set issue_inputs {issue_ready}
+set issue_register_edge_distance 10.0
 
 # Clock tree
 # Times are in ps, the Liberty unit.
@@ -105,6 +110,13 @@ set clock_balance_step_limit 8
 # Hold repair aims 15 ps above the check. The flow's estimate reads hold 4 to 6 ps better than the sign-off
 # extraction, and a block's hold reads up to 6 ps worse in flat timing at the top than alone.
 set hold_margin 15
+# The SRAMs ask 50 ps of hold, so their clock branches leave the tree at this depth, counted in buffers
+# from the clock port, and reach each SRAM through a buffer beside the tap and a leaf buffer beside the
+# SRAM. That clocks them ahead of the registers that write them.
+set sram_clock_tap_depth 1
+# The rows at the north and south die edges see the largest supply drop, so no SRAM clock buffer may
+# stand in the outer two.
+set sram_clock_edge_rows 2
 
 # Routing
 set signal_layers {M2 M7}

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 set faults {}
 set means {}
 set rows {}
+set register_pins {}
 foreach clock_name {core_clk cfg_clk} {
   set macro_names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,6 +41,9 @@ foreach clock_name {core_clk cfg_clk} {
   }
   if {[llength $registers] == 0} {
     error "clock_report: $clock_name reaches no register"
+  }
+  foreach pin $registers {
+    dict set register_pins $clock_name [get_full_name $pin] 1
   }
   foreach corner {slow fast} {
     set arrivals {}
@@ -74,6 +78,78 @@ foreach clock_name {core_clk cfg_clk} {
 puts [format "%-9s %-5s %9s %9s %9s %9s %9s %6s" clock corner registers "min ps" "mean ps" "max ps" "skew ps" macros]
 foreach row $rows {
   puts $row
+}
+
+# Report the issue port's registers against the core_clk register mean
+# They are the registers that drive an issue output and those that an issue input steers. Clock gates
+# stand above their registers in the tree, so they are left out.
+set issue_pins {}
+foreach {ports search} [list $issue_outputs {get_fanin -flat -startpoints_only -only_cells -to} \
+    $issue_inputs {get_fanout -flat -endpoints_only -only_cells -from}] {
+  foreach cell [{*}$search [get_ports $ports]] {
+    set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+    if {[llength $clock_pin] == 1 && [dict exists $register_pins core_clk [get_full_name $clock_pin]]} {
+      dict set issue_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+}
+if {[dict size $issue_pins] == 0} {
+  error "clock_report: no register drives or samples an issue port"
+}
+puts [format "%-9s %-5s %9s %9s %9s %9s %9s" "issue" corner registers "min ps" "mean ps" "max ps" "spread ps"]
+foreach corner {slow fast} {
+  set offsets {}
+  dict for {name pin} $issue_pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "clock_report: no rising core_clk arrival at $name in the $corner corner"
+    }
+    lappend offsets [expr {($early + $late) / 2.0 - [dict get $means $corner core_clk]}]
+  }
+  set earliest [tcl::mathfunc::min {*}$offsets]
+  set latest [tcl::mathfunc::max {*}$offsets]
+  puts [format "%-9s %-5s %9d %+9.1f %+9.1f %+9.1f %9.1f" "issue" $corner [llength $offsets] $earliest \
+    [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $latest [expr {$latest - $earliest}]]
+}
+
+# Check every SRAM clock buffer against the edge rows
+# The branch of an SRAM runs up from its clock pin through buffers that drive nothing else.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set branch {}
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend branch $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $branch] == 0} {
+    lappend faults "[$inst getName] has no clock buffer of its own"
+    continue
+  }
+  foreach buffer $branch {
+    set box [$buffer getBBox]
+    set south_rows [expr {([$box yMin] - [$die yMin]) / $row_height}]
+    set north_rows [expr {([$die yMax] - [$box yMax]) / $row_height}]
+    puts [format "clock_report: %s clock buffer %s, %d rows from the south edge, %d from the north edge" \
+      [$inst getName] [$buffer getName] $south_rows $north_rows]
+    if {min($south_rows, $north_rows) < $sram_clock_edge_rows} {
+      lappend faults "[$buffer getName] of [$inst getName] lies within $sram_clock_edge_rows rows of the die edge"
+    }
+  }
 }
 
 # Compare the two clocks' means at each corner

@@ -290,7 +290,8 @@ route: cts
 		"$(DESIGN_DIR)/5_route.odb $(DESIGN_DIR)/5_route.def" '$(ROUTE_RECIPE)'
 
 eco: route
-	@$(STAGE) eco "flow/7_eco.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_route.odb $(SDC) $(APPROVED)" \
+	@$(STAGE) eco "flow/7_eco.tcl scripts/kit_extraction.tcl scripts/handoff_spef.tcl $(FLOW_SETTINGS) \
+		$(DESIGN_DIR)/5_route.odb $(DESIGN_DIR)/5_route.def $(SDC) $(APPROVED)" \
 		"$(DESIGN_DIR)/7_eco.odb $(DESIGN_DIR)/7_eco.def" '$(ECO_RECIPE)'
 
 finish: eco

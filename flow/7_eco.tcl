@@ -6,6 +6,7 @@ read_db $design_dir/5_route.odb
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/guards.tcl
+source $flow_dir/../scripts/kit_extraction.tcl
 set_platform_limits
 set_thread_count $::env(THREADS)
 set start_time [clock seconds]
@@ -19,8 +20,10 @@ tee -variable sdc_messages [list read_sdc $::env(SDC)]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Time the routed layout on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Time the routed layout on the kit's extraction
+# The router's own extraction would leave the decision below on the placement estimate, which read
+# an 18 fF detour as a light net and passed a path that failed sign-off by 75 ps.
+read_kit_extraction $design_dir/5_route.def $design_dir/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -78,9 +81,9 @@ write_db $design_dir/7_eco.odb
 write_def $design_dir/7_eco.def
 puts "eco: saved $design_dir/7_eco.odb after [expr {[clock seconds] - $start_time}] s"
 
-# Time the repaired layout on extracted wires
+# Time the repaired layout on the kit's extraction
 if {$repaired} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_kit_extraction $design_dir/7_eco.def $design_dir/7_eco.spef
   report_worst_slack -max
   report_worst_slack -min
   report_tns

@@ -487,7 +487,19 @@ test-check-handoff:
 		python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF_DIR) --prefix $(DESIGN)_$(OTHER_GRADE) --report $(SIGNOFF_REPORT) \
 		--timing $(SIGNOFF_TIMING) --liberty $(HANDOFF_WORK)/liberty --work $(HANDOFF_TEST)/other --jobs $(THREADS))
 
-.PHONY: handoff handoff-views handoff-copy model-vs-flat check-handoff test-check-handoff
+# Timing model against flat timing once more, with the setup arc of tick made 10 ps faster in the slow model
+MODEL_TEST := $(TEST_DIR)/model_vs_flat_$(GRADE)
+
+test-model-vs-flat:
+	@rm -rf $(MODEL_TEST) && mkdir -p $(MODEL_TEST)
+	@for file in $(abspath $(HANDOFF_DIR))/$(DESIGN)*; do ln -s $$file $(MODEL_TEST)/; done
+	@rm $(MODEL_TEST)/$(DESIGN)_slow.lib
+	python3 tests/cases/timing_model/fast_arc.py $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(MODEL_TEST)/$(DESIGN)_slow.lib
+	$(call expect_failure,model_vs_flat_fast_arc_$(GRADE),^tick .* setup  slow .* optimistic,\
+		python3 tests/timing_model/run.py --handoff $(MODEL_TEST) --prefix $(DESIGN)_$(GRADE) \
+		--work $(MODEL_TEST)/work --table $(MODEL_TEST)/model_vs_flat.txt --jobs $(THREADS))
+
+.PHONY: handoff handoff-views handoff-copy model-vs-flat test-model-vs-flat check-handoff test-check-handoff
 
 # Bench runs in the four-state simulator
 sim:

@@ -21,34 +21,28 @@ if {$view eq "flat"} {
   read_spef -path u_block $handoff/lss_scheduler_$corner.spef
 }
 
-# Lump each input port's wire onto the top's net
-# Parasitics of a net whose driver lies outside the block are not applied across the hierarchy, so the flat view
-# would drive the input ports without their wires, which the model counts in its pin capacitance.
-proc port_wire_loads {spef_file} {
-  set names [dict create]
-  set loads [dict create]
-  set spef [open $spef_file]
-  while {[gets $spef line] >= 0} {
-    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
-      dict set names $index [string map {\\ {}} $name]
-    } elseif {[regexp {^\*D_NET (\S+) (\S+)} $line -> index picofarads] && [dict exists $names $index]} {
-      dict set loads [dict get $names $index] [expr {$picofarads * 1000.0}]
-    }
-  }
-  close $spef
-  return $loads
-}
+# Put the block's input port nets on the top's nets
+# The timer does not apply parasitics read with -path to a net whose driver lies outside the block, so the flat view
+# would drive the input ports without their wires. The core_clk port net alone holds over 800 ohms.
 if {$view eq "flat"} {
-  set loads [port_wire_loads $handoff/lss_scheduler_$corner.spef]
-  set lumped 0
+  read_spef $::env(TOP_PORT_SPEF)
+
+  # Check that every input port net that reaches a cell of the block now has its wire
+  set annotated 0
+  set unloaded 0
   foreach pin [get_pins u_block/* -filter "direction == input"] {
-    set port [string map {\\ {}} [string range [get_full_name $pin] [string length u_block/] end]]
-    if {[dict exists $loads $port]} {
-      set_load [dict get $loads $port] [get_nets -of_objects $pin]
-      incr lumped
+    set net [get_nets -of_objects $pin]
+    with_output_to_variable text [list report_net -digits 4 [get_full_name $net]]
+    if {![regexp {\n u_block/\S+ input \(} $text]} {
+      incr unloaded
+      continue
     }
+    if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire] || $wire <= 0} {
+      error "model_vs_flat: [get_full_name $net] on [get_full_name $pin] has no parasitics\n$text"
+    }
+    incr annotated
   }
-  puts "model_vs_flat: $lumped input port wires lumped onto the top's nets"
+  puts "model_vs_flat: $annotated input port nets of the block read from $::env(TOP_PORT_SPEF), $unloaded reach no cell"
 }
 
 # Take the clocks and their uncertainty from the grade's functional SDC, on the top's own clock ports

@@ -19,8 +19,9 @@ def session(arguments, top, view, corner):
     if os.path.exists(out):
         os.remove(out)
     sdc = os.path.join(arguments.handoff, f"{arguments.prefix}_func_{corner}.sdc")
+    port_spef = os.path.join(arguments.work, f"ports_{corner}.spef")
     env = dict(os.environ, TOP_VIEW=view, TOP_CORNER=corner, TOP_HANDOFF=arguments.handoff,
-               TOP_NETLIST=top, TOP_SDC=sdc, TOP_OUT=out)
+               TOP_NETLIST=top, TOP_SDC=sdc, TOP_OUT=out, TOP_PORT_SPEF=port_spef)
     print(f"model_vs_flat: timing the top {view} at the {corner} corner", flush=True)
     with open(log, "w") as handle:
         status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", "1",
@@ -52,6 +53,13 @@ def main():
     if subprocess.run([sys.executable, os.path.join(HERE, "top.py"),
                        os.path.join(arguments.handoff, "lss_scheduler.v"), top]).returncode:
         return 1
+
+    # Carry the block's input port nets over to the top's nets, for the flat view
+    for corner in CORNERS:
+        if subprocess.run([sys.executable, os.path.join(HERE, "port_spef.py"), "--top", top,
+                           "--spef", os.path.join(arguments.handoff, f"lss_scheduler_{corner}.spef"),
+                           os.path.join(arguments.work, f"ports_{corner}.spef")]).returncode:
+            return 1
 
     # Time it four ways
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:

@@ -12,7 +12,8 @@ set frozen_core {214.272 142.830}
 # Inset the core by two rows at the north and south edges of the same die.
 # The edge rows' M1 and M2 rails are centred on the core edge, so with no inset half of each rail
 # and the via landings on it lay outside the die. Two rows keep every rail on the net it had before,
-# so the supply pins at the rail ends stay where they were.
+# so the rail-end supply pins keep their nets, apart from those beside the macro rows, which the
+# macros' halos now cover.
 set core_inset 0.54
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R

@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
+# The layout repeats exactly only at a fixed thread count, and the committed hand-off views come from it.
+flow_threads=${FLOW_THREADS:-8}
 design_dir=build/lss_scheduler
 handoff_dir=build/handoff
 final=$design_dir/6_final.v
@@ -12,7 +14,7 @@ passed=0
 failed=0
 failures=()
 mkdir -p "$logs"
-echo "signoff: both grades on $design_dir, logs in $logs"
+echo "signoff: both grades on $design_dir, the flow at $flow_threads threads, logs in $logs"
 
 # Run one step and keep its log
 step() {
@@ -32,8 +34,8 @@ step() {
 }
 
 # Build every stage to the GDS, and the hand-off views that the command compares with the committed copies
-step build make --no-print-directory THREADS="$threads" gds
-step handoff make --no-print-directory THREADS="$threads" handoff
+step build make --no-print-directory THREADS="$flow_threads" gds
+step handoff make --no-print-directory THREADS="$flow_threads" handoff
 
 # Run the sign-off command for each grade, side by side
 # Give RECORD=1 to renew runs/signoff.csv from this run
@@ -50,12 +52,12 @@ step command-900-wait wait $pid_900
 
 # Run the project's own checks on the routed netlist and layout
 step census make --no-print-directory census CENSUS_NETLIST="$final"
-step floorplan make --no-print-directory check-floorplan
-step clocks make --no-print-directory clock-report CLOCK_DEF="$design_dir/6_final.def" \
+step floorplan make --no-print-directory THREADS="$flow_threads" check-floorplan
+step clocks make --no-print-directory THREADS="$flow_threads" clock-report CLOCK_DEF="$design_dir/6_final.def" \
     CLOCK_LOG="$design_dir/6_final_clocks.log"
 step scan-shift make --no-print-directory scan-shift NETLIST="$final"
 step xcheck make --no-print-directory xcheck NETLIST="$final"
-step hold-census make --no-print-directory THREADS="$threads" hold-census HOLD_DEF="$design_dir/6_final.def" \
+step hold-census make --no-print-directory THREADS="$flow_threads" hold-census HOLD_DEF="$design_dir/6_final.def" \
     HOLD_DIR="$design_dir/hold"
 
 # Check the hand-off views against the sign-off timing of each grade

@@ -319,9 +319,10 @@ hold-census: finish
 	HOLD_DEF=$(HOLD_DEF) HOLD_SPEF_SLOW=$(HOLD_DIR)/final.spef HOLD_SPEF_FAST=$(HOLD_DIR)/final.spef \
 		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/census.log
 
-test-hold-census: place
+# The floorplan holds no hold buffer, whereas placement at 900 MHz already inserts some
+test-hold-census: floorplan
 	$(call expect_failure,hold_census_no_buffers,holds no hold buffer,\
-		HOLD_DEF=$(DESIGN_DIR)/3_place.def HOLD_SPEF_SLOW=none HOLD_SPEF_FAST=none \
+		HOLD_DEF=$(DESIGN_DIR)/2_floorplan.def HOLD_SPEF_SLOW=none HOLD_SPEF_FAST=none \
 		openroad -no_init -no_splash -exit scripts/hold_buffers.tcl)
 
 .PHONY: hold-census test-hold-census

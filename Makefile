@@ -373,11 +373,11 @@ clock-report: finish
 signoff:
 	scripts/signoff.sh
 
-# Clock report on the tree with one SRAM clock leaf buffer moved into edge row 1
+# Clock report on the tree with one SRAM clock leaf buffer moved into the core's second row
 test-clock-report: cts
 	@mkdir -p $(TEST_DIR)/clock
 	@python3 tests/cases/clock/edge_buffer.py $(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/edge_buffer.def
-	$(call expect_failure,clock_report_edge_buffer,lies within 2 rows of the die edge,\
+	$(call expect_failure,clock_report_edge_buffer,lies within 2 rows of the core edge,\
 		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/edge_buffer.def openroad -no_init -no_splash -exit -threads $(THREADS) \
 		scripts/clock_report.tcl)
 

@@ -90,10 +90,10 @@ proc net_driver {net} {
 }
 
 # Keep a new clock buffer clear of the edge rows
-set die [$block getDieArea]
+set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set lowest_y [expr {[$die yMin] + ($sram_clock_edge_rows + 1) * $row_height}]
-set highest_y [expr {[$die yMax] - ($sram_clock_edge_rows + 2) * $row_height}]
+set lowest_y [expr {[$core yMin] + ($sram_clock_edge_rows + 1) * $row_height}]
+set highest_y [expr {[$core yMax] - ($sram_clock_edge_rows + 2) * $row_height}]
 proc clear_of_edge_rows {y} {
   return [expr {min(max($y, $::lowest_y), $::highest_y)}]
 }
@@ -289,11 +289,11 @@ global_connect
 set faults 0
 foreach inst $sram_clock_buffers {
   set box [$inst getBBox]
-  set south_rows [expr {([$box yMin] - [$die yMin]) / $row_height}]
-  set north_rows [expr {([$die yMax] - [$box yMax]) / $row_height}]
+  set south_rows [expr {([$box yMin] - [$core yMin]) / $row_height}]
+  set north_rows [expr {([$core yMax] - [$box yMax]) / $row_height}]
   puts "cts: [$inst getName] has $south_rows rows to the south edge and $north_rows to the north edge"
   if {min($south_rows, $north_rows) < $sram_clock_edge_rows} {
-    puts "cts: error: [$inst getName] lies within $sram_clock_edge_rows rows of the die edge"
+    puts "cts: error: [$inst getName] lies within $sram_clock_edge_rows rows of the core edge"
     incr faults
   }
   $inst setPlacementStatus FIRM

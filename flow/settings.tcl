@@ -115,7 +115,7 @@ set hold_margin 15
 # from the clock port, and reach each SRAM through a buffer beside the tap and a leaf buffer beside the
 # SRAM. That clocks them ahead of the registers that write them.
 set sram_clock_tap_depth 1
-# The rows at the north and south die edges see the largest supply drop, so no SRAM clock buffer may
+# The rows at the north and south core edges see the largest supply drop, so no SRAM clock buffer may
 # stand in the outer two.
 set sram_clock_edge_rows 2
 

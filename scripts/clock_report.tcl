@@ -115,7 +115,7 @@ foreach corner {slow fast} {
 # Check every SRAM clock buffer against the edge rows
 # The branch of an SRAM runs up from its clock pin through buffers that drive nothing else.
 set block [ord::get_db_block]
-set die [$block getDieArea]
+set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -142,12 +142,12 @@ foreach inst [$block getInsts] {
   }
   foreach buffer $branch {
     set box [$buffer getBBox]
-    set south_rows [expr {([$box yMin] - [$die yMin]) / $row_height}]
-    set north_rows [expr {([$die yMax] - [$box yMax]) / $row_height}]
-    puts [format "clock_report: %s clock buffer %s, %d rows from the south edge, %d from the north edge" \
+    set south_rows [expr {([$box yMin] - [$core yMin]) / $row_height}]
+    set north_rows [expr {([$core yMax] - [$box yMax]) / $row_height}]
+    puts [format "clock_report: %s clock buffer %s, %d rows from the south core edge, %d from the north core edge" \
       [$inst getName] [$buffer getName] $south_rows $north_rows]
     if {min($south_rows, $north_rows) < $sram_clock_edge_rows} {
-      lappend faults "[$buffer getName] of [$inst getName] lies within $sram_clock_edge_rows rows of the die edge"
+      lappend faults "[$buffer getName] of [$inst getName] lies within $sram_clock_edge_rows rows of the core edge"
     }
   }
 }

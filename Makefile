@@ -186,7 +186,7 @@ test-path-classes:
 
 .PHONY: path-census test-path-classes
 
-test: test-cell-list test-census test-floorplan-tables test-path-classes
+test: test-cell-list test-census test-floorplan-tables test-path-classes test-ir-map
 
 # Placed design against the floorplan and scan targets
 check-floorplan: place
@@ -382,6 +382,20 @@ test-clock-report: cts
 		scripts/clock_report.tcl)
 
 .PHONY: bump-sources clock-report signoff test-clock-report
+
+# Drop maps of the notes, from the ir folder of a 900 MHz sign-off run
+IR_DIR ?= $(SIGNOFF_OUT)/$(DESIGN)_900/ir
+
+ir-map:
+	@mkdir -p doc/images
+	python3 scripts/ir_map.py --out doc/images/ir_vdd_900.png $(IR_DIR)/VDD.voltage.csv
+	python3 scripts/ir_map.py --out doc/images/ir_vss_900.png $(IR_DIR)/VSS.voltage.csv
+
+test-ir-map:
+	$(call expect_failure,ir_map_short_line,cannot parse line 4,\
+		python3 scripts/ir_map.py --out $(TEST_DIR)/ir_map.png tests/cases/ir_map/short_line.csv)
+
+.PHONY: ir-map test-ir-map
 
 # README picture, generated from the routed layout's picture
 PICTURE_SOURCE ?= $(DESIGN_DIR)/6_final.png

@@ -68,6 +68,10 @@ chains. The class fell to 116 buffers.
 SRAM inputs
 -----------
 
+Release 2.0 clocks the SRAMs ahead of the registers from branches of their
+own at the root, which removes most of this class. The figures below are
+those of 1.x (run record *SRAM clock branches and hold buffers*).
+
 The SRAMs' Liberty asks 50 ps of hold at every corner, against about 40 ps of
 register clock-to-output at the fast corner, so nearly every SRAM input needs
 delay whatever the tree does. The SRAM clocks arrived 6 to 23 ps after the

@@ -92,7 +92,7 @@ gives them. Flow results are in the run records.
      - The strip is 64 µm wide, each tile array is a 12 µm column against its
        pin edge, and the rest of each engine sits in the middle band, about
        1,750 µm² per engine.
-     - First placement and the first whole sign-off. The 64 um strip is built, but the tile arrays are not fenced into 12 um columns: each engine's registers spread over about 25 um beside its store. Sign-off setup slack at SS was +113.5 ps, so no fence was added.
+     - First placement and the first whole sign-off. The 64 um strip is built, but the tile arrays are not fenced into 12 um columns: each engine's registers spread over about 25 um beside its store. Sign-off setup slack at SS was +113.5 ps, so no fence was added. At 900 MHz the engine trace step came within 5% of the period on the first layout (+49.9 ps), and a 12 µm fence was tried. With the SRAMs clocked from the root, the worst engine path at sign-off has +129.7 ps without a fence, so the condition for the fence is not met, and the fence, which cost 14.7% more wire and four times the route overflow, was not kept (run record *Engine tile-array fences*).
    * - R10
      - Scan, clock tree, SRAM hold buffers and repair were left out of the
        placed-cell estimate, so N = 4 lands near 36,000 to 45,000, and N = 5
@@ -221,7 +221,7 @@ The change of release 1.1 (retries prepared from the lead that the commit
 result sets) was reviewed from the specification and the RTL patch alone,
 working the cases below cycle by cycle. Where the review could not see the
 logic that decides a case, the row says what the RTL does. The checks named
-in the last column are in the release 1.1 bench (``eco/retry_lead``) at
+in the last column are in the release 1.1 bench at
 commit ``adc606d``, and passed on the patched RTL. Where a check also fails
 on the 1.0 RTL, the column says so. The other checks pass on both releases
 and have not been seen to fail on a bad input.
@@ -345,3 +345,61 @@ and have not been seen to fail on a bad input.
      - Low
      - Reworded to the lead that applies to each start.
      - specification text
+
+900 MHz grade
+=============
+
+The plan for the 900 MHz grade was reviewed as well. Its findings concern
+timing and size rather than function, so each is covered by a flow check or a
+sign-off check, named in the last column with its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The external budgets stay the same in nanoseconds, so at 1111 ps the
+       issue port keeps only 421 ps inside the block in each direction. The
+       sign-off accepts a port register clocked up to 55.6 ps from the mean
+       arrival, and a register away from the east edge or from the mean
+       spends that slack on its port path.
+     - High
+     - The registers that drive ``issue_*`` and those that ``issue_ready``
+       steers are moved to within 10 µm of the east edge after global
+       placement, level with their pins, and the clock report gives their
+       arrival against the mean.
+     - Sign-off port budgets and port-register skew of the 900 MHz
+       configuration. On the layout with the SRAM clock branches: worst issue
+       input +65.0 ps, worst issue output +198.6 ps, port skew 11.7 ps, issue
+       registers -6.8 to +4.0 ps from the mean at SS (run record *SRAM clock
+       branches and hold buffers*). Record run of 2.0: worst issue input
+       +69.9 ps, output +192.5 ps and port skew 8.9 ps, which pass
+   * - G2
+     - Every path loses the period's shortening of its own clock: 139 ps on
+       ``core_clk`` and 278 ps on ``cfg_clk`` against the 1.0 layout. Taken
+       on the 1.0 netlist, the slot search in ``dispatch`` (+138.5 ps at
+       1.25 ns) would end about 0.5 ps short.
+     - High
+     - Count setup endpoints by clock and unit at the first placement at
+       1111 ps, and split a path only where it lies within 5% of the period.
+     - Path census of the first 900 MHz placement (run record *First
+       placement and route at 900 MHz*): no endpoint within 55.6 ps, worst
+       +73.9 ps, ``dispatch`` +88.8 ps, longest ``cfg_clk`` paths +361 ps.
+       No path was split.
+   * - G3
+     - Synthesis and repair at the shorter period add and upsize cells, and
+       the outline frozen from the 1.0 netlist at 56% utilization may not hold
+       them.
+     - Medium
+     - The outline stays. The cell count is taken at the first synthesis and
+       placement at 1111 ps, and the placement figures are checked at every
+       sign-off.
+     - First synthesis at 1111 ps: 42,067 cells against 42,000 in 1.0 (run
+       record *First placement and route at 900 MHz*). Sign-off placement
+       figures: 49,542 placed standard cells on the first 900 MHz layout and
+       48,610 (58.7% utilization) in the record run of 2.0, which pass

@@ -13,8 +13,8 @@ The macro origins, rows, pins and power straps are fixed by the floorplan
 stage and do not move in later stages. The tables of the outline, columns,
 macros, blockages, pins and supply straps are generated from the routed DEF by
 ``make floorplan-tables`` (see `Generating the tables`_). The present ones
-come from the routed DEF of the whole sign-off of commit ``17c9388``
-(``RECORD=1 make signoff``, run record *Whole sign-off pass*).
+are generated from the routed DEF of the release 2.0 layout that the record
+run (``RECORD=1 make signoff``) built.
 
 Outline
 =======
@@ -23,7 +23,7 @@ The outline is a rectangle 1.5 times as wide as it is tall, at a starting
 utilization of 56%. The floorplan stage sums the standard-cell area of the
 netlist, with every flop counted at the area of its scan twin, adds the macro
 area and divides by 0.56. The height is rounded up to whole rows (0.27 µm) and
-the width to whole sites (0.054 µm). Die and core are the same rectangle.
+the width to whole sites (0.054 µm).
 
 .. list-table:: Outline fixed at RTL freeze, from the netlist of ``c43f551`` (N = 4)
    :header-rows: 1
@@ -40,8 +40,13 @@ the width to whole sites (0.054 µm). Die and core are the same rectangle.
      - 55.9%
 
 The outline is fixed in ``flow/settings.tcl`` (``frozen_core``), so the
-floorplan no longer derives it from the netlist. The layout has exactly that
-outline, with the rows filling it from edge to edge.
+floorplan no longer derives it from the netlist. The die has exactly that
+outline. Since release 2.0 the core is inset two rows (0.54 µm,
+``core_inset``) from the north and south die edges and reaches the die at the
+west and east edges. The rows fill the core. The M1 and M2 rails are centred
+on the row boundaries, so with die and core the same rectangle, as in 1.x,
+half of each edge rail and the via landings on it lay outside the die. The
+inset keeps them inside, and two rows keep every rail on the net it had.
 
 .. include:: floorplan_tables.rst
    :start-after: .. outline-start
@@ -63,8 +68,7 @@ to 181.02 µm, and ring copies A and B stand flush with the east edge.
    :start-after: .. columns-start
    :end-before: .. columns-end
 
-In the layout of commit ``17c9388`` the middle band runs from y = 46.824 to
-96.000 µm. It holds the window, scoreboard, dispatch, engine control, commit
+In the 2.0 layout the middle band runs from y = 47.352 to 95.472 µm. It holds the window, scoreboard, dispatch, engine control, commit
 control and the issue buffer.
 
 Macros
@@ -84,9 +88,8 @@ row mirrored about the core's centre line.
 The two patch-table copies stand 0.144 µm apart, because a pin 48 nm from the
 obstruction of the SRAM above it breaks the 72 nm spacing that M4 needs next to
 wide metal once the pin is wired. The origins are snapped so that the SRAM pins
-lie on M4 tracks, which in the layout of commit ``17c9388`` leaves the north
-row 0.030 µm below the north edge and the south row 0.024 µm above the south
-edge. Each macro stands flush with the core edge or at least 14 µm from it,
+lie on M4 tracks, which in the 2.0 layout leaves the north row 0.018 µm below
+the north core edge and the south row 0.012 µm above the south core edge. Each macro stands flush with the core edge or at least 14 µm from it,
 because shorter rows get no taps. Rows are cut 1 µm around every macro. In
 front of each pin edge a 5 µm soft placement blockage keeps the logic out
 during global placement, so that hold buffers can be placed there after the
@@ -130,10 +133,22 @@ straps at the east and west edges.
    :start-after: .. straps-start
    :end-before: .. straps-end
 
-The straps and the M9 supply pins are cut at the die edge. The M1 and M2 rails
-of the north and south edge rows are centred on the edge, so half of each rail
-(9 nm) lies outside the die, and so do the landings of the vias that join those
-rails to the M5 straps (up to 23 nm on M5).
+The straps and the M9 supply pins are cut at the die edge, and the rails and
+their vias end inside it, at the inset core (see `Outline`_). ``make
+check-floorplan`` fails on any M1 or M2 supply shape, supply via, pin shape or
+instance beyond the die.
+
+The M5 straps stand at a 5.352 µm pitch from a 0.996 µm offset, with each VDD
+strap 0.336 µm east of its VSS strap. The grid stage cuts a strap where it
+meets a pin on the same layer, and the south-edge pins are on M5. At the 1.x
+pitch of 5.4 µm some straps met AXI4-Lite pins and were cut short, so the edge
+rails below those pins lost their via stacks to M5 (four on VDD and two on
+VSS), and the 1.1 drop peak sat on such a rail. The AXI4-Lite pins stand
+0.336 µm apart (0.288 µm at three places), which leaves room for one strap in
+each gap with the 72 nm M5 spacing, so the VSS and VDD straps of a pair take
+neighbouring gaps. No strap is now cut at a pin, and every edge rail under the
+AXI4-Lite pins keeps its 13 via stacks. The M6, M8 and M9 straps did not move (run
+record *Power grid and edge rows of 2.0*).
 
 The M6 to M7 vias use a cut pitch of 0.078 µm and the M8 to M9 vias 0.114 µm,
 because the default via arrays break the V6 and V8 spacing rules. The router
@@ -185,8 +200,19 @@ routing keeps its resources.
        (*Closure sign-off at the frozen outline*, ``aee0003``)
      - 1.82% (12.7 mV)
      - 1.58% (11.1 mV)
+   * - First 900 MHz layout, 900 MHz macro power (whole sign-off of
+       ``aaaeb4f``)
+     - 1.26%
+     - 1.77%
+   * - M5 straps clear of the pins, inset core (*Power grid and edge rows of
+       2.0*, ``bc0127d``)
+     - 1.18%
+     - 1.89%
+   * - Release 2.0, 900 MHz macro power (record run)
+     - 1.18% (8.27 mV)
+     - 1.89% (13.2 mV)
 
-The specification's limit is 3% of the 0.7 V supply on each rail. Both rows
+The specification's limit is 3% of the 0.7 V supply on each rail. The first two rows
 come from sign-off's ``ir`` check on the routed design at 49 mW, the first
 from the whole sign-off of the frozen outline (``make signoff`` on commit
 ``fb0b06a``) and the second from the whole sign-off of commit ``17c9388``
@@ -198,7 +224,40 @@ commit ``dddb7bd``), so the pads account for most of the gain and the denser
 top straps for the rest. In the first two rows the worst points on both rails are the
 patch-table SRAMs, whose M4 rails reach only three M5 straps each. In the
 closure run the VDD peak moved to the clock buffer of ``engine[3]``'s SRAM in
-the south edge row, for a cause that was not analysed.
+the south edge row, on a rail that had lost its vias under the AXI4-Lite pins.
+The last three rows are at 900 MHz macro power, which is 9/8 of the 800 MHz
+figure, and their peaks are at the patch-table SRAMs again.
+
+Clock tree
+==========
+
+The clock tree stage builds the register tree of each clock and then gives
+every SRAM a branch of its own from the ``core_clk`` root: a tap buffer beside
+the root buffer and a leaf buffer beside the SRAM's clock pin. The SRAMs ask
+50 ps of hold, and in 1.x, where each SRAM hung on a register leaf, they were
+clocked after the register mean and took most of the hold buffers. On their
+own branches eight of the nine are clocked ahead of the mean, by 0.5 to
+47.4 ps at FF in the record run, and the intake SRAM 11.0 ps after it. The
+hold buffers on SRAM inputs fell from 1,664 on the first 900 MHz layout to 168
+in the record run (run record *SRAM clock branches and hold buffers*).
+
+The SRAM clock leaf buffers are meant to stay out of the edge rows, because
+the 1.1 drop peak sat at such a buffer in edge row 1. The clock tree stage
+places each at least three rows from the north and south die edges, and
+``make clock-report`` lists each buffer's distance in rows and fails if one
+lies within 2 rows of the die edge. Both count from the die edge, and the
+inset core already keeps every cell two rows from it, so neither can fail on a
+legal placement. In the record run eight leaf buffers stand in the second row
+of the core, and the buffer of ``engine[3]``'s SRAM (``sram_clock6719``)
+stands 2 rows from the south die edge, in the first row of the core.
+
+After global placement, the registers that drive ``issue_valid``,
+``issue_header`` and ``issue_path``, and those that ``issue_ready`` steers,
+are moved to within 10 µm of the east edge (``issue_register_edge_distance``),
+level with their pins. Only those farther out are moved, 100 of 359 in the
+first build. The issue port keeps 421 ps at 900 MHz, and a register at the
+edge has a short wire to its pin and a clock near the mean arrival (-4.4 to
++1.2 ps at SS in the clock report of the record run).
 
 Scan
 ====
@@ -232,15 +291,15 @@ of 0.6. The ports then get buffers, and the design is repaired for slew,
 capacitance and setup before detailed placement. Timing uses the slow corner
 for setup, ideal clocks and wires estimated from placement.
 
-.. list-table:: Placement in the closure sign-off (layout of ``aee0003``)
+.. list-table:: Placement in the 2.0 record run
    :header-rows: 1
 
    * - figure
      - value
    * - placed standard cells (without taps, fillers and macros)
-     - 49,997
+     - 48,610
    * - standard-cell area
-     - 7,092.9 µm²
+     - 6,958.2 µm²
    * - utilization
      - 58.7%
    * - farthest cell from a tap
@@ -254,9 +313,13 @@ of that netlist that differed only in pin order, made when the placement stage
 was added at commit ``cae8034``, gave +50 and +104 ps of setup slack, so treat
 a few tens of picoseconds as noise. Each engine's registers sit in the engine
 strip and the middle band beside their store, but they are not held in a
-12 µm column against the pin edge (*lss_scheduler design review*, R9). The
-routed results of the frozen outline are in the run record *Whole sign-off
-pass*.
+12 µm column against the pin edge (*lss_scheduler design review*, R9). A
+fence of that kind was tried at 900 MHz and not kept. On the integrated
+layout it raised the flow's setup slack from +39.3 to +48.8 ps, but without
+it the worst engine path at sign-off already had +129.7 ps, far above 5% of
+the period, and on the first 900 MHz layout it cost 14.7% more wire, four
+times the global route overflow and 1,291 more hold buffers (run record
+*Engine tile-array fences*).
 
 Checking the floorplan
 ======================
@@ -266,9 +329,12 @@ floorplan and scan targets. It reads ``2_floorplan.def`` and ``3_place.def``
 from ``DESIGN_DIR`` in OpenROAD and checks the outline, the utilization at the
 floorplan (56% within a point), the side, orientation, halo and pin-edge
 channel of every macro, the edge and order of every pin, the 16 chains and
-their clocks, and the routing layers in the settings. It prints each failure,
-ends with a count of checks passed and failed, and exits with 1 if any
-failed::
+their clocks, and the routing layers in the settings. It compares the layer
+and rectangles of every pin with the 1.1 abstract (``handoff/1.1``), apart
+from the 16 rail ends of the supply pins that the inset core gives up, which
+it lists, and it fails on any M1 or M2 supply shape, supply via, pin shape or
+instance beyond the die. It prints each failure, ends with a count of checks
+passed and failed, and exits with 1 if any failed::
 
     DESIGN_DIR=build/lss_scheduler openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -278,6 +344,12 @@ the east edge. It then fails with, among others,
 
     FLOW_SETTINGS_OVERRIDE=tests/cases/floorplan/instr_pins_east.tcl \
       DESIGN_DIR=build/lss_scheduler openroad -no_init -exit scripts/check_floorplan.tcl
+
+``make test-check-floorplan`` runs that case and two more on copies of the
+placed DEF, one with ``s_axi_awready`` moved by one M5 track, which fails with
+``pin s_axi_awready differs from handoff/1.1/lss_scheduler.lef``, and one
+with an M2 rail on the south die edge, which fails with ``M1 or M2 shapes and
+vias of VSS lie beyond the die``.
 
 Generating the tables
 =====================

@@ -3,7 +3,7 @@ lss_scheduler integration notes
 ===============================
 
 ``lss_scheduler`` is delivered as one flat ASAP7 hard block of 214.272 x
-142.830 µm, with die and core the same rectangle. It takes instructions on its
+142.830 µm. It takes instructions on its
 west edge, issues operations to the tile-controller fabric on its east edge,
 and has its clocks, resets, tick, AXI4-Lite and test pins on the south edge.
 The outline was fixed at RTL freeze, from the netlist of commit ``c43f551``
@@ -11,35 +11,50 @@ The outline was fixed at RTL freeze, from the netlist of commit ``c43f551``
 are given in *lss_scheduler interface*, and the macros, pins and power straps
 of the layout in *lss_scheduler floorplan*.
 
-The evidence for the block is the whole sign-off of the layout of commit
-``aee0003`` with the testbench of ``bf60f9d`` (``RECORD=1 make signoff``, run
-record *Closure sign-off at the frozen outline*). It ended with SIGNOFF PASS,
-and the project's own checks in the same run passed too. It is called the
-sign-off run below, and each figure names it or another source. The release
-run of version 1.0 repeated it from a clean checkout (*lss_scheduler release
-notes*).
+Release 2.0 is one layout of the 1.1 RTL that is signed off in two speed
+grades: 900 MHz (``signoff/lss_scheduler_900.toml``), to which the layout is
+built, and 800 MHz (``signoff/lss_scheduler.toml``). The outline, the pins and
+their order are those of 1.1, so a chip built around 1.1 takes 2.0 without a
+change to its signal wiring. The core is inset inside the die (see `Layers
+and keep-outs`_), and 16 rail-end supply shapes of the 1.1 abstract are given
+up (see `Supply`_).
 
-Version 1.1 is a functional change on that layout (run record *Release 1.1
-change on the routed 1.0 layout*). Its outline, pins, clock tree, power grid
-and every 1.0 cell are unchanged, so the rules below hold for it as they
-stand. Where its sign-off (``RECORD=1 make signoff`` at ``0fac6a0``) gave
-other figures, they are named; it moved the worst setup path into the new
-logic (+97.4 ps at SS) and left the port timing, clock arrivals, power and
-drop as they were. The views in ``handoff/`` are those of 1.1, and the 1.0
-views stay in ``handoff/1.0``.
+The evidence for the block is the whole sign-off of both grades at commit
+(commit of the record run), ``RECORD=1 make signoff``. It is called the
+sign-off run below, and each figure names it or another source. Release 1.1
+is built from its own release commit, and its views stay in ``handoff/1.1``,
+with those of 1.0 in ``handoff/1.0``.
 
 Clocks
 ======
 
-Supply ``core_clk`` at 800 MHz (1.25 ns) and ``cfg_clk`` at 400 MHz (2.5 ns)
-from the same source, so that ``cfg_clk`` rises with every other rising edge
-of ``core_clk`` (*lss_scheduler specification*, section Clocks). Bring
-``cfg_clk`` to its own pin, divided outside the block. The paths between the
+Supply ``core_clk`` and ``cfg_clk`` from the same source, with ``cfg_clk`` at
+half the rate, so that it rises with every other rising edge of ``core_clk``
+(*lss_scheduler specification*, section Clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - ``cfg_clk``
+     - Functional SDC of the hand-off
+   * - 900 MHz
+     - 1.111 ns
+     - 2.222 ns
+     - ``lss_scheduler_900_func_{slow,typical,fast}.sdc``
+   * - 800 MHz
+     - 1.25 ns
+     - 2.5 ns
+     - ``lss_scheduler_800_func_{slow,typical,fast}.sdc``
+
+Use the SDC of the grade at which the chip runs the block. The two differ only
+in their clocks. Bring ``cfg_clk`` to its own pin, divided outside the block. The paths between the
 two clocks are timed as synchronous paths of one ``core_clk`` period and pass
 through no synchroniser, so this phase relation is a requirement. Both clock
 pins sit at the centre of the south edge, ``core_clk`` on M5 at x = 106.620 µm
-and ``cfg_clk`` on M7 at x = 107.664 µm in the routed layout of the sign-off
-run (*lss_scheduler floorplan*, section Pins).
+and ``cfg_clk`` on M7 at x = 107.664 µm, as in 1.1 (*lss_scheduler
+floorplan*, section Pins).
 
 The port budgets are counted from the mean arrival of each clock at the
 block's registers, not from its clock pin. Sign-off timed the block with both
@@ -55,17 +70,19 @@ arrivals on the extracted wires (sign-off ``clocks`` check of the sign-off run):
      - ``cfg_clk``
      - ``cfg_clk`` minus ``core_clk``
    * - SS, 0.63 V, 100 °C
-     - 201.4 ps
-     - 193.4 ps
-     - -8.0 ps
+     - 195.5 ps
+     - 199.3 ps
+     - +3.8 ps
    * - TT
-     - 148.8 ps
-     - 145.3 ps
-     - -3.4 ps
+     - 144.4 ps
+     - 149.4 ps
+     - +5.0 ps
    * - FF
-     - 120.0 ps
-     - 118.8 ps
-     - -1.2 ps
+     - 116.2 ps
+     - 121.7 ps
+     - +5.5 ps
+
+The arrivals do not depend on the grade.
 
 Balance the chip's clock tree so that the block's clock pins see each edge
 this much earlier than the chip registers that exchange data with the block.
@@ -79,13 +96,16 @@ clock tree stage adds buffers at the root of the earlier clock, up to eight,
 until the two agree within 15 ps, half of the 30 ps limit
 (``clock_balance_limit`` in ``flow/settings.tcl``), and stops with an error if
 they still differ by more than 30 ps. In the sign-off run the
-difference was -8.0 ps at SS on extracted wires, and the clock report of the
-same run (``make clock-report``, on wires estimated from placement) gave -14.8
-ps at SS and -4.5 ps at FF. A difference between the arrivals at the two clock
-pins adds to this directly. Keep the two pins within 15 ps of each other at
-every corner, which is the specification's 30 ps less the larger measured
-difference. This allowance is derived from the limit and was not timed with
-skewed pins.
+difference was +3.8 ps at SS on extracted wires. A
+difference between the arrivals at the two clock pins adds to this directly.
+Keep the two pins within 15 ps of each other at every corner, which is the
+specification's 30 ps less the 15 ps to which the clock tree stage balances
+them. This allowance is derived from the limit and was not timed with skewed
+pins.
+
+Each SRAM has its own clock branch from the ``core_clk`` root, so the SRAMs
+are clocked ahead of the registers (*lss_scheduler floorplan*, section Clock
+tree). This is inside the block and asks nothing of the chip.
 
 In scan shift both clocks run at 10 ns with aligned rising edges.
 
@@ -117,11 +137,12 @@ specification*, section Resets).
 Reset the AXI4-Lite master together with ``cfg_rst_n``. The slave gives no
 response to a transfer that was in flight when the reset fell.
 
-In the sign-off run the bench runs ``core_reset``, ``cfg_reset``
-and ``reset_random`` passed on the RTL and on the synthesized and routed
-netlists from four start states. They apply each reset alone in mid-traffic, at
-its minimum length in each of 24 cycles of a register access, and both together
-from time zero with random levels on every input (*Verification*, section
+The bench runs ``core_reset``, ``cfg_reset`` and ``reset_random`` passed on
+the RTL and on the synthesized and routed netlists from four start states in
+the sign-off run, at the periods of both grades.
+They apply each reset alone in mid-traffic, at its minimum length in each of
+24 cycles of a register access, and both together from time zero with random
+levels on every input (*Verification*, section
 Runs). The four-state run of the routed netlist in the same run (``make
 xcheck``) held both resets for exactly their minimum times from an unknown
 start and found no unknown output in the 600 cycles after the release.
@@ -194,8 +215,8 @@ The testbench flags ticks closer than 8 cycles as a stimulus error. Its
 around a commit and holds ``issue_ready`` low across one, two and ten ticks,
 and its ``backpressure`` run takes operations with ``issue_ready`` high in half
 of the cycles (*Verification*, sections Testbench and Runs). Both passed in
-the sign-off run on the RTL and on the synthesized and routed
-netlists.
+the sign-off run on the RTL and on the synthesized and routed netlists at the
+periods of both grades.
 
 Issue port order
 ================
@@ -208,12 +229,12 @@ specification*, section Grid and qubits).
 On the east edge the pins run from north to south in this order:
 ``issue_valid``, ``issue_ready``, ``issue_header[0]`` to ``issue_header[63]``,
 then ``issue_path[0]`` to ``issue_path[255]``. The path pins therefore run
-from the north row of the grid to the south row. In the routed layout of the
-sign-off run the 322 east pins stand at a 0.140 µm pitch between y = 93.968
-and 48.876 µm, on M4 and M6 in turn (*lss_scheduler floorplan*, section Pins,
-generated from the routed DEF of the sign-off run). The floorplan check of
-the same run (``make check-floorplan``, 9,409 checks passed) holds the edge
-and order of every pin to the settings.
+from the north row of the grid to the south row. The 322 east pins stand at a
+0.140 µm pitch between y = 93.968 and 48.876 µm, on M4 and M6 in turn
+(*lss_scheduler floorplan*, section Pins). No signal pin moved from 1.1. The
+floorplan check (``make check-floorplan``) holds the edge and order of every
+pin to the settings and compares the layer and rectangle of each of the 532
+signal pins with the 1.1 abstract.
 
 Pins and budgets
 ================
@@ -242,8 +263,7 @@ Pins and budgets
        the AXI4-Lite channels AW, W, B, AR, R, west to east
      - x 66.540 to 125.868 µm, M5 and M7
 
-The spans come from the routed DEF of the sign-off run
-(*lss_scheduler floorplan*, section Pins). Each pin is a rectangle 0.5 µm deep
+The spans are those of 1.1 (*lss_scheduler floorplan*, section Pins). Each pin is a rectangle 0.5 µm deep
 from the edge of the block, 0.024 µm wide on M4 and M5 and 0.032 µm wide on M6
 and M7.
 
@@ -252,12 +272,42 @@ Each port has its register next to its pin, apart from the exceptions listed in
 the mean clock arrival at the block's registers, are 500 ps for ``instr_*``,
 650 ps for ``issue_*``, 550 ps for ``tick`` and the resets, and 1.1 ns for
 ``s_axi_*``, with a minimum of 0 (*lss_scheduler specification*, section
-Ports). In scan shift every port has 2.0 ns. Inputs are characterised with a
-``BUFx4_ASAP7_75t_R`` driver and outputs with a 5 fF load. With these budgets
-the sign-off run had +138.5 ps of setup slack at SS and +8.8 ps of hold slack
-at FF. The minimum of 0 means that an input may change no earlier than the
-clock edge at the block's registers. The worst hold path ends at an SRAM input,
-and the worst port path has 15.2 ps of hold.
+Ports). They are the same at both grades, so the block's own share shrinks
+at 900 MHz. In scan shift every port has 2.0 ns. Inputs are characterised
+with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 5 fF load. The minimum
+of 0 means that an input may change no earlier than the clock edge at the
+block's registers.
+
+The issue port is the tightest. At 900 MHz the block keeps 421 ps of each
+cycle for ``issue_*`` in each direction, against 560 ps at 800 MHz. Its
+registers, and those that ``issue_ready`` steers, stand within 10 µm of
+the east edge with their clocks near the mean arrival, so that the budget
+holds from the pin as well as from the mean.
+
+.. list-table:: Slack with these budgets in the sign-off run
+   :header-rows: 1
+
+   * - Grade
+     - Setup, SS
+     - Hold, FF
+     - Worst ``issue_*`` input, setup
+     - Worst ``issue_*`` output, setup
+   * - 900 MHz
+     - +39.9 ps
+     - +17.8 ps
+     - +69.9 ps
+     - +192.5 ps
+   * - 800 MHz
+     - +178.9 ps
+     - +17.8 ps
+     - +208.9 ps
+     - +331.5 ps
+
+The worst input path runs from ``issue_ready`` to the late-issue counter
+(``registers.late_issues[31]``), and the worst output path ends at
+``issue_header[36]``. The issue registers' clocks stand within 8.9 ps of the
+mean at SS (sign-off ``clocks`` check, port skew of ``core_clk``), against the
+55.6 ps that the 900 MHz sign-off allows.
 
 Supply
 ======
@@ -268,6 +318,34 @@ them horizontal straps of the same width and pitch join them to the lower
 grid. A VSS strap and the VDD strap next to it stand 2.0 µm apart. The supply
 pins also carry short stubs of the M1, M2, M6 and M8 straps at the east and
 west edges, but the drop analysis below fed the block through M9 alone.
+
+The abstract of 2.0 gives up 16 rail-end shapes that the 1.1 abstract had.
+They are the M1 and M2 ends of the rails in the row next to each macro row on
+the west and east edges, where the inset core brought the macros' halos over
+the row ends. Connect nothing to them. Each is 0.018 µm wide at the die edge,
+on M1 and on M2 alike:
+
+.. list-table:: Rail ends of the 1.1 abstract given up in 2.0
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - y of the shapes (µm)
+   * - VDD
+     - west, x = 0 to 0.018 µm
+     - 44.541 to 44.559, 99.621 to 99.639
+   * - VDD
+     - east, x = 214.254 to 214.272 µm
+     - 48.321 to 48.339, 94.761 to 94.779
+   * - VSS
+     - west, x = 0 to 0.018 µm
+     - 44.811 to 44.829, 99.351 to 99.369
+   * - VSS
+     - east, x = 214.254 to 214.272 µm
+     - 48.051 to 48.069, 94.491 to 94.509
+
+``make check-floorplan`` holds every other pin shape to the 1.1 abstract and
+reports these as left out.
 
 .. list-table:: Top straps, centre lines from the south-west corner
    :header-rows: 1
@@ -299,7 +377,8 @@ west edges, but the drop analysis below fed the block through M9 alone.
      - 1.6 µm
      - 14
 
-The strap positions come from the routed DEF of the sign-off run (*lss_scheduler floorplan*, section Power grid).
+The strap positions did not change in 2.0 (*lss_scheduler floorplan*,
+section Power grid).
 
 The static drop was analysed with ideal supplies at bumps on a 40 µm pitch for
 each rail, the VSS bumps offset by half a pitch, each landing on a 16 µm pad
@@ -324,17 +403,31 @@ centre.
      - 24, 64, 104, 144, 184
      - 30, 70, 110
 
-In the sign-off run the throughput workload (bench run
-``workload``, 800 MHz, TT) drew 49.0 mW, of which the nine SRAMs drew 43.0 mW
-(sign-off ``power`` check). The SRAM share is their Liberty power plus the
-specification's allowance of 3 mW for each 64x256 macro and 1.5 mW for each
-smaller one, 22.5 mW in all (*lss_scheduler specification*, section Power). The
-activity comes from a simulation without cell delays, so glitch power is left
-out. At 0.7 V this is about 70 mA on each rail, about 60 mA of it drawn at the
-macro rows. The static drop was 1.82% (12.7 mV) on VDD and 1.58% (11.1 mV) on
-VSS against the specification's 3%, with the VDD peak at the clock buffer of
-``engine[3]``'s SRAM in the south edge row and the VSS peak at the patch-table
-SRAMs in the south-west corner (sign-off ``ir`` check).
+The drop is analysed at each grade's macro power, the Liberty power of each
+SRAM plus the specification's allowance, which is 3.375 mW for each 64x256
+macro and 1.6875 mW for each smaller one at 900 MHz, and 3 and 1.5 mW at 800
+MHz (*lss_scheduler specification*, section Power). The activity comes from a
+simulation without cell delays, so glitch power is left out. The specification
+allows 3% on each rail.
+
+.. list-table:: Static drop in the sign-off run (sign-off ``power`` and ``ir`` checks)
+   :header-rows: 1
+
+   * - Grade
+     - Power, workload
+     - VDD
+     - VSS
+   * - 900 MHz
+     - 54.95 mW
+     - 1.18% (8.27 mV)
+     - 1.89% (13.2 mV)
+   * - 800 MHz
+     - 48.98 mW
+     - 1.05% (7.38 mV)
+     - 1.68% (11.8 mV)
+
+The peak of both rails is at the patch-table SRAMs in the south-west corner
+(run record *Power grid and edge rows of 2.0*, which also shows the maps).
 
 The block's limit covers the drop from its M9 straps down. The drop in the chip
 grid down to those straps adds to it and belongs to the chip budget. A chip
@@ -354,8 +447,9 @@ The block has 16 scan chains, stitched by the flow after placement. Connect
 each mode, because sign-off times each mode with ``scan_en`` held by case
 analysis. Shift at up to 100 MHz, with both clocks at 10 ns and their rising
 edges aligned (*lss_scheduler specification*, section Modes and scan). In the
-sign-off run the shift mode had +7.53 ns of setup slack at SS
-and +8.8 ps of hold slack at FF. The clock gates take ``scan_en`` as their
+sign-off run the shift mode had +7.54 ns of setup slack at SS and +17.8 ps of
+hold slack at FF. Shift timing is the
+same in both grades. The clock gates take ``scan_en`` as their
 test enable, so every register is clocked in shift (*lss_scheduler
 specification*, section Clock gating).
 
@@ -379,7 +473,8 @@ specification*, section Clock gating).
 The chains invert at every flop, because each scan input is fed from the
 previous flop's inverted output. Chain 15 is the longest and sets the shift
 length of 634 cycles. The lengths and polarities come from the netlist trace
-of ``make scan-shift`` in the sign-off run.
+of ``make scan-shift`` on the routed netlist of the sign-off run, where all 16
+chains passed.
 
 The same ``make scan-shift`` simulated the routed netlist without cell or
 wire delays. It shifted 3,392 cycles at 10 ns into all 16 chains at once, a
@@ -401,27 +496,27 @@ and M9 carry only the power grid, and their straps cover the whole outline, so
 no layer is free above the block. Route no chip wire across the block and place
 nothing over it. Reach the block only at its edge pins and its M9 straps.
 
-Die and core are the same rectangle, so the rows and the grid reach every edge
-of the block. The straps and the M9 supply pins end at the die edge, but the
-M1 and M2 rails of the north and south edge rows are centred on the edge, so
-half of each rail (9 nm) lies outside the die, and so do the landings of the
-vias that join those rails to the M5 straps, up to 23 nm on M5 (*lss_scheduler
-floorplan*, section Power grid).
-Keep chip metal on M1 to M5 out of those strips, and check the spacing of the
-chip's own cells and wells against the block's edge rows with the chip's DRC.
+The core is inset two rows (0.54 µm) from the north and south edges of the
+die, which is 214.272 x 142.830 µm as in 1.x. The M1 and M2 rails of the edge
+rows and their vias lie inside the die, and no shape of the block lies beyond
+it (``make check-floorplan``). In 1.x half of each edge rail lay beyond the
+north and south edges, and chip metal on M1 to M5 had to be kept out of a
+strip along them. That strip is not needed for 2.0. The 0.54 µm between the
+die edge and the core holds no rows, so check the spacing of the chip's own
+cells and wells against the block's edge with the chip's DRC.
 
 Hand-off views
 ==============
 
-``make eco-handoff`` builds the views of 1.1 below in ``build/eco/handoff/``
-from the changed layout, and ``handoff/`` in the repository holds the
-committed copies of the small ones, which the sign-off's ``rebuilt`` check
-compares with each new build. ``make handoff`` does the same for 1.0 into
-``build/handoff/``, compared with ``handoff/1.0``. Each timing model is written in a session with its corner alone, from
-the functional constraints of that corner without port drivers. The checks
-below ran in the whole sign-off of *Closure sign-off at the frozen outline*
-(layout of commit ``aee0003``), with ``make check-handoff`` and ``make
-model-vs-flat`` (after the fix of ``51d16a0``).
+``make handoff`` builds the views below in ``build/handoff/`` from the
+routed layout, and ``handoff/`` in the repository holds the committed copies
+of the small ones, which the sign-off's ``rebuilt`` check of each grade
+compares with each new build. The views of 1.1 and 1.0 stay in
+``handoff/1.1`` and ``handoff/1.0``. Each timing model is written in a session
+with its corner alone, from the functional constraints of that corner without
+port drivers. The sign-off run checks the views of each grade with ``make
+check-handoff GRADE=900`` and ``GRADE=800`` and ``make model-vs-flat`` at both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -466,9 +561,10 @@ left untimed (``scripts/icg_liberty.py`` writes them).
 
 The timing model was compared with flat timing on a test top
 (``tests/timing_model``) that places a register on every port, clocked from
-the same ``core_clk`` and ``cfg_clk`` ports. The flat view lumps each input
-port's wire onto the top's net, because the block's SPEF does not annotate a
-net driven from outside the block.
+the same ``core_clk`` and ``cfg_clk`` ports. The flat view writes each input
+port's wire from the block's SPEF onto the top's net, because the timer does
+not annotate a net driven from outside the block, and the test fails if a
+loaded port net is left without wire.
 
 .. list-table:: Timing model less flat timing on the test top (ps; positive is optimistic)
    :header-rows: 1
@@ -479,80 +575,89 @@ net driven from outside the block.
      - Fast corner
    * - instructions, inputs
      - setup
-     - +4.30
-     - +4.48
+     - -0.26
+     - -0.11
    * - instructions, inputs
      - hold
-     - -5.41
-     - -5.51
+     - +0.20
+     - +0.06
    * - instructions, outputs
      - setup
-     - -6.70
-     - -6.38
+     - -1.12
+     - -0.66
    * - instructions, outputs
      - hold
-     - +4.73
-     - +4.79
+     - +0.25
+     - +0.25
    * - issue, inputs
      - setup
-     - +2.71
-     - +2.92
-   * - issue, inputs
-     - hold
-     - -4.15
-     - -4.01
-   * - issue, outputs
-     - setup
-     - -10.27
-     - -7.58
-   * - issue, outputs
-     - hold
-     - +4.79
-     - +4.68
-   * - tick, inputs
-     - setup
-     - +4.41
-     - +4.46
-   * - tick, inputs
-     - hold
-     - -5.57
-     - -5.55
-   * - axi, inputs
-     - setup
-     - -0.54
-     - -0.22
-   * - axi, inputs
-     - hold
-     - -5.44
+     - +0.21
      - -0.19
-   * - axi, outputs
-     - setup
-     - -1.67
-     - -0.86
-   * - axi, outputs
+   * - issue, inputs
      - hold
-     - +1.05
-     - +0.49
+     - +0.12
+     - +0.08
+   * - issue, outputs
+     - setup
+     - -3.56
+     - -0.99
+   * - issue, outputs
+     - hold
+     - +0.04
+     - +0.12
+   * - tick, inputs
+     - setup
+     - -0.28
+     - -0.08
+   * - tick, inputs
+     - hold
+     - +0.34
+     - +0.04
+   * - AXI4-Lite, inputs
+     - setup
+     - -0.33
+     - -0.10
+   * - AXI4-Lite, inputs
+     - hold
+     - +0.15
+     - +0.02
+   * - AXI4-Lite, outputs
+     - setup
+     - -1.58
+     - -0.69
+   * - AXI4-Lite, outputs
+     - hold
+     - +0.08
+     - +0.13
    * - scan, inputs
      - setup
-     - +4.48
-     - +4.48
+     - -0.16
+     - -0.11
    * - scan, inputs
      - hold
-     - -0.07
-     - -0.15
+     - +0.27
+     - +0.05
    * - resets, inputs
      - setup
-     - +4.18
-     - +4.42
+     - -0.56
+     - -0.92
    * - resets, inputs
      - hold
-     - -0.01
-     - -0.15
+     - +0.32
+     - +0.08
 
-The scan outputs are held at 0 by ``scan_en`` in both views. The model is at
-most 4.8 ps optimistic (output hold), so keep 5 ps of hold margin at the top
-on the block's ports.
+The scan outputs are held at 0 by ``scan_en`` in both views. The table comes
+from ``make model-vs-flat`` at both grades in the sign-off run, and the two
+grades gave the same differences to the hundredth of a picosecond. The model
+is at most 0.34 ps optimistic (input hold of ``tick`` at the slow corner) and
+at most 3.56 ps pessimistic (output setup of the issue port at the slow
+corner). On the views of the earlier layout of ``f86654c`` the same test gave
+-1.50 to +0.61 ps. The test fails a model that is over 5 ps optimistic on any
+row, and ``make test-model-vs-flat`` shows it rejecting a slow model whose
+``tick`` setup arc was made 10 ps faster (+9.84 ps). Keep 1 ps of margin at the
+top on the block's ports, which covers the largest optimistic difference seen
+on either layout. The comparison holds for the test top's registers and wires
+only. A top that loads the ports differently should be timed flat once.
 
 Limits of the evidence
 ======================
@@ -570,7 +675,8 @@ The sign-off run passed within these limits:
 * ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no device.
 * DRC ran the flow's own deck, 258 rules, on 66 of the die's 330 windows. The
-  55,680 markers in 13 rules that stock blocks also break were not judged.
+  55,550 markers in the 13 rules that stock blocks also break were not
+  judged.
 * One set of extraction rules serves every corner, so the wires are the same
   at SS and FF.
 * The equivalence checks compared the netlists with ``scan_en`` at 0, and the

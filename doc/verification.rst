@@ -953,26 +953,34 @@ at the move destinations of the other cases, and the older-move look-up of the
 window only for the move in entry 15, 14 or 10. The other sign-off checks
 were not run.
 
-Release 1.1
+Release 2.0
 ===========
 
-The bench of release 1.1 is the 1.0 bench with the patch in
-``eco/retry_lead/bench.patch``, run on the patched RTL by the configuration
-``signoff/lss_scheduler_eco.toml`` (``make eco-bench``). It keeps the twelve
-runs. ``commit_tick`` now expects the 1.1 rule wherever a retry follows a
-raised lead, and adds the directed case of the change (a search sent back
-after raising the lead retries in H + 4 after 1 retry, where 1.0 gives H + 5
-after 2) and the checks for the review of the change (*lss_scheduler design
-review*, section Release 1.1 change). ``floods`` adds a 63-step search at a
-tick period of 46 cycles. The reference model does not model the lead, so the
-bench predicts the retry slots itself and the model is unchanged.
+Release 2.0 is the 1.1 RTL on a new layout, signed off at 900 MHz and at
+800 MHz. The testbench, the reference model and the SRAM macro models are the
+locked ones of release 1.1 (``tb/lss_tb.sv``, ``model/lss_model.sv`` and
+``tb/macros/``), and they run unchanged at the period of each grade:
+``+period_ns=1.111`` for 900 MHz and ``+period_ns=1.25`` for 800 MHz, each
+from its own sign-off configuration. In the record run of 2.0 the bench runs
+passed at both periods on the RTL and on the synthesized and routed netlists
+(``RECORD=1 make signoff``, both configurations SIGNOFF PASS).
+
+The bench of 1.1 is the 1.0 bench with the checks of the retry-lead change.
+``commit_tick`` expects the 1.1 rule wherever a retry follows a raised lead,
+and adds the directed case of the change (a search sent back after raising the
+lead retries in H + 4 after 1 retry, where 1.0 gives H + 5 after 2) and the
+checks for the review of the change (*lss_scheduler design review*, section
+Release 1.1 change). ``floods`` adds a 63-step search at a tick period of 46
+cycles. The reference model does not model the lead, so the bench predicts
+the retry slots itself. The figures below were taken on the bench at
+``adc606d``, when the change was still applied as a patch.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Run
-     - Patched RTL
+     - 1.1 RTL
      - 1.0 RTL
    * - The 1.1 bench
      - 16 of 16 items pass
@@ -988,11 +996,64 @@ bench predicts the retry slots itself and the model is unchanged.
      - 30 of 30, 19 of 20
      - 
 
-The draw on the patched RTL has one new mutant, on the changed line (the
-retry floor compare stuck at 1), which ``unroutable`` catches. The survivor is
-the same ``exclude[2]`` mutant as in 1.0. These figures are from the bench
-runs at ``adc606d`` (``signoff run signoff/lss_scheduler_eco.toml --only
-lock,design,bench,coverage,mutants``). Five of the checks added for the review
+The draw on the 1.1 RTL has one new mutant, on the changed line (the retry
+floor compare stuck at 1), which ``unroutable`` catches. The survivor is the
+same ``exclude[2]`` mutant as in 1.0. Five of the checks added for the review
 pass on 1.0 too ("deferred result", "no tick", "result cycle", "reset at
-result" and "longest search"), and none of them has been seen to fail on a bad
-input.
+result" and "longest search"), and none of them has been seen to fail on a
+bad input. Release 1.1 itself is built from its release commit.
+
+Project checks
+--------------
+
+The layout of 2.0 brought new project checks. Each is shown failing once on a
+bad input by a ``make`` target that passes only if the check rejects that
+input with the message given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Check
+     - Bad input and expected message
+   * - ``test-path-classes``
+     - Summary of the path census by class and unit
+     - An endpoint line with a field missing: ``cannot parse line 4``
+   * - ``test-timer-correlation``
+     - Flow timing against a sign-off run on its 20 worst setup and hold
+       endpoints
+     - A sign-off report with an unparsed line (``cannot parse line 5 of``),
+       one cut short (``has no closing line``), one that disagrees with its
+       own path report (``gives occupancy.map.190.* 49.0 ps``) and one that
+       names an endpoint the layout lacks (``is missing from the layout``)
+   * - ``test-check-floorplan``
+     - Pins against the 1.1 abstract, shapes beyond the die (two new cases)
+     - ``s_axi_awready`` moved by one M5 track (``pin s_axi_awready differs
+       from handoff/1.1/lss_scheduler.lef``) and an M2 rail on the south die
+       edge (``M1 or M2 shapes and vias of VSS lie beyond the die``)
+   * - ``test-clock-report``
+     - SRAM clock buffers clear of the edge rows
+     - One SRAM clock leaf buffer moved into row 1 of the die: ``lies within 2
+       rows of the die edge``. The check counts from the die edge, so it does
+       not catch a buffer in the first row of the inset core.
+   * - ``test-model-vs-flat``
+     - Timing model against flat timing on the test top, per grade
+     - A slow model whose ``tick`` setup arc is 10 ps faster, reported
+       optimistic on the ``tick`` setup row (+9.84 ps)
+   * - ``test-check-handoff``
+     - Hand-off SDC of a grade against that grade's sign-off, per grade
+     - An SDC with an arrival 10 ps off (``hold/func/FF endpoints: ... FAIL``)
+       and the other grade's SDC timed against this grade's sign-off
+       (``setup/func/SS ... FAIL``)
+   * - ``test-ir-map``
+     - Drop map from a sign-off voltage file
+     - A voltage file with a short line: ``cannot parse line 4``
+
+``make test`` runs ``test-path-classes`` and ``test-ir-map`` with the other
+checks that need no layout. ``test-check-floorplan`` and
+``test-clock-report`` need a placed or clock-tree layout and run in
+``ci-test``. ``test-timer-correlation``, ``test-model-vs-flat`` and
+``test-check-handoff`` need a routed layout, its hand-off views or a sign-off
+run, and are run by hand with ``GRADE=900`` and ``GRADE=800`` where a grade
+applies. None of them is part of the record run.

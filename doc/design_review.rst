@@ -377,8 +377,9 @@ sign-off check, named in the last column with its result.
        configuration. On the layout with the SRAM clock branches: worst issue
        input +65.0 ps, worst issue output +198.6 ps, port skew 11.7 ps, issue
        registers -6.8 to +4.0 ps from the mean at SS (run record *SRAM clock
-       branches and hold buffers*). Record run of 2.0: worst issue input
-       +69.9 ps, output +192.5 ps and port skew 8.9 ps, which pass
+       branches and hold buffers*). Record run of 2.0 (layout of ``7bbe625``):
+       worst issue input +61.3 ps, output +182.8 ps and port skew 9.5 ps,
+       which pass
    * - G2
      - Every path loses the period's shortening of its own clock: 139 ps on
        ``core_clk`` and 278 ps on ``cfg_clk`` against the 1.0 layout. Taken
@@ -402,4 +403,5 @@ sign-off check, named in the last column with its result.
      - First synthesis at 1111 ps: 42,067 cells against 42,000 in 1.0 (run
        record *First placement and route at 900 MHz*). Sign-off placement
        figures: 49,542 placed standard cells on the first 900 MHz layout and
-       48,610 (58.7% utilization) in the record run of 2.0, which pass
+       48,703 (58.7% utilization) in the record run of 2.0 (layout of
+       ``7bbe625``), which pass

@@ -13,8 +13,9 @@ The macro origins, rows, pins and power straps are fixed by the floorplan
 stage and do not move in later stages. The tables of the outline, columns,
 macros, blockages, pins and supply straps are generated from the routed DEF by
 ``make floorplan-tables`` (see `Generating the tables`_). The present ones
-are generated from the routed DEF of the release 2.0 layout that the record
-run (``RECORD=1 make signoff``) built.
+are generated from the routed DEF of the release 2.0 layout of commit
+``7bbe625``, which the record run (``RECORD=1 THREADS=14 FLOW_THREADS=8
+scripts/signoff.sh``) signed off.
 
 Outline
 =======
@@ -208,7 +209,7 @@ routing keeps its resources.
        2.0*, ``bc0127d``)
      - 1.18%
      - 1.89%
-   * - Release 2.0, 900 MHz macro power (record run)
+   * - Release 2.0, 900 MHz macro power (record run, layout of ``7bbe625``)
      - 1.18% (8.27 mV)
      - 1.89% (13.2 mV)
 
@@ -238,25 +239,28 @@ the root buffer and a leaf buffer beside the SRAM's clock pin. The SRAMs ask
 clocked after the register mean and took most of the hold buffers. On their
 own branches eight of the nine are clocked ahead of the mean, by 0.5 to
 47.4 ps at FF in the record run, and the intake SRAM 11.0 ps after it. The
-hold buffers on SRAM inputs fell from 1,664 on the first 900 MHz layout to 168
+hold buffers on SRAM inputs fell from 1,664 on the first 900 MHz layout to 200
 in the record run (run record *SRAM clock branches and hold buffers*).
 
-The SRAM clock leaf buffers are meant to stay out of the edge rows, because
-the 1.1 drop peak sat at such a buffer in edge row 1. The clock tree stage
-places each at least three rows from the north and south die edges, and
-``make clock-report`` lists each buffer's distance in rows and fails if one
-lies within 2 rows of the die edge. Both count from the die edge, and the
-inset core already keeps every cell two rows from it, so neither can fail on a
-legal placement. In the record run eight leaf buffers stand in the second row
-of the core, and the buffer of ``engine[3]``'s SRAM (``sram_clock6719``)
-stands 2 rows from the south die edge, in the first row of the core.
+The SRAM clock leaf buffers stay out of the edge rows, because the 1.1 drop
+peak sat at such a buffer in edge row 1. The clock tree stage keeps at least
+two free rows (``sram_clock_edge_rows``) between each SRAM clock buffer and
+the north and south core edges, and ``make clock-report`` lists each buffer's
+distance in rows from both core edges and fails if it is less than two. In the
+record run the leaf buffer of ``engine[3]``'s SRAM (``sram_clock6719``) has two
+free rows to the south core edge and the seven other leaf buffers near an edge
+have three. Before commit ``2acaee7`` both counted from the die edge. The
+inset core keeps every cell two rows from the die edge, so neither could fail,
+and in the first record run of 2.0 ``sram_clock6719`` stood in the first row
+of the core (run record *SRAM clock branches and hold buffers*, section Edge
+rows).
 
 After global placement, the registers that drive ``issue_valid``,
 ``issue_header`` and ``issue_path``, and those that ``issue_ready`` steers,
 are moved to within 10 µm of the east edge (``issue_register_edge_distance``),
-level with their pins. Only those farther out are moved, 100 of 359 in the
-first build. The issue port keeps 421 ps at 900 MHz, and a register at the
-edge has a short wire to its pin and a clock near the mean arrival (-4.4 to
+level with their pins. Only those farther out are moved, 94 of 359 in the
+layout of the record run. The issue port keeps 421 ps at 900 MHz, and a
+register at the edge has a short wire to its pin and a clock near the mean arrival (-4.6 to
 +1.2 ps at SS in the clock report of the record run).
 
 Scan
@@ -291,15 +295,15 @@ of 0.6. The ports then get buffers, and the design is repaired for slew,
 capacitance and setup before detailed placement. Timing uses the slow corner
 for setup, ideal clocks and wires estimated from placement.
 
-.. list-table:: Placement in the 2.0 record run
+.. list-table:: Placement in the 2.0 record run (layout of ``7bbe625``, sign-off ``placement`` check)
    :header-rows: 1
 
    * - figure
      - value
    * - placed standard cells (without taps, fillers and macros)
-     - 48,610
+     - 48,703
    * - standard-cell area
-     - 6,958.2 µm²
+     - 6,975.5 µm²
    * - utilization
      - 58.7%
    * - farthest cell from a tap
@@ -337,6 +341,9 @@ instance beyond the die. It prints each failure, ends with a count of checks
 passed and failed, and exits with 1 if any failed::
 
     DESIGN_DIR=build/lss_scheduler openroad -no_init -exit scripts/check_floorplan.tcl
+
+In the record run (layout of ``7bbe625``) it passed 9,950 checks and failed
+none, and listed 8 rail ends of each supply pin as left out.
 
 To see it fail, give it a settings override that moves the instruction pins to
 the east edge. It then fails with, among others,

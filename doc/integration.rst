@@ -19,8 +19,9 @@ change to its signal wiring. The core is inset inside the die (see `Layers
 and keep-outs`_), and 16 rail-end supply shapes of the 1.1 abstract are given
 up (see `Supply`_).
 
-The evidence for the block is the whole sign-off of both grades at commit
-(commit of the record run), ``RECORD=1 make signoff``. It is called the
+The evidence for the block is the whole sign-off of both grades on the layout
+of commit ``7bbe625``, ``RECORD=1 THREADS=14 FLOW_THREADS=8
+scripts/signoff.sh`` (the script behind ``make signoff``). It is called the
 sign-off run below, and each figure names it or another source. Release 1.1
 is built from its own release commit, and its views stay in ``handoff/1.1``,
 with those of 1.0 in ``handoff/1.0``.
@@ -70,17 +71,17 @@ arrivals on the extracted wires (sign-off ``clocks`` check of the sign-off run):
      - ``cfg_clk``
      - ``cfg_clk`` minus ``core_clk``
    * - SS, 0.63 V, 100 °C
-     - 195.5 ps
-     - 199.3 ps
-     - +3.8 ps
+     - 197.9 ps
+     - 198.8 ps
+     - +1.0 ps
    * - TT
-     - 144.4 ps
-     - 149.4 ps
-     - +5.0 ps
+     - 145.5 ps
+     - 149.0 ps
+     - +3.5 ps
    * - FF
-     - 116.2 ps
-     - 121.7 ps
-     - +5.5 ps
+     - 116.8 ps
+     - 121.4 ps
+     - +4.6 ps
 
 The arrivals do not depend on the grade.
 
@@ -96,7 +97,7 @@ clock tree stage adds buffers at the root of the earlier clock, up to eight,
 until the two agree within 15 ps, half of the 30 ps limit
 (``clock_balance_limit`` in ``flow/settings.tcl``), and stops with an error if
 they still differ by more than 30 ps. In the sign-off run the
-difference was +3.8 ps at SS on extracted wires. A
+difference was +1.0 ps at SS on extracted wires. A
 difference between the arrivals at the two clock pins adds to this directly.
 Keep the two pins within 15 ps of each other at every corner, which is the
 specification's 30 ps less the 15 ps to which the clock tree stage balances
@@ -293,19 +294,19 @@ holds from the pin as well as from the mean.
      - Worst ``issue_*`` input, setup
      - Worst ``issue_*`` output, setup
    * - 900 MHz
-     - +39.9 ps
-     - +17.8 ps
-     - +69.9 ps
-     - +192.5 ps
+     - +47.1 ps
+     - +17.4 ps
+     - +61.3 ps
+     - +182.8 ps
    * - 800 MHz
-     - +178.9 ps
-     - +17.8 ps
-     - +208.9 ps
-     - +331.5 ps
+     - +186.1 ps
+     - +17.4 ps
+     - +200.3 ps
+     - +321.8 ps
 
 The worst input path runs from ``issue_ready`` to the late-issue counter
-(``registers.late_issues[31]``), and the worst output path ends at
-``issue_header[36]``. The issue registers' clocks stand within 8.9 ps of the
+(``registers.late_issues[11]``), and the worst output path ends at
+``issue_header[36]``. The issue registers' clocks stand within 9.5 ps of the
 mean at SS (sign-off ``clocks`` check, port skew of ``core_clk``), against the
 55.6 ps that the 900 MHz sign-off allows.
 
@@ -418,11 +419,11 @@ allows 3% on each rail.
      - VDD
      - VSS
    * - 900 MHz
-     - 54.95 mW
+     - 54.97 mW
      - 1.18% (8.27 mV)
      - 1.89% (13.2 mV)
    * - 800 MHz
-     - 48.98 mW
+     - 48.99 mW
      - 1.05% (7.38 mV)
      - 1.68% (11.8 mV)
 
@@ -447,7 +448,7 @@ The block has 16 scan chains, stitched by the flow after placement. Connect
 each mode, because sign-off times each mode with ``scan_en`` held by case
 analysis. Shift at up to 100 MHz, with both clocks at 10 ns and their rising
 edges aligned (*lss_scheduler specification*, section Modes and scan). In the
-sign-off run the shift mode had +7.54 ns of setup slack at SS and +17.8 ps of
+sign-off run the shift mode had +7.54 ns of setup slack at SS and +17.4 ps of
 hold slack at FF. Shift timing is the
 same in both grades. The clock gates take ``scan_en`` as their
 test enable, so every register is clocked in shift (*lss_scheduler
@@ -575,72 +576,72 @@ loaded port net is left without wire.
      - Fast corner
    * - instructions, inputs
      - setup
-     - -0.26
-     - -0.11
+     - -0.27
+     - -0.12
    * - instructions, inputs
      - hold
-     - +0.20
-     - +0.06
+     - +0.36
+     - +0.05
    * - instructions, outputs
      - setup
-     - -1.12
-     - -0.66
+     - -1.00
+     - -0.73
    * - instructions, outputs
      - hold
-     - +0.25
-     - +0.25
+     - +0.27
+     - +0.23
    * - issue, inputs
      - setup
+     - -0.23
+     - -0.17
+   * - issue, inputs
+     - hold
      - +0.21
-     - -0.19
-   * - issue, inputs
-     - hold
-     - +0.12
-     - +0.08
+     - +0.14
    * - issue, outputs
      - setup
-     - -3.56
-     - -0.99
+     - -3.50
+     - -1.56
    * - issue, outputs
      - hold
-     - +0.04
-     - +0.12
+     - +0.31
+     - +0.18
    * - tick, inputs
      - setup
      - -0.28
-     - -0.08
+     - -0.06
    * - tick, inputs
      - hold
-     - +0.34
-     - +0.04
+     - +0.31
+     - +0.06
    * - AXI4-Lite, inputs
      - setup
-     - -0.33
+     - -0.34
      - -0.10
    * - AXI4-Lite, inputs
      - hold
-     - +0.15
-     - +0.02
+     - +0.26
+     - +0.07
    * - AXI4-Lite, outputs
      - setup
-     - -1.58
-     - -0.69
+     - -1.84
+     - -0.79
    * - AXI4-Lite, outputs
      - hold
-     - +0.08
+     - +0.06
      - +0.13
    * - scan, inputs
      - setup
-     - -0.16
-     - -0.11
+     - -0.13
+     - -0.08
    * - scan, inputs
      - hold
-     - +0.27
-     - +0.05
+     - +0.29
+     - +0.06
    * - resets, inputs
      - setup
-     - -0.56
-     - -0.92
+     - -0.63
+     - -1.06
    * - resets, inputs
      - hold
      - +0.32
@@ -649,9 +650,9 @@ loaded port net is left without wire.
 The scan outputs are held at 0 by ``scan_en`` in both views. The table comes
 from ``make model-vs-flat`` at both grades in the sign-off run, and the two
 grades gave the same differences to the hundredth of a picosecond. The model
-is at most 0.34 ps optimistic (input hold of ``tick`` at the slow corner) and
-at most 3.56 ps pessimistic (output setup of the issue port at the slow
-corner). On the views of the earlier layout of ``f86654c`` the same test gave
+is at most 0.36 ps optimistic (input hold of the instruction port at the slow
+corner) and at most 3.50 ps pessimistic (output setup of the issue port at the
+slow corner). On the views of the earlier layout of ``f86654c`` the same test gave
 -1.50 to +0.61 ps. The test fails a model that is over 5 ps optimistic on any
 row, and ``make test-model-vs-flat`` shows it rejecting a slow model whose
 ``tick`` setup arc was made 10 ps faster (+9.84 ps). Keep 1 ps of margin at the
@@ -675,7 +676,7 @@ The sign-off run passed within these limits:
 * ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no device.
 * DRC ran the flow's own deck, 258 rules, on 66 of the die's 330 windows. The
-  55,550 markers in the 13 rules that stock blocks also break were not
+  55,444 markers in the 13 rules that stock blocks also break were not
   judged.
 * One set of extraction rules serves every corner, so the wires are the same
   at SS and FF.

@@ -963,7 +963,8 @@ locked ones of release 1.1 (``tb/lss_tb.sv``, ``model/lss_model.sv`` and
 ``+period_ns=1.111`` for 900 MHz and ``+period_ns=1.25`` for 800 MHz, each
 from its own sign-off configuration. In the record run of 2.0 the bench runs
 passed at both periods on the RTL and on the synthesized and routed netlists
-(``RECORD=1 make signoff``, both configurations SIGNOFF PASS).
+(``RECORD=1 THREADS=14 FLOW_THREADS=8 scripts/signoff.sh`` on the layout of
+``7bbe625``, both configurations SIGNOFF PASS with 30 checks passed).
 
 The bench of 1.1 is the 1.0 bench with the checks of the retry-lead change.
 ``commit_tick`` expects the 1.1 rule wherever a retry follows a raised lead,
@@ -1034,9 +1035,8 @@ input with the message given.
        edge (``M1 or M2 shapes and vias of VSS lie beyond the die``)
    * - ``test-clock-report``
      - SRAM clock buffers clear of the edge rows
-     - One SRAM clock leaf buffer moved into row 1 of the die: ``lies within 2
-       rows of the die edge``. The check counts from the die edge, so it does
-       not catch a buffer in the first row of the inset core.
+     - One SRAM clock leaf buffer moved into the second row of the core:
+       ``lies within 2 rows of the core edge``
    * - ``test-model-vs-flat``
      - Timing model against flat timing on the test top, per grade
      - A slow model whose ``tick`` setup arc is 10 ps faster, reported

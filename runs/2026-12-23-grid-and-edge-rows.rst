@@ -57,13 +57,14 @@ each 64x256 SRAM, 1.6875 mW for each smaller one).
    * - Grid change alone (``bc0127d``), ``signoff run ... --only layout``
      - 1.1821%, same macro
      - 1.8887%, same macro
-   * - Record run of 2.0 (``RECORD=1 make signoff``)
-     - 1.1820%, ``patch_table.copy_b.macro`` (8.36, 33.096)
+   * - Record run of 2.0 (layout of ``7bbe625``)
+     - 1.1819%, ``patch_table.copy_b.macro`` (8.36, 33.096)
      - 1.8884%, ``patch_table.copy_a.macro`` (8.36, 11.736)
 
-At 800 MHz macro power the record run gave 1.0546% on VDD and 1.6849% on VSS
-at the same two SRAMs. The peak of both rails is at the patch-table SRAMs in
-the south-west corner,
+The record run is the final whole sign-off of 2.0, ``RECORD=1 THREADS=14
+FLOW_THREADS=8 scripts/signoff.sh`` on the layout of ``7bbe625``. At 800 MHz
+macro power it gave 1.0546% on VDD and 1.6849% on VSS at the same two SRAMs.
+The peak of both rails is at the patch-table SRAMs in the south-west corner,
 whose M4 rails reach only three M5 straps each. The VSS peak rose by 0.12 points with the grid
 change. The cause was not analysed, and the rail stays well inside the
 specification's 3%.
@@ -78,9 +79,9 @@ specification's 3%.
 
    Static drop on VSS, drawn the same way.
 
-``make ir-map`` drew both maps from the ``ir`` folder of the record run's
-900 MHz sign-off (``build/signoff/lss_scheduler_900/ir``) with
-``scripts/ir_map.py``. The SRAMs show as dark areas with one coloured point,
+``make ir-map IR_DIR=build/signoff/lss_scheduler_900/ir`` drew both maps
+with ``scripts/ir_map.py`` from the ``ir`` folder of the record run's 900 MHz
+sign-off. The SRAMs show as dark areas with one coloured point,
 because the analysis gives each SRAM a single node. ``make test-ir-map`` shows
 the script rejecting a voltage file with a short line.
 

@@ -2,6 +2,119 @@
 lss_scheduler release notes
 ============================
 
+Version 2.0
+===========
+
+Version 2.0 adds a 900 MHz speed grade for a 3.6 GS/s DAC: ``core_clk`` at
+1111 ps and ``cfg_clk`` at 2222 ps, from one source as before. It is one new
+layout of one RTL in the same footprint, and the same layout is signed off at
+900 MHz (``signoff/lss_scheduler_900.toml``) and at 800 MHz
+(``signoff/lss_scheduler.toml``), so one block serves both grades. Version 2.0
+is released from commit ``a3e40f8``.
+
+The function is that of 1.1. The RTL is the 1.1 RTL with the retry-lead rule
+in ``rtl/``, and it was frozen before routing, because its first placement at
+1111 ps had no endpoint within 5% of the period (run record *First placement
+and route at 900 MHz*). The testbench and the reference model are the locked
+ones of 1.1, and they pass unchanged at both grades' periods.
+
+What changed against 1.1
+------------------------
+
+* Constraints: the clocks of each grade (``constraints/clocks_900.sdc``,
+  ``clocks_800.sdc``) are read ahead of the functional SDC, whose port
+  budgets stay the same in nanoseconds.
+* Core: inset by two rows inside the same 214.272 x 142.830 µm die, so no M1
+  or M2 rail or via lies beyond the die (1.1: up to 23 nm beyond).
+* Power grid: the M5 straps run at a 5.352 µm pitch between the south-edge
+  pins, so no strap is cut at a pin and every rail beside the AXI4-Lite pins
+  keeps its vias (run record *Power grid and edge rows of 2.0*).
+* Clock tree: each SRAM has its own branch from the root of ``core_clk`` and
+  is clocked ahead of the registers that write it, and no SRAM clock buffer
+  stands in the two outer rows (run record *SRAM clock branches and hold
+  buffers*).
+* Issue port: its registers sit within 10 µm of the east edge, level with
+  their pins.
+* Flow: the routed repair and the finishing stage time the layout on the
+  kit's extraction, which equals the sign-off's (run record *Flow timing
+  against the sign-off*).
+* Hand-off: an SDC for each grade, mode and corner; one LEF and one Liberty
+  model for each corner serve both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.1 (800 MHz)
+     - 2.0 at 900 MHz
+     - 2.0 at 800 MHz
+   * - Setup slack, func, SS
+     - +97.4 ps
+     - +47.1 ps
+     - +186.1 ps
+   * - Hold slack, FF
+     - +9.1 ps
+     - +17.4 ps
+     - +17.4 ps
+   * - Workload: cycles per operation x engines
+     - 61.1
+     - 61.1
+     - 61.1
+   * - Operations per microsecond
+     - 52.4
+     - 58.9 (at least 56.25)
+     - 52.4
+   * - Placed standard cells
+     - 50,066
+     - 48,703
+     - the same layout
+   * - Power on the workload
+     - 49.0 mW
+     - 55.0 mW
+     - 49.0 mW
+   * - Static drop, VDD and VSS
+     - 1.82%, 1.58%
+     - 1.18%, 1.89%
+     - 1.05%, 1.68%
+   * - Hold buffers, on SRAM inputs and in all
+     - 2,199 of 3,137
+     - 200 of 1,259
+     - the same layout
+
+Pins and abstract
+-----------------
+
+Every signal pin stays at its 1.1 position, layer and size, which
+``make check-floorplan`` checks against the committed 1.1 abstract. The core
+inset gives up 16 rail-end supply shapes of the 1.1 abstract, the M1 and M2
+rail ends of VDD and VSS on the west and east edges in the row beside each
+macro row, which the macros' halos now cover (*lss_scheduler integration
+notes*). The hand-off views of 2.0 are in ``handoff/``. Those of 1.1 and 1.0
+stay in ``handoff/1.1`` and ``handoff/1.0``.
+
+Sign-off of 2.0
+---------------
+
+``RECORD=1 make signoff`` on the layout of ``7bbe625`` ended in SIGNOFF PASS
+for both grades and passed all 14 of its steps. The release runs started from
+a clean clone of ``a3e40f8`` with an empty build folder. ``THREADS=8 make
+signoff`` rebuilt every stage, built the hand-off views, ran both
+configurations and the project's checks (4,283 s, 14 of 14 steps passed), and
+``signoff run CONFIG --release`` ran beside it for each grade (4,060 s).
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+   14 passed, 0 failed
+
+   signoff run signoff/lss_scheduler_900.toml --release:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   signoff run signoff/lss_scheduler.toml --release:
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+
 Version 1.1
 ===========
 

@@ -116,3 +116,21 @@ is in this folder under the title given.
      - 0
      - 0
      - 7,098 standard cells, 30,604 core
+   * - First placement and route at 900 MHz
+     - ``aaaeb4f``
+     - sign-off, timing only, PASS
+     - +38.6
+     - 0
+     - +7.9
+     - 0
+     - not run
+     - 7,025 standard cells, 30,604 core
+   * - Release 2.0, 900 MHz (800 MHz on the same layout: +186.1)
+     - ``a3e40f8``
+     - release, PASS
+     - +47.1
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 6,976 standard cells, 30,373 core

@@ -553,9 +553,12 @@ budgets count from the mean clock arrival at the block's registers, given as
 numbers for the file's corner. The late arrival is added to each ``-max``
 figure and the early one to each ``-min`` figure. Every input, the clocks
 included, is driven by a ``BUFx4_ASAP7_75t_R`` from the INVBUF library of the
-file's own corner. Because ``core_clk`` carries 8.3 fF against 1.2 fF on
-``cfg_clk``, that driver delays the two clocks by about 18 ps apart, so time
-the paths between the clocks with your own clock drivers. In shift mode with
+file's own corner. The 2.0 timing models give ``core_clk`` 6.74 fF against
+1.38 fF on ``cfg_clk`` at the slow corner (7.20 and 1.61 fF at the fast one),
+so that driver delays ``core_clk`` by 10.0 ps more than ``cfg_clk`` at the slow
+corner, 6.6 ps at the typical and 4.8 ps at the fast one (a single driver
+with a 10 ps input transition, timed with the kit's RVT INVBUF Liberty of
+each corner). Time the paths between the clocks with your own clock drivers. In shift mode with
 OpenSTA, use copies of the kit's SEQ Liberty in which the clock gates' CLK to
 GCLK arc has no enable condition, or the registers behind the clock gates are
 left untimed (``scripts/icg_liberty.py`` writes them).

@@ -115,6 +115,48 @@ configurations and the project's checks (4,283 s, 14 of 14 steps passed), and
    signoff run signoff/lss_scheduler.toml --release:
    SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
 
+Views of 2.0
+------------
+
+The committed views of 2.0 are in ``handoff/``: the LEF, the three Liberty
+models and the twelve SDCs (``lss_scheduler_{900,800}_{func,shift}_{slow,typical,fast}.sdc``).
+The larger views are build outputs of ``make handoff`` and are not
+committed. Their sizes and SHA-256 sums below are those of a clean build of
+``c2248b1`` on a new machine (``THREADS=8 make signoff``, flow at 8 threads),
+in which all 16 committed views came out byte-equal to the committed copies.
+The GDS header holds the date it was written, so its sum changes with every
+build while its content does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``lss_scheduler.gds``
+     - 99,734,528
+     - ``baddf914e7dfedfe4e3d1d8fb532d3c2115560c8df0d14faab83ac4fbba0bab0``
+   * - ``lss_scheduler.v``
+     - 5,779,704
+     - ``4490fe1196283b3ca2330dca63c3c5ca6eef91e18d94949cb449be365320f102``
+   * - ``lss_scheduler_{slow,typical,fast}.spef``
+     - 106,702,528 each
+     - ``70d0c17d29debad5dfbb0bc465316d25d4de62e056994bb01350be563b6e7ac9``
+       (the three are equal, since the kit has one set of extraction rules)
+   * - ``lss_scheduler.lef`` (committed)
+     - 123,642
+     - ``4d7f995a636641a2dcbe06ea979e348f744c4c0d6478108475b5e6eb546b6a64``
+   * - ``lss_scheduler_slow.lib`` (committed)
+     - 1,399,983
+     - ``825dcec7baef1a028fed1c431ee1b145b1365796c30e5c4b8be275174247d736``
+   * - ``lss_scheduler_typical.lib`` (committed)
+     - 1,376,035
+     - ``3186f3d0235d101025fcbbbc340a37313f51c0f779f9d8fff3d8652a171c75f1``
+   * - ``lss_scheduler_fast.lib`` (committed)
+     - 1,405,807
+     - ``ee718cfb8e8b3922da16cfcbe03fdeb09be15bd044f4ce7bcec956ca1d694bbb``
+
 Version 1.1
 ===========
 
@@ -264,10 +306,11 @@ The routed DEF and netlist of the release run are byte-equal to those of the
 closure sign-off (run record *Closure sign-off at the frozen outline*), and
 every committed view in ``handoff/`` equals the one the release run built.
 
-Targets
-=======
+Targets of 1.0
+--------------
 
-Each figure is from the release run, and equals that of the closure sign-off.
+Each figure is from the 1.0 release run, and equals that of the closure
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -322,13 +365,14 @@ Each figure is from the release run, and equals that of the closure sign-off.
      - recorded
      - 49.0 mW, 43.0 mW of it in the SRAMs
 
-Views
-=====
+Views of 1.0
+------------
 
-The committed views are in ``handoff/``. The larger views are build outputs
-of ``make handoff`` and are not committed. Their sizes and SHA-256 sums are
-those of the release run. The GDS header holds the date it was written, so
-its sum changes with every build while its content does not.
+The committed views of 1.0 are in ``handoff/1.0``. The larger views are build
+outputs of ``make handoff`` at the release commit and are not committed.
+Their sizes and SHA-256 sums are those of the 1.0 release run. The GDS header
+holds the date it was written, so its sum changes with every build while its
+content does not.
 
 .. list-table::
    :header-rows: 1
@@ -361,27 +405,41 @@ its sum changes with every build while its content does not.
      - ``b80f650e54023497a0c25d8d0a4d72403b599acf3ab6ce658f92af084844130d``
 
 The six SDCs (``lss_scheduler_{func,shift}_{slow,typical,fast}.sdc``) are
-committed as well. *lss_scheduler integration notes*, section Hand-off views,
-gives the check that each view passed.
+committed in ``handoff/1.0`` as well. *lss_scheduler integration notes*,
+section Hand-off views, gives the check that each view passed.
 
 Open items
 ==========
 
-Nothing is pending. These limits of the evidence remain, each written up in
-the document named:
+These are the items of version 2.0. Nothing is pending, and both grades are
+signed off. These limits of the evidence remain, each written up in the
+document named:
 
 * The SRAM views are typical-only and have no layout. SRAM timing is derated
   by 1.5 and is an estimate, the SRAMs are black boxes in DRC and LVS, and the
   SRAM power, and with it the drop, is an estimate (*lss_scheduler integration
   notes*, section Limits of the evidence).
-* ASAP7 has no antenna rules and no LVS deck. DRC samples 66 of the die's 330
-  windows a draw; three draws covered 128 distinct windows.
-* Two mutants rest on written arguments instead of tests (*Verification*,
-  section Mutants).
-* The timing model is up to 4.8 ps optimistic on output hold against flat
-  timing, so the top should keep 5 ps of hold margin on the block's ports.
-* The edge rows' M1 and M2 rails, and the vias on them, reach up to 23 nm
-  beyond the die (*lss_scheduler integration notes*, section Layers and
-  keep-outs).
-* The VDD drop rose from 1.13% to 1.82% with the closure layout, for a cause
-  not analysed.
+* ASAP7 has no antenna rules and no LVS deck. DRC runs the flow's deck on 66
+  of the die's 330 windows a draw.
+* The ``dispatch`` ``exclude[2]`` control mutant survives, which gives 19 of
+  20. Its outcome depends on whether its equivalence proof finishes in the
+  time it gets (*Verification*, section Mutants).
+* The core inset gives up 16 rail-end supply shapes of the 1.1 abstract
+  beside the macro rows. No signal pin moved (*lss_scheduler integration
+  notes*).
+* The routing stage and the placement repair time on the placement estimate;
+  the routed repair and the finishing stage time on the kit's extraction.
+* With ticks under 46 cycles apart the longest searches can see more than 3
+  ticks (*lss_scheduler design review*, E9, not changed).
+* Five bench checks added for the review of the 1.1 change pass on 1.0 as
+  well and have not been seen to fail on a bad input.
+* ``registers.core_rdata[17]`` rests on 20,000 random cycles in the
+  sign-off's RTL comparison, not on a proof.
+
+Items of 1.0 and 1.1 that 2.0 closed: the edge rows' M1 and M2 rails no longer
+reach beyond the die; the VDD drop of 1.1 (1.82%) was traced to an SRAM clock
+leaf buffer in edge row 1 on a rail without vias, and 2.0 keeps those buffers
+two rows from the edge (VDD 1.18% at 900 MHz); the flow's timer now reads the
+kit's extraction, and its slack agrees with the sign-off's on the 20 worst
+endpoints (run record *Flow timing against the sign-off*); the timing model is
+at most 0.36 ps optimistic against flat timing (1.0: 4.8 ps).

@@ -74,3 +74,35 @@ empty environment) passed 9 of 9 steps in 1,001 s at ``52a2767``.
    * - Hold buffers on SRAM inputs, in all
      - 200 of 1,259 (1.x: 2,199 of 3,137)
      - the same layout
+
+Repeat on a new machine
+-----------------------
+
+On 2026-12-24 the release runs were repeated on a new machine of the same
+kind (15 cores, 48 GB) from a clean clone of ``c2248b1``, whose commits after
+``a3e40f8`` change only documents, with an empty build folder.
+``THREADS=8 make signoff`` passed 14 of 14 steps in about 40 minutes (the
+build 222 s, the views 86 s, the two configurations side by side 1,746 s), and
+``signoff run CONFIG --release -j 3`` for both configurations ran beside it on
+the same build and ended after about 39 minutes.
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+   14 passed, 0 failed
+
+   signoff run signoff/lss_scheduler_900.toml --release:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   signoff run signoff/lss_scheduler.toml --release:
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+
+The figures equal those of the record run: setup +47.1 ps at 900 MHz and
++186.1 ps at 800 MHz, hold +17.4 ps, 48,703 placed cells, 55.0 and 49.0 mW,
+58.9 operations per µs. All 16 committed views in ``handoff/`` came out
+byte-equal to the build's, so the layout repeats on the new machine. The
+sizes and sums of the larger views of this build are in *lss_scheduler
+release notes*, Version 2.0, section Views of 2.0. The flow's timer was
+compared with this build's 900 MHz sign-off on the final layout (run record
+*Flow timing against the sign-off*, section Final 2.0 layout).

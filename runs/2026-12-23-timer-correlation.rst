@@ -107,21 +107,60 @@ with ``make timer-correlation`` in both modes. The largest hold differences
 on the estimate are at SRAM inputs (``ring.copy_a.macro/addr_in[2]``, +7.9 ps
 at sign-off against +55.3 ps on the estimate).
 
+Final 2.0 layout
+----------------
+
+The table above predates the routed repair on the kit's extraction
+(``f86654c``). ``make timer-correlation`` was run again in both modes on the
+final 2.0 layout (the layout of ``7bbe625``), built from a clean clone of
+``c2248b1`` on a new machine, against that build's own 900 MHz sign-off
+(``THREADS=8 make signoff``, SIGNOFF PASS), with ``THREADS=2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final 2.0 layout, check
+     - Estimate, flow minus sign-off
+     - Kit extraction, flow minus sign-off
+   * - setup, 20 worst at SS
+     - -28.2 to -7.9 ps, 1 of 20 flagged
+     - -1.0 to -0.1 ps
+   * - hold, 20 worst at FF
+     - 0.0 to +0.7 ps
+     - 0.0 ps on every endpoint (to 0.1 ps)
+
+The 20 worst setup endpoints run from ``dispatch.record[3].gate.icg/ENA``
+(+47.1 ps at sign-off, +46.5 ps in the flow on the extraction) through the
+``dispatch.start_*`` registers to ``registers.late_issues[11]`` (+61.3 ps).
+The 20 worst hold endpoints are scan inputs, from
+``window.entry[2].data[49]/SI`` at +17.4 ps. On the extraction, which the
+routed repair and the finish stage time on, every endpoint is within 1.0 ps of
+the sign-off.
+
+The one flagged row is ``registers.late_issues[11]``, fed from the
+``issue_ready`` port, which the estimate reads 28.2 ps worse than the
+sign-off. Along the same path the estimate puts the launch register's clock
+7.6 ps later, the data path 22.4 ps longer (9 ps of it on the last net, into
+the register beside the east edge: 17.0 ps of wire against 8.3 ps, slew 60.7
+against 44.1 ps), the capture clock 5.7 ps later and the setup time 3.0 ps
+longer. The estimate is pessimistic here, so the stages that still time on
+it (placement repair and the routing stage) repair this path more than the
+sign-off needs, not less.
+
 Not checked
 -----------
 
-- The finish stage was not run again with the change. Its extraction and
-  read-back are the procedure that ``make timer-correlation`` runs, which was
-  run.
-- The route and routed repair stages still time and repair on the estimate.
-  The routed repair decides whether to repair, and what, by it, so it can miss
-  an endpoint that the estimate reads over 15 ps better than the extraction.
-  The hold margin's note in the settings (4 to 6 ps) holds for paths between
+- The placement repair and the routing stage still time and repair on the
+  estimate. Since ``f86654c`` the routed repair decides on the kit's
+  extraction, so an endpoint that the estimate reads better than the
+  extraction is still found there.
+- The hold margin's note in the settings (4 to 6 ps) holds for paths between
   registers but not for SRAM inputs or for scan inputs fed from ports
   (+31.7 ps at ``engine[3].unit.front[164]``).
-- Two hold endpoints fed from ``scan_in[0]`` and ``scan_in[11]`` read 3.5 ps
-  worse in the flow than at sign-off on the same SPEF. The cause was not
-  traced.
+- On the layout of ``aaaeb4f``, two hold endpoints fed from ``scan_in[0]``
+  and ``scan_in[11]`` read 3.5 ps worse in the flow than at sign-off on the
+  same SPEF. The cause was not traced. On the final layout no hold endpoint
+  of the table differs by more than 0.1 ps.
 - The flow's two-corner session drops one arc of the FF view of the XOR2 and
   XNOR2 cells (*Tools*, section Notes), which the sign-off keeps because it
   times each corner alone. Whether any path of the tables uses that arc was

@@ -20,7 +20,7 @@ west.*
 Version 2.0 is the 900 MHz grade. Its RTL is the 1.1 RTL, and its new layout,
 built at 1111 ps, is signed off with `signoff/lss_scheduler_900.toml` at
 900 MHz and with `signoff/lss_scheduler.toml` at 800 MHz (*lss_scheduler
-release notes*, Version 2.0). Version 2.0 is released from commit `a3e40f8`. From a clean checkout with an empty build folder, `make signoff` (14 of 14 steps) and `signoff run CONFIG --release` for both configurations all ended with **SIGNOFF PASS** (31 checks passed each; frozen, antenna and levels had nothing to judge), as the run record *Release 2.0* gives.
+release notes*, Version 2.0). Version 2.0 is released from commit `a3e40f8`. From a clean checkout with an empty build folder, `make signoff` (14 of 14 steps) and `signoff run CONFIG --release` for both configurations all ended with **SIGNOFF PASS** (31 checks passed each; frozen, antenna and levels had nothing to judge), as the run record *Release 2.0* gives. The four verdicts were repeated on a new machine from a clean clone of `c2248b1`, which changes only documents after `a3e40f8`, with the same figures and every committed view byte-equal to its build.
 
 The figures below come from `RECORD=1 make signoff` at commit `7bbe625` (its layout; the figures were recorded in `a3e40f8`),
 which ended with **SIGNOFF PASS** for both grades (30 checks passed each;

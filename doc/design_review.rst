@@ -92,7 +92,7 @@ gives them. Flow results are in the run records.
      - The strip is 64 µm wide, each tile array is a 12 µm column against its
        pin edge, and the rest of each engine sits in the middle band, about
        1,750 µm² per engine.
-     - First placement and the first whole sign-off. The 64 um strip is built, but the tile arrays are not fenced into 12 um columns: each engine's registers spread over about 25 um beside its store. Sign-off setup slack at SS was +113.5 ps, so no fence was added. At 900 MHz the engine trace step came within 5% of the period on the first layout (+49.9 ps), and a 12 µm fence was tried. With the SRAMs clocked from the root, the worst engine path at sign-off has +129.7 ps without a fence, so the condition for the fence is not met, and the fence, which cost 14.7% more wire and four times the route overflow, was not kept (run record *Engine tile-array fences*).
+     - First placement and the first whole sign-off. The 64 um strip is built, but the tile arrays are not fenced into 12 um columns: each engine's registers spread over about 25 um beside its store. Sign-off setup slack at SS was +113.5 ps, so no fence was added. At 900 MHz the engine trace step came within 5% of the period on the first layout (+49.9 ps), and a 12 µm fence was tried. With the SRAMs clocked from the root, the worst engine path at sign-off has +129.7 ps without a fence, so the condition for the fence is not met, and the fence, which cost 14.7% more wire and four times the gcell edges over the global router's adjusted capacity, was not kept (run record *Engine tile-array fences*).
    * - R10
      - Scan, clock tree, SRAM hold buffers and repair were left out of the
        placed-cell estimate, so N = 4 lands near 36,000 to 45,000, and N = 5

@@ -322,7 +322,7 @@ fence of that kind was tried at 900 MHz and not kept. On the integrated
 layout it raised the flow's setup slack from +39.3 to +48.8 ps, but without
 it the worst engine path at sign-off already had +129.7 ps, far above 5% of
 the period, and on the first 900 MHz layout it cost 14.7% more wire, four
-times the global route overflow and 1,291 more hold buffers (run record
+times the gcell edges over the global router's adjusted capacity and 1,291 more hold buffers (run record
 *Engine tile-array fences*).
 
 Checking the floorplan

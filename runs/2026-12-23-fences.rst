@@ -36,15 +36,19 @@ the SRAM clock branches and the routed repair on the kit's extraction.
    * - Wire length
      - 518,746 µm
      - 594,757 µm (+14.7%)
-   * - Global route overflow after repair
-     - 272 gcell edges
-     - 1,114 gcell edges
+   * - Gcell edges over the adjusted capacity after repair
+     - 272
+     - 1,114
    * - Hold buffers at the clock tree
      - 1,914
      - 3,205
 
-Detailed routing was clean in both. A variant 18 µm wide that also took the
-feeding gates of depth 2 reached +56.3 ps of setup.
+These count gcell edges over the capacity that the global router's layer
+adjustments leave, not over the tracks. The final 2.0 layout has 228 such
+edges after repair, all with free tracks (its routing stage log); for the two
+layouts of this table that was not recorded. Detailed routing was clean in
+both. A variant 18 µm wide that also took the feeding gates of depth 2
+reached +56.3 ps of setup.
 
 .. list-table:: Integrated layout, flow timing after the routed repair
    :header-rows: 1
@@ -69,7 +73,7 @@ sign-off at 900 MHz put the worst engine path at +129.7 ps
 55.6 ps, because the SRAMs are now clocked ahead of the registers (run record
 *SRAM clock branches and hold buffers*). The condition is not met. The fence
 gains 9.5 ps of setup there at the cost of 15% more wire, four times the
-global route overflow and 1,300 more hold buffers on the first layout, so it
+gcell edges over the adjusted capacity and 1,300 more hold buffers on the first layout, so it
 was not kept.
 
 Not checked

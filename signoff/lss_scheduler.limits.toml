@@ -106,7 +106,8 @@ max = 64.0
 figure = "bench_path_tiles"
 min = 18.0
 
-# Outline fixed at RTL freeze: 214.272 x 142.830 um, 1.5:1, from a starting utilization of 56%
+# Compact outline: 198.45 x 132.30 um, 1.5:1, 65.1% of the die for the frozen netlist's 17,103 um2
+# (the first outline, 214.272 x 142.830 um at 56%, was 30,604.5 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 30605.0
+max = 26300.0

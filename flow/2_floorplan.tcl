@@ -180,53 +180,115 @@ foreach inst [dict values $macro_inst] {
 # Place pins in order along their edges
 set band_y0 $macro_row_height
 set band_y1 [expr {$core_height - $macro_row_height}]
+set pin_sizes {M4 {0.5 0.024} M5 {0.024 0.5} M6 {0.5 0.032} M7 {0.032 0.5}}
 proc place_pin_row {ports edge layers start end} {
   set count [llength $ports]
   set pitch [expr {($end - $start) / $count}]
-  set sizes {M4 {0.5 0.024} M5 {0.024 0.5} M6 {0.5 0.032} M7 {0.032 0.5}}
   for {set i 0} {$i < $count} {incr i} {
     set layer [lindex $layers [expr {$i % [llength $layers]}]]
     set along [expr {$start + ($i + 0.5) * $pitch}]
     switch $edge {
       west  { set location [list 0 $along] }
       east  { set location [list $::core_width $along] }
-      south { set location [list $along 0] }
     }
     place_pin -pin_name [lindex $ports $i] -layer $layer -location $location \
-      -pin_size [dict get $sizes $layer] -force_to_die_boundary
+      -pin_size [dict get $::pin_sizes $layer] -force_to_die_boundary
   }
   puts [format "floorplan: %d pins on the %s edge from %.2f to %.2f um, pitch %.3f um" \
     $count $edge $start $end $pitch]
 }
+
+# Place south pins on the slot lattice
+# The group takes the widest whole stride that fits between the first and last slot, starts on an even
+# slot and is centred in what is left.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set south_slot_origin [expr {double([lindex [$m5_grid getGridPatternX 0] 0]) / $dbu}]
+proc place_pin_slots {ports layers first_slot last_slot {stride 0}} {
+  set count [llength $ports]
+  if {$stride == 0} {
+    set stride [expr {$count > 1 ? ($last_slot - $first_slot) / ($count - 1) : 1}]
+  }
+  set spare [expr {$last_slot - $first_slot - ($count - 1) * $stride}]
+  if {$stride < 1 || $spare < 0} {
+    error "floorplan: $count south pins do not fit between slots $first_slot and $last_slot"
+  }
+  set start [expr {$first_slot + $spare / 2}]
+  if {$start % 2} {
+    incr start [expr {$start + 1 + ($count - 1) * $stride <= $last_slot ? 1 : -1}]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set layer [lindex $layers [expr {$i % [llength $layers]}]]
+    set x [expr {$::south_slot_origin + ($start + $i * $stride) * $::south_pin_slot}]
+    place_pin -pin_name [lindex $ports $i] -layer $layer -location [list $x 0] \
+      -pin_size [dict get $::pin_sizes $layer] -force_to_die_boundary
+  }
+  puts [format "floorplan: %d pins on the south edge from %.3f to %.3f um, %d slots apart" $count \
+    [expr {$::south_slot_origin + $start * $::south_pin_slot}] \
+    [expr {$::south_slot_origin + ($start + ($count - 1) * $stride) * $::south_pin_slot}] $stride]
+}
+
 foreach {edge patterns} $pin_plan {
   set ports {}
   foreach pattern $patterns {
     lappend ports {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
   }
   switch $edge {
-    west {
-      set ports [lreverse $ports]
-      place_pin_row $ports west [dict get $pin_layers west] \
-        [expr {$band_y0 + $pin_edge_margin}] [expr {$band_y1 - $pin_edge_margin}]
-    }
-    east {
-      set ports [lreverse $ports]
-      place_pin_row $ports east [dict get $pin_layers east] \
+    west - east {
+      place_pin_row [lreverse $ports] $edge [dict get $pin_layers $edge] \
         [expr {$band_y0 + $pin_edge_margin}] [expr {$band_y1 - $pin_edge_margin}]
     }
     south {
+      set layers [dict get $pin_layers south]
       set first [lsearch -exact $ports [lindex $south_centre_pins 0]]
       set last [expr {$first + [llength $south_centre_pins] - 1}]
-      set centre [expr {$core_width / 2.0}]
-      set layers [dict get $pin_layers south]
-      place_pin_row [lrange $ports 0 [expr {$first - 1}]] south $layers \
-        [expr {$strip_x0 + $pin_edge_margin}] [expr {$centre - 1.0}]
-      place_pin_row [lrange $ports $first $last] south $layers [expr {$centre - 1.0}] [expr {$centre + 1.0}]
-      place_pin_row [lrange $ports [expr {$last + 1}] end] south $layers \
-        [expr {$centre + 1.0}] [expr {$strip_x1 - $pin_edge_margin}]
+      set centre_span [expr {([llength $south_centre_pins] - 1) * $south_centre_stride}]
+      set strip_centre [expr {($strip_x0 + $strip_x1) / 2.0}]
+      set centre_slot [expr {int(round(($strip_centre - $south_slot_origin) / $south_pin_slot - $centre_span / 2.0))}]
+      set centre_slot [expr {$centre_slot - $centre_slot % 2}]
+      set gap_slots [expr {int(ceil($south_group_gap / $south_pin_slot))}]
+      place_pin_slots [lrange $ports 0 [expr {$first - 1}]] $layers \
+        [expr {int(ceil(($strip_x0 + $pin_edge_margin - $south_slot_origin) / $south_pin_slot))}] \
+        [expr {$centre_slot - $gap_slots}]
+      place_pin_slots [lrange $ports $first $last] $layers $centre_slot [expr {$centre_slot + $centre_span}] \
+        $south_centre_stride
+      place_pin_slots [lrange $ports [expr {$last + 1}] end] $layers [expr {$centre_slot + $centre_span + $gap_slots}] \
+        [expr {int(floor(($strip_x1 - $pin_edge_margin - $south_slot_origin) / $south_pin_slot))}]
     }
   }
 }
+
+# Derive the M5 strap offset from the south pins
+# Every M5 pin on the south edge must stand on an even slot. The VSS strap of the first pair then takes
+# the odd slot nearest the settings' offset, and the pitch repeats it over every gap.
+set m5_pin_x {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5" && [$box yMin] == 0} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set slot [expr {($x - $south_slot_origin) / $south_pin_slot}]
+        if {abs($slot - round($slot)) > 1e-3 || int(round($slot)) % 2} {
+          error [format "floorplan: M5 pin %s at x = %.3f um is not on an even slot" [$bterm getName] $x]
+        }
+        lappend m5_pin_x $x
+      }
+    }
+  }
+}
+lassign $strap_m5 width spacing pitch offset
+set slot [expr {int(round(($offset - $south_slot_origin) / $south_pin_slot))}]
+set slot [expr {$slot % 2 ? $slot : $slot + 1}]
+set offset [expr {$south_slot_origin + $slot * $south_pin_slot}]
+set pair_slots [expr {($width + $spacing) / $south_pin_slot}]
+set pitch_slots [expr {$pitch / $south_pin_slot}]
+foreach count [list $pair_slots $pitch_slots] {
+  if {abs($count - round($count)) > 1e-6 || int(round($count)) % 2} {
+    error "floorplan: M5 strap pair and pitch must span an even number of slots, not $pair_slots and $pitch_slots"
+  }
+}
+set strap_m5 [list $width $spacing $pitch $offset]
+puts [format "floorplan: %d M5 pins on the south edge, M5 straps from x = %.3f um every %.3f um" \
+  [llength $m5_pin_x] $offset $pitch]
 
 # Swap flops for scan flops
 # Each twin keeps the QN output, so the data polarity is unchanged.
@@ -274,6 +336,34 @@ puts "floorplan: $swapped flops swapped for scan flops"
 
 # Build the power grid
 source $flow_dir/pdn.tcl
+
+# Check the M5 straps against the south pins
+# A strap that comes within the M5 spacing of a pin is cut there by the grid, and the rails below lose
+# their vias, so the stage stops on it.
+set m5_spacing 0.072
+set m5_straps 0
+set clashes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      incr m5_straps
+      set x_min [expr {double([$box xMin]) / $dbu}]
+      set x_max [expr {double([$box xMax]) / $dbu}]
+      foreach x $m5_pin_x {
+        if {$x + 0.012 + $m5_spacing > $x_min && $x - 0.012 - $m5_spacing < $x_max} {
+          lappend clashes [format "%s strap at %.3f um and pin at %.3f um" $net_name [expr {($x_min + $x_max) / 2}] $x]
+        }
+      }
+    }
+  }
+}
+if {[llength $clashes] > 0} {
+  error "floorplan: [llength $clashes] M5 straps come within $m5_spacing um of a south pin, such as [lrange $clashes 0 2]"
+}
+puts "floorplan: $m5_straps M5 strap shapes clear every south M5 pin by at least $m5_spacing um"
 
 # Run the layout guards
 check_macro_placement floorplan

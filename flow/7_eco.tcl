@@ -27,11 +27,12 @@ read_kit_extraction $design_dir/5_route.def $design_dir/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-# Count limit misses with scan_en free, because case analysis hides its slew
-unset_case_analysis [get_ports scan_en]
-tee -variable limit_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
+# Count limit misses with scan_en free, because case analysis hides its slew
+# Slack is taken before, since a free scan_en would time its functional input delay into every flop.
+unset_case_analysis [get_ports scan_en]
+tee -variable limit_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set limit_misses [regexp -all -line {\(VIOLATED\)} $limit_report]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
   $setup_slack $hold_slack $limit_misses]

@@ -5,10 +5,11 @@ set design_top lss_scheduler
 set core_utilization 0.56
 set core_aspect 1.5
 
-# Outline fixed at RTL freeze
-# Derived once from the scan-inserted netlist of c43f551: (6,341.9 + 10,761.1) um2 / 0.56 at 1.5:1,
-# rounded up to whole rows and sites.
-set frozen_core {214.272 142.830}
+# Outline of release 3.0, frozen as a size
+# The specification's die-area limit of 26,300 um2 is below the 26,366 um2 that the netlist of c43f551
+# (6,341.9 + 10,761.1 um2) gives at 65% once rounded up to whole rows and sites, so the outline is set
+# directly: 490 rows by 3,675 sites, 1.5:1, 26,255 um2. Release 2.0 had 214.272 x 142.830 um at 56%.
+set frozen_core {198.45 132.30}
 # Inset the core by two rows at the north and south edges of the same die.
 # The edge rows' M1 and M2 rails are centred on the core edge, so with no inset half of each rail
 # and the via landings on it lay outside the die. Two rows keep every rail on the net it had before,
@@ -34,8 +35,8 @@ set macro_plan {
   ring_copy_b    fakeram7_64x256 ring   1 south flush_east west
 }
 set macro_row_height 46.8
-set intake_logic_width 14.0
-set engine_strip_width 64.0
+set intake_logic_width 12.0
+set engine_strip_width 52.0
 set macro_edge_min 14.0
 set macro_halo 1.0
 # Stacked SRAMs stand apart, because a pin 48 nm from the next macro's obstruction breaks the
@@ -46,7 +47,7 @@ set pin_channel_width 5.0
 # Pins
 # Each entry: edge, ordered ports. West and east run north to south, south runs west to east.
 # The issue path follows tile order, so issue_path[0] (tile 0, north-west) is northmost.
-# The centre pins sit at the middle of the south edge, with the ports before and after them to either side.
+# The centre pins sit at the middle of the engine strip, with the ports before and after them to either side.
 set pin_plan {
   west  {instr_valid instr_ready instr_data[*]}
   east  {issue_valid issue_ready issue_header[*] issue_path[*]}
@@ -62,17 +63,22 @@ set pin_plan {
 set south_centre_pins {core_clk cfg_clk}
 set pin_layers {west {M4 M6} east {M4 M6} south {M5 M7}}
 set pin_edge_margin 2.0
-
+# South pins stand on a lattice of 0.192 um slots, four M5 tracks and three M7 tracks, from the first
+# M5 track. Each group starts on an even slot and alternates M5 and M7, so every M5 pin is on an even
+# slot and every odd slot is free on M5 for a strap. The clock pins stand five slots apart.
+set south_pin_slot 0.192
+set south_centre_stride 5
+set south_group_gap 1.0
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
 
 # Straps: width, spacing, pitch, offset
-# The M5 pitch, offset and pair spacing put every VSS and VDD strap between the south-edge M5 pins
-# with at least the 72 nm M5 spacing, so that no strap is cut short above a pin and loses its rail vias.
-# The AXI4-Lite pins stand 0.336 um apart (0.288 um at three places), which leaves room for one strap
-# per gap, so the pair's VDD strap sits one pin pitch east of its VSS strap.
-set strap_m5 {0.12 0.216 5.352 0.996}
+# Each M5 strap stands on an odd slot of the south pin lattice, 0.12 um clear of the M5 pins on both sides,
+# so that no strap is cut short above a pin and loses its rail vias. The pair's VDD strap takes the next
+# odd slot, two slots east of its VSS strap, and the pitch is 28 slots. The floorplan stage derives the
+# offset from the placed pins, so the last value here is only the first odd slot it starts from.
+set strap_m5 {0.12 0.264 5.376 0.972}
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.2 10.8 2.0}
 set strap_m8 {1.6 2.0 10.0 4.0}

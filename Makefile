@@ -186,7 +186,31 @@ test-path-classes:
 
 .PHONY: path-census test-path-classes
 
-test: test-cell-list test-census test-floorplan-tables test-path-classes test-ir-map
+# Density map of a layout and the global router's wire demand, from the clock tree stage and its guides
+MAP_DEF ?= $(DESIGN_DIR)/4_cts.def
+MAP_GUIDES ?= $(DESIGN_DIR)/5_route.guide
+MAP_DIR ?= $(DESIGN_DIR)/maps
+LAYOUT_MAPS = python3 scripts/layout_maps.py --lef $(SYNTH_LEF_FILES) --zoom 5
+
+layout-maps:
+	@mkdir -p $(MAP_DIR)
+	$(LAYOUT_MAPS) --density $(MAP_DIR)/density.png --guides $(MAP_GUIDES) --route $(MAP_DIR)/route.png -- $(MAP_DEF) \
+		| tee $(MAP_DIR)/maps.log
+
+test-layout-maps:
+	$(call expect_failure,layout_maps_short_line,cannot parse line 4,\
+		$(LAYOUT_MAPS) --guides tests/cases/layout_maps/short_line.guide --route $(TEST_DIR)/route.png \
+		-- tests/cases/floorplan_tables/small.def)
+
+.PHONY: layout-maps test-layout-maps
+
+# Testbench checks, each seen to fail on a copy of the RTL with one fault
+bench-faults:
+	tests/bench_faults/run.sh
+
+.PHONY: bench-faults
+
+test: test-cell-list test-census test-floorplan-tables test-path-classes test-ir-map test-layout-maps
 
 # Placed design against the floorplan and scan targets
 check-floorplan: place
@@ -219,7 +243,7 @@ ci:
 	scripts/ci.sh
 
 ci-tools: tool-versions
-ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report
+ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report bench-faults
 ci-bench: bench
 ci-sim: sim
 ci-synth: synth census

@@ -1001,8 +1001,117 @@ The draw on the 1.1 RTL has one new mutant, on the changed line (the retry
 floor compare stuck at 1), which ``unroutable`` catches. The survivor is the
 same ``exclude[2]`` mutant as in 1.0. Five of the checks added for the review
 pass on 1.0 too ("deferred result", "no tick", "result cycle", "reset at
-result" and "longest search"), and none of them has been seen to fail on a
-bad input. Release 1.1 itself is built from its release commit.
+result" and "longest search"). Each of them has since been seen to fail on a
+copy of the RTL with one deliberate fault (see `Checks on faulted RTL`_), but
+"reset at result" only on a counter fault, because its core reset does not
+fall near a commit result. Release 1.1 itself is built from its release
+commit.
+
+Checks on faulted RTL
+---------------------
+
+Each of the five checks has a patch in ``tests/bench_faults/`` that puts one
+fault into a copy of the RTL, and ``tests/bench_faults/faults.txt`` gives the
+bench run and the expected label of each. You run them from the repository
+root with::
+
+    make bench-faults
+
+The target runs ``tests/bench_faults/run.sh``. For each patch the script
+copies the RTL and bench files that ``design.json`` lists into
+``build/bench_faults/NAME/``, applies the patch there and writes a design file
+for the copy that lists only the one bench run. It then runs that file through
+``tools/sim_bench.sh`` on 4 threads. The committed RTL and testbench are never
+touched. A patch passes only if its run ends with ``BENCH FAIL`` and the log
+holds an error whose text begins with the expected label. The script fails on
+a patch that is missing, does not apply or changes no file, and on a run that
+passes, leaves no log, ends without ``BENCH FAIL`` (a crash, or the 300 s
+time-out of ``tools/sim_bench.sh``) or fails without the label. You can give it
+another table as its argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 12 27 28 20
+
+   * - Check
+     - Run
+     - Fault
+     - Result
+     - Faults not caught
+   * - "deferred result"
+     - ``commit_tick``
+     - Commit resolves a search in a tick cycle, so a tick at the end of a
+       search no longer defers the result (``commit_resolves_in_tick``)
+     - ``deferred result: H + 3 after 0 retries in 51 cycles``, where 52
+       cycles are expected
+     - none
+   * - "no tick"
+     - ``commit_tick``
+     - A search that commits can only raise the lead, so a search that sees
+       no tick no longer sets it back to 0 (``lead_kept_on_commit``)
+     - ``no tick: H + 4 after 0 retries, next search H + 3``
+     - none
+   * - "result cycle"
+     - ``commit_tick``
+     - A new search prepared in the result cycle is clamped to the retry
+       floor, which already holds the new lead (``new_search_new_lead``)
+     - ``result cycle: 0 offsets with the split in H + 3``
+     - none
+   * - "reset at result"
+     - ``commit_tick``
+     - ``RETRIES`` is cleared by the cfg reset instead of the core reset
+       (``retries_on_cfg_reset``)
+     - ``reset at result: reset at 45 cycles: expected no stale issue``, at
+       all 7 reset cycles
+     - The lead register, and the engine state in dispatch, each taking a
+       commit result ahead of the core reset in the same cycle
+   * - "longest search"
+     - ``floods``
+     - The flood stops after 62 steps instead of 63 (``flood_62_steps``)
+     - ``longest search: not issued with no tick``, then the same at each of
+       the 5 tick phases
+     - none
+
+On 4 threads each faulted run takes 2 to 3 s for ``commit_tick`` and about
+5 s for ``floods``, and the whole script 14 to 17 s.
+
+Other checks fail with some of the faults. Without the deferral, "tick at
+the commit result" and "two returned searches" fail too. With the lead kept
+on commit, 316 checks fail and only the first 40 are printed, among them the
+sweep of "tick at the commit result", "launch tick", "deferred result" and
+"result cycle". The flood limit also fails the count of operations never
+issued and the ``UNROUTABLE``, ``STATUS`` and ``ERROR_INSTR`` checks after the
+longest search. The patches for "result cycle" and "reset at result" fail
+their own check alone. A lead that saturates at 2 instead of 3 also fails
+"longest search", which then finds the operation not issued after 21 or 22
+retries at every tick phase.
+
+No fault was found that fails "no tick" alone. Every lead case of the run
+starts with a search that sees no tick, so that the lead is 0, and a fault
+that breaks this rule fails the earlier sweeps first. Applying the floor of *F* to
+every operation instead of moves alone was also tried, and it fails "no tick"
+with 38 other checks.
+
+"reset at result" does not test what its comment describes. The run passes it
+the latency of the first merge after bring-up (229 cycles from its send to its
+issue) in place of the 51 cycles from transfer to issue that the sweep
+measures. The tick then falls at 114 cycles, well after the merge has
+committed with no tick, and the reset follows at once in all 7 iterations,
+about 68 cycles after the merge was issued. No search is in flight and the
+lead is already 0, so faults in the reset of the lead or of the engines cannot
+show there. Only the parts of the check that hold for any core reset
+(``RETRIES`` at 0 and the next merge at H + 2) can fail. The pulse is also 1 ``core_clk`` cycle long, below the
+4-cycle minimum of ``core_rst_n`` in *lss_scheduler specification*, section
+Resets. The testbench is locked and was not changed.
+
+The script was also seen to fail on bad inputs of its own. A patch that adds
+only a comment line to ``rtl/dispatch.v`` fails with ``the run passed on the
+faulted copy``. A patch whose context does not match, a missing patch, a
+table line without a label, a copy that does not compile (``ended without
+BENCH FAIL``) and a right patch given another check's label each fail as
+well. The time-out path was not run, because the simulator rejects a
+zero-delay loop and the watchdog ends a run that stalls in simulated time with
+``BENCH FAIL``.
 
 Project checks
 --------------

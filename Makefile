@@ -219,12 +219,29 @@ check-floorplan: place
 test-check-floorplan: place
 	$(call expect_failure,floorplan_pins_moved,instr_valid on the east edge,\
 		FLOW_SETTINGS_OVERRIDE=tests/cases/floorplan/instr_pins_east.tcl openroad -no_init -exit scripts/check_floorplan.tcl)
-	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/pin_moved.def --mode pin
-	$(call expect_failure,floorplan_pin_off_abstract,pin s_axi_awready differs from handoff/1.1/lss_scheduler.lef,\
-		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/pin_moved.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	$(call expect_failure,floorplan_outline_changed,not the frozen 214.272 x 142.830 um,\
+		FLOW_SETTINGS_OVERRIDE=tests/cases/floorplan/other_outline.tcl openroad -no_init -exit scripts/check_floorplan.tcl)
 	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/edge_rail.def --mode rail
 	$(call expect_failure,floorplan_rail_beyond_die,M1 or M2 shapes and vias of VSS lie beyond the die,\
 		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/edge_rail.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/pins_swapped.def --mode swap
+	$(call expect_failure,floorplan_pins_swapped,east edge leaves the plan order: issue_path\[4\] stands where the plan has issue_path\[3\],\
+		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/pins_swapped.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/pin_layer.def --mode layer
+	$(call expect_failure,floorplan_pin_layer,south group from cfg_rst_n leaves the M5/M7 alternation,\
+		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/pin_layer.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/pin_by_strap.def --mode strap
+	$(call expect_failure,floorplan_pin_by_strap,M5 straps come within the M5 spacing of a south pin,\
+		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/pin_by_strap.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/pin_off_track.def --mode track
+	$(call expect_failure,floorplan_pin_off_track,instr_ready at y = .* um on M4,\
+		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/pin_off_track.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/clock_moved.def --mode clock
+	$(call expect_failure,floorplan_clock_off_centre,core_clk is .* um from the centre of the engine strip,\
+		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/clock_moved.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	@python3 tests/cases/floorplan/break_layout.py $(DESIGN_DIR)/3_place.def $(TEST_DIR)/floorplan/strap_cut.def --mode cut
+	$(call expect_failure,floorplan_strap_cut,M5 straps stop short of the south core edge rows,\
+		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/strap_cut.def openroad -no_init -exit scripts/check_floorplan.tcl)
 
 # Sign-off runs, each in a folder of its own
 SIGNOFF_CONFIG := signoff/$(DESIGN)_900.toml

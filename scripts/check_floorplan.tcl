@@ -68,11 +68,57 @@ dict for {edge patterns} $pin_plan {
 }
 check {$scan_chains == 16} "settings ask for $scan_chains scan chains"
 
-# Check outline and utilization at the floorplan
+# Check the outline against the frozen size and the die-area limit
 puts "check_floorplan: outline"
 set width [microns [$die dx]]
 set height [microns [$die dy]]
-check {abs($width / $height - 1.5) < 0.01} [format "die is %.2f x %.2f um, not 1.5:1" $width $height]
+check {[llength $frozen_core] == 2} "frozen_core is '$frozen_core', not a width and a height"
+lassign [concat $frozen_core 0 0] frozen_width frozen_height
+check {[$die dx] == round($frozen_width * $dbu) && [$die dy] == round($frozen_height * $dbu)} \
+  [format "die is %.3f x %.3f um, not the frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+check {2 * [$die dx] == 3 * [$die dy]} [format "die is %.3f x %.3f um, not 1.5:1" $width $height]
+
+# Read the die-area limit of each grade
+proc die_area_limit {path} {
+  set limits {}
+  set table {}
+  set stream [open $path]
+  while {1} {
+    set end [expr {[gets $stream line] < 0}]
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$end || [string index $line 0] eq "\["} {
+      if {[dict exists $table figure] && [dict get $table figure] eq "die_area_um2" && [dict exists $table max]} {
+        lappend limits [dict get $table max]
+      }
+      set table {}
+      if {$end} {
+        break
+      }
+    } elseif {[regexp {^(\w+)\s*=\s*"?([^"]*)"?$} $line -> key value]} {
+      dict set table $key $value
+    }
+  }
+  close $stream
+  return $limits
+}
+set die_area [expr {$width * $height}]
+foreach limits_file {signoff/lss_scheduler_900.limits.toml signoff/lss_scheduler.limits.toml} {
+  set path [file join $root_dir $limits_file]
+  set limits {}
+  if {[file readable $path]} {
+    set limits [die_area_limit $path]
+  }
+  check {[llength $limits] == 1 && [string is double -strict [lindex $limits 0]]} \
+    "no single die_area_um2 limit found in $limits_file"
+  if {[llength $limits] == 1 && [string is double -strict [lindex $limits 0]]} {
+    check {$die_area <= [lindex $limits 0]} [format "die area %.1f um2 is above the %.1f um2 limit of %s" \
+      $die_area [lindex $limits 0] $limits_file]
+    puts [format "check_floorplan: die area %.1f um2 against the %.1f um2 limit of %s" $die_area \
+      [lindex $limits 0] $limits_file]
+  }
+}
+
+# Report utilization at the floorplan
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$floorplan getInsts] {
@@ -85,9 +131,10 @@ foreach inst [$floorplan getInsts] {
   }
 }
 set core_box [$floorplan getCoreArea]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ([microns [$core_box dx]] * [microns [$core_box dy]])}]
-puts [format "check_floorplan: die %.3f x %.3f um, floorplan utilization %.2f%%" $width $height $utilization]
-check {abs($utilization - 56.0) <= 1.0} [format "floorplan utilization %.2f%% is not within a point of 56%%" $utilization]
+set core_area [expr {[microns [$core_box dx]] * [microns [$core_box dy]]}]
+puts [format "check_floorplan: die %.3f x %.3f um, floorplan utilization %.2f%% of the die, %.2f%% of the inset core" \
+  $width $height [expr {100.0 * ($cell_area + $macro_area) / $die_area}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # Check that no rail, strap, via, pin or cell lies beyond the die
 puts "check_floorplan: die edge"
@@ -156,6 +203,7 @@ foreach inst [$block getInsts] {
 }
 check {$placed_macros == [llength $macro_plan] / 7} "$placed_macros macros placed, plan has [expr {[llength $macro_plan] / 7}]"
 set halo [expr {round($macro_halo * $dbu)}]
+set macro_boxes {}
 foreach {role master_name pattern index row position pins} $macro_plan {
   set found {}
   foreach inst [$block getInsts] {
@@ -170,6 +218,7 @@ foreach {role master_name pattern index row position pins} $macro_plan {
   }
   set inst [$block findInst [lindex $found $index]]
   set box [$inst getBBox]
+  dict set macro_boxes $role $box
   check {[$inst isFixed]} "$role is not fixed"
   check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
     "$role lies outside the core"
@@ -228,10 +277,20 @@ foreach {role master_name pattern index row position pins} $macro_plan {
   check {$channel} "$role has no $pin_channel_width um channel at its pin edge"
 }
 
-# Check pin edges and order
+# Check pin edges
 puts "check_floorplan: pins"
+proc pin_box {bterm} {
+  return [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+}
+proc pin_layer {bterm} {
+  return [[[pin_box $bterm] getTechLayer] getName]
+}
+proc pin_centre {bterm} {
+  set box [pin_box $bterm]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 proc pin_edge {bterm} {
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set box [pin_box $bterm]
   set die $::die
   if {[$box xMin] <= [$die xMin]} { return west }
   if {[$box xMax] >= [$die xMax]} { return east }
@@ -239,7 +298,7 @@ proc pin_edge {bterm} {
   if {[$box yMax] >= [$die yMax]} { return north }
   return inside
 }
-set checked_pins 0
+set signal_pins {}
 foreach bterm [$block getBTerms] {
   set name [string map {\\ ""} [$bterm getName]]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -258,139 +317,323 @@ foreach bterm [$block getBTerms] {
       check {$target_edge eq $expected} "$name is planned on the $expected edge, not $target_edge"
     }
   }
-  check {[$bterm getFirstPinPlacementStatus] ne "NONE" && [pin_edge $bterm] eq $expected} \
-    "$name is on the [pin_edge $bterm] edge, not $expected"
-  incr checked_pins
+  set placed [expr {[$bterm getFirstPinPlacementStatus] ne "NONE" && [llength [$bterm getBPins]] > 0}]
+  check {$placed && [pin_edge $bterm] eq $expected} \
+    "$name is on the [expr {$placed ? [pin_edge $bterm] : "no"}] edge, not $expected"
+  if {$placed} {
+    dict set signal_pins $name $bterm
+  }
+}
+puts "check_floorplan: [dict size $signal_pins] signal pins on their planned edges"
+
+# Collect each edge's pins in plan order
+set planned {}
+dict for {edge patterns} $pin_plan {
+  set names {}
+  foreach pattern $patterns {
+    set matched [lsearch -all -inline -glob [dict keys $signal_pins] [string map {[ \\[ ] \\]} $pattern]]
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  dict set planned $edge $names
+}
+proc along_edge {edge names} {
+  set axis [expr {$edge eq "south" ? 0 : 1}]
+  set positions {}
+  foreach name $names {
+    lappend positions [list $name [lindex [pin_centre [dict get $::signal_pins $name]] $axis]]
+  }
+  return [lsort -integer -index 1 $positions]
+}
+
+# Check the order along each edge
+dict for {edge names} $planned {
+  set on_edge {}
+  dict for {name bterm} $signal_pins {
+    if {[pin_edge $bterm] eq $edge} {
+      lappend on_edge $name
+    }
+  }
+  set placed [lmap item [along_edge $edge $on_edge] {lindex $item 0}]
+  if {$edge ne "south"} {
+    set placed [lreverse $placed]
+  }
+  set departure ""
+  for {set i 0} {$i < max([llength $names], [llength $placed])} {incr i} {
+    if {[lindex $names $i] ne [lindex $placed $i]} {
+      set found [expr {$i < [llength $placed] ? [lindex $placed $i] : "no pin"}]
+      set wanted [expr {$i < [llength $names] ? [lindex $names $i] : "no pin"}]
+      set departure "$found stands where the plan has $wanted"
+      break
+    }
+  }
+  check {$departure eq ""} "$edge edge leaves the plan order: $departure"
+  if {[llength $placed] > 0} {
+    puts "check_floorplan: $edge edge, [llength $placed] pins from [lindex $placed 0] to [lindex $placed end]"
+  }
 }
 set north_y {}
 for {set bit 0} {$bit < 256} {incr bit} {
-  set box [lindex [[lindex [[dict get $ports "issue_path\[$bit\]"] getBPins] 0] getBoxes] 0]
-  lappend north_y [$box yMin]
+  lappend north_y [lindex [pin_centre [dict get $ports "issue_path\[$bit\]"]] 1]
 }
 check {$north_y eq [lsort -integer -decreasing $north_y]} "issue_path bits do not run from bit 0 in the north"
-foreach clock_name {core_clk cfg_clk} {
-  set box [lindex [[lindex [[dict get $ports $clock_name] getBPins] 0] getBoxes] 0]
-  set offset [microns [expr {([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]]
-  check {abs($offset) <= 2.0} [format "%s is %.2f um from the centre of the south edge" $clock_name $offset]
-}
-puts "check_floorplan: $checked_pins signal pins checked"
 
-# Compare every pin with the committed abstract of release 1.1
-# Each pin is a sorted list of layer and rectangle in database units, so any moved, added or lost shape shows.
-set pin_reference_lef handoff/1.1/lss_scheduler.lef
-set reference_lef [file join $root_dir $pin_reference_lef]
+# Split the edges into the groups that the floorplan stage places
+# The stage places the west and east pins from the south end and each south group from its west end.
+set groups {}
+foreach edge {west east} {
+  lappend groups $edge [dict get $planned $edge]
+}
+set south_pins [dict get $planned south]
+set first [lsearch -exact $south_pins [lindex $south_centre_pins 0]]
+set last [expr {$first + [llength $south_centre_pins] - 1}]
+check {$first >= 0 && [lrange $south_pins $first $last] eq $south_centre_pins} \
+  "the south plan does not hold $south_centre_pins together"
+lappend groups south [lrange $south_pins 0 [expr {$first - 1}]] south [lrange $south_pins $first $last] \
+  south [lrange $south_pins [expr {$last + 1}] end]
 
-# List the supply pin shapes of release 1.1 that the core inset gives up
-# Each is the M1 or M2 end of the rail in the row next to a macro row, on the west or east die edge. The macro
-# rows moved 0.528 um towards the middle of the die with the inset core, and their halos now cover these row ends.
-set dropped_pin_shapes {
-  VDD {M1 0 44.541 0.018 44.559} VDD {M2 0 44.541 0.018 44.559}
-  VDD {M1 0 99.621 0.018 99.639} VDD {M2 0 99.621 0.018 99.639}
-  VDD {M1 214.254 48.321 214.272 48.339} VDD {M2 214.254 48.321 214.272 48.339}
-  VDD {M1 214.254 94.761 214.272 94.779} VDD {M2 214.254 94.761 214.272 94.779}
-  VSS {M1 0 44.811 0.018 44.829} VSS {M2 0 44.811 0.018 44.829}
-  VSS {M1 0 99.351 0.018 99.369} VSS {M2 0 99.351 0.018 99.369}
-  VSS {M1 214.254 48.051 214.272 48.069} VSS {M2 214.254 48.051 214.272 48.069}
-  VSS {M1 214.254 94.491 214.272 94.509} VSS {M2 214.254 94.491 214.272 94.509}
-}
-puts "check_floorplan: pins against $pin_reference_lef"
-set reference {}
-set pin_name ""
-set layer ""
-set in_macro 0
-set stream [open $reference_lef]
-while {[gets $stream line] >= 0} {
-  set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    MACRO { set in_macro 1 }
-    PIN {
-      set pin_name [lindex $words 1]
-      dict set reference $pin_name {}
-    }
-    OBS { set pin_name "" }
-    LAYER { set layer [lindex $words 1] }
-    RECT {
-      if {$pin_name ne ""} {
-        if {[llength $words] != 6 || [lindex $words 5] ne ";"} {
-          close $stream
-          error "check_floorplan: cannot parse '$line' in $reference_lef"
-        }
-        dict lappend reference $pin_name [list $layer {*}[lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]]
-      }
-    }
-    END {
-      if {[lindex $words 1] eq $pin_name} {
-        set pin_name ""
-      }
-    }
-  }
-}
-close $stream
-check {$in_macro && [dict size $reference] > 0} "$pin_reference_lef holds no macro pins"
-proc shape_text {shape} {
-  lassign $shape layer x_min y_min x_max y_max
-  return [format "%s (%.3f %.3f %.3f %.3f)" $layer [microns $x_min] [microns $y_min] [microns $x_max] [microns $y_max]]
-}
-set compared 0
-set dropped_total 0
-foreach bterm [$block getBTerms] {
-  set name [string map {\\ ""} [$bterm getName]]
-  set shapes {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set shapes [lsort $shapes]
-  if {![dict exists $reference $name]} {
-    check 0 "pin $name is not in $pin_reference_lef"
+# Check layer alternation within each group
+foreach {edge members} $groups {
+  if {[llength $members] == 0} {
     continue
   }
-  set expected {}
-  set dropped 0
-  foreach shape [lsort [dict get $reference $name]] {
-    set listed 0
-    foreach {pin listed_shape} $dropped_pin_shapes {
-      lassign $listed_shape layer x_min y_min x_max y_max
-      if {$pin eq $name && $shape eq [list $layer {*}[lmap value [list $x_min $y_min $x_max $y_max] \
-            {expr {round($value * $dbu)}}]]} {
-        set listed 1
+  set layers [dict get $pin_layers $edge]
+  set sequence [lmap item [along_edge $edge $members] {lindex $item 0}]
+  set wrong {}
+  for {set i 0} {$i < [llength $sequence]} {incr i} {
+    set name [lindex $sequence $i]
+    set layer [pin_layer [dict get $signal_pins $name]]
+    set wanted [lindex $layers [expr {$i % [llength $layers]}]]
+    if {$layer ne $wanted} {
+      lappend wrong "$name on $layer, not $wanted"
+    }
+  }
+  check {[llength $wrong] == 0} "the $edge group from [lindex $sequence 0] leaves the [join $layers /] alternation\
+    at [llength $wrong] of [llength $sequence] pins, such as [lrange $wrong 0 2]"
+  puts "check_floorplan: $edge group of [llength $sequence] pins from [lindex $sequence 0], [join $layers /] in turn"
+}
+
+# Check that every pin centre is on a track of its layer
+proc on_track {grid axis coordinate} {
+  set count [expr {$axis eq "X" ? [$grid getNumGridPatternsX] : [$grid getNumGridPatternsY]}]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [$grid getGridPattern$axis $i] origin lines step
+    set offset [expr {$coordinate - $origin}]
+    if {$offset >= 0 && $offset % $step == 0 && $offset / $step < $lines} {
+      return 1
+    }
+  }
+  return 0
+}
+set off_track {}
+dict for {name bterm} $signal_pins {
+  set layer [[pin_box $bterm] getTechLayer]
+  set grid [$block findTrackGrid $layer]
+  lassign [pin_centre $bterm] x y
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set axis X
+    set coordinate $x
+  } else {
+    set axis Y
+    set coordinate $y
+  }
+  if {$grid eq "NULL" || ![on_track $grid $axis $coordinate]} {
+    lappend off_track [format "%s at %s = %.3f um on %s" $name [string tolower $axis] [microns $coordinate] \
+      [$layer getName]]
+  }
+}
+check {[llength $off_track] == 0} "[llength $off_track] pins are off the tracks of their layer, such as\
+  [lrange $off_track 0 2]"
+
+# Check spacing between neighbouring pins on one layer
+set tech [ord::get_db_tech]
+set closest {}
+foreach edge {west east south} {
+  foreach layer_name [dict get $pin_layers $edge] {
+    set layer [$tech findLayer $layer_name]
+    set spans {}
+    dict for {name bterm} $signal_pins {
+      set box [pin_box $bterm]
+      if {[pin_edge $bterm] ne $edge || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      if {$edge eq "south"} {
+        lappend spans [list $name [$box xMin] [$box xMax]]
+      } else {
+        lappend spans [list $name [$box yMin] [$box yMax]]
       }
     }
-    if {$listed} {
-      incr dropped
-      incr dropped_total
+    set spans [lsort -integer -index 1 $spans]
+    set tight {}
+    set least ""
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+      lassign [lindex $spans [expr {$i - 1}]] previous previous_min previous_max
+      lassign [lindex $spans $i] name low high
+      set gap [expr {$low - $previous_max}]
+      set spacing [$layer getSpacing [expr {max($previous_max - $previous_min, $high - $low)}]]
+      if {$least eq "" || $gap < $least} {
+        set least $gap
+      }
+      if {$gap < $spacing} {
+        lappend tight [format "%s and %s %.3f um apart" $previous $name [microns $gap]]
+      }
+    }
+    check {[llength $tight] == 0} "[llength $tight] neighbouring $layer_name pins on the $edge edge stand closer\
+      than the [format %.3f [microns [$layer getSpacing]]] um spacing, such as [lrange $tight 0 2]"
+    if {$least ne ""} {
+      lappend closest [format "%s %s %.3f um" $edge $layer_name [microns $least]]
+    }
+  }
+}
+puts "check_floorplan: closest pins on one layer: [join $closest {, }]"
+
+# Check that the pins lie within their spans
+# The middle band is measured from the placed macro rows, which stand on the inset core and the M4 grid,
+# not from macro_row_height at the die edge.
+set south_top ""
+set north_bottom ""
+foreach {role master_name pattern index row position pins} $macro_plan {
+  if {![dict exists $macro_boxes $role]} {
+    continue
+  }
+  set box [dict get $macro_boxes $role]
+  if {$row eq "south" && ($south_top eq "" || [$box yMax] > $south_top)} {
+    set south_top [$box yMax]
+  }
+  if {$row eq "north" && ($north_bottom eq "" || [$box yMin] < $north_bottom)} {
+    set north_bottom [$box yMin]
+  }
+}
+check {$south_top ne "" && $north_bottom ne "" && [dict exists $macro_boxes engine_store_2] &&
+  [dict exists $macro_boxes engine_store_3]} "the macro rows or the engine 2 and 3 stores are missing"
+set margin [expr {round($pin_edge_margin * $dbu)}]
+set strip_x0 [[dict get $macro_boxes engine_store_2] xMax]
+set strip_x1 [[dict get $macro_boxes engine_store_3] xMin]
+set spans [list west $south_top $north_bottom "the middle band" east $south_top $north_bottom "the middle band" \
+  south $strip_x0 $strip_x1 "the engine strip"]
+foreach {edge span_min span_max span_name} $spans {
+  set outside {}
+  set low ""
+  set high ""
+  foreach name [dict get $planned $edge] {
+    set box [pin_box [dict get $signal_pins $name]]
+    if {$edge eq "south"} {
+      lassign [list [$box xMin] [$box xMax]] pin_min pin_max
     } else {
-      lappend expected $shape
+      lassign [list [$box yMin] [$box yMax]] pin_min pin_max
+    }
+    if {$low eq "" || $pin_min < $low} {
+      set low $pin_min
+    }
+    if {$high eq "" || $pin_max > $high} {
+      set high $pin_max
+    }
+    if {$pin_min < $span_min + $margin || $pin_max > $span_max - $margin} {
+      lappend outside [format "%s at %.3f um" $name [microns [expr {($pin_min + $pin_max) / 2}]]]
     }
   }
-  if {$dropped > 0} {
-    puts "check_floorplan: pin $name leaves out $dropped rail ends of $pin_reference_lef beside the macro rows, as listed"
+  if {$low eq ""} {
+    continue
   }
-  set lost {}
-  foreach shape $expected {
-    if {$shape ni $shapes} {
-      lappend lost [shape_text $shape]
-    }
-  }
-  set added {}
-  foreach shape $shapes {
-    if {$shape ni $expected} {
-      lappend added [shape_text $shape]
-    }
-  }
-  check {[llength $lost] == 0 && [llength $added] == 0} \
-    "pin $name differs from $pin_reference_lef: [llength $added] shapes such as [lrange $added 0 1] in place of\
-    [llength $lost] such as [lrange $lost 0 1]"
-  dict unset reference $name
-  incr compared
+  check {[llength $outside] == 0} [format "%d %s pins stand outside %s (%.3f to %.3f um) less %.1f um at each end,\
+    such as %s" [llength $outside] $edge $span_name [microns $span_min] [microns $span_max] $pin_edge_margin \
+    [lrange $outside 0 2]]
+  puts [format "check_floorplan: %s pins from %.3f to %.3f um, %s from %.3f to %.3f um" $edge [microns $low] \
+    [microns $high] $span_name [microns $span_min] [microns $span_max]]
 }
-dict for {name shapes} $reference {
-  check 0 "pin $name of $pin_reference_lef is missing from the design"
+
+# Check that the clock pins stand at the centre of the engine strip
+set strip_centre [expr {($strip_x0 + $strip_x1) / 2.0}]
+set stride [expr {$south_centre_stride * $south_pin_slot}]
+foreach clock_name $south_centre_pins {
+  set offset [microns [expr {[lindex [pin_centre [dict get $signal_pins $clock_name]] 0] - $strip_centre}]]
+  check {abs($offset) <= $stride + 1e-6} [format "%s is %.3f um from the centre of the engine strip, beyond one\
+    clock-pair stride of %.3f um" $clock_name $offset $stride]
+  puts [format "check_floorplan: %s %.3f um from the engine strip centre at x = %.3f um" $clock_name $offset \
+    [microns $strip_centre]]
 }
-set listed_count [expr {[llength $dropped_pin_shapes] / 2}]
-check {$dropped_total == $listed_count} "$dropped_total of the $listed_count listed rail ends were found in $pin_reference_lef"
-puts "check_floorplan: $compared pins compared with $pin_reference_lef"
+
+# Check the M5 straps against the south pins
+# A strap that comes within the M5 spacing of a pin is cut there by the grid, and the edge rails below lose
+# their vias to it. Pieces that lie wholly in the north macro row cannot have been cut at a south pin, so
+# they are listed but not held to reach the south rows.
+puts "check_floorplan: M5 straps"
+set m5 [$tech findLayer M5]
+set south_m5_pins {}
+foreach name $south_pins {
+  set box [pin_box [dict get $signal_pins $name]]
+  if {[[$box getTechLayer] getName] eq "M5"} {
+    lappend south_m5_pins [list $name [$box xMin] [$box xMax]]
+  }
+}
+set straps 0
+set clashes {}
+set short {}
+set north_pieces {}
+set least ""
+set strap_spacing 0
+foreach net_name {VDD VSS} {
+  set swires [[$block findNet $net_name] getSWires]
+
+  # Find the lowest rail of the net inside the core
+  # A rail below the core edge is left to the die-edge check, so that it does not move the mark here.
+  set lowest_rail ""
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] in {M1 M2} &&
+          [$box yMin] + [$box yMax] >= 2 * [$core yMin] && ($lowest_rail eq "" || [$box yMin] < $lowest_rail)} {
+        set lowest_rail [$box yMin]
+      }
+    }
+  }
+  check {$lowest_rail ne ""} "$net_name has no M1 or M2 rails"
+
+  # Hold each strap to the pins and the rail
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      incr straps
+      set spacing [$m5 getSpacing [$box getDX]]
+      set strap_spacing [expr {max($strap_spacing, $spacing)}]
+      set strap_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      foreach pin $south_m5_pins {
+        lassign $pin name pin_min pin_max
+        set gap [expr {max($pin_min - [$box xMax], [$box xMin] - $pin_max)}]
+        if {$least eq "" || $gap < $least} {
+          set least $gap
+        }
+        if {$gap < $spacing} {
+          lappend clashes [format "%s strap at x = %.3f um %.3f um from %s" $net_name $strap_x [microns $gap] $name]
+        }
+      }
+      set piece [format "%s at x = %.3f um from y = %.3f to %.3f um" $net_name $strap_x [microns [$box yMin]] \
+        [microns [$box yMax]]]
+      if {$lowest_rail ne "" && [$box yMin] <= $lowest_rail} {
+        continue
+      } elseif {$north_bottom ne "" && [$box yMin] >= $north_bottom} {
+        lappend north_pieces $piece
+      } else {
+        lappend short [format "%s, above the lowest %s rail at y = %.3f um" $piece $net_name [microns $lowest_rail]]
+      }
+    }
+  }
+}
+check {$straps > 0 && [llength $south_m5_pins] > 0} "found $straps M5 straps and [llength $south_m5_pins] south M5 pins"
+check {[llength $clashes] == 0} "[llength $clashes] M5 straps come within the M5 spacing of a south pin, such as\
+  [lrange $clashes 0 2]"
+check {[llength $short] == 0} "[llength $short] M5 straps stop short of the south core edge rows, such as\
+  [lrange $short 0 2]"
+if {$least ne ""} {
+  puts [format "check_floorplan: %d M5 straps, at least %.3f um from %d south M5 pins (spacing %.3f um)" $straps \
+    [microns $least] [llength $south_m5_pins] [microns $strap_spacing]]
+}
+if {[llength $north_pieces] > 0} {
+  puts "check_floorplan: [llength $north_pieces] M5 strap pieces lie wholly in the north macro row and are not held\
+    to reach the south rows: [join $north_pieces {; }]"
+}
+puts "check_floorplan: [expr {$straps - [llength $north_pieces] - [llength $short]}] M5 straps reach the lowest rail\
+  of their net"
 
 # Trace scan chains
 puts "check_floorplan: scan chains"

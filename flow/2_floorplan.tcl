@@ -178,8 +178,17 @@ foreach inst [dict values $macro_inst] {
 }
 
 # Place pins in order along their edges
-set band_y0 $macro_row_height
-set band_y1 [expr {$core_height - $macro_row_height}]
+# The middle band runs between the placed macro rows, which stand inside the inset core.
+set band_y0 0.0
+set band_y1 $core_height
+foreach {role master_name pattern index row position pins} $macro_plan {
+  set box [[dict get $macro_inst $role] getBBox]
+  if {$row eq "south"} {
+    set band_y0 [expr {max($band_y0, double([$box yMax]) / $dbu)}]
+  } else {
+    set band_y1 [expr {min($band_y1, double([$box yMin]) / $dbu)}]
+  }
+}
 set pin_sizes {M4 {0.5 0.024} M5 {0.024 0.5} M6 {0.5 0.032} M7 {0.032 0.5}}
 proc place_pin_row {ports edge layers start end} {
   set count [llength $ports]

@@ -424,13 +424,16 @@ test-clock-report: cts
 
 .PHONY: bump-sources clock-report signoff test-clock-report
 
-# Drop maps of the notes, from the ir folder of a 900 MHz sign-off run
-IR_DIR ?= $(SIGNOFF_OUT)/$(DESIGN)_900/ir
+# Drop maps of the notes, from the ir folders of both grades' sign-off runs
+IR_DIR_900 ?= $(SIGNOFF_OUT)/$(DESIGN)_900/ir
+IR_DIR_800 ?= $(SIGNOFF_OUT)/$(DESIGN)/ir
 
 ir-map:
 	@mkdir -p doc/images
-	python3 scripts/ir_map.py --out doc/images/ir_vdd_900.png $(IR_DIR)/VDD.voltage.csv
-	python3 scripts/ir_map.py --out doc/images/ir_vss_900.png $(IR_DIR)/VSS.voltage.csv
+	python3 scripts/ir_map.py --out doc/images/ir_vdd_900.png $(IR_DIR_900)/VDD.voltage.csv
+	python3 scripts/ir_map.py --out doc/images/ir_vss_900.png $(IR_DIR_900)/VSS.voltage.csv
+	python3 scripts/ir_map.py --out doc/images/ir_vdd_800.png $(IR_DIR_800)/VDD.voltage.csv
+	python3 scripts/ir_map.py --out doc/images/ir_vss_800.png $(IR_DIR_800)/VSS.voltage.csv
 
 test-ir-map:
 	$(call expect_failure,ir_map_short_line,cannot parse line 4,\

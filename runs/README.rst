@@ -134,3 +134,32 @@ is in this folder under the title given.
      - 0
      - 0
      - 6,976 standard cells, 30,373 core
+   * - First placement of the compact outline (placement and global route at
+       1111 ps, then routed with the flow)
+     - ``76f4113``
+     - routed, flow figures
+     - +31.4
+     - 0
+     - +18.4
+     - 0 (199 gcell edges over the adjusted capacity, free tracks)
+     - 0 router violations
+     - 26,255 die
+   * - First placement of the compact outline, sign-off of both grades
+     - ``76f4113``
+     - sign-off, PASS
+     - +31.7
+     - 0
+     - +18.4
+     - 0
+     - 0
+     - 7,014 standard cells, 26,041 core
+   * - West and east pins measured from the placed macro rows, record run
+       (800 MHz on the same layout: +172.3)
+     - ``932b243``
+     - sign-off, PASS
+     - +33.3
+     - 0
+     - +17.9
+     - 0 (179 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 7,006 standard cells, 26,041 core

@@ -13,41 +13,48 @@ The macro origins, rows, pins and power straps are fixed by the floorplan
 stage and do not move in later stages. The tables of the outline, columns,
 macros, blockages, pins and supply straps are generated from the routed DEF by
 ``make floorplan-tables`` (see `Generating the tables`_). The present ones
-are generated from the routed DEF of the release 2.0 layout of commit
-``7bbe625``, which the record run (``RECORD=1 THREADS=14 FLOW_THREADS=8
+are generated from the routed DEF of the release 3.0 layout of commit
+``932b243``, which the 3.0 record run (``RECORD=1 THREADS=10 FLOW_THREADS=8
 scripts/signoff.sh``) signed off.
 
 Outline
 =======
 
-The outline is a rectangle 1.5 times as wide as it is tall, at a starting
-utilization of 56%. The floorplan stage sums the standard-cell area of the
-netlist, with every flop counted at the area of its scan twin, adds the macro
-area and divides by 0.56. The height is rounded up to whole rows (0.27 µm) and
-the width to whole sites (0.054 µm).
+The outline is a rectangle 1.5 times as wide as it is tall. Release 3.0 puts
+the 2.0 netlist into an outline 14% smaller than that of 1.x and 2.0, because
+the die is priced by area and the 2.0 layout routed at 58.7% with 44% of its
+core free. The specification's die-area limit is 26,300 µm² in both grades.
 
-.. list-table:: Outline fixed at RTL freeze, from the netlist of ``c43f551`` (N = 4)
+.. list-table:: Outline of release 3.0
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells, flops as scan flops
+   * - standard cells of the netlist of ``c43f551``, flops as scan flops
      - 6,341.9 µm²
    * - macros (six 64x256, two 128x64, one 256x64)
      - 10,761.1 µm²
-   * - core and die
-     - 214.272 x 142.830 µm (30,604 µm²)
-   * - utilization at the floorplan
-     - 55.9%
+   * - die, 490 rows x 3,675 sites
+     - 198.45 x 132.30 µm (26,255 µm²)
+   * - core, inset two rows at the north and south edges
+     - 198.45 x 131.22 µm (26,041 µm²)
+   * - utilization at the floorplan, of the die and of the core
+     - 65.1%, 65.7%
+   * - 2.0 die, from a starting utilization of 56%
+     - 214.272 x 142.830 µm (30,604.5 µm²)
 
-The outline is fixed in ``flow/settings.tcl`` (``frozen_core``), so the
-floorplan no longer derives it from the netlist. The die has exactly that
-outline. Since release 2.0 the core is inset two rows (0.54 µm,
-``core_inset``) from the north and south die edges and reaches the die at the
-west and east edges. The rows fill the core. The M1 and M2 rails are centred
-on the row boundaries, so with die and core the same rectangle, as in 1.x,
-half of each edge rail and the via landings on it lay outside the die. The
-inset keeps them inside, and two rows keep every rail on the net it had.
+The outline is frozen as a size in ``flow/settings.tcl`` (``frozen_core``)
+and is not derived from a utilization. Dividing 17,103 µm² by 0.65 and
+rounding up to whole rows (0.27 µm) and sites (0.054 µm) gives 491 rows by
+3,683 sites, 26,366 µm², which is over the limit. Note that the requirements
+start the outline at 56%, and the 3.0 outline starts at 65.1% of the die
+instead, since the die-area limit asks for it.
+
+The core is inset two rows (0.54 µm, ``core_inset``) from the north and south
+die edges and reaches the die at the west and east edges. The rows fill the
+core. The M1 and M2 rails are centred on the row boundaries, so with die and
+core the same rectangle, as in 1.x, half of each edge rail and the via
+landings on it lay outside the die. The inset keeps them inside.
 
 .. include:: floorplan_tables.rst
    :start-after: .. outline-start
@@ -56,21 +63,33 @@ inset keeps them inside, and two rows keep every rail on the net it had.
 Regions
 =======
 
-Both macro rows are 46.8 µm tall, the height of a 64x256 store. The columns
-are filled from the west, so that only the commit column changes with the
-outline. From the west, the intake SRAM (north) and the two stacked
-patch-table copies (south) take the first 16.72 µm. The next 14.0 µm hold the
-intake logic and the patch-table logic. The engine 0 and engine 2 stores
-follow, then the 64 µm engine strip, then the engine 1 and engine 3 stores.
-At the frozen outline the commit datapath is left 19.80 µm, from x = 161.22
-to 181.02 µm, and ring copies A and B stand flush with the east edge.
+Both macro rows are 46.8 µm tall, the height of a 64x256 store, so the middle
+band is 132.30 - 1.08 - 93.6 = 37.6 µm tall (2.0: 48.1 µm). The macro
+columns take 16.72 + 3 x 33.25 = 116.47 µm of the width and leave 81.98 µm
+for three logic columns (2.0: 97.8 µm). From the west, the intake SRAM
+(north) and the two stacked patch-table copies (south) take the first
+16.72 µm. The next 12 µm hold the intake logic and the patch-table logic. The
+engine 0 and engine 2 stores follow, then the 52 µm engine strip, then the
+engine 1 and engine 3 stores. The commit datapath is left 17.98 µm, from
+x = 147.22 to 165.20 µm, and ring copies A and B stand flush with the east
+edge.
 
 .. include:: floorplan_tables.rst
    :start-after: .. columns-start
    :end-before: .. columns-end
 
-In the 2.0 layout the middle band runs from y = 47.352 to 95.472 µm. It holds the window, scoreboard, dispatch, engine control, commit
-control and the issue buffer.
+The band runs from y = 47.352 to 84.960 µm. It holds the window,
+scoreboard, dispatch, engine control, commit control and the issue buffer.
+
+The widths follow the cells of the 2.0 placement. There the intake column held
+450 µm² of cells, the engine strip 3,450 µm², the commit column 800 µm² and
+the band under the macro columns 2,040 µm². The 5 µm pin channels and 1 µm
+halos take 22 of the 82 µm of logic columns inside the macro rows, so about
+13,000 µm² of the outline can take cells. The 6,976 µm² of routed cells of
+2.0 fill that to about 54% (40% in 2.0 on the same basis), against a
+placement target density of 0.60. A target of 0.66 was tried and gave 47%
+more gcell edges over the global router's adjusted capacity, so 0.60 was kept
+(run record *First placement of the compact outline*).
 
 Macros
 ======
@@ -89,7 +108,7 @@ row mirrored about the core's centre line.
 The two patch-table copies stand 0.144 µm apart, because a pin 48 nm from the
 obstruction of the SRAM above it breaks the 72 nm spacing that M4 needs next to
 wide metal once the pin is wired. The origins are snapped so that the SRAM pins
-lie on M4 tracks, which in the 2.0 layout leaves the north row 0.018 µm below
+lie on M4 tracks, which in the 3.0 layout leaves the north row flush with
 the north core edge and the south row 0.012 µm above the south core edge. Each macro stands flush with the core edge or at least 14 µm from it,
 because shorter rows get no taps. Rows are cut 1 µm around every macro. In
 front of each pin edge a 5 µm soft placement blockage keeps the logic out
@@ -106,10 +125,23 @@ Pins
 
 The west and east pins run from north to south in the order of
 *lss_scheduler interface*, section Pin order, spread evenly over the middle
-band with 2 µm kept clear at each end. The south pins run from west to east,
-with ``core_clk`` and ``cfg_clk`` at the centre of the edge, the scan pins,
-``core_rst_n`` and ``tick`` to the west of them and ``cfg_rst_n`` and the
-AXI4-Lite pins to the east.
+band between the placed macro rows, with 2 µm kept clear at each end. The 322
+east pins stand 0.104 µm apart on M4 and M6 in turn, so the pins of each
+layer are 0.209 µm apart, 4.4 M4 tracks and 3.3 M6 tracks.
+
+The south pins run from west to east, with the scan pins, ``core_rst_n`` and
+``tick`` first, then ``core_clk`` and ``cfg_clk`` at the centre of the engine
+strip (x = 87.97 µm), then ``cfg_rst_n`` and the AXI4-Lite pins. The clock
+pins are centred on the strip, not on the die (x = 99.2 µm), because the 107
+pins east of them need 107 x 0.144 = 15.4 µm for an M5 strap to pass between
+every two M5 pins, and with the clocks at the die centre and the strip ending
+at 113.97 µm they would get 11.7 µm. The south pins stand on a lattice of
+0.192 µm slots that starts on the first M5 track. A slot is four M5 tracks
+and three M7 tracks. Each group starts on an even slot and alternates M5 and
+M7, so every M5 pin stands on an even slot and every odd slot is free on M5.
+The AXI4-Lite group takes one slot a pin (M5 pins 0.384 µm apart) and spans
+20.4 µm, the scan group three slots a pin, and the clock pair five slots
+apart, with 1 µm between groups.
 
 .. include:: floorplan_tables.rst
    :start-after: .. pins-start
@@ -126,7 +158,7 @@ The grid has rails on M1 and M2 along the rows, straps on M5 to M7 over
 the logic and the SRAMs, and M8 and M9 straps that carry power only. The M5
 straps are joined to the SRAMs' own M4 rails, and the M7 straps join M6 to
 M8. On M8 and M9 a VSS and a VDD strap stand 2.0 µm apart. The VDD and VSS
-pins of the block are its 21 M9 straps of each net, which run over the full
+pins of the block are its 20 M9 straps of each net, which run over the full
 height of the block, together with short stubs of the M1, M2, M6 and M8
 straps at the east and west edges.
 
@@ -139,17 +171,20 @@ their vias end inside it, at the inset core (see `Outline`_). ``make
 check-floorplan`` fails on any M1 or M2 supply shape, supply via, pin shape or
 instance beyond the die.
 
-The M5 straps stand at a 5.352 µm pitch from a 0.996 µm offset, with each VDD
-strap 0.336 µm east of its VSS strap. The grid stage cuts a strap where it
-meets a pin on the same layer, and the south-edge pins are on M5. At the 1.x
-pitch of 5.4 µm some straps met AXI4-Lite pins and were cut short, so the edge
-rails below those pins lost their via stacks to M5 (four on VDD and two on
-VSS), and the 1.1 drop peak sat on such a rail. The AXI4-Lite pins stand
-0.336 µm apart (0.288 µm at three places), which leaves room for one strap in
-each gap with the 72 nm M5 spacing, so the VSS and VDD straps of a pair take
-neighbouring gaps. No strap is now cut at a pin, and every edge rail under the
-AXI4-Lite pins keeps its 13 via stacks. The M6, M8 and M9 straps did not move (run
-record *Power grid and edge rows of 2.0*).
+The M5 straps stand on odd slots of the south pin lattice, 0.192 µm from the
+M5 pins on either side, which leaves 0.12 µm of M5 between a 0.12 µm strap
+and a 0.024 µm pin against the 0.072 µm spacing. Each VDD strap takes the
+odd slot two slots (0.384 µm) east of its VSS strap, and the pairs repeat
+every 28 slots (5.376 µm). The floorplan stage checks that every M5 pin of the
+south edge stands on an even slot, derives the offset of the first VSS strap
+(0.972 µm) from the lattice, and after the grid is built stops if any M5
+strap comes within 0.072 µm of a south pin. The grid stage cuts a strap where
+it meets a pin on the same layer. At the 1.x pitch of 5.4 µm some straps met
+AXI4-Lite pins and were cut short, so the edge rails below those pins lost
+their via stacks to M5 (four on VDD and two on VSS), and the 1.1 drop peak sat
+on such a rail. In 2.0 the straps stood at 5.352 µm between pins 0.336 µm
+apart (run record *Power grid and edge rows of 2.0*). The M6, M8 and M9
+straps keep their 2.0 pitches and offsets.
 
 The M6 to M7 vias use a cut pitch of 0.078 µm and the M8 to M9 vias 0.114 µm,
 because the default via arrays break the V6 and V8 spacing rules. The router
@@ -161,12 +196,13 @@ a 16 µm pad, which joins the M9 strap of its own net beneath it over the pad's
 length. The floorplan stage therefore writes ten strap-wide feed points (net,
 layer, x, y) along that strap for each bump to ``bumps.txt`` in the design
 folder, and ``make bump-sources`` turns them into the sign-off configuration's
-feed points. At the present outline VDD has 24 bumps and VSS 15 (the feed
-points that the whole sign-off of commit ``17c9388`` read), because the
-offset lattice loses one column and one row of VSS bumps at the east and north
-edges. The VDD bumps sit on the M9 straps at x = 7.6, 47.6, 87.6, 127.6, 167.6
-and 207.6 µm and y = 10, 50, 90 and 130 µm, the VSS bumps at x = 24, 64, 104,
-144 and 184 µm and y = 30, 70 and 110 µm.
+feed points. At the 3.0 outline VDD has 20 bumps and VSS 15, because the
+offset lattice loses one row of VSS bumps at the north edge. The VDD bumps
+sit on the M9 straps at x = 7.6, 47.6, 87.6, 127.6 and 167.6 µm and y = 10,
+50, 90 and 130 µm, the VSS bumps at x = 24, 64, 104, 144 and 184 µm and
+y = 30, 70 and 110 µm. The pads of the northmost VDD bumps reach past the
+die, so they get six feed points instead of ten, and the sign-off reads 180
+points for VDD and 150 for VSS. In 2.0 VDD had 24 bumps.
 
 The drop is set by the SRAMs and by M9. The nine SRAMs draw 43.0 of the 49.0 mW
 that sign-off counts for the workload in the whole sign-off of commit
@@ -212,6 +248,13 @@ routing keeps its resources.
    * - Release 2.0, 900 MHz macro power (record run, layout of ``7bbe625``)
      - 1.18% (8.27 mV)
      - 1.89% (13.2 mV)
+   * - Release 3.0, compact outline, 900 MHz macro power (record run, layout
+       of ``932b243``)
+     - 1.20% (8.38 mV)
+     - 1.91% (13.4 mV)
+   * - Release 3.0, 800 MHz macro power (same run)
+     - 1.07% (7.48 mV)
+     - 1.70% (11.9 mV)
 
 The specification's limit is 3% of the 0.7 V supply on each rail. The first two rows
 come from sign-off's ``ir`` check on the routed design at 49 mW, the first
@@ -226,8 +269,13 @@ top straps for the rest. In the first two rows the worst points on both rails ar
 patch-table SRAMs, whose M4 rails reach only three M5 straps each. In the
 closure run the VDD peak moved to the clock buffer of ``engine[3]``'s SRAM in
 the south edge row, on a rail that had lost its vias under the AXI4-Lite pins.
-The last three rows are at 900 MHz macro power, which is 9/8 of the 800 MHz
-figure, and their peaks are at the patch-table SRAMs again.
+The fourth to sixth rows and the first 3.0 row are at 900 MHz macro power,
+which is 9/8 of the 800 MHz figure, and their peaks are at the patch-table
+SRAMs again. In the compact outline the peaks stay there, VDD at
+``patch_table.copy_b.macro`` and VSS at ``patch_table.copy_a.macro``, with
+four fewer VDD bumps at the east edge, away from the peak. The maps of both
+grades are in the run record *Power grid and static drop of the compact
+outline*.
 
 Clock tree
 ==========
@@ -237,19 +285,21 @@ every SRAM a branch of its own from the ``core_clk`` root: a tap buffer beside
 the root buffer and a leaf buffer beside the SRAM's clock pin. The SRAMs ask
 50 ps of hold, and in 1.x, where each SRAM hung on a register leaf, they were
 clocked after the register mean and took most of the hold buffers. On their
-own branches eight of the nine are clocked ahead of the mean, by 0.5 to
-47.4 ps at FF in the record run, and the intake SRAM 11.0 ps after it. The
-hold buffers on SRAM inputs fell from 1,664 on the first 900 MHz layout to 200
-in the record run (run record *SRAM clock branches and hold buffers*).
+own branches all nine are clocked ahead of the mean in the 3.0 record run,
+by 13.1 to 52.3 ps at FF and 35.6 to 84.0 ps at SS (2.0: 0.5 to 47.4 ps at
+FF, with the intake SRAM 11.0 ps after it). The hold buffers on SRAM inputs
+fell from 1,664 on the first 900 MHz layout to 200 in the 2.0 record run
+(run record *SRAM clock branches and hold buffers*) and to 63 in the 3.0
+record run (run record *Hold buffers of the compact outline*).
 
 The SRAM clock leaf buffers stay out of the edge rows, because the 1.1 drop
 peak sat at such a buffer in edge row 1. The clock tree stage keeps at least
 two free rows (``sram_clock_edge_rows``) between each SRAM clock buffer and
 the north and south core edges, and ``make clock-report`` lists each buffer's
 distance in rows from both core edges and fails if it is less than two. In the
-record run the leaf buffer of ``engine[3]``'s SRAM (``sram_clock6719``) has two
-free rows to the south core edge and the seven other leaf buffers near an edge
-have three. Before commit ``2acaee7`` both counted from the die edge. The
+3.0 record run the leaf buffer of ``engine[3]``'s SRAM (``sram_clock6980``) has
+two free rows to the south core edge and the seven other leaf buffers near an
+edge have three. Before commit ``2acaee7`` both counted from the die edge. The
 inset core keeps every cell two rows from the die edge, so neither could fail,
 and in the first record run of 2.0 ``sram_clock6719`` stood in the first row
 of the core (run record *SRAM clock branches and hold buffers*, section Edge
@@ -258,10 +308,11 @@ rows).
 After global placement, the registers that drive ``issue_valid``,
 ``issue_header`` and ``issue_path``, and those that ``issue_ready`` steers,
 are moved to within 10 µm of the east edge (``issue_register_edge_distance``),
-level with their pins. Only those farther out are moved, 94 of 359 in the
-layout of the record run. The issue port keeps 421 ps at 900 MHz, and a
-register at the edge has a short wire to its pin and a clock near the mean arrival (-4.6 to
-+1.2 ps at SS in the clock report of the record run).
+level with their pins. Only those farther out are moved, 103 of 359 in the
+layout of the 3.0 record run (94 in 2.0). The issue port keeps 421 ps at
+900 MHz, and a register at the edge has a short wire to its pin and a clock
+near the mean arrival (+0.3 to +4.6 ps at SS from the mean in the clock
+report of the 3.0 record run, -4.6 to +1.2 ps in 2.0).
 
 Scan
 ====
@@ -282,10 +333,10 @@ takes those on one clock leaf in a row, with the leaves in the order of their
 mean position in the placed chain, which keeps shift paths off the skew
 between leaves (run record *Hold buffers by endpoint class*). Each chain ends in an AND with ``scan_en``, so ``scan_out``
 stays low in functional mode as the RTL ties it, and a buffer that repair
-keeps drives each ``scan_out`` port. In the routed netlist of the closure
-sign-off (layout of ``aee0003``) chains 0 to 14 hold 503 or 504 ``core_clk``
-flops each and chain 15 holds the 634 ``cfg_clk`` flops (``make scan-shift``
-in that run).
+keeps drives each ``scan_out`` port. In the routed netlist of the 3.0 record
+run chains 0 to 14 hold 503 or 504 ``core_clk`` flops each and chain 15 holds
+the 634 ``cfg_clk`` flops (``make scan-shift`` in that run), as in 1.x and
+2.0.
 
 Placement
 =========
@@ -295,18 +346,23 @@ of 0.6. The ports then get buffers, and the design is repaired for slew,
 capacitance and setup before detailed placement. Timing uses the slow corner
 for setup, ideal clocks and wires estimated from placement.
 
-.. list-table:: Placement in the 2.0 record run (layout of ``7bbe625``, sign-off ``placement`` check)
+.. list-table:: Placement in the record runs (sign-off ``placement`` check)
    :header-rows: 1
 
    * - figure
-     - value
+     - 2.0 (layout of ``7bbe625``)
+     - 3.0 (layout of ``932b243``)
    * - placed standard cells (without taps, fillers and macros)
      - 48,703
+     - 49,228
    * - standard-cell area
      - 6,975.5 µm²
-   * - utilization
+     - 7,006.1 µm²
+   * - utilization of the core, macros included
      - 58.7%
+     - 68.6%
    * - farthest cell from a tap
+     - 12.42 µm
      - 12.42 µm
 
 The first placement, of the netlist of ``1c4d710`` at the pre-freeze outline
@@ -323,40 +379,57 @@ layout it raised the flow's setup slack from +39.3 to +48.8 ps, but without
 it the worst engine path at sign-off already had +129.7 ps, far above 5% of
 the period, and on the first 900 MHz layout it cost 14.7% more wire, four
 times the gcell edges over the global router's adjusted capacity and 1,291 more hold buffers (run record
-*Engine tile-array fences*).
+*Engine tile-array fences*). In the compact outline the worst engine path at
+sign-off is the trace step from ``engine[1].unit.current[0]`` to
+``engine[1].unit.moves[3]`` at +58.8 ps, 5.3% of the period, so the condition
+for a fence is still not met, though by less. The first placement of the
+compact outline is in the run record *First placement of the compact
+outline*.
 
 Checking the floorplan
 ======================
 
 ``scripts/check_floorplan.tcl`` holds the placed design and the settings to the
 floorplan and scan targets. It reads ``2_floorplan.def`` and ``3_place.def``
-from ``DESIGN_DIR`` in OpenROAD and checks the outline, the utilization at the
-floorplan (56% within a point), the side, orientation, halo and pin-edge
-channel of every macro, the edge and order of every pin, the 16 chains and
-their clocks, and the routing layers in the settings. It compares the layer
-and rectangles of every pin with the 1.1 abstract (``handoff/1.1``), apart
-from the 16 rail ends of the supply pins that the inset core gives up, which
-it lists, and it fails on any M1 or M2 supply shape, supply via, pin shape or
-instance beyond the die. It prints each failure, ends with a count of checks
-passed and failed, and exits with 1 if any failed::
+from ``DESIGN_DIR`` in OpenROAD, or the layout that ``CHECK_FLOORPLAN_DEF``
+names in place of the second, and checks:
+
+* the outline: the die equals ``frozen_core``, is 1.5:1, and stays within the
+  die-area limit of both grades' limits files, which it reads (it prints the
+  utilization at the floorplan without a bound);
+* the side, orientation, halo and pin-edge channel of every macro;
+* the pins against the plan: each on its edge, in plan order along the edge,
+  alternating the edge's two layers within each group that the floorplan
+  stage places, centred on a track of its layer, clear of its neighbours on
+  the same layer, and inside its span (the middle band between the placed
+  macro rows, or the engine strip, less 2 µm at each end), with ``core_clk``
+  and ``cfg_clk`` within one clock-pair stride of the strip centre;
+* every M5 strap at least 0.072 µm from every M5 pin of the south edge and
+  reaching the south edge rails, so that no strap was cut at a pin;
+* any M1 or M2 supply shape, supply via, pin shape or instance beyond the die;
+* the 16 chains and their clocks, and the routing layers in the settings.
+
+It prints each failure, ends with a count of checks passed and failed, and
+exits with 1 if any failed::
 
     DESIGN_DIR=build/lss_scheduler openroad -no_init -exit scripts/check_floorplan.tcl
 
-In the record run (layout of ``7bbe625``) it passed 9,950 checks and failed
-none, and listed 8 rail ends of each supply pin as left out.
+The pin rules replace the comparison with the 1.1 abstract of 2.0, since every
+pin moves in 3.0. On the first 3.0 layout the check found 12 west and east
+pins within 2 µm of the macro rows, because the floorplan stage measured the
+band from 46.8 µm off each die edge and so left out the core inset. The
+stage now measures it from the placed macro rows.
 
-To see it fail, give it a settings override that moves the instruction pins to
-the east edge. It then fails with, among others,
-``settings put instr_valid on the east edge, not west``::
-
-    FLOW_SETTINGS_OVERRIDE=tests/cases/floorplan/instr_pins_east.tcl \
-      DESIGN_DIR=build/lss_scheduler openroad -no_init -exit scripts/check_floorplan.tcl
-
-``make test-check-floorplan`` runs that case and two more on copies of the
-placed DEF, one with ``s_axi_awready`` moved by one M5 track, which fails with
-``pin s_axi_awready differs from handoff/1.1/lss_scheduler.lef``, and one
-with an M2 rail on the south die edge, which fails with ``M1 or M2 shapes and
-vias of VSS lie beyond the die``.
+``make test-check-floorplan`` shows the check failing once on each rule. It
+runs two settings overrides (the instruction pins moved to the east edge,
+which fails with ``settings put instr_valid on the east edge, not west``, and
+another frozen outline) and seven broken copies of the placed DEF made by
+``tests/cases/floorplan/break_layout.py``: an M2 rail on the south die edge,
+two issue pins swapped, a south pin moved to the other layer, an M5 pin moved
+two tracks towards a strap, a pin moved off its track, ``core_clk`` moved
+5 µm west, and an M5 strap cut short at the south edge. Each must fail with
+its own message. One M5 track is not enough for the strap case, because it
+leaves exactly the 0.072 µm spacing, which is legal.
 
 Generating the tables
 =====================

@@ -405,3 +405,58 @@ sign-off check, named in the last column with its result.
        figures: 49,542 placed standard cells on the first 900 MHz layout and
        48,703 (58.7% utilization) in the record run of 2.0 (layout of
        ``7bbe625``), which pass
+
+Compact outline
+===============
+
+The plan of release 3.0, the same block in a 26,300 µm² outline, was reviewed
+against the budgets of that outline by a reviewer who had the requirements,
+the whole plan and the facts of the 2.0 layout. Each finding is covered by a
+flow check or a sign-off check of the 3.0 record run (layout of
+``932b243``), named in the last column with its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the clock pins at the die centre and a 52 µm engine strip,
+       ``cfg_rst_n`` and the 106 AXI4-Lite pins get 11.7 µm, so M5 pins
+       stand 0.22 µm apart where a strap needs 0.288 µm, and at least two
+       straps of each net land on pins and cut the vias of the rails below.
+     - High
+     - The clock pins stand at the centre of the engine strip, which gives the
+       107 pins east of them 20.4 µm. The south pins stand on a 0.192 µm
+       slot lattice with every M5 pin on an even slot, and the floorplan stage
+       derives the M5 strap offset from the pins and puts every strap on an
+       odd slot.
+     - Floorplan stage guard and ``make check-floorplan``: 76 M5 straps at
+       least 0.12 µm from 73 south M5 pins, each reaching the south rails.
+       Sign-off ``grid``: nothing cut off. ``ir``: VDD 1.20%, VSS 1.91% at
+       900 MHz, 1.07% and 1.70% at 800 MHz, which pass
+   * - C2
+     - A 65% starting utilization gives 17,103 / 0.65 = 26,312 µm², and
+       rounded up to whole rows and sites 491 x 3,683, 26,366 µm², over the
+       26,300 µm² limit.
+     - Medium
+     - The outline is frozen as a size, 198.45 x 132.30 µm (26,255 µm²).
+     - Sign-off ``goals``: 26,255 µm² (at most 26,300) in both grades. The
+       floorplan check's outline test: the die equals the frozen size and is
+       within both limits, which pass
+   * - C3
+     - The plan's 15,100 µm² for logic counts the 5 µm pin channels and 1 µm
+       halos, which take 22 of the 82 µm of logic columns in the macro rows.
+       About 13,000 µm² can take cells, so the cells sit near 54%, 6 points
+       under the placement target density of 0.60.
+     - Low
+     - The plan states 54% on the usable area. Channels, halos and density
+       were judged at the first placement.
+     - First placement of the compact outline (run record of that name): at
+       0.60 the mean density outside the macros is 45.2% with 64 bins over
+       80% and 199 gcell edges over the adjusted capacity. At 0.66, 148 bins
+       and 292 edges, so 0.60 was kept. Both routed with free tracks

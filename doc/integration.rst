@@ -2,29 +2,31 @@
 lss_scheduler integration notes
 ===============================
 
-``lss_scheduler`` is delivered as one flat ASAP7 hard block of 214.272 x
-142.830 µm. It takes instructions on its
+``lss_scheduler`` is delivered as one flat ASAP7 hard block of 198.45 x
+132.30 µm. It takes instructions on its
 west edge, issues operations to the tile-controller fabric on its east edge,
 and has its clocks, resets, tick, AXI4-Lite and test pins on the south edge.
-The outline was fixed at RTL freeze, from the netlist of commit ``c43f551``
+The outline is frozen as a size for the netlist of commit ``c43f551``
 (*lss_scheduler specification*, section Outline). Ports, formats and registers
 are given in *lss_scheduler interface*, and the macros, pins and power straps
 of the layout in *lss_scheduler floorplan*.
 
-Release 2.0 is one layout of the 1.1 RTL that is signed off in two speed
-grades: 900 MHz (``signoff/lss_scheduler_900.toml``), to which the layout is
-built, and 800 MHz (``signoff/lss_scheduler.toml``). The outline, the pins and
-their order are those of 1.1, so a chip built around 1.1 takes 2.0 without a
-change to its signal wiring. The core is inset inside the die (see `Layers
-and keep-outs`_), and 16 rail-end supply shapes of the 1.1 abstract are given
-up (see `Supply`_).
+Release 3.0 is one layout of the 1.1 RTL in a 1.5:1 outline of 26,255 µm²,
+14% smaller than the 30,604.5 µm² of 1.x and 2.0, signed off in the two
+speed grades of 2.0: 900 MHz (``signoff/lss_scheduler_900.toml``), to which
+the layout is built, and 800 MHz (``signoff/lss_scheduler.toml``). The
+ports, their edges and their order along each edge are those of 2.0, but
+every pin has moved and the abstract is new, so 3.0 does not drop into a 2.0
+footprint. Rebuild the chip's block placement, pin wiring and grid contacts
+from the 3.0 LEF.
 
 The evidence for the block is the whole sign-off of both grades on the layout
-of commit ``7bbe625``, ``RECORD=1 THREADS=14 FLOW_THREADS=8
+of commit ``932b243``, ``RECORD=1 THREADS=10 FLOW_THREADS=8
 scripts/signoff.sh`` (the script behind ``make signoff``). It is called the
-sign-off run below, and each figure names it or another source. Release 1.1
-is built from its own release commit, and its views stay in ``handoff/1.1``,
-with those of 1.0 in ``handoff/1.0``.
+sign-off run below, and each figure names it or another source. Release 2.0
+is built from its release commit ``a3e40f8``, and its views are in
+``handoff/2.0``, with those of 1.1 and 1.0 in ``handoff/1.1`` and
+``handoff/1.0``.
 
 Clocks
 ======
@@ -53,9 +55,9 @@ Use the SDC of the grade at which the chip runs the block. The two differ only
 in their clocks. Bring ``cfg_clk`` to its own pin, divided outside the block. The paths between the
 two clocks are timed as synchronous paths of one ``core_clk`` period and pass
 through no synchroniser, so this phase relation is a requirement. Both clock
-pins sit at the centre of the south edge, ``core_clk`` on M5 at x = 106.620 µm
-and ``cfg_clk`` on M7 at x = 107.664 µm, as in 1.1 (*lss_scheduler
-floorplan*, section Pins).
+pins sit at the centre of the engine strip on the south edge, ``core_clk`` on
+M5 at x = 87.564 µm and ``cfg_clk`` on M7 at x = 88.528 µm (*lss_scheduler
+floorplan*, section Pins). In 2.0 they stood at x = 106.620 and 107.664 µm.
 
 The port budgets are counted from the mean arrival of each clock at the
 block's registers, not from its clock pin. Sign-off timed the block with both
@@ -71,17 +73,17 @@ arrivals on the extracted wires (sign-off ``clocks`` check of the sign-off run):
      - ``cfg_clk``
      - ``cfg_clk`` minus ``core_clk``
    * - SS, 0.63 V, 100 °C
-     - 197.9 ps
-     - 198.8 ps
-     - +1.0 ps
+     - 219.2 ps
+     - 211.0 ps
+     - -8.2 ps
    * - TT
-     - 145.5 ps
-     - 149.0 ps
-     - +3.5 ps
+     - 160.9 ps
+     - 158.3 ps
+     - -2.6 ps
    * - FF
-     - 116.8 ps
-     - 121.4 ps
-     - +4.6 ps
+     - 129.3 ps
+     - 129.0 ps
+     - -0.3 ps
 
 The arrivals do not depend on the grade.
 
@@ -97,7 +99,7 @@ clock tree stage adds buffers at the root of the earlier clock, up to eight,
 until the two agree within 15 ps, half of the 30 ps limit
 (``clock_balance_limit`` in ``flow/settings.tcl``), and stops with an error if
 they still differ by more than 30 ps. In the sign-off run the
-difference was +1.0 ps at SS on extracted wires. A
+difference was -8.2 ps at SS on extracted wires. A
 difference between the arrivals at the two clock pins adds to this directly.
 Keep the two pins within 15 ps of each other at every corner, which is the
 specification's 30 ps less the 15 ps to which the clock tree stage balances
@@ -231,11 +233,11 @@ On the east edge the pins run from north to south in this order:
 ``issue_valid``, ``issue_ready``, ``issue_header[0]`` to ``issue_header[63]``,
 then ``issue_path[0]`` to ``issue_path[255]``. The path pins therefore run
 from the north row of the grid to the south row. The 322 east pins stand at a
-0.140 µm pitch between y = 93.968 and 48.876 µm, on M4 and M6 in turn
-(*lss_scheduler floorplan*, section Pins). No signal pin moved from 1.1. The
-floorplan check (``make check-floorplan``) holds the edge and order of every
-pin to the settings and compares the layer and rectangle of each of the 532
-signal pins with the 1.1 abstract.
+0.104 µm pitch between y = 82.896 and 49.404 µm, on M4 and M6 in turn
+(*lss_scheduler floorplan*, section Pins), where 2.0 had 0.140 µm between
+y = 93.968 and 48.876 µm. The floorplan check (``make check-floorplan``)
+holds every one of the 532 signal pins to the pin plan: its edge, its place in
+the order, its layer, its track, its spacing and its span.
 
 Pins and budgets
 ================
@@ -252,19 +254,20 @@ Pins and budgets
      - 66
      - ``instr_valid``, ``instr_ready``, ``instr_data[0]`` to ``[63]``, north
        to south
-     - y 93.712 to 49.164 µm, M4 and M6
+     - y 82.704 to 49.596 µm, M4 and M6
    * - East
      - 322
      - ``issue_*`` as in `Issue port order`_, north to south
-     - y 93.968 to 48.876 µm, M4 and M6
+     - y 82.896 to 49.404 µm, M4 and M6
    * - South
      - 144
      - ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``,
        ``core_rst_n``, ``tick``, ``core_clk``, ``cfg_clk``, ``cfg_rst_n`` and
        the AXI4-Lite channels AW, W, B, AR, R, west to east
-     - x 66.540 to 125.868 µm, M5 and M7
+     - x 65.676 to 110.988 µm, M5 and M7
 
-The spans are those of 1.1 (*lss_scheduler floorplan*, section Pins). Each pin is a rectangle 0.5 µm deep
+The positions of every pin and group are tabulated in *lss_scheduler
+floorplan*, section Pins. Each pin is a rectangle 0.5 µm deep
 from the edge of the block, 0.024 µm wide on M4 and M5 and 0.032 µm wide on M6
 and M7.
 
@@ -294,21 +297,21 @@ holds from the pin as well as from the mean.
      - Worst ``issue_*`` input, setup
      - Worst ``issue_*`` output, setup
    * - 900 MHz
-     - +47.1 ps
-     - +17.4 ps
-     - +61.3 ps
-     - +182.8 ps
+     - +33.3 ps
+     - +17.9 ps
+     - +76.3 ps
+     - +167.0 ps
    * - 800 MHz
-     - +186.1 ps
-     - +17.4 ps
-     - +200.3 ps
-     - +321.8 ps
+     - +172.3 ps
+     - +17.9 ps
+     - +215.3 ps
+     - +306.0 ps
 
-The worst input path runs from ``issue_ready`` to the late-issue counter
-(``registers.late_issues[11]``), and the worst output path ends at
-``issue_header[36]``. The issue registers' clocks stand within 9.5 ps of the
-mean at SS (sign-off ``clocks`` check, port skew of ``core_clk``), against the
-55.6 ps that the 900 MHz sign-off allows.
+The worst input path runs from ``issue_ready`` to the enable of the issue
+buffer's spare-register clock gate (``issue.spare_gate.icg/ENA``), and the
+worst output path ends at ``issue_valid``. The port registers of
+``core_clk`` stand within 16.0 ps of the mean at SS (sign-off ``clocks``
+check), against the 55.6 ps that the 900 MHz sign-off allows.
 
 Supply
 ======
@@ -320,33 +323,9 @@ grid. A VSS strap and the VDD strap next to it stand 2.0 µm apart. The supply
 pins also carry short stubs of the M1, M2, M6 and M8 straps at the east and
 west edges, but the drop analysis below fed the block through M9 alone.
 
-The abstract of 2.0 gives up 16 rail-end shapes that the 1.1 abstract had.
-They are the M1 and M2 ends of the rails in the row next to each macro row on
-the west and east edges, where the inset core brought the macros' halos over
-the row ends. Connect nothing to them. Each is 0.018 µm wide at the die edge,
-on M1 and on M2 alike:
-
-.. list-table:: Rail ends of the 1.1 abstract given up in 2.0
-   :header-rows: 1
-
-   * - Net
-     - Edge
-     - y of the shapes (µm)
-   * - VDD
-     - west, x = 0 to 0.018 µm
-     - 44.541 to 44.559, 99.621 to 99.639
-   * - VDD
-     - east, x = 214.254 to 214.272 µm
-     - 48.321 to 48.339, 94.761 to 94.779
-   * - VSS
-     - west, x = 0 to 0.018 µm
-     - 44.811 to 44.829, 99.351 to 99.369
-   * - VSS
-     - east, x = 214.254 to 214.272 µm
-     - 48.051 to 48.069, 94.491 to 94.509
-
-``make check-floorplan`` holds every other pin shape to the 1.1 abstract and
-reports these as left out.
+The 3.0 abstract is new. Its M9 supply straps keep the x positions of 2.0
+within the narrower outline and run over the lower height, and the rail and
+strap stubs at the west and east edges moved with the outline and the rows.
 
 .. list-table:: Top straps, centre lines from the south-west corner
    :header-rows: 1
@@ -359,26 +338,27 @@ reports these as left out.
      - Straps
    * - M9
      - VDD
-     - x = 7.6 to 207.6 µm, every 10 µm
+     - x = 7.6 to 197.6 µm, every 10 µm
      - 1.6 µm
-     - 21
+     - 20
    * - M9
      - VSS
-     - x = 4.0 to 204.0 µm, every 10 µm
+     - x = 4.0 to 194.0 µm, every 10 µm
      - 1.6 µm
-     - 21
+     - 20
    * - M8
      - VDD
-     - y = 7.6 to 137.6 µm, every 10 µm
+     - y = 7.6 to 127.6 µm, every 10 µm
      - 1.6 µm
-     - 14
+     - 13
    * - M8
      - VSS
-     - y = 4.0 to 134.0 µm, every 10 µm
+     - y = 4.0 to 124.0 µm, every 10 µm
      - 1.6 µm
-     - 14
+     - 13
 
-The strap positions did not change in 2.0 (*lss_scheduler floorplan*,
+The M8 and M9 straps keep the pitch and offsets of 2.0, so those that lie
+inside the smaller outline stand where they stood (*lss_scheduler floorplan*,
 section Power grid).
 
 The static drop was analysed with ideal supplies at bumps on a 40 µm pitch for
@@ -386,9 +366,10 @@ each rail, the VSS bumps offset by half a pitch, each landing on a 16 µm pad
 that joins the M9 strap of its net beneath it over the pad's length. The power
 grid stage writes ten strap-wide feed points along the strap under each pad to
 ``bumps.txt``, and ``make bump-sources`` (``scripts/bump_sources.py``) turns
-them into ``signoff/lss_scheduler.bumps.toml``, which the sign-off run read. That file holds 240 points for 24 VDD bumps and 150 points
+them into ``signoff/lss_scheduler.bumps.toml``, which the sign-off run read. That file holds 180 points for 20 VDD bumps and 150 points
 for 15 VSS bumps, at 1.6 µm steps from 7.2 µm below to 7.2 µm above each bump
-centre.
+centre. The pads of the five VDD bumps at y = 130 µm reach past the die, so
+those get six points each.
 
 .. list-table:: Bump centres of the drop analysis
    :header-rows: 1
@@ -398,7 +379,7 @@ centre.
      - x (µm)
      - y (µm)
    * - VDD
-     - 7.6, 47.6, 87.6, 127.6, 167.6, 207.6
+     - 7.6, 47.6, 87.6, 127.6, 167.6
      - 10, 50, 90, 130
    * - VSS
      - 24, 64, 104, 144, 184
@@ -419,16 +400,17 @@ allows 3% on each rail.
      - VDD
      - VSS
    * - 900 MHz
-     - 54.97 mW
-     - 1.18% (8.27 mV)
-     - 1.89% (13.2 mV)
+     - 54.95 mW
+     - 1.20% (8.38 mV)
+     - 1.91% (13.4 mV)
    * - 800 MHz
-     - 48.99 mW
-     - 1.05% (7.38 mV)
-     - 1.68% (11.8 mV)
+     - 48.98 mW
+     - 1.07% (7.48 mV)
+     - 1.70% (11.9 mV)
 
 The peak of both rails is at the patch-table SRAMs in the south-west corner
-(run record *Power grid and edge rows of 2.0*, which also shows the maps).
+(run record *Power grid and static drop of the compact outline*, which also
+shows the maps of both grades).
 
 The block's limit covers the drop from its M9 straps down. The drop in the chip
 grid down to those straps adds to it and belongs to the chip budget. A chip
@@ -448,7 +430,7 @@ The block has 16 scan chains, stitched by the flow after placement. Connect
 each mode, because sign-off times each mode with ``scan_en`` held by case
 analysis. Shift at up to 100 MHz, with both clocks at 10 ns and their rising
 edges aligned (*lss_scheduler specification*, section Modes and scan). In the
-sign-off run the shift mode had +7.54 ns of setup slack at SS and +17.4 ps of
+sign-off run the shift mode had +7.54 ns of setup slack at SS and +17.9 ps of
 hold slack at FF. Shift timing is the
 same in both grades. The clock gates take ``scan_en`` as their
 test enable, so every register is clocked in shift (*lss_scheduler
@@ -498,11 +480,11 @@ no layer is free above the block. Route no chip wire across the block and place
 nothing over it. Reach the block only at its edge pins and its M9 straps.
 
 The core is inset two rows (0.54 µm) from the north and south edges of the
-die, which is 214.272 x 142.830 µm as in 1.x. The M1 and M2 rails of the edge
+die, which is 198.45 x 132.30 µm. The M1 and M2 rails of the edge
 rows and their vias lie inside the die, and no shape of the block lies beyond
 it (``make check-floorplan``). In 1.x half of each edge rail lay beyond the
 north and south edges, and chip metal on M1 to M5 had to be kept out of a
-strip along them. That strip is not needed for 2.0. The 0.54 µm between the
+strip along them. That strip is not needed since 2.0. The 0.54 µm between the
 die edge and the core holds no rows, so check the spacing of the chip's own
 cells and wells against the block's edge with the chip's DRC.
 
@@ -512,8 +494,8 @@ Hand-off views
 ``make handoff`` builds the views below in ``build/handoff/`` from the
 routed layout, and ``handoff/`` in the repository holds the committed copies
 of the small ones, which the sign-off's ``rebuilt`` check of each grade
-compares with each new build. The views of 1.1 and 1.0 stay in
-``handoff/1.1`` and ``handoff/1.0``. Each timing model is written in a session
+compares with each new build. The views of 2.0, 1.1 and 1.0 stay in
+``handoff/2.0``, ``handoff/1.1`` and ``handoff/1.0``. Each timing model is written in a session
 with its corner alone, from the functional constraints of that corner without
 port drivers. The sign-off run checks the views of each grade with ``make
 check-handoff GRADE=900`` and ``GRADE=800`` and ``make model-vs-flat`` at both
@@ -553,12 +535,13 @@ budgets count from the mean clock arrival at the block's registers, given as
 numbers for the file's corner. The late arrival is added to each ``-max``
 figure and the early one to each ``-min`` figure. Every input, the clocks
 included, is driven by a ``BUFx4_ASAP7_75t_R`` from the INVBUF library of the
-file's own corner. The 2.0 timing models give ``core_clk`` 6.74 fF against
-1.38 fF on ``cfg_clk`` at the slow corner (7.20 and 1.61 fF at the fast one),
-so that driver delays ``core_clk`` by 10.0 ps more than ``cfg_clk`` at the slow
-corner, 6.6 ps at the typical and 4.8 ps at the fast one (a single driver
-with a 10 ps input transition, timed with the kit's RVT INVBUF Liberty of
-each corner). Time the paths between the clocks with your own clock drivers. In shift mode with
+file's own corner. The 3.0 timing models give ``core_clk`` 8.44 fF against
+1.35 fF on ``cfg_clk`` at the slow corner (8.89 and 1.58 fF at the fast one;
+2.0: 6.74 and 1.38 fF), so that driver delays the rising edge of ``core_clk``
+by 14.0 ps more than that of ``cfg_clk`` at the slow corner, 9.2 ps at the
+typical and 6.4 ps at the fast one (a single driver with a 10 ps input
+transition, timed with the kit's RVT INVBUF Liberty of each corner, on
+OpenSTA's ``report_dcalc``). Time the paths between the clocks with your own clock drivers. In shift mode with
 OpenSTA, use copies of the kit's SEQ Liberty in which the clock gates' CLK to
 GCLK arc has no enable condition, or the registers behind the clock gates are
 left untimed (``scripts/icg_liberty.py`` writes them).
@@ -579,89 +562,89 @@ loaded port net is left without wire.
      - Fast corner
    * - instructions, inputs
      - setup
-     - -0.27
-     - -0.12
+     - -0.31
+     - -0.13
    * - instructions, inputs
      - hold
-     - +0.36
-     - +0.05
+     - +0.30
+     - +0.06
    * - instructions, outputs
      - setup
-     - -1.00
+     - -1.22
      - -0.73
    * - instructions, outputs
      - hold
-     - +0.27
-     - +0.23
-   * - issue, inputs
-     - setup
-     - -0.23
-     - -0.17
-   * - issue, inputs
-     - hold
+     - +0.35
      - +0.21
-     - +0.14
-   * - issue, outputs
+   * - issue, inputs
      - setup
-     - -3.50
-     - -1.56
-   * - issue, outputs
-     - hold
-     - +0.31
-     - +0.18
-   * - tick, inputs
-     - setup
-     - -0.28
      - -0.06
+     - -0.04
+   * - issue, inputs
+     - hold
+     - +0.06
+     - +0.01
+   * - issue, outputs
+     - setup
+     - -2.71
+     - -1.91
+   * - issue, outputs
+     - hold
+     - +0.24
+     - +0.17
    * - tick, inputs
-     - hold
-     - +0.31
-     - +0.06
-   * - AXI4-Lite, inputs
      - setup
-     - -0.34
-     - -0.10
-   * - AXI4-Lite, inputs
-     - hold
-     - +0.26
-     - +0.07
-   * - AXI4-Lite, outputs
-     - setup
-     - -1.84
-     - -0.79
-   * - AXI4-Lite, outputs
-     - hold
-     - +0.06
-     - +0.13
-   * - scan, inputs
-     - setup
-     - -0.13
-     - -0.08
-   * - scan, inputs
-     - hold
-     - +0.29
-     - +0.06
-   * - resets, inputs
-     - setup
-     - -0.63
-     - -1.06
-   * - resets, inputs
+     - -0.27
+     - -0.07
+   * - tick, inputs
      - hold
      - +0.32
-     - +0.08
+     - +0.04
+   * - AXI4-Lite, inputs
+     - setup
+     - -0.27
+     - -0.11
+   * - AXI4-Lite, inputs
+     - hold
+     - +0.30
+     - +0.09
+   * - AXI4-Lite, outputs
+     - setup
+     - -0.58
+     - -0.26
+   * - AXI4-Lite, outputs
+     - hold
+     - +0.34
+     - +0.22
+   * - scan, inputs
+     - setup
+     - -0.30
+     - -0.01
+   * - scan, inputs
+     - hold
+     - +0.24
+     - +0.09
+   * - resets, inputs
+     - setup
+     - -0.51
+     - -1.07
+   * - resets, inputs
+     - hold
+     - +0.35
+     - +0.10
 
 The scan outputs are held at 0 by ``scan_en`` in both views. The table comes
 from ``make model-vs-flat`` at both grades in the sign-off run, and the two
 grades gave the same differences to the hundredth of a picosecond. The model
-is at most 0.36 ps optimistic (input hold of the instruction port at the slow
-corner) and at most 3.50 ps pessimistic (output setup of the issue port at the
-slow corner). On the views of the earlier layout of ``f86654c`` the same test gave
--1.50 to +0.61 ps. The test fails a model that is over 5 ps optimistic on any
-row, and ``make test-model-vs-flat`` shows it rejecting a slow model whose
-``tick`` setup arc was made 10 ps faster (+9.84 ps). Keep 1 ps of margin at the
-top on the block's ports, which covers the largest optimistic difference seen
-on either layout. The comparison holds for the test top's registers and wires
-only. A top that loads the ports differently should be timed flat once.
+is at most 0.35 ps optimistic (input hold of the resets and output hold of the
+instruction port at the slow corner) and at most 2.71 ps pessimistic (output
+setup of the issue port at the slow corner). On the 2.0 views the same test
+gave -3.50 to +0.36 ps. The test fails a model that is over 5 ps optimistic on
+any row, and ``make test-model-vs-flat`` shows it rejecting a slow model whose
+``tick`` setup arc was made 10 ps faster. Keep 1 ps of margin at the top on
+the block's ports, which covers the largest optimistic difference seen on any
+layout. The comparison holds for the test top's registers and wires only. A
+top that loads the ports differently should be timed flat once.
 
 Limits of the evidence
 ======================
@@ -678,8 +661,8 @@ The sign-off run passed within these limits:
 * ASAP7 has no antenna rules, so antenna was not checked.
 * ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no device.
-* DRC ran the flow's own deck, 258 rules, on 66 of the die's 330 windows. The
-  55,444 markers in the 13 rules that stock blocks also break were not
+* DRC ran the flow's own deck, 258 rules, on 56 of the die's 280 windows. The
+  50,196 markers in the 13 rules that stock blocks also break were not
   judged.
 * One set of extraction rules serves every corner, so the wires are the same
   at SS and FF.

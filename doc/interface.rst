@@ -202,7 +202,8 @@ The issue port follows the fabric's bit order, which this project defines:
   ``instr_data[0]`` to ``instr_data[63]``.
 * South edge, from west to east: ``scan_en``, ``scan_in[0]`` to
   ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, ``core_rst_n``,
-  ``tick``, then ``core_clk`` and ``cfg_clk`` at the centre of the edge, then
+  ``tick``, then ``core_clk`` and ``cfg_clk`` at the centre of the engine
+  strip, then
   ``cfg_rst_n`` and the AXI4-Lite channels in the order AW, W, B, AR, R, each
   in the order of the port table.
 

@@ -2,6 +2,128 @@
 lss_scheduler release notes
 ============================
 
+Version 3.0
+===========
+
+Version 3.0 is the 2.0 block in an outline 14% smaller: 198.45 x 132.30 µm,
+26,255 µm², against 214.272 x 142.830 µm and 30,604.5 µm² in 1.x and 2.0.
+The die is priced by area, and the 2.0 layout routed at 58.7% with 44% of its
+core free of cells and macros. One new layout is signed off at 900 MHz
+(``signoff/lss_scheduler_900.toml``) and at 800 MHz
+(``signoff/lss_scheduler.toml``), as 2.0 was.
+
+The RTL, testbench and reference model are those of 2.0, and the RTL freeze
+stands. No RTL change was needed. The nine SRAMs, four engines, modes, port
+names, pin sides and bit order, approved cell list, SLVT cap, IR limit and
+port budgets of both grades are unchanged. The specification's limits changed
+in one figure, the die area, which is at most 26,300 µm² in both grades.
+
+What changed against 2.0
+------------------------
+
+* Outline: frozen as a size of 490 rows by 3,675 sites, since 17,103 µm² at
+  65% rounded up to whole rows and sites gives 26,366 µm², over the limit.
+  It starts at 65.1% of the die, where the requirements start at 56% (listed
+  in ``signoff/pending``).
+* Columns: the intake, engine strip and commit columns are 12, 52 and 18 µm
+  wide (2.0: 14, 64 and 19.8 µm), and the middle band 37.6 µm tall (48.1 µm).
+  The macro rows and the macro order are those of 2.0 (run record *First
+  placement of the compact outline*).
+* Pins: every pin moved. The sides, order and layers are those of the pin
+  plan. The clock pins stand at the centre of the engine strip, not of the
+  die, so that the 107 pins east of them get 20.4 µm, and the south pins stand
+  on a 0.192 µm slot lattice with every M5 pin on an even slot. The west and
+  east pins keep 2 µm from the placed macro rows (run record *West and east
+  pins measured from the placed macro rows*).
+* Power grid: the M5 straps stand on the odd slots of the south lattice at a
+  5.376 µm pitch, derived by the floorplan stage from the pins, so no strap
+  is cut at a pin. M6 to M9 keep their pitches and offsets. The outline has
+  20 VDD and 15 VSS bumps (run record *Power grid and static drop of the
+  compact outline*).
+* Floorplan check: it holds the pins to the pin plan (side, order, layer
+  alternation, tracks, spacing, span, clock pins at the strip centre, M5
+  straps clear of the south pins) instead of to the 1.1 abstract, and the
+  outline to its frozen size and the die-area limit.
+* Abstract: new. The LEF is 198.45 x 132.30 µm, and the supply pins are the
+  20 M9 straps of each net and the edge stubs of the new rows.
+
+Version 3.0 does not drop into a 2.0 footprint. A chip built around 2.0 must
+place the 3.0 abstract anew and rewire every pin and the supply contacts
+(*lss_scheduler integration notes*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.0 at 900 MHz
+     - 3.0 at 900 MHz
+     - 3.0 at 800 MHz
+   * - Die area
+     - 30,604.5 µm²
+     - 26,255 µm²
+     - the same layout
+   * - Utilization of the core, routed
+     - 58.7%
+     - 68.6%
+     - the same layout
+   * - Setup slack, func, SS
+     - +47.1 ps
+     - +33.3 ps
+     - +172.3 ps
+   * - Hold slack, FF
+     - +17.4 ps
+     - +17.9 ps
+     - +17.9 ps
+   * - Issue port, input and output setup, SS
+     - +61.3 ps, +182.8 ps
+     - +76.3 ps, +167.0 ps
+     - +215.3 ps, +306.0 ps
+   * - Operations per microsecond
+     - 58.9
+     - 58.9 (at least 56.25)
+     - 52.4
+   * - Placed standard cells
+     - 48,703
+     - 49,228
+     - the same layout
+   * - Wire length
+     - 540,113 µm
+     - 546,737 µm
+     - the same layout
+   * - Power on the workload
+     - 55.0 mW
+     - 54.95 mW
+     - 48.98 mW
+   * - Static drop, VDD and VSS
+     - 1.18%, 1.89%
+     - 1.20%, 1.91%
+     - 1.07%, 1.70%
+   * - Hold buffers, on SRAM inputs and in all
+     - 200 of 1,259
+     - 63 of 1,545
+     - the same layout
+   * - SLVT share
+     - 4.3%
+     - 1.4%
+     - the same layout
+
+The smaller outline did not shorten the wires. The routed length grew by
+1.2%, with 525 more cells. The SRAMs keep their size and the long buses still
+run between the same macro columns, and the wire-demand map of the first
+placement shows the wires between the engine strip and the commit column
+crossing the engine 1 store as in 2.0. The growth was not traced net by net. The
+worst setup path at 900 MHz moved from dispatch to ``window.valid[12]`` to
+``intake.unclaimed[8]`` and lost 13.8 ps.
+
+Sign-off of 3.0
+---------------
+
+``RECORD=1 THREADS=10 FLOW_THREADS=8 scripts/signoff.sh`` on the layout of
+``932b243`` ended in SIGNOFF PASS for both grades (30 checks passed each;
+frozen, antenna and levels not applicable, record being written) and passed
+all 14 of its steps.
+
 Version 2.0
 ===========
 

@@ -10,8 +10,9 @@ of 64 slots and issues the operation, with its 256-bit path mask, to the
 tile-controller fabric. The block is one flat ASAP7 design on ``core_clk``,
 with an AXI4-Lite configuration port on ``cfg_clk`` at half that rate. With its
 four engines it contains nine SRAM macros and about 50,000 placed standard
-cells. Release 2.0 has two speed grades, 900 MHz and 800 MHz on ``core_clk``,
-and one layout serves both.
+cells. Release 2.0 added a second speed grade, 900 MHz beside 800 MHz on
+``core_clk``, and one layout serves both. Release 3.0 is the same design in an
+outline 14% smaller (see `Outline`_).
 
 Ports, formats and registers are specified in *lss_scheduler interface*.
 
@@ -722,12 +723,22 @@ freeze (commit ``c43f551``) the scan-inserted netlist held 6,341.9 µm² of
 standard cells, which fixes the core at 214.272 x 142.830 µm (30,604 µm²,
 55.9%), rounded up to whole rows and sites. The die is the same rectangle.
 
+Release 3.0 keeps that netlist, 17,103 µm² with the macros, and puts it into a
+die of 198.45 x 132.30 µm (490 rows by 3,675 sites, 26,255 µm²), because the
+specification's die-area limit for 3.0 is 26,300 µm². The outline is frozen
+as that size, not derived from a utilization, since 17,103 / 0.65 rounded up
+to whole rows and sites gives 26,366 µm². It starts at 65.1% of the die and
+65.7% of the core inset two rows, where the requirements start the outline at
+56%. The floorplan of 3.0 is given in *lss_scheduler floorplan*.
+
 Placement
 ---------
 
 The plan below was drawn for an earlier estimate of 221 x 147 µm and N = 4,
 with x measured from the west edge of the core. The columns keep their widths
 from the west at the derived outline, and only the commit datapath narrows.
+In release 3.0 the intake logic, engine strip and commit columns are 12, 52
+and 18 µm wide and the middle band 37.6 µm tall, in the same order.
 Each 64 x 256 macro is 46.8 µm tall.
 The north and south rows take 93.6 µm and leave a middle band of about 49 µm.
 

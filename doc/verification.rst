@@ -1007,6 +1007,111 @@ copy of the RTL with one deliberate fault (see `Checks on faulted RTL`_), but
 fall near a commit result. Release 1.1 itself is built from its release
 commit.
 
+Project checks
+--------------
+
+The layout of 2.0 brought new project checks. Each is shown failing once on a
+bad input by a ``make`` target that passes only if the check rejects that
+input with the message given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Check
+     - Bad input and expected message
+   * - ``test-path-classes``
+     - Summary of the path census by class and unit
+     - An endpoint line with a field missing: ``cannot parse line 4``
+   * - ``test-timer-correlation``
+     - Flow timing against a sign-off run on its 20 worst setup and hold
+       endpoints
+     - A sign-off report with an unparsed line (``cannot parse line 5 of``),
+       one cut short (``has no closing line``), one that disagrees with its
+       own path report (``gives occupancy.map.190.* 49.0 ps``) and one that
+       names an endpoint the layout lacks (``is missing from the layout``)
+   * - ``test-check-floorplan``
+     - Pins against the 1.1 abstract, shapes beyond the die (two new cases)
+     - ``s_axi_awready`` moved by one M5 track (``pin s_axi_awready differs
+       from handoff/1.1/lss_scheduler.lef``) and an M2 rail on the south die
+       edge (``M1 or M2 shapes and vias of VSS lie beyond the die``)
+   * - ``test-clock-report``
+     - SRAM clock buffers clear of the edge rows
+     - One SRAM clock leaf buffer moved into the second row of the core:
+       ``lies within 2 rows of the core edge``
+   * - ``test-model-vs-flat``
+     - Timing model against flat timing on the test top, per grade
+     - A slow model whose ``tick`` setup arc is 10 ps faster, reported
+       optimistic on the ``tick`` setup row (+9.84 ps)
+   * - ``test-check-handoff``
+     - Hand-off SDC of a grade against that grade's sign-off, per grade
+     - An SDC with an arrival 10 ps off (``hold/func/FF endpoints: ... FAIL``)
+       and the other grade's SDC timed against this grade's sign-off
+       (``setup/func/SS ... FAIL``)
+   * - ``test-ir-map``
+     - Drop map from a sign-off voltage file
+     - A voltage file with a short line: ``cannot parse line 4``
+
+``make test`` runs ``test-path-classes`` and ``test-ir-map`` with the other
+checks that need no layout. ``test-check-floorplan`` and
+``test-clock-report`` need a placed or clock-tree layout and run in
+``ci-test``. ``test-timer-correlation``, ``test-model-vs-flat`` and
+``test-check-handoff`` need a routed layout, its hand-off views or a sign-off
+run, and are run by hand with ``GRADE=900`` and ``GRADE=800`` where a grade
+applies. None of them is part of the record run.
+
+Release 3.0
+===========
+
+Release 3.0 puts the same RTL into a smaller outline, and the bench, model
+and macro models are those of 2.0, unchanged. In the 3.0 record run
+(``RECORD=1 THREADS=10 FLOW_THREADS=8 scripts/signoff.sh`` on the layout of
+``932b243``) both configurations passed the bench on the RTL and on the
+synthesized and routed netlists, coverage with 836 of 836 lines and 366 of
+366 branches, and mutants with 30 of 30 and 20 of 20, where the
+``exclude[2]`` control mutant was proved equivalent and replaced, as on
+``48a4a2d`` (see `Mutants`_). The scan shift through all 16 chains and the
+four-state run of the routed netlist passed too.
+
+Project checks of 3.0
+---------------------
+
+The floorplan check now holds the pins to the pin plan, and a map script
+was added. Each is shown failing once on a bad input, as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Check
+     - Bad input and expected message
+   * - ``test-check-floorplan``
+     - Outline, pins against the pin plan, M5 straps against the south pins,
+       shapes beyond the die
+     - Another frozen outline (``not the frozen 214.272 x 142.830 um``), two
+       issue pins swapped (``east edge leaves the plan order``), a south pin
+       on the other layer (``leaves the M5/M7 alternation``), an M5 pin two
+       tracks towards a strap (``M5 straps come within the M5 spacing of a
+       south pin``), a pin off its track (``instr_ready at y = ... on M4``),
+       ``core_clk`` 5 µm west (``from the centre of the engine strip``), an
+       M5 strap cut short (``stop short of the south core edge rows``), and
+       the two cases kept from 2.0 (instruction pins on the east edge, an M2
+       rail on the south die edge). The 1.1 abstract case is gone.
+   * - ``test-layout-maps``
+     - Density and wire-demand maps of a layout
+     - A guide file with a short line: ``cannot parse line 4``
+   * - ``bench-faults``
+     - Its own check of each faulted run
+     - A patch that adds only a comment, one that does not apply, a missing
+       patch, a table line without a label, a copy that does not compile and
+       a real fault given another check's label were each rejected once by
+       hand (below). These are not a make target.
+
+``test-layout-maps`` runs in ``make test``, and ``test-check-floorplan`` and
+``bench-faults`` in ``ci-test``.
+
 Checks on faulted RTL
 ---------------------
 
@@ -1112,57 +1217,3 @@ BENCH FAIL``) and a right patch given another check's label each fail as
 well. The time-out path was not run, because the simulator rejects a
 zero-delay loop and the watchdog ends a run that stalls in simulated time with
 ``BENCH FAIL``.
-
-Project checks
---------------
-
-The layout of 2.0 brought new project checks. Each is shown failing once on a
-bad input by a ``make`` target that passes only if the check rejects that
-input with the message given.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 30 44
-
-   * - Target
-     - Check
-     - Bad input and expected message
-   * - ``test-path-classes``
-     - Summary of the path census by class and unit
-     - An endpoint line with a field missing: ``cannot parse line 4``
-   * - ``test-timer-correlation``
-     - Flow timing against a sign-off run on its 20 worst setup and hold
-       endpoints
-     - A sign-off report with an unparsed line (``cannot parse line 5 of``),
-       one cut short (``has no closing line``), one that disagrees with its
-       own path report (``gives occupancy.map.190.* 49.0 ps``) and one that
-       names an endpoint the layout lacks (``is missing from the layout``)
-   * - ``test-check-floorplan``
-     - Pins against the 1.1 abstract, shapes beyond the die (two new cases)
-     - ``s_axi_awready`` moved by one M5 track (``pin s_axi_awready differs
-       from handoff/1.1/lss_scheduler.lef``) and an M2 rail on the south die
-       edge (``M1 or M2 shapes and vias of VSS lie beyond the die``)
-   * - ``test-clock-report``
-     - SRAM clock buffers clear of the edge rows
-     - One SRAM clock leaf buffer moved into the second row of the core:
-       ``lies within 2 rows of the core edge``
-   * - ``test-model-vs-flat``
-     - Timing model against flat timing on the test top, per grade
-     - A slow model whose ``tick`` setup arc is 10 ps faster, reported
-       optimistic on the ``tick`` setup row (+9.84 ps)
-   * - ``test-check-handoff``
-     - Hand-off SDC of a grade against that grade's sign-off, per grade
-     - An SDC with an arrival 10 ps off (``hold/func/FF endpoints: ... FAIL``)
-       and the other grade's SDC timed against this grade's sign-off
-       (``setup/func/SS ... FAIL``)
-   * - ``test-ir-map``
-     - Drop map from a sign-off voltage file
-     - A voltage file with a short line: ``cannot parse line 4``
-
-``make test`` runs ``test-path-classes`` and ``test-ir-map`` with the other
-checks that need no layout. ``test-check-floorplan`` and
-``test-clock-report`` need a placed or clock-tree layout and run in
-``ci-test``. ``test-timer-correlation``, ``test-model-vs-flat`` and
-``test-check-handoff`` need a routed layout, its hand-off views or a sign-off
-run, and are run by hand with ``GRADE=900`` and ``GRADE=800`` where a grade
-applies. None of them is part of the record run.

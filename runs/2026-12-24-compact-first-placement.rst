@@ -10,6 +10,9 @@ global route at 1111 ps, with scan flops, clock gates, OCV and uncertainty in,
 against the 2.0 layout rebuilt to the same stages on the same machine from
 commit ``84aecea``. Both are the flow's figures at the slow corner. The 3.0
 layout is the floorplan of commit ``76f4113``, whose stage scripts built it.
+The placement and global-route trials here ran at four threads each, two side
+by side, and the routed layout at the end at the pinned eight threads, so the
+two are separate placements of the same floorplan.
 
 .. list-table:: 2.0 and the first 3.0 layout, flow figures at 1111 ps
    :header-rows: 1

@@ -81,9 +81,11 @@ edge.
 The band runs from y = 47.352 to 84.960 µm. It holds the window,
 scoreboard, dispatch, engine control, commit control and the issue buffer.
 
-The widths follow the cells of the 2.0 placement. There the intake column held
+The widths follow the cells of a 2.0 placement, rebuilt for the run record
+*First placement of the compact outline*. There the intake column held
 450 µm² of cells, the engine strip 3,450 µm², the commit column 800 µm² and
-the band under the macro columns 2,040 µm². The 5 µm pin channels and 1 µm
+the band under the macro columns 2,040 µm², 6,740 µm² in all before the clock
+tree and hold repair. The 5 µm pin channels and 1 µm
 halos take 22 of the 82 µm of logic columns inside the macro rows, so about
 13,000 µm² of the outline can take cells. The 6,976 µm² of routed cells of
 2.0 fill that to about 54% (40% in 2.0 on the same basis), against a
@@ -141,7 +143,7 @@ and three M7 tracks. Each group starts on an even slot and alternates M5 and
 M7, so every M5 pin stands on an even slot and every odd slot is free on M5.
 The AXI4-Lite group takes one slot a pin (M5 pins 0.384 µm apart) and spans
 20.4 µm, the scan group three slots a pin, and the clock pair five slots
-apart, with 1 µm between groups.
+apart, with at least 1 µm between groups.
 
 .. include:: floorplan_tables.rst
    :start-after: .. pins-start

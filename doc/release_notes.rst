@@ -124,6 +124,76 @@ Sign-off of 3.0
 frozen, antenna and levels not applicable, record being written) and passed
 all 14 of its steps.
 
+A clean clone of ``c334062`` (later commits change only documents), with an
+empty build folder, then rebuilt and signed off everything. ``THREADS=8 make
+signoff`` rebuilt every stage (297 s) and the views (124 s), ran both
+configurations and the project's checks and passed 14 of 14 steps, and
+``signoff run CONFIG --release -j 3`` ran beside it for each grade on the
+same build. The clone stood outside the folder that holds the locked limits,
+so ``lock`` had nothing to compare there. In the record run, from the
+project's own checkout, it passed.
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF PASS lss_scheduler_900: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS lss_scheduler: 30 passed; not applicable: lock, frozen, antenna, levels
+   14 passed, 0 failed
+
+   signoff run signoff/lss_scheduler_900.toml --release:
+   SIGNOFF PASS lss_scheduler_900: 30 passed; not applicable: lock, frozen, antenna, levels
+   signoff run signoff/lss_scheduler.toml --release:
+   SIGNOFF PASS lss_scheduler: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The rebuilt layout was byte-equal to that of the record run (``6_final.def``),
+and so were all 16 committed views. The row ``starting_utilization`` of
+``signoff/pending`` is the project's own and is not judged by the sign-off
+command.
+
+Views of 3.0
+------------
+
+The committed views of 3.0 are in ``handoff/``: the LEF, the three Liberty
+models and the twelve SDCs. The views of 2.0 moved to ``handoff/2.0``. The
+larger views are build outputs of ``make handoff`` and are not committed.
+Their sizes and SHA-256 sums below are those of the clean build of
+``c334062``. The GDS header holds the date it was written, so its sum changes
+with every build while its content does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``lss_scheduler.gds``
+     - 91,550,492
+     - ``081a190eb99a3247f2c8dae8729946b13d27c0dcd34f1d4780e6ad7e76bd530c``
+   * - ``lss_scheduler.v``
+     - 5,815,907
+     - ``31177cc8f117ea50547cde57b321ba1b97f93cba905ce2f71074af23973440c2``
+   * - ``lss_scheduler_{slow,typical,fast}.spef``
+     - 107,282,707 each
+     - ``0ae3176adef6554c55eda86c36b4cf0eb100fba41afb3679d36fadb8d39bc099``
+       (the three are equal, since the kit has one set of extraction rules)
+   * - ``lss_scheduler.lef`` (committed)
+     - 115,531
+     - ``0a3a63fd3d84b667bd2e6ef496404ce69643d2fa461935b386eb350ea6a9b1e1``
+   * - ``lss_scheduler_slow.lib`` (committed)
+     - 1,423,722
+     - ``737a7e8aad367a7891132cbb42f07bab659e797b1fdab4a76d8a85e4f09bd782``
+   * - ``lss_scheduler_typical.lib`` (committed)
+     - 1,414,330
+     - ``d3005ddb94343624049be460316f1d53aad9236827bdcc3b53edeb372ba11d12``
+   * - ``lss_scheduler_fast.lib`` (committed)
+     - 1,501,727
+     - ``e6f46ce790ee5c838c6ebcb4e78a3c67dd1dfc18bd3fd66444792df346bab2b6``
+
+The census of the routed netlist (``make census``, ``census.txt`` beside the
+netlist) lists 49,228 cells and 9 macros, 0 off the approved list, and an
+SLVT share of 1.4%.
+
 Version 2.0
 ===========
 

@@ -163,3 +163,12 @@ is in this folder under the title given.
      - 0 (179 gcell edges over the adjusted capacity, free tracks)
      - 0
      - 7,006 standard cells, 26,041 core
+   * - Release 3.0, 900 MHz (800 MHz on the same layout: +172.3)
+     - ``c334062``
+     - release, PASS
+     - +33.3
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 7,006 standard cells, 26,041 core, 26,255 die

@@ -20,31 +20,39 @@ checked it. Commit ``932b243`` takes the band from the placed macro rows. The
 east pins now stand 0.104 µm apart from y = 49.35 to 82.96 µm, the pitch of
 the plan, and the check passes all 9,444 checks.
 
-.. list-table:: Sign-off of both grades before and after (900 MHz figures unless noted)
+.. list-table:: Sign-off of both grades before and after, against the 2.0 record run (900 MHz figures unless noted)
    :header-rows: 1
 
    * - figure
-     - first layout (``76f4113``)
+     - 2.0 (``7bbe625``)
+     - first 3.0 layout (``76f4113``)
      - pins from the macro rows (``932b243``, record run)
    * - setup slack, SS
+     - +47.1 ps
      - +31.7 ps
      - +33.3 ps
    * - hold slack, FF
+     - +17.4 ps
      - +18.4 ps
      - +17.9 ps
    * - ``core_clk`` port register skew, SS
+     - 9.5 ps
      - 7.5 ps
      - 16.0 ps (limit 55.6 ps)
    * - static drop, VDD and VSS
+     - 1.18%, 1.89%
      - 1.20%, 1.91%
      - 1.20%, 1.91%
    * - 800 MHz setup slack, SS
+     - +186.1 ps
      - +170.7 ps
      - +172.3 ps
    * - wire length
+     - 540,113 µm
      - 546,529 µm
      - 546,737 µm
    * - placed standard cells
+     - 48,703
      - 49,106
      - 49,228
 

@@ -10,7 +10,8 @@ Version 3.0 is the 2.0 block in an outline 14% smaller: 198.45 x 132.30 µm,
 The die is priced by area, and the 2.0 layout routed at 58.7% with 44% of its
 core free of cells and macros. One new layout is signed off at 900 MHz
 (``signoff/lss_scheduler_900.toml``) and at 800 MHz
-(``signoff/lss_scheduler.toml``), as 2.0 was.
+(``signoff/lss_scheduler.toml``), as 2.0 was. Version 3.0 is released from
+commit ``e496406``.
 
 The RTL, testbench and reference model are those of 2.0, and the RTL freeze
 stands. No RTL change was needed. The nine SRAMs, four engines, modes, port
@@ -146,9 +147,29 @@ project's own checkout, it passed.
    SIGNOFF PASS lss_scheduler: 30 passed; not applicable: lock, frozen, antenna, levels
 
 The rebuilt layout was byte-equal to that of the record run (``6_final.def``),
-and so were all 16 committed views. The row ``starting_utilization`` of
-``signoff/pending`` is the project's own and is not judged by the sign-off
-command.
+and so were all 16 committed views.
+
+The release commit ``e496406``, whose later commits change only documents,
+was then signed off the same way from a clean clone beside the folder that
+holds the locked limits, so that ``lock`` was judged too. ``THREADS=8 make
+signoff`` passed 14 of 14 steps (build 287 s, views 117 s, both
+configurations 1,695 s), and both ``--release`` runs ran beside it, on a
+layout and 16 views byte-equal to the record run's again.
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+   14 passed, 0 failed
+
+   signoff run signoff/lss_scheduler_900.toml --release:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   signoff run signoff/lss_scheduler.toml --release:
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+
+The row ``starting_utilization`` of ``signoff/pending`` is the project's own
+and is not judged by the sign-off command.
 
 Views of 3.0
 ------------

@@ -110,6 +110,26 @@ the same classes (63 on SRAM inputs of 1,545).
    signoff run signoff/lss_scheduler.toml --release:
    SIGNOFF PASS lss_scheduler: 30 passed; not applicable: lock, frozen, antenna, levels
 
+The release commit ``e496406`` (later commits change only documents) was
+signed off the same way from a clean clone placed beside the folder of the
+locked limits, so that ``lock`` was judged. ``THREADS=8 make signoff`` passed
+14 of 14 steps (build 287 s, views 117 s, both configurations 1,695 s), and
+both ``--release`` runs ran beside it. All four verdicts were SIGNOFF PASS
+with 31 checks passed, and ``6_final.def`` and the 16 committed views were
+byte-equal to the record run's.
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+   14 passed, 0 failed
+
+   signoff run signoff/lss_scheduler_900.toml --release:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   signoff run signoff/lss_scheduler.toml --release:
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+
 Open
 ----
 

@@ -164,7 +164,7 @@ is in this folder under the title given.
      - 0
      - 7,006 standard cells, 26,041 core
    * - Release 3.0, 900 MHz (800 MHz on the same layout: +172.3)
-     - ``c334062``
+     - ``e496406`` (and ``c334062``)
      - release, PASS
      - +33.3
      - 0

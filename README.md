@@ -26,16 +26,19 @@ one layout, built at 1111 ps, is signed off with
 `signoff/lss_scheduler_900.toml` at 900 MHz and with
 `signoff/lss_scheduler.toml` at 800 MHz.
 
+Version 3.0 is released from commit `e496406`. From a clean clone of it
+with an empty build folder, `make signoff` (14 of 14 steps) and `signoff run
+CONFIG --release` for both configurations all ended with **SIGNOFF PASS** (31
+checks passed each; frozen, antenna and levels had nothing to judge), on a
+layout and views byte-equal to those of the record run (run record *Release
+3.0*).
+
 The figures below come from `RECORD=1 THREADS=10 FLOW_THREADS=8
 scripts/signoff.sh` (the script behind `make signoff`) on the layout of commit
 `932b243`, which ended with **SIGNOFF PASS** for both grades (30 checks
 passed each; frozen, antenna and levels had nothing to judge, and record was
 being written) and passed all 14 of its own steps. `runs/signoff.csv` holds
-the main figures of each grade. From a clean clone of `c334062` with an empty
-build folder, `make signoff` (14 of 14 steps) and `signoff run CONFIG
---release` for both configurations all ended with **SIGNOFF PASS**, on a
-layout and views byte-equal to those of the record run (run record *Release
-3.0*). One item of the requirements is not met and
+the main figures of each grade. One item of the requirements is not met and
 is listed in `signoff/pending`: the outline starts at 65.1% of the die, not at
 the requirements' 56%, because the specification's die-area limit for 3.0
 (26,300 um2) cannot be met from a 56% start (see below).

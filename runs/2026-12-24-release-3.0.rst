@@ -130,6 +130,10 @@ byte-equal to the record run's.
    signoff run signoff/lss_scheduler.toml --release:
    SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
 
+CI (``.ci/run`` in a clean clone of ``ea7ec61`` with an empty environment,
+which changes only documents after ``e496406``) passed 9 of 9 steps in 492 s,
+the bench checks on faulted RTL among them.
+
 Open
 ----
 

@@ -111,3 +111,8 @@ min = 18.0
 [[goal]]
 figure = "die_area_um2"
 max = 26300.0
+
+# Power on the workload with the SRAM clocks gated (3.0 drew 48.98 mW with every SRAM clocked each cycle)
+[[goal]]
+figure = "power_mw"
+max = 41.0

@@ -119,3 +119,8 @@ max = 26300.0
 figure = "operations_per_us"
 value = "1000.0 / (bench_cycles_per_op * period_ns)"
 min = 56.25
+
+# Power on the workload with the SRAM clocks gated (3.0 drew 54.95 mW with every SRAM clocked each cycle)
+[[goal]]
+figure = "power_mw"
+max = 46.0

@@ -208,9 +208,33 @@ test-layout-maps:
 bench-faults:
 	tests/bench_faults/run.sh
 
-.PHONY: bench-faults
+# Power of a signed-off layout by part, with the SRAM duties and the register groups, for one grade
+POWER_GRADE ?= 900
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)$(if $(filter 900,$(POWER_GRADE)),_900)
+POWER_NETLIST ?= $(DESIGN_DIR)/6_final.v
+POWER_OUT ?= $(DESIGN_DIR)/power_$(POWER_GRADE).txt
 
-test: test-cell-list test-census test-floorplan-tables test-path-classes test-ir-map test-layout-maps
+power-census:
+	python3 scripts/power_census.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
+		--label "$(POWER_GRADE) MHz grade" --out $(POWER_OUT)
+
+test-power-census:
+	@mkdir -p $(TEST_DIR)
+	@echo "test: power_census_clean"
+	@python3 scripts/power_census.py --signoff tests/cases/power_census/clean \
+		--netlist tests/cases/power_census/small.v > $(TEST_DIR)/power_census_clean.log 2>&1 \
+		|| { cat $(TEST_DIR)/power_census_clean.log; exit 1; }
+	@echo "test: power_census_clean: ok, accepted"
+	$(call expect_failure,power_census_short_row,expected 6 fields,\
+		python3 scripts/power_census.py --signoff tests/cases/power_census/short_row \
+		--netlist tests/cases/power_census/small.v)
+	$(call expect_failure,power_census_no_duty,no workload activity for u_ram.macro.ce_in,\
+		python3 scripts/power_census.py --signoff tests/cases/power_census/no_duty \
+		--netlist tests/cases/power_census/small.v)
+
+.PHONY: bench-faults power-census test-power-census
+
+test: test-cell-list test-census test-floorplan-tables test-path-classes test-ir-map test-layout-maps test-power-census
 
 # Placed design against the floorplan and scan targets
 check-floorplan: place

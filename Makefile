@@ -208,6 +208,10 @@ test-layout-maps:
 bench-faults:
 	tests/bench_faults/run.sh
 
+# The SRAM wrappers' clock gate check, seen to stop a bench run on a copy with a faulted gate enable
+gate-check:
+	tests/gate_check/run.sh
+
 # Power of a signed-off layout by part, with the SRAM duties and the register groups, for one grade
 POWER_GRADE ?= 900
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)$(if $(filter 900,$(POWER_GRADE)),_900)
@@ -232,7 +236,7 @@ test-power-census:
 		python3 scripts/power_census.py --signoff tests/cases/power_census/no_duty \
 		--netlist tests/cases/power_census/small.v)
 
-.PHONY: bench-faults power-census test-power-census
+.PHONY: bench-faults gate-check power-census test-power-census
 
 test: test-cell-list test-census test-floorplan-tables test-path-classes test-ir-map test-layout-maps test-power-census
 
@@ -284,7 +288,7 @@ ci:
 	scripts/ci.sh
 
 ci-tools: tool-versions
-ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report bench-faults
+ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report bench-faults gate-check
 ci-bench: bench
 ci-sim: sim
 ci-synth: synth census

@@ -2,6 +2,7 @@
 
 module intake (
     input             clk,
+    input             scan_en,
     input             rst_n,
     input             port_rst_n,
     input             hold,
@@ -102,6 +103,7 @@ module intake (
     // Queue storage
     sram_256x64 queue (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (accepted | read_now),
         .we    (accepted),
         .addr  (accepted ? write_pointer : read_pointer),

@@ -69,6 +69,7 @@ module lss_scheduler #(
 
     intake intake (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .rst_n        (core_reset_n),
         .port_rst_n   (core_rst_n),
         .hold         (init_phase),
@@ -172,6 +173,7 @@ module lss_scheduler #(
 
     patch_table patch_table (
         .clk              (core_clk),
+        .scan_en          (scan_en),
         .dispatch_read    (patch_read),
         .dispatch_qubit_a (sel_qubit_a),
         .dispatch_qubit_b (sel_qubit_b),
@@ -204,6 +206,7 @@ module lss_scheduler #(
 
     patch_map occupancy (
         .clk             (core_clk),
+        .scan_en         (scan_en),
         .rst_n           (core_reset_n),
         .head            (head),
         .rebuild_start   (rebuild_start),

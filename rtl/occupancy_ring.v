@@ -100,6 +100,7 @@ module occupancy_ring #(
 
     sram_64x256 copy_a (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (write | (|grant)),
         .we    (write),
         .addr  (write ? write_row : grant_row),
@@ -109,6 +110,7 @@ module occupancy_ring #(
 
     sram_64x256 copy_b (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (write | commit_read),
         .we    (write),
         .addr  (write ? write_row : commit_read_row),

@@ -2,6 +2,7 @@
 
 module patch_map (
     input              clk,
+    input              scan_en,
     input              rst_n,
     input      [6:0]   head,
     input              rebuild_start,
@@ -81,7 +82,22 @@ module patch_map (
     wire [15:0]  row_clear = row_hot & {16{update & ~update_set}};
     wire         clear_all = ~rst_n | rebuild_start;
 
-    always @(posedge clk) begin
+    // Clock the map only in cycles that can change it
+    // A bit changes only on an update or a clear. The enable is wider than
+    // update and leaves out the patch table's read data: every rebuild cycle
+    // with sweep data (a superset of rebuild_set), every mark, every cycle in
+    // which the queue's front has passed (a superset of release_now), and
+    // every clear. In the other cycles every bit would load its own value.
+    wire        map_clk;
+
+    clock_gate map_gate (
+        .clk         (clk),
+        .enable      (sweep_data | mark_valid | front_passed | clear_all),
+        .test_enable (scan_en),
+        .gated_clk   (map_clk)
+    );
+
+    always @(posedge map_clk) begin
         for (i = 0; i < 256; i = i + 1) begin
             map[i] <= (row_set[i / 16] & column_hot[i % 16])
                     | (map[i] & ~((row_clear[i / 16] & column_hot[i % 16]) | clear_all));

@@ -2,6 +2,7 @@
 
 module patch_table (
     input        clk,
+    input        scan_en,
     input        dispatch_read,
     input  [6:0] dispatch_qubit_a,
     input  [6:0] dispatch_qubit_b,
@@ -40,6 +41,7 @@ module patch_table (
 
     sram_128x64 copy_a (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (write | read_a),
         .we    (write),
         .addr  (write ? write_qubit : read_a_qubit),
@@ -49,6 +51,7 @@ module patch_table (
 
     sram_128x64 copy_b (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (write | dispatch_granted),
         .we    (write),
         .addr  (write ? write_qubit : dispatch_qubit_b),

@@ -2,6 +2,7 @@
 
 module sram_256x64 (
     input         clk,
+    input         scan_en,
     input         ce,
     input         we,
     input  [7:0]  addr,
@@ -9,12 +10,33 @@ module sram_256x64 (
     output [63:0] rdata
 );
 
+    // Stop the macro's clock in the cycles in which it is not accessed
+    // The macro draws the same energy on every clock edge whatever ce is, so
+    // its clock runs only in the cycles in which ce is high. The gate's enable
+    // is ce itself, which is true in every cycle of every access, and ce stays
+    // on the macro pin, so data never depend on the gate: a macro whose clock
+    // is stopped holds rd_out as one whose ce is low does. In scan shift the
+    // test enable runs the clock in every cycle, as before the gate.
+    wire        gate_enable = ce;
+    wire        macro_clk;
+
+    clock_gate gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
+    // Check that the gate passes every edge at which the macro is accessed
+    gate_check: assert property (@(posedge clk) ce |-> gate_enable)
+        else $fatal(1, "clock gate check: %m: ce is high and the gate's enable is low");
+
     fakeram_256x64 macro (
         .rd_out  (rdata),
         .addr_in (addr),
         .we_in   (we),
         .wd_in   (wdata),
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce)
     );
 

@@ -391,6 +391,7 @@ module wavefront_engine (
 
     sram_64x256 step_store (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (store_write | store_read),
         .we    (store_write),
         .addr  (store_address),

@@ -442,12 +442,13 @@ clock-report: finish
 signoff:
 	scripts/signoff.sh
 
-# Clock report on the tree with one SRAM clock leaf buffer moved into the core's second row
+# Clock report on the tree with one SRAM clock gate moved into the core's second row
 test-clock-report: cts
 	@mkdir -p $(TEST_DIR)/clock
-	@python3 tests/cases/clock/edge_buffer.py $(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/edge_buffer.def
-	$(call expect_failure,clock_report_edge_buffer,lies within 2 rows of the core edge,\
-		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/edge_buffer.def openroad -no_init -no_splash -exit -threads $(THREADS) \
+	@python3 tests/cases/clock/edge_buffer.py --buffer '(queue|copy_[ab]|step_store)\.gate\.icg$$' \
+		$(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/edge_gate.def
+	$(call expect_failure,clock_report_edge_gate,lies within 2 rows of the core edge,\
+		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/edge_gate.def openroad -no_init -no_splash -exit -threads $(THREADS) \
 		scripts/clock_report.tcl)
 
 .PHONY: bump-sources clock-report signoff test-clock-report

@@ -6,6 +6,7 @@ read_db $design_dir/2_floorplan.odb
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/guards.tcl
+source $flow_dir/sram_gates.tcl
 set_platform_limits
 set_thread_count $::env(THREADS)
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
@@ -18,6 +19,19 @@ set start_time [clock seconds]
 # Place globally, timing-driven
 global_placement -timing_driven -routability_driven -density $place_density
 puts "place: global placement done after [expr {[clock seconds] - $start_time}] s"
+
+# Put each SRAM clock gate beside its SRAM's clock pin, with the drive of a clock tree buffer
+# Legalization later moves it by a few sites at most, and the clock tree stage checks where it ends.
+set gate_master [[ord::get_db] findMaster $sram_gate_master]
+if {$gate_master eq "NULL"} {
+  error "place: no clock gate cell $sram_gate_master"
+}
+foreach {gate macro} [sram_clock_gates] {
+  $gate swapMaster $gate_master
+  $gate setLocation {*}[sram_gate_location $gate $macro]
+  $gate setPlacementStatus PLACED
+}
+puts "place: [expr {[llength [sram_clock_gates]] / 2}] SRAM clock gates placed beside their clock pins"
 
 # Move the issue port's registers to the east edge
 # A register farther from the edge than the limit goes to the limit, level with its port pin if it drives

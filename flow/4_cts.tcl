@@ -6,6 +6,7 @@ read_db $design_dir/3_place.odb
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/guards.tcl
+source $flow_dir/sram_gates.tcl
 set_platform_limits
 set_thread_count $::env(THREADS)
 read_sdc $::env(SDC)
@@ -15,22 +16,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set start_time [clock seconds]
 
-# Take the SRAM clock pins off the clock nets
-# The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers,
+# Take the SRAM clock gates off the clock nets
+# The tree builder would give the SRAMs' gates a tree of their own, clocked well before the registers,
 # which costs hold buffers on every SRAM input. They are hung on the register tree once it is built.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    set ports [[$pin getNet] getBTerms]
-    if {[llength $ports] != 1} {
-      error "cts: [$inst getName] is not clocked straight from a clock port"
-    }
-    lappend sram_clock_pins $pin [[lindex $ports 0] getName]
-    $pin disconnect
+set sram_gate_pins {}
+foreach {gate macro} [sram_clock_gates] {
+  set pin [$gate findITerm CLK]
+  set ports [[$pin getNet] getBTerms]
+  if {[llength $ports] != 1} {
+    error "cts: the clock gate [$gate getName] of [$macro getName] is not clocked straight from a clock port"
   }
+  lappend sram_gate_pins $pin [[lindex $ports 0] getName] $macro
+  $pin disconnect
 }
-puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the clock nets"
+puts "cts: [expr {[llength $sram_gate_pins] / 3}] SRAM clock gates taken off the clock nets"
 
 # Take the tool's own tree options from its hook
 set clock_tree_options {}
@@ -100,14 +99,15 @@ proc clear_of_edge_rows {y} {
 
 # Give each SRAM a clock branch of its own from a tap net high in the register tree
 # A tap buffer beside the tap net's driver keeps the long wire off the tap net, which would otherwise
-# delay every register below it. A leaf buffer beside the SRAM drives its clock pin. Gated nets are
-# never taps, so the SRAM clock is never gated.
+# delay every register below it. The SRAM's clock gate beside its clock pin ends the branch. Gated nets
+# are never taps, so no other gate stands on the branch.
 set sram_clock_buffers {}
-foreach {pin clock_port} $sram_clock_pins {
-  set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set inst [$pin getInst]
+foreach {pin clock_port macro} $sram_gate_pins {
+  set gate [$pin getInst]
+  lassign [sram_gate_location $gate $macro] gate_x gate_y
+  set gate_box [$gate getBBox]
+  set pin_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+  set pin_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
 
   # Find the nearest tap driver at the planned depth
   set nearest ""
@@ -131,32 +131,29 @@ foreach {pin clock_port} $sram_clock_pins {
     }
   }
   if {$nearest eq ""} {
-    error "cts: no ungated $clock_port net at depth $sram_clock_tap_depth for [$inst getName]"
+    error "cts: no ungated $clock_port net at depth $sram_clock_tap_depth for [$macro getName]"
   }
   $pin connect $tap_net
 
-  # Place the leaf buffer beside the SRAM's clock pin
-  set macro_box [$inst getBBox]
-  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set leaf_x [expr {double([$macro_box xMax]) / $dbu + 1.0}]
-  } else {
-    set leaf_x [expr {double([$macro_box xMin]) / $dbu - 1.5}]
+  # Keep the gate where the placement stage put it, beside the SRAM's clock pin
+  set offset [expr {(abs([$gate_box xMin] - $gate_x) + abs([$gate_box yMin] - $gate_y)) / double($dbu)}]
+  if {$offset > $sram_gate_offset_limit} {
+    error [format "cts: the clock gate %s of %s stands %.1f um from its place beside the clock pin" \
+      [$gate getName] [$macro getName] $offset]
   }
-  set leaf_y [expr {double([clear_of_edge_rows $pin_y]) / $dbu}]
-  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
-    -location [list $leaf_x $leaf_y] -buffer_name sram_clock -net_name sram_clock
-  set leaf [net_driver [$pin getNet]]
+  $gate setPlacementStatus FIRM
 
   # Place the tap buffer beside the tap net's driver
   set driver_box [$nearest getBBox]
   set tap_x [expr {double([$driver_box xMax]) / $dbu + 0.5}]
   set tap_y [expr {double([clear_of_edge_rows [$driver_box yMin]]) / $dbu}]
-  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$leaf getName]/A"] \
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
     -location [list $tap_x $tap_y] -buffer_name sram_clock_tap -net_name sram_clock_tap
-  set tap [net_driver [[$leaf findITerm A] getNet]]
-  lappend sram_clock_buffers $leaf $tap
-  puts [format "cts: %s taps %s at depth %d, %.1f um away" [$inst getName] [$tap_net getName] \
-    $sram_clock_tap_depth [expr {double($nearest_distance) / $dbu}]]
+  set tap [net_driver [$pin getNet]]
+  lappend sram_clock_buffers $gate $tap
+  puts [format "cts: %s taps %s at depth %d, %.1f um away, through %s and its gate %s %.1f um from its place" \
+    [$macro getName] [$tap_net getName] $sram_clock_tap_depth [expr {double($nearest_distance) / $dbu}] \
+    [$tap getName] [$gate getName] $offset]
 }
 
 # Read the constraints again so that the port budgets follow the tree
@@ -285,7 +282,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Check the SRAM clock buffers against the edge rows and fix them in place
+# Check the SRAM clock gates and tap buffers against the edge rows and fix them in place
 set faults 0
 foreach inst $sram_clock_buffers {
   set box [$inst getBBox]
@@ -299,9 +296,9 @@ foreach inst $sram_clock_buffers {
   $inst setPlacementStatus FIRM
 }
 if {$faults > 0} {
-  error "cts: $faults SRAM clock buffers lie in the edge rows"
+  error "cts: $faults SRAM clock gates or buffers lie in the edge rows"
 }
-puts "cts: [llength $sram_clock_buffers] SRAM clock buffers lie at least $sram_clock_edge_rows rows from the north and south edges"
+puts "cts: [llength $sram_clock_buffers] SRAM clock gates and tap buffers lie at least $sram_clock_edge_rows rows from the north and south edges"
 
 # Give the trunk nets double spacing
 # A trunk net drives only buffers and inverters of the tree, and the nets at the registers keep the default rule.

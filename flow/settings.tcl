@@ -118,11 +118,18 @@ set clock_balance_step_limit 8
 # extraction, and a block's hold reads up to 6 ps worse in flat timing at the top than alone.
 set hold_margin 15
 # The SRAMs ask 50 ps of hold, so their clock branches leave the tree at this depth, counted in buffers
-# from the clock port, and reach each SRAM through a buffer beside the tap and a leaf buffer beside the
-# SRAM. That clocks them ahead of the registers that write them.
+# from the clock port, and reach each SRAM through a buffer beside the tap and the SRAM's clock gate beside
+# its clock pin. That clocks them ahead of the registers that write them.
 set sram_clock_tap_depth 1
-# The rows at the north and south core edges see the largest supply drop, so no SRAM clock buffer may
-# stand in the outer two.
+# Each SRAM's clock gate ends its branch beside the clock pin. Legalization may move it a few sites, and the
+# clock tree stage stops if it stands farther than this from its planned place (um).
+set sram_gate_offset_limit 3.0
+# The RTL's clock gate is the smallest, which took about 190 ps at the slow corner to drive an SRAM's clock pin
+# (25 fF) and clocked the SRAMs 84 to 116 ps after the registers. The placement stage gives each SRAM's gate
+# the drive of the tree's buffers instead.
+set sram_gate_master ICGx5_ASAP7_75t_L
+# The rows at the north and south core edges see the largest supply drop, so no SRAM clock gate or
+# buffer may stand in the outer two.
 set sram_clock_edge_rows 2
 
 # Routing

@@ -112,11 +112,19 @@ foreach corner {slow fast} {
     [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $latest [expr {$latest - $earliest}]]
 }
 
-# Check every SRAM clock buffer against the edge rows
-# The branch of an SRAM runs up from its clock pin through buffers that drive nothing else.
+# Check every SRAM's clock gate and branch buffers against the edge rows, and give their arrivals
+# The branch of an SRAM runs up from its clock pin through its own clock gate and buffers that drive nothing else.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc rising_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock_report: no rising core_clk arrival at $pin in the $corner corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+puts [format "%-34s %-28s %5s %5s %9s %9s %9s %9s" "SRAM" "clock gate" "south" "north" "gate SS" "SRAM SS" "gate FF" "SRAM FF"]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -130,22 +138,35 @@ foreach inst [$block getInsts] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
       break
     }
     lappend branch $driver
-    set net [[$driver findITerm A] getNet]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
   }
-  if {[llength $branch] == 0} {
-    lappend faults "[$inst getName] has no clock buffer of its own"
+  set gate [lindex $branch 0]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    lappend faults "[$inst getName] has no clock gate of its own at its clock pin"
     continue
   }
+  if {[llength $branch] < 2} {
+    lappend faults "[$inst getName] has no clock buffer of its own"
+  }
+  set box [$gate getBBox]
+  set gate_south [expr {([$box yMin] - [$core yMin]) / $row_height}]
+  set gate_north [expr {([$core yMax] - [$box yMax]) / $row_height}]
+  set gate_pin "[$gate getName]/CLK"
+  set macro_pin "[$inst getName]/clk"
+  puts [format "%-34s %-28s %5d %5d %9.1f %9.1f %9.1f %9.1f" [$inst getName] [$gate getName] $gate_south $gate_north \
+    [rising_arrival $gate_pin slow] [rising_arrival $macro_pin slow] [rising_arrival $gate_pin fast] \
+    [rising_arrival $macro_pin fast]]
   foreach buffer $branch {
     set box [$buffer getBBox]
     set south_rows [expr {([$box yMin] - [$core yMin]) / $row_height}]
     set north_rows [expr {([$core yMax] - [$box yMax]) / $row_height}]
-    puts [format "clock_report: %s clock buffer %s, %d rows from the south core edge, %d from the north core edge" \
-      [$inst getName] [$buffer getName] $south_rows $north_rows]
+    puts [format "clock_report: %s clock %s %s, %d rows from the south core edge, %d from the north core edge" \
+      [$inst getName] [expr {$buffer eq $gate ? "gate" : "buffer"}] [$buffer getName] $south_rows $north_rows]
     if {min($south_rows, $north_rows) < $sram_clock_edge_rows} {
       lappend faults "[$buffer getName] of [$inst getName] lies within $sram_clock_edge_rows rows of the core edge"
     }

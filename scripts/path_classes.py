@@ -3,19 +3,24 @@
 
 import argparse
 import collections
+import re
 import sys
 
 AXI_PREFIX = "s_axi_"
 
 
 def path_class(launch, capture, start_unit, end_unit, start, end):
-    """Name the class of one path by its clocks and whether it starts or ends at a port."""
+    """Name the class of one path by its clocks, whether it starts or ends at a port, and whether it ends
+    at a clock gate's enable (an SRAM's gate or a gate of logic)."""
     if start_unit == "port":
         interface = "axi" if start.startswith(AXI_PREFIX) else start.split("[")[0]
         return f"input {interface}"
     if end_unit == "port":
         interface = "axi" if end.startswith(AXI_PREFIX) else end.split("[")[0]
         return f"output {interface}"
+    if end.endswith("/ENA") and ".gate.icg" in end or end.endswith("_gate.icg/ENA"):
+        kind = "SRAM gate" if re.search(r"\.(queue|copy_[ab]|step_store)\.gate\.icg/ENA$", end) else "logic gate"
+        return f"{kind} enable"
     if launch == capture:
         return f"{launch}"
     return f"{launch} to {capture}"

@@ -238,7 +238,7 @@ test-power-census:
 
 .PHONY: bench-faults gate-check power-census test-power-census
 
-test: test-cell-list test-census test-floorplan-tables test-path-classes test-ir-map test-layout-maps test-power-census
+test: test-cell-list test-census test-floorplan-tables test-path-classes test-ir-map test-layout-maps test-power-census test-compare-abstracts
 
 # Placed design against the floorplan and scan targets
 check-floorplan: place
@@ -542,6 +542,20 @@ handoff-views: cells
 
 # Copy the views that are committed
 HANDOFF_COMMITTED ?= handoff
+
+# Footprint of the built abstract against that of 3.0, which 3.1 keeps
+ABSTRACT_REFERENCE ?= handoff/3.0/$(DESIGN).lef
+
+compare-abstract:
+	python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(HANDOFF_DIR)/$(DESIGN).lef
+
+test-compare-abstracts:
+	$(call expect_failure,compare_abstracts_moved_pins,differences in the footprint,\
+		python3 scripts/compare_abstracts.py handoff/2.0/$(DESIGN).lef handoff/3.0/$(DESIGN).lef)
+	$(call expect_failure,compare_abstracts_unclosed,is not closed,\
+		python3 scripts/compare_abstracts.py tests/cases/compare_abstracts/unclosed.lef handoff/3.0/$(DESIGN).lef)
+
+.PHONY: compare-abstract test-compare-abstracts
 
 handoff-copy:
 	@mkdir -p $(HANDOFF_COMMITTED)

@@ -158,8 +158,8 @@ module commit_unit #(
         path <= chosen_path;
     end
 
-    // The row loads in LOAD and CHECK alone, about 3% of the cycles on the
-    // workload, so its clock is gated by the state register.
+    // The row loads in LOAD and CHECK alone, two cycles of each commit, so its
+    // clock is gated by the state register.
     wire         row_clk;
 
     clock_gate row_gate (
@@ -172,7 +172,7 @@ module commit_unit #(
     always @(posedge row_clk) begin
         if (state == LOAD) begin
             row <= ring_data;
-        end else begin
+        end else if (state == CHECK) begin
             row <= row | path;
         end
     end

@@ -27,9 +27,17 @@ module sram_128x64 (
         .gated_clk   (macro_clk)
     );
 
-    // Check that the gate passes every edge at which the macro is accessed
-    gate_check: assert property (@(posedge clk) ce |-> gate_enable)
-        else $fatal(1, "clock gate check: %m: ce is high and the gate's enable is low");
+    // Check the gated clock against ce
+    // Each check looks at the macro's clock in the high phase after an edge and at ce as it stood at that
+    // edge, so it sees the gate itself and not only its enable. The clock must rise at every access and
+    // stay low in every other cycle outside scan shift.
+    gate_check: assert property (@(negedge clk) disable iff (scan_en !== 1'b0)
+        ($past(ce) === 1'b1) |-> (macro_clk === 1'b1))
+        else $fatal(1, "clock gate check: %m: an access without a macro clock edge");
+
+    gate_idle_check: assert property (@(negedge clk) disable iff (scan_en !== 1'b0)
+        ($past(ce) === 1'b0) |-> (macro_clk === 1'b0))
+        else $fatal(1, "clock gate check: %m: a macro clock edge without an access");
 
     fakeram7_128x64 macro (
         .rd_out  (rdata),

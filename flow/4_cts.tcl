@@ -88,6 +88,16 @@ proc net_driver {net} {
   return ""
 }
 
+# Return the first buffer that a net drives, or nothing
+proc net_first_buffer_load {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Keep a new clock buffer clear of the edge rows
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -119,6 +129,9 @@ foreach {pin clock_port macro} $sram_gate_pins {
     }
     set net [$block findNet $net_name]
     set driver [net_driver $net]
+    if {$driver eq "" && $depth == 0} {
+      set driver [net_first_buffer_load $net]
+    }
     if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
       continue
     }

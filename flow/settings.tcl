@@ -119,8 +119,9 @@ set clock_balance_step_limit 8
 set hold_margin 15
 # The SRAMs ask 50 ps of hold, so their clock branches leave the tree at this depth, counted in buffers
 # from the clock port, and reach each SRAM through a buffer beside the tap and the SRAM's clock gate beside
-# its clock pin. That clocks them ahead of the registers that write them.
-set sram_clock_tap_depth 1
+# its clock pin. That clocks them ahead of the registers that write them. The gate is about 30 ps slower
+# than the leaf buffer that it replaced, so the branches leave at the port net, ahead of the root buffer.
+set sram_clock_tap_depth 0
 # Each SRAM's clock gate ends its branch beside the clock pin. Legalization may move it a few sites, and the
 # clock tree stage stops if it stands farther than this from its planned place (um).
 set sram_gate_offset_limit 3.0

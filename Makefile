@@ -215,7 +215,7 @@ gate-check:
 # Power of a signed-off layout by part, with the SRAM duties and the register groups, for one grade
 POWER_GRADE ?= 900
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)$(if $(filter 900,$(POWER_GRADE)),_900)
-POWER_NETLIST ?= $(DESIGN_DIR)/6_final.v
+POWER_NETLIST ?= $(POWER_SIGNOFF)/layout/final.v
 POWER_OUT ?= $(DESIGN_DIR)/power_$(POWER_GRADE).txt
 
 power-census:

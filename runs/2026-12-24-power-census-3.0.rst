@@ -161,8 +161,9 @@ Register groups
 ===============
 
 Flops of one name stem, with their power and the largest fraction of cycles
-in which any of their outputs changed (so an upper bound on the cycles in
-which the group loads). The 900 MHz figures; 800 MHz scales by 0.89.
+in which one of their outputs changed. That is a lower bound on the cycles in
+which the group loads, and the load condition in the RTL gives the rest. The
+900 MHz figures; 800 MHz scales by 0.89.
 
 .. list-table:: Register groups drawing the most, 900 MHz
    :header-rows: 1
@@ -170,7 +171,7 @@ which the group loads). The 900 MHz figures; 800 MHz scales by 0.89.
    * - Group
      - Flops
      - mW
-     - Load duty at most
+     - Changes, largest per flop
      - Clock gated in 3.0
    * - ``engine[].unit.front[]``
      - 1,024
@@ -213,11 +214,13 @@ which the group loads). The 900 MHz figures; 800 MHz scales by 0.89.
      - 
      - 
 
-Two ungated groups draw over 0.2 mW each while loading in a few percent of
-the cycles at most: ``commit.row`` (loads only in the commit unit's LOAD and
-CHECK states) and ``occupancy.map`` (changes only on a mark, a release, a
-rebuild sweep or a clear). Each is worth a gate; together they are about
-0.55 mW at 900 MHz, and a gate saves most of it. The next groups draw 0.13
+Two ungated groups draw over 0.2 mW each although their load conditions
+hold in few cycles: ``commit.row`` loads only in the commit unit's LOAD and
+CHECK states, two cycles of each commit, and ``occupancy.map`` changes only on
+a mark, a release, a rebuild sweep or a clear. Each is worth a gate, and
+together they draw about 0.55 mW at 900 MHz. On the 3.1 layout the two gates'
+enables are high in 9.7% and 3.9% of the workload (their ICG enable pins in
+the sign-off's activity). The next groups draw 0.13
 mW or less each, so a gate would save at most about 0.1 mW each (0.2% of the
 block); they stay ungated. The engines' ``front`` and ``open`` registers are
 gated already.

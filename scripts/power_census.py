@@ -19,9 +19,9 @@ Parts:
                            register or macro that its output reaches
 
 Register groups: flops of one name stem (bit indices and cell suffixes taken
-off) with their power and the fraction of clock cycles in which any of their
-outputs changes (the load duty, an upper bound on the cycles in which they
-load), and whether their clock comes through a clock gate.
+off) with their power, the largest fraction of clock cycles in which one of
+their outputs changes (a lower bound on the cycles in which the group loads),
+and whether their clock comes through a clock gate.
 
 Every line of the inputs must parse, and every macro must have its duty, or
 the census stops with an error.
@@ -301,8 +301,8 @@ def main():
     lines.append(f"{'SRAM':34s} {'cell':16s} {'ce duty':>8s} {'clk duty':>8s} {'clock mW':>9s} {'leak mW':>8s}")
     for name, cell, ce, clk, internal, leakage in duties:
         lines.append(f"{name:34s} {cell:16s} {ce * 100:7.1f}% {clk * 100:7.1f}% {internal:9.3f} {leakage:8.3f}")
-    lines += ["", f"Register groups by power (first {args.groups}; load duty: cycles with an output change, at most)", ""]
-    lines.append(f"{'group':48s} {'flops':>6s} {'mW':>7s} {'load duty':>9s} {'gated':>6s}")
+    lines += ["", f"Register groups by power (first {args.groups}; changes: largest fraction of cycles in which one flop changes)", ""]
+    lines.append(f"{'group':48s} {'flops':>6s} {'mW':>7s} {'changes':>9s} {'gated':>6s}")
     for stem, group in sorted(groups.items(), key=lambda item: -item[1]["mw"])[:args.groups]:
         gated = "all" if group["gated"] == group["count"] else ("none" if group["gated"] == 0 else "part")
         lines.append(f"{stem:48s} {group['count']:6d} {group['mw']:7.3f} {group['changes'] * 100:8.1f}% {gated:>6s}")

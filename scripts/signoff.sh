@@ -36,6 +36,7 @@ step() {
 # Build every stage to the GDS, and the hand-off views that the command compares with the committed copies
 step build make --no-print-directory THREADS="$flow_threads" gds
 step handoff make --no-print-directory THREADS="$flow_threads" handoff
+step abstract make --no-print-directory compare-abstract
 
 # Run the sign-off command for each grade, side by side
 # Give RECORD=1 to renew runs/signoff.csv from this run
@@ -52,6 +53,10 @@ step command-900-wait wait $pid_900
 
 # Run the project's own checks on the routed netlist and layout
 step census make --no-print-directory census CENSUS_NETLIST="$final"
+step gate-check make --no-print-directory gate-check
+for grade in 900 800; do
+    step power-census-$grade make --no-print-directory power-census POWER_GRADE=$grade
+done
 step floorplan make --no-print-directory THREADS="$flow_threads" check-floorplan
 step clocks make --no-print-directory THREADS="$flow_threads" clock-report CLOCK_DEF="$design_dir/6_final.def" \
     CLOCK_LOG="$design_dir/6_final_clocks.log"

@@ -339,6 +339,9 @@ test-scan-shift:
 	@python3 tests/cases/scan/break_chains.py $(GATE_NETLIST) $(TEST_DIR)/scan/tied.v --mode tie
 	$(call expect_failure,scan_shift_tied,no consistent length and polarity,\
 		$(MAKE) --no-print-directory scan-shift NETLIST=$(TEST_DIR)/scan/tied.v)
+	@python3 tests/cases/scan/break_chains.py $(GATE_NETLIST) $(TEST_DIR)/scan/inverted.v --mode invert
+	$(call expect_failure,scan_shift_inverted_enable,broken at net scan_chain_gated_3,\
+		$(MAKE) --no-print-directory scan-shift NETLIST=$(TEST_DIR)/scan/inverted.v)
 
 test-xcheck:
 	@python3 tests/cases/xcheck/remove_reset.py $(GATE_NETLIST) $(TEST_DIR)/xcheck/no_reset.v

@@ -665,10 +665,12 @@ proc clock_port {iterm} {
   return ""
 }
 proc from_port {net port} {
+  # Repair may buffer the port with inverter pairs, so only an even count of inverters passes.
+  set inversions 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return [expr {$inversions % 2 == 0}]
       }
     }
     set driver ""
@@ -677,8 +679,11 @@ proc from_port {net port} {
         set driver [$term getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
       return 0
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inversions
     }
     set net [[$driver findITerm A] getNet]
   }

@@ -45,15 +45,23 @@ class Netlist:
             raise ValueError(f"no cells found in {path}")
 
         # Find the scan_en port and its buffered copies
-        self.scan_enable = {"scan_en"}
+        # Repair may buffer scan_en with inverter pairs, so copies are kept by their polarity.
+        polarity = {"scan_en": 0}
         pending = ["scan_en"]
         while pending:
-            for name, pin in self.loads.get(pending.pop(), []):
+            source = pending.pop()
+            for name, pin in self.loads.get(source, []):
                 target = pin if name == "assign" else self.cells[name][1].get("Y")
-                if target and (name == "assign" or self.cells[name][0].startswith(("BUF", "HB"))) \
-                        and target not in self.scan_enable:
-                    self.scan_enable.add(target)
-                    pending.append(target)
+                if not target or target in polarity:
+                    continue
+                if name == "assign" or self.cells[name][0].startswith(("BUF", "HB")):
+                    polarity[target] = polarity[source]
+                elif self.cells[name][0].startswith("INV"):
+                    polarity[target] = 1 - polarity[source]
+                else:
+                    continue
+                pending.append(target)
+        self.scan_enable = {net for net, inverted in polarity.items() if not inverted}
 
     def trace_back(self, net, stop):
         """Follow buffers and inverters back from net; return (net, inversions, cells passed)."""

@@ -24,7 +24,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--mode", choices=["swap", "tie"], required=True)
+    parser.add_argument("--mode", choices=["swap", "tie", "invert"], required=True)
     arguments = parser.parse_args()
 
     # Trace the good chains
@@ -45,6 +45,20 @@ def main():
         text = replace_scan_input(text, first_master, first, second_net)
         text = replace_scan_input(text, second_master, second, first_net)
         print(f"break_chains: swapped SI of {first} (chain 2) and {second} (chain 15)")
+
+    # Open the output gate of chain 3 with an inverted copy of scan_en
+    elif arguments.mode == "invert":
+        start = text.index("scan_chain_out_gate_3 ")
+        end = text.index(");", start)
+        gate = text[start:end]
+        enable = next(pin for pin in ("A", "B") if re.search(rf"\.{pin}\(([^()]*)\)", gate).group(1).strip()
+                      in netlist.scan_enable)
+        gate = re.sub(rf"\.{enable}\([^()]*\)", f".{enable}(scan_en_inverted)", gate)
+        text = text[:start] + gate + text[end:]
+        module_end = text.rindex("endmodule")
+        text = (text[:module_end] + " wire scan_en_inverted;\n"
+                " INVx1_ASAP7_75t_R scan_en_inverter (.A(scan_en), .Y(scan_en_inverted));\n" + text[module_end:])
+        print("break_chains: chain 3's output gate opened by an inverted scan_en")
 
     # Tie the scan input of one flop in chain 5 low
     else:

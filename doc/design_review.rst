@@ -460,3 +460,95 @@ flow check or a sign-off check of the 3.0 record run (layout of
        0.60 the mean density outside the macros is 45.2% with 64 bins over
        80% and 199 gcell edges over the adjusted capacity. At 0.66, 148 bins
        and 292 edges, so 0.60 was kept. Both routed with free tracks
+
+Gated SRAM clocks
+=================
+
+The plan of release 3.1, a clock gate in front of each SRAM in the 3.0
+footprint, was reviewed by a reviewer who had the requirements, the whole
+plan, the facts of the 3.0 layout and the kit's SRAM Liberty (P1 and P2).
+The change itself, the RTL and the specification of 3.1, was then read by a
+reviewer who had only those two (G1 to G4). Each finding is covered by a
+check of the record run of 3.1 or by a project check, named in the last
+column with its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A wider enable drawn from one unit's state stops the clock during an
+       access. With the queue gated by a valid intake beat, a read while the
+       front end pauses returns the old word, so one instruction is taken
+       twice and the next is lost. With copy B gated by the commit state, a
+       tick clear while no commit is in flight leaves stale bits in both
+       copies.
+     - Medium
+     - The gate's enable is ``ce`` itself in every wrapper, so it is true in
+       every cycle of every access. Each wrapper checks the gated clock
+       against ``ce`` at every edge (``gate_check`` and ``gate_idle_check``).
+     - Every RTL bench run (12 runs, tick, ring clear, moves and both resets
+       among them): passes. ``make gate-check``: three faulted copies of the
+       queue wrapper each stopped. Sign-off ``bench``, ``gatesim``, ``rtl``
+       and ``equiv`` in both grades: pass
+   * - P2
+     - A gate at the root of the SRAM's branch gates a net of several
+       buffers and pulls the enable to the south edge. A gate beside the pin
+       leaves the branch above it ungated.
+     - Low
+     - The gate ends the SRAM's own branch, beside its clock pin, at least two
+       rows from the core edges. The branch keeps its own tap and tap buffer.
+     - ``make clock-report``: every SRAM gate 4 rows or more from the core
+       edges, each beside its clock pin, with the arrivals of gate and SRAM
+       (*lss_scheduler floorplan*, section Clock tree). Path census of the
+       gate enables: none under 200 ps at the first placement, worst +222.3
+       ps on the routed layout of the record run, which pass
+   * - G1
+     - The first wrapper check compared ``ce`` with the gate's enable, which
+       is ``ce`` itself, so it could never fail. A gate whose enable pin is
+       wired to ``we`` loses every read and passed it.
+     - Medium
+     - The checks sample the gated clock in the high phase after each edge
+       against ``ce`` at that edge. The clock must rise at every access and
+       stay low in every other cycle outside scan shift.
+     - ``make gate-check``: the enable pin on ``we`` stops the run with ``an
+       access without a macro clock edge``, an enable one cycle late and a
+       gate held open stop it with ``a macro clock edge without an access``
+   * - G2
+     - The gate's delay comes off every SRAM read path and adds to the hold
+       of every SRAM input. The RTL's ``ICGx1`` takes about 190 ps at SS to
+       drive the 25 fF clock pin.
+     - Medium
+     - The placement stage gives each SRAM gate ``ICGx5`` and the tree stage
+       taps each SRAM branch so that the SRAMs stay ahead of the register
+       mean. The specification gives the gate's delay and the SRAM arrivals.
+     - 3.1 record run: SRAMs 55.6 to 101.7 ps ahead of the register mean at
+       SS (``make clock-report``), 63 hold buffers on SRAM inputs as in 3.0
+       (``make hold-census``), worst SRAM gate enable +222.3 ps, and
+       sign-off ``slack`` +35.6 ps setup and +17.9 ps hold at 900 MHz, which
+       pass
+   * - G3
+     - The commit row loaded ``row | path`` in every state but LOAD, so only
+       its gate kept it, and the comment gave 3% of the cycles for LOAD and
+       CHECK.
+     - Low
+     - The row loads in CHECK alone again, so the gate saves power only, and
+       the comment gives two cycles of each commit. The enable is high in
+       9.7% of the workload.
+     - Sign-off ``rtl`` and ``equiv``: pass. Enable duty from the sign-off's
+       activity (run record *Power census of release 3.0*)
+   * - G4
+     - The power limit did not say what it counts, and whether the IR
+       allowance is part of it.
+     - Low
+     - The specification defines the limit as the sign-off's power on the
+       workload at the typical corner, with the routed parasitics, the
+       workload's activity and the allowance included.
+     - Sign-off ``goals`` in both grades: 39.15 mW (at most 46.0) and 34.93
+       mW (at most 41.0), which pass
+

@@ -283,29 +283,39 @@ Clock tree
 ==========
 
 The clock tree stage builds the register tree of each clock and then gives
-every SRAM a branch of its own from the ``core_clk`` root: a tap buffer beside
-the root buffer and a leaf buffer beside the SRAM's clock pin. The SRAMs ask
-50 ps of hold, and in 1.x, where each SRAM hung on a register leaf, they were
-clocked after the register mean and took most of the hold buffers. On their
-own branches all nine are clocked ahead of the mean in the 3.0 record run,
-by 13.1 to 52.3 ps at FF and 35.6 to 84.0 ps at SS (2.0: 0.5 to 47.4 ps at
-FF, with the intake SRAM 11.0 ps after it). The hold buffers on SRAM inputs
-fell from 1,664 on the first 900 MHz layout to 200 in the 2.0 record run
-(run record *SRAM clock branches and hold buffers*) and to 63 in the 3.0
-record run (run record *Hold buffers of the compact outline*).
+every SRAM a branch of its own from the ``core_clk`` port: a tap buffer beside
+the root buffer, on the port net, and the SRAM's clock gate beside its clock
+pin. The SRAMs ask 50 ps of hold, and in 1.x, where each SRAM hung on a
+register leaf, they were clocked after the register mean and took most of the
+hold buffers. On their own branches they are clocked ahead of the mean. The
+hold buffers on SRAM inputs fell from 1,664 on the first 900 MHz layout to 200
+in the 2.0 record run (run record *SRAM clock branches and hold buffers*) and
+to 63 in the 3.0 record run (run record *Hold buffers of the compact
+outline*).
 
-The SRAM clock leaf buffers stay out of the edge rows, because the 1.1 drop
-peak sat at such a buffer in edge row 1. The clock tree stage keeps at least
-two free rows (``sram_clock_edge_rows``) between each SRAM clock buffer and
-the north and south core edges, and ``make clock-report`` lists each buffer's
-distance in rows from both core edges and fails if it is less than two. In the
-3.0 record run the leaf buffer of ``engine[3]``'s SRAM (``sram_clock6980``) has
-two free rows to the south core edge and the seven other leaf buffers near an
-edge have three. Before commit ``2acaee7`` both counted from the die edge. The
-inset core keeps every cell two rows from the die edge, so neither could fail,
-and in the first record run of 2.0 ``sram_clock6719`` stood in the first row
-of the core (run record *SRAM clock branches and hold buffers*, section Edge
-rows).
+Since 3.1 the branch ends at the SRAM's gate instead of a leaf buffer. The
+placement stage puts each gate 1 µm off the SRAM's pin edge, level with the
+clock pin, and gives it ``ICGx5_ASAP7_75t_L`` (``sram_gate_master``), because
+the RTL's ``ICGx1`` took about 190 ps to drive the 25 fF clock pin at SS
+(run record *First layouts with gated SRAMs*). The gate still takes about 30
+ps more than the leaf buffer did, so the branches leave the tree at the port
+net (``sram_clock_tap_depth`` 0) and skip the root buffer, which keeps the
+SRAMs as far ahead of the registers as in 3.0 (run record *SRAM clock
+branches from the port net*). The tree stage stops if a gate stands more
+than 3 µm from its place (``sram_gate_offset_limit``) and then fixes it.
+``make clock-report`` lists each SRAM's gate with its rows from both core
+edges and the arrivals of the gate and the SRAM at both corners.
+
+The SRAM gates and tap buffers stay out of the edge rows, because the 1.1
+drop peak sat at an SRAM clock buffer in edge row 1. The placement stage puts
+each gate a row clear of the two outer rows (``sram_clock_edge_rows``), the
+clock tree stage keeps the tap buffers out of them, and ``make clock-report``
+fails if a gate or buffer of an SRAM branch has fewer than two rows to the
+north or south core edge. Before commit ``2acaee7`` both counted from the die
+edge. The inset core keeps every cell two rows from the die edge, so neither
+could fail, and in the first record run of 2.0 ``sram_clock6719`` stood in
+the first row of the core (run record *SRAM clock branches and hold buffers*,
+section Edge rows).
 
 After global placement, the registers that drive ``issue_valid``,
 ``issue_header`` and ``issue_path``, and those that ``issue_ready`` steers,

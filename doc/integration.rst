@@ -11,20 +11,26 @@ The outline is frozen as a size for the netlist of commit ``c43f551``
 are given in *lss_scheduler interface*, and the macros, pins and power straps
 of the layout in *lss_scheduler floorplan*.
 
-Release 3.0 is one layout of the 1.1 RTL in a 1.5:1 outline of 26,255 µm²,
-14% smaller than the 30,604.5 µm² of 1.x and 2.0, signed off in the two
-speed grades of 2.0: 900 MHz (``signoff/lss_scheduler_900.toml``), to which
-the layout is built, and 800 MHz (``signoff/lss_scheduler.toml``). The
-ports, their edges and their order along each edge are those of 2.0, but
-every pin has moved and the abstract is new, so 3.0 does not drop into a 2.0
-footprint. Rebuild the chip's block placement, pin wiring and grid contacts
-from the 3.0 LEF.
+Release 3.1 is the 3.0 block with a clock gate in front of each SRAM, in the
+3.0 footprint. Its LEF is byte-equal to that of 3.0: the outline, every pin,
+the supply pins and the obstructions are those of 3.0, so 3.1 drops into a
+chip built around 3.0 with no change to placement, pin wiring or grid
+contacts (``make compare-abstract`` compares the footprints). The ports,
+registers, modes and timing budgets are unchanged. What the chip must take
+anew is the power figure below and the new timing models. Release 3.0 was one
+layout of the 1.1 RTL in a 1.5:1 outline of 26,255 µm², 14% smaller than the
+30,604.5 µm² of 1.x and 2.0, and did not drop into a 2.0 footprint.
 
-The evidence for the block is the whole sign-off of both grades on the layout
-of commit ``932b243``, ``RECORD=1 THREADS=10 FLOW_THREADS=8
-scripts/signoff.sh`` (the script behind ``make signoff``). It is called the
-sign-off run below, and each figure names it or another source. Release 2.0
-is built from its release commit ``a3e40f8``, and its views are in
+Both releases are signed off in the two speed grades of 2.0: 900 MHz
+(``signoff/lss_scheduler_900.toml``), to which the layout is built, and 800
+MHz (``signoff/lss_scheduler.toml``).
+
+The evidence for the block is the whole sign-off of both grades at commit
+``81409d0``, ``RECORD=1 THREADS=10 FLOW_THREADS=8 scripts/signoff.sh`` (the
+script behind ``make signoff``), repeated from a clean clone of the release
+commit ``3fc5287``. It is called the sign-off run below, and each figure names
+it or another source. Release 3.0 is built from its release commit
+``e496406`` and 2.0 from ``a3e40f8``. Their views are in ``handoff/3.0`` and
 ``handoff/2.0``, with those of 1.1 and 1.0 in ``handoff/1.1`` and
 ``handoff/1.0``.
 
@@ -392,25 +398,39 @@ MHz (*lss_scheduler specification*, section Power). The activity comes from a
 simulation without cell delays, so glitch power is left out. The specification
 allows 3% on each rail.
 
-.. list-table:: Static drop in the sign-off run (sign-off ``power`` and ``ir`` checks)
+.. list-table:: Power and static drop in the sign-off run (sign-off ``power`` and ``ir`` checks)
    :header-rows: 1
 
    * - Grade
-     - Power, workload
-     - VDD
-     - VSS
+     - Power, workload (3.0)
+     - Limit
+     - VDD (3.0)
+     - VSS (3.0)
    * - 900 MHz
-     - 54.95 mW
-     - 1.20% (8.38 mV)
-     - 1.91% (13.4 mV)
+     - 39.15 mW (54.95 mW)
+     - 46.0 mW
+     - 0.59%, 4.2 mV (1.20%)
+     - 0.97%, 6.8 mV (1.91%)
    * - 800 MHz
-     - 48.98 mW
-     - 1.07% (7.48 mV)
-     - 1.70% (11.9 mV)
+     - 34.93 mW (48.98 mW)
+     - 41.0 mW
+     - 0.53%, 3.7 mV (1.07%)
+     - 0.87%, 6.1 mV (1.70%)
 
-The peak of both rails is at the patch-table SRAMs in the south-west corner
-(run record *Power grid and static drop of the compact outline*, which also
-shows the maps of both grades).
+For the chip's power budget, take the power figure of the grade. It holds
+the specification's SRAM allowance for the static drop (25.31 mW at 900 MHz,
+22.50 mW at 800 MHz), which the sign-off adds whatever the SRAMs do. Without
+it the block drew 13.83 mW at 900 MHz and 12.43 mW at 800 MHz on the
+workload: 6.70 and 5.95 mW in the SRAM clock pins, 1.16 mW of SRAM leakage,
+and the rest in the logic and its clock tree (``make power-census``). The
+SRAM clock power follows their duty, so a workload that keeps the engines
+busier draws more, up to about 21.8 and 19.4 mW for the nine SRAM clock pins
+if every SRAM were accessed in every cycle, as in 3.0. The figures are at the
+typical corner with the workload of the testbench.
+
+The peak of VSS is at the patch-table SRAMs in the south-west corner and that
+of VDD at ring copy A in the north-east corner. The maps of both grades are
+in ``doc/images`` (``ir_vdd_900.png`` and the others, from ``make ir-map``).
 
 The block's limit covers the drop from its M9 straps down. The drop in the chip
 grid down to those straps adds to it and belongs to the chip budget. A chip
@@ -535,13 +555,17 @@ budgets count from the mean clock arrival at the block's registers, given as
 numbers for the file's corner. The late arrival is added to each ``-max``
 figure and the early one to each ``-min`` figure. Every input, the clocks
 included, is driven by a ``BUFx4_ASAP7_75t_R`` from the INVBUF library of the
-file's own corner. The 3.0 timing models give ``core_clk`` 8.44 fF against
-1.35 fF on ``cfg_clk`` at the slow corner (8.89 and 1.58 fF at the fast one;
-2.0: 6.74 and 1.38 fF), so that driver delays the rising edge of ``core_clk``
-by 14.0 ps more than that of ``cfg_clk`` at the slow corner, 9.2 ps at the
-typical and 6.4 ps at the fast one (a single driver with a 10 ps input
-transition, timed with the kit's RVT INVBUF Liberty of each corner, on
-OpenSTA's ``report_dcalc``). Time the paths between the clocks with your own clock drivers. In shift mode with
+file's own corner. The 3.1 timing models give ``core_clk`` 19.11 fF against
+1.40 fF on ``cfg_clk`` at the slow corner (21.64 and 1.63 fF at the fast
+one), because the nine SRAM clock branches now leave the tree at the
+``core_clk`` port net (3.0: 8.44 and 1.35 fF; 2.0: 6.74 and 1.38 fF). In 3.0
+that driver delayed the rising edge of ``core_clk`` by 14.0 ps more than that
+of ``cfg_clk`` at the slow corner, 9.2 ps at the typical and 6.4 ps at the
+fast one (a single driver with a 10 ps input transition, timed with the kit's
+RVT INVBUF Liberty of each corner, on OpenSTA's ``report_dcalc``). For 3.1
+the difference grows with the larger load and was not timed again. Drive
+``core_clk`` with a clock buffer sized for about 20 fF, and time the paths
+between the clocks with your own clock drivers. In shift mode with
 OpenSTA, use copies of the kit's SEQ Liberty in which the clock gates' CLK to
 GCLK arc has no enable condition, or the registers behind the clock gates are
 left untimed (``scripts/icg_liberty.py`` writes them).

@@ -8,6 +8,13 @@ fabric, a ``tick`` input that marks the fabric's logical cycles, and an
 AXI4-Lite slave on ``cfg_clk`` for configuration and status. The behaviour
 behind these ports is given in *lss_scheduler specification*.
 
+Release 3.1 changes nothing in this document. Its clock gates on the nine
+SRAMs and on two register groups (*lss_scheduler specification*, section
+Clock gating) change the power, not what is seen at the ports: the same
+ports, pins, registers, reset values, cycle timing and order of results as in
+3.0. In ``shift`` mode ``scan_en`` opens every gate, so the scan chains shift
+as before.
+
 Ports
 =====
 

@@ -2,6 +2,192 @@
 lss_scheduler release notes
 ============================
 
+Version 3.1
+===========
+
+Version 3.1 is the 3.0 block with each SRAM's clock stopped in the cycles in
+which it is not accessed. The kit's SRAM Liberty charges 1.345 pJ on every
+edge of a macro's clock pin whatever ``ce_in`` is, and in 3.0 the nine SRAM
+clock pins drew 21.8 of the 54.95 mW at 900 MHz while the SRAMs were accessed
+in 6.5 to 55.9% of the workload's cycles (run record *Power census of release
+3.0*). One new layout in the 3.0 footprint is signed off at 900 MHz
+(``signoff/lss_scheduler_900.toml``) and at 800 MHz
+(``signoff/lss_scheduler.toml``). Version 3.1 is released from commit
+``3fc5287``.
+
+What changed against 3.0
+------------------------
+
+* SRAM clock gates: each SRAM wrapper clocks its macro through a clock gate of
+  its own whose enable is ``ce`` and whose test enable is ``scan_en``. ``ce``
+  stays on the macro pin. Each wrapper checks the gated clock against ``ce``
+  at every edge in every RTL run (``gate_check``, ``gate_idle_check``).
+* Logic gates: ``commit.row`` is clocked only in the commit unit's LOAD and
+  CHECK states, and ``occupancy.map`` only on a sweep cycle, a mark, a passed
+  release or a clear. They were the only ungated register groups over 0.2 mW.
+* Clock tree: each SRAM branch ends at the SRAM's gate beside its clock pin,
+  sized ``ICGx5`` by the placement stage, and leaves the tree at the
+  ``core_clk`` port net instead of the root buffer's output, so the SRAMs stay
+  ahead of the registers by as much as in 3.0 (run records *First layouts with
+  gated SRAMs* and *SRAM clock branches from the port net*).
+* The specification gains a power limit in each grade: at most 46.0 mW at
+  900 MHz and 41.0 mW at 800 MHz on the workload, allowance included.
+
+What stays: the outline, pins, pin plan and power grid; the abstract, whose
+LEF is byte-equal to 3.0's, so 3.1 drops into the 3.0 footprint
+(``make compare-abstract``: all 534 pins with 1,291 shapes equal); the
+ports, registers, modes, cycle timing and function; the cell list and SLVT
+cap; the bench, model and macro models; both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 3.0 at 900 MHz
+     - 3.1 at 900 MHz
+     - 3.1 at 800 MHz
+   * - Power on the workload (limit)
+     - 54.95 mW
+     - 39.15 mW (46.0)
+     - 34.93 mW (41.0; 3.0: 48.98)
+   * - SRAM clock pins
+     - 21.81 mW
+     - 6.70 mW
+     - 5.95 mW (3.0: 19.39)
+   * - Setup slack, func, SS
+     - +33.3 ps
+     - +35.6 ps
+     - +174.6 ps (3.0: +172.3)
+   * - Hold slack, FF
+     - +17.9 ps
+     - +17.9 ps
+     - +17.9 ps
+   * - Worst SRAM gate enable, setup at SS (flow, kit's extraction)
+     - none
+     - +222.3 ps
+     - the same layout
+   * - Static drop, worse rail
+     - 1.91% (VSS)
+     - 0.97% (VSS)
+     - 0.87% (VSS; 3.0: 1.70%)
+   * - Hold buffers, on SRAM inputs and in all
+     - 63 of 1,545
+     - 63 of 1,519
+     - the same layout
+   * - Placed standard cells
+     - 49,228
+     - 49,352
+     - the same layout
+   * - Wire length
+     - 546,737 µm
+     - 554,322 µm
+     - the same layout
+   * - Die area
+     - 26,255 µm²
+     - 26,255 µm²
+     - the same layout
+
+Power by part at 900 MHz, 3.0 against 3.1 (``make power-census``): SRAM clock
+pins 21.81 to 6.70 mW, clock tree 2.32 to 2.07 mW, ``occupancy`` registers
+0.43 to 0.16 mW, ``commit`` registers 0.34 to 0.10 mW, SRAM gates 0.04 mW
+added; SRAM leakage (1.16 mW), the specification's allowance (25.31 mW) and
+the rest of the logic unchanged within 0.03 mW. At 800 MHz the same parts
+scale by 0.89. The measured SRAM duties are 53.6 to 55.9% for the step
+stores, 15.2% and 13.8% for ring copies A and B, 9.3% for the queue and 10.3%
+and 6.5% for the patch table copies, below the plan's estimates but for copy
+A of the patch table, which also serves the sweep after each core reset.
+
+Sign-off of 3.1
+---------------
+
+``RECORD=1 THREADS=10 FLOW_THREADS=8 scripts/signoff.sh`` at commit
+``81409d0`` ended in SIGNOFF PASS for both grades (30 checks passed each,
+record being written). Two of its own steps failed, the floorplan check and
+the scan shift, because both traced ``scan_en`` through buffers only and
+route repair had given it an inverter pair. Both checks now follow inverter
+pairs by polarity (commit ``c0a0499``), and both passed on that layout.
+
+A clean clone of ``3fc5287`` beside the folder that holds the locked limits,
+with an empty build folder, then rebuilt and signed off everything.
+``THREADS=8 make signoff`` rebuilt every stage (218 s) and the views (87 s),
+ran both configurations (1,563 s) and the project's checks and passed 18 of
+18 steps, and ``signoff run CONFIG --release -j 3`` ran beside it for each
+grade on the same build.
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+   18 passed, 0 failed
+
+   signoff run signoff/lss_scheduler_900.toml --release:
+   SIGNOFF PASS lss_scheduler_900: 31 passed; not applicable: frozen, antenna, levels
+   signoff run signoff/lss_scheduler.toml --release:
+   SIGNOFF PASS lss_scheduler: 31 passed; not applicable: frozen, antenna, levels
+
+The rebuilt layout was byte-equal to that of the record run (``6_final.def``),
+and so were all 16 committed views.
+
+Hand-off views
+--------------
+
+``handoff/`` holds the 3.1 LEF, Liberty for three corners and the twelve SDCs;
+the 3.0 views moved to ``handoff/3.0``. ``make handoff`` also builds the GDS,
+the netlist with its census and the SPEF of each corner in
+``build/handoff/``, which are not committed. Their sizes and SHA-256 sums
+below are those of the clean build of ``3fc5287``. The GDS header holds the
+date it was written, so its sum changes with every build while its content
+does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``lss_scheduler.gds``
+     - 90,403,814
+     - ``9f5044594c0cfec0d5aa55183298f89bdd2348a3c8d79a4a43644d3c5eeef6b5``
+   * - ``lss_scheduler.v``
+     - 5,830,916
+     - ``cbdd58f7ec3031c54000380f4cb3369f240c73b7ed49fafc507b7711d7576471``
+   * - ``lss_scheduler_{slow,typical,fast}.spef``
+     - 105,867,502 each
+     - ``161f48a6b4585f87c1aa6cd2b0302d5bf0461da4c0d347f76caf823566d26ea4``
+       (the three are equal, since the kit has one set of extraction rules)
+   * - ``lss_scheduler.lef`` (committed, equal to 3.0's)
+     - 115,531
+     - ``0a3a63fd3d84b667bd2e6ef496404ce69643d2fa461935b386eb350ea6a9b1e1``
+   * - ``lss_scheduler_slow.lib`` (committed)
+     - 1,447,454
+     - ``5be2585e7a2963f06241e957bf3ac64726ad8035a0e977c158a985dcb5d5274f``
+   * - ``lss_scheduler_typical.lib`` (committed)
+     - 1,421,465
+     - ``c5c7f59348be5b9152b98308212def574549066c21fb5ac36d5d2c095137de08``
+   * - ``lss_scheduler_fast.lib`` (committed)
+     - 1,404,141
+     - ``7b9ecfb17244c41e7db14252f1934400dddc0a1ea25bb37bd9d41d3ec1e80c84``
+
+The census of the routed netlist lists 49,352 cells and 9 macros, 0 off the
+approved list, and an SLVT share of 3.6% (3.0: 1.4%).
+
+Open in 3.1
+-----------
+
+* The engines' ``dispatch.record`` gate enables have +48.6 ps at SS, within
+  5% of the 1,111 ps period. They are 3.0's gates, their enable is the
+  dispatch load decision, and the block's worst path (+35.6 ps,
+  ``dispatch.state`` to ``dispatch.start_row``) is on the same decision, so
+  widening the enable would not move the worst slack. They were not changed.
+* Widening ``map_gate``'s or ``row_gate``'s enable changes power alone, and
+  no check fails on it (*Verification*, section Release 3.1).
+* With the gated row, the branch in which ``commit.row`` neither loads nor
+  ORs its path is never reached, so branch coverage is 365 of 366 (99.7%).
+* Every open item of 3.0 stands (README, Open items).
+
 Version 3.0
 ===========
 

@@ -12,7 +12,9 @@ with an AXI4-Lite configuration port on ``cfg_clk`` at half that rate. With its
 four engines it contains nine SRAM macros and about 50,000 placed standard
 cells. Release 2.0 added a second speed grade, 900 MHz beside 800 MHz on
 ``core_clk``, and one layout serves both. Release 3.0 is the same design in an
-outline 14% smaller (see `Outline`_).
+outline 14% smaller (see `Outline`_). Release 3.1 stops each SRAM's clock in
+the cycles in which it is not accessed, in the 3.0 footprint, with no change at
+the ports (see `Clock gating`_ and `Power`_).
 
 Ports, formats and registers are specified in *lss_scheduler interface*.
 
@@ -615,6 +617,59 @@ The ``clock_gate`` wrapper instantiates ``ICGx1_ASAP7_75t_R``, or a larger
 ``scan_en``. One gate switches each engine's 256-bit arrays, one each window
 entry and one each group of scoreboard rows.
 
+Since release 3.1 every SRAM and two more register groups have a gate of
+their own. The reason is the power census of the 3.0 layout (run record
+*Power census of release 3.0*): the kit's SRAM Liberty charges 1.345 pJ on
+every edge of a macro's clock pin whatever ``ce_in`` is, so the nine SRAMs
+drew 21.8 mW at 900 MHz while they were accessed in only 6.5 to 55.9% of the
+workload's cycles.
+
+.. list-table:: Clock gates added in release 3.1
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Gate
+     - Enable
+     - Why the enable is safe
+   * - ``gate`` in each SRAM wrapper (``sram_64x256``, ``sram_128x64``,
+       ``sram_256x64``), nine in all
+     - ``ce``, the wrapper's own chip enable
+     - The enable is ``ce`` itself, so it is true in every cycle of every
+       access: engine writes and reads, ring reads and commit writes, tick
+       clears, the ring initialization after ``core_rst_n``, the ring-clear
+       command, queue writes and reads, patch table reads, the move's rewrite
+       of both copies and AXI4-Lite writes. ``ce`` stays on the macro pin, so
+       the data never depend on the gate, and a macro whose clock is stopped
+       holds ``rd_out`` as one whose ``ce`` is low does.
+   * - ``row_gate`` in ``commit_unit``
+     - ``state`` is LOAD or CHECK
+     - ``row`` loads only in those two states and holds in the others.
+   * - ``map_gate`` in ``patch_map``
+     - a sweep cycle with data, a mark, a queue front that has passed, or a
+       clear (``core_rst_n`` or a rebuild start)
+     - A map bit changes only on a rebuild set, a mark, a release or a clear.
+       The enable covers each of them and is wider where it leaves out the
+       patch table's read data and the release's priority.
+
+Each SRAM wrapper checks its gated clock in every RTL run. In the high
+phase after each ``core_clk`` edge, outside scan shift, ``gate_check`` stops
+the run with ``clock gate check:`` if ``ce`` was high at the edge and the
+macro's clock did not rise, and ``gate_idle_check`` stops it if ``ce`` was low
+and the clock rose. ``make gate-check`` shows the checks stopping runs on
+three faulted copies (*Verification*, section Release 3.1). In ``shift`` mode
+``scan_en`` holds every gate open, so the SRAMs and all scan flops are clocked
+in every shift cycle as before 3.1.
+
+Each SRAM's gate stands at the end of the SRAM's own clock branch, beside its
+clock pin and at least two rows from the north and south core edges, so the
+gated net is one short wire and the branch keeps its own tap on the
+``core_clk`` tree (see `Placement`_). The layout gives the SRAM gates the
+drive of a tree buffer (``ICGx5``), because the RTL's ``ICGx1`` took about
+190 ps to drive a 25 fF SRAM clock pin at the slow corner. The layout sizes
+the gate as it sizes every other cell, and the sign-off's equivalence proof
+covers the swap. The gate's delay and the SRAMs' arrivals are given in
+`Register to register`_.
+
 Performance
 ===========
 
@@ -884,6 +939,17 @@ by path class). No path was split. A flood step still takes one cycle, the
 commit latency stays within 5 cycles, and the workload gives the cycle counts
 of release 1.1.
 
+Since release 3.1 each SRAM's clock passes its own gate. The gate
+(``ICGx5_ASAP7_75t_L`` in the layout) takes 56 to 67 ps at SS and 30 to 37 ps
+at FF from its clock pin to the SRAM's, about 30 ps more than the leaf buffer
+it replaced, so the SRAM branches leave the ``core_clk`` tree at the port net,
+ahead of the root buffer. The SRAMs are then clocked 55.6 to 101.7 ps ahead of
+the register mean at SS and 26.4 to 65.1 ps at FF (3.0: 35.6 to 84.0 and 13.1
+to 52.3 ps). A read path gains that lead, and an SRAM input path and the
+gate's enable lose it. In the 3.1 record run the SRAM inputs took 63 hold
+buffers, as in 3.0, and the worst SRAM gate enable had +222.3 ps of setup at
+SS on the flow's extraction (``ring.copy_a``, from ``commit.state``).
+
 Ports
 -----
 
@@ -970,6 +1036,29 @@ For IR analysis the macro power is scaled with the clock of each grade.
      - 3 mW
      - 1.5 mW
      - 22.5 mW
+
+These figures are the IR allowance that the sign-off adds to each macro
+whatever its activity, and they stay in release 3.1. Since release 3.1 the
+workload power has a limit in each grade. It applies to the sign-off's power
+figure (``power_mw``): every instance of the routed netlist at the typical
+corner with the routed parasitics, at the grade's period, with the activity
+of each pin from the simulation of the routed netlist on the testbench's
+workload run, plus the allowance above. Each macro's own power, from its
+Liberty and the activity of its pins, is part of it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Grade
+     - Power on the workload, limit
+     - Release 3.0, before the SRAM clock gates
+   * - 900 MHz
+     - at most 46.0 mW
+     - 54.95 mW
+   * - 800 MHz
+     - at most 41.0 mW
+     - 48.98 mW
 
 The power of the logic comes from the activity of the workload run. The static
 drop must stay within 3% of the supply on each rail in both grades. Because the

@@ -1217,3 +1217,145 @@ BENCH FAIL``) and a right patch given another check's label each fail as
 well. The time-out path was not run, because the simulator rejects a
 zero-delay loop and the watchdog ends a run that stalls in simulated time with
 ``BENCH FAIL``.
+
+Release 3.1
+===========
+
+Release 3.1 adds a clock gate in front of each SRAM and two gates on
+register groups (*lss_scheduler specification*, section Clock gating). The
+bench, model and macro models are those of 3.0, unchanged, and every run of
+the bench passes on the RTL of 3.1 in the simulator and in the sign-off's
+Verilator runs. In the 3.1 record run (commit ``81409d0``) and in the
+release runs from a clean clone of ``3fc5287``, both configurations passed
+the bench on the RTL and on the synthesized and routed netlists, coverage
+with 836 of 836 lines and 365 of 366 branches, and mutants with 30 of 30 and
+20 of 20. The uncovered branch is the implicit else of the commit row's load
+(``rtl/commit_unit.v``, line 175): the row's gate clocks it only in LOAD and
+CHECK, so that branch cannot be taken. The ``exclude[2]`` control mutant of
+``dispatch`` survived in the first sign-off of 3.1 and in a run of the
+function checks alone (19 of 20), and did not in the record and release
+runs, as in 2.0 and 3.0 (see `Mutants`_). The scan shift through all 16
+chains and the four-state run of the routed netlist passed.
+
+Clock gate checks
+-----------------
+
+Each SRAM wrapper holds two assertions on its gated clock. In the high phase
+after every ``core_clk`` edge, outside scan shift, they compare the macro's
+clock with ``ce`` as it stood at that edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Assertion
+     - Fails when
+     - Message
+   * - ``gate_check``
+     - ``ce`` was high and the macro's clock did not rise
+     - ``clock gate check: ... an access without a macro clock edge``
+   * - ``gate_idle_check``
+     - ``ce`` was low and the macro's clock rose
+     - ``clock gate check: ... a macro clock edge without an access``
+
+Both stop the run with ``$fatal``, so every RTL bench run checks every access
+of every SRAM. They sample the gated clock, not the gate's enable, because
+the enable is ``ce`` itself and a check of the enable could never fail. They
+do not exist in the netlists, so the gate-level runs rely on the sign-off's
+``equiv`` and ``rtl`` proofs of the gates.
+
+``make gate-check`` (``tests/gate_check/run.sh``, in ``ci-test``) first runs
+``commit_tick`` on the RTL as it is, which must pass without the message,
+and then on a copy of the RTL with each patch of ``tests/gate_check/``, which
+must stop with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Patch
+     - Fault in the queue's wrapper
+     - Stopped by
+   * - ``queue_gate_on_writes``
+     - The gate's enable pin takes ``we``, so every read meets a stopped
+       clock
+     - ``gate_check``, at the first read
+   * - ``queue_gate_late``
+     - The gate's enable is ``ce`` of the cycle before
+     - ``gate_idle_check``, at the first idle cycle after an access
+   * - ``queue_gate_always_open``
+     - The test enable is tied high, so the clock runs in every cycle
+     - ``gate_idle_check``, at the first idle cycle
+
+The first check of 3.1, which compared ``ce`` with the gate's enable, passed
+the first patch. Finding G1 of *lss_scheduler design review* gave the cause.
+
+Mutants that change only power
+------------------------------
+
+The locked bench does not measure power, so a mutant that only widens a
+gate's enable cannot fail it. Three such mutants were run by hand on copies
+of the RTL (all 12 bench runs each, in the simulator):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Mutant
+     - Bench
+     - Caught by
+   * - SRAM gate enable tied high in the three wrappers
+     - 12 of 12 pass
+     - ``gate_idle_check``, once the wrapper checks sample the gated clock
+       (the ``queue_gate_always_open`` patch shows the same fault caught)
+   * - ``map_gate`` enable in ``patch_map`` tied high
+     - 12 of 12 pass
+     - nothing: the map loads its own value in every cycle the enable
+       adds, so only power changes
+   * - ``row_gate`` enable in ``commit_unit`` tied high
+     - 12 of 12 pass
+     - nothing: the row loads only in LOAD and CHECK, so only power changes
+
+The last two stay uncaught, because they change power alone. The sign-off's
+``mutants`` check draws its mutants at random and did not draw either in the
+runs of 3.1. Whether it would prove such a mutant equivalent was not tried,
+and a draw that it does not prove would count as a survivor. The power limits
+of both grades in the sign-off's ``goals`` check would catch a widened enable
+only if it raised the power over the limit.
+
+Project checks of 3.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Check
+     - Bad input and expected message
+   * - ``test-power-census``
+     - Power by part, SRAM duties and register groups of a sign-off run
+     - A power row with four fields (``expected 6 fields``) and an activity
+       file without an SRAM's ``ce_in`` (``no workload activity for
+       u_ram.macro.ce_in``); a small clean case must pass
+   * - ``test-compare-abstracts``
+     - Footprint of the built abstract against 3.0's
+     - The 2.0 abstract (``differences in the footprint``) and an abstract
+       cut off after its first pins (``is not closed``)
+   * - ``test-clock-report``
+     - SRAM gates and tap buffers clear of the edge rows
+     - One SRAM gate moved into the second row of the core (``lies within 2
+       rows of the core edge``)
+   * - ``gate-check``
+     - The wrappers' gate checks
+     - The three patches above
+   * - ``test-scan-shift``
+     - Scan trace and shift of a netlist, ``scan_en`` followed through
+       inverter pairs by polarity
+     - Chain 3's output gate opened by an inverted ``scan_en`` (``broken at
+       net scan_chain_gated_3``), kept with the two cases of 1.0. The same
+       rule in the floorplan check's chain walk was seen passing the 3.1
+       layout only
+
+``test-power-census`` and ``test-compare-abstracts`` run in ``make test``,
+and ``test-clock-report`` and ``gate-check`` in ``ci-test``.

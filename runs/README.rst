@@ -172,3 +172,61 @@ is in this folder under the title given.
      - 0
      - 0
      - 7,006 standard cells, 26,041 core, 26,255 die
+   * - Power census of release 3.0 (no layout change)
+     - ``932b243``
+     - sign-off power, 54.95 / 48.98 mW
+     - +33.3
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 7,006 standard cells
+   * - First layouts with gated SRAMs, ICGx1 on each SRAM (flow figures)
+     - ``d9fa364``
+     - routed, flow figures
+     - +23.4
+     - 0
+     - +17.6
+     - 0 (316 gcell edges over the adjusted capacity, free tracks)
+     - 0 router violations
+     - 26,255 die
+   * - First layouts with gated SRAMs, ICGx5 on each SRAM, sign-off of both
+       grades (39.12 / 34.91 mW; fails only ``record``)
+     - ``5376517``
+     - sign-off, record FAIL
+     - +61.2
+     - 0
+     - +18.0
+     - 0 (169 gcell edges)
+     - 0
+     - 26,255 die
+   * - SRAM clock branches from the port net, trial builds at depth 1 and at
+       the port net (flow figures)
+     - ``80d81a9`` and ``dd73c18``
+     - routed, flow figures
+     - +58.6 and +35.2
+     - 0
+     - +17.4 and +17.9
+     - 0 (459 and 349 gcell edges, free tracks)
+     - 0 router violations
+     - 26,255 die
+   * - Record run of 3.1, 900 MHz (800 MHz on the same layout: +174.6;
+       39.15 / 34.93 mW; scan and floorplan steps failed on their chain trace,
+       fixed in ``c0a0499``)
+     - ``81409d0``
+     - sign-off, PASS
+     - +35.6
+     - 0
+     - +17.9
+     - 0 (349 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 7,051 standard cells, 26,041 core
+   * - Release 3.1, 900 MHz (800 MHz on the same layout: +174.6)
+     - ``3fc5287``
+     - release, PASS
+     - +35.6
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 7,051 standard cells, 26,041 core, 26,255 die

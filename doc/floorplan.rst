@@ -13,9 +13,11 @@ The macro origins, rows, pins and power straps are fixed by the floorplan
 stage and do not move in later stages. The tables of the outline, columns,
 macros, blockages, pins and supply straps are generated from the routed DEF by
 ``make floorplan-tables`` (see `Generating the tables`_). The present ones
-are generated from the routed DEF of the release 3.0 layout of commit
+were generated from the routed DEF of the release 3.0 layout of commit
 ``932b243``, which the 3.0 record run (``RECORD=1 THREADS=10 FLOW_THREADS=8
-scripts/signoff.sh``) signed off.
+scripts/signoff.sh``) signed off, and generated again from the routed DEF of
+the 3.1 record run (commit ``81409d0``) with the same result, since 3.1 keeps
+the outline, macros, blockages, pins and straps of 3.0.
 
 Outline
 =======

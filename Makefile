@@ -611,3 +611,55 @@ sim:
 	tools/sim_bench.sh
 
 .PHONY: sim
+
+# Release 3.3: the tick lead change, as patches applied to a copy of the 3.2 sources
+# rtl/ stays the 3.2 RTL, which builds the base database of the change.
+ECO := eco/tick_lead
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard $(ECO)/*.patch))
+
+# The copy is made aside and then swapped in, so that a run reading the old one sees whole files.
+eco-sources:
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb model constraints design.json design_900.json $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco-sources: $$patch"; patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -i $(abspath .)/$$patch; done
+	@sed -E -i 's#"(rtl|tb|model|constraints)/#"$(ECO_SRC)/\1/#' $(ECO_SRC).new/design.json $(ECO_SRC).new/design_900.json
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@echo "eco-sources: patched copy in $(ECO_SRC)"
+
+# Bench runs of the patched copy in the four-state simulator
+eco-sim: eco-sources
+	DESIGN_JSON=$(ECO_SRC)/design_900.json SIM_DIR=$(ECO_BUILD)/sim tools/sim_bench.sh
+
+.PHONY: eco-sources eco-sim
+
+# Synthesis of the patched RTL, the netlist that the sign-off compares the changed layout with
+ECO_DIR := $(ECO_BUILD)/$(DESIGN)
+ECO_RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_SRC)/rtl/%)
+
+eco-synth: private DESIGN_DIR := $(ECO_DIR)
+eco-synth: private RTL_FILES := $(ECO_RTL_FILES)
+eco-synth: cells eco-sources $(SDC)
+	@mkdir -p $(DESIGN_DIR)
+	@$(STAGE) eco-synth "$(SYNTH_SCRIPT) $(SDC) $(DONT_USE) $(RTL_FILES) $(SYNTH_LIB_FILES) $(SYNTH_LEF_FILES)" \
+		"$(DESIGN_DIR)/1_synth.v $(SYNTH_STAGES)/hints.lec" '$(SYNTH_RECIPE)'
+
+# The same from the spare groups' cell types alone, which the change is built from
+# Flops are mapped to the plain twin of the spare scan flop, as in the main synthesis.
+SPARE_GROUP := flow/spare_group.txt
+ECO_TRIAL_DIR := $(ECO_BUILD)/trial
+SPARE_ONLY := $(ECO_TRIAL_DIR)/dont_use.txt
+
+eco-trial-synth: private DESIGN_DIR := $(ECO_TRIAL_DIR)
+eco-trial-synth: private RTL_FILES := $(ECO_RTL_FILES)
+eco-trial-synth: private DONT_USE := $(SPARE_ONLY)
+eco-trial-synth: cells eco-sources $(SDC)
+	@mkdir -p $(DESIGN_DIR)
+	@{ awk '!/^#/ { print $$1 }' $(SPARE_GROUP) | sed 's/^SDFH/DFFHQN/'; echo ICGx1_ASAP7_75t_R; } > $(DESIGN_DIR)/allowed.txt
+	@{ cat $(LIB_OUT)/dont_use.txt; grep -v -x -F -f $(DESIGN_DIR)/allowed.txt $(APPROVED); } | sort -u > $(SPARE_ONLY)
+	@$(STAGE) eco-trial-synth "$(SYNTH_SCRIPT) $(SDC) $(SPARE_ONLY) $(RTL_FILES) $(SYNTH_LIB_FILES) $(SYNTH_LEF_FILES)" \
+		"$(DESIGN_DIR)/1_synth.v" '$(SYNTH_RECIPE)'
+
+.PHONY: eco-synth eco-trial-synth

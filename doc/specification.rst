@@ -150,40 +150,34 @@ runs. A search that outlasts a tick period reaches commit at distance 1 from a
 slot chosen at distance 2 and retries. Its retry starts at distance 2 again and
 fails the same way, so every operation retries for as long as searches outlast
 the tick period. This livelock was seen in simulation. Dispatch therefore keeps
-a lead, the number of ticks that the last resolved search saw between its start
-and its commit result, counted up to 3. A search is resolved when commit writes
-its row or sends it to retry, and only then is the lead updated. Commit resolves
-a search only in a cycle without a tick, so a tick that falls at the end of a
-search defers the result by a cycle and is counted in the lead. A core reset
-sets the lead to 0. The minimum start distance is
+a lead *L*, the minimum start distance, which is 2 plus the number of ticks
+that the last resolved search saw between its start and its commit result. A
+search is resolved when commit writes its row or sends it to retry, and only
+then is the lead updated. Commit resolves a search only in a cycle without a
+tick, so a tick that falls at the end of a search defers the result by a cycle
+and is counted in the lead.
 
-    L = 2 + lead,
+Each engine counts the ticks that its search sees in a 5-bit register that
+holds 2 plus the count. The register holds 2 while the engine does not search,
+adds one on each tick while it searches and stops at 31. When commit resolves
+a search, *L* takes that engine's count. A core reset sets *L* to 2, so *L*
+lies between 2 and 31. Every new search and every retry starts at a distance
+of at least *L*, taken from the lead that applies to it as follows, while
+commit keeps the bounds above. A start is prepared in the cycle before it
+launches. A retry prepared in the cycle of a commit result takes *L* from the
+lead that this result sets. The retry of the search that the result sends back
+is one of them, and so is a parked retry that the result wakes. A new search
+prepared in that cycle takes *L* from the lead before the update. Later
+searches and retries use the new lead. Both candidate starts of a retry are
+formed from registers, and the commit result only selects between them,
+because it arrives late in the cycle.
 
-so L lies between 2 and 5. Every new search and every retry starts at a
-distance of at least L, taken from the lead that applies to it as follows,
-while commit keeps the bounds above. A start is prepared in the cycle before it
-launches. A retry prepared in the cycle of a
-commit result takes L from the lead that this result sets. The retry of the
-search that the result sends back is one of them, and so is a parked retry that
-the result wakes. A new search prepared in that cycle takes L from the lead
-before the update. Later searches and retries use the new lead.
-
-Release 1.0 prepared that retry from the lead before the update as well. When
-the result raised the lead, the retry started too close to the head and could
-be sent back once more. Release 1.1 removes the retry that this stale lead
-caused. A retry that sees more ticks than the search before it can still be
-sent back, as any search can. Release 2.0 adds the 900 MHz grade without a
-functional change. Its RTL is the release 1.1 RTL, this rule included, frozen
-at commit ``c3a1edd``.
-
-Because the lead counts at most 3 ticks, a search that sees 4 or more reaches
-commit behind its minimum distance, and its retry starts at L = 5 and fails
-the same way. Operations therefore make progress only while no search sees
-more than 3 ticks. A search of k flood steps takes about 2k + 11 cycles from
-launch to result, so the longest one (63 steps) needs a tick period of at least
-46 core cycles, and a 20-tile operation one of at least 17. The fabric's
-logical cycle is far longer. Below these periods the RETRIES count rises
-without bound and the operation stays in the window.
+With ticks 8 cycles apart, the minimum that the interface allows, the longest
+search (63 steps, about 137 cycles from launch to result) sees at most 18
+ticks, so *L* reaches 20 and stays well inside the 63-slot horizon. A search
+that sees more ticks than the one before it reaches commit behind its minimum
+distance and is sent back, as any search can be. Its retry is prepared from
+the lead that its own result sets and commits unless it sees more ticks still.
 
 Each tick advances the head by one. In the same cycle the row of the old head
 is cleared in both ring copies.
@@ -201,6 +195,26 @@ reservation. Commit sets it to the later of *F* and the committed slot. When the
 head passes *F*, it is set to H + 1, which means that nothing is reserved. After
 a core reset *F* is H + 63, because the ring is then fully occupied, and a ring
 clear sets it to H + 1.
+
+Release history of the rule
+---------------------------
+
+Release 1.0 prepared the retry of a resolved search from the lead before the
+update. When the result raised the lead, the retry started too close to the
+head and could be sent back once more. Release 1.1 removes the retry that this
+stale lead caused. Release 2.0 adds the 900 MHz grade without a functional
+change. Its RTL is the release 1.1 RTL, this rule included, frozen at commit
+``c3a1edd``.
+
+Releases 1.0 to 3.2 count at most 3 ticks, so *L* lies between 2 and 5 there.
+A search that sees 4 or more ticks reaches commit behind its minimum distance,
+and its retry starts at *L* = 5 and fails the same way. Operations make
+progress only while no search sees more than 3 ticks. A search of k flood
+steps takes about 2k + 11 cycles from launch to result, so the longest one (63
+steps) needs a tick period of at least 46 core cycles on those releases, and a
+20-tile operation one of at least 17. Below these periods the RETRIES count
+rises without bound and the operation stays in the window. Release 3.3 widens
+the count to the rule above by a metal-only change over the 3.2 base layers.
 
 Dispatch
 --------

@@ -1,0 +1,289 @@
+--- a/design.json
++++ b/design.json
+@@ -69,7 +69,8 @@
+       "+test=core_reset",
+       "+test=reset_random",
+       "+test=backpressure",
+-      "+test=floods"
++      "+test=floods",
++      "+test=tick_lead"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/design_900.json
++++ b/design_900.json
+@@ -69,7 +69,8 @@
+       "+test=core_reset",
+       "+test=reset_random",
+       "+test=backpressure",
+-      "+test=floods"
++      "+test=floods",
++      "+test=tick_lead"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/tb/lss_tb.sv
++++ b/tb/lss_tb.sv
+@@ -182,6 +182,9 @@
+ 
+   localparam int MIN_TICK_SPACING = 8;
+ 
++  // L is 2 plus the ticks that the last resolved search saw, and stops at 31
++  localparam int LEAD_LIMIT = 31;
++
+   bit           instr_taken;
+   longint       last_tick_cycle;
+   int           tick_spacing;
+@@ -1838,6 +1841,10 @@
+   // ---------------------------------------------------------------------------
+   // Lead rules around the commit result
+ 
++  function automatic int lead_after(int ticks);
++    return (2 + ticks < LEAD_LIMIT) ? 2 + ticks : LEAD_LIMIT;
++  endfunction
++
+   // Send a split on qubit 50 with no tick and return its distance from the head, which is L
+   task automatic probe_lead(output longint distance);
+     bit [63:0] probe = op(OP_SPLIT, 50);
+@@ -2177,9 +2184,9 @@
+     check_counters("after the disable in a burst");
+ 
+     // Four ticks at the minimum spacing while four merges search, so every commit finds its slot at the
+-    // head or behind it. Every search saw at least 3 ticks, so each retry starts at L = 5, the first resolved
+-    // in H + 5 and the others after it in order. In the second round the merge in engine 3 is the shortest
+-    // and resolves first.
++    // head or behind it. Every search saw the four ticks, so each retry starts at L = 2 + 4 = 6, the first
++    // resolved in H + 6 and the others after it in order. In the second round the merge in engine 3 is the
++    // shortest and resolves first.
+     for (int round = 0; round < 2; round++) begin
+       int first_resolved = (round == 0) ? 0 : 3;
+       int rank = 0;
+@@ -2208,10 +2215,10 @@
+       wait_drained();
+       foreach (merges[i]) begin
+         longint distance = model.issue_slot_of[int'(merges[i][23:0])] - model.head;
+-        longint expected = 5;
++        longint expected = lead_after(4);
+         if (i != first_resolved) begin
+           rank++;
+-          expected = 5 + rank;
++          expected = lead_after(4) + rank;
+         end
+         $display("%0.1f ns: merge %0d of the burst in slot H + %0d", $realtime, i, distance);
+         if (distance != expected)
+@@ -3197,6 +3204,196 @@
+     check_counters("after the longest search");
+   endtask
+ 
++  // ---------------------------------------------------------------------------
++  // Lead at the minimum tick spacing
++
++  // The snake over rows 0 to 6 behind the wall of row 7, and a patch at each end of rows 8 to 15
++  function automatic void tick_lead_layout();
++    snake_layout();
++    for (int t = 16 * 8; t < 256; t++) layout_code[t] = 2'd0;
++    for (int r = 8; r < 16; r++) begin
++      place(r - 7, r, 0, 1'b0);
++      place(r + 1, r, 15, 1'b0);
++    end
++  endfunction
++
++  // Merge from the west patch of a row to the east patch four rows away, 20 tiles across the grid
++  function automatic bit [63:0] edge_merge(int index);
++    int row = index % 8;
++    return make_instr(OP_MERGE, 7'(1 + row), 7'(9 + (row + 4) % 8), 1'b1, 1'b1, 8'd0, 24'd0);
++  endfunction
++
++  // Send one operation with nothing else in flight and no tick, and return its latency
++  task automatic lone_latency(input bit [63:0] instr, output longint latency);
++    int tag;
++    bit seen;
++    instr[23:0] = 24'(++next_tag);
++    tag = instr[23:0];
++    send(instr);
++    wait_sent();
++    wait_issued(tag, 2000, seen);
++    latency = seen ? issue_cycle_of[tag] - accept_cycle_of[tag] : 0;
++    if (!seen) fail($sformatf("tick lead: operation %h not issued with no tick", instr));
++    wait_drained();
++  endtask
++
++  // The design registers tick at the pin and the issue port shows a commit a cycle after it, so a slot
++  // committed at distance 2 reaches the bench at distance 1 when a tick came up to 2 cycles before the
++  // transfer.
++  localparam int TRANSFER_TICK_WINDOW = 2;
++
++  function automatic void check_transfer_slot(string what, int tag);
++    longint distance = model.issue_slot_of[tag] - model.head;
++    longint since_tick = issue_cycle_of[tag] - last_tick_cycle;
++    if (distance > 63 || distance < 1 || (distance == 1 && since_tick > TRANSFER_TICK_WINDOW))
++      fail($sformatf("%s: tag %0d transferred in H + %0d, %0d cycles after a tick, expected 2 <= d <= 63", what, tag,
++                     distance, since_tick));
++  endfunction
++
++  // Ticks at the minimum spacing while the longest search runs in one engine and merges of 20 tiles
++  // stream through the other three. A merge sees 6 or 7 ticks and sets L to 8 or 9 before each result of
++  // the long search. The long search sees 17 or 18 ticks and is sent back, and its retry starts at the L of
++  // its own result. That retry is sent back once more only when it sees one tick more than the search
++  // before it, so the long search issues after at most 2 retries. A retry that took the L of the last merge
++  // instead would be sent back for as long as the stream runs, and releases up to 3.2 stop L at 5.
++  localparam int TICK_LEAD_RETRIES = 2;
++  localparam int TICK_LEAD_ROUNDS = 8;
++  localparam int TICK_LEAD_IN_FLIGHT = 8;
++  localparam int TICK_LEAD_BESIDE = 6;
++  localparam int TICK_LEAD_DRAIN = 2000;
++
++  task automatic test_tick_lead();
++    bit [63:0] probe = make_instr(OP_INJECT, 7'd0, 7'd0, 1'b0, 1'b0, 8'd1, 24'd0);
++    tiles_t path;
++    bit [31:0] status;
++    int polls = 0;
++    longint long_alone, merge_alone, split_alone, search, bound;
++
++    tick_lead_layout();
++    bring_up();
++
++    // wait for the ring clear, which would add to the first latency
++    do begin
++      read_reg(REG_STATUS, status);
++      polls++;
++    end while (status[2] && polls < 100);
++    if (status[2]) fail("tick lead: ring clear still busy");
++
++    // check the layout
++    if (!model.expected_path(probe, model.head + 2, '0, path) || popcount(path) != 64) begin
++      fail($sformatf("tick lead: the snake gives a path of %0d tiles, expected 64", popcount(path)));
++      return;
++    end
++    for (int i = 0; i < 8; i++)
++      if (!model.expected_path(edge_merge(i), model.head + 2, '0, path) || popcount(path) != 20) begin
++        fail($sformatf("tick lead: edge merge %0d has a path of %0d tiles, expected 20", i, popcount(path)));
++        return;
++      end
++
++    // time each kind with no tick
++    lone_latency(probe, long_alone);
++    lone_latency(edge_merge(0), merge_alone);
++    lone_latency(make_instr(OP_SPLIT, 7'd1, 7'd0, 1'b0, 1'b0, 8'd0, 24'd0), split_alone);
++    $display("%0.1f ns: tick lead: with no tick the long search issues after %0d cycles, a merge after %0d, a split after %0d",
++             $realtime, long_alone, merge_alone, split_alone);
++    if (long_alone <= split_alone) begin
++      fail("tick lead: the long search is no slower than a split");
++      return;
++    end
++
++    // A split floods nothing, so the difference is one long search. RETRIES also counts the retries of the
++    // merges, so the retries of the long search are judged from its latency, with half a search of margin.
++    search = long_alone - split_alone;
++    bound = long_alone + TICK_LEAD_RETRIES * search + search / 2;
++    $display("%0.1f ns: tick lead: one long search takes %0d cycles, issue expected within %0d cycles", $realtime,
++             search, bound);
++
++    for (int round = 0; round < TICK_LEAD_ROUNDS; round++) tick_lead_round(probe, round, long_alone, search, bound);
++    check_counters("after the tick lead rounds");
++  endtask
++
++  task automatic tick_lead_round(input bit [63:0] probe, input int round, input longint long_alone,
++                                 input longint search, input longint bound);
++    bit [63:0] inject = probe;
++    int long_tag;
++    int watched [$];
++    int sent = 0;
++    int left = 0;
++    int beside = 0;
++    longint accept, deadline, latency;
++    bit [31:0] retries_before, retries_after;
++
++    // a split with no tick sets L back to 2
++    send(op(OP_SPLIT, 1));
++    wait_drained();
++    read_reg(REG_RETRIES, retries_before);
++
++    // start the ticks, then the long search at a phase of the round
++    tick_period = MIN_TICK_SPACING;
++    while (tick_phase != round % MIN_TICK_SPACING) @(posedge drive_clk);
++    inject[23:0] = 24'(++next_tag);
++    long_tag = inject[23:0];
++    send(inject);
++    wait_sent();
++    accept = accept_cycle_of[long_tag];
++    deadline = accept + bound;
++    watched.push_back(long_tag);
++    $display("%0.1f ns: tick lead: round %0d, long search sent at tick phase %0d", $realtime, round,
++             round % MIN_TICK_SPACING);
++
++    // feed merges while the long search waits, and check each transfer against the head it meets
++    while ((left > 0 || (!was_issued(long_tag) && cycle < deadline)) && cycle < deadline + TICK_LEAD_DRAIN) begin
++      if (!was_issued(long_tag) && cycle < deadline &&
++          model.pending_count() + instr_queue.size() < TICK_LEAD_IN_FLIGHT) begin
++        bit [63:0] merge = edge_merge(sent);
++        merge[23:0] = 24'(++next_tag);
++        sent++;
++        send(merge);
++        watched.push_back(merge[23:0]);
++        left++;
++      end
++      @(posedge drive_clk);
++      for (int i = watched.size() - 1; i >= 0; i--)
++        if (was_issued(watched[i])) begin
++          check_transfer_slot($sformatf("tick lead: round %0d", round), watched[i]);
++          if (watched[i] != long_tag) begin
++            left--;
++            if (!was_issued(long_tag)) beside++;
++          end
++          watched.delete(i);
++        end
++    end
++    read_reg(REG_RETRIES, retries_after);
++
++    // the long search
++    if (!was_issued(long_tag))
++      fail($sformatf("tick lead: round %0d: long search not issued within %0d cycles, so retried more than %0d times",
++                     round, cycle - accept, TICK_LEAD_RETRIES));
++    else begin
++      latency = issue_cycle_of[long_tag] - accept;
++      $display("%0.1f ns: tick lead: round %0d: long search issued %0d cycles after its transfer, retried about %0d times",
++               $realtime, round, latency, (latency - long_alone + search / 2) / search);
++      if (latency > bound)
++        fail($sformatf("tick lead: round %0d: long search issued after %0d cycles, bound %0d, so retried more than %0d times",
++                       round, latency, bound, TICK_LEAD_RETRIES));
++    end
++
++    // the stream
++    $display("%0.1f ns: tick lead: round %0d: %0d merges sent, %0d committed beside the long search, %0d not committed, RETRIES rose by %0d",
++             $realtime, round, sent, beside, left, retries_after - retries_before);
++    if (left > 0)
++      fail($sformatf("tick lead: round %0d: %0d of %0d merges not committed with ticks %0d cycles apart", round, left,
++                     sent, MIN_TICK_SPACING));
++    if (beside < TICK_LEAD_BESIDE)
++      fail($sformatf("tick lead: round %0d: %0d merges committed beside the long search, expected at least %0d", round,
++                     beside, TICK_LEAD_BESIDE));
++
++    // stop the ticks and let the rest issue
++    tick_period = 0;
++    wait_drained();
++    check_counters($sformatf("after tick lead round %0d", round));
++  endtask
++
+   // Groups of four sent together after the engines drained, rotated so each starts once in each engine
+   task automatic run_in_every_engine(input bit [63:0] sites [$]);
+     for (int round = 0; round < 4; round++)
+@@ -3457,8 +3654,16 @@
+   end
+ 
+   initial begin
+-    string known [12] = '{"workload", "axi", "sides", "slots", "commit_tick", "unroutable", "moves",
+-                          "cfg_reset", "core_reset", "reset_random", "backpressure", "floods"};
++    wait (test_started);
++    if (test_name == "tick_lead") begin
++      test_tick_lead();
++      finish_run();
++    end
++  end
++
++  initial begin
++    string known [13] = '{"workload", "axi", "sides", "slots", "commit_tick", "unroutable", "moves",
++                          "cfg_reset", "core_reset", "reset_random", "backpressure", "floods", "tick_lead"};
+     bit found = 1'b0;
+     wait (test_started);
+     foreach (known[i]) if (known[i] == test_name) found = 1'b1;

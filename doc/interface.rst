@@ -330,10 +330,12 @@ The throughput workload uses 32 ``core_clk`` cycles.
 Tick pulses must be at least 8 ``core_clk`` cycles apart. A logical cycle is
 far longer, so the rule costs the fabric nothing, and it keeps a commit from
 being deferred by more than one tick clear. Release 3.3 commits every search
-at that spacing. On release 3.2 and older, keep the tick period at 46 cycles or
-more: below it the longest searches can see more than 3 ticks, and such a
-search is sent back for as long as that lasts (*lss_scheduler specification*,
-section Slots, head and horizon).
+at that spacing. On release 3.2 and older, keep the tick period above 150
+cycles. Below 46 cycles the longest searches can see more than 3 ticks, and
+such a search is sent back for as long as that lasts. Up to 150 cycles a
+retry that launches on a tick can be sent back for ever when the period
+divides its search time plus one (*lss_scheduler specification*, section
+Release history of the rule).
 
 AXI4-Lite port
 ==============

@@ -159,8 +159,10 @@ and is counted in the lead.
 
 Each engine counts the ticks that its search sees in a 5-bit register that
 holds 2 plus the count. The register holds 2 while the engine does not search,
-adds one on each tick while it searches and stops at 31. When commit resolves
-a search, *L* takes that engine's count. A core reset sets *L* to 2, so *L*
+or 3 in a cycle with a tick, adds one on each tick while it searches and stops
+at 31. A search thus counts a tick in its launch cycle. Its start is measured
+from the head of that cycle, so that tick brings its slot one closer as well.
+When commit resolves a search, *L* takes that engine's count. A core reset sets *L* to 2, so *L*
 lies between 2 and 31. Every new search and every retry starts at a distance
 of at least *L*, taken from the lead that applies to it as follows, while
 commit keeps the bounds above. A start is prepared in the cycle before it
@@ -173,9 +175,10 @@ formed from registers, and the commit result only selects between them,
 because it arrives late in the cycle.
 
 With ticks 8 cycles apart, the minimum that the interface allows, the longest
-search (63 steps, about 137 cycles from launch to result) sees at most 18
-ticks, so *L* reaches 20 and stays well inside the 63-slot horizon. A search
-that sees more ticks than the one before it reaches commit behind its minimum
+search (63 steps, about 137 cycles from launch to result) sees about 18 ticks,
+a few more when commit queues its result behind those of other engines, so *L*
+stays near 20, well below 31 and inside the 63-slot horizon. A search that
+sees more ticks than the one before it reaches commit behind its minimum
 distance and is sent back, as any search can be. Its retry is prepared from
 the lead that its own result sets and commits unless it sees more ticks still.
 
@@ -213,8 +216,16 @@ progress only while no search sees more than 3 ticks. A search of k flood
 steps takes about 2k + 11 cycles from launch to result, so the longest one (63
 steps) needs a tick period of at least 46 core cycles on those releases, and a
 20-tile operation one of at least 17. Below these periods the RETRIES count
-rises without bound and the operation stays in the window. Release 3.3 widens
-the count to the rule above by a metal-only change over the 3.2 base layers.
+rises without bound and the operation stays in the window.
+
+Those releases also leave out a tick in the launch cycle, which brings the slot
+one closer all the same. A retry launches in the cycle after its result, so
+when the tick period divides the search's launch-to-result time plus one and
+a launch falls on a tick, every retry launches on a tick, reaches commit at
+distance 1 and is sent back again. This can happen at any tick period up to
+about 150 cycles, the longest launch-to-result time with commit queueing.
+Release 3.3 counts that tick and widens the count to the rule above, by a
+metal-only change over the 3.2 base layers.
 
 Dispatch
 --------

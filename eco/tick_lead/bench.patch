@@ -1,24 +1,26 @@
 --- a/design.json
 +++ b/design.json
-@@ -69,7 +69,8 @@
+@@ -69,7 +69,9 @@
        "+test=core_reset",
        "+test=reset_random",
        "+test=backpressure",
 -      "+test=floods"
 +      "+test=floods",
-+      "+test=tick_lead"
++      "+test=tick_lead",
++      "+test=tick_launch"
      ]
    },
    "spec": "doc/specification.rst",
 --- a/design_900.json
 +++ b/design_900.json
-@@ -69,7 +69,8 @@
+@@ -69,7 +69,9 @@
        "+test=core_reset",
        "+test=reset_random",
        "+test=backpressure",
 -      "+test=floods"
 +      "+test=floods",
-+      "+test=tick_lead"
++      "+test=tick_lead",
++      "+test=tick_launch"
      ]
    },
    "spec": "doc/specification.rst",
@@ -45,6 +47,31 @@
    // Send a split on qubit 50 with no tick and return its distance from the head, which is L
    task automatic probe_lead(output longint distance);
      bit [63:0] probe = op(OP_SPLIT, 50);
+@@ -1857,8 +1864,8 @@
+   endtask
+ 
+   // The first tick offset that sends merge 0-36 back puts the tick in its launch cycle. The slot was chosen
+-  // against the old head and the search does not count that tick, so the retry starts at L = 2 in H + 3.
+-  // One cycle later the tick is the first one the search sees, and the retry starts at L = 3 in H + 4.
++  // against the head before that tick, which the search counts, so the retry starts at L = 3 in H + 4.
++  // One cycle later the tick is the first one the search sees, and the retry starts at L = 3 in H + 4 too.
+   task automatic test_launch_tick();
+     longint slot, latency;
+     int retries;
+@@ -1883,10 +1890,10 @@
+     merge_with_ticks(op(OP_MERGE, 0, 36, 0, 1), '{launch + 1}, slot_next, retries_next, latency);
+     $display("%0.1f ns: launch tick: tick at %0d cycles: slot H + %0d after %0d retries", $realtime, launch + 1,
+              slot_next, retries_next);
+-    if (slot != 3 || retries != 1)
+-      fail($sformatf("launch tick: tick in the launch cycle (%0d cycles): H + %0d after %0d retries, expected H + 3 after 1",
++    if (slot != 4 || retries != 1)
++      fail($sformatf("launch tick: tick in the launch cycle (%0d cycles): H + %0d after %0d retries, expected H + 4 after 1",
+                      launch, slot, retries));
+-    else $display("%0.1f ns: launch tick: tick in the launch cycle not counted, H + 3 after 1 retry, pass", $realtime);
++    else $display("%0.1f ns: launch tick: tick in the launch cycle counted, H + 4 after 1 retry, pass", $realtime);
+     if (slot_next != 4 || retries_next != 1)
+       fail($sformatf("launch tick: tick one cycle after launch: H + %0d after %0d retries, expected H + 4 after 1",
+                      slot_next, retries_next));
 @@ -2177,9 +2184,9 @@
      check_counters("after the disable in a burst");
  
@@ -71,7 +98,7 @@
          end
          $display("%0.1f ns: merge %0d of the burst in slot H + %0d", $realtime, i, distance);
          if (distance != expected)
-@@ -3197,6 +3204,196 @@
+@@ -3197,6 +3204,380 @@
      check_counters("after the longest search");
    endtask
  
@@ -265,10 +292,194 @@
 +    check_counters($sformatf("after tick lead round %0d", round));
 +  endtask
 +
++  // ---------------------------------------------------------------------------
++  // Retries that launch on a tick
++
++  typedef struct {
++    bit [63:0] instr;
++    int        steps;
++    longint    latency;
++    int        tick_offset;
++    longint    launch;
++    longint    period;
++  } timed_search_t;
++
++  localparam int TICK_LAUNCH_RETRIES = 2;
++  localparam int TICK_LAUNCH_OLD_PERIOD = 46;
++
++  // Inject into the snake's patch from the corridor tile that gives a search of the given steps
++  function automatic bit [63:0] snake_inject(int steps);
++    tiles_t path;
++    for (int t = 0; t < 16 * 7; t++) begin
++      bit [63:0] instr = make_instr(OP_INJECT, 7'd0, 7'd0, 1'b0, 1'b0, 8'(t), 24'd0);
++      if (layout_code[t] == 2'd0 && model.expected_path(instr, model.head + 2, '0, path) &&
++          popcount(path) == steps + 1)
++        return instr;
++    end
++    return '0;
++  endfunction
++
++  // Let qubit 0 fall back to H + 2 and set L to 2 with a split that sees no tick
++  task automatic settle_snake();
++    tick_period = 0;
++    send_ticks(8);
++    send(op(OP_SPLIT, 1));
++    wait_drained();
++  endtask
++
++  // Time an inject alone: its latency with no tick, the tick that falls in its launch cycle and its retry
++  // period, which is the search time plus one cycle to the launch of the retry
++  task automatic time_search(input int steps, output timed_search_t timed);
++    bit [63:0] attempt;
++    longint slot, retried;
++    int retries;
++
++    timed.steps = steps;
++    timed.instr = snake_inject(steps);
++    timed.launch = -1;
++    timed.period = 0;
++    if (timed.instr == '0) begin
++      fail($sformatf("tick launch: no corridor tile gives a search of %0d steps", steps));
++      return;
++    end
++    settle_snake();
++    lone_latency(timed.instr, timed.latency);
++
++    // the first tick offset that sends the search back is in its launch cycle
++    for (int offset = 0; offset <= 20 && timed.launch < 0; offset++) begin
++      attempt = timed.instr;
++      attempt[23:0] = 24'(++next_tag);
++      settle_snake();
++      merge_with_ticks(attempt, '{offset}, slot, retries, retried);
++      if (retries > 0) begin
++        timed.tick_offset = offset;
++        timed.launch = last_tick_cycle - accept_cycle_of[int'(attempt[23:0])];
++      end
++    end
++    if (timed.launch < 0) begin
++      fail($sformatf("tick launch: %0d steps: no tick offset from 0 to 20 cycles sends the search back", steps));
++      return;
++    end
++
++    // one tick half way through the search sends it back once
++    attempt = timed.instr;
++    attempt[23:0] = 24'(++next_tag);
++    settle_snake();
++    merge_with_ticks(attempt, '{timed.tick_offset + int'(timed.latency - timed.launch) / 2}, slot, retries, retried);
++    timed.period = retried - timed.latency;
++    $display("%0.1f ns: tick launch: %0d steps: issued %0d cycles after the transfer with no tick, launch %0d cycles after it, retry period %0d cycles (D = %0d)",
++             $realtime, steps, timed.latency, timed.launch, timed.period, timed.period - 1);
++    if (retries != 1) begin
++      fail($sformatf("tick launch: %0d steps: a tick half way through the search gave %0d retries, expected 1", steps,
++                     retries));
++      timed.period = 0;
++    end
++  endtask
++
++  // Tick from the launch cycle of the first search on, every given number of cycles. When that divides the
++  // retry period, a retry that is sent back launches on a tick as well.
++  task automatic launch_on_tick(input timed_search_t timed, input int every);
++    bit [63:0] attempt = timed.instr;
++    int tag;
++    bit [31:0] retries_before, retries_after;
++    longint accept, first_tick, bound, distance;
++    string what = $sformatf("tick launch: %0d steps, ticks %0d cycles apart", timed.steps, every);
++
++    if (timed.launch < 0 || timed.period < every || every < MIN_TICK_SPACING) begin
++      fail($sformatf("%s: not run, the search was not timed", what));
++      return;
++    end
++    settle_snake();
++    read_reg(REG_RETRIES, retries_before);
++
++    // tick in the launch cycle, then periodically
++    attempt[23:0] = 24'(++next_tag);
++    tag = attempt[23:0];
++    send(attempt);
++    wait_sent();
++    accept = accept_cycle_of[tag];
++    tick_at(accept + timed.tick_offset);
++    tick_period = every;
++    first_tick = last_tick_cycle;
++    if (first_tick - accept != timed.launch)
++      fail($sformatf("%s: stimulus error: first tick %0d cycles after the transfer, launch at %0d", what,
++                     first_tick - accept, timed.launch));
++
++    // wait for the issue
++    bound = timed.latency + TICK_LAUNCH_RETRIES * timed.period + timed.period / 2;
++    while (!was_issued(tag) && cycle < accept + bound) @(posedge drive_clk);
++    if (was_issued(tag)) begin
++      distance = model.issue_slot_of[tag] - model.head;
++      check_transfer_slot(what, tag);
++    end
++    read_reg(REG_RETRIES, retries_after);
++    if (!was_issued(tag))
++      fail($sformatf("%s: not issued within %0d cycles, RETRIES rose by %0d, so retried more than %0d times", what,
++                     bound, retries_after - retries_before, TICK_LAUNCH_RETRIES));
++    else begin
++      $display("%0.1f ns: %s: issued in H + %0d after %0d retries, %0d cycles after the transfer", $realtime, what,
++               distance, retries_after - retries_before, issue_cycle_of[tag] - accept);
++      if (retries_after - retries_before > TICK_LAUNCH_RETRIES)
++        fail($sformatf("%s: %0d retries, expected at most %0d", what, retries_after - retries_before,
++                       TICK_LAUNCH_RETRIES));
++      if (retries_after == retries_before)
++        fail($sformatf("%s: stimulus error: the first search was not sent back", what));
++      if ((last_tick_cycle - first_tick) % every != 0)
++        fail($sformatf("%s: stimulus error: a tick off the period", what));
++    end
++
++    // stop the ticks and let it issue
++    tick_period = 0;
++    wait_drained();
++  endtask
++
++  // Take the period nearest the wanted one among those that divide the retry period of a search, the longer
++  // search on a tie. A lone search of k steps retries every 2k + 11 cycles, an odd number, so neither 8 nor 46
++  // divides it.
++  task automatic launch_near(input timed_search_t searches [$], input int wanted);
++    int chosen = -1;
++    int every = 0;
++    foreach (searches[i])
++      for (int candidate = MIN_TICK_SPACING; candidate <= searches[i].period; candidate++)
++        if (searches[i].period % candidate == 0 &&
++            (chosen < 0 || (candidate - wanted) ** 2 < (every - wanted) ** 2)) begin
++          chosen = i;
++          every = candidate;
++        end
++    if (chosen < 0) begin
++      fail($sformatf("tick launch: no timed search for a period near %0d cycles", wanted));
++      return;
++    end
++    if (every != wanted)
++      $display("%0.1f ns: tick launch: no retry period is a multiple of %0d cycles, the nearest divisor is %0d, of %0d steps",
++               $realtime, wanted, every, searches[chosen].steps);
++    launch_on_tick(searches[chosen], every);
++  endtask
++
++  task automatic test_tick_launch();
++    timed_search_t searches [$];
++
++    tick_lead_layout();
++    bring_up();
++
++    // time the longest searches
++    for (int steps = 63; steps > 55; steps--) begin
++      timed_search_t timed;
++      time_search(steps, timed);
++      searches.push_back(timed);
++    end
++
++    // one tick per retry period, then periods near 8 and 46 cycles
++    launch_on_tick(searches[0], int'(searches[0].period));
++    launch_near(searches, MIN_TICK_SPACING);
++    launch_near(searches, TICK_LAUNCH_OLD_PERIOD);
++    check_counters("after the launch ticks");
++  endtask
++
    // Groups of four sent together after the engines drained, rotated so each starts once in each engine
    task automatic run_in_every_engine(input bit [63:0] sites [$]);
      for (int round = 0; round < 4; round++)
-@@ -3457,8 +3654,16 @@
+@@ -3457,8 +3838,25 @@
    end
  
    initial begin
@@ -282,8 +493,17 @@
 +  end
 +
 +  initial begin
-+    string known [13] = '{"workload", "axi", "sides", "slots", "commit_tick", "unroutable", "moves",
-+                          "cfg_reset", "core_reset", "reset_random", "backpressure", "floods", "tick_lead"};
++    wait (test_started);
++    if (test_name == "tick_launch") begin
++      test_tick_launch();
++      finish_run();
++    end
++  end
++
++  initial begin
++    string known [14] = '{"workload", "axi", "sides", "slots", "commit_tick", "unroutable", "moves",
++                          "cfg_reset", "core_reset", "reset_random", "backpressure", "floods", "tick_lead",
++                          "tick_launch"};
      bit found = 1'b0;
      wait (test_started);
      foreach (known[i]) if (known[i] == test_name) found = 1'b1;

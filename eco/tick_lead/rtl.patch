@@ -45,7 +45,7 @@
              end
          end
      endgenerate
-@@ -342,26 +343,26 @@
+@@ -342,25 +343,30 @@
          end
      end
  
@@ -76,23 +76,29 @@
      end
  
 -    assign next_lead = commit_result ? resolved_ticks : lead;
--
++    // Check that a result names one engine and never comes with a tick
++    result_select_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++        commit_result |-> ($onehot(view_select) && !tick))
++        else $fatal(1, "dispatch check: %m: a commit result without exactly one engine, or in a tick cycle");
+ 
      // Wake parked retries on anything that can free a slot
      wire         wake = tick | commit_result | do_fail;
- 
-@@ -394,14 +395,20 @@
+@@ -394,14 +400,23 @@
                  end
              end
  
-+            // Hold the count at 2 outside a search, so that a launch needs no
-+            // clear of its own. Commit reads it only while the engine searches.
++            // Hold the count at 2 outside a search, or 3 in a tick cycle, so that a
++            // launch needs no clear of its own and counts a tick in its own cycle.
++            // The start is measured from the head of the launch cycle, so that tick
++            // brings the slot one closer too. Commit reads the count only while the
++            // engine searches.
              always @(posedge clk) begin
 -                if (load || (launch_retry && retry_hot[g])) begin
 -                    ticks_seen[g] <= 2'd0;
 -                end else if (searching[g] && tick && ticks_seen[g] != 2'd3) begin
 -                    ticks_seen[g] <= ticks_seen[g] + 2'd1;
 +                if (!searching[g]) begin
-+                    ticks_seen[g] <= 5'd2;
++                    ticks_seen[g] <= 5'd2 + {4'b0, tick};
 +                end else if (tick && ticks_seen[g] != 5'd31) begin
 +                    ticks_seen[g] <= ticks_seen[g] + 5'd1;
                  end

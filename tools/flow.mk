@@ -53,3 +53,7 @@ GDS_RECIPE = $(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM)/KLayout/asap7
 
 # Hand-off views, one corner a session
 HANDOFF_RECIPE = $(PNR_RUN) -log $(HANDOFF_DIR)/handoff_$$corner.log flow/8_handoff.tcl
+
+# The metal-only change on the routed base
+ECO_LAYOUT_RECIPE = ECO_BASE_DIR=$(DESIGN_DIR) ECO_CHANGES=$(ECO_DIR)/changes.txt DESIGN_DIR=$(ECO_DIR) \
+	$(PNR_RUN) -log $(ECO_DIR)/9_eco.log flow/9_eco.tcl

@@ -90,7 +90,7 @@ floorplan: synth
 		"$(DESIGN_DIR)/2_floorplan.odb $(DESIGN_DIR)/2_floorplan.def" '$(FLOORPLAN_RECIPE)'
 
 place: floorplan
-	@$(STAGE) place "flow/3_place.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/2_floorplan.odb $(SDC) $(APPROVED)" \
+	@$(STAGE) place "flow/3_place.tcl $(FLOW_SETTINGS) flow/spare_group.txt $(DESIGN_DIR)/2_floorplan.odb $(SDC) $(APPROVED)" \
 		"$(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.v" '$(PLACE_RECIPE)'
 
 # Checks
@@ -172,17 +172,22 @@ PATH_CENSUS_DEF ?= $(DESIGN_DIR)/3_place.def
 PATH_CENSUS_SPEF ?=
 PATH_CENSUS_DIR ?= $(DESIGN_DIR)/path_census
 PATH_CENSUS_SLACK_PS ?= 200
+PATH_CENSUS_ECO ?=
 
 path-census: place
 	@mkdir -p $(PATH_CENSUS_DIR)
 	CENSUS_DEF=$(PATH_CENSUS_DEF) CENSUS_SPEF=$(PATH_CENSUS_SPEF) CENSUS_SLACK_MAX_PS=$(PATH_CENSUS_SLACK_PS) \
 		CENSUS_OUT=$(PATH_CENSUS_DIR)/endpoints.txt openroad -no_init -no_splash -exit -threads $(THREADS) \
 		scripts/path_census.tcl > $(PATH_CENSUS_DIR)/census.log 2>&1 || { tail -20 $(PATH_CENSUS_DIR)/census.log; exit 1; }
-	python3 scripts/path_classes.py $(PATH_CENSUS_DIR)/endpoints.txt | tee $(PATH_CENSUS_DIR)/classes.txt
+	python3 scripts/path_classes.py $(if $(PATH_CENSUS_ECO),--eco $(PATH_CENSUS_ECO)) $(PATH_CENSUS_DIR)/endpoints.txt \
+		| tee $(PATH_CENSUS_DIR)/classes.txt
 
 test-path-classes:
 	$(call expect_failure,path_classes_short_line,cannot parse line 4,\
 		python3 scripts/path_classes.py tests/cases/path_classes/short_line.txt)
+	$(call expect_failure,path_classes_no_register,moves no register's D pin,\
+		python3 scripts/path_classes.py --eco tests/cases/path_classes/no_register_changes.txt \
+		tests/cases/path_classes/short_line.txt)
 
 .PHONY: path-census test-path-classes
 
@@ -663,3 +668,194 @@ eco-trial-synth: cells eco-sources $(SDC)
 		"$(DESIGN_DIR)/1_synth.v" '$(SYNTH_RECIPE)'
 
 .PHONY: eco-synth eco-trial-synth
+
+# ECO mapper on a small counter: one good pair, then patched netlists it must refuse
+ECO_MAP_CASES := tests/cases/eco_map
+ECO_MAP = python3 scripts/eco_map.py --base $(ECO_MAP_CASES)/base.v --new 'count[2]' --zero scan_en \
+	--liberty $(filter %_SEQ_RVT_SS_nldm_220123.lib %_SIMPLE_LVT_SS_nldm_211120.lib.gz %_INVBUF_LVT_SS_nldm_220122.lib.gz,$(SYNTH_LIB_FILES)) \
+	--out $(TEST_DIR)/eco_map
+
+test-eco-map:
+	@mkdir -p $(TEST_DIR)
+	@echo "test: eco_map_counter"
+	@$(ECO_MAP) --patched $(ECO_MAP_CASES)/patched.v > $(TEST_DIR)/eco_map_counter.log 2>&1 || \
+		{ sed 's/^/  /' $(TEST_DIR)/eco_map_counter.log; echo "test: eco_map_counter: FAIL"; exit 1; }
+	@grep -x "total 5" $(TEST_DIR)/eco_map/counts.txt > /dev/null || \
+		{ sed 's/^/  /' $(TEST_DIR)/eco_map/counts.txt; echo "test: eco_map_counter: FAIL, expected 5 cells"; exit 1; }
+	@echo "test: eco_map_counter: ok, 5 cells"
+	$(call expect_failure,eco_map_extra_register,register spare is in the patched netlist only and not listed as new,\
+		$(ECO_MAP) --patched $(ECO_MAP_CASES)/extra_register.v)
+	$(call expect_failure,eco_map_unknown_cell,unknown cell NAND2x1_ASAP7_75t_Q,\
+		$(ECO_MAP) --patched $(ECO_MAP_CASES)/unknown_cell.v)
+
+test: test-eco-map
+
+.PHONY: test-eco-map
+
+# Spare census of a layout, against the trial netlist's cells unless SPARE_REQUIRED is empty
+# A placed layout needs SPARE_FLAGS=--before-cts, because its spare flops hang on the clock port until the tree is built.
+SPARE_DEF ?= $(DESIGN_DIR)/6_final.def
+SPARE_REQUIRED ?= eco/tick_lead/trial_cells.txt
+SPARE_FLAGS ?=
+SPARE_CENSUS = python3 scripts/spare_census.py --lef $(SYNTH_LEF_FILES)
+SPARE_CASES := tests/cases/spare_census
+
+spare-census:
+	@mkdir -p $(DESIGN_DIR)
+	$(SPARE_CENSUS) $(if $(SPARE_REQUIRED),--required $(SPARE_REQUIRED)) $(SPARE_FLAGS) \
+		--out $(DESIGN_DIR)/spare_census.txt -- $(SPARE_DEF)
+
+# Spare census of a small layout with one used spare, then bad inputs it must refuse
+test-spare-census:
+	@mkdir -p $(TEST_DIR)
+	@echo "test: spare_census_small"
+	@$(SPARE_CENSUS) --required $(SPARE_CASES)/required.txt -- $(SPARE_CASES)/small.def \
+		> $(TEST_DIR)/spare_census_small.log 2>&1 || \
+		{ sed 's/^/  /' $(TEST_DIR)/spare_census_small.log; echo "test: spare_census_small: FAIL"; exit 1; }
+	@grep -x "Used spares: spare_grid_0_nand2_1" $(TEST_DIR)/spare_census_small.log > /dev/null || \
+		{ sed 's/^/  /' $(TEST_DIR)/spare_census_small.log; \
+		echo "test: spare_census_small: FAIL, expected spare_grid_0_nand2_1 alone to be used"; exit 1; }
+	@echo "test: spare_census_small: ok, accepted with one used spare"
+	$(call expect_failure,spare_census_short_pool,the pool holds 2 free NAND2x1_ASAP7_75t_L within 15 um,\
+		$(SPARE_CENSUS) --required $(SPARE_CASES)/required_short.txt -- $(SPARE_CASES)/small.def)
+	$(call expect_failure,spare_census_icg_clock,spare_pool_sdfh_0 is clocked by the clock gate icg_0,\
+		$(SPARE_CENSUS) --required $(SPARE_CASES)/required.txt -- $(SPARE_CASES)/icg_clock.def)
+	$(call expect_failure,spare_census_floating_input,free spare spare_pool_inv_2 has input A on no net,\
+		$(SPARE_CENSUS) -- $(SPARE_CASES)/floating_input.def)
+	$(call expect_failure,spare_census_low_share,below 60%,\
+		$(SPARE_CENSUS) --min-share 60 -- $(SPARE_CASES)/small.def)
+	$(call expect_failure,spare_census_no_nets,no NETS section,\
+		$(SPARE_CENSUS) -- $(SPARE_CASES)/no_nets.def)
+	$(call expect_failure,spare_census_unparsed,cannot parse net chain_1,\
+		$(SPARE_CENSUS) -- $(SPARE_CASES)/unparsed.def)
+
+test: test-spare-census
+
+.PHONY: spare-census test-spare-census
+
+# The change on the routed 3.2 database
+# flow/9_eco.tcl reads the base layout, applies the change list of make eco-map and routes the touched
+# nets again. Its folder holds the same file names as the base build, so the project's own checks run on
+# it with DESIGN_DIR=$(ECO_DIR).
+eco-layout: eco-map eco-synth
+	@$(STAGE) eco-layout "flow/9_eco.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/6_final.odb $(ECO_DIR)/changes.txt $(SDC) $(APPROVED)" \
+		"$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.sdc" '$(ECO_LAYOUT_RECIPE)'
+
+eco-gds: private DESIGN_DIR := $(ECO_DIR)
+eco-gds: eco-layout
+	@$(STAGE) eco-gds "scripts/merge_gds.py $(DESIGN_DIR)/6_final.def $(SYNTH_LEF_FILES) $(GDS_FILES)" \
+		"$(DESIGN_DIR)/6_final.gds" '$(GDS_RECIPE)'
+
+# Hand-off views of the changed layout
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+
+eco-handoff: eco-gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_SOURCE=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF)
+
+eco-handoff-copy:
+	@$(MAKE) --no-print-directory handoff-copy HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_COMMITTED=handoff
+
+.PHONY: eco-layout eco-gds eco-handoff eco-handoff-copy
+
+# Trial of the tick lead change on the 3.1 layout: the change's cells by spare master, and their timing
+# ECO_TRIAL_BASE names a folder with the 3.1 layout (6_final.v and 6_final.odb). A base net that arrives after
+# ECO_REUSE_BEFORE (ps) is rebuilt from its fan-in rather than reused.
+ECO_TRIAL_BASE ?=
+ECO_TRIAL_MAP := $(ECO_BUILD)/trial_map
+ECO_REUSE_BEFORE ?= 740
+ECO_NEW_REGISTERS := 'dispatch.lead[4:2]' 'dispatch.ticks_seen[3:0][4:2]'
+ECO_MAPPER = python3 scripts/eco_map.py --liberty $(SYNTH_LIB_FILES) $(addprefix --new ,$(ECO_NEW_REGISTERS)) \
+	--zero scan_en --spare-group $(SPARE_GROUP)
+
+eco-trial: eco-trial-synth
+	@test -n "$(ECO_TRIAL_BASE)" || { echo "eco-trial: set ECO_TRIAL_BASE to the folder of the 3.1 layout"; exit 1; }
+	@mkdir -p $(ECO_TRIAL_MAP)
+	@echo "eco-trial: arrivals of the base nets"
+	@ECO_LAYOUT=$(ECO_TRIAL_BASE)/6_final.odb ECO_ARRIVALS=$(ECO_TRIAL_MAP)/arrivals.txt \
+		$(PNR_RUN) scripts/eco_arrivals.tcl > $(ECO_TRIAL_MAP)/eco_arrivals.log 2>&1 || \
+		{ tail -20 $(ECO_TRIAL_MAP)/eco_arrivals.log; exit 1; }
+	@echo "eco-trial: mapping the change"
+	@$(ECO_MAPPER) --base $(ECO_TRIAL_BASE)/6_final.v --patched $(ECO_TRIAL_DIR)/1_synth.v \
+		--arrivals $(ECO_TRIAL_MAP)/arrivals.txt --reuse-before $(ECO_REUSE_BEFORE) --out $(ECO_TRIAL_MAP) 2>&1 | \
+		tee $(ECO_TRIAL_MAP)/eco_map.log
+	@{ echo "# Cells of the tick lead change by spare master, mapped on the 3.1 layout"; \
+		echo "# Generated by make eco-trial with scripts/eco_map.py"; cat $(ECO_TRIAL_MAP)/masters.txt; } \
+		> $(ECO)/trial_cells.txt
+	@echo "eco-trial: count in $(ECO)/trial_cells.txt"
+	@echo "eco-trial: timing of the change placed beside the lead registers"
+	@ECO_LAYOUT=$(ECO_TRIAL_BASE)/6_final.odb ECO_PATCH=$(ECO_TRIAL_MAP)/patch.json ECO_OUT=$(ECO_TRIAL_MAP)/timing \
+		$(PNR_RUN) scripts/eco_trial.tcl > $(ECO_TRIAL_MAP)/eco_trial.log 2>&1 || \
+		{ tail -20 $(ECO_TRIAL_MAP)/eco_trial.log; exit 1; }
+	@cat $(ECO_TRIAL_MAP)/timing/summary.txt
+
+.PHONY: eco-trial
+
+# ECO mapper on the counter with net arrivals: a net later than the limit is rebuilt, and a broken file is refused
+ECO_MAP_LATE = $(ECO_MAP) --patched $(ECO_MAP_CASES)/patched.v --reuse-before 500 --out $(TEST_DIR)/eco_map_late
+
+test-eco-map-arrivals:
+	@mkdir -p $(TEST_DIR)
+	@echo "test: eco_map_late_net"
+	@$(ECO_MAP_LATE) --arrivals $(ECO_MAP_CASES)/arrivals_late.txt > $(TEST_DIR)/eco_map_late_net.log 2>&1 || \
+		{ sed 's/^/  /' $(TEST_DIR)/eco_map_late_net.log; echo "test: eco_map_late_net: FAIL"; exit 1; }
+	@grep -x "total 6" $(TEST_DIR)/eco_map_late/counts.txt > /dev/null || \
+		{ sed 's/^/  /' $(TEST_DIR)/eco_map_late/counts.txt; \
+		echo "test: eco_map_late_net: FAIL, expected 6 cells with the late net dw rebuilt"; exit 1; }
+	@echo "test: eco_map_late_net: ok, 6 cells"
+	$(call expect_failure,eco_map_short_arrival_line,arrivals_short_line.txt: cannot parse line 18,\
+		$(ECO_MAP_LATE) --arrivals $(ECO_MAP_CASES)/arrivals_short_line.txt)
+
+test: test-eco-map-arrivals
+
+.PHONY: test-eco-map-arrivals
+
+# The tick lead change on the spares of the routed layout, as the change list that flow/9_eco.tcl applies
+# The patch is mapped on the layout's own net arrivals, and each cell takes the free spare nearest its
+# connections, from the pool while it has one. ECO_MAP_FLAGS=--swap-flavour lets a spare of another flavour with
+# the same pins and function stand in, for a layout built before the spare group changed flavour.
+ECO_MAP_REUSE_BEFORE ?= 650
+ECO_MAP_FLAGS ?=
+
+eco-map: eco-trial-synth
+	@test -f $(DESIGN_DIR)/6_final.v && test -f $(DESIGN_DIR)/6_final.def || \
+		{ echo "eco-map: no routed layout in $(DESIGN_DIR)"; exit 1; }
+	@mkdir -p $(ECO_DIR)
+	@echo "eco-map: arrivals of the base nets"
+	@ECO_LAYOUT=$(DESIGN_DIR)/6_final.def ECO_ARRIVALS=$(ECO_DIR)/arrivals.txt \
+		$(PNR_RUN) scripts/eco_arrivals.tcl > $(ECO_DIR)/eco_arrivals.log 2>&1 || \
+		{ tail -20 $(ECO_DIR)/eco_arrivals.log; exit 1; }
+	@echo "eco-map: mapping the change onto the spares"
+	@$(ECO_MAPPER) --base $(DESIGN_DIR)/6_final.v --patched $(ECO_TRIAL_DIR)/1_synth.v \
+		--arrivals $(ECO_DIR)/arrivals.txt --reuse-before $(ECO_MAP_REUSE_BEFORE) \
+		--def $(DESIGN_DIR)/6_final.def --lef $(SYNTH_LEF_FILES) $(ECO_MAP_FLAGS) --out $(ECO_DIR) 2>&1 | \
+		tee $(ECO_DIR)/eco_map.log
+	@echo "eco-map: timing of the change list, wires estimated from placement"
+	@ECO_LAYOUT=$(DESIGN_DIR)/6_final.def ECO_PATCH=$(ECO_DIR)/patch.json ECO_CHANGES=$(ECO_DIR)/changes.txt \
+		ECO_OUT=$(ECO_DIR)/eco_timing $(PNR_RUN) scripts/eco_trial.tcl > $(ECO_DIR)/eco_timing.log 2>&1 || \
+		{ tail -20 $(ECO_DIR)/eco_timing.log; exit 1; }
+	@cat $(ECO_DIR)/eco_timing/summary.txt
+
+# ECO mapper on the counter with spares: the change list, then a base whose only XOR2 spare is in use
+ECO_MAP_SPARES = python3 scripts/eco_map.py --patched $(ECO_MAP_CASES)/patched.v --new 'count[2]' --zero scan_en \
+	--liberty $(filter %_SEQ_RVT_SS_nldm_220123.lib %_SIMPLE_LVT_SS_nldm_211120.lib.gz %_INVBUF_LVT_SS_nldm_220122.lib.gz,$(SYNTH_LIB_FILES)) \
+	--def $(ECO_MAP_CASES)/base_spares.def --lef $(SYNTH_LEF_FILES) --anchors 'count*' --lead 'count*' \
+	--out $(TEST_DIR)/eco_map_spares
+
+test-eco-map-spares:
+	@mkdir -p $(TEST_DIR)
+	@echo "test: eco_map_spares"
+	@$(ECO_MAP_SPARES) --base $(ECO_MAP_CASES)/base_spares.v > $(TEST_DIR)/eco_map_spares.log 2>&1 || \
+		{ sed 's/^/  /' $(TEST_DIR)/eco_map_spares.log; echo "test: eco_map_spares: FAIL"; exit 1; }
+	@grep -x "connect spare_pool_sdfh_6 D eco_net_4" $(TEST_DIR)/eco_map_spares/changes.txt > /dev/null && \
+		test "$$(grep -c '^connect ' $(TEST_DIR)/eco_map_spares/changes.txt)" = 12 && \
+		! grep -q spare_pool_inv_2 $(TEST_DIR)/eco_map_spares/changes.txt || \
+		{ sed 's/^/  /' $(TEST_DIR)/eco_map_spares/changes.txt; \
+		echo "test: eco_map_spares: FAIL, expected 12 pin moves, the new register on spare_pool_sdfh_6 and the far inverter free"; \
+		exit 1; }
+	@echo "test: eco_map_spares: ok, 12 pin moves"
+	$(call expect_failure,eco_map_used_spare,no free spare left for eco_cell_4,\
+		$(ECO_MAP_SPARES) --base $(ECO_MAP_CASES)/base_used_spare.v)
+
+test: test-eco-map-spares
+
+.PHONY: eco-map test-eco-map-spares

@@ -7,6 +7,7 @@ source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/guards.tcl
 source $flow_dir/sram_gates.tcl
+source $flow_dir/spares.tcl
 set_platform_limits
 set_thread_count $::env(THREADS)
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
@@ -15,6 +16,23 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set start_time [clock seconds]
+
+# Fence dispatch's slot and lead registers beside the spare pool
+set dbu [$block getDbUnitsPerMicron]
+set fence [odb::dbRegion_create $block dispatch_fence]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence {*}[lmap value $dispatch_fence {expr {round($value * $dbu)}}]
+set fenced [odb::dbGroup_create $fence dispatch_registers]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach pattern $dispatch_fence_registers {
+    if {[string match $pattern $name]} {
+      $fenced addInst $inst
+      break
+    }
+  }
+}
+puts "place: [llength [$fenced getInsts]] dispatch registers fenced in $dispatch_fence"
 
 # Place globally, timing-driven
 global_placement -timing_driven -routability_driven -density $place_density
@@ -68,6 +86,79 @@ dict for {name port_y} $issue_registers {
   incr moved
 }
 puts "place: $moved of [dict size $issue_registers] issue port registers moved to the east edge"
+
+# Add the spare pool around the dispatch lead registers
+# Cells are spread evenly along the rows of a disc, in an order that mixes the types, so that every part of the
+# disc holds every type. Each run of pool cells ties its inputs to a tie-low cell placed at its start.
+lassign [spare_centre $spare_pool_registers] pool_x pool_y lead_count
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set pool_masters [spare_interleave $spare_pool_cells]
+set pool_ties [expr {([llength $pool_masters] + $spare_pool_tie_share - 1) / $spare_pool_tie_share}]
+set chords {}
+set chord_total 0.0
+for {set y [expr {$row_height * floor(($pool_y - $spare_pool_radius) / $row_height)}]} \
+    {$y <= $pool_y + $spare_pool_radius} {set y [expr {$y + $row_height}]} {
+  set offset [expr {$y + $row_height / 2 - $pool_y}]
+  if {abs($offset) >= $spare_pool_radius} {
+    continue
+  }
+  set half [expr {sqrt($spare_pool_radius ** 2 - $offset ** 2)}]
+  lappend chords [list $y [expr {$pool_x - $half}] [expr {2 * $half}]]
+  set chord_total [expr {$chord_total + 2 * $half}]
+}
+set pool_cells {}
+if {[llength $pool_masters] > 0} {
+  set step [expr {$chord_total / ([llength $pool_masters] + $pool_ties)}]
+  set index 0
+  set position 0.0
+  foreach chord $chords {
+    lassign $chord y x_start length
+    for {} {$position < $length && $index < [llength $pool_masters]} {set position [expr {$position + $step}]} {
+      set x [expr {$x_start + $position}]
+      if {$index % $spare_pool_tie_share == 0 && ![info exists tie_of($index)]} {
+        set tie_of($index) [add_spare_tie spare_pool_tie_[expr {$index / $spare_pool_tie_share}] $x $y]
+        set tie_net $tie_of($index)
+        continue
+      }
+      set master_name [lindex $pool_masters $index]
+      lappend pool_cells [add_spare spare_pool_[spare_kind $master_name]_$index $master_name $x $y $tie_net]
+      incr index
+    }
+    set position [expr {$position - $length}]
+  }
+  if {$index < [llength $pool_masters]} {
+    error "place: the spare pool's disc took $index of [llength $pool_masters] cells"
+  }
+}
+puts [format "place: %d pool spares within %.1f um of (%.1f, %.1f), the centre of %d dispatch lead registers" \
+  [llength $pool_cells] $spare_pool_radius $pool_x $pool_y $lead_count]
+
+# Add the spare groups on their grid
+# Grid points lie on one lattice over the core, so a point in both regions is taken once.
+lassign $spare_grid_pitch pitch_x pitch_y
+set grid_points [dict create]
+foreach region $spare_grid_regions {
+  lassign $region x_min y_min x_max y_max
+  for {set x [expr {$pitch_x / 2}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $pitch_x}]} {
+    for {set y [expr {$pitch_y / 2}]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $pitch_y}]} {
+      set inside [expr {$x >= $x_min + $spare_grid_margin && $x + $spare_group_width <= $x_max - $spare_grid_margin \
+        && $y >= $y_min + $spare_grid_margin && $y + 4 * $row_height <= $y_max - $spare_grid_margin}]
+      set clear [expr {hypot($x - $pool_x, $y - $pool_y) > $spare_pool_radius + $spare_pool_clearance}]
+      if {$inside && $clear} {
+        dict set grid_points [format "%.3f %.3f" $x $y] 1
+      }
+    }
+  }
+}
+set grid_cells {}
+set group_index 0
+foreach point [lsort -dictionary [dict keys $grid_points]] {
+  lassign $point x y
+  set y [expr {$row_height * round($y / $row_height)}]
+  lappend grid_cells {*}[add_spare_cluster spare_grid_$group_index [spare_group_masters] $x $y $spare_group_width]
+  incr group_index
+}
+puts "place: $group_index spare groups of [llength [spare_group_masters]] cells on a $spare_grid_pitch um grid"
 
 # Sort scan flops into clock domains
 set domain_flops {}
@@ -169,8 +260,9 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
 }
 
 # Remove tie cells left without loads
+# The spares' tie-high cells are spares themselves.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   foreach pin {H L} {
@@ -200,7 +292,16 @@ repair_timing -setup
 puts "place: repair done after [expr {[clock seconds] - $start_time}] s"
 
 # Legalize and connect supplies of new cells
+# Spares are then fixed, so later stages place around them.
 detailed_placement
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spare_count
+  }
+}
+puts "place: $spare_count spare cells fixed"
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -104,6 +104,33 @@ set issue_outputs {issue_valid issue_header[*] issue_path[*]}
 set issue_inputs {issue_ready}
 set issue_register_edge_distance 10.0
 
+# Spare cells
+# Groups of the cells in spare_group.txt, inputs tied low and outputs open, stand on a grid over the middle
+# band and the engine strip for fixes not yet known. The grid spans the middle band (between the macro rows)
+# and the engine strip (between the engine store columns), and its pitch gives about 1.5% of the placed cells.
+set spare_grid_regions {{0.0 47.34 198.45 84.96} {61.97 0.54 113.97 131.76}}
+set spare_grid_pitch {17.0 17.0}
+# A group stands this far (um) inside its region and from the core edges.
+set spare_grid_margin 3.0
+# Each group's cells are packed along its rows, this wide (um), every other row.
+set spare_group_width 7.0
+set spare_tie_master TIELOx1_ASAP7_75t_SL
+# A tie-low cell holds the inputs of at most this many pool spares.
+set spare_pool_tie_share 16
+# The pool beside the dispatch lead registers holds, by type, twice the trial netlist of the tick lead change
+# (eco/tick_lead/trial_cells.txt) and about a tenth more, and 24 buffers for hold repair, within
+# spare_pool_radius of the registers' centre. The grid leaves a further spare_pool_clearance around it.
+set spare_pool_registers {dispatch.lead* dispatch.ticks_seen*}
+set spare_pool_cells {SDFHx1_ASAP7_75t_R 34 NAND2x1_ASAP7_75t_SL 172 NOR2x1_ASAP7_75t_SL 174 INVx1_ASAP7_75t_SL 200
+  AOI22x1_ASAP7_75t_SL 72 OAI22x1_ASAP7_75t_SL 144 XOR2x1_ASAP7_75t_SL 32 XNOR2x1_ASAP7_75t_SL 20 BUFx2_ASAP7_75t_SL 24}
+set spare_pool_radius 10.5
+set spare_pool_clearance 6.0
+# Dispatch's slot and lead registers are fenced where they stood in release 3.1, so that placement keeps them
+# beside the pool. The fence is inclusive: other cells, spares among them, may stand inside it too.
+set dispatch_fence {72.0 3.0 98.0 30.0}
+set dispatch_fence_registers {dispatch.lead* dispatch.ticks_seen* dispatch.retry_distance* dispatch.base_distance*
+  dispatch.slot* dispatch.state* dispatch.furthest_distance*}
+
 # Clock tree
 # Times are in ps, the Liberty unit.
 set clock_buffer BUFx12_ASAP7_75t_L

@@ -112,6 +112,40 @@ foreach corner {slow fast} {
     [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $latest [expr {$latest - $earliest}]]
 }
 
+# Report the spare flops against the dispatch registers
+# A used spare flop launches into dispatch's logic and captures from it, so it must be clocked as they are.
+set spare_pins {}
+set dispatch_pins {}
+dict for {name flag} [dict get $register_pins core_clk] {
+  if {[string match spare_* $name]} {
+    lappend spare_pins [get_pins $name]
+  } elseif {[string match dispatch.* $name]} {
+    lappend dispatch_pins [get_pins $name]
+  }
+}
+if {[llength $spare_pins] > 0} {
+  puts [format "%-9s %-5s %9s %9s %9s %9s %9s" "spares" corner flops "min ps" "mean ps" "max ps" "dispatch"]
+  foreach corner {slow fast} {
+    set times {}
+    foreach group [list $spare_pins $dispatch_pins] {
+      set arrivals {}
+      foreach pin $group {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+          error "clock_report: no rising core_clk arrival at [get_full_name $pin] in the $corner corner"
+        }
+        lappend arrivals [expr {($early + $late) / 2.0}]
+      }
+      lappend times $arrivals
+    }
+    lassign $times spare_times dispatch_times
+    set dispatch_mean [expr {[tcl::mathop::+ {*}$dispatch_times] / [llength $dispatch_times]}]
+    puts [format "%-9s %-5s %9d %9.1f %9.1f %9.1f %9.1f" "spares" $corner [llength $spare_times] \
+      [tcl::mathfunc::min {*}$spare_times] [expr {[tcl::mathop::+ {*}$spare_times] / [llength $spare_times]}] \
+      [tcl::mathfunc::max {*}$spare_times] $dispatch_mean]
+  }
+}
+
 # Check every SRAM's clock gate and branch buffers against the edge rows, and give their arrivals
 # The branch of an SRAM runs up from its clock pin through its own clock gate and buffers that drive nothing else.
 set block [ord::get_db_block]

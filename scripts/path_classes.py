@@ -9,9 +9,31 @@ import sys
 AXI_PREFIX = "s_axi_"
 
 
-def path_class(launch, capture, start_unit, end_unit, start, end):
-    """Name the class of one path by its clocks, whether it starts or ends at a port, and whether it ends
-    at a clock gate's enable (an SRAM's gate or a gate of logic)."""
+def changed_registers(path):
+    """Return the instances whose D pin a change list of the metal-only change moves."""
+    registers = set()
+    with open(path) as changes:
+        for number, line in enumerate(changes, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "net" and len(fields) == 2:
+                continue
+            if fields[0] != "connect" or len(fields) != 4:
+                sys.exit(f"path_classes: error: cannot parse line {number} of {path}: {line.strip()}")
+            if fields[2] == "D":
+                registers.add(fields[1].replace("\\", ""))
+    if not registers:
+        sys.exit(f"path_classes: error: {path} moves no register's D pin")
+    return registers
+
+
+def path_class(launch, capture, start_unit, end_unit, start, end, changed=frozenset()):
+    """Name the class of one path by its clocks, whether it starts or ends at a port, whether it ends
+    at a clock gate's enable (an SRAM's gate or a gate of logic), and whether it ends at a register that
+    the metal-only change rewired."""
+    if end.rsplit("/", 1)[0].replace("\\", "") in changed:
+        return "ECO"
     if start_unit == "port":
         interface = "axi" if start.startswith(AXI_PREFIX) else start.split("[")[0]
         return f"input {interface}"
@@ -31,8 +53,10 @@ def main():
     parser.add_argument("census", help="endpoint list written by scripts/path_census.tcl")
     parser.add_argument("--bands", default="0,55.6,111.1,200",
                         help="upper slack bound of each band in ps (default: 0, 5%% and 10%% of 1111 ps, 200)")
+    parser.add_argument("--eco", help="change list of the metal-only change, whose rewired registers form the class ECO")
     arguments = parser.parse_args()
     bands = [float(value) for value in arguments.bands.split(",")]
+    changed = changed_registers(arguments.eco) if arguments.eco else frozenset()
 
     counts = collections.defaultdict(lambda: [0] * len(bands))
     worst = {}
@@ -46,7 +70,7 @@ def main():
                 sys.exit(f"path_classes: error: cannot parse line {number}: {line.strip()}")
             slack = float(fields[0])
             launch, capture, start_unit, end_unit, start, end = fields[1:]
-            key = (path_class(launch, capture, start_unit, end_unit, start, end),
+            key = (path_class(launch, capture, start_unit, end_unit, start, end, changed),
                    end_unit if end_unit != "port" else start_unit)
             for index, bound in enumerate(bands):
                 if slack < bound:

@@ -64,6 +64,8 @@ step scan-shift make --no-print-directory scan-shift NETLIST="$final"
 step xcheck make --no-print-directory xcheck NETLIST="$final"
 step hold-census make --no-print-directory THREADS="$flow_threads" hold-census HOLD_DEF="$design_dir/6_final.def" \
     HOLD_DIR="$design_dir/hold"
+# The pool of spare cells must hold twice the trial netlist of the 3.3 change
+step spares make --no-print-directory spare-census SPARE_DEF="$design_dir/6_final.def"
 
 # Check the hand-off views against the sign-off timing of each grade
 for grade in 900 800; do

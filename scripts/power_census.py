@@ -126,6 +126,8 @@ def read_activity(path):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spares"
     stem = re.split(r"[.$]", name, maxsplit=1)[0]
     if re.fullmatch(r"engine\[\d+\]", stem):
         return stem

@@ -170,9 +170,9 @@ launches. A retry prepared in the cycle of a commit result takes *L* from the
 lead that this result sets. The retry of the search that the result sends back
 is one of them, and so is a parked retry that the result wakes. A new search
 prepared in that cycle takes *L* from the lead before the update. Later
-searches and retries use the new lead. Both candidate starts of a retry are
-formed from registers, and the commit result only selects between them,
-because it arrives late in the cycle.
+searches and retries use the new lead. The commit result picks the lead that
+a retry's floor comes from, because it arrives long before the distance from
+the head, and one compare with that floor then serves both leads.
 
 With ticks 8 cycles apart, the minimum that the interface allows, the longest
 search (63 steps, about 137 cycles from launch to result) sees about 18 ticks,

@@ -23,29 +23,18 @@
  
      wire [6:0]   distance_a = slot_a - next_head;
      wire [6:0]   distance_b = slot_b - next_head;
-@@ -153,16 +154,16 @@
+@@ -153,6 +154,10 @@
      end
  
      // Prepare each engine's retry distance
-+    // Both candidates come from registers, and the commit result only picks
-+    // one, because it arrives late in the cycle.
++    // The floor is picked first, since the commit result arrives long before
++    // the distance from the head, and one compare then serves both leads.
++    wire [6:0]   retry_floor = commit_result ? resolved_floor : lead_floor;
++
      generate
          for (g = 0; g < ENGINES; g = g + 1) begin : prepare
              wire [6:0] behind = slot[g] - next_head;
-             wire [6:0] after = behind + 7'd1;
-+            wire [6:0] kept = (behind[6] || after < lead_floor) ? lead_floor : after;
-+            wire [6:0] resolved = (behind[6] || after < resolved_floor) ? resolved_floor : after;
-             always @(posedge clk) begin
--                if (behind[6] || after < retry_floor) begin
--                    retry_distance[g] <= retry_floor;
--                end else begin
--                    retry_distance[g] <= after;
--                end
-+                retry_distance[g] <= commit_result ? resolved : kept;
-             end
-         end
-     endgenerate
-@@ -342,25 +343,30 @@
+@@ -342,25 +347,30 @@
          end
      end
  
@@ -83,7 +72,7 @@
  
      // Wake parked retries on anything that can free a slot
      wire         wake = tick | commit_result | do_fail;
-@@ -394,14 +400,23 @@
+@@ -394,14 +404,23 @@
                  end
              end
  

@@ -1,29 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -69,7 +69,9 @@
-       "+test=core_reset",
-       "+test=reset_random",
-       "+test=backpressure",
--      "+test=floods"
-+      "+test=floods",
-+      "+test=tick_lead",
-+      "+test=tick_launch"
-     ]
-   },
-   "spec": "doc/specification.rst",
---- a/design_900.json
-+++ b/design_900.json
-@@ -69,7 +69,9 @@
-       "+test=core_reset",
-       "+test=reset_random",
-       "+test=backpressure",
--      "+test=floods"
-+      "+test=floods",
-+      "+test=tick_lead",
-+      "+test=tick_launch"
-     ]
-   },
-   "spec": "doc/specification.rst",
 --- a/tb/lss_tb.sv
 +++ b/tb/lss_tb.sv
 @@ -182,6 +182,9 @@
@@ -479,31 +453,12 @@
    // Groups of four sent together after the engines drained, rotated so each starts once in each engine
    task automatic run_in_every_engine(input bit [63:0] sites [$]);
      for (int round = 0; round < 4; round++)
-@@ -3457,8 +3838,25 @@
-   end
- 
-   initial begin
--    string known [12] = '{"workload", "axi", "sides", "slots", "commit_tick", "unroutable", "moves",
--                          "cfg_reset", "core_reset", "reset_random", "backpressure", "floods"};
-+    wait (test_started);
-+    if (test_name == "tick_lead") begin
+@@ -3396,6 +3777,8 @@
+     if (test_name == "commit_tick") begin
+       lattice_layout();
+       test_commit_tick();
 +      test_tick_lead();
-+      finish_run();
-+    end
-+  end
-+
-+  initial begin
-+    wait (test_started);
-+    if (test_name == "tick_launch") begin
 +      test_tick_launch();
-+      finish_run();
-+    end
-+  end
-+
-+  initial begin
-+    string known [14] = '{"workload", "axi", "sides", "slots", "commit_tick", "unroutable", "moves",
-+                          "cfg_reset", "core_reset", "reset_random", "backpressure", "floods", "tick_lead",
-+                          "tick_launch"};
-     bit found = 1'b0;
-     wait (test_started);
-     foreach (known[i]) if (known[i] == test_name) found = 1'b1;
+       finish_run();
+     end
+   end

@@ -810,24 +810,29 @@ test: test-eco-map-arrivals
 .PHONY: test-eco-map-arrivals
 
 # The tick lead change on the spares of the routed layout, as the change list that flow/9_eco.tcl applies
-# The patch is mapped on the layout's own net arrivals, and each cell takes the free spare nearest its
-# connections, from the pool while it has one. ECO_MAP_FLAGS=--swap-flavour lets a spare of another flavour with
-# the same pins and function stand in, for a layout built before the spare group changed flavour.
-ECO_MAP_REUSE_BEFORE ?= 650
+# The patch is mapped on the layout's own net arrivals, from its extraction with the clock tree propagated, so
+# the limit includes the clock latency (about 256 ps). Each cell takes the free spare nearest its connections,
+# from the pool while it has one, the cells of the latest estimated paths first. Late patch nets of four or more
+# loads keep their critical loads and hand the rest to a spare buffer. The routed slack moves by 20 ps or more
+# between neighbouring limits, so a new limit must be checked with the layout stage, not with the estimate. ECO_MAP_FLAGS=--swap-flavour lets a spare
+# of another flavour with the same pins and function stand in, for a layout built before the spare group
+# changed flavour.
+ECO_MAP_REUSE_BEFORE ?= 825
+ECO_MAP_TIMING ?= --split-fanout 4 --spare-order timing --timing-weight 4
 ECO_MAP_FLAGS ?=
 
 eco-map: eco-trial-synth
-	@test -f $(DESIGN_DIR)/6_final.v && test -f $(DESIGN_DIR)/6_final.def || \
-		{ echo "eco-map: no routed layout in $(DESIGN_DIR)"; exit 1; }
+	@for file in 6_final.v 6_final.def 6_final.odb 6_final.spef; do test -f $(DESIGN_DIR)/$$file || \
+		{ echo "eco-map: no $$file of the routed layout in $(DESIGN_DIR)"; exit 1; }; done
 	@mkdir -p $(ECO_DIR)
-	@echo "eco-map: arrivals of the base nets"
-	@ECO_LAYOUT=$(DESIGN_DIR)/6_final.def ECO_ARRIVALS=$(ECO_DIR)/arrivals.txt \
+	@echo "eco-map: arrivals of the base nets on the extraction"
+	@ECO_LAYOUT=$(DESIGN_DIR)/6_final.odb ECO_SPEF=$(DESIGN_DIR)/6_final.spef ECO_ARRIVALS=$(ECO_DIR)/arrivals.txt \
 		$(PNR_RUN) scripts/eco_arrivals.tcl > $(ECO_DIR)/eco_arrivals.log 2>&1 || \
 		{ tail -20 $(ECO_DIR)/eco_arrivals.log; exit 1; }
 	@echo "eco-map: mapping the change onto the spares"
 	@$(ECO_MAPPER) --base $(DESIGN_DIR)/6_final.v --patched $(ECO_TRIAL_DIR)/1_synth.v \
 		--arrivals $(ECO_DIR)/arrivals.txt --reuse-before $(ECO_MAP_REUSE_BEFORE) \
-		--def $(DESIGN_DIR)/6_final.def --lef $(SYNTH_LEF_FILES) $(ECO_MAP_FLAGS) --out $(ECO_DIR) 2>&1 | \
+		--def $(DESIGN_DIR)/6_final.def --lef $(SYNTH_LEF_FILES) $(ECO_MAP_TIMING) $(ECO_MAP_FLAGS) --out $(ECO_DIR) 2>&1 | \
 		tee $(ECO_DIR)/eco_map.log
 	@echo "eco-map: timing of the change list, wires estimated from placement"
 	@ECO_LAYOUT=$(DESIGN_DIR)/6_final.def ECO_PATCH=$(ECO_DIR)/patch.json ECO_CHANGES=$(ECO_DIR)/changes.txt \
@@ -859,3 +864,23 @@ test-eco-map-spares:
 test: test-eco-map-spares
 
 .PHONY: eco-map test-eco-map-spares
+
+# ECO mapper splits on the counter: the late carry net's far load moves behind a buffer
+ECO_MAP_SPLIT = $(ECO_MAP) --patched $(ECO_MAP_CASES)/patched.v --reuse-before 500 \
+	--arrivals $(ECO_MAP_CASES)/arrivals_late.txt --split-fanout 2 --split-window 1000 --out $(TEST_DIR)/eco_map_split
+
+test-eco-map-split:
+	@mkdir -p $(TEST_DIR)
+	@echo "test: eco_map_split"
+	@$(ECO_MAP_SPLIT) --buffer BUFx2_ASAP7_75t_L > $(TEST_DIR)/eco_map_split.log 2>&1 || \
+		{ sed 's/^/  /' $(TEST_DIR)/eco_map_split.log; echo "test: eco_map_split: FAIL"; exit 1; }
+	@grep -x "BUF 2" $(TEST_DIR)/eco_map_split/counts.txt > /dev/null && \
+		grep -q "check: the changed base equals the patched netlist" $(TEST_DIR)/eco_map_split.log || \
+		{ sed 's/^/  /' $(TEST_DIR)/eco_map_split/counts.txt; \
+		echo "test: eco_map_split: FAIL, expected 2 buffers and a passing check"; exit 1; }
+	@echo "test: eco_map_split: ok, 2 buffers"
+	$(call expect_failure,eco_map_split_no_buffer,0 masters that can serve as buffer,$(ECO_MAP_SPLIT))
+
+test: test-eco-map-split
+
+.PHONY: test-eco-map-split

@@ -34,3 +34,38 @@ lss_scheduler_900,setup_slack_ns,0.049312
 lss_scheduler_900,synth_cells,42418
 lss_scheduler_900,timed_endpoints,37454
 lss_scheduler_900,wire_length_um,561340
+lss_scheduler_900_eco,bench_cycles,3654
+lss_scheduler_900_eco,bench_cycles_per_op,15.22
+lss_scheduler_900_eco,bench_engines,4
+lss_scheduler_900_eco,bench_path_tiles,21.35
+lss_scheduler_900_eco,cell_area_um2,7233.94
+lss_scheduler_900_eco,core_area_um2,26040.6
+lss_scheduler_900_eco,die_area_um2,26254.9
+lss_scheduler_900_eco,engine_cycles_per_op,60.88
+lss_scheduler_900_eco,excepted_endpoints,0
+lss_scheduler_900_eco,exceptions,2
+lss_scheduler_900_eco,hold_slack_ns,0.017583
+lss_scheduler_900_eco,operations_per_us,59.1386
+lss_scheduler_900_eco,period_ns,1.111
+lss_scheduler_900_eco,power_mw,39.3796
+lss_scheduler_900_eco,setup_slack_ns,0.041192
+lss_scheduler_900_eco,synth_cells,42462
+lss_scheduler_900_eco,timed_endpoints,37484
+lss_scheduler_900_eco,wire_length_um,564957
+lss_scheduler_eco,bench_cycles,3654
+lss_scheduler_eco,bench_cycles_per_op,15.22
+lss_scheduler_eco,bench_engines,4
+lss_scheduler_eco,bench_path_tiles,21.35
+lss_scheduler_eco,cell_area_um2,7233.94
+lss_scheduler_eco,core_area_um2,26040.6
+lss_scheduler_eco,die_area_um2,26254.9
+lss_scheduler_eco,engine_cycles_per_op,60.88
+lss_scheduler_eco,excepted_endpoints,0
+lss_scheduler_eco,exceptions,2
+lss_scheduler_eco,hold_slack_ns,0.017583
+lss_scheduler_eco,period_ns,1.25
+lss_scheduler_eco,power_mw,35.1373
+lss_scheduler_eco,setup_slack_ns,0.180192
+lss_scheduler_eco,synth_cells,42462
+lss_scheduler_eco,timed_endpoints,37484
+lss_scheduler_eco,wire_length_um,564957

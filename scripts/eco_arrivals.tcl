@@ -14,8 +14,23 @@ if {[file extension $layout] eq ".odb"} {
 }
 source $flow_dir/settings.tcl
 set_platform_limits
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+
+# Time a routed layout on its extraction, with the clock tree propagated
+# The placement estimate misses the coupling of the dense dispatch area, so reuse decided on it is optimistic.
+set basis "wires estimated from placement, ideal clocks"
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  set basis "extraction [file tail $::env(ECO_SPEF)], propagated clocks"
+} else {
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
 set worst [sta::worst_slack -max]
 
 # Find the centre of the spare pool
@@ -71,7 +86,7 @@ foreach net [$block getNets] {
 # Write the latest arrival, slack, drive and reach of every driven net
 # A port's drive is not known, so it is written as a dash.
 set channel [open $out_file w]
-puts $channel "# slow corner, wires estimated from placement, ideal clocks"
+puts $channel "# slow corner, $basis"
 puts $channel [format "# worst slack %.1f" $worst]
 puts $channel [format "# pool centre %.2f %.2f" [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
 puts $channel "# net arrival_ps slack_ps drive_kohm reach_um"

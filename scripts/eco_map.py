@@ -1054,6 +1054,170 @@ class Mapper:
         return result
 
 
+# Patch timing estimate
+
+INTRINSIC_PS = {"INV": 8.0, "BUF": 15.0, "XOR2": 20.0, "XNOR2": 20.0}
+
+
+class PatchTiming:
+    """Longest-path estimate of the patch, from the base nets' arrivals and a delay per cell and load.
+
+    Wires are not known before the spares are chosen, so each load stands for its pin and a short wire.
+    """
+
+    def __init__(self, cells, rewires, registers, library, base_arrival, register_arrival, arguments):
+        self.library = library
+        self.base_arrival = base_arrival
+        self.register_arrival = register_arrival
+        self.arguments = arguments
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for cell in cells:
+            outputs = set(library[cell["master"]].outputs)
+            for pin, net in cell["pins"].items():
+                if pin in outputs:
+                    self.driver[net] = cell
+                else:
+                    self.loads[net].append(("cell", cell, pin))
+        for rewire in rewires:
+            self.loads[rewire["new_net"]].append(("rewire", rewire, rewire["pin"]))
+        for register in registers:
+            for pin, net in register["pins"].items():
+                if pin == "D":
+                    self.loads[net].append(("register", register, pin))
+                else:
+                    self.driver[net] = None
+        self.arrival_memo = {}
+        self.tail_memo = {}
+
+    def cell_delay(self, cell):
+        kind = cell["kind"]
+        output = self.output_of(cell)
+        per_load = self.arguments.load_delay / (2.0 if kind == "BUF" else 1.0)
+        return INTRINSIC_PS.get(kind, self.arguments.cell_delay) + per_load * max(1, len(self.loads[output]))
+
+    def output_of(self, cell):
+        outputs = self.library[cell["master"]].outputs
+        return cell["pins"][outputs[0]]
+
+    def arrival(self, net):
+        if net not in self.arrival_memo:
+            if net not in self.driver:
+                self.arrival_memo[net] = self.base_arrival(net)
+            elif self.driver[net] is None:
+                self.arrival_memo[net] = self.register_arrival
+            else:
+                cell = self.driver[net]
+                outputs = set(self.library[cell["master"]].outputs)
+                inputs = [other for pin, other in cell["pins"].items() if pin not in outputs]
+                self.arrival_memo[net] = max((self.arrival(other) for other in inputs), default=0.0) \
+                    + self.cell_delay(cell)
+        return self.arrival_memo[net]
+
+    def through(self, load):
+        kind, item, _ = load
+        if kind != "cell":
+            return 0.0
+        return self.cell_delay(item) + self.tail(self.output_of(item))
+
+    def tail(self, net):
+        if net not in self.tail_memo:
+            self.tail_memo[net] = max((self.through(load) for load in self.loads[net]), default=0.0)
+        return self.tail_memo[net]
+
+    def criticality(self, net):
+        return self.arrival(net) + self.tail(net)
+
+
+def buffer_base_nets(mapper, rewires, registers, library, arguments, base_arrival, register_arrival):
+    """Put the patch loads of a weakly driven base net behind one spare buffer.
+
+    Where the estimated delay that the patch adds to a base net is at least --buffer-base, the net and the
+    paths it already carries see a single buffer input instead.
+    """
+    loads = collections.defaultdict(list)
+    for cell in mapper.cells:
+        outputs = set(library[cell["master"]].outputs)
+        for pin, net in cell["pins"].items():
+            if pin not in outputs and net in mapper.arrivals:
+                loads[net].append(cell["pins"])
+    buffered = 0
+    cell = library[arguments.buffer]
+    timing = PatchTiming(mapper.cells, rewires, registers, library, base_arrival, register_arrival, arguments)
+    ends = [rewire["new_net"] for rewire in rewires] + [register["pins"]["D"] for register in registers]
+    worst = max(timing.arrival(net) for net in ends)
+    for net in sorted(loads):
+        count = len(loads[net]) + sum(1 for rewire in rewires if rewire["new_net"] == net) + \
+            sum(1 for register in registers if register["pins"]["D"] == net)
+        if count < 2 or mapper.delay(net, 0) < arguments.buffer_base:
+            continue
+        if timing.criticality(net) < worst - arguments.split_window:
+            continue
+        branch = mapper.new_net(f"buffered {net}")
+        before = mapper.delay(net, 0)
+        mapper.add_cell(cell.name, {cell.inputs[0]: net, cell.outputs[0]: branch}, f"buffer of base net {net}")
+        for pins in loads[net]:
+            for pin in [pin for pin, other in pins.items() if other == net]:
+                pins[pin] = branch
+        for rewire in rewires:
+            if rewire["new_net"] == net:
+                rewire["new_net"] = branch
+        for register in registers:
+            if register["pins"]["D"] == net:
+                register["pins"]["D"] = branch
+        mapper.added[net] = 1
+        buffered += 1
+        log(f"buffer: base net {net} ({count} patch loads, {before:.0f} ps added) now sees one buffer")
+    return buffered
+
+
+def split_fanout(mapper, rewires, registers, library, arguments, base_arrival, register_arrival):
+    """Take the slack-rich loads of late high-fanout patch nets off their driver.
+
+    The moved loads go to a spare buffer on the net, or to a copy of the driver, so the critical loads see
+    a lighter net. Each split is followed by a new estimate, because it changes the paths after it.
+    """
+    done = set()
+    splits = 0
+    while True:
+        timing = PatchTiming(mapper.cells, rewires, registers, library, base_arrival, register_arrival, arguments)
+        ends = [rewire["new_net"] for rewire in rewires] + [register["pins"]["D"] for register in registers]
+        worst = max(timing.arrival(net) for net in ends)
+        candidates = [net for net, cell in timing.driver.items()
+                      if cell is not None and net not in done and len(timing.loads[net]) >= arguments.split_fanout
+                      and timing.criticality(net) >= worst - arguments.split_window]
+        if not candidates:
+            break
+        net = max(candidates, key=lambda name: (timing.criticality(name), name))
+        done.add(net)
+        ranked = sorted(timing.loads[net], key=lambda load: -timing.through(load))
+        top = timing.through(ranked[0])
+        keep = [load for load in ranked if timing.through(load) >= top - arguments.split_margin]
+        keep = ranked[:max(1, min(len(keep), len(ranked) - 2))]
+        moved = ranked[len(keep):]
+        driver = timing.driver[net]
+        branch = mapper.new_net(f"branch of {net}")
+        if arguments.split_with == "buffer":
+            cell = library[arguments.buffer]
+            name = mapper.add_cell(cell.name, {cell.inputs[0]: net, cell.outputs[0]: branch}, f"buffer of {net}")
+        else:
+            pins = dict(driver["pins"])
+            pins[library[driver["master"]].outputs[0]] = branch
+            name = mapper.add_cell(driver["master"], pins, f"copy of {driver['name']}")
+        done.add(branch)
+        for kind, item, pin in moved:
+            if kind == "cell":
+                item["pins"][pin] = branch
+            elif kind == "rewire":
+                item["new_net"] = branch
+            else:
+                item["pins"]["D"] = branch
+        splits += 1
+        log(f"split: {net} ({driver['master']}, {len(ranked)} loads, {timing.criticality(net):.0f} ps) keeps "
+            f"{len(keep)}, {name} takes {len(moved)}")
+    return splits
+
+
 # Spare cells of the base layout
 
 class Layout:
@@ -1187,9 +1351,6 @@ class Spares:
             return x / self.layout.units, y / self.layout.units
         return self.centre(source[0])
 
-    def distance_to_anchor(self, place):
-        return min(abs(place[0] - x) + abs(place[1] - y) for x, y in self.anchors)
-
     def find(self):
         """Collect the spares whose inputs are all on a spare tie-low net and whose outputs are open."""
         for name, (cell, pins) in self.base.instances.items():
@@ -1224,6 +1385,17 @@ class Spares:
             if cell.kind == "flop" or same_function(cell, wanted):
                 result.append(other)
         return result
+
+    def nearest(self, master, target, swap, pool_only, count, include_used=False):
+        """Return the free spares of the master nearest the target."""
+        found = []
+        for spare_master in self.masters_for(master, swap):
+            for name in self.free[spare_master]:
+                if (name in self.used and not include_used) or (pool_only and not name.startswith(self.pool_prefix)):
+                    continue
+                x, y = self.centre(name)
+                found.append((abs(x - target[0]) + abs(y - target[1]), spare_master != master, name))
+        return [name for _, _, name in sorted(found)[:count]]
 
     def take(self, master, target, swap, what):
         """Take the free spare nearest the target, from the pool while it has one of the master."""
@@ -1279,9 +1451,20 @@ def clock_root(circuit, net):
     return None
 
 
-def place_patch(patch, spares, order, swap):
+def place_patch(patch, spares, order, swap, passes, timing_weight=0.0, timing=None):
     """Put each patch cell and new register on a free spare, greedily, near what it connects to."""
     new_nets = {net["name"] for net in patch["nets"]}
+
+    # Weigh the nets of the late patch paths
+    # A net within 30 ps of the latest estimated path counts up to 1 + timing_weight times in the wire cost.
+    criticality = patch.get("criticality", {})
+    latest = max(criticality.values(), default=0.0)
+
+    def weight(net):
+        if net not in criticality:
+            return 1.0
+        return 1.0 + timing_weight * math.exp(-(latest - criticality[net]) / 30.0)
+
     items = [{"name": cell["name"], "master": cell["master"], "pins": cell["pins"], "cell": cell}
              for cell in patch["cells"]]
     items += [{"name": register["register"], "master": register["master"], "pins": register["pins"],
@@ -1302,11 +1485,11 @@ def place_patch(patch, spares, order, swap):
                 if pin in output_pins[item["name"]]:
                     driver[net] = item["name"]
             else:
-                fixed[item["name"]].append(spares.net_place(net))
+                fixed[item["name"]].append((spares.net_place(net), weight(net)))
     for rewire in patch["rewires"]:
         if rewire["new_net"] in new_nets:
-            fixed[driver[rewire["new_net"]]].append(spares.centre(rewire["instance"]))
-    neighbours = {item["name"]: sorted({other for net in item["pins"].values() if net in new_nets
+            fixed[driver[rewire["new_net"]]].append((spares.centre(rewire["instance"]), weight(rewire["new_net"])))
+    neighbours = {item["name"]: sorted({(other, weight(net)) for net in item["pins"].values() if net in new_nets
                                         for other in on_net[net] if other != item["name"]}) for item in items}
 
     # Count the levels before and after each item; registers end a path
@@ -1340,6 +1523,9 @@ def place_patch(patch, spares, order, swap):
         ranked = sorted(index, key=lambda name: (level[name], index[name]))
     elif order == "sinks":
         ranked = sorted(index, key=lambda name: (height[name], index[name]))
+    elif order == "timing":
+        late = {item["name"]: max(criticality.get(net, 0.0) for net in item["pins"].values()) for item in items}
+        ranked = sorted(index, key=lambda name: (-late[name], level[name], index[name]))
     else:
         ranked = sorted(index, key=lambda name: (-(level[name] + height[name]), level[name], index[name]))
 
@@ -1347,16 +1533,184 @@ def place_patch(patch, spares, order, swap):
     placed = {}
     by_name = {item["name"]: item for item in items}
     for name in ranked:
-        points = fixed[name] + [placed[other] for other in neighbours[name] if other in placed]
+        points = fixed[name] + [(placed[other], share) for other, share in neighbours[name] if other in placed]
         if points:
-            target = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            total = sum(share for _, share in points)
+            target = (sum(x * share for (x, _), share in points) / total,
+                      sum(y * share for (_, y), share in points) / total)
         else:
             target = spares.pool
         item = by_name[name]
         spare = spares.take(item["master"], target, swap, name)
         placed[name] = spares.centre(spare)
         item["spare"] = spare
+
+    # Move items to nearer free spares while that shortens their nets
+    # The greedy pass fixes each item before its later neighbours are known, so this pass follows it.
+    members = collections.defaultdict(set)
+    anchors = collections.defaultdict(list)
+    for item in items:
+        for net in item["pins"].values():
+            members[net].add(item["name"])
+    for net in members:
+        if net not in new_nets:
+            anchors[net].append(spares.net_place(net))
+    for rewire in patch["rewires"]:
+        anchors[rewire["new_net"]].append(spares.centre(rewire["instance"]))
+    nets_of = {item["name"]: sorted(set(item["pins"].values())) for item in items}
+
+    def length(net, moved=None, place=None):
+        points = anchors[net] + [place if other == moved else placed[other] for other in sorted(members[net])]
+        return max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+
+    moves = 0
+    for _ in range(passes):
+        for name in ranked:
+            item = by_name[name]
+            points = [point for point, _ in fixed[name]] + [placed[other] for other, _ in neighbours[name]]
+            if not points:
+                continue
+            target = (sorted(x for x, _ in points)[len(points) // 2], sorted(y for _, y in points)[len(points) // 2])
+            before = sum(weight(net) * length(net) for net in nets_of[name])
+            best = None
+            pool_only = item["spare"].startswith(spares.pool_prefix)
+            for spare in spares.nearest(item["master"], target, swap, pool_only, 10):
+                place = spares.centre(spare)
+                after = sum(weight(net) * length(net, name, place) for net in nets_of[name])
+                if after < before - 0.01 and (best is None or after < best[0]):
+                    best = (after, spare, place)
+            if best:
+                del spares.used[item["spare"]]
+                spares.used[best[1]] = name
+                item["spare"] = best[1]
+                placed[name] = best[2]
+                moves += 1
+    log(f"{len(items)} items on spares, {moves} moved to shorten their nets in {passes} passes")
+    if timing is not None and timing.passes:
+        improve_timing(items, by_name, placed, spares, swap, anchors, members, new_nets, output_pins, level,
+                       patch, timing)
     return items
+
+
+def improve_timing(items, by_name, placed, spares, swap, anchors, members, new_nets, output_pins, level, patch,
+                   timing):
+    """Move the cells of the latest estimated paths to the spares that make those paths earliest.
+
+    Each candidate place is timed on the whole patch. A cell can also trade places with a patch cell of its
+    own master, because the spares nearest the lead registers are taken first by the greedy pass.
+    """
+    order = sorted(by_name, key=lambda name: (level[name], name))
+    outputs = {}
+    inputs = {}
+    for name in order:
+        item = by_name[name]
+        outputs[name] = [net for pin, net in item["pins"].items() if pin in output_pins[name]]
+        inputs[name] = [net for pin, net in item["pins"].items() if pin not in output_pins[name]]
+    registers = {name for name in order if "register" in by_name[name]}
+    ends = [rewire["new_net"] for rewire in patch["rewires"]] + \
+        [by_name[name]["pins"]["D"] for name in registers]
+    loads = collections.defaultdict(int)
+    for name in order:
+        for net in inputs[name]:
+            loads[net] += 1
+    for net in ends:
+        loads[net] += 1
+
+    def length(net):
+        points = anchors[net] + [placed[other] for other in members[net]]
+        return max(x for x, _ in points) - min(x for x, _ in points) + \
+            max(y for _, y in points) - min(y for _, y in points)
+
+    def capacitance(net):
+        return timing.wire_cap * length(net) + timing.pin_cap * loads[net]
+
+    def evaluate():
+        arrival = {}
+
+        def arrival_of(net):
+            if net in arrival:
+                return arrival[net]
+            if net in new_nets:
+                return 0.0
+            return timing.base_arrival(net) + timing.base_drive(net) * capacitance(net)
+
+        for name in order:
+            item = by_name[name]
+            for net in outputs[name]:
+                if name in registers:
+                    start = timing.register_arrival
+                else:
+                    start = max((arrival_of(other) for other in inputs[name]), default=0.0)
+                kind = item["cell"]["kind"] if "cell" in item else "flop"
+                strength = 2.0 if kind == "BUF" else 1.0
+                arrival[net] = start + timing.intrinsic(kind) + timing.ps_per_ff / strength * capacitance(net)
+        late = sorted((arrival_of(net) for net in ends), reverse=True)
+        return (round(late[0], 2), round(sum(late[:timing.depth]), 2)), arrival
+
+    def critical(arrival, worst):
+        tail = {}
+        through = {}
+        for name in reversed(order):
+            if name in registers:
+                continue
+            out = outputs[name][0]
+            delay = arrival[out] - max((arrival.get(net, timing.base_arrival(net) if net not in new_nets else 0.0)
+                                        for net in inputs[name]), default=0.0)
+            through[name] = arrival[out] + tail.get(out, 0.0)
+            for net in inputs[name]:
+                tail[net] = max(tail.get(net, 0.0), tail.get(out, 0.0) + delay)
+        return sorted((name for name in through if through[name] >= worst - timing.window),
+                      key=lambda name: (-through[name], name))
+
+    score, arrival = evaluate()
+    start = score
+    moved = 0
+    for _ in range(timing.passes):
+        improved = False
+        for name in critical(arrival, score[0]):
+            item = by_name[name]
+            points = [placed[other] for net in item["pins"].values() for other in members[net] if other != name]
+            points += [point for net in item["pins"].values() for point in anchors[net]]
+            target = (sorted(x for x, _ in points)[len(points) // 2], sorted(y for _, y in points)[len(points) // 2])
+            best = None
+            home = placed[name]
+            pool_only = item["spare"].startswith(spares.pool_prefix)
+            for spare in spares.nearest(item["master"], target, swap, pool_only, timing.candidates,
+                                        include_used=True):
+                if spare == item["spare"]:
+                    continue
+                other = spares.used.get(spare)
+                if other is not None and (other not in by_name or by_name[other]["master"] != item["master"]):
+                    continue
+                place = spares.centre(spare)
+                placed[name] = place
+                if other is not None:
+                    placed[other] = home
+                trial, _ = evaluate()
+                placed[name] = home
+                if other is not None:
+                    placed[other] = place
+                if trial < score and (best is None or trial < best[0]):
+                    best = (trial, spare, place, other)
+            if best is None:
+                continue
+            trial, spare, place, other = best
+            old_spare = item["spare"]
+            if other is not None:
+                by_name[other]["spare"] = old_spare
+                spares.used[old_spare] = other
+                placed[other] = home
+            else:
+                del spares.used[old_spare]
+            spares.used[spare] = name
+            item["spare"] = spare
+            placed[name] = place
+            score, arrival = evaluate()
+            moved += 1
+            improved = True
+        if not improved:
+            break
+    log(f"timing moves: {moved}, estimated latest patch path {start[0]:.1f} to {score[0]:.1f} ps")
 
 
 # Patch checks
@@ -1410,7 +1764,37 @@ def changed_netlist(base_netlist, moves, renames):
     return merged
 
 
-def spare_changes(arguments, base_netlist, base, patched, patch, library, words, patched_value, spare_registers):
+class PlaceTiming:
+    """Delay model of the timing moves: each cell's delay grows with the wire and pins it drives."""
+
+    def __init__(self, arguments, arrivals, register_arrival):
+        self.passes = arguments.timing_passes if arrivals else 0
+        self.wire_cap = arguments.wire_cap
+        self.pin_cap = arguments.pin_cap
+        self.ps_per_ff = arguments.ps_per_ff
+        self.cell_delay = arguments.cell_delay
+        self.register_arrival = register_arrival
+        self.window = arguments.timing_window
+        self.candidates = arguments.timing_candidates
+        self.depth = 10
+        self.arrivals = arrivals
+
+    def base_arrival(self, net):
+        timing = self.arrivals.get(net)
+        return timing.arrival if timing else 0.0
+
+    def base_drive(self, net):
+        timing = self.arrivals.get(net)
+        return timing.drive if timing else 0.0
+
+    def intrinsic(self, kind):
+        if kind == "flop":
+            return 0.0
+        return INTRINSIC_PS.get(kind, self.cell_delay)
+
+
+def spare_changes(arguments, base_netlist, base, patched, patch, library, words, patched_value, spare_registers,
+                  place_timing=None):
     """Map the patch onto free spares and write the change list of the layout stage."""
     log(f"reading {arguments.def_file}")
     os.makedirs(arguments.out, exist_ok=True)
@@ -1421,7 +1805,12 @@ def spare_changes(arguments, base_netlist, base, patched, patch, library, words,
         f"({spares.pool[0]:.2f}, {spares.pool[1]:.2f}) um")
     for master in sorted(spares.free):
         log(f"free: {master} {len(spares.free[master])}")
-    items = place_patch(patch, spares, arguments.spare_order, arguments.swap_flavour)
+    items = place_patch(patch, spares, arguments.spare_order, arguments.swap_flavour, arguments.refine_passes,
+                        arguments.timing_weight, place_timing)
+
+    taken = [item["spare"] for item in items]
+    if len(set(taken)) != len(taken) or set(taken) != set(spares.used):
+        raise EcoError("a spare was given to two patch cells")
 
     # Give each new register the net of its spare's output, which already carries the scan chain
     renames = {}
@@ -1574,8 +1963,35 @@ def main():
                         help="name prefix of the spares that the change takes first")
     parser.add_argument("--anchors", nargs="+", default=["dispatch.lead*", "dispatch.ticks_seen*"],
                         help="instances around which the spare pool stands")
-    parser.add_argument("--spare-order", choices=["critical", "sources", "sinks"], default="critical",
+    parser.add_argument("--spare-order", choices=["critical", "timing", "sources", "sinks"], default="critical",
                         help="order in which the patch cells take their spares")
+    parser.add_argument("--split-fanout", type=int, default=0, metavar="LOADS",
+                        help="split late patch nets with this many loads or more (0: none)")
+    parser.add_argument("--split-with", choices=["buffer", "copy"], default="buffer",
+                        help="what takes the slack-rich loads of a split net")
+    parser.add_argument("--split-window", type=float, default=40.0, metavar="PS",
+                        help="split only nets on paths within this of the latest patch path")
+    parser.add_argument("--split-margin", type=float, default=15.0, metavar="PS",
+                        help="loads within this of the net's latest path stay on the driver")
+    parser.add_argument("--buffer-base", type=float, default=0.0, metavar="PS",
+                        help="buffer a reused base net from its patch loads where they add this much delay (0: never)")
+    parser.add_argument("--buffer", help="buffer master for splits (default: the spare group's buffer)")
+    parser.add_argument("--cell-delay", type=float, default=12.0, metavar="PS",
+                        help="estimated intrinsic delay of a patch gate")
+    parser.add_argument("--load-delay", type=float, default=5.0, metavar="PS",
+                        help="estimated delay of each further load on a patch gate")
+    parser.add_argument("--timing-weight", type=float, default=0.0,
+                        help="extra weight of the nets on late patch paths when spares are chosen")
+    parser.add_argument("--timing-passes", type=int, default=0,
+                        help="passes that move the cells of the latest estimated paths to earlier spares")
+    parser.add_argument("--timing-window", type=float, default=20.0, metavar="PS",
+                        help="cells on paths within this of the latest estimated path are moved")
+    parser.add_argument("--timing-candidates", type=int, default=8,
+                        help="spares tried for each moved cell")
+    parser.add_argument("--ps-per-ff", type=float, default=5.0,
+                        help="delay of a spare gate for each fF it drives, in the timing moves")
+    parser.add_argument("--refine-passes", type=int, default=3,
+                        help="passes that move patch cells to nearer free spares where that shortens their nets")
     parser.add_argument("--lead", default="dispatch.lead*",
                         help="registers that the spare table gives each spare's distance to")
     parser.add_argument("--swap-flavour", action="store_true",
@@ -1591,6 +2007,8 @@ def main():
     spare_masters = read_spare_group(arguments.spare_group) if arguments.spare_group else None
     wanted |= set(spare_masters or DEFAULT_ROLES.values())
     wanted |= {getattr(arguments, role) for role in DEFAULT_ROLES if getattr(arguments, role)}
+    if arguments.buffer:
+        wanted.add(arguments.buffer)
     library = read_liberty(arguments.liberty, wanted)
     log(f"{len(library)} of {len(wanted)} cell types found in {len(arguments.liberty)} Liberty files")
     choose_roles(arguments, library, spare_masters)
@@ -1717,6 +2135,45 @@ def main():
         new_registers.append({"register": register, "instance": register, "master": arguments.flop,
                               "pins": new_pins, "clock_peer": peer_instance})
 
+    # Split late high-fanout nets of the patch
+    def base_arrival(net):
+        if arrivals is None or net not in arrivals:
+            return 0.0
+        return arrivals[net].arrival + mapper.delay(net, 0)
+
+    register_arrival = 0.0
+    if arrivals:
+        lead_outputs = [base.instances[instance][1].get(flop_cell.outputs[0], [None])[0]
+                        for name, instance in base.registers.items() if fnmatch.fnmatchcase(name, arguments.lead)]
+        register_arrival = max((arrivals[net].arrival for net in lead_outputs if net in arrivals), default=0.0)
+    if arguments.split_fanout or arguments.buffer_base:
+        if not arguments.buffer:
+            buffers = [master for master in arguments.spare_masters or []
+                       if library[master].kind == "logic" and len(library[master].inputs) == 1
+                       and library[master].functions[library[master].outputs[0]](1, 1) == 1
+                       and library[master].functions[library[master].outputs[0]](1, 0) == 0]
+            if len(buffers) != 1:
+                raise EcoError(f"the spare group has {len(buffers)} masters that can serve as buffer")
+            arguments.buffer = buffers[0]
+        if arguments.buffer not in library:
+            raise EcoError(f"buffer {arguments.buffer} is not in the Liberty files")
+        if arguments.spare_masters is not None and arguments.buffer not in arguments.spare_masters:
+            raise EcoError(f"buffer {arguments.buffer} is not a spare master")
+    if arguments.buffer_base:
+        if arrivals is None:
+            raise EcoError("--buffer-base needs --arrivals")
+        buffered = buffer_base_nets(mapper, rewires, new_registers, library, arguments, base_arrival,
+                                    register_arrival)
+        log(f"{buffered} base nets buffered from the patch loads")
+    if arguments.split_fanout:
+        splits = split_fanout(mapper, rewires, new_registers, library, arguments, base_arrival, register_arrival)
+        log(f"{splits} late nets of {arguments.split_fanout} or more loads split with a {arguments.split_with}")
+    timing = PatchTiming(mapper.cells, rewires, new_registers, library, base_arrival, register_arrival, arguments)
+    criticality = {net: round(timing.criticality(net), 1) for net in set(timing.loads) | set(timing.driver)}
+    ends = [rewire["new_net"] for rewire in rewires] + [register["pins"]["D"] for register in new_registers]
+    log(f"estimated latest patch arrival {max(timing.arrival(net) for net in ends):.1f} ps "
+        f"(cell {arguments.cell_delay:.0f} ps plus {arguments.load_delay:.0f} ps a load)")
+
     # Collect the patch
     patch = {
         "base": os.path.abspath(arguments.base),
@@ -1730,6 +2187,7 @@ def main():
         "reused": [],
         "rewires": rewires,
         "new_registers": new_registers,
+        "criticality": criticality,
     }
     for register in new_registers:
         patch["nets"].append({"name": register["pins"][flop_cell.outputs[0]],
@@ -1780,8 +2238,9 @@ def main():
 
     # Put the patch on the free spares of the base layout
     if arguments.def_file:
+        place_timing = PlaceTiming(arguments, arrivals, register_arrival)
         spare_changes(arguments, base_netlist, base, patched, patch, library, check_words, check_value,
-                      spare_registers)
+                      spare_registers, place_timing)
 
     # Write the patch and the count
     os.makedirs(arguments.out, exist_ok=True)

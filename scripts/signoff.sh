@@ -8,13 +8,12 @@ threads=${THREADS:-4}
 flow_threads=${FLOW_THREADS:-8}
 design_dir=build/lss_scheduler
 handoff_dir=build/handoff
-final=$design_dir/6_final.v
 logs=build/signoff/steps
 passed=0
 failed=0
 failures=()
 mkdir -p "$logs"
-echo "signoff: both grades on $design_dir, the flow at $flow_threads threads, logs in $logs"
+echo "signoff: both grades on $design_dir and its change, the flow at $flow_threads threads, logs in $logs"
 
 # Run one step and keep its log
 step() {
@@ -33,51 +32,77 @@ step() {
     fi
 }
 
-# Build every stage to the GDS, and the hand-off views that the command compares with the committed copies
+# Build every stage of the 3.2 base to the GDS, and the hand-off views that the command compares with the
+# committed copies, then the 3.3 change on that base and its views
 step build make --no-print-directory THREADS="$flow_threads" gds
 step handoff make --no-print-directory THREADS="$flow_threads" handoff
 step abstract make --no-print-directory compare-abstract
+step eco-build make --no-print-directory THREADS="$flow_threads" eco-gds
+step eco-handoff make --no-print-directory THREADS="$flow_threads" eco-handoff
+step eco-abstract make --no-print-directory compare-abstract HANDOFF_DIR=build/eco/handoff
 
-# Run the sign-off command for each grade, side by side
+# Run the sign-off command for each grade and layout, side by side
 # Give RECORD=1 to renew runs/signoff.csv from this run
 record=()
 if [[ ${RECORD:-0} == 1 ]]; then
     record=(--record)
 fi
-grade_threads=$(( (threads + 1) / 2 ))
-signoff run signoff/lss_scheduler_900.toml -j "$grade_threads" --out build/signoff/lss_scheduler_900 "${record[@]}" \
-    > "$logs/command-900.log" 2>&1 &
-pid_900=$!
-step command-800 signoff run signoff/lss_scheduler.toml -j "$grade_threads" --out build/signoff/lss_scheduler "${record[@]}"
-step command-900-wait wait $pid_900
-
-# Run the project's own checks on the routed netlist and layout
-step census make --no-print-directory census CENSUS_NETLIST="$final"
-step gate-check make --no-print-directory gate-check
-for grade in 900 800; do
-    step power-census-$grade make --no-print-directory power-census POWER_GRADE=$grade
+configurations=(lss_scheduler_900 lss_scheduler lss_scheduler_900_eco lss_scheduler_eco)
+config_threads=$(( (threads + 3) / 4 ))
+pids=()
+for name in "${configurations[@]}"; do
+    signoff run "signoff/$name.toml" -j "$config_threads" --out "build/signoff/$name" "${record[@]}" \
+        > "$logs/command-$name.log" 2>&1 &
+    pids+=($!)
 done
-step floorplan make --no-print-directory THREADS="$flow_threads" check-floorplan
-step clocks make --no-print-directory THREADS="$flow_threads" clock-report CLOCK_DEF="$design_dir/6_final.def" \
-    CLOCK_LOG="$design_dir/6_final_clocks.log"
-step scan-shift make --no-print-directory scan-shift NETLIST="$final"
-step xcheck make --no-print-directory xcheck NETLIST="$final"
-step hold-census make --no-print-directory THREADS="$flow_threads" hold-census HOLD_DEF="$design_dir/6_final.def" \
-    HOLD_DIR="$design_dir/hold"
-# The pool of spare cells must hold twice the trial netlist of the 3.3 change
-step spares make --no-print-directory spare-census SPARE_DEF="$design_dir/6_final.def"
+for index in "${!configurations[@]}"; do
+    step "command-${configurations[$index]}" wait "${pids[$index]}"
+done
 
-# Check the hand-off views against the sign-off timing of each grade
-for grade in 900 800; do
-    name=lss_scheduler$([[ $grade == 900 ]] && echo _900)
-    step handoff-sdc-$grade make --no-print-directory THREADS="$threads" check-handoff HANDOFF_DIR="$handoff_dir" \
-        GRADE=$grade SIGNOFF_REPORT="build/signoff/$name/report.json" SIGNOFF_TIMING="build/signoff/$name/timing"
-    step model-vs-flat-$grade make --no-print-directory THREADS="$threads" model-vs-flat HANDOFF_DIR="$handoff_dir" GRADE=$grade
+# Run the project's own checks on each routed layout
+step gate-check make --no-print-directory gate-check
+for layout in base eco; do
+    if [[ $layout == base ]]; then
+        dir=$design_dir
+        views=$handoff_dir
+        suffix=""
+    else
+        dir=build/eco/lss_scheduler
+        views=build/eco/handoff
+        suffix=_eco
+    fi
+    step census-$layout make --no-print-directory census CENSUS_NETLIST="$dir/6_final.v"
+    step floorplan-$layout env CHECK_FLOORPLAN_DEF="$dir/6_final.def" \
+        make --no-print-directory THREADS="$flow_threads" check-floorplan
+    step clocks-$layout make --no-print-directory THREADS="$flow_threads" clock-report CLOCK_DEF="$dir/6_final.def" \
+        CLOCK_LOG="$dir/6_final_clocks.log"
+    step scan-shift-$layout make --no-print-directory scan-shift NETLIST="$dir/6_final.v"
+    step xcheck-$layout make --no-print-directory xcheck NETLIST="$dir/6_final.v"
+    step hold-census-$layout make --no-print-directory THREADS="$flow_threads" hold-census HOLD_DEF="$dir/6_final.def" \
+        HOLD_DIR="$dir/hold"
+    # The base's pool must hold twice the trial netlist, and the changed layout's spares are partly used
+    if [[ $layout == base ]]; then
+        step spares-$layout make --no-print-directory spare-census SPARE_DEF="$dir/6_final.def"
+    else
+        step spares-$layout make --no-print-directory spare-census SPARE_DEF="$dir/6_final.def" SPARE_REQUIRED= \
+            DESIGN_DIR="$dir"
+    fi
+
+    # Check the power and the hand-off views against the sign-off of each grade
+    for grade in 900 800; do
+        name=lss_scheduler$([[ $grade == 900 ]] && echo _900)$suffix
+        step power-census-$grade-$layout make --no-print-directory power-census POWER_GRADE=$grade \
+            POWER_SIGNOFF="build/signoff/$name" POWER_OUT="$dir/power_$grade.txt"
+        step handoff-sdc-$grade-$layout make --no-print-directory THREADS="$threads" check-handoff HANDOFF_DIR="$views" \
+            GRADE=$grade SIGNOFF_REPORT="build/signoff/$name/report.json" SIGNOFF_TIMING="build/signoff/$name/timing"
+        step model-vs-flat-$grade-$layout make --no-print-directory THREADS="$threads" model-vs-flat \
+            HANDOFF_DIR="$views" GRADE=$grade
+    done
 done
 
 # Summarise
-for grade in 900 800; do
-    echo "signoff: $grade MHz: $(grep -h "^SIGNOFF" "$logs/command-$grade.log" || echo "the command printed no verdict")"
+for name in "${configurations[@]}"; do
+    echo "signoff: $name: $(grep -h "^SIGNOFF" "$logs/command-$name.log" || echo "the command printed no verdict")"
 done
 if (( failed > 0 )); then
     echo "signoff: failed steps: ${failures[*]}"

@@ -295,6 +295,7 @@ ci:
 ci-tools: tool-versions
 ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report bench-faults gate-check
 ci-bench: bench
+ci-eco-bench: eco-sim eco-bench
 ci-sim: sim
 ci-synth: synth census
 ci-place: place
@@ -638,7 +639,13 @@ eco-sources:
 eco-sim: eco-sources
 	DESIGN_JSON=$(ECO_SRC)/design_900.json SIM_DIR=$(ECO_BUILD)/sim tools/sim_bench.sh
 
-.PHONY: eco-sources eco-sim
+# The same bench through the sign-off's checks of the 900 MHz change configuration
+ECO_BENCH_CHECKS ?= lock,design,bench
+
+eco-bench: eco-sources
+	signoff run signoff/$(DESIGN)_900_eco.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out $(SIGNOFF_OUT)/eco_bench
+
+.PHONY: eco-sources eco-sim eco-bench
 
 # Synthesis of the patched RTL, the netlist that the sign-off compares the changed layout with
 ECO_DIR := $(ECO_BUILD)/$(DESIGN)

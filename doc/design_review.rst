@@ -552,3 +552,103 @@ column with its result.
      - Sign-off ``goals`` in both grades: 39.15 mW (at most 46.0) and 34.93
        mW (at most 41.0), which pass
 
+
+Spare cells and the metal-only change
+=====================================
+
+The plan of releases 3.2 and 3.3, spare cells in the base and the tick lead of
+E9 widened by a metal-only change, was reviewed by a reviewer who had the
+requirements, the whole plan, the specification's rules on the lead and commit
+latency, the dispatch RTL, the fabric obligations, E9, E10, the 1.1 change's
+run record and the sign-off's ``frozen`` and ``equiv`` checks (S1 to S4). The
+change itself, the RTL patch with the specification and interface, was then
+read by a reviewer who had only those (T1 to T3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ticks 8 cycles apart, engines 1 to 3 carry 20-tile merges (6 or 7
+       ticks each) while engine 0 runs the 63-step search (17 or 18 ticks). A
+       registered floor gives its retry L = 9 and sends it back for as long as
+       the stream lasts. A wider compare behind the commit result would slow
+       the 28 ``retry_distance`` flops.
+     - High
+     - Each count and the lead hold L itself (2 + ticks, 5 bits, saturating
+       at 31), and the 1.1 rule stays. The plan had the commit result drive
+       only a final select between two candidates. On the routed base it
+       arrives at about 400 ps against 740 to 850 ps for the distance from the
+       head, so the change picks the floor first and one compare serves both
+       leads, which closed timing where the plan's form did not.
+     - Bench run ``tick_lead`` (fails on 3.1 and 3.2, passes on 3.3), the
+       locked ``commit_tick`` run with its 3.3 expectation, the path census's
+       ECO class at 1111 ps (run record *Tick lead change in metal*)
+   * - S2
+     - The change rebuilds the compare and select on distance bits 2 to 5 in
+       five cones beside four counters and the lead, about 220 gates against a
+       pool planned for 100, and one XOR2 and one XNOR2 per group cannot serve
+       it.
+     - High
+     - The change was first built as a trial netlist on 3.1 from the spare
+       types and counted: 384 cells. The pool holds at least twice each type
+       within 15 µm of the dispatch lead registers, groups hold two XOR2 and
+       two XNOR2, and dispatch's slot and lead registers are fenced beside
+       the pool.
+     - ``make spare-census`` in ``make signoff`` (fails on a short pool), run
+       records *Trial netlist of the tick lead change on the 3.1 layout* and
+       *Spare cells in the 3.2 base*
+   * - S3
+     - A spare flop behind a clock gate is clocked about 30 ps late, and on a
+       frozen tree only spare buffers could repair its hold.
+     - Medium
+     - Spare flops hang ungated on the clock port net until the tree stage
+       clocks them from its leaf buffers.
+     - Spare census (every spare flop clocked by a ``BUFx12`` leaf buffer),
+       clock report (spare flops 253.7 to 267.1 ps at SS against a dispatch
+       mean of 263.4 ps), hold of the changed layout
+   * - S4
+     - Spares in the RTL would hold D tied while the changed netlist gives
+       the same name a counter bit, and ``equiv`` and ``rtl`` would fail.
+     - Medium
+     - The old ``ticks_seen`` and ``lead`` flops keep the low bits. One spare
+       flop rewired on a copy of the first 3.2 layout passed ``equiv`` and
+       ``rtl``, so the spares stay out of the RTL and the patch is written by
+       hand.
+     - Run record *Equivalence trial with a rewired spare flop*, ``equiv``
+       and ``rtl`` of the 3.3 configurations
+   * - T1
+     - A search's start is measured from the head of its launch cycle, but a
+       tick in that cycle was not counted. A retry launches in the cycle after
+       its result, so with the tick period dividing the search time plus one,
+       every retry launches on a tick, reaches commit at distance 1 and is
+       sent back for ever. This holds on every release up to 3.2, at any
+       period up to about 150 cycles, and held on the first 3.3 patch.
+     - High
+     - The count is loaded with 2 + tick outside a search, so the launch
+       cycle's tick is counted. The specification and the integration notes
+       give 3.2 and older a tick period above 150 cycles.
+     - Bench run ``tick_launch`` (63 steps at a 137-cycle period, 62 steps at
+       9 and 45 cycles): fails on 3.2 and on the first patch, passes on 3.3
+       (run record *Tick lead change on the 3.1 RTL and on the patched RTL*)
+   * - T2
+     - The new assertion is a concurrent one in a ``.v`` file, which Icarus
+       and Yosys refuse.
+     - Medium
+     - None needed for this project, whose synthesis, simulator and the
+       sign-off's simulator all read it, as they read the SRAM wrappers'
+       checks of 3.1. A second check was added as the reviewer proposed: a
+       commit result names exactly one engine and never comes with a tick.
+     - Every bench run of the patched copy, synthesis of the patched RTL
+   * - T3
+     - "At most 18 ticks, L reaches 20" leaves out the wait for commit: with
+       three older results queued, the 63-step search sees 19 ticks.
+     - Low
+     - The specification says about 18 ticks, a few more when commit queues
+       the result, and L well below 31.
+     - The specification's section Slots, head and horizon

@@ -400,6 +400,57 @@ for a fence is still not met, though by less. The first placement of the
 compact outline is in the run record *First placement of the compact
 outline*.
 
+Spare cells
+===========
+
+From release 3.2 the base layers hold spare cells, so that a later change can
+be made in metal and vias alone, as release 3.3 is. The placement stage adds
+them after global placement and fixes them once legalized
+(``flow/spares.tcl``, settings in the Spare cells part of
+``flow/settings.tcl``).
+
+A group holds the cells of ``flow/spare_group.txt``: 2 scan flops
+(``SDFHx1_ASAP7_75t_R``), 4 NAND2, 4 NOR2, 2 inverters, 2 AOI22, 2 OAI22, 2
+XOR2, 2 XNOR2, 2 buffers (``BUFx2``), a tie-high and a tie-low cell, the logic
+in SLVT because a change's paths run beside the block's worst ones. A second
+tie-low cell holds every input of the group, and every output is open. The
+spare flops are clocked from leaf buffers of the ``core_clk`` tree without a
+gate, like the registers around them, and sit in the scan chains with D tied,
+so a change never builds a clock or a chain.
+
+.. list-table:: Spares of the 3.2 layout (``make spare-census``)
+   :header-rows: 1
+
+   * - Part
+     - Where
+     - Cells
+   * - Grid
+     - 32 groups on a 17 µm lattice over the middle band and the engine
+       strip, 3 µm inside them and clear of the pool by 6 µm
+     - 768, 1.5% of the 51,459 placed cells
+   * - Pool
+     - within 10.5 µm of the centre of the dispatch lead registers
+       (``dispatch.lead*``, ``dispatch.ticks_seen*``), mixed by type along
+       the rows
+     - 872: at least twice the trial netlist of the 3.3 change of each type
+       (``eco/tick_lead/trial_cells.txt``) and about a tenth more, and 24
+       buffers for hold repair
+   * - Tie-low cells holding spare inputs
+     - one per grid group and one per 16 pool cells
+     - 87
+
+Dispatch's slot and lead registers (``lead``, ``ticks_seen``,
+``retry_distance``, ``base_distance``, ``slot``, ``state`` and
+``furthest_distance``, 102 registers) are fenced in an inclusive region from
+x = 72 to 98 µm and y = 3 to 30 µm, where they stood in 3.1, so that placement
+cannot carry them away from the pool. Other cells, spares among them, may
+stand inside the fence. The census also checks that every spare flop is
+clocked by a buffer of the tree, that every free spare's inputs are tied and
+that the spares are at least 1.5% of the placed cells. The trial netlist, the
+first placement with spares and the final 3.2 layout are in the run records
+*Trial netlist of the tick lead change on the 3.1 layout* and *Spare cells in
+the 3.2 base*.
+
 Checking the floorplan
 ======================
 

@@ -11,6 +11,20 @@ The outline is frozen as a size for the netlist of commit ``c43f551``
 are given in *lss_scheduler interface*, and the macros, pins and power straps
 of the layout in *lss_scheduler floorplan*.
 
+Release 3.3 is release 3.2 with dispatch's tick lead widened by a change in
+metal and vias alone, and release 3.2 is release 3.1 with spare cells in its
+base layers. Their LEF is byte-equal to that of 3.0 and 3.1, so both drop into
+the 3.0 footprint with no change to placement, pin wiring or grid contacts.
+The ports, registers, modes and timing budgets are unchanged. What the chip
+must take anew: the tick obligation of 3.3 is 8 cycles, while 3.2 and older
+need a tick period above 150 cycles (`Fabric obligations`_); the timing models
+and clock arrivals below; and the power of 39.38 mW at 900 MHz and 35.14 mW at
+800 MHz for 3.3 (3.2: 39.37 and 35.13 mW), of which the specification's SRAM
+allowance for the static drop is 25.31 and 22.50 mW. The views of 3.3 are in
+``handoff/``, those of 3.2 in ``handoff/3.2`` and those of 3.1 in
+``handoff/3.1``. Figures below that name the sign-off run are those of 3.1
+unless the text gives 3.2 or 3.3.
+
 Release 3.1 is the 3.0 block with a clock gate in front of each SRAM, in the
 3.0 footprint. Its LEF is byte-equal to that of 3.0: the outline, every pin,
 the supply pins and the obstructions are those of 3.0, so 3.1 drops into a
@@ -68,9 +82,11 @@ floorplan*, section Pins). In 2.0 they stood at x = 106.620 and 107.664 µm.
 The port budgets are counted from the mean arrival of each clock at the
 block's registers, not from its clock pin. Sign-off timed the block with both
 clock pins switching at the same instant and measured these mean register
-arrivals on the extracted wires (sign-off ``clocks`` check of the sign-off run):
+arrivals on the extracted wires. For releases 3.2 and 3.3, which share the
+clock tree, these are the means over the port registers in the sign-off
+``clocks`` check of the 3.3 record run, equal within 0.1 ps in that of 3.2:
 
-.. list-table:: Mean register arrival after the clock pin
+.. list-table:: Mean port register arrival after the clock pin, 3.2 and 3.3
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -79,18 +95,20 @@ arrivals on the extracted wires (sign-off ``clocks`` check of the sign-off run):
      - ``cfg_clk``
      - ``cfg_clk`` minus ``core_clk``
    * - SS, 0.63 V, 100 °C
-     - 219.2 ps
-     - 211.0 ps
-     - -8.2 ps
+     - 238.4 ps
+     - 243.7 ps
+     - +5.3 ps
    * - TT
-     - 160.9 ps
-     - 158.3 ps
-     - -2.6 ps
+     - 175.1 ps
+     - 183.2 ps
+     - +8.1 ps
    * - FF
-     - 129.3 ps
-     - 129.0 ps
-     - -0.3 ps
+     - 140.8 ps
+     - 149.6 ps
+     - +8.8 ps
 
+The table of release 3.1 gave 219.2 ps and 211.0 ps at SS, so a chip tree
+balanced to 3.1 must be balanced again for 3.2 and 3.3.
 The arrivals do not depend on the grade.
 
 Balance the chip's clock tree so that the block's clock pins see each edge
@@ -197,11 +215,29 @@ The fabric must meet these rules:
   logical cycle, within the 550 ps input budget. Tick pulses must be at least
   8 ``core_clk`` cycles apart (*lss_scheduler interface*, section Tick).
   Closer ticks can defer a commit twice and break its 5-cycle bound
-  (*Protocol models*, section Findings, finding 3). Keep the tick period at
-  46 cycles or more, which a logical cycle exceeds by far: below it the
-  longest searches can see more than 3 ticks and are sent back for as long as
-  that lasts (*lss_scheduler specification*, section Slots, head and
-  horizon).
+  (*Protocol models*, section Findings, finding 3). The tick period that
+  each release needs for every operation to commit:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Release
+       - Tick period
+       - Reason
+     * - 3.3
+       - 8 cycles or more, the interface's minimum
+       - The lead counts up to 29 ticks, the tick of a search's launch cycle
+         among them
+     * - 3.2 and older
+       - above 150 cycles
+       - Below 46 cycles the longest searches see more than the 3 ticks that
+         the lead counts. Up to about 150 cycles a retry that launches on a
+         tick can be sent back for ever when the period divides its search
+         time plus one
+
+  A logical cycle exceeds both by far. Releases up to 3.1 stated 46 cycles,
+  which the review of the 3.3 change showed to be short of the second case
+  (*lss_scheduler specification*, section Release history of the rule).
 * Accept each operation on ``issue_*`` before its slot becomes the head. A
   fabric that keeps ``issue_ready`` high meets this. A fabric that stalls must
   accept each operation in less than half a tick period from the cycle in

@@ -374,3 +374,12 @@ most two ticks in that step, and leaves cycle timing to the pipeline model.
 The pipeline model runs one fixed program with two candidate paths per merge
 and no unroutable case, which the message model covers. Neither model was
 cut down for run time.
+
+Neither model holds the lead or a tick count. Each search starts at the
+minimum distance of 2 (``MIN_DIST``) or later, as the scoreboard, the furthest
+slot or a failed slot demand, which is the start that a lead of no ticks
+gives, and ticks may fall in any step. A larger lead only starts a search
+further from the head, which the models do not try. The 3.3 change, which
+widens the lead and counts the tick of a search's launch cycle, therefore
+leaves both models as they are, and its rules are checked by the bench runs
+of the change instead (*Verification*, section Releases 3.2 and 3.3).

@@ -2,6 +2,151 @@
 lss_scheduler release notes
 ============================
 
+Version 3.3
+===========
+
+Version 3.3 widens dispatch's tick lead so that every search commits with
+ticks 8 cycles apart, the interface's minimum, and fixes review E9. It is made
+in metal and vias alone over the 3.2 base layers, from the spare cells that
+3.2 placed. The lead and each engine's tick count hold L = 2 + ticks in 5 bits,
+saturating at 31, and a tick in a search's launch cycle is now counted
+(*lss_scheduler specification*, section Slots, head and horizon). The fabric's
+tick obligation drops from above 150 cycles to 8 (*lss_scheduler integration
+notes*, section Fabric obligations). Version 3.3 is released from commit
+``444acd6``, with the change as ``eco/tick_lead/rtl.patch`` and
+``bench.patch`` and the stage ``make eco-layout``. ``rtl/`` and the flow stay
+those of 3.2, and ``make signoff`` rebuilds the 3.2 base before it applies the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 3.1
+     - 3.2
+     - 3.3
+   * - Setup, 900 MHz, SS
+     - +35.6 ps
+     - +49.3 ps
+     - +41.2 ps
+   * - Setup, 800 MHz, SS
+     - +174.6 ps
+     - +188.3 ps
+     - +180.2 ps
+   * - Hold, FF
+     - +17.9 ps
+     - +16.2 ps
+     - +17.6 ps
+   * - Worst endpoint of the change, 900 MHz, routed
+     - 
+     - +55.2 ps (before the change)
+     - +56.4 ps
+   * - Power, 900 MHz (limit 46.0 mW)
+     - 39.15 mW
+     - 39.37 mW
+     - 39.38 mW
+   * - Power, 800 MHz (limit 41.0 mW)
+     - 34.93 mW
+     - 35.13 mW
+     - 35.14 mW
+   * - Worst static drop, 900 / 800 MHz
+     - 0.97% / 0.87%
+     - 0.97% / 0.87%
+     - 0.97% / 0.87%
+   * - Placed cells, spares among them
+     - 49,352
+     - 51,459 (1,640 spares)
+     - 51,459 (426 spares used)
+   * - Wire length
+     - 554,322 µm
+     - 561,340 µm
+     - 564,957 µm
+   * - Cells added, removed, resized, moved
+     - 
+     - 
+     - 0, 0, 0, 0 (sign-off ``frozen``)
+   * - Nets rerouted
+     - 
+     - 
+     - 728
+   * - Tick period for every search to commit
+     - 46 cycles stated, above 150 needed
+     - above 150 cycles
+     - 8 cycles
+
+The change takes 15 spare flops for the new lead and count bits and 411
+spare gates and buffers, all from the pool (run record *Tick lead change in
+metal*). The timer correlation of the changed layout finds the flow within 0.7
+ps of the sign-off on its 20 worst setup and 20 worst hold endpoints, on the
+kit's extraction. The 49 endpoints of the change have +37.1 ps of hold at FF.
+
+Hand-off views of 3.3
+---------------------
+
+``handoff/`` holds the 3.3 LEF (byte-equal to 3.2's, 3.1's and 3.0's),
+Liberty for three corners and the twelve SDCs, built by ``make eco-handoff``;
+the 3.2 views are in ``handoff/3.2`` and the 3.1 views in ``handoff/3.1``. The
+GDS, netlist and SPEF are build outputs of ``make eco-handoff`` (3.3) and
+``make handoff`` (3.2), not committed. Sizes and SHA-256 sums are those of the
+record builds; the GDS header holds the date it was written, so its sum changes
+with every build. The three SPEFs of each release are equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Release
+     - File
+     - Bytes
+     - SHA-256
+   * - 3.3
+     - ``lss_scheduler.gds``
+     - 92,934,194
+     - ``b0020999a5df3b82105dd11b578b19a1fdff8a945799b19f1b7473967387c6b0``
+   * - 3.3
+     - ``lss_scheduler.v`` (census: 0 cells off the list, SLVT 5.2%)
+     - 6,063,519
+     - ``1ef931a2492808bbea992cb147398fd862ad12c4c67cec5fe2457b69fdf12c87``
+   * - 3.3
+     - ``lss_scheduler_{slow,typical,fast}.spef``
+     - 110,424,223
+     - ``d4ea1789792f7f6912b0d9bbffb02b54a9fe46d0b0ef69dc002f758945d47201``
+   * - 3.2
+     - ``lss_scheduler.gds``
+     - 92,401,974
+     - ``5b417081fe257c3f1082a6be2b1bd54988372cb1fee1b50989be5774156671ee``
+   * - 3.2
+     - ``lss_scheduler.v``
+     - 6,056,637
+     - ``99824a1412a0ddedb09872ad175f2c4e7d629283d0db05306fc10a31a8647355``
+   * - 3.2
+     - ``lss_scheduler_{slow,typical,fast}.spef``
+     - 109,516,513
+     - ``22b72381626927c80b94ebb2fb625dcb40de3fc7297170cb75ede827c43e67e5``
+
+Version 3.2
+===========
+
+Version 3.2 is the 3.1 block with spare cells in its base layers, with the
+function, ports, outline, pins, abstract and power grid of 3.1. 32 groups of
+24 cells stand on a 17 µm grid over the middle band and the engine strip
+(1.5% of the placed cells) and a pool of 872 cells around the dispatch lead
+registers holds at least twice each type of the 3.3 change's trial netlist,
+with dispatch's slot and lead registers fenced beside it (*lss_scheduler
+floorplan*, section Spare cells). Version 3.2 is released from commit
+``5eb83d3``.
+
+Sign-off of 3.2 and 3.3
+=======================
+
+From a clean clone of ``5eb83d3`` in an empty build folder, ``THREADS=4 make
+signoff`` passed 19 of 19 steps with SIGNOFF PASS for both grades (31 checks
+passed each; frozen, antenna and levels had nothing to judge), and ``signoff
+run CONFIG --release`` for ``signoff/lss_scheduler_900.toml`` and
+``signoff/lss_scheduler.toml`` ended in SIGNOFF PASS (31 passed each). Its
+layout and all 16 committed views were byte-equal to those of the record run.
+
 Version 3.1
 ===========
 

@@ -1359,3 +1359,81 @@ Project checks of 3.1
 
 ``test-power-census`` and ``test-compare-abstracts`` run in ``make test``,
 and ``test-clock-report`` and ``gate-check`` in ``ci-test``.
+
+Releases 3.2 and 3.3
+====================
+
+Release 3.2 adds spare cells to the base layers and keeps the RTL, bench,
+model and macro models of 3.1, so every 3.1 check applies to it unchanged.
+Release 3.3 changes dispatch's tick lead (*lss_scheduler specification*,
+section Slots, head and horizon) as patches in ``eco/tick_lead``: the RTL
+patch, and a bench patch that brings the locked ``commit_tick`` run to the new
+rule and extends it. The locked bench itself is never edited. The sign-off
+allows twelve bench runs, so the new cases run inside ``commit_tick``:
+
+* ``tick_lead``: ticks 8 cycles apart, the interface's minimum, while the
+  63-step search runs in engine 0 beside a stream of 20-tile merges in the
+  other engines, in eight rounds, one for each tick phase. The long search may
+  retry twice at most, every merge must commit and at least six must commit
+  beside it, and every transfer must lie within 2 <= d <= 63.
+* ``tick_launch``: one operation alone, first launched on a tick, with ticks
+  at a period that divides its retry period (63 steps at 137 cycles, 62 steps
+  at 9 and at 45 cycles), and at most two retries.
+* The launch-tick case of the locked run now expects H + 4 after one retry,
+  since the launch cycle's tick is counted, and the four-ticks case expects
+  the first retry in H + 6 instead of H + 5.
+
+On the 3.1 and 3.2 RTL (the bench patch alone) ``commit_tick`` fails with 37
+check failures, 27 of them in the two new parts. On the first 3.3 patch, which
+did not count the launch tick, ``tick_launch`` failed in all three cases. On
+the 3.3 patch all twelve runs pass (run record *Tick lead change on the 3.1
+RTL and on the patched RTL*). The patched RTL holds two checks in dispatch:
+commit resolves only a searching engine, and a commit result names exactly
+one engine and never comes with a tick. Both run in every bench run of the
+patched copy.
+
+The sign-off configurations of 3.3 (``signoff/lss_scheduler_900_eco.toml`` and
+``signoff/lss_scheduler_eco.toml``) run the bench, coverage and mutants on the
+patched copy (``build/eco/src``), ``equiv`` against the patched RTL's
+synthesis, ``rtl`` against the patched RTL, and ``frozen`` against the rebuilt
+3.2 layout, with ``base_layers``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree`` kept and M8, V8 and M9 frozen. The project
+writes no check of its own for the frozen layers.
+
+Project checks of 3.2 and 3.3
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Check
+     - Bad input and expected message
+   * - ``test-spare-census``
+     - Spares by type and distance, pool against twice the trial netlist,
+       spare flops' clock drivers, tied inputs, share of spares
+     - A required count above the pool (``the pool holds 2 free
+       NAND2x1_ASAP7_75t_L within 15 um``), a spare flop behind a clock gate,
+       a floating spare input, a share below the bound, a DEF without nets
+       and an unparsed net line; a small clean case with one used spare must
+       pass
+   * - ``test-eco-map``, ``test-eco-map-arrivals``, ``test-eco-map-spares``,
+       ``test-eco-map-split``
+     - Mapping of a change onto a base netlist and its spares
+     - A register in the patched netlist that is not listed as new, an
+       unknown cell, a broken arrivals file, a base whose only spare of a
+       type is in use, a split without a buffer master; small clean cases
+       must give their expected cell counts and pin moves
+   * - ``test-path-classes``
+     - Path classes, the change's endpoints as the class ECO
+     - A change list that moves no register's D pin
+
+``make signoff`` runs the spare census on both layouts and every 3.1 project
+check (cell census, floorplan check, clock report, scan shift, four-state run,
+hold census, power census, hand-off SDC check, timing model against flat
+timing) on each layout and grade. What is not checked: the change's mapping
+reuses base nets by random simulation, and only the sign-off's ``equiv`` and
+``rtl`` prove the result; the bench's new cases observe the lead only through
+the issue port; the passing ``tick_launch`` operations are transferred one
+cycle after a tick, which the bench's transfer check allows.

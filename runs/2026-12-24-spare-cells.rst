@@ -182,8 +182,14 @@ configurations), against 3.1:
    * - Placed cells
      - 49,352
      - 51,459
+   * - Gcell edges over the global router's adjusted capacity, after repair
+     - 349
+     - 1,262
 
-The 98 spare flops and their clock buffers cost about 0.2 mW. Both verdicts
+The 98 spare flops and their clock buffers cost about 0.2 mW. The spares
+raise the global router's demand: 1,262 gcell edges exceed the capacity that
+its layer adjustments leave, against 349 in 3.1, all with free tracks, and
+detailed routing ended with no violation. Both verdicts
 were SIGNOFF PASS with 30 checks passed. ``make compare-abstract`` finds the
 3.2 LEF equal to 3.0's, and it is byte-equal to 3.1's.
 

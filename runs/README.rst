@@ -230,3 +230,73 @@ is in this folder under the title given.
      - 0
      - 0
      - 7,051 standard cells, 26,041 core, 26,255 die
+   * - Trial netlist of the tick lead change on the 3.1 layout: first
+       mapping, then timing-aware reuse up to 740 ps (placement estimate,
+       ideal clocks; ECO endpoints -119.8 and +36.9)
+     - ``6390a7d``
+     - placement, trial
+     - -119.8 and +32.7
+     - 
+     - not run
+     - not run
+     - not run
+     - 357 and 384 cells added to 3.1
+   * - Spare cells in the 3.2 base: first placement with spares (1,726
+       spares), sign-off of both grades (fails only ``rebuilt``)
+     - flow before ``6390a7d``
+     - sign-off, rebuilt FAIL
+     - +48.9
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - 52,017 placed cells
+   * - Equivalence trial with a rewired spare flop (``equiv``, ``rtl``,
+       ``structure`` only)
+     - layout of the row above
+     - sign-off, partial, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Record run of 3.2, 900 MHz (800 MHz: +188.3; 39.37 / 35.13 mW)
+     - ``5eb83d3``
+     - sign-off, PASS
+     - +49.3
+     - 0
+     - +16.2
+     - 0 (1,262 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 51,459 placed cells, 26,041 core
+   * - Release 3.2, clean clone, ``make signoff`` 19 of 19 and both
+       ``--release`` runs
+     - ``5eb83d3``
+     - release, PASS
+     - +49.3
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 51,459 placed cells
+   * - Tick lead change in metal: about 30 routed change lists, from -17.7 to
+       +56.4 ps on the change's endpoints (layout stage's extraction)
+     - ``ae5739e`` and ``444acd6``
+     - routed change, flow figures
+     - -17.7 to +40.6
+     - 
+     - +16.7 to +17.7
+     - 
+     - 0 router violations
+     - 0 cells added
+   * - Record run of 3.3, 900 MHz (800 MHz: +180.2; 39.38 / 35.14 mW;
+       ``frozen``: 0 cells added, removed, resized, moved, 728 nets rerouted)
+     - ``444acd6``
+     - sign-off, PASS
+     - +41.2
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - 51,459 placed cells, 426 spares used

@@ -102,7 +102,7 @@ done
 
 # Summarise
 for name in "${configurations[@]}"; do
-    echo "signoff: $name: $(grep -h "^SIGNOFF" "$logs/command-$name.log" || echo "the command printed no verdict")"
+    echo "signoff: $name: $(grep -a -h "^SIGNOFF" "$logs/command-$name.log" || echo "the command printed no verdict")"
 done
 if (( failed > 0 )); then
     echo "signoff: failed steps: ${failures[*]}"

@@ -81,6 +81,18 @@ metal*). The timer correlation of the changed layout finds the flow within 0.7
 ps of the sign-off on its 20 worst setup and 20 worst hold endpoints, on the
 kit's extraction. The 49 endpoints of the change have +37.1 ps of hold at FF.
 
+From a clean clone of ``444acd6`` in an empty build folder, ``THREADS=8 make
+signoff`` passed 37 of 37 steps: it rebuilt the 3.2 base and the change
+(``6_final.def`` of both byte-equal to the record builds, and all 32 committed
+views of ``handoff/`` and ``handoff/3.2`` byte-equal to the built ones), and
+all four configurations ended in SIGNOFF PASS (31 checks passed in each main
+configuration, 32 in each change configuration, with ``frozen`` among them).
+``signoff run CONFIG --release`` for the four configurations ended in SIGNOFF PASS (31 checks passed in each main configuration and 32 in each change configuration).
+The summary line of ``make signoff`` printed no verdict for three
+configurations, because their logs hold bytes that grep took for a binary
+file; the step results and the logs gave SIGNOFF PASS, and the script now
+reads them as text.
+
 Hand-off views of 3.3
 ---------------------
 

@@ -91,3 +91,14 @@ to 3.2's and 3.0's).
 The first record run of the change failed ``design``: the bench patch had
 added two runs, and the sign-off allows twelve. The two cases now run inside
 ``commit_tick`` (commit ``8bf9193``), and the record runs above passed.
+
+Clean clone of 3.3
+------------------
+
+``THREADS=8 make signoff`` at ``444acd6`` passed 37 of 37 steps (base 265 s,
+views 97 s, change and its GDS 112 s, its views 129 s, the four
+configurations side by side in 3,858 s while two ``--release`` runs shared the
+machine, then the project's checks on both layouts). Both ``6_final.def`` files
+and all 32 committed views were byte-equal to those of the record builds. All
+four configurations ended in SIGNOFF PASS, and ``signoff run CONFIG --release``
+for the four ended in SIGNOFF PASS (31 checks passed in each main configuration and 32 in each change configuration).

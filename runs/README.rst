@@ -300,3 +300,13 @@ is in this folder under the title given.
      - 0
      - 0
      - 51,459 placed cells, 426 spares used
+   * - Release 3.3, clean clone, ``make signoff`` 37 of 37 and the four
+       ``--release`` runs
+     - ``444acd6``
+     - release, PASS
+     - +41.2
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - 51,459 placed cells, 426 spares used

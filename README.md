@@ -34,9 +34,11 @@ which hold the same limits and freeze the 3.2 base layers.
 Version 3.2 is released from commit `5eb83d3` and version 3.3 from commit
 `444acd6`. From a clean clone of `5eb83d3` with an empty build folder, `make
 signoff` (19 of 19 steps) and `signoff run CONFIG --release` for both
-configurations ended with **SIGNOFF PASS** (31 checks passed each). For
-`444acd6` the same is given in *lss_scheduler release notes*, Sign-off of 3.2
-and 3.3.
+configurations ended with **SIGNOFF PASS** (31 checks passed each). From a
+clean clone of `444acd6`, `make signoff` (37 of 37 steps, the 3.2 base and the
+change rebuilt byte for byte) ended with **SIGNOFF PASS** for all four
+configurations, and `signoff run CONFIG --release` for the four ended in
+**SIGNOFF PASS** (31 checks passed in each main configuration and 32 in each change configuration) (*lss_scheduler release notes*, Sign-off of 3.2 and 3.3).
 
 The figures below come from the record runs of the four configurations
 (`signoff run CONFIG --record`) on the layouts that the clean clones rebuilt

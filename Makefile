@@ -37,10 +37,10 @@ LIB_OUT := $(BUILD)/lib
 TEST_DIR := $(BUILD)/test
 export DESIGN_DIR := $(BUILD)/$(DESIGN)
 export NETLIST := $(DESIGN_DIR)/1_synth.v
-# The layout is built to the 900 MHz grade, whose clocks the functional SDC is read with.
-# The 800 MHz grade signs off the same layout with constraints/clocks_800.sdc.
-GRADE_CLOCKS := constraints/clocks_900.sdc
-export SDC := $(BUILD)/constraints/func_900.sdc
+# The layout is built to the 1 GHz grade, whose clocks the functional SDC is read with.
+# The 900 and 800 MHz grades sign off the same layout with constraints/clocks_900.sdc and clocks_800.sdc.
+GRADE_CLOCKS := constraints/clocks_1000.sdc
+export SDC := $(BUILD)/constraints/func_1000.sdc
 export APPROVED := $(LIB_OUT)/approved.txt
 export THREADS
 DONT_USE := $(LIB_OUT)/dont_use.txt
@@ -218,8 +218,8 @@ gate-check:
 	tests/gate_check/run.sh
 
 # Power of a signed-off layout by part, with the SRAM duties and the register groups, for one grade
-POWER_GRADE ?= 900
-POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)$(if $(filter 900,$(POWER_GRADE)),_900)
+POWER_GRADE ?= 1000
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)$(if $(filter-out 800,$(POWER_GRADE)),_$(POWER_GRADE))
 POWER_NETLIST ?= $(POWER_SIGNOFF)/layout/final.v
 POWER_OUT ?= $(DESIGN_DIR)/power_$(POWER_GRADE).txt
 
@@ -277,8 +277,7 @@ test-check-floorplan: place
 		CHECK_FLOORPLAN_DEF=$(TEST_DIR)/floorplan/strap_cut.def openroad -no_init -exit scripts/check_floorplan.tcl)
 
 # Sign-off runs, each in a folder of its own
-SIGNOFF_CONFIG := signoff/$(DESIGN)_900.toml
-SIGNOFF_CONFIG_800 := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_1000.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -295,7 +294,6 @@ ci:
 ci-tools: tool-versions
 ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report bench-faults gate-check
 ci-bench: bench
-ci-eco-bench: eco-sim eco-bench
 ci-sim: sim
 ci-synth: synth census
 ci-place: place
@@ -405,11 +403,11 @@ test-hold-census: floorplan
 
 .PHONY: hold-census test-hold-census
 
-# Flow timing against the 900 MHz sign-off on its 20 worst setup and hold endpoints
+# Flow timing against the 1 GHz sign-off on its 20 worst setup and hold endpoints
 # The layout is timed as the finish stage times it, on the kit's extraction or, with
 # CORRELATION_PARASITICS=estimate, on the placement estimate of the routing and routed repair stages.
 CORRELATION_LAYOUT ?= $(DESIGN_DIR)
-CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)_900
+CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)/$(DESIGN)_1000
 CORRELATION_PARASITICS ?= extraction
 CORRELATION_OUT ?= $(BUILD)/correlation
 CORRELATION_SDC ?= $(SDC)
@@ -462,12 +460,15 @@ test-clock-report: cts
 
 .PHONY: bump-sources clock-report signoff test-clock-report
 
-# Drop maps of the notes, from the ir folders of both grades' sign-off runs
+# Drop maps of the notes, from the ir folders of the grades' sign-off runs
+IR_DIR_1000 ?= $(SIGNOFF_OUT)/$(DESIGN)_1000/ir
 IR_DIR_900 ?= $(SIGNOFF_OUT)/$(DESIGN)_900/ir
 IR_DIR_800 ?= $(SIGNOFF_OUT)/$(DESIGN)/ir
 
 ir-map:
 	@mkdir -p doc/images
+	python3 scripts/ir_map.py --out doc/images/ir_vdd_1000.png $(IR_DIR_1000)/VDD.voltage.csv
+	python3 scripts/ir_map.py --out doc/images/ir_vss_1000.png $(IR_DIR_1000)/VSS.voltage.csv
 	python3 scripts/ir_map.py --out doc/images/ir_vdd_900.png $(IR_DIR_900)/VDD.voltage.csv
 	python3 scripts/ir_map.py --out doc/images/ir_vss_900.png $(IR_DIR_900)/VSS.voltage.csv
 	python3 scripts/ir_map.py --out doc/images/ir_vdd_800.png $(IR_DIR_800)/VDD.voltage.csv
@@ -505,12 +506,12 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_SEQ_LIBS := $(foreach vt,$(VTS),$(foreach process,SS TT FF,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(process)_nldm_220123.lib))
 
 # Speed grade of the hand-off checks, and the sign-off run of that grade
-GRADES := 900 800
-GRADE ?= 900
+GRADES := 1000 900 800
+GRADE ?= 1000
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES), not '$(GRADE)')
 endif
-GRADE_SIGNOFF := $(SIGNOFF_OUT)/$(DESIGN)$(if $(filter 900,$(GRADE)),_900)
+GRADE_SIGNOFF := $(SIGNOFF_OUT)/$(DESIGN)$(if $(filter-out 800,$(GRADE)),_$(GRADE))
 SIGNOFF_REPORT ?= $(GRADE_SIGNOFF)/report.json
 SIGNOFF_TIMING ?= $(GRADE_SIGNOFF)/timing
 export HANDOFF_DIR HANDOFF_SOURCE
@@ -533,10 +534,10 @@ handoff-views: cells
 			--liberty $(HANDOFF_WORK)/liberty --clocks func=constraints/clocks_$$grade.sdc --prefix $(DESIGN)_$$grade \
 			--out $(HANDOFF_DIR) --work $(HANDOFF_WORK)/sdc_$$grade --jobs $(THREADS) constraints/func.sdc constraints/shift.sdc; \
 	done
-	@# Timing models from the 900 MHz functional constraints without port drivers, and the abstract
-	@# The models do not depend on the clock periods, so they serve the 800 MHz grade as well.
+	@# Timing models from the 1 GHz functional constraints without port drivers, and the abstract
+	@# The models do not depend on the clock periods, so they serve the 900 and 800 MHz grades as well.
 	for corner in $(HANDOFF_CORNERS); do \
-		grep -v "^set_driving_cell" $(HANDOFF_DIR)/$(DESIGN)_900_func_$$corner.sdc > $(HANDOFF_WORK)/model_$$corner.sdc; \
+		grep -v "^set_driving_cell" $(HANDOFF_DIR)/$(DESIGN)_1000_func_$$corner.sdc > $(HANDOFF_WORK)/model_$$corner.sdc; \
 		HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/model_$$corner.sdc $(HANDOFF_RECIPE); done
 	@# Derate the output arcs, which the model writer leaves plain, and replace its first line with the name of the build
 	for corner in $(HANDOFF_CORNERS); do \
@@ -552,7 +553,7 @@ handoff-views: cells
 # Copy the views that are committed
 HANDOFF_COMMITTED ?= handoff
 
-# Footprint of the built abstract against that of 3.0, which 3.1 keeps
+# Footprint of the built abstract against that of 3.0, which every later release keeps
 ABSTRACT_REFERENCE ?= handoff/3.0/$(DESIGN).lef
 
 compare-abstract:
@@ -584,7 +585,7 @@ check-handoff:
 
 HANDOFF_TEST := $(TEST_DIR)/handoff_$(GRADE)
 BAD_SDC := $(DESIGN)_$(GRADE)_func_fast.sdc
-OTHER_GRADE := $(filter-out $(GRADE),$(GRADES))
+OTHER_GRADE := $(firstword $(filter-out $(GRADE),$(GRADES)))
 
 test-check-handoff:
 	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
@@ -618,32 +619,36 @@ sim:
 
 .PHONY: sim
 
-# Release 3.3: the tick lead change, as patches applied to a copy of the 3.2 sources
-# rtl/ stays the 3.2 RTL, which builds the base database of the change.
-ECO := eco/tick_lead
+# A metal-only change on the routed layout, as patches applied to a copy of the sources
+# ECO names the change's folder, with its patches and new_registers.txt (the registers that the change adds).
+# Release 3.3's change, the last one made this way, is eco/tick_lead at commit 444acd6.
+ECO ?=
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard $(ECO)/*.patch))
+ECO_CONFIG ?=
 
 # The copy is made aside and then swapped in, so that a run reading the old one sees whole files.
 eco-sources:
+	@test -n "$(ECO)" && test -d "$(ECO)" || { echo "eco-sources: set ECO to the folder of a metal-only change"; exit 1; }
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb model constraints design.json design_900.json $(ECO_SRC).new/
+	@cp -r rtl tb model constraints design.json design_900.json design_1000.json $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
 		echo "eco-sources: $$patch"; patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch -i $(abspath .)/$$patch; done
-	@sed -E -i 's#"(rtl|tb|model|constraints)/#"$(ECO_SRC)/\1/#' $(ECO_SRC).new/design.json $(ECO_SRC).new/design_900.json
+	@sed -E -i 's#"(rtl|tb|model|constraints)/#"$(ECO_SRC)/\1/#' $(ECO_SRC).new/design.json $(ECO_SRC).new/design_900.json $(ECO_SRC).new/design_1000.json
 	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	@echo "eco-sources: patched copy in $(ECO_SRC)"
 
 # Bench runs of the patched copy in the four-state simulator
 eco-sim: eco-sources
-	DESIGN_JSON=$(ECO_SRC)/design_900.json SIM_DIR=$(ECO_BUILD)/sim tools/sim_bench.sh
+	DESIGN_JSON=$(ECO_SRC)/design_1000.json SIM_DIR=$(ECO_BUILD)/sim tools/sim_bench.sh
 
-# The same bench through the sign-off's checks of the 900 MHz change configuration
+# The same bench through the sign-off's checks of the change's configuration ECO_CONFIG
 ECO_BENCH_CHECKS ?= lock,design,bench
 
 eco-bench: eco-sources
-	signoff run signoff/$(DESIGN)_900_eco.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out $(SIGNOFF_OUT)/eco_bench
+	@test -n "$(ECO_CONFIG)" || { echo "eco-bench: set ECO_CONFIG to the change's sign-off configuration"; exit 1; }
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out $(SIGNOFF_OUT)/eco_bench
 
 .PHONY: eco-sources eco-sim eco-bench
 
@@ -699,10 +704,10 @@ test: test-eco-map
 
 .PHONY: test-eco-map
 
-# Spare census of a layout, against the trial netlist's cells unless SPARE_REQUIRED is empty
+# Spare census of a layout, against the cells of the 3.3 change's trial netlist unless SPARE_REQUIRED is empty
 # A placed layout needs SPARE_FLAGS=--before-cts, because its spare flops hang on the clock port until the tree is built.
 SPARE_DEF ?= $(DESIGN_DIR)/6_final.def
-SPARE_REQUIRED ?= eco/tick_lead/trial_cells.txt
+SPARE_REQUIRED ?= flow/spare_required.txt
 SPARE_FLAGS ?=
 SPARE_CENSUS = python3 scripts/spare_census.py --lef $(SYNTH_LEF_FILES)
 SPARE_CASES := tests/cases/spare_census
@@ -740,7 +745,7 @@ test: test-spare-census
 
 .PHONY: spare-census test-spare-census
 
-# The change on the routed 3.2 database
+# The change on the routed database
 # flow/9_eco.tcl reads the base layout, applies the change list of make eco-map and routes the touched
 # nets again. Its folder holds the same file names as the base build, so the project's own checks run on
 # it with DESIGN_DIR=$(ECO_DIR).
@@ -764,39 +769,6 @@ eco-handoff-copy:
 
 .PHONY: eco-layout eco-gds eco-handoff eco-handoff-copy
 
-# Trial of the tick lead change on the 3.1 layout: the change's cells by spare master, and their timing
-# ECO_TRIAL_BASE names a folder with the 3.1 layout (6_final.v and 6_final.odb). A base net that arrives after
-# ECO_REUSE_BEFORE (ps) is rebuilt from its fan-in rather than reused.
-ECO_TRIAL_BASE ?=
-ECO_TRIAL_MAP := $(ECO_BUILD)/trial_map
-ECO_REUSE_BEFORE ?= 740
-ECO_NEW_REGISTERS := 'dispatch.lead[4:2]' 'dispatch.ticks_seen[3:0][4:2]'
-ECO_MAPPER = python3 scripts/eco_map.py --liberty $(SYNTH_LIB_FILES) $(addprefix --new ,$(ECO_NEW_REGISTERS)) \
-	--zero scan_en --spare-group $(SPARE_GROUP)
-
-eco-trial: eco-trial-synth
-	@test -n "$(ECO_TRIAL_BASE)" || { echo "eco-trial: set ECO_TRIAL_BASE to the folder of the 3.1 layout"; exit 1; }
-	@mkdir -p $(ECO_TRIAL_MAP)
-	@echo "eco-trial: arrivals of the base nets"
-	@ECO_LAYOUT=$(ECO_TRIAL_BASE)/6_final.odb ECO_ARRIVALS=$(ECO_TRIAL_MAP)/arrivals.txt \
-		$(PNR_RUN) scripts/eco_arrivals.tcl > $(ECO_TRIAL_MAP)/eco_arrivals.log 2>&1 || \
-		{ tail -20 $(ECO_TRIAL_MAP)/eco_arrivals.log; exit 1; }
-	@echo "eco-trial: mapping the change"
-	@$(ECO_MAPPER) --base $(ECO_TRIAL_BASE)/6_final.v --patched $(ECO_TRIAL_DIR)/1_synth.v \
-		--arrivals $(ECO_TRIAL_MAP)/arrivals.txt --reuse-before $(ECO_REUSE_BEFORE) --out $(ECO_TRIAL_MAP) 2>&1 | \
-		tee $(ECO_TRIAL_MAP)/eco_map.log
-	@{ echo "# Cells of the tick lead change by spare master, mapped on the 3.1 layout"; \
-		echo "# Generated by make eco-trial with scripts/eco_map.py"; cat $(ECO_TRIAL_MAP)/masters.txt; } \
-		> $(ECO)/trial_cells.txt
-	@echo "eco-trial: count in $(ECO)/trial_cells.txt"
-	@echo "eco-trial: timing of the change placed beside the lead registers"
-	@ECO_LAYOUT=$(ECO_TRIAL_BASE)/6_final.odb ECO_PATCH=$(ECO_TRIAL_MAP)/patch.json ECO_OUT=$(ECO_TRIAL_MAP)/timing \
-		$(PNR_RUN) scripts/eco_trial.tcl > $(ECO_TRIAL_MAP)/eco_trial.log 2>&1 || \
-		{ tail -20 $(ECO_TRIAL_MAP)/eco_trial.log; exit 1; }
-	@cat $(ECO_TRIAL_MAP)/timing/summary.txt
-
-.PHONY: eco-trial
-
 # ECO mapper on the counter with net arrivals: a net later than the limit is rebuilt, and a broken file is refused
 ECO_MAP_LATE = $(ECO_MAP) --patched $(ECO_MAP_CASES)/patched.v --reuse-before 500 --out $(TEST_DIR)/eco_map_late
 
@@ -816,7 +788,7 @@ test: test-eco-map-arrivals
 
 .PHONY: test-eco-map-arrivals
 
-# The tick lead change on the spares of the routed layout, as the change list that flow/9_eco.tcl applies
+# The change on the spares of the routed layout, as the change list that flow/9_eco.tcl applies
 # The patch is mapped on the layout's own net arrivals, from its extraction with the clock tree propagated, so
 # the limit includes the clock latency (about 256 ps). Each cell takes the free spare nearest its connections,
 # from the pool while it has one, the cells of the latest estimated paths first. Late patch nets of four or more
@@ -825,6 +797,9 @@ test: test-eco-map-arrivals
 # of another flavour with the same pins and function stand in, for a layout built before the spare group
 # changed flavour.
 ECO_MAP_REUSE_BEFORE ?= 825
+ECO_NEW_REGISTERS = $(if $(wildcard $(ECO)/new_registers.txt),$(shell grep -v '^\#' $(ECO)/new_registers.txt))
+ECO_MAPPER = python3 scripts/eco_map.py --liberty $(SYNTH_LIB_FILES) $(addprefix --new ,$(ECO_NEW_REGISTERS)) \
+	--zero scan_en --spare-group $(SPARE_GROUP)
 ECO_MAP_TIMING ?= --split-fanout 4 --spare-order timing --timing-weight 4
 ECO_MAP_FLAGS ?=
 

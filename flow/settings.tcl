@@ -99,7 +99,7 @@ set scan_chain_clocks {core_clk {0 14} cfg_clk {15 15}}
 # Placement
 set place_density 0.60
 # The issue port's registers are brought within this distance (um) of the east edge after global
-# placement, because the specification gives the port 0.421 ns each way at 900 MHz.
+# placement, because the specification gives the port 0.310 ns each way at 1 GHz.
 set issue_outputs {issue_valid issue_header[*] issue_path[*]}
 set issue_inputs {issue_ready}
 set issue_register_edge_distance 10.0
@@ -118,7 +118,7 @@ set spare_tie_master TIELOx1_ASAP7_75t_SL
 # A tie-low cell holds the inputs of at most this many pool spares.
 set spare_pool_tie_share 16
 # The pool beside the dispatch lead registers holds, by type, twice the trial netlist of the tick lead change
-# (eco/tick_lead/trial_cells.txt) and about a tenth more, and 24 buffers for hold repair, within
+# (flow/spare_required.txt) and about a tenth more, and 24 buffers for hold repair, within
 # spare_pool_radius of the registers' centre. The grid leaves a further spare_pool_clearance around it.
 set spare_pool_registers {dispatch.lead* dispatch.ticks_seen*}
 set spare_pool_cells {SDFHx1_ASAP7_75t_R 34 NAND2x1_ASAP7_75t_SL 172 NOR2x1_ASAP7_75t_SL 174 INVx1_ASAP7_75t_SL 200

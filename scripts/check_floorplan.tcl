@@ -102,7 +102,7 @@ proc die_area_limit {path} {
   return $limits
 }
 set die_area [expr {$width * $height}]
-foreach limits_file {signoff/lss_scheduler_900.limits.toml signoff/lss_scheduler.limits.toml} {
+foreach limits_file {signoff/lss_scheduler_1000.limits.toml signoff/lss_scheduler_900.limits.toml signoff/lss_scheduler.limits.toml} {
   set path [file join $root_dir $limits_file]
   set limits {}
   if {[file readable $path]} {

@@ -13,7 +13,7 @@ passed=0
 failed=0
 failures=()
 mkdir -p "$logs"
-echo "signoff: both grades on $design_dir and its change, the flow at $flow_threads threads, logs in $logs"
+echo "signoff: the three grades on $design_dir, the flow at $flow_threads threads, logs in $logs"
 
 # Run one step and keep its log
 step() {
@@ -32,14 +32,10 @@ step() {
     fi
 }
 
-# Build every stage of the 3.2 base to the GDS, and the hand-off views that the command compares with the
-# committed copies, then the 3.3 change on that base and its views
+# Build every stage to the GDS, and the hand-off views that the command compares with the committed copies
 step build make --no-print-directory THREADS="$flow_threads" gds
 step handoff make --no-print-directory THREADS="$flow_threads" handoff
 step abstract make --no-print-directory compare-abstract
-step eco-build make --no-print-directory THREADS="$flow_threads" eco-gds
-step eco-handoff make --no-print-directory THREADS="$flow_threads" eco-handoff
-step eco-abstract make --no-print-directory compare-abstract HANDOFF_DIR=build/eco/handoff
 
 # Run the sign-off command for each grade and layout, side by side
 # Give RECORD=1 to renew runs/signoff.csv from this run
@@ -47,7 +43,7 @@ record=()
 if [[ ${RECORD:-0} == 1 ]]; then
     record=(--record)
 fi
-configurations=(lss_scheduler_900 lss_scheduler lss_scheduler_900_eco lss_scheduler_eco)
+configurations=(lss_scheduler_1000 lss_scheduler_900 lss_scheduler)
 config_threads=$(( (threads + 3) / 4 ))
 pids=()
 for name in "${configurations[@]}"; do
@@ -59,45 +55,27 @@ for index in "${!configurations[@]}"; do
     step "command-${configurations[$index]}" wait "${pids[$index]}"
 done
 
-# Run the project's own checks on each routed layout
+# Run the project's own checks on the routed layout
+dir=$design_dir
+views=$handoff_dir
 step gate-check make --no-print-directory gate-check
-for layout in base eco; do
-    if [[ $layout == base ]]; then
-        dir=$design_dir
-        views=$handoff_dir
-        suffix=""
-    else
-        dir=build/eco/lss_scheduler
-        views=build/eco/handoff
-        suffix=_eco
-    fi
-    step census-$layout make --no-print-directory census CENSUS_NETLIST="$dir/6_final.v"
-    step floorplan-$layout env CHECK_FLOORPLAN_DEF="$dir/6_final.def" \
-        make --no-print-directory THREADS="$flow_threads" check-floorplan
-    step clocks-$layout make --no-print-directory THREADS="$flow_threads" clock-report CLOCK_DEF="$dir/6_final.def" \
-        CLOCK_LOG="$dir/6_final_clocks.log"
-    step scan-shift-$layout make --no-print-directory scan-shift NETLIST="$dir/6_final.v"
-    step xcheck-$layout make --no-print-directory xcheck NETLIST="$dir/6_final.v"
-    step hold-census-$layout make --no-print-directory THREADS="$flow_threads" hold-census HOLD_DEF="$dir/6_final.def" \
-        HOLD_DIR="$dir/hold"
-    # The base's pool must hold twice the trial netlist, and the changed layout's spares are partly used
-    if [[ $layout == base ]]; then
-        step spares-$layout make --no-print-directory spare-census SPARE_DEF="$dir/6_final.def"
-    else
-        step spares-$layout make --no-print-directory spare-census SPARE_DEF="$dir/6_final.def" SPARE_REQUIRED= \
-            DESIGN_DIR="$dir"
-    fi
+step census make --no-print-directory census CENSUS_NETLIST="$dir/6_final.v"
+step floorplan env CHECK_FLOORPLAN_DEF="$dir/6_final.def" make --no-print-directory THREADS="$flow_threads" check-floorplan
+step clocks make --no-print-directory THREADS="$flow_threads" clock-report CLOCK_DEF="$dir/6_final.def" \
+    CLOCK_LOG="$dir/6_final_clocks.log"
+step scan-shift make --no-print-directory scan-shift NETLIST="$dir/6_final.v"
+step xcheck make --no-print-directory xcheck NETLIST="$dir/6_final.v"
+step hold-census make --no-print-directory THREADS="$flow_threads" hold-census HOLD_DEF="$dir/6_final.def" HOLD_DIR="$dir/hold"
+step spares make --no-print-directory spare-census SPARE_DEF="$dir/6_final.def"
 
-    # Check the power and the hand-off views against the sign-off of each grade
-    for grade in 900 800; do
-        name=lss_scheduler$([[ $grade == 900 ]] && echo _900)$suffix
-        step power-census-$grade-$layout make --no-print-directory power-census POWER_GRADE=$grade \
-            POWER_SIGNOFF="build/signoff/$name" POWER_OUT="$dir/power_$grade.txt"
-        step handoff-sdc-$grade-$layout make --no-print-directory THREADS="$threads" check-handoff HANDOFF_DIR="$views" \
-            GRADE=$grade SIGNOFF_REPORT="build/signoff/$name/report.json" SIGNOFF_TIMING="build/signoff/$name/timing"
-        step model-vs-flat-$grade-$layout make --no-print-directory THREADS="$threads" model-vs-flat \
-            HANDOFF_DIR="$views" GRADE=$grade
-    done
+# Check the power and the hand-off views against the sign-off of each grade
+for grade in 1000 900 800; do
+    name=lss_scheduler$([[ $grade != 800 ]] && echo _$grade)
+    step power-census-$grade make --no-print-directory power-census POWER_GRADE=$grade \
+        POWER_SIGNOFF="build/signoff/$name" POWER_OUT="$dir/power_$grade.txt"
+    step handoff-sdc-$grade make --no-print-directory THREADS="$threads" check-handoff HANDOFF_DIR="$views" \
+        GRADE=$grade SIGNOFF_REPORT="build/signoff/$name/report.json" SIGNOFF_TIMING="build/signoff/$name/timing"
+    step model-vs-flat-$grade make --no-print-directory THREADS="$threads" model-vs-flat HANDOFF_DIR="$views" GRADE=$grade
 done
 
 # Summarise

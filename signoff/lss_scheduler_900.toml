@@ -1,4 +1,4 @@
-# The 900 MHz grade, the grade that the layout is built to
+# The 900 MHz grade, judged on the layout built to the 1 GHz grade (signoff/lss_scheduler_1000.toml)
 name = "lss_scheduler_900"
 include = ["signoff/lss_scheduler_900.limits.toml", "signoff/lss_scheduler.bumps.toml"]
 design = "design_900.json"
@@ -49,18 +49,18 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word and the interface ignores address bits 1:0, as AXI4-Lite byte addresses of a 32-bit slave allow"
 
-# Hand-off views of the 3.2 layout, committed from make handoff into handoff/3.2: the abstract and timing models, which
-# serve both grades, and the constraints of the 900 MHz grade
+# Hand-off views of the layout, committed from make handoff into handoff: the abstract and timing models, which
+# serve every grade, and the constraints of the 900 MHz grade
 [[rebuilt]]
-committed = "handoff/3.2/lss_scheduler.lef"
+committed = "handoff/lss_scheduler.lef"
 built = "build/handoff/lss_scheduler.lef"
 
 [[rebuilt]]
-committed = "handoff/3.2/lss_scheduler_*.lib"
+committed = "handoff/lss_scheduler_*.lib"
 built = "build/handoff/lss_scheduler_*.lib"
 
 [[rebuilt]]
-committed = "handoff/3.2/lss_scheduler_900_*.sdc"
+committed = "handoff/lss_scheduler_900_*.sdc"
 built = "build/handoff/lss_scheduler_900_*.sdc"
 
 # Deliberate test bug in the RTL, caught by the bench

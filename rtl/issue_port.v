@@ -23,22 +23,14 @@ module issue_port (
     reg          spare_valid;
     reg  [63:0]  spare_header;
     reg  [255:0] spare_path;
-    reg          port_late;
-    reg          spare_late;
 
+    // Take issue_ready at the east edge only
+    // The ready that the fabric returns arrives late in the cycle, so it drives the output register's load
+    // enable and the two valid bits alone. The late bookkeeping and its counter follow a registered copy,
+    // one cycle behind, and commit's stall reads the spare's valid bit, which is a register.
     wire         transfer = issue_valid & issue_ready;
     wire         port_load = (transfer | ~issue_valid) & (spare_valid | push);
-    wire         spare_load = push & ((transfer & spare_valid) | (~transfer & issue_valid));
 
-    // Catch entries whose slot becomes the head
-    // An entry that leaves through the port in the tick cycle is in time.
-    wire [6:0]   next_head = head + 7'd1;
-    wire         port_overdue = issue_valid & ~transfer & ~port_late & tick & (issue_header[36:30] == next_head);
-    wire         spare_overdue = spare_valid & ~spare_late & tick & (spare_header[36:30] == next_head);
-
-    assign late_count = {1'b0, port_overdue} + {1'b0, spare_overdue};
-
-    // Move entries through the buffer
     always @(posedge clk) begin
         if (!rst_n || !port_rst_n) begin
             issue_valid <= 1'b0;
@@ -46,6 +38,29 @@ module issue_port (
             issue_valid <= spare_valid | push;
         end else begin
             issue_valid <= issue_valid | push;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            spare_valid <= 1'b0;
+        end else if (transfer & spare_valid) begin
+            spare_valid <= push;
+        end else if (push & issue_valid & ~transfer) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
+    reg          taken;
+    reg          loaded;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            taken <= 1'b0;
+            loaded <= 1'b0;
+        end else begin
+            taken <= transfer;
+            loaded <= port_load;
         end
     end
 
@@ -63,21 +78,14 @@ module issue_port (
         issue_path <= spare_valid ? spare_path : push_path;
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            spare_valid <= 1'b0;
-        end else if (transfer & spare_valid) begin
-            spare_valid <= push;
-        end else if (spare_load) begin
-            spare_valid <= 1'b1;
-        end
-    end
-
+    // Load the spare on every push
+    // Commit pushes only while the spare is empty, so a push that goes straight to the port leaves an
+    // invalid spare, whose contents do not matter.
     wire         spare_clk;
 
     clock_gate spare_gate (
         .clk         (clk),
-        .enable      (spare_load),
+        .enable      (push),
         .test_enable (scan_en),
         .gated_clk   (spare_clk)
     );
@@ -87,26 +95,50 @@ module issue_port (
         spare_path <= push_path;
     end
 
-    // Carry the late flags with their entries
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            port_late <= 1'b0;
-        end else if (port_load) begin
-            port_late <= spare_valid & (spare_late | spare_overdue);
-        end else begin
-            port_late <= port_late | port_overdue;
-        end
-    end
+    // Catch entries whose slot becomes the head
+    // An entry that leaves through the port in the tick cycle is in time. Each entry is counted once, one
+    // cycle after the tick, when the registered copy shows whether it left.
+    wire [6:0]   next_head = head + 7'd1;
+    reg          keep_late;
+    reg          move_late;
+    reg          spare_late;
+    wire         port_late = loaded ? move_late : keep_late;
+    wire         port_due = issue_valid & ~port_late & tick & (issue_header[36:30] == next_head);
+    wire         spare_due = spare_valid & ~spare_late & tick & (spare_header[36:30] == next_head);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            spare_late <= 1'b0;
-        end else if (spare_load) begin
+            keep_late <= 1'b0;
+            move_late <= 1'b0;
             spare_late <= 1'b0;
         end else begin
-            spare_late <= spare_late | spare_overdue;
+            keep_late <= port_late | port_due;
+            move_late <= spare_valid & (spare_late | spare_due);
+            spare_late <= ~push & (spare_late | spare_due);
         end
     end
+
+    reg          port_due_seen;
+    reg          spare_due_seen;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            port_due_seen <= 1'b0;
+            spare_due_seen <= 1'b0;
+        end else begin
+            port_due_seen <= port_due;
+            spare_due_seen <= spare_due;
+        end
+    end
+
+    wire         port_overdue = port_due_seen & ~taken;
+
+    assign late_count = {1'b0, port_overdue} + {1'b0, spare_due_seen};
+
+    // Check that a push always finds room
+    // Commit is granted only while the spare is empty and pushes once per grant, so the spare is still empty.
+    push_room_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !spare_valid)
+        else $fatal(1, "issue check: %m: a push while the spare holds an entry");
 
     assign space = ~spare_valid;
     assign empty = ~issue_valid;

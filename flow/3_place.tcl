@@ -87,51 +87,61 @@ dict for {name port_y} $issue_registers {
 }
 puts "place: $moved of [dict size $issue_registers] issue port registers moved to the east edge"
 
-# Add the spare pool around the dispatch lead registers
-# Cells are spread evenly along the rows of a disc, in an order that mixes the types, so that every part of the
+# Add the spare pools around dispatch's lead registers and the window's registers
+# Cells are spread evenly along the rows of each disc, in an order that mixes the types, so that every part of a
 # disc holds every type. Each run of pool cells ties its inputs to a tie-low cell placed at its start.
-lassign [spare_centre $spare_pool_registers] pool_x pool_y lead_count
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set pool_masters [spare_interleave $spare_pool_cells]
-set pool_ties [expr {([llength $pool_masters] + $spare_pool_tie_share - 1) / $spare_pool_tie_share}]
-set chords {}
-set chord_total 0.0
-for {set y [expr {$row_height * floor(($pool_y - $spare_pool_radius) / $row_height)}]} \
-    {$y <= $pool_y + $spare_pool_radius} {set y [expr {$y + $row_height}]} {
-  set offset [expr {$y + $row_height / 2 - $pool_y}]
-  if {abs($offset) >= $spare_pool_radius} {
-    continue
-  }
-  set half [expr {sqrt($spare_pool_radius ** 2 - $offset ** 2)}]
-  lappend chords [list $y [expr {$pool_x - $half}] [expr {2 * $half}]]
-  set chord_total [expr {$chord_total + 2 * $half}]
-}
 set pool_cells {}
-if {[llength $pool_masters] > 0} {
+set pool_discs {}
+set index_base 0
+set tie_base 0
+foreach {pool_name pool_registers pool_radius pool_counts} $spare_pools {
+  lassign [spare_centre $pool_registers] pool_x pool_y register_count
+  lappend pool_discs [list $pool_x $pool_y $pool_radius]
+  set pool_masters [spare_interleave $pool_counts]
+  set pool_ties [expr {([llength $pool_masters] + $spare_pool_tie_share - 1) / $spare_pool_tie_share}]
+  set chords {}
+  set chord_total 0.0
+  for {set y [expr {$row_height * floor(($pool_y - $pool_radius) / $row_height)}]} \
+      {$y <= $pool_y + $pool_radius} {set y [expr {$y + $row_height}]} {
+    set offset [expr {$y + $row_height / 2 - $pool_y}]
+    if {abs($offset) >= $pool_radius} {
+      continue
+    }
+    set half [expr {sqrt($pool_radius ** 2 - $offset ** 2)}]
+    lappend chords [list $y [expr {$pool_x - $half}] [expr {2 * $half}]]
+    set chord_total [expr {$chord_total + 2 * $half}]
+  }
   set step [expr {$chord_total / ([llength $pool_masters] + $pool_ties)}]
   set index 0
   set position 0.0
+  set placed 0
   foreach chord $chords {
     lassign $chord y x_start length
     for {} {$position < $length && $index < [llength $pool_masters]} {set position [expr {$position + $step}]} {
       set x [expr {$x_start + $position}]
-      if {$index % $spare_pool_tie_share == 0 && ![info exists tie_of($index)]} {
-        set tie_of($index) [add_spare_tie spare_pool_tie_[expr {$index / $spare_pool_tie_share}] $x $y]
-        set tie_net $tie_of($index)
+      if {$index % $spare_pool_tie_share == 0 && ![info exists tie_of($pool_name,$index)]} {
+        set tie_name spare_pool_tie_[expr {$tie_base + $index / $spare_pool_tie_share}]
+        set tie_of($pool_name,$index) [add_spare_tie $tie_name $x $y]
+        set tie_net $tie_of($pool_name,$index)
         continue
       }
       set master_name [lindex $pool_masters $index]
-      lappend pool_cells [add_spare spare_pool_[spare_kind $master_name]_$index $master_name $x $y $tie_net]
+      set number [expr {$index_base + $index}]
+      lappend pool_cells [add_spare spare_pool_[spare_kind $master_name]_$number $master_name $x $y $tie_net]
       incr index
+      incr placed
     }
     set position [expr {$position - $length}]
   }
   if {$index < [llength $pool_masters]} {
-    error "place: the spare pool's disc took $index of [llength $pool_masters] cells"
+    error "place: the $pool_name spare pool's disc took $index of [llength $pool_masters] cells"
   }
+  set index_base [expr {$index_base + $index}]
+  set tie_base [expr {$tie_base + $pool_ties}]
+  puts [format "place: %d %s pool spares within %.1f um of (%.1f, %.1f), the centre of %d registers" \
+    $placed $pool_name $pool_radius $pool_x $pool_y $register_count]
 }
-puts [format "place: %d pool spares within %.1f um of (%.1f, %.1f), the centre of %d dispatch lead registers" \
-  [llength $pool_cells] $spare_pool_radius $pool_x $pool_y $lead_count]
 
 # Add the spare groups on their grid
 # Grid points lie on one lattice over the core, so a point in both regions is taken once.
@@ -143,7 +153,13 @@ foreach region $spare_grid_regions {
     for {set y [expr {$pitch_y / 2}]} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + $pitch_y}]} {
       set inside [expr {$x >= $x_min + $spare_grid_margin && $x + $spare_group_width <= $x_max - $spare_grid_margin \
         && $y >= $y_min + $spare_grid_margin && $y + 4 * $row_height <= $y_max - $spare_grid_margin}]
-      set clear [expr {hypot($x - $pool_x, $y - $pool_y) > $spare_pool_radius + $spare_pool_clearance}]
+      set clear 1
+      foreach disc $pool_discs {
+        lassign $disc disc_x disc_y disc_radius
+        if {hypot($x - $disc_x, $y - $disc_y) <= $disc_radius + $spare_pool_clearance} {
+          set clear 0
+        }
+      }
       if {$inside && $clear} {
         dict set grid_points [format "%.3f %.3f" $x $y] 1
       }

@@ -117,14 +117,23 @@ set spare_group_width 7.0
 set spare_tie_master TIELOx1_ASAP7_75t_SL
 # A tie-low cell holds the inputs of at most this many pool spares.
 set spare_pool_tie_share 16
-# The pool beside the dispatch lead registers holds, by type, twice the trial netlist of the tick lead change
-# (flow/spare_required.txt) and about a tenth more, and 24 buffers for hold repair, within
-# spare_pool_radius of the registers' centre. The grid leaves a further spare_pool_clearance around it.
-set spare_pool_registers {dispatch.lead* dispatch.ticks_seen*}
-set spare_pool_cells {SDFHx1_ASAP7_75t_R 34 NAND2x1_ASAP7_75t_SL 172 NOR2x1_ASAP7_75t_SL 174 INVx1_ASAP7_75t_SL 200
-  AOI22x1_ASAP7_75t_SL 72 OAI22x1_ASAP7_75t_SL 144 XOR2x1_ASAP7_75t_SL 32 XNOR2x1_ASAP7_75t_SL 20 BUFx2_ASAP7_75t_SL 24}
-set spare_pool_radius 10.5
-set spare_pool_clearance 6.0
+# The pools stand in discs around dispatch's lead registers and the window's pick registers. The dispatch
+# pool holds, by type, twice the trial netlist of the 3.3 tick lead change (flow/spare_required.txt) and about a
+# tenth more, and 24 buffers for hold repair, and the window pool about a quarter of that. The dispatch disc has
+# a radius of 15 um, against 10.5 um in 3.2, whose denser pool crowded the global routes over dispatch.
+# Each entry gives a name, the registers whose centre is the disc's, the radius (um) and the cells.
+set spare_pools {
+  dispatch {dispatch.lead* dispatch.ticks_seen*} 15.0
+    {SDFHx1_ASAP7_75t_R 34 NAND2x1_ASAP7_75t_SL 172 NOR2x1_ASAP7_75t_SL 174 INVx1_ASAP7_75t_SL 200
+     AOI22x1_ASAP7_75t_SL 72 OAI22x1_ASAP7_75t_SL 144 XOR2x1_ASAP7_75t_SL 32 XNOR2x1_ASAP7_75t_SL 20
+     BUFx2_ASAP7_75t_SL 24}
+  window {window.sel_* window.valid* window.dispatched* window.waiting*} 10.0
+    {SDFHx1_ASAP7_75t_R 8 NAND2x1_ASAP7_75t_SL 44 NOR2x1_ASAP7_75t_SL 44 INVx1_ASAP7_75t_SL 50
+     AOI22x1_ASAP7_75t_SL 18 OAI22x1_ASAP7_75t_SL 36 XOR2x1_ASAP7_75t_SL 8 XNOR2x1_ASAP7_75t_SL 5
+     BUFx2_ASAP7_75t_SL 6}
+}
+# The grid leaves a further spare_pool_clearance around each disc.
+set spare_pool_clearance 3.0
 # Dispatch's slot and lead registers are fenced where they stood in release 3.1, so that placement keeps them
 # beside the pool. The fence is inclusive: other cells, spares among them, may stand inside it too.
 set dispatch_fence {72.0 3.0 98.0 30.0}

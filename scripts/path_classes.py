@@ -51,8 +51,8 @@ def path_class(launch, capture, start_unit, end_unit, start, end, changed=frozen
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("census", help="endpoint list written by scripts/path_census.tcl")
-    parser.add_argument("--bands", default="0,55.6,111.1,200",
-                        help="upper slack bound of each band in ps (default: 0, 5%% and 10%% of 1111 ps, 200)")
+    parser.add_argument("--bands", default="0,50,100,200",
+                        help="upper slack bound of each band in ps (default: 0, 5%% and 10%% of 1000 ps, 200)")
     parser.add_argument("--eco", help="change list of the metal-only change, whose rewired registers form the class ECO")
     arguments = parser.parse_args()
     bands = [float(value) for value in arguments.bands.split(",")]

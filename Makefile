@@ -295,6 +295,7 @@ ci-tools: tool-versions
 ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report bench-faults gate-check
 ci-bench: bench
 ci-sim: sim
+ci-unit-bench: unit-bench
 ci-synth: synth census
 ci-place: place
 ci-check-floorplan: check-floorplan
@@ -618,6 +619,14 @@ sim:
 	tools/sim_bench.sh
 
 .PHONY: sim
+
+# Slot choice after a ring clear, on the RTL or on a folder UNIT_RTL that stands in for rtl/
+UNIT_RTL ?=
+
+unit-bench:
+	tools/unit_bench.sh $(UNIT_RTL)
+
+.PHONY: unit-bench
 
 # A metal-only change on the routed layout, as patches applied to a copy of the sources
 # ECO names the change's folder, with its patches and new_registers.txt (the registers that the change adds).

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(tools test sim bench synth place check-floorplan equiv early)
+steps=(tools test sim unit-bench bench synth place check-floorplan equiv early)
 passed=0
 failed=0
 failures=()

@@ -95,11 +95,11 @@ module dispatch #(
     localparam FIELDS = 81;
 
     integer i;
+    integer j;
     integer k;
 
     reg  [1:0]   state [0:ENGINES-1];
     reg  [6:0]   slot [0:ENGINES-1];
-    reg  [6:0]   retry_distance [0:ENGINES-1];
     wire [ENGINES*FIELDS-1:0] records;
 
     wire [6:0]   next_head = head + {6'b0, tick};
@@ -124,8 +124,11 @@ module dispatch #(
     // which the clamp to the minimum distance absorbs.
     reg  [6:0]   slot_a;
     reg  [6:0]   slot_b;
-    reg  [6:0]   base_distance;
-    reg  [6:0]   furthest_distance;
+
+    always @(posedge clk) begin
+        slot_a <= sb_slot_a;
+        slot_b <= sb_slot_b;
+    end
 
     // Start far enough ahead to outlast the search
     // A search that sees a tick before it commits would find its slot too
@@ -140,33 +143,78 @@ module dispatch #(
     wire [4:0]   resolved_lead;
     wire [6:0]   lead_floor = {2'b0, lead};
     wire [6:0]   resolved_floor = {2'b0, resolved_lead};
+    wire [6:0]   retry_floor = commit_result ? resolved_floor : lead_floor;
+
+    // Prepare the candidate slots a cycle ahead
+    // The candidates are registered so that the slot choice has only equality
+    // compares left. Each start is the latest of its bounds, measured from the
+    // head that the next cycle sees. The bounds are compared in parallel, and
+    // every bound's candidates are summed beside the compares, which then only
+    // select. A candidate is in range while its distance stays within 63.
+    wire [6:0]   furthest_distance = furthest - next_head;
+
+    // Prepare the new operation's candidates
+    // A merge starts after the later operand, a move no earlier than the
+    // furthest committed slot. The opcode is taken a cycle before the launch.
+    // The window changes it only when it takes a new entry, at least three
+    // cycles before that entry can launch.
+    reg  [6:0]         slot_new [0:ENGINES-1];
+    reg  [ENGINES-1:0] slot_new_in_range;
 
     wire [6:0]   distance_a = slot_a - next_head;
     wire [6:0]   distance_b = slot_b - next_head;
-    wire         use_b = (sel_opcode == OP_MERGE) & (distance_b > distance_a);
-    wire [6:0]   later = use_b ? distance_b : distance_a;
+    wire         new_from_b = (sel_opcode == OP_MERGE) & (distance_b > distance_a);
+    wire         new_from_lead = new_from_b ? (distance_b < lead_floor) : (distance_a < lead_floor);
+    wire         new_from_furthest = (sel_opcode == OP_MOVE)
+                                   & (new_from_lead ? (furthest_distance > lead_floor) : (furthest_distance > distance_a));
 
     always @(posedge clk) begin
-        slot_a <= sb_slot_a;
-        slot_b <= sb_slot_b;
-        base_distance <= (later < lead_floor) ? lead_floor : later;
-        furthest_distance <= furthest - next_head;
+        for (k = 0; k < ENGINES; k = k + 1) begin
+            if (new_from_furthest) begin
+                slot_new[k] <= furthest + k[6:0];
+                slot_new_in_range[k] <= ({1'b0, furthest_distance} + k[7:0]) <= 8'd63;
+            end else if (new_from_lead) begin
+                slot_new[k] <= next_head + lead_floor + k[6:0];
+                slot_new_in_range[k] <= ({1'b0, lead_floor} + k[7:0]) <= 8'd63;
+            end else if (new_from_b) begin
+                slot_new[k] <= slot_b + k[6:0];
+                slot_new_in_range[k] <= ({1'b0, distance_b} + k[7:0]) <= 8'd63;
+            end else begin
+                slot_new[k] <= slot_a + k[6:0];
+                slot_new_in_range[k] <= ({1'b0, distance_a} + k[7:0]) <= 8'd63;
+            end
+        end
     end
 
-    // Prepare each engine's retry distance
-    // The floor is picked first, since the commit result arrives long before
-    // the distance from the head, and one compare then serves both leads.
-    wire [6:0]   retry_floor = commit_result ? resolved_floor : lead_floor;
+    // Prepare each engine's retry candidates
+    // A retry starts one after its failed slot, or at the lead if the head
+    // has passed the failed slot or the slot after it is closer than the lead.
+    // A move also starts no earlier than the furthest committed slot. The
+    // floor is picked first, since the commit result arrives long before the
+    // distance from the head.
+    reg  [ENGINES*7-1:0] slot_retry [0:ENGINES-1];
+    reg  [ENGINES-1:0]   slot_retry_in_range [0:ENGINES-1];
 
     generate
         for (g = 0; g < ENGINES; g = g + 1) begin : prepare
             wire [6:0] behind = slot[g] - next_head;
             wire [6:0] after = behind + 7'd1;
+            wire       mover = records[FIELDS * g + 78 +: 3] == OP_MOVE;
+            wire       from_after = ~behind[6] & (after >= retry_floor);
+            wire       from_furthest = mover & (from_after ? (furthest_distance > after) : (furthest_distance > retry_floor));
+
             always @(posedge clk) begin
-                if (behind[6] || after < retry_floor) begin
-                    retry_distance[g] <= retry_floor;
-                end else begin
-                    retry_distance[g] <= after;
+                for (k = 0; k < ENGINES; k = k + 1) begin
+                    if (from_furthest) begin
+                        slot_retry[g][7 * k +: 7] <= furthest + k[6:0];
+                        slot_retry_in_range[g][k] <= ({1'b0, furthest_distance} + k[7:0]) <= 8'd63;
+                    end else if (from_after) begin
+                        slot_retry[g][7 * k +: 7] <= slot[g] + 7'd1 + k[6:0];
+                        slot_retry_in_range[g][k] <= ({1'b0, after} + k[7:0]) <= 8'd63;
+                    end else begin
+                        slot_retry[g][7 * k +: 7] <= next_head + retry_floor + k[6:0];
+                        slot_retry_in_range[g][k] <= ({1'b0, retry_floor} + k[7:0]) <= 8'd63;
+                    end
                 end
             end
         end
@@ -261,17 +309,14 @@ module dispatch #(
     // Gather the chosen records
     reg  [FIELDS-1:0] failed_record;
     reg  [FIELDS-1:0] retry_record;
-    reg  [6:0]        retry_base;
     reg               failed_empty;
     always @(*) begin
         failed_record = {FIELDS{1'b0}};
         retry_record = {FIELDS{1'b0}};
-        retry_base = 7'd0;
         failed_empty = 1'b0;
         for (i = 0; i < ENGINES; i = i + 1) begin
             failed_record = failed_record | (records[FIELDS * i +: FIELDS] & {FIELDS{failed_hot[i]}});
             retry_record = retry_record | (records[FIELDS * i +: FIELDS] & {FIELDS{retry_hot[i]}});
-            retry_base = retry_base | (retry_distance[i] & {7{retry_hot[i]}});
             failed_empty = failed_empty | (row_empty[i] & failed_hot[i]);
         end
     end
@@ -279,51 +324,78 @@ module dispatch #(
     // Look up the failed operation's window entry
     wire [3:0]   failed_index = failed_record[4:1];
     wire         failed_pending = move_pending[failed_index] | release_pending;
-    wire         retry_move = retry_record[80:78] == OP_MOVE;
 
     // Find a slot
-    // The first slot at or after the minimum that no other searching
-    // engine holds. With at most ENGINES - 1 others, ENGINES candidates
-    // always leave one, unless the horizon cuts them off.
-    wire [6:0]   floor = do_retry ? retry_base : base_distance;
-    wire         mover = do_retry ? retry_move : is_move;
-    wire [6:0]   minimum = (mover && furthest_distance > floor) ? furthest_distance : floor;
-    wire [ENGINES-1:0] exclude = retry_hot & {ENGINES{do_retry}};
-
-    reg  [ENGINES-1:0] candidate_ok;
-    reg  [6:0]         candidate_slot [0:ENGINES-1];
-    reg  [7:0]         candidate_distance;
-    reg                taken;
+    // The first candidate that no searching engine holds. With at most
+    // ENGINES - 1 others, ENGINES candidates always leave one, unless the
+    // horizon cuts them off. Every engine's retry candidates are checked
+    // before the retrying engine is known, and a retrying engine is not
+    // searching, so it is left out of its own check. The action picks the
+    // new operation or the retry only at the end.
+    reg  [ENGINES-1:0] new_ok;
+    reg  [ENGINES-1:0] retry_ok [0:ENGINES-1];
+    reg                new_taken;
+    reg                retry_taken;
     always @(*) begin
         for (k = 0; k < ENGINES; k = k + 1) begin
-            candidate_distance = {1'b0, minimum} + k[7:0];
-            candidate_slot[k] = head + candidate_distance[6:0];
-            taken = 1'b0;
+            new_taken = 1'b0;
             for (i = 0; i < ENGINES; i = i + 1) begin
-                taken = taken | (searching[i] & ~exclude[i] & (slot[i] == candidate_slot[k]));
+                new_taken = new_taken | (searching[i] & (slot[i] == slot_new[k]));
             end
-            candidate_ok[k] = (candidate_distance <= 8'd63) & ~taken;
+            new_ok[k] = slot_new_in_range[k] & ~new_taken;
+        end
+        for (j = 0; j < ENGINES; j = j + 1) begin
+            for (k = 0; k < ENGINES; k = k + 1) begin
+                retry_taken = 1'b0;
+                for (i = 0; i < ENGINES; i = i + 1) begin
+                    if (i != j) begin
+                        retry_taken = retry_taken | (searching[i] & (slot[i] == slot_retry[j][7 * k +: 7]));
+                    end
+                end
+                retry_ok[j][k] = slot_retry_in_range[j][k] & ~retry_taken;
+            end
         end
     end
 
-    reg          slot_found;
-    reg  [6:0]   slot_chosen;
+    reg          new_found;
+    reg  [6:0]   new_chosen;
     always @(*) begin
-        slot_found = 1'b0;
-        slot_chosen = 7'd0;
+        new_found = 1'b0;
+        new_chosen = 7'd0;
         for (k = ENGINES - 1; k >= 0; k = k - 1) begin
-            if (candidate_ok[k]) begin
-                slot_found = 1'b1;
-                slot_chosen = candidate_slot[k];
+            if (new_ok[k]) begin
+                new_found = 1'b1;
+                new_chosen = slot_new[k];
             end
+        end
+    end
+
+    reg  [ENGINES-1:0] engine_found;
+    reg  [6:0]         engine_chosen [0:ENGINES-1];
+    reg                retry_found;
+    reg  [6:0]         retry_chosen;
+    always @(*) begin
+        retry_found = 1'b0;
+        retry_chosen = 7'd0;
+        for (j = 0; j < ENGINES; j = j + 1) begin
+            engine_found[j] = 1'b0;
+            engine_chosen[j] = 7'd0;
+            for (k = ENGINES - 1; k >= 0; k = k - 1) begin
+                if (retry_ok[j][k]) begin
+                    engine_found[j] = 1'b1;
+                    engine_chosen[j] = slot_retry[j][7 * k +: 7];
+                end
+            end
+            retry_found = retry_found | (engine_found[j] & retry_hot[j]);
+            retry_chosen = retry_chosen | (engine_chosen[j] & {7{retry_hot[j]}});
         end
     end
 
     // Decide the fate of the window operation
     wire         new_reject = do_new & new_illegal;
     wire         new_cancel = do_new & ~new_illegal & ~go;
-    wire         new_launch = do_new & ~new_illegal & go & (|free_hot) & slot_found & ~(is_move & release_full);
-    wire         launch_retry = do_retry & slot_found;
+    wire         new_launch = do_new & ~new_illegal & go & (|free_hot) & new_found & ~(is_move & release_full);
+    wire         launch_retry = do_retry & retry_found;
 
     // Decide the fate of a failed search
     wire         fail_retire = do_fail & failed_empty & ~failed_pending;
@@ -390,7 +462,7 @@ module dispatch #(
                 end else if (do_fail && failed_hot[g]) begin
                     state[g] <= failed_empty ? FREE : RETRY;
                 end else if (do_retry && retry_hot[g]) begin
-                    state[g] <= slot_found ? SEARCH : (wake ? RETRY : PARKED);
+                    state[g] <= retry_found ? SEARCH : (wake ? RETRY : PARKED);
                 end else if (load) begin
                     state[g] <= SEARCH;
                 end else if (waiting[g] && wake) begin
@@ -398,9 +470,10 @@ module dispatch #(
                 end
             end
 
+            // Pick the slot by the engine's state, which settles before the launch
             always @(posedge clk) begin
                 if (load || (launch_retry && retry_hot[g])) begin
-                    slot[g] <= slot_chosen;
+                    slot[g] <= retry_hot[g] ? retry_chosen : new_chosen;
                 end
             end
 
@@ -421,6 +494,14 @@ module dispatch #(
                 (commit_result && view_select[g]) |-> searching[g])
                 else $fatal(1, "dispatch check: %m: a commit result for an engine that does not search");
 
+            // Check that the window never offers an entry that this engine still holds
+            // An engine holds the entry in its record from its launch until it is
+            // freed, whether it searches, waits to retry or is parked.
+            entry_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                new_launch |-> (state[g] == FREE || data[4:1] != sel_index))
+                else $fatal(1, "dispatch check: %m: window entry %0d launched again while this engine holds it",
+                            $sampled(sel_index));
+
             clock_gate gate (
                 .clk         (clk),
                 .enable      (load),
@@ -435,6 +516,19 @@ module dispatch #(
             end
 
             assign records[FIELDS * g +: FIELDS] = data;
+        end
+    endgenerate
+
+    // Check that no two searches hold one slot
+    genvar h;
+    generate
+        for (g = 0; g < ENGINES; g = g + 1) begin : search_pair
+            for (h = g + 1; h < ENGINES; h = h + 1) begin : other
+                slot_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                    !(searching[g] && searching[h] && slot[g] == slot[h]))
+                    else $fatal(1, "dispatch check: %m: engines %0d and %0d both search in slot %0d", g, h,
+                                $sampled(slot[g]));
+            end
         end
     endgenerate
 
@@ -464,21 +558,24 @@ module dispatch #(
         end
     end
 
+    // Take the fields by the action, which settles before the launch
     always @(posedge clk) begin
-        if (launch_retry) begin
-            start_source <= retry_record[29:22];
-            start_target <= retry_record[21:14];
-            start_source_sides <= retry_record[13:10];
-            start_target_sides <= retry_record[9:6];
-            start_no_flood <= retry_record[5];
-            start_row <= slot_chosen[5:0];
-        end else if (new_launch) begin
-            start_source <= new_source;
-            start_target <= new_target;
-            start_source_sides <= new_source_sides;
-            start_target_sides <= new_target_sides;
-            start_no_flood <= new_no_flood;
-            start_row <= slot_chosen[5:0];
+        if (launch_retry || new_launch) begin
+            if (do_retry) begin
+                start_source <= retry_record[29:22];
+                start_target <= retry_record[21:14];
+                start_source_sides <= retry_record[13:10];
+                start_target_sides <= retry_record[9:6];
+                start_no_flood <= retry_record[5];
+                start_row <= retry_chosen[5:0];
+            end else begin
+                start_source <= new_source;
+                start_target <= new_target;
+                start_source_sides <= new_source_sides;
+                start_target_sides <= new_target_sides;
+                start_no_flood <= new_no_flood;
+                start_row <= new_chosen[5:0];
+            end
         end
     end
 

@@ -292,7 +292,7 @@ ci:
 	scripts/ci.sh
 
 ci-tools: tool-versions
-ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report bench-faults gate-check
+ci-test: test test-guards test-check-floorplan test-hold-census test-clock-report bench-faults gate-check test-unit-bench
 ci-bench: bench
 ci-sim: sim
 ci-unit-bench: unit-bench
@@ -626,7 +626,17 @@ UNIT_RTL ?=
 unit-bench:
 	tools/unit_bench.sh $(UNIT_RTL)
 
-.PHONY: unit-bench
+# The same bench on a copy of the RTL whose new searches ignore the last engine's slot
+UNIT_FAULT_DIR := $(TEST_DIR)/unit_bench
+
+test-unit-bench:
+	@rm -rf $(UNIT_FAULT_DIR) && mkdir -p $(UNIT_FAULT_DIR)
+	@cp -r rtl $(UNIT_FAULT_DIR)/
+	@patch -s -d $(UNIT_FAULT_DIR) -p1 --no-backup-if-mismatch < tests/unit_bench/new_search_skips_engine.patch
+	$(call expect_failure,unit_bench_shared_slot,RETRIES rose by,\
+		SIM_DIR=$(UNIT_FAULT_DIR)/sim tools/unit_bench.sh $(UNIT_FAULT_DIR)/rtl)
+
+.PHONY: unit-bench test-unit-bench
 
 # A metal-only change on the routed layout, as patches applied to a copy of the sources
 # ECO names the change's folder, with its patches and new_registers.txt (the registers that the change adds).

@@ -100,6 +100,14 @@ EOF
         miss "no log $log"
         continue
     fi
+    # Accept a run that an RTL check stopped with the label in its message
+    stop=$(grep '^FATAL: ' "$log" | grep -F -m1 -- "$label")
+    if [[ -n $stop ]]; then
+        echo "    ${stop#FATAL: }"
+        echo "bench-faults: $name: ok, an RTL check stopped the run with \"$label\" in ${seconds} s"
+        caught=$((caught + 1))
+        continue
+    fi
     if ! grep -qx "BENCH FAIL" "$log"; then
         tail -5 "$log" | sed 's/^/    /'
         miss "the run ended without BENCH FAIL (crash or time-out) after ${seconds} s"

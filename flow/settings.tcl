@@ -109,7 +109,7 @@ set issue_register_edge_distance 10.0
 # band and the engine strip for fixes not yet known. The grid spans the middle band (between the macro rows)
 # and the engine strip (between the engine store columns), and its pitch gives about 1.5% of the placed cells.
 set spare_grid_regions {{0.0 47.34 198.45 84.96} {61.97 0.54 113.97 131.76}}
-set spare_grid_pitch {17.0 17.0}
+set spare_grid_pitch {16.0 16.0}
 # A group stands this far (um) inside its region and from the core edges.
 set spare_grid_margin 3.0
 # Each group's cells are packed along its rows, this wide (um), every other row.
@@ -118,14 +118,16 @@ set spare_tie_master TIELOx1_ASAP7_75t_SL
 # A tie-low cell holds the inputs of at most this many pool spares.
 set spare_pool_tie_share 16
 # The pools stand in discs around dispatch's lead registers and the window's pick registers. The dispatch
-# pool holds, by type, twice the trial netlist of the 3.3 tick lead change (flow/spare_required.txt) and about a
-# tenth more, and 24 buffers for hold repair, and the window pool about a quarter of that. The dispatch disc has
-# a radius of 15 um, against 10.5 um in 3.2, whose denser pool crowded the global routes over dispatch.
+# pool holds, by type, twice the trial netlist of the 3.3 tick lead change (flow/spare_required.txt) and a
+# tenth to a third more, so that twice the trial stays within 15 um of the lead registers, and 24 buffers for
+# hold repair.
+# The window pool holds about a quarter of that. The dispatch disc has a radius of 15 um, against 10.5 um in
+# 3.2, whose denser pool crowded the global routes over dispatch.
 # Each entry gives a name, the registers whose centre is the disc's, the radius (um) and the cells.
 set spare_pools {
   dispatch {dispatch.lead* dispatch.ticks_seen*} 15.0
-    {SDFHx1_ASAP7_75t_R 34 NAND2x1_ASAP7_75t_SL 172 NOR2x1_ASAP7_75t_SL 174 INVx1_ASAP7_75t_SL 200
-     AOI22x1_ASAP7_75t_SL 72 OAI22x1_ASAP7_75t_SL 144 XOR2x1_ASAP7_75t_SL 32 XNOR2x1_ASAP7_75t_SL 20
+    {SDFHx1_ASAP7_75t_R 40 NAND2x1_ASAP7_75t_SL 172 NOR2x1_ASAP7_75t_SL 174 INVx1_ASAP7_75t_SL 200
+     AOI22x1_ASAP7_75t_SL 84 OAI22x1_ASAP7_75t_SL 156 XOR2x1_ASAP7_75t_SL 36 XNOR2x1_ASAP7_75t_SL 24
      BUFx2_ASAP7_75t_SL 24}
   window {window.sel_* window.valid* window.dispatched* window.waiting*} 10.0
     {SDFHx1_ASAP7_75t_R 8 NAND2x1_ASAP7_75t_SL 44 NOR2x1_ASAP7_75t_SL 44 INVx1_ASAP7_75t_SL 50
@@ -134,11 +136,10 @@ set spare_pools {
 }
 # The grid leaves a further spare_pool_clearance around each disc.
 set spare_pool_clearance 3.0
-# Dispatch's slot and lead registers are fenced where they stood in release 3.1, so that placement keeps them
+# Dispatch's slot, candidate and lead registers are fenced where they stood in release 3.1, so that placement keeps them
 # beside the pool. The fence is inclusive: other cells, spares among them, may stand inside it too.
 set dispatch_fence {72.0 3.0 98.0 30.0}
-set dispatch_fence_registers {dispatch.lead* dispatch.ticks_seen* dispatch.retry_distance* dispatch.base_distance*
-  dispatch.slot* dispatch.state* dispatch.furthest_distance*}
+set dispatch_fence_registers {dispatch.lead* dispatch.ticks_seen* dispatch.slot* dispatch.state*}
 
 # Clock tree
 # Times are in ps, the Liberty unit.

@@ -8,6 +8,15 @@ fabric, a ``tick`` input that marks the fabric's logical cycles, and an
 AXI4-Lite slave on ``cfg_clk`` for configuration and status. The behaviour
 behind these ports is given in *lss_scheduler specification*.
 
+Release 4.0 adds a 1 GHz grade, in which ``core_clk`` runs at 1 GHz and
+``cfg_clk`` at 500 MHz. At the ports it differs from 3.3 in one respect, in
+every grade: a late issue is counted in ``LATE_ISSUE`` and sets
+``STATUS.err_late_issue`` one cycle after the tick that makes it late (see
+`Acceptance rule`_). A ``STATUS`` read can therefore show ``head`` at a late
+operation's slot one cycle before ``err_late_issue`` is set, and ``TICKS``
+one tick ahead of ``LATE_ISSUE``. The tick rule of release 3.3 is part of the
+block (see `Tick`_).
+
 Release 3.1 changes nothing in this document. Its clock gates on the nine
 SRAMs and on two register groups (*lss_scheduler specification*, section
 Clock gating) change the power, not what is seen at the ports: the same
@@ -24,13 +33,16 @@ registered at its pin, with these exceptions:
 * the clocks,
 * the resets, which are registered in their own domain before they fan out,
 * ``scan_en``, which is static in each mode,
-* ``issue_ready``, which drives the pop of the issue buffer directly,
+* ``issue_ready``, which drives only the issue buffer's port-register load
+  enable, its two valid bits and a registered copy of the transfer, beside
+  the east edge,
 * ``instr_valid`` and the AXI4-Lite valid and ready inputs, which reach their
   pin registers through a gate or two of handshake logic.
 
 ``issue_ready`` follows the usual valid and ready rule. Registered at the pin,
 it would let the block learn of a transfer one cycle late and offer the same
-operation for a second edge, which the fabric would take again.
+operation for a second edge, which the fabric would take again. The rest of
+the buffer's bookkeeping uses a registered copy of the transfer.
 
 .. list-table::
    :header-rows: 1
@@ -47,13 +59,13 @@ operation for a second edge, which the fabric would take again.
      - 1
      -
      - south
-     - Scheduler clock, 900 or 800 MHz
+     - Scheduler clock, 1 GHz, 900 or 800 MHz
    * - ``cfg_clk``
      - in
      - 1
      -
      - south
-     - Configuration clock, 450 or 400 MHz, same source
+     - Configuration clock, 500, 450 or 400 MHz, same source
    * - ``core_rst_n``
      - in
      - 1
@@ -316,7 +328,8 @@ two-entry buffer.
 An operation that has not been transferred by the clock edge at which the head
 reaches its slot is a late issue. It is still issued, in order, with its
 original slot. ``LATE_ISSUE`` counts it once and ``STATUS.err_late_issue`` is
-set.
+set, at the edge one cycle after the one at which the head reaches its slot
+(release 3.3 and older at that edge).
 
 Tick
 ====
@@ -329,9 +342,9 @@ The throughput workload uses 32 ``core_clk`` cycles.
 
 Tick pulses must be at least 8 ``core_clk`` cycles apart. A logical cycle is
 far longer, so the rule costs the fabric nothing, and it keeps a commit from
-being deferred by more than one tick clear. Release 3.3 commits every search
-at that spacing. On release 3.2 and older, keep the tick period above 150
-cycles. Below 46 cycles the longest searches can see more than 3 ticks, and
+being deferred by more than one tick clear. Release 4.0, like 3.3, commits
+every search at that spacing, and the fabric needs no longer period. On
+release 3.2 and older, keep the tick period above 150 cycles. Below 46 cycles the longest searches can see more than 3 ticks, and
 such a search is sent back for as long as that lasts. Up to 150 cycles a
 retry that launches on a tick can be sent back for ever when the period
 divides its search time plus one (*lss_scheduler specification*, section

@@ -14,7 +14,10 @@ cells. Release 2.0 added a second speed grade, 900 MHz beside 800 MHz on
 ``core_clk``, and one layout serves both. Release 3.0 is the same design in an
 outline 14% smaller (see `Outline`_). Release 3.1 stops each SRAM's clock in
 the cycles in which it is not accessed, in the 3.0 footprint, with no change at
-the ports (see `Clock gating`_ and `Power`_).
+the ports (see `Clock gating`_ and `Power`_). Release 4.0 adds a 1 GHz grade.
+It is a new layout in the 3.0 footprint, built from RTL that holds the tick
+lead of release 3.3, and it is signed off at 1 GHz, 900 MHz and 800 MHz (see
+`Clocks`_ and `Issue`_).
 
 Ports, formats and registers are specified in *lss_scheduler interface*.
 
@@ -225,7 +228,9 @@ a launch falls on a tick, every retry launches on a tick, reaches commit at
 distance 1 and is sent back again. This can happen at any tick period up to
 about 150 cycles, the longest launch-to-result time with commit queueing.
 Release 3.3 counts that tick and widens the count to the rule above, by a
-metal-only change over the 3.2 base layers.
+metal-only change over the 3.2 base layers. From release 4.0 the rule is part
+of the RTL, and the fabric's only obligation is the 8-cycle tick spacing of
+*lss_scheduler interface*, section Tick.
 
 Dispatch
 --------
@@ -243,6 +248,20 @@ while the release queue is full.
 
 Dispatch then hands the operation to a free engine with its source and target
 tiles, their allowed sides and the ring row of the start slot.
+
+From release 4.0 the candidate slots are prepared one cycle ahead. Each cycle
+dispatch registers, for the window's operation and for each engine's retry,
+the start slot and the three slots after it, each with a flag that says
+whether it lies within the horizon, measured from the head that the next
+cycle sees. The cycle of the launch only compares these candidates with the
+slots of the searching engines and takes the first one that is free, so the
+choice still reads the busy set that the previous launch left. A tick in the
+cycle of the preparation is in the prepared distances, because they are
+measured from the head after it, and the candidates are the slots that 3.3
+computes in the launch cycle. No decision takes a cycle more than in 3.3, and
+the cycle counts of the workload are unchanged.
+Two RTL assertions stop any run in which two searching engines hold one slot
+or the window's entry is launched while an engine still holds it.
 
 Instruction semantics
 ---------------------
@@ -377,12 +396,37 @@ before cycle 0.
 Issue
 -----
 
-The issue buffer holds two operations, and a single cycle of low
-``issue_ready`` does not hold commit back. Operations leave in commit order,
-with the slot in the header. An operation that is still in the buffer when its
-slot becomes the head is issued all the same, because withdrawing it would
-break the order on its qubits. The fabric's acceptance rule and the late-issue
-count are given in *lss_scheduler interface*, section Acceptance rule.
+The issue buffer holds two operations, the one on the port and the one behind
+it, and a single cycle of low ``issue_ready`` does not hold commit back.
+Operations leave in commit order, with the slot in the header. An operation
+that is still in the buffer when its slot becomes the head is issued all the
+same, because withdrawing it would break the order on its qubits. The fabric's
+acceptance rule and the late-issue count are given in *lss_scheduler
+interface*, section Acceptance rule.
+
+``issue_ready`` comes from the fabric late in the cycle. At 1 GHz it has
+0.31 ns inside the block (see `Ports`_), so it drives only the clock-gate
+enable of the port register, the valid bits of the two entries and two
+registers that keep a copy of the transfer and of the port register's load.
+All of them are placed beside the east edge. The block cannot use a
+registered ready for the transfer itself, because it would then offer a
+transferred operation for a second edge. The late flags of the two entries
+and the late-issue event that feeds ``LATE_ISSUE`` and
+``STATUS.err_late_issue`` follow the registered copy, one cycle behind, so
+the event is raised in the cycle after the tick that makes an operation late
+(up to release 3.3, in the tick cycle). This holds in every grade.
+
+Commit's stall reads the valid bit of the second entry, a register, as in
+3.3. Commit is granted only while the second entry is empty and pushes once
+per grant, so a push always finds room, whatever ``issue_ready`` does in
+between. An RTL assertion stops a run in which a push meets an occupied
+second entry. The second entry loads on every push, and its valid bit alone
+says whether it holds an operation. The valid and ready protocol is
+unchanged, and one operation can still be transferred in every cycle. Had
+the input missed its budget, the port would have taken at most one transfer
+every two cycles, eight times the rate that the workload needs. The routed
+layout meets the budget at 1 GHz (*lss_scheduler release notes*, Version
+4.0), so the RTL holds no such fallback.
 
 Retries and unroutable operations
 ---------------------------------
@@ -478,7 +522,7 @@ Clocks and resets
 Clocks
 ------
 
-The block is specified in two speed grades. One layout must meet both.
+The block is specified in three speed grades. One layout must meet all three.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +531,9 @@ The block is specified in two speed grades. One layout must meet both.
    * - Grade
      - ``core_clk`` period
      - ``cfg_clk`` period
+   * - 1 GHz
+     - 1.000 ns
+     - 2.000 ns
    * - 900 MHz
      - 1.111 ns
      - 2.222 ns
@@ -494,8 +541,8 @@ The block is specified in two speed grades. One layout must meet both.
      - 1.25 ns
      - 2.5 ns
 
-The 900 MHz periods are 1111 ps and 2222 ps. The exact 1111.1 ps is not used
-because it lies above the specification's 1.111 ns. In both grades ``cfg_clk``
+The layout is built to the 1 GHz grade. The 900 MHz periods are 1111 ps and 2222 ps. The exact 1111.1 ps is not used
+because it lies above the specification's 1.111 ns. In every grade ``cfg_clk``
 comes from the same source as ``core_clk``, and its rising edges coincide with
 every other rising edge of ``core_clk``. Only ``config_regs`` and the AXI4-Lite
 port run on ``cfg_clk``. Paths between the two clocks are timed as a
@@ -505,7 +552,7 @@ within 30 ps of each other at every corner.
 
 The constraints of a grade set only its two clocks. They are read ahead of the
 functional constraints, which give every budget in absolute time and are the
-same for both grades.
+same for every grade.
 
 The engines never read the AXI4-Lite copy of the tile map. They use a
 ``core_clk`` copy of the routable bits, loaded when the scheduler is enabled.
@@ -615,6 +662,9 @@ Modes and scan
    * - Mode
      - Clocks
      - Case analysis
+   * - ``func``, 1 GHz
+     - ``core_clk`` 1.000 ns, ``cfg_clk`` 2.000 ns
+     - ``scan_en`` = 0
    * - ``func``, 900 MHz
      - ``core_clk`` 1.111 ns, ``cfg_clk`` 2.222 ns
      - ``scan_en`` = 0
@@ -707,11 +757,11 @@ always offered, and the figures are taken after warm-up over at least 200
 operations. The run prints ``FIGURE cycles_per_op``, ``FIGURE engines`` (read
 from ``CAPABILITY``) and ``FIGURE path_tiles`` (mean population count of
 ``issue_path`` over the measured operations). The specification's limits are
-cycles_per_op x engines <= 64 and path_tiles >= 18. The 900 MHz grade must
-also sustain at least 56.25 operations per microsecond, one operation per 16
-cycles of its clock, counted as
+cycles_per_op x engines <= 64 and path_tiles >= 18. The 1 GHz and 900 MHz
+grades must also sustain one operation per 16 cycles of their clock, counted
+as
 
-    1000 / (cycles_per_op x period in ns) >= 56.25.
+    1000 / (cycles_per_op x period in ns) >= 62.5 (1 GHz) or 56.25 (900 MHz).
 
 The 800 MHz grade has no limit in time.
 
@@ -923,21 +973,26 @@ between ``core_clk`` registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Budget
+     - 1 GHz
      - 900 MHz
      - 800 MHz
    * - Period
+     - 1.000 ns
      - 1.111 ns
      - 1.25 ns
    * - After setup uncertainty
+     - 0.960 ns
      - 1.071 ns
      - 1.21 ns
    * - After the derate
+     - about 0.91 ns
      - about 1.02 ns
      - about 1.15 ns
    * - After an SRAM read (see below)
+     - about 0.6 ns
      - about 0.7 ns
      - about 0.8 ns
 
@@ -964,6 +1019,13 @@ by path class). No path was split. A flood step still takes one cycle, the
 commit latency stays within 5 cycles, and the workload gives the cycle counts
 of release 1.1.
 
+For release 4.0 it was judged again at 1.000 ns (run record *Trial at 1 GHz
+and the RTL rounds*). The trial placement of the 3.3 function had its worst
+endpoints at the ``issue_ready`` input (-11.7 ps) and in dispatch's slot
+choice (+5.9 ps). The issue port and the slot choice were changed in the RTL
+without a stage of latency (see `Issue`_ and `Dispatch`_), so the cycle
+counts of the workload are those of 3.3.
+
 Since release 3.1 each SRAM's clock passes its own gate. The gate
 (``ICGx5_ASAP7_75t_L`` in the layout) takes 56 to 67 ps at SS and 30 to 37 ps
 at FF from its clock pin to the SRAM's, about 30 ps more than the leaf buffer
@@ -982,42 +1044,48 @@ Each port has its register next to its pin, with the exceptions given in
 *lss_scheduler interface*, section Ports. Budgets are external delays,
 counted from the mean arrival of the clock at the registers of the block. The
 insertion delay of the clock tree is not charged to the port. The external
-delays are the same in both grades, in nanoseconds, because the logic and
+delays are the same in every grade, in nanoseconds, because the logic and
 wires outside the block do not speed up with its clock. The internal share is
 what is left of the period after the external delay and 40 ps of uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 14 22 22
+   :widths: 24 12 12 17 17 18
 
    * - Interface
      - Clock
      - External
-     - Internal share, 900 MHz
-     - Internal share, 800 MHz
+     - Internal, 1 GHz
+     - Internal, 900 MHz
+     - Internal, 800 MHz
    * - ``instr_*``, in and out
      - ``core_clk``
      - 500 ps
+     - 460 ps
      - 571 ps
      - 710 ps
    * - ``issue_*``, out and in
      - ``core_clk``
      - 650 ps
+     - 310 ps
      - 421 ps
      - 560 ps
    * - ``tick``, ``core_rst_n``
      - ``core_clk``
      - 550 ps
+     - 410 ps
      - 521 ps
      - 660 ps
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 550 ps
+     - 1.410 ns
      - 1.632 ns
      - 1.91 ns
    * - ``s_axi_*``, in and out
      - ``cfg_clk``
      - 1.1 ns
+     - 0.860 ns
      - 1.082 ns
      - 1.36 ns
    * - All ports in ``shift``
@@ -1025,11 +1093,12 @@ what is left of the period after the external delay and 40 ps of uncertainty.
      - 2.0 ns
      - 7.96 ns
      - 7.96 ns
+     - 7.96 ns
 
-The issue port is the tightest. At 900 MHz each direction keeps 421 ps, about
-0.40 ns after the derate. The timing sign-off accepts a port register whose
-clock arrives up to 55.6 ps from the mean at 900 MHz, and a register away
-from the mean gains or loses that offset on its port path. The issue
+The issue port is the tightest. At 1 GHz each direction keeps 310 ps, about
+0.29 ns after the derate. The timing sign-off accepts a port register whose
+clock arrives up to 50 ps from the mean at 1 GHz (55.6 ps at 900 MHz), and a
+register away from the mean gains or loses that offset on its port path. The issue
 registers and the logic that ``issue_ready`` steers are therefore placed at
 the east edge, with a clock arrival near the mean.
 
@@ -1053,6 +1122,10 @@ For IR analysis the macro power is scaled with the clock of each grade.
      - 64 x 256 macro
      - Smaller macro
      - Nine macros (N = 4)
+   * - 1 GHz
+     - 3.75 mW
+     - 1.875 mW
+     - 28.1 mW
    * - 900 MHz
      - 3.375 mW
      - 1.6875 mW
@@ -1078,6 +1151,9 @@ Liberty and the activity of its pins, is part of it too.
    * - Grade
      - Power on the workload, limit
      - Release 3.0, before the SRAM clock gates
+   * - 1 GHz
+     - at most 51.0 mW
+     - not built
    * - 900 MHz
      - at most 46.0 mW
      - 54.95 mW
@@ -1086,7 +1162,7 @@ Liberty and the activity of its pins, is part of it too.
      - 48.98 mW
 
 The power of the logic comes from the activity of the workload run. The static
-drop must stay within 3% of the supply on each rail in both grades. Because the
+drop must stay within 3% of the supply on each rail in every grade. Because the
 block is flat, this limit is not shared with a lower level. The drop in the
 chip grid down to the M9 straps of the block adds to it and belongs to the chip
 budget.

@@ -461,6 +461,23 @@ test-clock-report: cts
 
 .PHONY: bump-sources clock-report signoff test-clock-report
 
+# Rise delay of candidate chip clock drivers into the clock pins of the timing models, at each corner
+CLOCK_DRIVERS ?= BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CLOCK_DRIVER_WIRE ?= 0
+CLOCK_DRIVER = python3 scripts/clock_driver.py --lib-dir $(LIB_DIR) --cells $(CLOCK_DRIVERS) --wire $(CLOCK_DRIVER_WIRE)
+
+clock-driver:
+	@mkdir -p $(BUILD)/clock_driver
+	$(CLOCK_DRIVER) --handoff $(HANDOFF_DIR) --work $(BUILD)/clock_driver | tee $(BUILD)/clock_driver/drivers.txt
+
+test-clock-driver:
+	$(call expect_failure,clock_driver_no_pin_capacitance,no capacitance for pin core_clk,\
+		$(CLOCK_DRIVER) --handoff tests/cases/clock_driver/no_clock_pin --work $(TEST_DIR)/clock_driver)
+
+test: test-clock-driver
+
+.PHONY: clock-driver test-clock-driver
+
 # Drop maps of the notes, from the ir folders of the grades' sign-off runs
 IR_DIR_1000 ?= $(SIGNOFF_OUT)/$(DESIGN)_1000/ir
 IR_DIR_900 ?= $(SIGNOFF_OUT)/$(DESIGN)_900/ir

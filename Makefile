@@ -234,6 +234,14 @@ test-power-census:
 		--netlist tests/cases/power_census/small.v > $(TEST_DIR)/power_census_clean.log 2>&1 \
 		|| { cat $(TEST_DIR)/power_census_clean.log; exit 1; }
 	@echo "test: power_census_clean: ok, accepted"
+	@echo "test: power_census_negative_internal"
+	@python3 scripts/power_census.py --signoff tests/cases/power_census/negative_internal \
+		--netlist tests/cases/power_census/small.v > $(TEST_DIR)/power_census_negative_internal.log 2>&1 \
+		|| { cat $(TEST_DIR)/power_census_negative_internal.log; exit 1; }
+	@echo "test: power_census_negative_internal: ok, accepted"
+	$(call expect_failure,power_census_negative_total,negative or undefined power,\
+		python3 scripts/power_census.py --signoff tests/cases/power_census/negative_total \
+		--netlist tests/cases/power_census/small.v)
 	$(call expect_failure,power_census_short_row,expected 6 fields,\
 		python3 scripts/power_census.py --signoff tests/cases/power_census/short_row \
 		--netlist tests/cases/power_census/small.v)

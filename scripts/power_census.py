@@ -97,7 +97,8 @@ def read_power(path):
             values = [float(value) for value in fields[2:]]
         except ValueError:
             fail(f"{path}:{number}: not a number: {line!r}")
-        if any(math.isnan(value) or value < 0 for value in values):
+        # Internal power may dip below zero where a cell's Liberty tables do; the total may not
+        if any(math.isnan(value) for value in values) or min(values[1:]) < 0:
             fail(f"{path}:{number}: negative or undefined power: {line!r}")
         rows[fields[0]] = (fields[1], values)
     if not rows:

@@ -1,29 +1,40 @@
 #!/usr/bin/env bash
-# Slot choice bench in poppy
+# Unit benches in poppy
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+# Take the bench by name, slot_choice unless one of tb/unit is named first
+bench=slot_choice
+if (( $# > 0 )) && [[ ! -e $1 && -f tb/unit/${1}_tb.sv ]]; then
+    bench=$1
+    shift
+fi
 
 # Take another design file, or a folder that stands in for rtl/ such as a faulted copy
 design=design_1000.json
 rtl_dir=
+if (( $# > 1 )); then
+    echo "unit: too many arguments, give [bench] [design file or RTL folder]" >&2
+    exit 1
+fi
 if (( $# > 0 )); then
     if [[ -d $1 ]]; then
         rtl_dir=${1%/}
     elif [[ -f $1 ]]; then
         design=$1
     else
-        echo "unit: no design file or RTL folder $1" >&2
+        echo "unit: no bench, design file or RTL folder $1" >&2
         exit 1
     fi
 fi
 
 sim_dir=${SIM_DIR:-build/unit_bench}
 threads=${THREADS:-4}
-log=$sim_dir/slot_choice.log
+log=$sim_dir/$bench.log
 mkdir -p "$sim_dir"
 
 # List the RTL of the design file, the macro models and the bench
-python3 - "$design" "$rtl_dir" > "$sim_dir/slot_choice.f" <<'EOF' || exit 1
+python3 - "$design" "$rtl_dir" > "$sim_dir/$bench.f" <<'EOF' || exit 1
 import json, os, sys
 design, rtl_dir = sys.argv[1], sys.argv[2]
 files = json.load(open(design))["files"]
@@ -34,19 +45,19 @@ if missing:
     sys.exit("unit: missing " + " ".join(missing))
 print("\n".join(files))
 EOF
-ls tb/macros/*.v >> "$sim_dir/slot_choice.f"
-echo tb/unit/slot_choice_tb.sv >> "$sim_dir/slot_choice.f"
-echo "unit: slot_choice_tb on $design${rtl_dir:+ with the RTL of $rtl_dir}"
+ls tb/macros/*.v >> "$sim_dir/$bench.f"
+echo "tb/unit/${bench}_tb.sv" >> "$sim_dir/$bench.f"
+echo "unit: ${bench}_tb on $design${rtl_dir:+ with the RTL of $rtl_dir}"
 
 # Run in four states, showing the bench's progress lines as they come
 start=$(date +%s)
-timeout 600 poppy sim -f "$sim_dir/slot_choice.f" --top slot_choice_tb --threads "$threads" --seed 1 2>&1 \
+timeout 600 poppy sim -f "$sim_dir/$bench.f" --top "${bench}_tb" --threads "$threads" --seed 1 2>&1 \
     | tee "$log" | grep --line-buffered -E '^([0-9.]+ ns: |ERROR)' | sed -u 's/^/    /'
 status=${PIPESTATUS[0]}
 echo "unit: poppy exit $status after $(( $(date +%s) - start )) s, log $log"
 if (( status != 0 )) || [[ $(tail -1 "$log") != "BENCH PASS" ]]; then
     tail -5 "$log" | sed 's/^/    /'
-    echo "unit: slot_choice_tb FAILED"
+    echo "unit: ${bench}_tb FAILED"
     exit 1
 fi
-echo "unit: slot_choice_tb passed"
+echo "unit: ${bench}_tb passed"

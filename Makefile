@@ -645,21 +645,26 @@ sim:
 
 .PHONY: sim
 
-# Slot choice after a ring clear, on the RTL or on a folder UNIT_RTL that stands in for rtl/
+# Unit benches on the RTL or on a folder UNIT_RTL that stands in for rtl/: the slot choice after a ring
+# clear, and a move's retry behind the furthest committed slot
 UNIT_RTL ?=
+UNIT_BENCHES := slot_choice move_retry
 
 unit-bench:
-	tools/unit_bench.sh $(UNIT_RTL)
+	@for bench in $(UNIT_BENCHES); do tools/unit_bench.sh $$bench $(UNIT_RTL) || exit 1; done
 
-# The same bench on a copy of the RTL whose new searches ignore the last engine's slot
+# Each bench on a copy of the RTL with the fault it must catch
 UNIT_FAULT_DIR := $(TEST_DIR)/unit_bench
 
 test-unit-bench:
-	@rm -rf $(UNIT_FAULT_DIR) && mkdir -p $(UNIT_FAULT_DIR)
-	@cp -r rtl $(UNIT_FAULT_DIR)/
-	@patch -s -d $(UNIT_FAULT_DIR) -p1 --no-backup-if-mismatch < tests/unit_bench/new_search_skips_engine.patch
+	@rm -rf $(UNIT_FAULT_DIR) && mkdir -p $(UNIT_FAULT_DIR)/shared_slot $(UNIT_FAULT_DIR)/no_furthest
+	@cp -r rtl $(UNIT_FAULT_DIR)/shared_slot/ && cp -r rtl $(UNIT_FAULT_DIR)/no_furthest/
+	@patch -s -d $(UNIT_FAULT_DIR)/shared_slot -p1 --no-backup-if-mismatch < tests/unit_bench/new_search_skips_engine.patch
+	@patch -s -d $(UNIT_FAULT_DIR)/no_furthest -p1 --no-backup-if-mismatch < tests/unit_bench/move_retry_no_furthest.patch
 	$(call expect_failure,unit_bench_shared_slot,RETRIES rose by,\
-		SIM_DIR=$(UNIT_FAULT_DIR)/sim tools/unit_bench.sh $(UNIT_FAULT_DIR)/rtl)
+		SIM_DIR=$(UNIT_FAULT_DIR)/shared_slot/sim tools/unit_bench.sh slot_choice $(UNIT_FAULT_DIR)/shared_slot/rtl)
+	$(call expect_failure,unit_bench_move_retry_no_furthest,RETRIES rose by .* exactly 1 expected,\
+		SIM_DIR=$(UNIT_FAULT_DIR)/no_furthest/sim tools/unit_bench.sh move_retry $(UNIT_FAULT_DIR)/no_furthest/rtl)
 
 .PHONY: unit-bench test-unit-bench
 

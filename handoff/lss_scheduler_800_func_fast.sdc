@@ -5,8 +5,8 @@
 create_clock -name core_clk -period 1250 -waveform {0 625} [get_ports core_clk]
 create_clock -name cfg_clk -period 2500 -waveform {0 1250} [get_ports cfg_clk]
 
-# Read after the clocks of one speed grade, constraints/clocks_900.sdc or constraints/clocks_800.sdc.
-# Every budget below is in absolute time and is the same in both grades.
+# Read after the clocks of one speed grade, constraints/clocks_1000.sdc, clocks_900.sdc or clocks_800.sdc.
+# Every budget below is in absolute time and is the same in every grade.
 
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

@@ -6,8 +6,8 @@
 create_clock -name core_clk -period 1111 -waveform {0 555.5} [get_ports core_clk]
 create_clock -name cfg_clk -period 2222 -waveform {0 1111} [get_ports cfg_clk]
 
-# Read after the clocks of one speed grade, constraints/clocks_900.sdc or constraints/clocks_800.sdc.
-# Every budget below is in absolute time and is the same in both grades.
+# Read after the clocks of one speed grade, constraints/clocks_1000.sdc, clocks_900.sdc or clocks_800.sdc.
+# Every budget below is in absolute time and is the same in every grade.
 
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

@@ -657,14 +657,17 @@ unit-bench:
 UNIT_FAULT_DIR := $(TEST_DIR)/unit_bench
 
 test-unit-bench:
-	@rm -rf $(UNIT_FAULT_DIR) && mkdir -p $(UNIT_FAULT_DIR)/shared_slot $(UNIT_FAULT_DIR)/no_furthest
-	@cp -r rtl $(UNIT_FAULT_DIR)/shared_slot/ && cp -r rtl $(UNIT_FAULT_DIR)/no_furthest/
+	@rm -rf $(UNIT_FAULT_DIR) && mkdir -p $(UNIT_FAULT_DIR)/shared_slot $(UNIT_FAULT_DIR)/no_furthest $(UNIT_FAULT_DIR)/no_room
+	@cp -r rtl $(UNIT_FAULT_DIR)/shared_slot/ && cp -r rtl $(UNIT_FAULT_DIR)/no_furthest/ && cp -r rtl $(UNIT_FAULT_DIR)/no_room/
+	@patch -s -d $(UNIT_FAULT_DIR)/no_room -p1 --no-backup-if-mismatch < tests/unit_bench/grant_without_room.patch
 	@patch -s -d $(UNIT_FAULT_DIR)/shared_slot -p1 --no-backup-if-mismatch < tests/unit_bench/new_search_skips_engine.patch
 	@patch -s -d $(UNIT_FAULT_DIR)/no_furthest -p1 --no-backup-if-mismatch < tests/unit_bench/move_retry_no_furthest.patch
 	$(call expect_failure,unit_bench_shared_slot,RETRIES rose by,\
 		SIM_DIR=$(UNIT_FAULT_DIR)/shared_slot/sim tools/unit_bench.sh slot_choice $(UNIT_FAULT_DIR)/shared_slot/rtl)
 	$(call expect_failure,unit_bench_move_retry_no_furthest,RETRIES rose by .* exactly 1 expected,\
 		SIM_DIR=$(UNIT_FAULT_DIR)/no_furthest/sim tools/unit_bench.sh move_retry $(UNIT_FAULT_DIR)/no_furthest/rtl)
+	$(call expect_failure,unit_bench_push_without_room,a push while the spare holds an entry,\
+		SIM_DIR=$(UNIT_FAULT_DIR)/no_room/sim tools/unit_bench.sh slot_choice $(UNIT_FAULT_DIR)/no_room/rtl)
 
 .PHONY: unit-bench test-unit-bench
 

@@ -39,6 +39,9 @@ module slot_choice_tb;
     // Enable crossing, window select, dispatch read and the issue register, beyond the engine budget
     localparam int START_ALLOWANCE = 8;
 
+    // issue_ready held low from the enable, long enough for several commits to find the buffer full
+    localparam int READY_LOW = 60;
+
     localparam int TICK_SPACING = 10;
     localparam int ISSUE_LIMIT  = 3000;
     localparam int POLL_LIMIT   = 400;
@@ -151,6 +154,7 @@ module slot_choice_tb;
     int           tick_requests = 0;
     longint       tick_next = 0;
     bit           toggle_ready = 1'b0;
+    longint       ready_low_until = -1;
     bit [63:0]    instr_queue [$];
     bit           instr_taken;
     int           run_index = 0;
@@ -229,7 +233,8 @@ module slot_choice_tb;
         instr_valid = instr_queue.size() > 0;
         if (instr_valid) instr_data = instr_queue[0];
 
-        issue_ready = toggle_ready ? !issue_ready : 1'b1;
+        if (cycle + 1 < ready_low_until) issue_ready = 1'b0;
+        else issue_ready = toggle_ready ? !issue_ready : 1'b1;
 
         if (tick) tick = 1'b0;
         else if (tick_cycle == cycle + 1) tick = 1'b1;
@@ -459,7 +464,7 @@ module slot_choice_tb;
     endfunction
 
     // One burst: ring clear, 16 merges in the window, enable, tick at an offset from the enable write
-    task automatic run_burst(input string label, input int tick_offset, input bit toggled,
+    task automatic run_burst(input string label, input int tick_offset, input bit toggled, input int ready_low,
                              output longint last_issue_offset);
         bit [31:0] opening [COUNTERS];
         bit [31:0] closing [COUNTERS];
@@ -502,6 +507,7 @@ module slot_choice_tb;
         start_head = head;
         tick_edge = enable_start + tick_offset;
         tick_cycle = (tick_offset >= 0) ? tick_edge : -1;
+        ready_low_until = (ready_low > 0) ? enable_start + ready_low : -1;
         write_reg(REG_CONTROL, 32'h1);
         enable_taken = (address_cycle > data_cycle) ? address_cycle : data_cycle;
         enable_done = response_cycle;
@@ -514,6 +520,7 @@ module slot_choice_tb;
         core_cycles(4);
         tick_cycle = -1;
         toggle_ready = 1'b0;
+        ready_low_until = -1;
         write_reg(REG_CONTROL, 32'h0);
         wait_status(32'h1, 32'h1, "idle after the disable");
         read_counters(closing);
@@ -571,7 +578,8 @@ module slot_choice_tb;
 
         // Bound the burst by list scheduling of 16 searches on 4 engines, one round more for the imbalance
         // and one search for each retry
-        bound = (OPERATIONS / ENGINES + 1 + retries) * (2 * longest + SEARCH_FIXED + COMMIT_QUEUE) + START_ALLOWANCE;
+        bound = (OPERATIONS / ENGINES + 1 + retries) * (2 * longest + SEARCH_FIXED + COMMIT_QUEUE) + START_ALLOWANCE
+              + ready_low;
         burst = int'(last_issue_cycle - enable_done);
         if (issued_total >= OPERATIONS && burst > bound)
             fail($sformatf("%s: burst of %0d cycles, bound %0d", label, burst, bound));
@@ -626,13 +634,16 @@ module slot_choice_tb;
         wait_status(32'h1, 32'h1, "idle");
         $display("%0.1f ns: layout loaded, 32 patches, head %0d", $realtime, head);
 
-        run_burst("no tick", -1, 1'b0, last_issue_offset);
-        run_burst("no tick, issue_ready toggled", -1, 1'b1, unused);
+        run_burst("no tick", -1, 1'b0, 0, last_issue_offset);
+        run_burst("no tick, issue_ready toggled", -1, 1'b1, 0, unused);
+
+        // Hold issue_ready low until both buffer entries are full and commit has to wait
+        run_burst($sformatf("no tick, issue_ready low for %0d cycles", READY_LOW), -1, 1'b0, READY_LOW, unused);
 
         // one run for each tick offset from the enable write to the last issue
         $display("%0.1f ns: tick offsets 0 to %0d from the enable write", $realtime, last_issue_offset);
         for (int offset = 0; offset <= last_issue_offset && errors < 40; offset++)
-            run_burst($sformatf("tick at +%0d", offset), offset, 1'b0, unused);
+            run_burst($sformatf("tick at +%0d", offset), offset, 1'b0, 0, unused);
         if (errors >= 40) $display("%0.1f ns: offsets left out after %0d check failures", $realtime, errors);
 
         finish_run();

@@ -657,14 +657,14 @@ read by a reviewer who had only those (T1 to T3).
 =========================
 
 The plan of release 4.0, a 1 GHz grade on one new layout that also passes 900
-and 800 MHz, with the 3.3 function in the RTL, was reviewed by a reviewer who
-had the requirements and the whole plan (H1 and H2). The issue port's change,
-with the specification and interface as changed for 4.0, was then read by a
-reviewer who had only those (G1 to G6). That reviewer also proved the changed
-port's outputs, ``space`` and ``empty`` equal to those of 3.3 in every cycle,
-and its late count equal to 3.3's one cycle later, with a model checker of
-their own, and ran the port against a model of the acceptance rule. Those
-runs are not part of this repository.
+and 800 MHz, with the 3.3 function in the RTL, was reviewed against the
+requirements and the whole plan (H1 and H2). The issue port's change, with
+the specification and interface as changed for 4.0, was then reviewed with
+only those in hand (K1 to K6). That review also proved the changed port's
+outputs, ``space`` and ``empty`` equal to those of 3.3 in every cycle, and
+its late count equal to 3.3's one cycle later, with an open model checker,
+and ran the port against a model of the acceptance rule. Those runs are not
+part of this repository.
 
 .. list-table::
    :header-rows: 1
@@ -687,10 +687,10 @@ runs are not part of this repository.
        Commit's stall reads the second entry's valid bit, and an assertion
        stops a run in which a push meets an occupied second entry.
      - Locked bench runs ``backpressure`` and ``workload`` (ready toggled and
-       held high) and every other run, all passing; routed at 1000 ps the
-       five ``issue_ready`` endpoints have +40.3 ps (``issue.spare_valid``) to
-       +75.0 ps (the gate enable) on the flow's extraction, and the sign-off
-       ``slack`` of the 1 GHz configuration passes
+       held high) and every other run, all passing; in the 1 GHz record run
+       the five ``issue_ready`` endpoints have +32.4 ps
+       (``issue.spare_valid``, the block's worst setup endpoint) to +67.1 ps
+       (the gate enable) at SS, and the sign-off ``slack`` passes
    * - H2
      - A stage in the window pick or the slot choice that registers its
        decision before it enters the busy set lets two engines take one slot
@@ -709,7 +709,7 @@ runs are not part of this repository.
        clear, a tick at every offset), seen to fail on a copy whose new
        searches ignore the last engine's slot; workload 60.88 engine cycles
        per operation against 64
-   * - G1
+   * - K1
      - The issue port's new concurrent assertion in a ``.v`` file is refused
        by Yosys and Icarus Verilog.
      - High as found
@@ -719,7 +719,7 @@ runs are not part of this repository.
        that reads the RTL.
      - Synthesis of every layout stage, every bench run and the sign-off
        ``design``, ``bench`` and ``gatesim`` checks
-   * - G2
+   * - K2
      - The claim that ``issue_ready`` meets its 0.31 ns named no run, and the
        port register's clock gate, clocked ahead of the register mean, is the
        hardest endpoint. ``taken`` and ``loaded`` were not named.
@@ -727,17 +727,18 @@ runs are not part of this repository.
      - The specification names the five endpoints and that they stand at the
        east edge. The placement stage moves every register that samples
        ``issue_ready`` to within 10 µm of the edge.
-     - Path census of the routed layout at 1000 ps: ``spare_valid`` +40.3,
-       ``issue_valid`` +43.7, ``loaded`` +46.4, ``taken`` +71.2, gate enable
-       +75.0 ps; sign-off ``slack`` of the 1 GHz configuration
-   * - G3
+     - Sign-off timing of the 1 GHz record run at SS: ``spare_valid`` +32.4,
+       ``issue_valid`` +35.9, ``loaded`` +38.5, ``taken`` +63.4, gate enable
+       +67.1 ps (``make timer-correlation``, which finds the flow within 6.5
+       ps of these)
+   * - K3
      - The specification still judged register-to-register paths at 1.111 ns
        and said that no path was split.
      - Medium
      - The section Timing budget gives the 1.000 ns trial, the two RTL
        changes and that neither adds a cycle.
      - Run record *Trial at 1 GHz and the RTL rounds*
-   * - G4
+   * - K4
      - The sections Modes and scan, Power and Workload left out the 1 GHz
        grade.
      - Medium
@@ -745,14 +746,14 @@ runs are not part of this repository.
        (3.75 and 1.875 mW), the power limit of 51.0 mW and the rate of 62.5
        operations per microsecond.
      - Sign-off ``ir``, ``power`` and ``goals`` of the 1 GHz configuration
-   * - G5
+   * - K5
      - What a driver sees differently from 3.3 was only partly given: a
        ``STATUS`` read can show the head at a late operation's slot one cycle
        before ``err_late_issue``, and the delay holds in every grade.
      - Low
      - The interface says both.
      - *lss_scheduler interface*, opening and section Acceptance rule
-   * - G6
+   * - K6
      - The Issue text did not match the RTL: it left out ``taken`` and
        ``loaded``, listed commit's stall under the registered copy, and
        described a fallback that the RTL does not hold.

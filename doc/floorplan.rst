@@ -15,9 +15,16 @@ macros, blockages, pins and supply straps are generated from the routed DEF by
 ``make floorplan-tables`` (see `Generating the tables`_). The present ones
 were generated from the routed DEF of the release 3.0 layout of commit
 ``932b243``, which the 3.0 record run (``RECORD=1 THREADS=10 FLOW_THREADS=8
-scripts/signoff.sh``) signed off, and generated again from the routed DEF of
-the 3.1 record run (commit ``81409d0``) with the same result, since 3.1 keeps
-the outline, macros, blockages, pins and straps of 3.0.
+scripts/signoff.sh``) signed off. They were generated again from the routed
+DEF of the 3.1 record run (commit ``81409d0``) and from that of the 4.0
+release layout (the flow of ``d48b175`` on the RTL of ``5b8a6a4``) with the
+same result each time, because 3.1 and 4.0 keep the outline, macros,
+blockages, pins and straps of 3.0.
+
+Release 4.0 is a new layout in this floorplan, built to the 1 GHz grade
+(``core_clk`` at 1.000 ns) and signed off at 1 GHz, 900 MHz and 800 MHz.
+Its placement, spare cells, clock tree and routing are new, and everything
+that this document fixes at the floorplan is that of 3.0.
 
 Outline
 =======
@@ -25,7 +32,7 @@ Outline
 The outline is a rectangle 1.5 times as wide as it is tall. Release 3.0 puts
 the 2.0 netlist into an outline 14% smaller than that of 1.x and 2.0, because
 the die is priced by area and the 2.0 layout routed at 58.7% with 44% of its
-core free. The specification's die-area limit is 26,300 µm² in both grades.
+core free. The specification's die-area limit is 26,300 µm² in every grade.
 
 .. list-table:: Outline of release 3.0
    :header-rows: 1
@@ -293,7 +300,8 @@ hold buffers. On their own branches they are clocked ahead of the mean. The
 hold buffers on SRAM inputs fell from 1,664 on the first 900 MHz layout to 200
 in the 2.0 record run (run record *SRAM clock branches and hold buffers*) and
 to 63 in the 3.0 record run (run record *Hold buffers of the compact
-outline*).
+outline*). The 4.0 release layout has 54 of its 1,612 hold buffers on SRAM
+inputs (``make hold-census``), against 55 of 1,346 in 3.2.
 
 Since 3.1 the branch ends at the SRAM's gate instead of a leaf buffer. The
 placement stage puts each gate 1 µm off the SRAM's pin edge, level with the
@@ -307,6 +315,17 @@ branches from the port net*). The tree stage stops if a gate stands more
 than 3 µm from its place (``sram_gate_offset_limit``) and then fixes it.
 ``make clock-report`` lists each SRAM's gate with its rows from both core
 edges and the arrivals of the gate and the SRAM at both corners.
+
+The 4.0 release layout keeps these branches at 1 GHz. Its clock report
+gives the 7,806 ``core_clk`` registers a mean arrival of 265.6 ps at SS with
+28.7 ps of skew, and the nine SRAM clock pins 162.5 to 198.5 ps, so the SRAMs
+are clocked 67.1 to 103.1 ps ahead of the register mean at SS and 33.5 to
+64.0 ps ahead at FF. In 3.1 the lead was 55.6 to 101.7 ps at SS and 26.4 to
+65.1 ps at FF. The ring and queue SRAMs in the north-east and north-west
+corners have the smallest lead (``intake.queue`` 67.1 ps, ``ring.copy_a``
+69.1 ps at SS) and the engine 3 step store the largest. The ``cfg_clk``
+registers have a mean of 261.2 ps at SS, so ``cfg_clk`` is -4.4 ps from
+``core_clk`` at SS and +3.3 ps at FF against the specification's 30 ps.
 
 The SRAM gates and tap buffers stay out of the edge rows, because the 1.1
 drop peak sat at an SRAM clock buffer in edge row 1. The placement stage puts
@@ -322,11 +341,12 @@ section Edge rows).
 After global placement, the registers that drive ``issue_valid``,
 ``issue_header`` and ``issue_path``, and those that ``issue_ready`` steers,
 are moved to within 10 µm of the east edge (``issue_register_edge_distance``),
-level with their pins. Only those farther out are moved, 103 of 359 in the
-layout of the 3.0 record run (94 in 2.0). The issue port keeps 421 ps at
-900 MHz, and a register at the edge has a short wire to its pin and a clock
-near the mean arrival (+0.3 to +4.6 ps at SS from the mean in the clock
-report of the 3.0 record run, -4.6 to +1.2 ps in 2.0).
+level with their pins. Only those farther out are moved, 51 of 325 in the
+4.0 release layout (103 of 359 in 3.0). The issue port keeps 310 ps at
+1 GHz, and a register at the edge has a short wire to its pin and a clock
+near the mean arrival. The clock report of the 4.0 release layout puts the
+324 issue registers at -7.8 to +5.0 ps from the mean at SS (3.0: +0.3 to
++4.6 ps).
 
 Scan
 ====
@@ -350,7 +370,9 @@ stays low in functional mode as the RTL ties it, and a buffer that repair
 keeps drives each ``scan_out`` port. In the routed netlist of the 3.0 record
 run chains 0 to 14 hold 503 or 504 ``core_clk`` flops each and chain 15 holds
 the 634 ``cfg_clk`` flops (``make scan-shift`` in that run), as in 1.x and
-2.0.
+2.0. Since 3.2 the spare flops sit in the chains too, and in the 4.0 release
+layout chains 0 to 14 hold 520 or 521 flops each (7,806 in all) and chain 15
+the same 634.
 
 Placement
 =========
@@ -366,16 +388,21 @@ for setup, ideal clocks and wires estimated from placement.
    * - figure
      - 2.0 (layout of ``7bbe625``)
      - 3.0 (layout of ``932b243``)
+     - 4.0 (layout of ``d48b175``)
    * - placed standard cells (without taps, fillers and macros)
      - 48,703
      - 49,228
+     - 52,745, 1,897 spares among them
    * - standard-cell area
      - 6,975.5 µm²
      - 7,006.1 µm²
+     - 7,454.1 µm²
    * - utilization of the core, macros included
      - 58.7%
      - 68.6%
+     - 70.3%
    * - farthest cell from a tap
+     - 12.42 µm
      - 12.42 µm
      - 12.42 µm
 
@@ -400,56 +427,125 @@ for a fence is still not met, though by less. The first placement of the
 compact outline is in the run record *First placement of the compact
 outline*.
 
+At 1 GHz the condition is met. The routed path census of the 4.0 release
+layout (flow extraction, propagated clocks) gives the engines +46.8 ps, 4.7%
+of the 1,000 ps period, and the trial placement of the slot choice round had
+its worst endpoint in engine 0 (run record *Trial at 1 GHz and the RTL
+rounds*). No fence was tried for 4.0, and the engine paths pass the sign-off
+as they stand.
+
 Spare cells
 ===========
 
-From release 3.2 the base layers hold spare cells, so that a later change can
-be made in metal and vias alone, as release 3.3 is. The placement stage adds
-them after global placement and fixes them once legalized
-(``flow/spares.tcl``, settings in the Spare cells part of
-``flow/settings.tcl``).
+The base layers hold spare cells, so that a later change can be made in
+metal and vias alone, as release 3.3 was. The placement stage adds them after
+global placement and fixes them once legalized (``flow/spares.tcl``, settings
+in the Spare cells part of ``flow/settings.tcl``). Release 4.0 keeps the grid
+of 3.2 and splits its pool into two discs, because the 3.2 pool of 872 cells
+within 10.5 µm of the dispatch lead registers crowded the global routes over
+dispatch (run record *Spare pool and congestion at 1 GHz*).
 
 A group holds the cells of ``flow/spare_group.txt``: 2 scan flops
 (``SDFHx1_ASAP7_75t_R``), 4 NAND2, 4 NOR2, 2 inverters, 2 AOI22, 2 OAI22, 2
 XOR2, 2 XNOR2, 2 buffers (``BUFx2``), a tie-high and a tie-low cell, the logic
 in SLVT because a change's paths run beside the block's worst ones. A second
 tie-low cell holds every input of the group, and every output is open. The
-spare flops are clocked from leaf buffers of the ``core_clk`` tree without a
-gate, like the registers around them, and sit in the scan chains with D tied,
-so a change never builds a clock or a chain.
+pools hold the same types without the tie cells, and one tie-low cell holds
+the inputs of at most 16 pool spares. The spare flops are clocked from leaf
+buffers of the ``core_clk`` tree without a gate, like the registers around
+them, and sit in the scan chains with D tied, so a change never builds a
+clock or a chain.
 
-.. list-table:: Spares of the 3.2 layout (``make spare-census``)
+.. list-table:: Spares of the 4.0 release layout (``make spare-census``)
    :header-rows: 1
 
    * - Part
      - Where
      - Cells
    * - Grid
-     - 32 groups on a 17 µm lattice over the middle band and the engine
-       strip, 3 µm inside them and clear of the pool by 6 µm
-     - 768, 1.5% of the 51,459 placed cells
-   * - Pool
-     - within 10.5 µm of the centre of the dispatch lead registers
+     - 32 groups on a 16 µm lattice over the middle band and the engine
+       strip, 3 µm inside them and 3 µm clear of each disc
+     - 768, 1.46% of the 52,745 placed cells
+   * - Dispatch pool
+     - disc of 15 µm radius around the centre of the 25 lead registers
        (``dispatch.lead*``, ``dispatch.ticks_seen*``), mixed by type along
        the rows
-     - 872: at least twice the trial netlist of the 3.3 change of each type
-       (``eco/tick_lead/trial_cells.txt``) and about a tenth more, and 24
-       buffers for hold repair
+     - 910: 40 SDFH, 172 NAND2, 174 NOR2, 200 INV, 84 AOI22, 156 OAI22, 36
+       XOR2, 24 XNOR2 and 24 buffers for hold repair
+   * - Window pool
+     - disc of 10 µm radius around the window's pick registers
+       (``window.sel_*``, ``window.valid*``, ``window.dispatched*``,
+       ``window.waiting*``)
+     - 219, about a quarter of the dispatch pool
    * - Tie-low cells holding spare inputs
      - one per grid group and one per 16 pool cells
-     - 87
+     - 103
 
-Dispatch's slot and lead registers (``lead``, ``ticks_seen``,
-``retry_distance``, ``base_distance``, ``slot``, ``state`` and
-``furthest_distance``, 102 registers) are fenced in an inclusive region from
-x = 72 to 98 µm and y = 3 to 30 µm, where they stood in 3.1, so that placement
-cannot carry them away from the pool. Other cells, spares among them, may
-stand inside the fence. The census also checks that every spare flop is
-clocked by a buffer of the tree, that every free spare's inputs are tied and
-that the spares are at least 1.5% of the placed cells. The trial netlist, the
-first placement with spares and the final 3.2 layout are in the run records
-*Trial netlist of the tick lead change on the 3.1 layout* and *Spare cells in
-the 3.2 base*.
+The 1,897 spares are 3.60% of the placed cells. The dispatch pool holds, by
+type, twice the trial netlist of the 3.3 tick lead change
+(``flow/spare_required.txt``) and a tenth to a third more, so that twice the
+trial stays within 15 µm of a lead register once placement has spread the
+disc. The census measures from each spare to the nearest of the 25 lead
+registers and asks for twice the trial within 15 µm:
+
+.. list-table:: Pool within 15 µm of a lead register, release layout
+   :header-rows: 1
+
+   * - Type
+     - Trial netlist
+     - Needed
+     - Free in the pool within 15 µm
+   * - SDFH
+     - 15
+     - 30
+     - 39
+   * - AOI22
+     - 33
+     - 66
+     - 83
+   * - INV
+     - 91
+     - 182
+     - 200
+   * - NAND2
+     - 78
+     - 156
+     - 172
+   * - NOR2
+     - 79
+     - 158
+     - 172
+   * - OAI22
+     - 65
+     - 130
+     - 156
+   * - XNOR2
+     - 9
+     - 18
+     - 23
+   * - XOR2
+     - 14
+     - 28
+     - 35
+
+The window pool was not sized against a trial change, because no metal fix
+of the window has been planned.
+
+Dispatch's slot, candidate and lead registers (``dispatch.lead*``,
+``dispatch.ticks_seen*``, ``dispatch.slot*`` and ``dispatch.state*``, 235
+registers in the release layout) are fenced in an inclusive region from
+x = 72 to 98 µm and y = 3 to 30 µm, where they stood in 3.1, so that
+placement cannot carry them away from the pool. Other cells, spares among
+them, may stand inside the fence. The census also checks that every spare
+flop is clocked by a buffer of the tree, that every free spare's inputs are
+tied and that the spares are at least 1.5% of the placed cells. In the
+release layout the 112 spare flops hang on ``BUFx12_ASAP7_75t_L`` leaf
+buffers and are clocked at 255.2 to 267.0 ps at SS, beside the dispatch
+register mean of 263.8 ps (``make clock-report``).
+
+Release 3.2 placed 768 grid cells on a 17 µm lattice and one pool of 872
+cells within 10.5 µm, with 87 tie cells (run records *Trial netlist of the
+tick lead change on the 3.1 layout* and *Spare cells in the 3.2 base*).
 
 Checking the floorplan
 ======================
@@ -460,7 +556,7 @@ from ``DESIGN_DIR`` in OpenROAD, or the layout that ``CHECK_FLOORPLAN_DEF``
 names in place of the second, and checks:
 
 * the outline: the die equals ``frozen_core``, is 1.5:1, and stays within the
-  die-area limit of both grades' limits files, which it reads (it prints the
+  die-area limit of the three grades' limits files, which it reads (it prints the
   utilization at the floorplan without a bound);
 * the side, orientation, halo and pin-edge channel of every macro;
 * the pins against the plan: each on its edge, in plan order along the edge,
@@ -483,7 +579,10 @@ The pin rules replace the comparison with the 1.1 abstract of 2.0, since every
 pin moves in 3.0. On the first 3.0 layout the check found 12 west and east
 pins within 2 µm of the macro rows, because the floorplan stage measured the
 band from 46.8 µm off each die edge and so left out the core inset. The
-stage now measures it from the placed macro rows.
+stage now measures it from the placed macro rows. On the 4.0 release layout
+the check passed 9,696 of 9,696, with 8,440 scan flops in 16 chains (520 or
+521 in each ``core_clk`` chain, 634 in chain 15) and a placed utilization of
+70.29%.
 
 ``make test-check-floorplan`` shows the check failing once on each rule. It
 runs two settings overrides (the instruction pins moved to the east edge,

@@ -11,42 +11,45 @@ The outline is frozen as a size for the netlist of commit ``c43f551``
 are given in *lss_scheduler interface*, and the macros, pins and power straps
 of the layout in *lss_scheduler floorplan*.
 
-Release 3.3 is release 3.2 with dispatch's tick lead widened by a change in
-metal and vias alone, and release 3.2 is release 3.1 with spare cells in its
-base layers. Their LEF is byte-equal to that of 3.0 and 3.1, so both drop into
-the 3.0 footprint with no change to placement, pin wiring or grid contacts.
-The ports, registers, modes and timing budgets are unchanged. What the chip
-must take anew: the tick obligation of 3.3 is 8 cycles, while 3.2 and older
-need a tick period above 150 cycles (`Fabric obligations`_); the timing models
-and clock arrivals below; and the power of 39.38 mW at 900 MHz and 35.14 mW at
-800 MHz for 3.3 (3.2: 39.37 and 35.13 mW), of which the specification's SRAM
-allowance for the static drop is 25.31 and 22.50 mW. The views of 3.3 are in
-``handoff/``, those of 3.2 in ``handoff/3.2`` and those of 3.1 in
-``handoff/3.1``. Figures below that name the sign-off run are those of 3.1
-unless the text gives 3.2 or 3.3.
+Release 4.0 is a new layout of the block, built to a 1 GHz grade and signed
+off at 1 GHz, 900 MHz and 800 MHz on that one layout. Its RTL holds the
+function of release 3.3, with the issue port and dispatch's slot choice
+changed so that they close at 1 GHz without a cycle more (*lss_scheduler
+specification*, sections Issue and Dispatch). Its LEF is byte-equal to that
+of 3.0, so 4.0 drops into the 3.0 footprint with no change to placement, pin
+wiring or grid contacts. What the chip must take anew:
 
-Release 3.1 is the 3.0 block with a clock gate in front of each SRAM, in the
-3.0 footprint. Its LEF is byte-equal to that of 3.0: the outline, every pin,
-the supply pins and the obstructions are those of 3.0, so 3.1 drops into a
-chip built around 3.0 with no change to placement, pin wiring or grid
-contacts (``make compare-abstract`` compares the footprints). The ports,
-registers, modes and timing budgets are unchanged. What the chip must take
-anew is the power figure below and the new timing models. Release 3.0 was one
-layout of the 1.1 RTL in a 1.5:1 outline of 26,255 µm², 14% smaller than the
-30,604.5 µm² of 1.x and 2.0, and did not drop into a 2.0 footprint.
+* the SDC of the grade at which it runs the block, now one of three
+  (`Clocks`_),
+* the new mean clock arrivals and timing models, whose ``core_clk`` pin needs
+  a stronger driver at 1 GHz than the one the SDC assumes (`Clock driver`_),
+* the power of each grade (`Supply`_),
+* the late-issue event, which ``LATE_ISSUE`` and ``STATUS.err_late_issue``
+  now show one cycle after the tick that makes an operation late
+  (`Fabric obligations`_).
 
-Both releases are signed off in the two speed grades of 2.0: 900 MHz
-(``signoff/lss_scheduler_900.toml``), to which the layout is built, and 800
-MHz (``signoff/lss_scheduler.toml``).
+The tick obligation is 8 cycles, as in 3.3, and the ports, registers,
+modes and timing budgets are otherwise those of 3.3.
 
-The evidence for the block is the whole sign-off of both grades at commit
-``81409d0``, ``RECORD=1 THREADS=10 FLOW_THREADS=8 scripts/signoff.sh`` (the
-script behind ``make signoff``), repeated from a clean clone of the release
-commit ``3fc5287``. It is called the sign-off run below, and each figure names
-it or another source. Release 3.0 is built from its release commit
-``e496406`` and 2.0 from ``a3e40f8``. Their views are in ``handoff/3.0`` and
-``handoff/2.0``, with those of 1.1 and 1.0 in ``handoff/1.1`` and
-``handoff/1.0``.
+Releases 3.1 to 3.3 share the 3.0 footprint with 4.0. Release 3.1 added a
+clock gate in front of each SRAM, 3.2 placed spare cells in the base layers,
+and 3.3 widened dispatch's tick lead by a change in metal and vias over the
+3.2 base. Release 3.0 put the 1.1 RTL into an outline 14% smaller than that
+of 1.x and 2.0 and did not drop into a 2.0 footprint.
+
+The views of 4.0 are in ``handoff/``. Those of 3.3 are in ``handoff/3.3``,
+and those of 3.2 down to 1.0 in ``handoff/3.2`` to ``handoff/1.0``. Release
+3.3 is built from commit ``444acd6``, 3.2 from ``5eb83d3``, 3.1 from
+``3fc5287``, 3.0 from ``e496406`` and 2.0 from ``a3e40f8``.
+
+The evidence for 4.0 is the record runs of the three configurations
+(``signoff run CONFIG --record``) on the layout of commit ``d48b175`` with the
+views of ``8c2b8e9``, whose figures are committed in ``runs/signoff.csv``
+at ``060b56e``, and the project's own checks on that layout. All three ended
+in SIGNOFF PASS with 30 checks passed. They are called the record run below,
+and each figure names it or another source. The verdicts from a clean clone
+of the release commit are given in *lss_scheduler release notes*, Version
+4.0.
 
 Clocks
 ======
@@ -62,6 +65,10 @@ half the rate, so that it rises with every other rising edge of ``core_clk``
      - ``core_clk``
      - ``cfg_clk``
      - Functional SDC of the hand-off
+   * - 1 GHz
+     - 1.000 ns
+     - 2.000 ns
+     - ``lss_scheduler_1000_func_{slow,typical,fast}.sdc``
    * - 900 MHz
      - 1.111 ns
      - 2.222 ns
@@ -71,22 +78,26 @@ half the rate, so that it rises with every other rising edge of ``core_clk``
      - 2.5 ns
      - ``lss_scheduler_800_func_{slow,typical,fast}.sdc``
 
-Use the SDC of the grade at which the chip runs the block. The two differ only
-in their clocks. Bring ``cfg_clk`` to its own pin, divided outside the block. The paths between the
-two clocks are timed as synchronous paths of one ``core_clk`` period and pass
-through no synchroniser, so this phase relation is a requirement. Both clock
-pins sit at the centre of the engine strip on the south edge, ``core_clk`` on
-M5 at x = 87.564 µm and ``cfg_clk`` on M7 at x = 88.528 µm (*lss_scheduler
-floorplan*, section Pins). In 2.0 they stood at x = 106.620 and 107.664 µm.
+Use the SDC of the grade at which the chip runs the block. The three differ
+only in their clocks, and the layout is the same in every grade. The layout
+is built to the 1 GHz grade, and the sign-off configurations are
+``signoff/lss_scheduler_1000.toml``, ``signoff/lss_scheduler_900.toml`` and
+``signoff/lss_scheduler.toml`` (800 MHz). Bring ``cfg_clk`` to its own pin,
+divided outside the block. The paths between the two clocks are timed as
+synchronous paths of one ``core_clk`` period and pass through no
+synchroniser, so this phase relation is a requirement. Both clock pins sit at
+the centre of the engine strip on the south edge, ``core_clk`` on M5 at
+x = 87.564 µm and ``cfg_clk`` on M7 at x = 88.528 µm (*lss_scheduler
+floorplan*, section Pins), as in every release since 3.0.
 
 The port budgets are counted from the mean arrival of each clock at the
-block's registers, not from its clock pin. Sign-off timed the block with both
-clock pins switching at the same instant and measured these mean register
-arrivals on the extracted wires. For releases 3.2 and 3.3, which share the
-clock tree, these are the means over the port registers in the sign-off
-``clocks`` check of the 3.3 record run, equal within 0.1 ps in that of 3.2:
+block's registers, not from its clock pin. The sign-off timed the block with
+both clock pins switching at the same instant and measured these mean
+register arrivals on the extracted wires. The table gives the means over the
+port registers (407 of ``core_clk`` and 101 of ``cfg_clk``) in the sign-off
+``clocks`` check of the record run, which are the same in the three grades:
 
-.. list-table:: Mean port register arrival after the clock pin, 3.2 and 3.3
+.. list-table:: Mean port register arrival after the clock pin, 4.0
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -95,21 +106,20 @@ clock tree, these are the means over the port registers in the sign-off
      - ``cfg_clk``
      - ``cfg_clk`` minus ``core_clk``
    * - SS, 0.63 V, 100 °C
-     - 238.4 ps
-     - 243.7 ps
-     - +5.3 ps
+     - 248.4 ps
+     - 245.6 ps
+     - -2.7 ps
    * - TT
-     - 175.1 ps
-     - 183.2 ps
-     - +8.1 ps
+     - 180.9 ps
+     - 184.1 ps
+     - +3.1 ps
    * - FF
-     - 140.8 ps
-     - 149.6 ps
-     - +8.8 ps
+     - 144.7 ps
+     - 149.8 ps
+     - +5.1 ps
 
-The table of release 3.1 gave 219.2 ps and 211.0 ps at SS, so a chip tree
-balanced to 3.1 must be balanced again for 3.2 and 3.3.
-The arrivals do not depend on the grade.
+Release 3.3 gave 238.4 ps and 243.7 ps at SS, so a chip tree balanced to 3.3
+must be balanced again for 4.0.
 
 Balance the chip's clock tree so that the block's clock pins see each edge
 this much earlier than the chip registers that exchange data with the block.
@@ -122,19 +132,118 @@ other at every corner (*lss_scheduler specification*, section Clocks). The
 clock tree stage adds buffers at the root of the earlier clock, up to eight,
 until the two agree within 15 ps, half of the 30 ps limit
 (``clock_balance_limit`` in ``flow/settings.tcl``), and stops with an error if
-they still differ by more than 30 ps. In the sign-off run the
-difference was -8.2 ps at SS on extracted wires. A
+they still differ by more than 30 ps. In the 4.0 release layout the
+``cfg_clk`` register mean is -4.4 ps from that of ``core_clk`` at SS and
++3.3 ps at FF (``make clock-report``, all registers of each clock). A
 difference between the arrivals at the two clock pins adds to this directly.
 Keep the two pins within 15 ps of each other at every corner, which is the
 specification's 30 ps less the 15 ps to which the clock tree stage balances
 them. This allowance is derived from the limit and was not timed with skewed
 pins.
 
-Each SRAM has its own clock branch from the ``core_clk`` root, so the SRAMs
+Each SRAM has its own clock branch from the ``core_clk`` port, so the SRAMs
 are clocked ahead of the registers (*lss_scheduler floorplan*, section Clock
-tree). This is inside the block and asks nothing of the chip.
+tree). This is inside the block and asks nothing of the chip, but it puts
+the nine SRAM branches on the ``core_clk`` pin.
 
 In scan shift both clocks run at 10 ns with aligned rising edges.
+
+Clock driver
+------------
+
+The ``core_clk`` pin of the 4.0 timing models loads its driver with 20.93 fF
+at the slow corner, 21.92 fF at the typical and 23.45 fF at the fast one,
+against 1.41, 1.50 and 1.64 fF on ``cfg_clk`` (3.1: 19.11 and 1.40 fF at the
+slow corner). A weak driver therefore delays ``core_clk`` well beyond
+``cfg_clk``, and that difference adds to the two clocks' 30 ps limit as
+above. ``make clock-driver`` (``scripts/clock_driver.py``) timed three
+candidate cells, the same cell on each pin, into these loads:
+
+.. list-table:: Rise delay and output slew into the clock pins (``make clock-driver``)
+   :header-rows: 1
+
+   * - Corner
+     - Driver
+     - ``core_clk`` delay
+     - ``core_clk`` slew
+     - ``cfg_clk`` delay
+     - ``core_clk`` minus ``cfg_clk``
+   * - SS
+     - ``BUFx4_ASAP7_75t_R``
+     - 67.2 ps
+     - 83.2 ps
+     - 32.2 ps
+     - +35.0 ps
+   * - SS
+     - ``BUFx12_ASAP7_75t_L``
+     - 33.2 ps
+     - 30.2 ps
+     - 22.1 ps
+     - +11.1 ps
+   * - SS
+     - ``BUFx16f_ASAP7_75t_L``
+     - 26.2 ps
+     - 23.9 ps
+     - 18.4 ps
+     - +7.9 ps
+   * - TT
+     - ``BUFx4_ASAP7_75t_R``
+     - 46.6 ps
+     - 54.5 ps
+     - 23.5 ps
+     - +23.1 ps
+   * - TT
+     - ``BUFx12_ASAP7_75t_L``
+     - 25.1 ps
+     - 21.5 ps
+     - 17.2 ps
+     - +7.9 ps
+   * - TT
+     - ``BUFx16f_ASAP7_75t_L``
+     - 20.2 ps
+     - 17.5 ps
+     - 14.4 ps
+     - +5.8 ps
+   * - FF
+     - ``BUFx4_ASAP7_75t_R``
+     - 35.1 ps
+     - 40.2 ps
+     - 18.3 ps
+     - +16.8 ps
+   * - FF
+     - ``BUFx12_ASAP7_75t_L``
+     - 20.3 ps
+     - 17.4 ps
+     - 14.2 ps
+     - +6.0 ps
+   * - FF
+     - ``BUFx16f_ASAP7_75t_L``
+     - 16.6 ps
+     - 14.5 ps
+     - 12.1 ps
+     - +4.6 ps
+
+Drive ``core_clk`` and ``cfg_clk`` with a ``BUFx16f_ASAP7_75t_L`` each, or a
+driver at least as strong. It reaches ``core_clk`` in 26.2 ps with a 23.9 ps
+slew at SS and delays it 7.9 ps more than ``cfg_clk`` (5.8 ps at TT, 4.6 ps
+at FF), which leaves about 7 ps of the 15 ps pin allowance for the wires and
+the chip's own skew. ``BUFx12_ASAP7_75t_L`` is the smallest of the three
+that keeps the pins within 15 ps (+11.1 ps at SS). Do not drive ``core_clk`` with a
+``BUFx4_ASAP7_75t_R``: at SS it delays ``core_clk`` 35.0 ps more than
+``cfg_clk``, more than twice the 15 ps allowance and more than the
+specification's 30 ps on its own.
+
+Each driver was timed alone, on its rising edge, with a 10 ps input
+transition, into the pin capacitance of each corner's timing model as a
+lumped load with no wire, on OpenSTA's ``report_dcalc`` with the kit's INVBUF
+Liberty of the driver's threshold and corner. The wire from the driver to the
+pin, the chip's tree ahead of the driver and its skew, the falling edge, any
+derate on the driver and the block's own tree behind the recommended driver
+were not timed. The sign-off and the hand-off SDC drive every input,
+the clock pins included, with a ``BUFx4_ASAP7_75t_R``, so the arrivals of
+this section were measured with that cell at the pins, and no run has timed
+the block behind a ``BUFx12`` or ``BUFx16f``. Time the drivers with the
+chip's own wires, and keep the two clocks' register means within 30 ps.
 
 Resets
 ======
@@ -166,13 +275,13 @@ response to a transfer that was in flight when the reset fell.
 
 The bench runs ``core_reset``, ``cfg_reset`` and ``reset_random`` passed on
 the RTL and on the synthesized and routed netlists from four start states in
-the sign-off run, at the periods of both grades.
-They apply each reset alone in mid-traffic, at its minimum length in each of
-24 cycles of a register access, and both together from time zero with random
-levels on every input (*Verification*, section
-Runs). The four-state run of the routed netlist in the same run (``make
-xcheck``) held both resets for exactly their minimum times from an unknown
-start and found no unknown output in the 600 cycles after the release.
+the record run, at the periods of the three grades. They apply each reset
+alone in mid-traffic, at its minimum length in each of 24 cycles of a
+register access, and both together from time zero with random levels on
+every input (*Verification*, section Runs). The four-state run of the routed
+netlist of the release layout (``make xcheck``) held both resets for exactly
+their minimum times from an unknown start and found no unknown output in the
+600 cycles after the release.
 
 Bring-up
 ========
@@ -224,7 +333,7 @@ The fabric must meet these rules:
      * - Release
        - Tick period
        - Reason
-     * - 3.3
+     * - 4.0 and 3.3
        - 8 cycles or more, the interface's minimum
        - The lead counts up to 29 ticks, the tick of a search's launch cycle
          among them
@@ -253,15 +362,22 @@ The fabric must meet these rules:
 
 Late issues are counted in ``LATE_ISSUE`` and flagged in
 ``STATUS.err_late_issue``. A nonzero count means that the fabric broke the
-acceptance rule.
+acceptance rule. In 4.0 both follow one cycle after the tick that makes an
+operation late, in every grade (3.3 and older in the tick cycle), so a
+``STATUS`` read can show ``head`` at a late operation's slot one cycle before
+``err_late_issue`` is set, and ``TICKS`` one tick ahead of ``LATE_ISSUE``
+(*lss_scheduler interface*, section Acceptance rule). Software that compares
+the two counts must allow for that cycle.
 
 The testbench flags ticks closer than 8 cycles as a stimulus error. Its
 ``commit_tick`` run sends bursts of three ticks 8 cycles apart at every offset
 around a commit and holds ``issue_ready`` low across one, two and ten ticks,
 and its ``backpressure`` run takes operations with ``issue_ready`` high in half
-of the cycles (*Verification*, sections Testbench and Runs). Both passed in
-the sign-off run on the RTL and on the synthesized and routed netlists at the
-periods of both grades.
+of the cycles (*Verification*, sections Testbench and Runs). The
+``commit_tick`` run also holds the ``tick_lead`` and ``tick_launch`` cases of
+3.3, with ticks 8 cycles apart beside the longest search. Both runs passed in
+the record run on the RTL and on the synthesized and routed netlists at the
+periods of the three grades.
 
 Issue port order
 ================
@@ -318,42 +434,53 @@ Each port has its register next to its pin, apart from the exceptions listed in
 the mean clock arrival at the block's registers, are 500 ps for ``instr_*``,
 650 ps for ``issue_*``, 550 ps for ``tick`` and the resets, and 1.1 ns for
 ``s_axi_*``, with a minimum of 0 (*lss_scheduler specification*, section
-Ports). They are the same at both grades, so the block's own share shrinks
-at 900 MHz. In scan shift every port has 2.0 ns. Inputs are characterised
-with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 5 fF load. The minimum
-of 0 means that an input may change no earlier than the clock edge at the
-block's registers.
+Ports). They are the same in every grade, so the block's own share shrinks
+as the clock gets faster. In scan shift every port has 2.0 ns. Inputs are
+characterised with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 5 fF
+load. The minimum of 0 means that an input may change no earlier than the
+clock edge at the block's registers.
 
-The issue port is the tightest. At 900 MHz the block keeps 421 ps of each
-cycle for ``issue_*`` in each direction, against 560 ps at 800 MHz. Its
-registers, and those that ``issue_ready`` steers, stand within 10 µm of
-the east edge with their clocks near the mean arrival, so that the budget
-holds from the pin as well as from the mean.
+The issue port is the tightest. At 1 GHz the block keeps 310 ps of each cycle
+for ``issue_*`` in each direction, against 421 ps at 900 MHz and 560 ps at
+800 MHz. Its registers, and those that ``issue_ready`` steers, stand within
+10 µm of the east edge with their clocks near the mean arrival, so that the
+budget holds from the pin as well as from the mean. ``issue_ready`` drives
+only the port register's clock-gate enable, the two valid bits and a
+registered copy of the transfer (*lss_scheduler specification*, section
+Issue).
 
-.. list-table:: Slack with these budgets in the sign-off run
+Slack with these budgets in the record run (sign-off ``slack``):
+
+.. list-table::
    :header-rows: 1
 
    * - Grade
      - Setup, SS
      - Hold, FF
-     - Worst ``issue_*`` input, setup
-     - Worst ``issue_*`` output, setup
+     - Worst output, setup, SS
+   * - 1 GHz
+     - +32.4 ps
+     - +16.0 ps
+     - +82.6 ps
    * - 900 MHz
-     - +33.3 ps
-     - +17.9 ps
-     - +76.3 ps
-     - +167.0 ps
+     - +143.4 ps
+     - +16.0 ps
+     - +193.7 ps
    * - 800 MHz
-     - +172.3 ps
-     - +17.9 ps
-     - +215.3 ps
-     - +306.0 ps
+     - +282.4 ps
+     - +16.0 ps
+     - +332.7 ps
 
-The worst input path runs from ``issue_ready`` to the enable of the issue
-buffer's spare-register clock gate (``issue.spare_gate.icg/ENA``), and the
-worst output path ends at ``issue_valid``. The port registers of
-``core_clk`` stand within 16.0 ps of the mean at SS (sign-off ``clocks``
-check), against the 55.6 ps that the 900 MHz sign-off allows.
+In every grade the worst setup path of the block is the ``issue_ready``
+input to ``issue.spare_valid``, the second entry's valid bit, and the worst
+output path ends at ``issue_header[31]``. At 1 GHz the five endpoints of
+``issue_ready`` have +32.4 ps (``spare_valid``), +35.9 ps (``issue_valid``),
++38.5 ps (``loaded``), +63.4 ps (``taken``) and +67.1 ps (the port gate's
+enable) at SS. The worst hold path is a scan connection between two spare
+flops of the pools (``spare_pool_sdfh_265`` to ``spare_pool_sdfh_198``). The
+port registers of ``core_clk`` stand within 10.1 ps of their mean at SS
+(sign-off ``clocks`` check), against the 50 ps that the 1 GHz sign-off
+allows.
 
 Supply
 ======
@@ -408,10 +535,11 @@ each rail, the VSS bumps offset by half a pitch, each landing on a 16 µm pad
 that joins the M9 strap of its net beneath it over the pad's length. The power
 grid stage writes ten strap-wide feed points along the strap under each pad to
 ``bumps.txt``, and ``make bump-sources`` (``scripts/bump_sources.py``) turns
-them into ``signoff/lss_scheduler.bumps.toml``, which the sign-off run read. That file holds 180 points for 20 VDD bumps and 150 points
-for 15 VSS bumps, at 1.6 µm steps from 7.2 µm below to 7.2 µm above each bump
-centre. The pads of the five VDD bumps at y = 130 µm reach past the die, so
-those get six points each.
+them into ``signoff/lss_scheduler.bumps.toml``, which the record run read.
+That file holds 180 points for 20 VDD bumps and 150 points for 15 VSS bumps,
+at 1.6 µm steps from 7.2 µm below to 7.2 µm above each bump centre. The pads
+of the five VDD bumps at y = 130 µm reach past the die, so those get six
+points each.
 
 .. list-table:: Bump centres of the drop analysis
    :header-rows: 1
@@ -428,45 +556,76 @@ those get six points each.
      - 30, 70, 110
 
 The drop is analysed at each grade's macro power, the Liberty power of each
-SRAM plus the specification's allowance, which is 3.375 mW for each 64x256
-macro and 1.6875 mW for each smaller one at 900 MHz, and 3 and 1.5 mW at 800
-MHz (*lss_scheduler specification*, section Power). The activity comes from a
-simulation without cell delays, so glitch power is left out. The specification
-allows 3% on each rail.
+SRAM plus the specification's allowance, which is 3.75 mW for each 64x256
+macro and 1.875 mW for each smaller one at 1 GHz, 3.375 and 1.6875 mW at
+900 MHz, and 3 and 1.5 mW at 800 MHz (*lss_scheduler specification*, section
+Power). The activity comes from a simulation without cell delays, so glitch
+power is left out. The specification allows 3% on each rail.
 
-.. list-table:: Power and static drop in the sign-off run (sign-off ``power`` and ``ir`` checks)
+.. list-table:: Power and static drop in the record run (sign-off ``power`` and ``ir`` checks)
    :header-rows: 1
 
    * - Grade
-     - Power, workload (3.0)
+     - Power, workload (3.3)
      - Limit
-     - VDD (3.0)
-     - VSS (3.0)
+     - VDD
+     - VSS (3.3)
+   * - 1 GHz
+     - 43.87 mW (not a 3.3 grade)
+     - 51.0 mW
+     - 0.66%, 4.6 mV
+     - 1.07%, 7.5 mV
    * - 900 MHz
-     - 39.15 mW (54.95 mW)
+     - 39.59 mW (39.38 mW)
      - 46.0 mW
-     - 0.59%, 4.2 mV (1.20%)
-     - 0.97%, 6.8 mV (1.91%)
+     - 0.59%, 4.1 mV
+     - 0.97%, 6.8 mV (0.97%)
    * - 800 MHz
-     - 34.93 mW (48.98 mW)
+     - 35.32 mW (35.14 mW)
      - 41.0 mW
-     - 0.53%, 3.7 mV (1.07%)
-     - 0.87%, 6.1 mV (1.70%)
+     - 0.53%, 3.7 mV
+     - 0.87%, 6.1 mV (0.87%)
 
 For the chip's power budget, take the power figure of the grade. It holds
-the specification's SRAM allowance for the static drop (25.31 mW at 900 MHz,
-22.50 mW at 800 MHz), which the sign-off adds whatever the SRAMs do. Without
-it the block drew 13.83 mW at 900 MHz and 12.43 mW at 800 MHz on the
-workload: 6.70 and 5.95 mW in the SRAM clock pins, 1.16 mW of SRAM leakage,
-and the rest in the logic and its clock tree (``make power-census``). The
-SRAM clock power follows their duty, so a workload that keeps the engines
-busier draws more, up to about 21.8 and 19.4 mW for the nine SRAM clock pins
-if every SRAM were accessed in every cycle, as in 3.0. The figures are at the
-typical corner with the workload of the testbench.
+the specification's SRAM allowance for the static drop (28.13 mW at 1 GHz,
+25.31 mW at 900 MHz, 22.50 mW at 800 MHz), which the sign-off adds whatever
+the SRAMs do. Without it the block drew 15.74 mW at 1 GHz, 14.28 mW at
+900 MHz and 12.82 mW at 800 MHz on the workload (``make power-census``):
 
-The peak of VSS is at the patch-table SRAMs in the south-west corner and that
-of VDD at ring copy A in the north-east corner. The maps of both grades are
-in ``doc/images`` (``ir_vdd_900.png`` and the others, from ``make ir-map``).
+.. list-table:: Power by part without the SRAM allowance
+   :header-rows: 1
+
+   * - Part
+     - 1 GHz
+     - 900 MHz
+     - 800 MHz
+   * - SRAM clock pins
+     - 7.45 mW
+     - 6.70 mW
+     - 5.95 mW
+   * - SRAM leakage
+     - 1.16 mW
+     - 1.16 mW
+     - 1.16 mW
+   * - Clock tree
+     - 2.50 mW
+     - 2.25 mW
+     - 2.00 mW
+   * - Registers and logic, clock gates included
+     - 4.64 mW
+     - 4.18 mW
+     - 3.71 mW
+
+The 112 spare flops of the base layers are clocked in every cycle and take
+0.14 mW of the registers at 1 GHz. The SRAM clock power follows their duty,
+54.5 to 55.1% for the step stores and 6.5 to 15.2% for the others on the
+workload, so a workload that keeps the engines busier draws more. The
+figures are at the typical corner with the workload of the testbench.
+
+The peak of VSS is at ``patch_table.copy_a`` in the south-west corner and
+that of VDD at ring copy A in the north-east corner, in every grade. The
+maps in ``doc/images`` (``ir_vdd_1000.png`` and the others, from ``make
+ir-map``) are drawn from the three record runs of 4.0.
 
 The block's limit covers the drop from its M9 straps down. The drop in the chip
 grid down to those straps adds to it and belongs to the chip budget. A chip
@@ -486,13 +645,12 @@ The block has 16 scan chains, stitched by the flow after placement. Connect
 each mode, because sign-off times each mode with ``scan_en`` held by case
 analysis. Shift at up to 100 MHz, with both clocks at 10 ns and their rising
 edges aligned (*lss_scheduler specification*, section Modes and scan). In the
-sign-off run the shift mode had +7.54 ns of setup slack at SS and +17.9 ps of
-hold slack at FF. Shift timing is the
-same in both grades. The clock gates take ``scan_en`` as their
-test enable, so every register is clocked in shift (*lss_scheduler
-specification*, section Clock gating).
+record run the shift mode had +7.53 ns of setup slack at SS and +16.0 ps of
+hold slack at FF. Shift timing is the same in every grade. The clock gates
+take ``scan_en`` as their test enable, so every register is clocked in shift
+(*lss_scheduler specification*, section Clock gating).
 
-.. list-table:: Chains of the routed netlist, sign-off run
+.. list-table:: Chains of the 4.0 release layout
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -502,35 +660,37 @@ specification*, section Clock gating).
      - Output
    * - 0 to 14
      - ``core_clk``
-     - 503 or 504, 7,556 in all
-     - inverted where the length is odd (chains 0, 3, 7 and 11)
+     - 520 or 521, 7,806 in all
+     - inverted where the length is odd (chains 2, 4, 7, 9, 12 and 14)
    * - 15
      - ``cfg_clk``
      - 634
      - not inverted
 
 The chains invert at every flop, because each scan input is fed from the
-previous flop's inverted output. Chain 15 is the longest and sets the shift
-length of 634 cycles. The lengths and polarities come from the netlist trace
-of ``make scan-shift`` on the routed netlist of the sign-off run, where all 16
-chains passed.
+previous flop's inverted output. The ``core_clk`` chains hold the 112 spare
+flops of the base layers as well. Chain 15 is the longest and sets the shift
+length of 634 cycles. The lengths are those that the placement stage
+stitched (``3_place.log`` of the release layout), and the routing stages keep
+each chain's flops. ``make scan-shift`` on the routed netlist of the release
+layout traced and shifted all 16 chains and passed.
 
-The same ``make scan-shift`` simulated the routed netlist without cell or
-wire delays. It shifted 3,392 cycles at 10 ns into all 16 chains at once, a
-pseudo-random stream for each chain and then a walking one, with every
-functional input held still and both resets released. Each output followed
-its own ``scan_in`` at exactly one length and polarity, equal to the netlist
-trace, and showed no unknown value once flushed. No capture cycle was applied,
-so the paths from the functional logic into the chains were not simulated, and
-no test patterns or fault coverage were produced. The equivalence checks of
-sign-off compared the netlists with ``scan_en`` at 0 only.
+``make scan-shift`` simulates the routed netlist without cell or wire delays.
+It shifts into all 16 chains at once at 10 ns, a pseudo-random stream for
+each chain and then a walking one, with every functional input held still and
+both resets released, and checks that each output follows its own ``scan_in``
+at exactly one length and polarity, equal to the netlist trace, with no
+unknown value once flushed. No capture cycle is applied, so the paths from
+the functional logic into the chains were not simulated, and no test patterns
+or fault coverage were produced. The equivalence checks of sign-off compared
+the netlists with ``scan_en`` at 0 only.
 
 Layers and keep-outs
 ====================
 
 The block uses M1 to M7 for signals. The router uses M2 to M7 for signal nets
 and M4 to M7 for the clock, and the cells use M1. No net of the block runs
-above M7 (sign-off ``routing`` check in the sign-off run). M8
+above M7 (sign-off ``routing`` check in the record run). M8
 and M9 carry only the power grid, and their straps cover the whole outline, so
 no layer is free above the block. Route no chip wire across the block and place
 nothing over it. Reach the block only at its edge pins and its M9 straps.
@@ -550,12 +710,12 @@ Hand-off views
 ``make handoff`` builds the views below in ``build/handoff/`` from the
 routed layout, and ``handoff/`` in the repository holds the committed copies
 of the small ones, which the sign-off's ``rebuilt`` check of each grade
-compares with each new build. The views of 2.0, 1.1 and 1.0 stay in
-``handoff/2.0``, ``handoff/1.1`` and ``handoff/1.0``. Each timing model is written in a session
-with its corner alone, from the functional constraints of that corner without
-port drivers. The sign-off run checks the views of each grade with ``make
-check-handoff GRADE=900`` and ``GRADE=800`` and ``make model-vs-flat`` at both
-grades.
+compares with each new build. The views of 3.3 are in ``handoff/3.3``, and
+those of older releases in ``handoff/3.2`` to ``handoff/1.0``. Each timing
+model is written in a session with its corner alone, from the functional
+constraints of that corner without port drivers. The views of each grade are
+checked with ``make check-handoff GRADE=1000`` (``900``, ``800``) and ``make
+model-vs-flat`` at the same grades.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +731,7 @@ grades.
      - Timing models, derated as the SDC
      - Equal to the committed copies, and within 5 ps of flat timing on a test
        top
-   * - ``lss_scheduler_{900,800}_{func,shift}_{slow,typical,fast}.sdc``
+   * - ``lss_scheduler_{1000,900,800}_{func,shift}_{slow,typical,fast}.sdc``
      - Constraints of each speed grade, mode and corner
      - Every endpoint within 2 ps of the sign-off at the slow (setup) and fast
        (hold) corners
@@ -583,28 +743,20 @@ grades.
      - No cell off the approved list
 
 Each SDC stands alone and names no file. The functional SDC of a grade holds
-that grade's clocks, and the two grades differ in nothing else. The shift
-SDC is the same in both grades. The timing models are written from the 900
-MHz functional constraints and do not depend on the clock periods, so they
-serve both grades. Clocks are propagated, and the port
-budgets count from the mean clock arrival at the block's registers, given as
-numbers for the file's corner. The late arrival is added to each ``-max``
-figure and the early one to each ``-min`` figure. Every input, the clocks
-included, is driven by a ``BUFx4_ASAP7_75t_R`` from the INVBUF library of the
-file's own corner. The 3.1 timing models give ``core_clk`` 19.11 fF against
-1.40 fF on ``cfg_clk`` at the slow corner (21.64 and 1.63 fF at the fast
-one), because the nine SRAM clock branches now leave the tree at the
-``core_clk`` port net (3.0: 8.44 and 1.35 fF; 2.0: 6.74 and 1.38 fF). In 3.0
-that driver delayed the rising edge of ``core_clk`` by 14.0 ps more than that
-of ``cfg_clk`` at the slow corner, 9.2 ps at the typical and 6.4 ps at the
-fast one (a single driver with a 10 ps input transition, timed with the kit's
-RVT INVBUF Liberty of each corner, on OpenSTA's ``report_dcalc``). For 3.1
-the difference grows with the larger load and was not timed again. Drive
-``core_clk`` with a clock buffer sized for about 20 fF, and time the paths
-between the clocks with your own clock drivers. In shift mode with
-OpenSTA, use copies of the kit's SEQ Liberty in which the clock gates' CLK to
-GCLK arc has no enable condition, or the registers behind the clock gates are
-left untimed (``scripts/icg_liberty.py`` writes them).
+that grade's clocks, and the three grades differ in nothing else. The shift
+SDC is the same in every grade. The timing models are written from the 1 GHz
+functional constraints and do not depend on the clock periods, so they serve
+every grade. Clocks are propagated, and the port budgets count from the mean
+clock arrival at the block's registers, given as numbers for the file's
+corner. The late arrival is added to each ``-max`` figure and the early one
+to each ``-min`` figure. Every input, the clocks included, is driven by a
+``BUFx4_ASAP7_75t_R`` from the INVBUF library of the file's own corner. That
+cell is too weak for the ``core_clk`` pin at 1 GHz, whose load is given in
+`Clock driver`_ (3.1: 19.11 fF, 3.0: 8.44 fF at the slow corner), so time the
+block in the chip with the chip's own clock drivers in its place. In shift
+mode with OpenSTA, use copies of the kit's SEQ Liberty in which the clock
+gates' CLK to GCLK arc has no enable condition, or the registers behind the
+clock gates are left untimed (``scripts/icg_liberty.py`` writes them).
 
 The timing model was compared with flat timing on a test top
 (``tests/timing_model``) that places a register on every port, clocked from
@@ -613,7 +765,7 @@ port's wire from the block's SPEF onto the top's net, because the timer does
 not annotate a net driven from outside the block, and the test fails if a
 loaded port net is left without wire.
 
-.. list-table:: Timing model less flat timing on the test top (ps; positive is optimistic)
+.. list-table:: Timing model less flat timing on the test top, 4.0 views at 1 GHz (ps; positive is optimistic)
    :header-rows: 1
 
    * - Port group
@@ -622,94 +774,95 @@ loaded port net is left without wire.
      - Fast corner
    * - instructions, inputs
      - setup
-     - -0.31
      - -0.13
+     - -0.07
    * - instructions, inputs
      - hold
-     - +0.30
-     - +0.06
+     - +0.19
+     - +0.05
    * - instructions, outputs
      - setup
-     - -1.22
-     - -0.73
+     - -3.01
+     - -1.26
    * - instructions, outputs
      - hold
-     - +0.35
-     - +0.21
+     - +1.74
+     - +0.72
    * - issue, inputs
      - setup
-     - -0.06
+     - -0.19
      - -0.04
    * - issue, inputs
      - hold
-     - +0.06
+     - +0.08
+     - +0.02
+   * - issue, outputs
+     - setup
+     - -1.24
+     - -0.53
+   * - issue, outputs
+     - hold
+     - +1.70
+     - +1.23
+   * - tick, inputs
+     - setup
+     - -0.13
+     - -0.03
+   * - tick, inputs
+     - hold
+     - +0.16
      - +0.01
-   * - issue, outputs
+   * - AXI4-Lite, inputs
      - setup
-     - -2.71
-     - -1.91
-   * - issue, outputs
+     - -4.30
+     - -1.94
+   * - AXI4-Lite, inputs
      - hold
-     - +0.24
+     - -1.44
+     - -0.02
+   * - AXI4-Lite, outputs
+     - setup
+     - -1.26
+     - -0.64
+   * - AXI4-Lite, outputs
+     - hold
+     - +0.71
+     - +0.41
+   * - scan, inputs
+     - setup
      - +0.17
-   * - tick, inputs
-     - setup
-     - -0.27
-     - -0.07
-   * - tick, inputs
-     - hold
-     - +0.32
-     - +0.04
-   * - AXI4-Lite, inputs
-     - setup
-     - -0.27
-     - -0.11
-   * - AXI4-Lite, inputs
-     - hold
-     - +0.30
-     - +0.09
-   * - AXI4-Lite, outputs
-     - setup
-     - -0.58
-     - -0.26
-   * - AXI4-Lite, outputs
-     - hold
-     - +0.34
-     - +0.22
+     - -0.02
    * - scan, inputs
+     - hold
+     - +0.26
+     - +0.05
+   * - resets, inputs
      - setup
-     - -0.30
-     - -0.01
-   * - scan, inputs
+     - -0.13
+     - -0.45
+   * - resets, inputs
      - hold
      - +0.24
-     - +0.09
-   * - resets, inputs
-     - setup
-     - -0.51
-     - -1.07
-   * - resets, inputs
-     - hold
-     - +0.35
-     - +0.10
+     - +0.05
 
 The scan outputs are held at 0 by ``scan_en`` in both views. The table comes
-from ``make model-vs-flat`` at both grades in the sign-off run, and the two
-grades gave the same differences to the hundredth of a picosecond. The model
-is at most 0.35 ps optimistic (input hold of the resets and output hold of the
-instruction port at the slow corner) and at most 2.71 ps pessimistic (output
-setup of the issue port at the slow corner). On the 2.0 views the same test
-gave -3.50 to +0.36 ps. The test fails a model that is over 5 ps optimistic on
-any row, and ``make test-model-vs-flat`` shows it rejecting a slow model whose
-``tick`` setup arc was made 10 ps faster. Keep 1 ps of margin at the top on
-the block's ports, which covers the largest optimistic difference seen on any
-layout. The comparison holds for the test top's registers and wires only. A
-top that loads the ports differently should be timed flat once.
+from ``make model-vs-flat GRADE=1000`` on the views of the release layout, and
+``GRADE=900`` and ``GRADE=800`` gave the same differences. The model is at
+most 1.74 ps optimistic (output hold of the instruction port at the slow
+corner) and at most 4.30 ps pessimistic (input setup of the AXI4-Lite port at
+the slow corner). On the 3.1 views the same test gave -2.71 to +0.35 ps, and
+on the 2.0 views -3.50 to +0.36 ps. The test fails a model that is over 5 ps
+optimistic on any row, and ``make test-model-vs-flat`` shows it rejecting a
+slow model whose ``tick`` setup arc was made 10 ps faster. Keep 2 ps of margin
+at the top on the block's ports, which covers the largest optimistic
+difference seen on any layout, the 1.74 ps of 4.0. The comparison holds for
+the test top's registers and wires only. A top that loads the ports
+differently should be timed flat once.
 
 Limits of the evidence
 ======================
 
-The sign-off run passed within these limits:
+The record run passed within these limits:
 
 * The kit ships typical-only timing views for its SRAMs. The constraints
   derate their late arcs (clock to output and setup) by 1.5 and their early
@@ -722,9 +875,17 @@ The sign-off run passed within these limits:
 * ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no device.
 * DRC ran the flow's own deck, 258 rules, on 56 of the die's 280 windows. The
-  50,196 markers in the 13 rules that stock blocks also break were not
+  51,332 markers in the 14 rules that stock blocks also break were not
   judged.
 * One set of extraction rules serves every corner, so the wires are the same
   at SS and FF.
 * The equivalence checks compared the netlists with ``scan_en`` at 0, and the
   ``scan_out`` ports were not compared.
+* Two control mutants in the retry candidate of a move, the branch that
+  starts a move's retry at the furthest committed slot (``rtl/dispatch.v``,
+  line 208), survived in all three configurations (18 of 20 control
+  mutants caught). A bench of its own now catches the first one's fault, but
+  the sign-off runs the locked bench alone and still counts both
+  (*Verification*, section Release 4.0).
+* The clock drivers of `Clock driver`_ were timed into a lumped load without
+  wire, and the block was not timed behind them.

@@ -2,6 +2,252 @@
 lss_scheduler release notes
 ============================
 
+Version 4.0
+===========
+
+Version 4.0 adds a 1 GHz grade (``core_clk`` at 1.000 ns, ``cfg_clk`` at
+2.000 ns). It is one new layout in the 3.0 footprint, built to that grade and
+signed off at 1 GHz, 900 MHz and 800 MHz, with the function of release 3.3 in
+its RTL. The tick lead that 3.3 made in metal is now part of ``rtl/``, so the
+fabric's tick obligation stays at 8 cycles. Two RTL changes keep the cycle
+counts of 3.3 at 1 GHz, and one of them moves the late-issue event a cycle
+later.
+
+Version 4.0 is released from the commit that adds this section. The verdicts
+of ``make signoff`` and of ``signoff run CONFIG --release`` for the three
+configurations, from a clean clone of that commit with an empty build folder,
+are added by the commit that follows it.
+
+What changed against 3.3
+------------------------
+
+* Grade: ``signoff/lss_scheduler_1000.toml`` and its limits join the 900 and
+  800 MHz configurations on the same layout, and the layout is built with
+  ``constraints/clocks_1000.sdc``. The 1 GHz limits are 51.0 mW on the
+  workload and 62.5 operations per microsecond (*lss_scheduler
+  specification*, sections Power and Workload).
+* Function of 3.3 in the RTL: ``rtl/dispatch.v`` holds the tick lead and
+  ``tb/lss_tb.sv`` the 3.3 bench (``4030cdd``). The patches of
+  ``eco/tick_lead`` left the main line, and 3.3 builds from ``444acd6``.
+* Issue port (round 1, ``63829cc``): the trial at 1000 ps had its worst
+  paths from ``issue_ready`` to ``issue.port_late`` (-11.7 ps) and to
+  ``registers.late_issues[21]`` (-7.4 ps), through the late flags and the
+  ``LATE_ISSUE`` adder. ``issue_ready`` now drives only the port register's
+  clock-gate enable, the two valid bits and a registered copy of the
+  transfer and of the port load. The late flags follow that copy, so a late
+  issue is counted in ``LATE_ISSUE`` and sets ``STATUS.err_late_issue`` one
+  cycle after the tick that makes it late, in every grade (*lss_scheduler
+  interface*, section Acceptance rule). Placed alone, the input had
+  +81.2 ps.
+* Dispatch's slot choice (round 2, ``5b8a6a4``): the trial's worst dispatch
+  path, ``dispatch.state[0][1]`` to ``dispatch.start_row[1]`` at +5.9 ps,
+  ran through the whole slot choice in one cycle. The candidate slots of the
+  window's operation and of each engine's retry are now registered a cycle
+  ahead with their in-range flags, and the launch cycle only compares them
+  with the searching slots. The worst dispatch endpoint moved to +60.1 ps on
+  the trial's base, for 118 registers. No decision takes a cycle more, and
+  the workload gives 60.88 engine cycles per operation, as in the 3.3 record
+  run.
+* RTL checks: ``push_room_check`` in the issue port, ``slot_check`` and
+  ``entry_check`` in dispatch (*Verification*, section Release 4.0).
+* Spare cells: the dispatch pool stands in a disc of 15 µm around the lead
+  registers (910 cells) and a window pool of 219 cells in a disc of 10 µm,
+  and the grid keeps 3 µm clear of each disc on a 16 µm lattice (32 groups).
+  The 3.2 pool of 872 cells within 10.5 µm had raised the router's gcell
+  edges over the adjusted capacity from 349 to 1,262. In the release layout
+  they are 173 after repair (*lss_scheduler floorplan*, section Spare cells).
+* Views: SDCs of the 1 GHz grade beside those of 900 and 800 MHz, timing
+  models written from the 1 GHz constraints, and ``make clock-driver`` to
+  size the chip's clock drivers (*lss_scheduler integration notes*, section
+  Clock driver).
+* Unit benches of dispatch's slot choice after a ring clear and of a move's
+  retry behind the furthest committed slot (``make unit-bench``, in CI).
+
+The outline, pins, pin plan and power grid stay those of 3.0, and so does
+the abstract, whose LEF is byte-equal to 3.0's (``make compare-abstract``
+finds equal footprints, 534 pins with 1,291 shapes). The ports, registers and
+modes, the tick obligation of 8 cycles, the cell list and SLVT cap, and the
+locked bench of 3.3 with its model are unchanged.
+
+Sign-off of 4.0
+---------------
+
+The record runs of the three configurations (``signoff run CONFIG
+--record`` for ``signoff/lss_scheduler_1000.toml``,
+``signoff/lss_scheduler_900.toml`` and ``signoff/lss_scheduler.toml``) on the
+layout of ``d48b175`` with the views of ``8c2b8e9`` ended in SIGNOFF PASS,
+with 30 checks passed each and ``frozen``, ``antenna`` and ``levels`` not
+applicable. Their figures are committed in ``runs/signoff.csv`` at
+``060b56e``. The 3.3 column is the 3.3 record run on its change
+configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 4.0
+     - 3.3
+     - Limit
+   * - Setup, 1 GHz, SS
+     - +32.4 ps
+     - not a 3.3 grade
+     - >= 0
+   * - Setup, 900 MHz, SS
+     - +143.4 ps
+     - +41.2 ps
+     - >= 0
+   * - Setup, 800 MHz, SS
+     - +282.4 ps
+     - +180.2 ps
+     - >= 0
+   * - Hold, FF
+     - +16.0 ps
+     - +17.6 ps
+     - >= 0
+   * - Power, 1 GHz
+     - 43.87 mW
+     - 
+     - 51.0 mW
+   * - Power, 900 MHz
+     - 39.59 mW
+     - 39.38 mW
+     - 46.0 mW
+   * - Power, 800 MHz
+     - 35.32 mW
+     - 35.14 mW
+     - 41.0 mW
+   * - Operations per microsecond, 1 GHz / 900 MHz
+     - 65.70 / 59.14
+     - 59.14 at 900 MHz
+     - 62.5 / 56.25
+   * - Engine cycles per operation
+     - 60.88
+     - 60.88
+     - 64
+   * - Worst static drop, 1 GHz / 900 / 800 MHz (VSS)
+     - 1.07% / 0.97% / 0.87%
+     - 0.97% / 0.87% at 900 / 800 MHz
+     - 3%
+   * - Coverage, lines / branches
+     - 876 of 876 / 369 of 370
+     - 100% / 99.7%
+     - 90%
+   * - Mutants, all / control
+     - 30 of 30 / 18 of 20
+     - 30 of 30 / 19 of 20
+     - 85% / 70%
+   * - Placed cells
+     - 52,745 (1,897 spares)
+     - 51,459 (1,640 spares)
+     - about 50,000
+   * - Standard-cell area
+     - 7,454.1 µm²
+     - 7,233.9 µm²
+     - 
+   * - Wire length
+     - 575,259 µm
+     - 564,957 µm
+     - 
+   * - SLVT share
+     - 4.5%
+     - 5.2%
+     - 32%
+   * - Die area
+     - 26,255 µm²
+     - 26,255 µm²
+     - 26,300 µm²
+
+The worst setup path in every grade is the ``issue_ready`` input to
+``issue.spare_valid``, the second entry's valid bit. At 1 GHz the five
+endpoints of ``issue_ready`` have +32.4 ps (``spare_valid``), +35.9 ps
+(``issue_valid``), +38.5 ps (``loaded``), +63.4 ps (``taken``) and +67.1 ps
+(the port gate's enable) at SS in the record run. The routed path census on
+the flow's extraction had put them at +40.3 to +75.0 ps and dispatch at
++50.4 ps. The 3.3 workload figure of 60.88 engine cycles per operation is
+that of the 3.3 record run (``runs/signoff.csv``). The README of 3.3 gave
+61.1, the figure of 3.2.
+
+On the release layout the project's checks passed, with a cell census of 0
+cells off the list, floorplan check 9,696 of 9,696, scan shift of all 16 chains,
+four-state run with no unknown output in 600 cycles after reset, clock report
+(``cfg_clk`` -4.4 ps from ``core_clk`` at SS, +3.3 ps at FF), hold census
+(54 of 1,612 hold buffers on SRAM inputs, 3.2: 55 of 1,346), spare census
+(every type of the pool at least twice the trial within 15 µm) and ``make
+compare-abstract`` (equal footprints). ``make bench-faults`` caught 7 of 7
+and both unit benches passed (*Verification*, section Release 4.0). Against
+the record runs, the power census split the power of
+each grade by part (7.45 mW in the SRAM clock pins at 1 GHz, 6.70 mW at
+900 MHz), the hand-off SDCs of all three grades were within 2.0 ps of the
+sign-off, the timing model was within -4.30 and +1.74 ps of flat timing on
+the test top, and the timer correlation found 0 of 40 endpoints more than
+20 ps from the 1 GHz sign-off (largest +6.5 ps, on the ``issue_ready``
+endpoints).
+
+Hand-off views of 4.0
+---------------------
+
+``handoff/`` holds the 4.0 LEF (byte-equal to 3.0's), Liberty for three
+corners and 18 SDCs, one for each grade, mode and corner. The views of 3.3
+moved to ``handoff/3.3``. The GDS, netlist and SPEF are build outputs of
+``make handoff`` and are not committed. Their sizes and SHA-256 sums are
+those of the build in ``build/handoff/`` from the layout that the record
+runs signed off. The
+GDS header holds the date it was written, so its sum changes with every
+build, and the three SPEFs are equal because the kit has one set of
+extraction rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``lss_scheduler.gds``
+     - 95,674,786
+     - ``931168d2fc37d0ce65bb353a4f1ebcee090df58c36e85068c480b58df375e974``
+   * - ``lss_scheduler.v``
+     - 6,235,046
+     - ``12a44a87fb50df908c54161443e9f67e842cffd28bfa9f8bb4ef07053b0d8fa4``
+   * - ``lss_scheduler_{slow,typical,fast}.spef``
+     - 114,691,114 each
+     - ``72ec60111999d15114f026c9d560e747c47803ea6f350a80954fb0ec7c6be385``
+
+The census of the routed netlist (``build/handoff/census.txt``) lists 52,745
+standard cells and 9 macros, 0 cells off the approved list and no physical
+cells. 91.3% of the cells are RVT, 4.2% LVT and 4.5% SLVT, against the cap of
+32% (3.3: 5.2%).
+
+Open in 4.0
+-----------
+
+* Two control mutants survive in all three record runs, both in the branch
+  that starts a move's retry at the furthest committed slot
+  (``rtl/dispatch.v``, line 208). The move retry bench (``make unit-bench``)
+  fails on a copy with that branch disabled, which is the first survivor's
+  fault. It was not run on the second, and the sign-off's ``mutants`` check
+  runs the locked bench alone, so it still counts both (18 of 20, bar 14).
+* With ``slot_check`` removed, the locked bench passes a dispatch that lets
+  two searches share a slot, and the slot choice bench caught that fault in
+  38 of its 100 bursts, through ``RETRIES`` alone.
+* The engines have +46.8 ps on the flow's extraction, within 5% of the
+  1,000 ps period, the condition the floorplan notes give for a fence of the
+  tile arrays. No fence was tried.
+* ``make clock-driver`` timed the candidate drivers into a lumped load
+  without wire, and the block was not timed behind them. The hand-off SDCs
+  still drive every input, the clocks included, with a
+  ``BUFx4_ASAP7_75t_R``, which at SS delays ``core_clk`` 35.0 ps more than
+  ``cfg_clk`` (*lss_scheduler integration notes*, section Clock driver).
+* The window spare pool was not sized against a trial change.
+* The branch of ``commit.row`` that neither loads nor ORs its path is not
+  reached with the row gated, so branch coverage stays at 369 of 370.
+* The limits of 3.x stand: typical-only SRAM views, no antenna rules, no LVS
+  deck, DRC on 56 of 280 windows, one set of extraction rules, equivalence
+  with ``scan_en`` at 0 only, and the ``starting_utilization`` row of
+  ``signoff/pending``.
+
+
 Version 3.3
 ===========
 

@@ -1030,12 +1030,13 @@ Since release 3.1 each SRAM's clock passes its own gate. The gate
 (``ICGx5_ASAP7_75t_L`` in the layout) takes 56 to 67 ps at SS and 30 to 37 ps
 at FF from its clock pin to the SRAM's, about 30 ps more than the leaf buffer
 it replaced, so the SRAM branches leave the ``core_clk`` tree at the port net,
-ahead of the root buffer. The SRAMs are then clocked 55.6 to 101.7 ps ahead of
-the register mean at SS and 26.4 to 65.1 ps at FF (3.0: 35.6 to 84.0 and 13.1
-to 52.3 ps). A read path gains that lead, and an SRAM input path and the
-gate's enable lose it. In the 3.1 record run the SRAM inputs took 63 hold
-buffers, as in 3.0, and the worst SRAM gate enable had +222.3 ps of setup at
-SS on the flow's extraction (``ring.copy_a``, from ``commit.state``).
+ahead of the root buffer. In the 4.0 layout the SRAMs are clocked 67.1 to
+103.1 ps ahead of the register mean at SS and 33.5 to 64.0 ps at FF (3.1:
+55.6 to 101.7 and 26.4 to 65.1 ps; 3.0: 35.6 to 84.0 and 13.1 to 52.3 ps). A
+read path gains that lead, and an SRAM input path and the gate's enable lose
+it. In the 4.0 layout the SRAM inputs took 54 hold buffers (3.1: 63), and the
+worst SRAM gate enable had +172.7 ps of setup at SS at 1000 ps on the flow's
+extraction (3.1: +222.3 ps at 1111 ps).
 
 Ports
 -----

@@ -1437,3 +1437,308 @@ reuses base nets by random simulation, and only the sign-off's ``equiv`` and
 ``rtl`` prove the result; the bench's new cases observe the lead only through
 the issue port; the passing ``tick_launch`` operations are transferred one
 cycle after a tick, which the bench's transfer check allows.
+
+Release 4.0
+===========
+
+Release 4.0 builds the function of release 3.3 from ``rtl/``, with two RTL
+changes for the 1 GHz grade. The issue port keeps a registered copy of the
+transfer, and dispatch prepares its candidate slots a cycle ahead
+(*lss_scheduler specification*, sections Issue and Dispatch). The locked
+bench is the bench of 3.3. ``tb/lss_tb.sv`` now holds the ``commit_tick``
+run with the ``tick_lead`` and ``tick_launch`` cases that 3.3 applied as a
+patch, and the sign-off's ``lock`` check passes it in all three
+configurations. The model and macro models are those of 3.3, and so are the
+twelve bench runs. The patches of ``eco/tick_lead`` left the main line with
+the change folded in, and release 3.3 builds from ``444acd6``.
+
+Neither RTL change adds a cycle. The 12 bench runs in the simulator were
+equal cycle for cycle before and after round 2, and the workload gives 15.22
+cycles per operation with four engines, 60.88 engine cycles per operation as
+in the 3.3 record run, against the limit of 64 (run record *Trial at 1 GHz
+and the RTL rounds*).
+
+In the record runs of the three configurations (``signoff run CONFIG
+--record`` on the layout of ``d48b175``), the bench passed all 12 runs on the
+RTL at the period of each grade and on the synthesized and routed netlists
+from four start states each (``bench`` 16 of 16, ``gatesim`` 24 of 24).
+Coverage reached 876 of 876 lines and 369 of 370 branches, and the uncovered
+branch is the implicit else of the commit row's load (``rtl/commit_unit.v``,
+line 175), as in 3.1. Mutants were caught 30 of 30 and 18 of 20 in the
+control draw, against the bars of 85% and 70%. The two control survivors are
+the same in all three configurations:
+
+.. code-block:: text
+
+   survivor 94 (control): rtl/dispatch.v:208: the value after 'if (from_furthest) begin' stuck at 0, in the logic of dispatch.slot_retry
+   survivor 104 (control): rtl/dispatch.v:208: bit 0 of a constant inverted in 'if (from_furthest) begin', in the logic of dispatch.slot_retry_in_range
+
+Both sit in the round 2 branch that starts a move's retry candidates at the
+furthest committed slot *F*. The locked bench never sends a move back while
+later slots are committed, and commit sends back a move whose slot is
+earlier than *F* (*lss_scheduler specification*, section Commit), so with the
+branch off the move still lands at *F*, only after more retries. The move
+retry bench (see `Unit benches`_) now catches that fault. The sign-off's
+``mutants`` check runs the locked bench alone, so it still counts both as
+survivors. The ``exclude[2]`` control mutant that survived in earlier
+releases, and in the first full pass at 1 GHz, no longer exists, because
+round 2 removed the ``exclude`` mask.
+
+RTL checks of 4.0
+-----------------
+
+Three assertions were added. Each stops the run with ``$fatal``, so every
+RTL bench run checks them. They do not exist in the netlists, and the
+gate-level runs rely on the sign-off's ``equiv`` and ``rtl`` proofs. The two
+checks that 3.3 put into dispatch with its patch (commit resolves only a
+searching engine, and a commit result names exactly one engine and never
+comes with a tick) are now part of ``rtl/dispatch.v``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Assertion
+     - Stops a run when
+     - Seen failing
+   * - ``push_room_check`` (``issue_port``)
+     - commit pushes while the second entry holds an operation
+       (``issue check: ... a push while the spare holds an entry``)
+     - ``grant_without_room`` (``tests/unit_bench``) in the slot choice
+       bench's burst with ``issue_ready`` low for 60 cycles: commit is
+       granted whether or not the buffer has room
+   * - ``slot_check`` (``dispatch``)
+     - two searching engines hold one slot (``dispatch check: ...
+       engines 1 and 3 both search in slot 15``)
+     - ``new_search_skips_engine`` in ``workload``: the new operation's slot
+       compare leaves out the last engine
+   * - ``entry_check`` (``dispatch``)
+     - the window's entry is launched while an engine still holds it
+       (``dispatch check: ... window entry 0 launched again while this
+       engine holds it``)
+     - ``entry_offered_twice`` in ``slots``: the window never marks a taken
+       entry as dispatched
+
+``push_room_check`` guards the rule that commit is granted only while the
+second entry is empty and pushes once per grant. No run of the locked bench
+holds ``issue_ready`` low long enough to fill both entries while commit has
+more to push, so the faulted copy passes all 12 locked runs. The slot choice
+bench's burst with ``issue_ready`` low for 60 cycles fills them, and on that
+copy the check stops it (``make test-unit-bench``).
+
+Checks on faulted RTL, 4.0
+--------------------------
+
+``tests/bench_faults/faults.txt`` has two new rows for the dispatch
+assertions, and ``make bench-faults`` caught 7 of 7 rows on the 4.0 RTL.
+``run.sh`` now also accepts a run that an RTL check stopped, when a line of
+the log that begins with ``FATAL:`` holds the row's label. A run that ends
+in ``BENCH FAIL`` is judged as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 30 34
+
+   * - Patch
+     - Run
+     - Label
+     - Stopped by
+   * - ``entry_offered_twice``
+     - ``slots``
+     - ``launched again while this engine holds it``
+     - ``entry_check``, at window entry 0
+   * - ``new_search_skips_engine``
+     - ``workload``
+     - ``both search in slot``
+     - ``slot_check``, engines 1 and 3 in slot 15
+
+The five rows of 3.3 were brought to the new dispatch. The patches
+``lead_kept_on_commit`` and ``new_search_new_lead`` follow its renamed
+registers. The ``commit_resolves_in_tick`` patch now also drops the tick term
+of dispatch's result check, because that check stopped the run before the
+bench's own "deferred result" could fail. The five still fail with their own
+labels (``deferred result: slot H + 3 after 0 retries, issue after 51
+cycles`` and the others of `Checks on faulted RTL`_).
+
+Note that the locked bench alone does not see the shared slot. The patch
+header of ``new_search_skips_engine`` records that ``workload`` and ``slots``
+pass with the fault once the slot check is removed, because commit sends the
+colliding search back and the operation still issues correctly. Whether the
+locked bench sees ``entry_offered_twice`` without the entry check was not
+recorded.
+
+Unit benches
+------------
+
+Two benches of their own test dispatch's decisions that the locked bench
+reaches rarely or not at all. Each drives the whole block through its ports
+at a 1.000 ns period on the RTL of ``design_1000.json``. ``make unit-bench``
+runs both (``tools/unit_bench.sh`` with the bench's name, four threads and a
+fixed seed), and a bench passes only on a last line of ``BENCH PASS``. CI
+runs them as their own step, and ``make test-unit-bench`` in ``ci-test``.
+
+**Slot choice.** ``tb/unit/slot_choice_tb.sv`` tests dispatch's slot choice
+after a ring clear, where all four engines are free and their first searches
+overlap. Each of four quadrants, walled off by defective tiles on row 7 and
+column 7, holds four merges whose straight paths cross the two of the other
+direction, so any set of these paths in one slot leaves a path for the rest.
+Each burst clears the ring, fills the window with the 16 merges, enables the
+scheduler and sends at most one tick. Three bursts have no tick
+(``issue_ready`` held high, toggled, then low for the first 60 cycles after
+the enable), and then one burst runs for each tick offset from the enable
+write to the last issue, 101 bursts in all. Each burst checks:
+
+* every merge issued once, its path connected through routable tiles, and
+  no two merges in one slot with a common tile,
+* without a retry, the first four hand-overs in four different slots,
+* ``RETRIES`` at 0, or at most 1 when the tick falls inside the searches,
+* ``ISSUED`` and ``ACCEPTED`` up by 16, ``UNROUTABLE``, ``ILLEGAL`` and
+  ``LATE_ISSUE`` unchanged, ``TICKS`` up by the ticks sent and
+  ``STATUS.head`` equal to the bench's head,
+* the burst within a bound from list scheduling of 16 searches on four
+  engines, one round more, one search for each retry and the cycles with
+  ``issue_ready`` held low.
+
+It runs in about 2 s. On the 4.0 RTL every burst passes. Without a retry a
+burst takes 91 or 92 cycles, 5.69 cycles per operation, against a bound of
+178. With ``issue_ready`` low for 60 cycles the burst takes 120 cycles
+against a bound of 238, with no retry. In 78 bursts, with the tick at offsets
+8 to 87, one search is sent back, and the burst takes 98 to 103 cycles
+against a bound of 212.
+
+``make test-unit-bench`` runs it on a copy of the RTL whose new searches leave
+out the last engine's slot, with ``slot_check`` removed, and expects ``RETRIES
+rose by``. The copy failed 38 of the 100 bursts of the sweep before the
+burst with ``issue_ready`` low was added, those with the tick at
+offsets 8 to 15, 20 to 34 and 39 to 53, each with ``RETRIES rose by 3`` or
+``by 2``.
+
+The slot choice bench has these weaknesses:
+
+* It sees a shared slot only through its effects at the ports. Commit sends
+  a colliding search back, so the fault above shows as retries and not as a
+  wrong issue, and a shared slot whose paths do not touch is seen only among
+  the first four hand-overs, and only when the burst had no retry.
+* The faulted copy passed 62 of those 100 bursts, both bursts without a tick
+  among them, so a shorter sweep of tick offsets could miss the fault.
+* The paths are at most 4 steps long, so every search is short, only merges
+  are used, and each burst has a single tick. Long searches, several ticks
+  and the other opcodes are left to the locked bench.
+* It runs on the RTL alone, in one simulator, and is not part of the
+  sign-off.
+
+**Move retry.** ``tb/unit/move_retry_tb.sv`` (``e17794d``) tests the branch
+of the two surviving control mutants. It builds twice a move that is sent
+back while *F* lies beyond its next slot, once by commit's check with no
+tick and once by a tick during its search, beside three merges in the slots
+after it. It checks from the ports that the move is issued at *F* after
+exactly one retry and after every earlier slot. On the 4.0 RTL both cases
+pass with one retry each:
+
+.. code-block:: text
+
+   no tick: move in H+2 sent back with F at H+5 or later, retried into H+5, merges H+3 H+4 H+5
+   no tick: RETRIES rose by 1 (seen by cycle 98), move path 34 steps, issued 168 cycles after the enable, 16 polls
+
+``make test-unit-bench`` runs it on a copy with the branch disabled
+(``tests/unit_bench/move_retry_no_furthest.patch``), which is survivor 94's
+fault, and expects ``RETRIES rose by ... exactly 1 expected``. The copy still
+issues the move at *F*, but after 3 retries without a tick and 2 with one,
+and both cases fail. Survivor 104 itself was not run against the bench. The
+bench covers one layout and these two cases, on the RTL alone, and the
+sign-off does not run it.
+
+Project checks of 4.0
+---------------------
+
+The project's checks on the release layout gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Result on the release layout
+   * - ``make census`` (routed netlist)
+     - 0 cells off the approved list, SLVT share 4.5% against the cap of 32%
+   * - ``make check-floorplan``
+     - 9,696 of 9,696 passed, 8,440 scan flops in 16 chains (520 or 521 in
+       each ``core_clk`` chain, 634 in chain 15), placed utilization 70.29%
+   * - ``make clock-report``
+     - Passed. ``core_clk`` 7,806 registers with a mean of 265.6 ps and
+       28.7 ps of skew at SS, ``cfg_clk`` -4.4 ps from it at SS and +3.3 ps
+       at FF, SRAMs 67.1 to 103.1 ps ahead of the register mean at SS, the
+       324 issue registers at -7.8 to +5.0 ps from it, the 112 spare flops
+       at 255.2 to 267.0 ps
+   * - ``make scan-shift``
+     - All 16 chains traced and shifted
+   * - ``make xcheck``
+     - No unknown output in the 600 cycles after the reset
+   * - ``make hold-census``
+     - 1,612 hold buffers, 54 of them on SRAM inputs with a worst hold of
+       +37.6 ps (3.2: 55 of 1,346)
+   * - ``make spare-census``
+     - 4 checks run, 0 failed. Every type of the dispatch pool at least
+       twice the trial netlist within 15 µm, every spare flop on a leaf
+       buffer, every free input tied, 1,897 spares (3.60% of 52,745 placed
+       cells)
+   * - ``make compare-abstract``
+     - Equal footprints, 534 pins with 1,291 shapes, LEF byte-equal to 3.0's
+   * - ``make power-census``
+     - 43.87, 39.59 and 35.32 mW by part. At 1 GHz the SRAM clock pins take
+       7.45 mW, the clock tree 2.50 mW, SRAM leakage 1.16 mW and the 112 spare
+       flops 0.14 mW, beside the 28.13 mW allowance
+   * - ``make check-handoff``
+     - Every figure of the hand-off SDC within 2.0 ps of the sign-off, in all
+       three grades
+   * - ``make model-vs-flat``
+     - Model within -4.30 and +1.74 ps of flat timing on the test top in all
+       three grades (limit 5 ps optimistic)
+   * - ``make timer-correlation``
+     - Against the 1 GHz record run, 0 of 40 endpoints differ by more than
+       20 ps. The largest differences are +6.5 ps (flow optimistic, on the
+       ``issue_ready`` endpoints) and -4.3 ps
+
+These checks, new or changed in 4.0, were each seen failing on a bad
+input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Check
+     - Bad input and expected message
+   * - ``test-clock-driver``
+     - Delay and slew of candidate chip drivers into the clock pins of the
+       timing models
+     - A timing model without the clock pin's capacitance (``no capacitance
+       for pin core_clk``)
+   * - ``test-unit-bench``
+     - Slot choice and move retry benches
+     - The two copies above (``RETRIES rose by`` and ``RETRIES rose by ...
+       exactly 1 expected``)
+   * - ``test-power-census``
+     - Power by part of a sign-off run, as in 3.1
+     - An instance with a negative total (``negative or undefined
+       power``). Since ``6ed8b6a`` one with negative internal power and a
+       positive total is accepted, because the 1 GHz census first stopped on
+       ``_61558_``, whose internal power from the Liberty tables is
+       -6.1e-14 W
+
+``test-clock-driver`` and ``test-power-census`` run in ``make test``, and
+``test-unit-bench`` and ``bench-faults`` in ``ci-test``.
+
+What was not run, or not seen failing, for 4.0:
+
+* The slot choice bench sees a shared slot only through retries, and the
+  locked bench alone does not see it (see `Unit benches`_ and `Checks on
+  faulted RTL, 4.0`_).
+* The two control mutants of the move's retry floor still count as
+  survivors in the sign-off, which runs the locked bench alone. The move
+  retry bench catches survivor 94's fault and was not run on survivor 104.
+* The unit benches run on the RTL alone and are not part of the sign-off.
+* The RTL checks and the SRAM wrappers' gate checks do not exist in the
+  netlists, so the gate-level runs rely on the sign-off's ``equiv`` and
+  ``rtl`` proofs for them.
+* The timer correlation was run against the 1 GHz record run only.

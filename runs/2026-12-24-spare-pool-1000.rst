@@ -61,7 +61,7 @@ register. ``make spare-census`` on the first full pass found 61 AOI22 and 26
 SDFH spares within 15 µm, below twice the 3.3 trial netlist (66 and 30), and
 failed. The pool now holds 40 SDFH, 84 AOI22, 156 OAI22, 36 XOR2 and 24
 XNOR2 cells, and every type has at least twice the trial within 15 µm (SDFH
-39 against 30, AOI22 83 against 66, XNOR2 24 against 18). The two discs
+39 against 30, AOI22 83 against 66, XNOR2 23 against 18). The two discs
 also took two grid groups, and a 16 µm pitch restores the 32 groups (768
 cells) of 3.2.
 

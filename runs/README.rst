@@ -310,3 +310,57 @@ is in this folder under the title given.
      - 0
      - 0
      - 51,459 placed cells, 426 spares used
+   * - Trial at 1 GHz and the RTL rounds: the 3.3 function placed at 1000
+       ps (1111 ps: +46.75), ``issue_ready`` -11.7 and dispatch +5.9
+     - ``4030cdd``
+     - placement, trial
+     - -11.43
+     - -24.77
+     - not run
+     - not run
+     - not run
+     - 17,906 placed design, 69% of the core
+   * - Trial at 1 GHz and the RTL rounds: the issue port, with the spread
+       pool, and dispatch's slot choice (placed at 1000 ps; ``issue_ready``
+       +81.2, +79.4, +98.0; dispatch +63.7, +56.7, +55.5)
+     - ``63829cc``, ``e338b86`` and ``5b8a6a4``
+     - placement, RTL rounds
+     - +57.8, +48.6 and +17.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 118 registers added by the slot choice (0.65% of synthesized area)
+   * - First full pass at 1 GHz, sign-off of the three grades (900 MHz:
+       +151.4, 800 MHz: +290.4; 43.82 / 39.55 / 35.29 mW; fails only
+       ``rebuilt`` and ``record``)
+     - ``e338b86``
+     - sign-off, rebuilt and record FAIL
+     - +40.4
+     - 0
+     - +16.3
+     - 0 (316 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 7,273.7 standard cells, 26,041 core
+   * - Spare pool and congestion at 1 GHz: slot choice round, then the
+       pool counts and the 16 µm grid (flow figures)
+     - ``b418bc8`` and ``d48b175``
+     - routed, flow figures
+     - +38.8 (release layout)
+     - 0
+     - +16.0
+     - 0 (95 and 173 gcell edges over the adjusted capacity after repair,
+       free tracks)
+     - 0 router violations
+     - 52,745 placed cells, 1,897 spares
+   * - Closure at 1 GHz: record runs of 4.0, 1 GHz (900 MHz: +143.4,
+       800 MHz: +282.4; 43.87 / 39.59 / 35.32 mW; figures committed in
+       ``060b56e``)
+     - layout of ``d48b175``, views of ``8c2b8e9``
+     - sign-off, PASS
+     - +32.4
+     - 0
+     - +16.0
+     - 0 (173 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 52,745 placed cells, 7,454.1 standard cells, 26,041 core

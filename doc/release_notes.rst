@@ -13,10 +13,9 @@ fabric's tick obligation stays at 8 cycles. Two RTL changes keep the cycle
 counts of 3.3 at 1 GHz, and one of them moves the late-issue event a cycle
 later.
 
-Version 4.0 is released from the commit that adds this section. The verdicts
-of ``make signoff`` and of ``signoff run CONFIG --release`` for the three
-configurations, from a clean clone of that commit with an empty build folder,
-are added by the commit that follows it.
+The commit that 4.0 is released from, and the verdicts of ``make signoff``
+and of ``signoff run CONFIG --release`` for the three configurations from a
+clean clone of it with an empty build folder, are given by a later commit.
 
 What changed against 3.3
 ------------------------

@@ -17,7 +17,7 @@ the cycles in which it is not accessed, in the 3.0 footprint, with no change at
 the ports (see `Clock gating`_ and `Power`_). Release 4.0 adds a 1 GHz grade.
 It is a new layout in the 3.0 footprint, built from RTL that holds the tick
 lead of release 3.3, and it is signed off at 1 GHz, 900 MHz and 800 MHz (see
-`Clocks`_ and `Issue`_).
+`Clocks`_ and `Issue`_). The RTL of release 4.0 is frozen at commit ``5b8a6a4``.
 
 Ports, formats and registers are specified in *lss_scheduler interface*.
 

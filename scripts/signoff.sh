@@ -51,8 +51,9 @@ for name in "${configurations[@]}"; do
         > "$logs/command-$name.log" 2>&1 &
     pids+=($!)
 done
+# Wait for each run under a log name of its own, because a step truncates the log that it names
 for index in "${!configurations[@]}"; do
-    step "command-${configurations[$index]}" wait "${pids[$index]}"
+    step "verdict-${configurations[$index]}" wait "${pids[$index]}"
 done
 
 # Run the project's own checks on the routed layout
@@ -80,7 +81,7 @@ done
 
 # Summarise
 for name in "${configurations[@]}"; do
-    echo "signoff: $name: $(grep -a -h "^SIGNOFF" "$logs/command-$name.log" || echo "the command printed no verdict")"
+    echo "signoff: $name: $(grep -h "^SIGNOFF" "$logs/command-$name.log" || echo "the command printed no verdict")"
 done
 if (( failed > 0 )); then
     echo "signoff: failed steps: ${failures[*]}"

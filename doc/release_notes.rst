@@ -13,9 +13,13 @@ fabric's tick obligation stays at 8 cycles. Two RTL changes keep the cycle
 counts of 3.3 at 1 GHz, and one of them moves the late-issue event a cycle
 later.
 
-The commit that 4.0 is released from, and the verdicts of ``make signoff``
-and of ``signoff run CONFIG --release`` for the three configurations from a
-clean clone of it with an empty build folder, are given by a later commit.
+Version 4.0 is released from commit ``7bb933f``. From a clean clone of it
+with an empty build folder, ``make signoff`` passed 23 of 23 steps, with
+SIGNOFF PASS for the three configurations (31 checks passed each; the 800
+MHz verdict read from its report, because the script emptied that run's
+console log, fixed in ``cf76ca2``), and ``signoff run CONFIG --release`` ended
+in SIGNOFF PASS for ``lss_scheduler_1000``, ``lss_scheduler_900`` and
+``lss_scheduler`` (31 passed each; run record *Release 4.0*).
 
 What changed against 3.3
 ------------------------

@@ -364,3 +364,13 @@ is in this folder under the title given.
      - 0 (173 gcell edges over the adjusted capacity, free tracks)
      - 0
      - 52,745 placed cells, 7,454.1 standard cells, 26,041 core
+   * - Release 4.0, clean clone, ``make signoff`` 23 of 23 and the three
+       ``--release`` runs (record *Release 4.0*)
+     - ``7bb933f``
+     - release, PASS
+     - +32.4
+     - 0
+     - +16.0
+     - 0 (173 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 52,745 placed cells, 1,897 spares

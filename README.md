@@ -43,9 +43,15 @@ The figures below come from the record runs of the three configurations
 layout that the flow at commit `d48b175` builds, with the views of `8c2b8e9`,
 and from the project's own checks on that layout. Each record run ended in
 **SIGNOFF PASS** (30 checks passed; not applicable: frozen, antenna, levels).
-The release commit and the verdicts of `make signoff` and `signoff run CONFIG
---release` from a clean clone are given in *lss_scheduler release notes*,
-Version 4.0. One item of the requirements is not met and is listed in
+
+Version 4.0 is released from commit `7bb933f`. From a clean clone of it with
+an empty build folder, `make signoff` passed 23 of 23 steps with **SIGNOFF
+PASS** for the three configurations (31 checks passed each), and `signoff run
+CONFIG --release` ended in **SIGNOFF PASS** for all three (31 passed each).
+The summary of that `make signoff` printed no verdict for the 800 MHz run,
+whose console log the script itself had emptied; its report gave SIGNOFF
+PASS, and `cf76ca2` fixes the script (run record *Release 4.0*). Later
+commits change only documents and that script. One item of the requirements is not met and is listed in
 `signoff/pending`: the outline starts at 65.1% of the die, not at the
 requirements' 56%, because the specification's die-area limit (26,300 um2)
 cannot be met from a 56% start (see below).

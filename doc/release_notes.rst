@@ -17,7 +17,8 @@ Version 4.0 is released from commit ``7bb933f``. From a clean clone of it
 with an empty build folder, ``make signoff`` passed 23 of 23 steps, with
 SIGNOFF PASS for the three configurations (31 checks passed each; the 800
 MHz verdict read from its report, because the script emptied that run's
-console log, fixed in ``cf76ca2``), and ``signoff run CONFIG --release`` ended
+console log, fixed in ``cf76ca2``, whose clean-clone ``make signoff``
+printed all three verdicts), and ``signoff run CONFIG --release`` ended
 in SIGNOFF PASS for ``lss_scheduler_1000``, ``lss_scheduler_900`` and
 ``lss_scheduler`` (31 passed each; run record *Release 4.0*).
 

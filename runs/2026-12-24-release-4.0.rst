@@ -21,7 +21,9 @@ script waited for each sign-off run in a step that logged to the run's own
 console log, and the step's redirection truncated it. The 800 MHz log was
 empty when the summary read it, and its ``report.json`` gave SIGNOFF PASS
 with 31 checks passed and the figures of the record run. ``cf76ca2`` gives
-the waits logs of their own.
+the waits logs of their own. ``THREADS=16 make signoff`` in a clean clone of
+``cf76ca2`` then passed 23 of 23 steps, rebuilt the same DEF byte for byte
+and printed SIGNOFF PASS for all three configurations (31 passed each).
 
 The ``--release`` runs, which also plant the release-only faults, ended as
 follows:

@@ -50,7 +50,9 @@ PASS** for the three configurations (31 checks passed each), and `signoff run
 CONFIG --release` ended in **SIGNOFF PASS** for all three (31 passed each).
 The summary of that `make signoff` printed no verdict for the 800 MHz run,
 whose console log the script itself had emptied; its report gave SIGNOFF
-PASS, and `cf76ca2` fixes the script (run record *Release 4.0*). Later
+PASS, and `cf76ca2` fixes the script. `make signoff` in a clean clone of
+`cf76ca2` then passed 23 of 23 steps with **SIGNOFF PASS** printed for all
+three (run record *Release 4.0*). Later
 commits change only documents and that script. One item of the requirements is not met and is listed in
 `signoff/pending`: the outline starts at 65.1% of the die, not at the
 requirements' 56%, because the specification's die-area limit (26,300 um2)

@@ -4,7 +4,7 @@
 set -eo pipefail
 
 netlist=$1
-top=lss_scheduler
+top=${TOP:-lss_scheduler}
 budget=${EQUIV_BUDGET_S:-1200}
 
 # Work in the real folder with the inputs one level down
@@ -37,7 +37,11 @@ lib_options=()
 for lib in $LIB_FILES; do
     lib_options+=(--lib "$(realpath "$lib")")
 done
-gatesyn ref --top $top -G ENGINES="$ENGINES" "${lib_options[@]}" --remove-port scan_out \
+parameters=()
+if [[ -n ${ENGINES:-} ]]; then
+    parameters=(-G ENGINES="$ENGINES")
+fi
+gatesyn ref --top $top "${parameters[@]}" "${lib_options[@]}" --remove-port scan_out \
     --threads "$THREADS" --findings "$work/inputs/findings.txt" -o "$work/inputs/ref.v" $RTL_FILES \
     > "$work/ref.log" 2>&1 || { cat "$work/ref.log"; exit 1; }
 echo "equiv: reference written, findings by kind:"

@@ -1,4 +1,4 @@
-# Synthesis of lss_scheduler
+# Synthesis of the scheduler
 
 set design_dir $env(DESIGN_DIR)
 set reports $design_dir/synth
@@ -29,8 +29,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-puts "synth: reading [llength $env(RTL_FILES)] RTL files, ENGINES=$env(ENGINES)"
-read_rtl -top lss_scheduler -parameter ENGINES=$env(ENGINES) {*}$env(RTL_FILES)
+# A top that sets its own engine count, such as the five-engine derivative's, is read with ENGINES empty.
+set top $env(TOP)
+set parameters {}
+if {$env(ENGINES) ne ""} {
+    set parameters [list -parameter ENGINES=$env(ENGINES)]
+}
+puts "synth: reading [llength $env(RTL_FILES)] RTL files, top $top, ENGINES=$env(ENGINES)"
+read_rtl -top $top {*}$parameters {*}$env(RTL_FILES)
 if {[info exists env(KEEP_MODULES)] && $env(KEEP_MODULES) ne ""} {
     set_keep_hierarchy {*}$env(KEEP_MODULES)
 }

@@ -593,6 +593,33 @@ test-compare-abstracts:
 
 .PHONY: compare-abstract test-compare-abstracts
 
+# The 4.0 release layout, rebuilt, against the sums committed from its release build
+# The GDS is left out, because its header holds the date it was written.
+RELEASE_SUMS := handoff/release_4.0.sha256
+RELEASE_FILES = $(BUILD)/lss_scheduler/6_final.def $(BUILD)/handoff/lss_scheduler.lef \
+	$(HANDOFF_CORNERS:%=$(BUILD)/handoff/lss_scheduler_%.lib) \
+	$(foreach grade,$(GRADES),$(foreach mode,func shift,$(HANDOFF_CORNERS:%=$(BUILD)/handoff/lss_scheduler_$(grade)_$(mode)_%.sdc))) \
+	$(BUILD)/handoff/lss_scheduler.v $(HANDOFF_CORNERS:%=$(BUILD)/handoff/lss_scheduler_%.spef)
+RELEASE_TEST := $(TEST_DIR)/release_sums
+
+release-sums:
+	python3 scripts/release_sums.py $(RELEASE_SUMS) --write $(RELEASE_FILES) \
+		--title "SHA-256 sums of the 4.0 release layout: the routed DEF and the hand-off views of make handoff"
+
+check-release:
+	python3 scripts/release_sums.py $(RELEASE_SUMS)
+
+# The same check on links to the rebuilt files, with the routed DEF replaced by a copy that has one more line
+test-release-sums:
+	@rm -rf $(RELEASE_TEST) && mkdir -p $(RELEASE_TEST)/$(BUILD)/lss_scheduler $(RELEASE_TEST)/$(BUILD)/handoff
+	@for file in $(RELEASE_FILES); do ln -s "$$(realpath $$file)" $(RELEASE_TEST)/$$file; done
+	@rm $(RELEASE_TEST)/$(BUILD)/lss_scheduler/6_final.def
+	@{ cat $(BUILD)/lss_scheduler/6_final.def; echo "# changed"; } > $(RELEASE_TEST)/$(BUILD)/lss_scheduler/6_final.def
+	$(call expect_failure,release_sums_changed_def,build/lss_scheduler/6_final.def differs,\
+		python3 scripts/release_sums.py $(RELEASE_SUMS) --root $(RELEASE_TEST))
+
+.PHONY: release-sums check-release test-release-sums
+
 handoff-copy:
 	@mkdir -p $(HANDOFF_COMMITTED)
 	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \

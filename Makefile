@@ -49,7 +49,18 @@ CENSUS_NETLIST ?= $(NETLIST)
 STAGE := scripts/stage.sh
 export STAMP_DIR := $(BUILD)/stamps
 KEEP_MODULES ?=
-UNITS := $(filter-out $(DESIGN) clock_gate sram_%,$(basename $(notdir $(RTL_FILES))))
+
+# The five-engine derivative (make DESIGN=lss_scheduler_n5) builds from the same RTL with a top of its own
+# that sets the engine count. Its layout settings are read after the block's, and its stage stamps stay in
+# its own folder, so the block's build is left as it is.
+ifeq ($(DESIGN),lss_scheduler_n5)
+ENGINES :=
+RTL_FILES += rtl/n5/lss_scheduler_n5.v
+export FLOW_SETTINGS_OVERRIDE := flow/n5/settings.tcl
+FLOW_SETTINGS += $(FLOW_SETTINGS_OVERRIDE)
+export STAMP_DIR := $(DESIGN_DIR)/stamps
+endif
+UNITS := $(filter-out lss_scheduler $(DESIGN) clock_gate sram_%,$(basename $(notdir $(RTL_FILES))))
 
 include tools/flow.mk
 
@@ -173,13 +184,15 @@ PATH_CENSUS_SPEF ?=
 PATH_CENSUS_DIR ?= $(DESIGN_DIR)/path_census
 PATH_CENSUS_SLACK_PS ?= 200
 PATH_CENSUS_ECO ?=
+PATH_CENSUS_SOURCES ?= --sources 40 $(if $(filter lss_scheduler_n5,$(DESIGN)),--prefix core.)
 
 path-census: place
 	@mkdir -p $(PATH_CENSUS_DIR)
 	CENSUS_DEF=$(PATH_CENSUS_DEF) CENSUS_SPEF=$(PATH_CENSUS_SPEF) CENSUS_SLACK_MAX_PS=$(PATH_CENSUS_SLACK_PS) \
 		CENSUS_OUT=$(PATH_CENSUS_DIR)/endpoints.txt openroad -no_init -no_splash -exit -threads $(THREADS) \
 		scripts/path_census.tcl > $(PATH_CENSUS_DIR)/census.log 2>&1 || { tail -20 $(PATH_CENSUS_DIR)/census.log; exit 1; }
-	python3 scripts/path_classes.py $(if $(PATH_CENSUS_ECO),--eco $(PATH_CENSUS_ECO)) $(PATH_CENSUS_DIR)/endpoints.txt \
+	python3 scripts/path_classes.py $(if $(PATH_CENSUS_ECO),--eco $(PATH_CENSUS_ECO)) $(PATH_CENSUS_SOURCES) \
+		$(PATH_CENSUS_DIR)/endpoints.txt \
 		| tee $(PATH_CENSUS_DIR)/classes.txt
 
 test-path-classes:
@@ -365,6 +378,12 @@ test-xcheck:
 # Finishing reads the repaired database, so fill and the GDS come last.
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 .PHONY: cts route eco finish gds
+
+# Global route alone on the clock tree stage, for a trial's congestion report and wire-demand map
+global-route: cts
+	ROUTE_GLOBAL_ONLY=1 $(PNR_RUN) -log $(DESIGN_DIR)/5_route_global.log flow/5_route.tcl
+
+.PHONY: global-route
 
 cts: place
 	@$(STAGE) cts "flow/4_cts.tcl tools/hooks/cts.tcl scripts/clock_report.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/3_place.odb $(SDC) $(APPROVED)" \

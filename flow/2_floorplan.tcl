@@ -115,6 +115,14 @@ foreach {role master_name pattern index row position pins} $macro_plan {
     flush_east {
       set x [expr {$core_width - $width}]
     }
+    default {
+      # Stand this far east of a macro placed earlier in the plan, given as {after ROLE GAP}
+      lassign $position kind anchor gap
+      if {$kind ne "after" || ![dict exists $macro_inst $anchor] || [[dict get $macro_inst $anchor] getPlacementStatus] eq "NONE"} {
+        error "floorplan: $role has no known position '$position'"
+      }
+      set x [expr {double([[[dict get $macro_inst $anchor] getBBox] xMax]) / $dbu + $gap}]
+    }
   }
   if {$position in {flush_west stack_west}} {
     dict set column_x $row,stack [expr {$stack + $height}]

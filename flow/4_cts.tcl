@@ -112,6 +112,10 @@ proc clear_of_edge_rows {y} {
 # delay every register below it. The SRAM's clock gate beside its clock pin ends the branch. Gated nets
 # are never taps, so no other gate stands on the branch.
 set sram_clock_buffers {}
+# Where the settings give sram_clock_tap_row_step, successive tap buffers stand that many rows apart, away
+# from the nearer edge, so that legalization beside a crowded port driver keeps each one out of the edge rows.
+set tap_row_step [expr {[info exists sram_clock_tap_row_step] ? $sram_clock_tap_row_step : 0}]
+set tap_index 0
 foreach {pin clock_port macro} $sram_gate_pins {
   set gate [$pin getInst]
   lassign [sram_gate_location $gate $macro] gate_x gate_y
@@ -159,7 +163,9 @@ foreach {pin clock_port macro} $sram_gate_pins {
   # Place the tap buffer beside the tap net's driver
   set driver_box [$nearest getBBox]
   set tap_x [expr {double([$driver_box xMax]) / $dbu + 0.5}]
-  set tap_y [expr {double([clear_of_edge_rows [$driver_box yMin]]) / $dbu}]
+  set tap_away [expr {[$driver_box yMin] > ([$core yMin] + [$core yMax]) / 2 ? -1 : 1}]
+  set tap_y [expr {double([clear_of_edge_rows [$driver_box yMin]] + $tap_away * $tap_index * $tap_row_step * $row_height) / $dbu}]
+  incr tap_index
   insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
     -location [list $tap_x $tap_y] -buffer_name sram_clock_tap -net_name sram_clock_tap
   set tap [net_driver [$pin getNet]]

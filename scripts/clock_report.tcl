@@ -116,10 +116,11 @@ foreach corner {slow fast} {
 # A used spare flop launches into dispatch's logic and captures from it, so it must be clocked as they are.
 set spare_pins {}
 set dispatch_pins {}
+set prefix [expr {[info exists unit_prefix] ? $unit_prefix : ""}]
 dict for {name flag} [dict get $register_pins core_clk] {
   if {[string match spare_* $name]} {
     lappend spare_pins [get_pins $name]
-  } elseif {[string match dispatch.* $name]} {
+  } elseif {[string match ${prefix}dispatch.* $name]} {
     lappend dispatch_pins [get_pins $name]
   }
 }

@@ -23,9 +23,13 @@ if {$extracted} {
 }
 
 # Name the unit and the kind of each end
+# A top that wraps the block, such as the five-engine derivative's, names its instance in unit_prefix.
 proc unit_of {name} {
   if {![string match *.* $name] && ![string match */* $name]} {
     return port
+  }
+  if {[info exists ::unit_prefix] && [string first $::unit_prefix $name] == 0} {
+    set name [string range $name [string length $::unit_prefix] end]
   }
   regsub {\[[0-9]+\]$} [lindex [split $name ./] 0] {} unit
   return $unit

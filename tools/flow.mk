@@ -33,9 +33,10 @@ tool-versions:
 SIM_TOOL := poppy
 SIM_SEED ?= 1
 SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --seed $(SIM_SEED)
-SCAN_SHIFT_RECIPE = $(SIM_RUN) -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f --top scan_shift_tb \
+BENCH_DEFINES = $(shell python3 -c "import json, sys; d = json.load(open(sys.argv[1]))['bench']['defines']; print(' '.join(f'+define+{k}={v}' for k, v in d.items()))" $(DESIGN_FILE))
+SCAN_SHIFT_RECIPE = $(SIM_RUN) $(BENCH_DEFINES) -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f --top scan_shift_tb \
 	2>&1 | tee $(SCAN_DIR)/scan_shift.log
-XCHECK_RECIPE = $(SIM_RUN) -f $(XCHECK_DIR)/files.f --top xcheck_tb $(XCHECK_PLUSARGS) \
+XCHECK_RECIPE = $(SIM_RUN) $(BENCH_DEFINES) -f $(XCHECK_DIR)/files.f --top xcheck_tb $(XCHECK_PLUSARGS) \
 	2>&1 | tee $(XCHECK_DIR)/xcheck.log
 
 # Clock tree with its report, routing, routed repair and finishing

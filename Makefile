@@ -685,9 +685,13 @@ test-model-vs-flat:
 
 .PHONY: handoff handoff-views handoff-copy model-vs-flat test-model-vs-flat check-handoff test-check-handoff
 
+# Design files whose bench defines name the design under test and its engine count for every simulation of the top
+DESIGN_FILE := $(if $(filter lss_scheduler_n5,$(DESIGN)),design_n5_1000.json,design_1000.json)
+SIM_DESIGN_FILE := $(if $(filter lss_scheduler_n5,$(DESIGN)),design_n5.json,design.json)
+
 # Bench runs in the four-state simulator
 sim:
-	tools/sim_bench.sh
+	DESIGN_JSON=$(SIM_DESIGN_FILE) tools/sim_bench.sh
 
 .PHONY: sim
 
@@ -697,7 +701,7 @@ UNIT_RTL ?=
 UNIT_BENCHES := slot_choice move_retry
 
 unit-bench:
-	@for bench in $(UNIT_BENCHES); do tools/unit_bench.sh $$bench $(UNIT_RTL) || exit 1; done
+	@for bench in $(UNIT_BENCHES); do tools/unit_bench.sh $$bench $(DESIGN_FILE) $(UNIT_RTL) || exit 1; done
 
 # Each bench on a copy of the RTL with the fault it must catch
 UNIT_FAULT_DIR := $(TEST_DIR)/unit_bench
@@ -709,13 +713,25 @@ test-unit-bench:
 	@patch -s -d $(UNIT_FAULT_DIR)/shared_slot -p1 --no-backup-if-mismatch < tests/unit_bench/new_search_skips_engine.patch
 	@patch -s -d $(UNIT_FAULT_DIR)/no_furthest -p1 --no-backup-if-mismatch < tests/unit_bench/move_retry_no_furthest.patch
 	$(call expect_failure,unit_bench_shared_slot,RETRIES rose by,\
-		SIM_DIR=$(UNIT_FAULT_DIR)/shared_slot/sim tools/unit_bench.sh slot_choice $(UNIT_FAULT_DIR)/shared_slot/rtl)
+		SIM_DIR=$(UNIT_FAULT_DIR)/shared_slot/sim tools/unit_bench.sh slot_choice $(DESIGN_FILE) $(UNIT_FAULT_DIR)/shared_slot/rtl)
 	$(call expect_failure,unit_bench_move_retry_no_furthest,RETRIES rose by .* exactly 1 expected,\
-		SIM_DIR=$(UNIT_FAULT_DIR)/no_furthest/sim tools/unit_bench.sh move_retry $(UNIT_FAULT_DIR)/no_furthest/rtl)
+		SIM_DIR=$(UNIT_FAULT_DIR)/no_furthest/sim tools/unit_bench.sh move_retry $(DESIGN_FILE) $(UNIT_FAULT_DIR)/no_furthest/rtl)
 	$(call expect_failure,unit_bench_push_without_room,a push while the spare holds an entry,\
-		SIM_DIR=$(UNIT_FAULT_DIR)/no_room/sim tools/unit_bench.sh slot_choice $(UNIT_FAULT_DIR)/no_room/rtl)
+		SIM_DIR=$(UNIT_FAULT_DIR)/no_room/sim tools/unit_bench.sh slot_choice $(DESIGN_FILE) $(UNIT_FAULT_DIR)/no_room/rtl)
 
 .PHONY: unit-bench test-unit-bench
+
+# Engine-count checks of the testbench: the 12 runs at N = 4 against the 4.0 bench's logs, a wrong expected count,
+# and the move retry cases on faulted copies of the RTL
+BENCH_ENGINES_DIR := $(BUILD)/bench_engines
+
+bench-engines:
+	OUT=$(BENCH_ENGINES_DIR)/compare_n4 DIFF=$(BENCH_ENGINES_DIR)/n4_logs.diff tests/bench_engines/compare_n4.sh
+	diff tests/bench_engines/n4_logs.diff $(BENCH_ENGINES_DIR)/n4_logs.diff
+	OUT=$(BENCH_ENGINES_DIR)/wrong_count tests/bench_engines/wrong_count.sh
+	OUT=$(BENCH_ENGINES_DIR)/faults tests/bench_engines/faults.sh
+
+.PHONY: bench-engines
 
 # A metal-only change on the routed layout, as patches applied to a copy of the sources
 # ECO names the change's folder, with its patches and new_registers.txt (the registers that the change adds).

@@ -54,6 +54,10 @@
       "tb/lss_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "LSS_DUT": "lss_scheduler",
+      "LSS_ENGINES": "4"
+    },
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

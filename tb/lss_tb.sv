@@ -26,7 +26,14 @@ module lss_tb;
   localparam int RESP_SLVERR  = 2;
   localparam int RESP_ABORTED = -1;
 
-  localparam bit [31:0] CAPABILITY_VALUE = 32'h4080_1004;
+  // Design under test and its engine count, from the bench defines of the design file
+`ifdef LSS_ENGINES
+  localparam int ENGINES = `LSS_ENGINES;
+`else
+  localparam int ENGINES = 0;
+`endif
+
+  localparam bit [31:0] CAPABILITY_VALUE = {8'd64, 8'd128, 8'd16, 8'(ENGINES)};
 
   // clocks and resets
   real  period_ns;
@@ -71,7 +78,8 @@ module lss_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  lss_scheduler dut (
+`ifdef LSS_DUT
+  `LSS_DUT dut (
     .core_clk      (core_clk),
     .cfg_clk       (cfg_clk),
     .core_rst_n    (core_rst_n),
@@ -105,6 +113,25 @@ module lss_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+`endif
+
+  // Stop a build without the defines, which would otherwise check a default top against a count of its own
+`ifndef LSS_DUT
+  initial $fatal(1, "lss_tb: LSS_DUT is not defined, build the bench with the bench defines of the design file");
+`endif
+`ifndef LSS_ENGINES
+  initial $fatal(1, "lss_tb: LSS_ENGINES is not defined, build the bench with the bench defines of the design file");
+`endif
+
+  // The runs are written for four and five engines. The directed layout gives at most four disjoint long merges
+  // in its west half, one for each engine beside the one that waits at the horizon.
+  localparam int MIN_ENGINES = 4;
+  localparam int MAX_ENGINES = 5;
+
+  if (ENGINES < MIN_ENGINES || ENGINES > MAX_ENGINES) begin : engine_range
+    initial $fatal(1, "lss_tb: LSS_ENGINES is %0d, the runs are written for %0d to %0d engines", ENGINES, MIN_ENGINES,
+                   MAX_ENGINES);
+  end
 
   // bench state
   lss_model   model;
@@ -149,6 +176,8 @@ module lss_tb;
   bit         ports_live;
   bit         test_started;
   bit         axi_trace;
+  bit         horizon_ticks;
+  int         horizon_tick_count;
 
   function automatic void fail(string text);
     bench_errors++;
@@ -535,6 +564,17 @@ module lss_tb;
   // ---------------------------------------------------------------------------
   // Stimulus helpers
 
+  // Counts in words, for the messages that name the engine count
+  function automatic string count_word(int count);
+    string words [10] = '{"no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine"};
+    return (count >= 0 && count < 10) ? words[count] : $sformatf("%0d", count);
+  endfunction
+
+  function automatic string ordinal_word(int count);
+    string words [10] = '{"", "first", "second", "third", "fourth", "fifth", "sixth", "seventh", "eighth", "ninth"};
+    return (count > 0 && count < 10) ? words[count] : $sformatf("%0dth", count);
+  endfunction
+
   task automatic core_cycles(input int count);
     repeat (count) @(posedge drive_clk);
   endtask
@@ -544,6 +584,22 @@ module lss_tb;
     while (tick_requests > 0 || tick) @(posedge drive_clk);
     @(posedge drive_clk);
   endtask
+
+  // A pending operation whose qubit is free only beyond the horizon cannot be placed before a tick
+  function automatic bit waits_at_horizon();
+    for (int q = 0; q < 128; q++)
+      if (model.queue_of[q].size() > 0 && model.earliest_of(q) >= model.head + 64) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Dispatch waits at the horizon for a tick. While horizon_ticks is set the bench gives it one, so that a
+  // sweep whose concurrent searches push the scoreboard out to the horizon still drains.
+  always @(posedge drive_clk) begin
+    if (horizon_ticks && tick_requests == 0 && !tick && waits_at_horizon()) begin
+      tick_requests = 1;
+      horizon_tick_count++;
+    end
+  end
 
   function automatic bit [63:0] op(bit [2:0] opcode, int qubit_a, int qubit_b = 0, bit basis_a = 0,
                                    bit basis_b = 0, int tile = 0);
@@ -1016,6 +1072,8 @@ module lss_tb;
       $display("FIGURE engines %0d", capability[7:0]);
       $display("FIGURE path_tiles %0.2f", real'(tile_sum) / window);
       $display("FIGURE cycles %0d", end_cycle - start_cycle);
+      if (capability[7:0] != ENGINES)
+        fail($sformatf("CAPABILITY.engines reads %0d, the bench is built for %0d engines", capability[7:0], ENGINES));
     end
     read_reg(REG_RETRIES, retries);
     $display("workload: RETRIES %0d", retries);
@@ -1317,10 +1375,15 @@ module lss_tb;
     // Each qubit q gets a slot far ahead through a merge that its neighbour's chain pushes, while its own
     // tile stays free in the earlier slots. An operation that reads or keeps a stale entry then lands
     // early, which the model's earliest-slot check catches.
+    // Every new search passes the slots that the other engines search, so the entries drift outwards, and
+    // with five engines they reach the horizon before the sweep ends. Ticks are therefore sent for the
+    // operations that wait there.
     $display("%0.1f ns: every scoreboard entry written through qubit_a and read through both operands", $realtime);
     disable_and_wait_idle();
     full_layout();
     load_layout();
+    horizon_tick_count = 0;
+    horizon_ticks = 1'b1;
     for (int phase = 0; phase < 4; phase++) begin
       for (int q = phase; q < 128; q += 4) begin
         int neighbour = q ^ 1;
@@ -1350,6 +1413,9 @@ module lss_tb;
     send_ticks(1);
     for (int q = 0; q < 128; q++) send(op(OP_MEASURE, q));
     wait_drained();
+    horizon_ticks = 1'b0;
+    if (horizon_tick_count > 0)
+      $display("%0.1f ns: ticks sent for operations that waited at the horizon: %0d", $realtime, horizon_tick_count);
     check_counters("after the scoreboard sweep");
 
     // the unused qubit_b field of a split must leave that qubit's entry alone
@@ -1472,11 +1538,11 @@ module lss_tb;
     longint latency [2][2];
     bit seen;
 
-    $display("%0.1f ns: a merge waiting at the horizon in engines 1 to 3", $realtime);
+    $display("%0.1f ns: a merge waiting at the horizon in engines 1 to %0d", $realtime, ENGINES - 1);
     pairs[0] = make_instr(OP_MERGE, 7'd0, 7'd1, 1'b0, 1'b0, 8'd0, 24'd0);
     pairs[1] = make_instr(OP_MERGE, 7'd4, 7'd11, 1'b0, 1'b0, 8'd0, 24'd0);
-    for (int a = 0; a < 8 && west.size() < 3; a++)
-      for (int b = 0; b < 8 && west.size() < 3; b++) begin
+    for (int a = 0; a < 8 && west.size() < ENGINES - 1; a++)
+      for (int b = 0; b < 8 && west.size() < ENGINES - 1; b++) begin
         bit [63:0] probe = make_instr(OP_MERGE, 7'(qubits[a]), 7'(qubits[b]), 1'b0, 1'b0, 8'd0, 24'd0);
         tiles_t path;
         bit used = 1'b0;
@@ -1487,7 +1553,7 @@ module lss_tb;
         if (model.expected_path(probe, model.head + 2, '0, path) && popcount(path) >= 10 && !path[136])
           west.push_back(probe);
       end
-    if (west.size() < 3) fail("directed layout gives too few long west merges");
+    if (west.size() < ENGINES - 1) fail("directed layout gives too few long west merges");
 
     // first use of merge 4-11 retries through every slot
     begin
@@ -1507,7 +1573,7 @@ module lss_tb;
       if (!seen) fail("merge 4-11 through the filled gap not issued after the tick");
     end
 
-    for (int engine = 1; engine < 4; engine++) begin
+    for (int engine = 1; engine < ENGINES && engine <= west.size(); engine++) begin
       for (int offset = 0; offset < 2; offset++)
         foreach (pairs[p]) begin
           bit [63:0] waiting = pairs[p];
@@ -2116,20 +2182,23 @@ module lss_tb;
     check_counters("after the retry at the horizon");
   endtask
 
-  // Concurrent searches take the first slots that no other search holds, so four merges sent together
-  // land in H + 2 to H + 5 in order. The first is the shortest, and a fifth merge takes its engine while
-  // the others still search. Its qubit holds it to H + 5, H + 3 or H + 4, so it passes one, three or two
-  // of their slots and lands in H + 6.
+  // Concurrent searches take the first slots that no other search holds, so one merge for each engine, sent
+  // together, lands in H + 2 to H + N + 1 in order. The first is the shortest, and one merge more takes its
+  // engine while the others still search. Its qubit holds it to H + N + 1 or to one of H + 3 to H + N, so it
+  // passes from one to N - 1 of their slots and lands in H + N + 2.
   task automatic test_burst();
     bit [63:0] merges [$];
     bit [63:0] first [$];
-    bit [63:0] fifth;
+    bit [63:0] held;
     longint head_before;
     bit [63:0] skip = '0;
-    int fifth_distance [3] = '{5, 3, 4};
+    int held_distance [$];
 
-    foreach (fifth_distance[variant]) begin
-      $display("%0.1f ns: four concurrent merges and a fifth held to H + %0d", $realtime, fifth_distance[variant]);
+    held_distance.push_back(ENGINES + 1);
+    for (int distance = 3; distance <= ENGINES; distance++) held_distance.push_back(distance);
+    foreach (held_distance[variant]) begin
+      $display("%0.1f ns: %s concurrent merges and a %s held to H + %0d", $realtime, count_word(ENGINES),
+               ordinal_word(ENGINES + 1), held_distance[variant]);
       send_ticks((variant == 0) ? 70 : 8);
       skip = '0;
       skip[40] = 1'b1;
@@ -2139,14 +2208,14 @@ module lss_tb;
         skip[first[i][60:54]] = 1'b1;
         skip[first[i][53:47]] = 1'b1;
       end
-      long_merges(3, skip, merges);
+      long_merges(ENGINES - 1, skip, merges);
       merges.push_front(first[0]);
-      if (first.size() < 1 || merges.size() < 4) fail("lattice gives too few long merges");
+      if (first.size() < 1 || merges.size() < ENGINES) fail("lattice gives too few long merges");
 
       // a search that sees no tick sets the lead back to 0, then splits hold qubit 40
       send(op(OP_MEASURE, 40));
       wait_drained();
-      while (model.earliest_of(40) < model.head + fifth_distance[variant]) begin
+      while (model.earliest_of(40) < model.head + held_distance[variant]) begin
         send(op(OP_SPLIT, 40));
         wait_drained();
       end
@@ -2155,23 +2224,23 @@ module lss_tb;
         merges[i][23:0] = 24'(++next_tag);
         send(merges[i]);
       end
-      fifth = op(OP_MERGE, 40, 41, 0, 1);
-      send(fifth);
+      held = op(OP_MERGE, 40, 41, 0, 1);
+      send(held);
       wait_drained();
       foreach (merges[i])
         if (model.issue_slot_of[int'(merges[i][23:0])] != head_before + 2 + i)
           fail($sformatf("merge %0d of the burst in slot %0d, expected %0d", i,
                          model.issue_slot_of[int'(merges[i][23:0])], head_before + 2 + i));
-      if (model.issue_slot_of[int'(fifth[23:0])] != head_before + 6)
-        fail($sformatf("merge held to H + %0d behind the burst in slot %0d, expected %0d", fifth_distance[variant],
-                       model.issue_slot_of[int'(fifth[23:0])], head_before + 6));
+      if (model.issue_slot_of[int'(held[23:0])] != head_before + ENGINES + 2)
+        fail($sformatf("merge held to H + %0d behind the burst in slot %0d, expected %0d", held_distance[variant],
+                       model.issue_slot_of[int'(held[23:0])], head_before + ENGINES + 2));
     end
     check_counters("after the bursts");
 
     // Disable while the later merges wait for an engine, so each returns to the window and issues after enable
     $display("%0.1f ns: disable while merges wait for an engine", $realtime);
     send_ticks(70);
-    long_merges(8, '0, merges);
+    long_merges(2 * ENGINES, '0, merges);
     foreach (merges[i]) begin
       merges[i][23:0] = 24'(++next_tag);
       send(merges[i]);
@@ -2183,22 +2252,22 @@ module lss_tb;
     wait_drained();
     check_counters("after the disable in a burst");
 
-    // Four ticks at the minimum spacing while four merges search, so every commit finds its slot at the
-    // head or behind it. Every search saw the four ticks, so each retry starts at L = 2 + 4 = 6, the first
-    // resolved in H + 6 and the others after it in order. In the second round the merge in engine 3 is the
-    // shortest and resolves first.
+    // N ticks at the minimum spacing while N merges search, one in each engine, so every commit finds its
+    // slot at the head or behind it. Every search saw the N ticks, so each retry starts at L = 2 + N, the
+    // first resolved in H + 2 + N and the others after it in order. In the second round the merge in the
+    // last engine is the shortest and resolves first.
     for (int round = 0; round < 2; round++) begin
-      int first_resolved = (round == 0) ? 0 : 3;
+      int first_resolved = (round == 0) ? 0 : ENGINES - 1;
       int rank = 0;
-      $display("%0.1f ns: four ticks across four concurrent searches, engine %0d resolved first", $realtime,
-               first_resolved);
+      $display("%0.1f ns: %s ticks across %s concurrent searches, engine %0d resolved first", $realtime,
+               count_word(ENGINES), count_word(ENGINES), first_resolved);
       send_ticks(70);
       send(op(OP_MEASURE, 40));
       wait_drained();
-      if (round == 0) long_merges(4, '0, merges);
+      if (round == 0) long_merges(ENGINES, '0, merges);
       else begin
         bit [63:0] skip = '0;
-        long_merges(3, '0, merges);
+        long_merges(ENGINES - 1, '0, merges);
         foreach (merges[i]) begin
           skip[merges[i][60:54]] = 1'b1;
           skip[merges[i][53:47]] = 1'b1;
@@ -2210,26 +2279,28 @@ module lss_tb;
         merges[i][23:0] = 24'(++next_tag);
         send(merges[i]);
       end
-      core_cycles(20);
-      tick_requests = 4;
+      // the ticks start after the last launch, which comes about four cycles per engine after the transfers
+      core_cycles(4 * ENGINES + 4);
+      tick_requests = ENGINES;
       wait_drained();
       foreach (merges[i]) begin
         longint distance = model.issue_slot_of[int'(merges[i][23:0])] - model.head;
-        longint expected = lead_after(4);
+        longint expected = lead_after(ENGINES);
         if (i != first_resolved) begin
           rank++;
-          expected = lead_after(4) + rank;
+          expected = lead_after(ENGINES) + rank;
         end
         $display("%0.1f ns: merge %0d of the burst in slot H + %0d", $realtime, i, distance);
         if (distance != expected)
-          fail($sformatf("merge %0d retried after four ticks in slot H + %0d, expected H + %0d", i, distance, expected));
+          fail($sformatf("merge %0d retried after %0d ticks in slot H + %0d, expected H + %0d", i, ENGINES, distance,
+                         expected));
       end
     end
     check_counters("after ticks across a burst");
 
     // An inject from its own patch's tile behind k long merges, so it runs in engine k
     $display("%0.1f ns: injects from the patch's own tile in every engine", $realtime);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < ENGINES; k++) begin
       bit [63:0] inject = op(OP_INJECT, 50, 0, 1'(k), 0, model.patch_entry[50][7:0]);
       bit [63:0] skip = '0;
       skip[50] = 1'b1;
@@ -3044,9 +3115,18 @@ module lss_tb;
       if (frame == 2) begin
         int corner_target [4] = '{16, 31, 224, 239};
         int corner_source [4] = '{1, 14, 241, 254};
+
+        // With more engines than corners, straight injects along the middle rows fill the groups. A search of
+        // two steps then ends before the last launch, which would take the freed engine, so the corner
+        // injects start six tiles along the edge instead.
+        if (ENGINES > 4) corner_source = '{6, 9, 246, 249};
         foreach (corner_target[i]) begin
           place(i, corner_target[i] / 16, corner_target[i] % 16, 1'b0);
           sites.push_back(make_instr(OP_INJECT, 7'(i), 7'd0, 1'b0, 1'b0, 8'(corner_source[i]), 24'd0));
+        end
+        for (int i = 4; i < ENGINES; i++) begin
+          place(i, i + 3, 15, 1'b1);
+          sites.push_back(make_instr(OP_INJECT, 7'(i), 7'd0, 1'b0, 1'b0, 8'(16 * (i + 3)), 24'd0));
         end
       end
       disable_and_wait_idle();
@@ -3117,6 +3197,8 @@ module lss_tb;
     check_counters("after the moves onto released tiles");
 
     test_longest_search();
+    test_move_at_furthest();
+    test_last_candidate();
   endtask
 
   // A corridor that snakes over rows 0 to 6, walled by defects, so an inject from (0, 1) into the patch at
@@ -3204,6 +3286,203 @@ module lss_tb;
     check_counters("after the longest search");
   endtask
 
+  // A move that commit sends back while a later slot is committed retries from F. Qubit 1 waits in the dead
+  // end west of qubit 0 and is held at H + 63 by a chain of splits, and a ring clear then leaves F at H + 1,
+  // so the move of qubit 0 along the snake starts in H + 2. The split of qubit 1 sent behind it commits in
+  // H + 63 while the move floods, commit sends the move back, and its retry must start at F, the horizon
+  // slot, with no tick and after exactly one retry. A retry from the slot after the failed one is sent back
+  // once for every slot up to F, and one that finds F out of range waits for a tick.
+  localparam int FURTHEST_DISTANCE = 63;
+  localparam int FURTHEST_ISSUE_LIMIT = 600;
+
+  task automatic test_move_at_furthest();
+    bit [1:0] old_code [256];
+    bit [9:0] old_patch [128];
+    bit [63:0] move;
+    bit [63:0] split;
+    bit [31:0] retries_before, retries_after;
+    longint head_before;
+    longint move_slot, split_slot;
+    tiles_t path;
+    int missing;
+    bit seen;
+
+    $display("%0.1f ns: move retry at F: a move sent back behind a split committed in H + %0d", $realtime,
+             FURTHEST_DISTANCE);
+
+    // let qubit 0 fall back to H + 2, and place qubit 1 in the dead end west of it
+    send_ticks(8);
+    old_code = layout_code;
+    old_patch = layout_patch;
+    place(1, 6, 0, 1'b0);
+    disable_and_wait_idle();
+    write_layout_changes(old_code, old_patch);
+    enable_scheduler();
+
+    // hold qubit 1 at H + 63, behind a first split that sets L back to 2
+    send(op(OP_SPLIT, 1));
+    wait_drained();
+    missing = model.head + FURTHEST_DISTANCE - model.earliest_of(1);
+    repeat (missing) send(op(OP_SPLIT, 1));
+    wait_drained();
+    head_before = model.head;
+    if (model.earliest_of(1) != head_before + FURTHEST_DISTANCE) begin
+      fail($sformatf("move retry at F: case not reached, qubit 1 free from H + %0d", model.earliest_of(1) - head_before));
+      return;
+    end
+
+    // clear the ring, which leaves the scoreboard as it is
+    disable_and_wait_idle();
+    write_reg(REG_COMMAND, 32'h1);
+    model.ring_clear();
+    enable_scheduler();
+
+    // the move, then the split that commits behind its slot
+    move = op(OP_MOVE, 0, 0, 0, 0, 1);
+    if (!model.expected_path(move, model.head + 2, '0, path) || popcount(path) != 64) begin
+      fail($sformatf("move retry at F: the move along the snake has a path of %0d tiles, expected 64", popcount(path)));
+      return;
+    end
+    split = op(OP_SPLIT, 1);
+    read_reg(REG_RETRIES, retries_before);
+    send(move);
+    send(split);
+    wait_sent();
+    wait_issued(move[23:0], FURTHEST_ISSUE_LIMIT, seen);
+    read_reg(REG_RETRIES, retries_after);
+    if (!seen) begin
+      fail($sformatf("move retry at F: move not issued %0d cycles after its transfer with no tick, RETRIES rose by %0d",
+                     FURTHEST_ISSUE_LIMIT, retries_after - retries_before));
+      return;
+    end
+    move_slot = model.issue_slot_of[int'(move[23:0])] - head_before;
+    split_slot = was_issued(split[23:0]) ? model.issue_slot_of[int'(split[23:0])] - head_before : -1;
+    $display("%0.1f ns: move retry at F: split in H + %0d, move in H + %0d after %0d retries, %0d cycles after its transfer",
+             $realtime, split_slot, move_slot, retries_after - retries_before,
+             issue_cycle_of[int'(move[23:0])] - accept_cycle_of[int'(move[23:0])]);
+    if (model.head != head_before)
+      fail($sformatf("move retry at F: case not reached, %0d ticks before the move issued", model.head - head_before));
+    if (split_slot != FURTHEST_DISTANCE)
+      fail($sformatf("move retry at F: case not reached, split in H + %0d, expected H + %0d", split_slot,
+                     FURTHEST_DISTANCE));
+    if (move_slot != FURTHEST_DISTANCE || retries_after - retries_before != 1)
+      fail($sformatf("move retry at F: move in H + %0d after %0d retries, expected F, H + %0d, after exactly 1",
+                     move_slot, retries_after - retries_before, FURTHEST_DISTANCE));
+    else $display("%0.1f ns: move retry at F: retry started at F, pass", $realtime);
+
+    // let the head pass the move's slot, which releases its source tile
+    send_ticks(FURTHEST_DISTANCE + 7);
+    check_counters("after the move retry at F");
+  endtask
+
+  // A retry in the last engine whose next slots every other engine searches takes its last candidate. The
+  // N - 1 longest west merges of the directed layout are held to H + 3 to H + N + 1 by splits of their first
+  // qubits, and the walled-off merge 9-11 sent behind them launches in the last engine in H + 2, whose row
+  // holds a split. Its flood fails at once, its retry passes the N - 1 searched slots into H + N + 2, and the
+  // empty row there retires it after one retry. A retry that found no free candidate would wait, and then
+  // fail again on the rows that the merges and splits fill.
+  // The candidates are prepared from the engine's old slot until the launch, so a burst of the same merges
+  // and merge 0-1 first leaves an old slot behind the head in every engine.
+  localparam int LAST_CANDIDATE_POLLS = 40;
+
+  task automatic test_last_candidate();
+    bit [1:0] old_code [256];
+    bit [9:0] old_patch [128];
+    int west [10] = '{4, 5, 6, 7, 8, 10, 12, 13, 14, 15};
+    bit [63:0] skip = '1;
+    bit [63:0] merges [$];
+    bit [63:0] walled;
+    bit [31:0] retries_before, retries_after, unroutable;
+    longint head_before;
+    int polls = 0;
+    bit placed = 1'b1;
+
+    $display("%0.1f ns: last candidate: a retry in engine %0d behind %0d searched slots", $realtime, ENGINES - 1,
+             ENGINES - 1);
+
+    // the directed layout on an empty ring, with every entry back at H + 2
+    send_ticks(70);
+    old_code = layout_code;
+    old_patch = layout_patch;
+    directed_layout();
+    disable_and_wait_idle();
+    write_layout_changes(old_code, old_patch);
+    write_reg(REG_COMMAND, 32'h1);
+    model.ring_clear();
+    enable_scheduler();
+    foreach (west[i]) skip[west[i]] = 1'b0;
+    long_merges(ENGINES - 1, skip, merges);
+    if (merges.size() < ENGINES - 1) begin
+      fail($sformatf("last candidate: the directed layout gives %0d long west merges, %0d needed", merges.size(),
+                     ENGINES - 1));
+      return;
+    end
+
+    // leave a slot behind the head in every engine
+    foreach (merges[i]) begin
+      bit [63:0] early = merges[i];
+      early[23:0] = 24'(++next_tag);
+      send(early);
+    end
+    send(op(OP_MERGE, 0, 1, 0, 0));
+    wait_drained();
+    send_ticks(ENGINES + 4);
+
+    // Hold merge i to H + 3 + i, behind a measure that sees no tick. Each split is sent alone, because
+    // concurrent splits would pass each other's slots.
+    send(op(OP_MEASURE, 19));
+    wait_drained();
+    head_before = model.head;
+    foreach (merges[i])
+      repeat (i + 1) begin
+        send(op(OP_SPLIT, merges[i][60:54]));
+        wait_drained();
+      end
+    foreach (merges[i])
+      if (model.earliest_of(merges[i][60:54]) != head_before + 3 + i) placed = 1'b0;
+    if (!placed || model.head != head_before) begin
+      fail("last candidate: case not reached, the splits did not hold the merges to their slots");
+      return;
+    end
+
+    // the merges, then the walled-off merge in the last engine
+    read_reg(REG_RETRIES, retries_before);
+    foreach (merges[i]) begin
+      merges[i][23:0] = 24'(++next_tag);
+      send(merges[i]);
+    end
+    walled = op(OP_MERGE, 9, 11, 0, 0);
+    send(walled);
+    wait_sent();
+    do begin
+      core_cycles(50);
+      read_reg(REG_UNROUTABLE, unroutable);
+      polls++;
+    end while (unroutable == model.count_unroutable && polls < LAST_CANDIDATE_POLLS);
+    read_reg(REG_RETRIES, retries_after);
+    if (unroutable != model.count_unroutable + 1) begin
+      fail($sformatf("last candidate: merge 9-11 not retired after %0d polls, RETRIES rose by %0d", polls,
+                     retries_after - retries_before));
+      return;
+    end
+    model.retire_unroutable(walled[23:0]);
+    wait_drained();
+    $display("%0.1f ns: last candidate: merge 9-11 retired after %0d retries, %0d polls", $realtime,
+             retries_after - retries_before, polls);
+    foreach (merges[i])
+      if (!was_issued(merges[i][23:0]) || model.issue_slot_of[int'(merges[i][23:0])] != head_before + 3 + i)
+        fail($sformatf("last candidate: case not reached, merge %0d in slot %0d, expected H + %0d", i,
+                       model.issue_slot_of[int'(merges[i][23:0])], 3 + i));
+    if (model.head != head_before)
+      fail($sformatf("last candidate: case not reached, %0d ticks during the case", model.head - head_before));
+    if (retries_after - retries_before != 1)
+      fail($sformatf("last candidate: RETRIES rose by %0d, exactly 1 expected with the retry in H + %0d",
+                     retries_after - retries_before, ENGINES + 2));
+    else $display("%0.1f ns: last candidate: retry in the last candidate, pass", $realtime);
+    send_ticks(8);
+    check_counters("after the last candidate");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Lead at the minimum tick spacing
 
@@ -3251,7 +3530,7 @@ module lss_tb;
   endfunction
 
   // Ticks at the minimum spacing while the longest search runs in one engine and merges of 20 tiles
-  // stream through the other three. A merge sees 6 or 7 ticks and sets L to 8 or 9 before each result of
+  // stream through the others. A merge sees 6 or 7 ticks and sets L to 8 or 9 before each result of
   // the long search. The long search sees 17 or 18 ticks and is sent back, and its retry starts at the L of
   // its own result. That retry is sent back once more only when it sees one tick more than the search
   // before it, so the long search issues after at most 2 retries. A retry that took the L of the last merge
@@ -3578,17 +3857,33 @@ module lss_tb;
     check_counters("after the launch ticks");
   endtask
 
-  // Groups of four sent together after the engines drained, rotated so each starts once in each engine
+  // Groups of one site for each engine sent together after the engines drained, so that each site starts
+  // once in each engine. The sites are taken in blocks of one for each engine, each block rotated once for
+  // every engine, or, where the engine count does not divide the number of sites, as a window that slides by
+  // one site. Either way every site runs once for each engine, so no qubit is pushed further out than the
+  // ticks between the layouts bring back.
   task automatic run_in_every_engine(input bit [63:0] sites [$]);
-    for (int round = 0; round < 4; round++)
-      for (int group = 0; group < sites.size(); group += 4) begin
-        for (int k = 0; k < 4; k++) begin
-          bit [63:0] instr = sites[group + (k + round) % 4];
-          instr[23:0] = 24'(++next_tag);
-          send(instr);
-        end
-        wait_drained(3000);
-      end
+    if (sites.size() < ENGINES) begin
+      fail($sformatf("%0d sites cannot keep %0d engines busy", sites.size(), ENGINES));
+      return;
+    end
+    if (sites.size() % ENGINES == 0) begin
+      for (int round = 0; round < ENGINES; round++)
+        for (int group = 0; group < sites.size(); group += ENGINES)
+          send_group(sites, group, round);
+    end else begin
+      for (int group = 0; group < sites.size(); group++) send_group(sites, group, 0);
+    end
+  endtask
+
+  task automatic send_group(input bit [63:0] sites [$], input int first, input int round);
+    for (int k = 0; k < ENGINES; k++) begin
+      int index = (sites.size() % ENGINES == 0) ? first + (k + round) % ENGINES : (first + k) % sites.size();
+      bit [63:0] instr = sites[index];
+      instr[23:0] = 24'(++next_tag);
+      send(instr);
+    end
+    wait_drained(3000);
   endtask
 
   // write only the tile-map words and patch entries that differ from the old layout
@@ -3731,6 +4026,8 @@ module lss_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     axi_trace = $test$plusargs("axi_trace");
+    horizon_ticks = 1'b0;
+    horizon_tick_count = 0;
     void'($urandom(seed));
     $display("%0.1f ns: test %s, seed %0d, core_clk period %0.3f ns", $realtime, test_name, seed, period_ns);
 

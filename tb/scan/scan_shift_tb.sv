@@ -30,8 +30,16 @@ module scan_shift_tb;
   logic [31:0]  s_axi_rdata;
   logic [1:0]   s_axi_rresp;
 
+  // Design under test and its engine count, from the bench defines of the design file
+`ifdef LSS_ENGINES
+  localparam int ENGINES = `LSS_ENGINES;
+`else
+  localparam int ENGINES = 0;
+`endif
+
   // Hold every functional input still, with both resets released
-  lss_scheduler dut (
+`ifdef LSS_DUT
+  `LSS_DUT dut (
     .core_clk      (core_clk),
     .cfg_clk       (cfg_clk),
     .core_rst_n    (1'b1),
@@ -65,6 +73,15 @@ module scan_shift_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+`endif
+
+  // Stop a build without the defines, which would otherwise shift whatever top it found
+`ifndef LSS_DUT
+  initial $fatal(1, "scan_shift_tb: LSS_DUT is not defined, build the bench with the bench defines of the design file");
+`endif
+`ifndef LSS_ENGINES
+  initial $fatal(1, "scan_shift_tb: LSS_ENGINES is not defined, build the bench with the bench defines of the design file");
+`endif
 
   // Run both clocks at the shift period with aligned rising edges
   always #(PERIOD_NS / 2.0) begin
@@ -118,7 +135,8 @@ module scan_shift_tb;
     end
 
     // Shift the whole pattern, sampling before each rising edge
-    $display("scan_shift: shifting %0d cycles at %0d ns into %0d chains", SHIFT_CYCLES, PERIOD_NS, CHAINS);
+    $display("scan_shift: shifting %0d cycles at %0d ns into %0d chains of the design with %0d engines", SHIFT_CYCLES,
+             PERIOD_NS, CHAINS, ENGINES);
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       @(negedge core_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin

@@ -4,6 +4,7 @@
 
 module move_retry_tb;
 
+    localparam bit [11:0] REG_CAPABILITY = 12'h000;
     localparam bit [11:0] REG_CONTROL    = 12'h004;
     localparam bit [11:0] REG_COMMAND    = 12'h008;
     localparam bit [11:0] REG_STATUS     = 12'h00C;
@@ -26,6 +27,14 @@ module move_retry_tb;
     localparam int ACCEPTED   = 5;
     localparam int ILLEGAL    = 6;
     localparam int COUNTERS   = 7;
+
+    // Design under test and its engine count, from the bench defines of the design file
+`ifdef LSS_ENGINES
+    localparam int ENGINES = `LSS_ENGINES;
+`else
+    localparam int ENGINES = 0;
+`endif
+    localparam bit [31:0] CAPABILITY = {8'd64, 8'd128, 8'd16, 8'(ENGINES)};
 
     // One move, then three merges that do not touch its qubit
     localparam int OPERATIONS = 4;
@@ -75,7 +84,8 @@ module move_retry_tb;
     logic [1:0]   s_axi_rresp;
     logic [15:0]  scan_out;
 
-    lss_scheduler dut (
+`ifdef LSS_DUT
+    `LSS_DUT dut (
         .core_clk      (core_clk),
         .cfg_clk       (cfg_clk),
         .core_rst_n    (core_rst_n),
@@ -109,6 +119,15 @@ module move_retry_tb;
         .scan_in       (16'd0),
         .scan_out      (scan_out)
     );
+`endif
+
+    // Stop a build without the defines, which would otherwise check a default top against a count of its own
+`ifndef LSS_DUT
+    initial $fatal(1, "move_retry_tb: LSS_DUT is not defined, build the bench with the bench defines of the design file");
+`endif
+`ifndef LSS_ENGINES
+    initial $fatal(1, "move_retry_tb: LSS_ENGINES is not defined, build the bench with the bench defines of the design file");
+`endif
 
     // Clocks
     // Inputs change a quarter period after each rising edge and are sampled on the falling edge, so the
@@ -616,7 +635,7 @@ module move_retry_tb;
     initial begin
         bit [31:0] word;
 
-        $display("%0.1f ns: move retry bench, core_clk period %0.3f ns", $realtime, period_ns);
+        $display("%0.1f ns: move retry bench, %0d engines, core_clk period %0.3f ns", $realtime, ENGINES, period_ns);
         build_layout();
 
         // reset both domains
@@ -627,6 +646,11 @@ module move_retry_tb;
         while (instr_ready !== 1'b1 && cycle < 2000) core_cycles(1);
         if (instr_ready !== 1'b1) fail("intake never ready after reset");
         $display("%0.1f ns: initialisation done after %0d cycles", $realtime, cycle);
+
+        // the engine count the bench is built for
+        read_reg(REG_CAPABILITY, word);
+        if (word != CAPABILITY)
+            fail($sformatf("CAPABILITY reads %h, expected %h for %0d engines", word, CAPABILITY, ENGINES));
 
         // load the tile map and all 128 patch entries
         for (int w = 0; w < 16; w++) begin

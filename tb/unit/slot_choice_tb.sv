@@ -4,6 +4,7 @@
 
 module slot_choice_tb;
 
+    localparam bit [11:0] REG_CAPABILITY = 12'h000;
     localparam bit [11:0] REG_CONTROL    = 12'h004;
     localparam bit [11:0] REG_COMMAND    = 12'h008;
     localparam bit [11:0] REG_STATUS     = 12'h00C;
@@ -17,7 +18,14 @@ module slot_choice_tb;
     localparam bit [11:0] REG_TILE_MAP   = 12'h100;
     localparam bit [11:0] REG_PATCH      = 12'h400;
 
-    localparam int ENGINES    = 4;
+    // Design under test and its engine count, from the bench defines of the design file
+`ifdef LSS_ENGINES
+    localparam int ENGINES = `LSS_ENGINES;
+`else
+    localparam int ENGINES = 0;
+`endif
+    localparam bit [31:0] CAPABILITY = {8'd64, 8'd128, 8'd16, 8'(ENGINES)};
+
     localparam int OPERATIONS = 16;
 
     // Counters in the order they are read
@@ -32,9 +40,9 @@ module slot_choice_tb;
 
     // Search and commit timing
     // A search of k flood steps holds its engine for 2k + 11 cycles up to its commit write. A result can
-    // wait behind the three other engines, each commit taking 4 cycles and 5 when a tick clear defers it.
+    // wait behind every other engine, each commit taking 4 cycles and 5 when a tick clear defers it.
     localparam int SEARCH_FIXED = 11;
-    localparam int COMMIT_QUEUE = 3 * 5;
+    localparam int COMMIT_QUEUE = (ENGINES - 1) * 5;
 
     // Enable crossing, window select, dispatch read and the issue register, beyond the engine budget
     localparam int START_ALLOWANCE = 8;
@@ -83,7 +91,8 @@ module slot_choice_tb;
     logic [1:0]   s_axi_rresp;
     logic [15:0]  scan_out;
 
-    lss_scheduler dut (
+`ifdef LSS_DUT
+    `LSS_DUT dut (
         .core_clk      (core_clk),
         .cfg_clk       (cfg_clk),
         .core_rst_n    (core_rst_n),
@@ -117,6 +126,15 @@ module slot_choice_tb;
         .scan_in       (16'd0),
         .scan_out      (scan_out)
     );
+`endif
+
+    // Stop a build without the defines, which would otherwise check a default top against a count of its own
+`ifndef LSS_DUT
+    initial $fatal(1, "slot_choice_tb: LSS_DUT is not defined, build the bench with the bench defines of the design file");
+`endif
+`ifndef LSS_ENGINES
+    initial $fatal(1, "slot_choice_tb: LSS_ENGINES is not defined, build the bench with the bench defines of the design file");
+`endif
 
     // Clocks
     // Inputs change a quarter period after each rising edge and are sampled on the falling edge, so the
@@ -484,6 +502,7 @@ module slot_choice_tb;
         bit tick_in_searches;
         longint tick_edge;
         int start_head;
+        string first_slots;
 
         run_index++;
         foreach (issue_count[i]) issue_count[i] = 0;
@@ -540,7 +559,7 @@ module slot_choice_tb;
                     fail($sformatf("%s: operations %0d and %0d share slot %0d and a tile", label, j, i, issue_slot[i]));
         end
 
-        // the first four searches overlap, so without a retry they must hold four different slots
+        // the first searches, one in each engine, overlap, so without a retry they must hold different slots
         retries = closing[RETRIES] - opening[RETRIES];
         if (retries == 0)
             for (int i = 0; i < ENGINES; i++)
@@ -576,10 +595,10 @@ module slot_choice_tb;
         read_reg(REG_STATUS, status);
         if (status[14:8] != 7'(head)) fail($sformatf("%s: STATUS.head %0d, bench head %0d", label, status[14:8], head));
 
-        // Bound the burst by list scheduling of 16 searches on 4 engines, one round more for the imbalance
+        // Bound the burst by list scheduling of the searches on the engines, one round more for the imbalance
         // and one search for each retry
-        bound = (OPERATIONS / ENGINES + 1 + retries) * (2 * longest + SEARCH_FIXED + COMMIT_QUEUE) + START_ALLOWANCE
-              + ready_low;
+        bound = ((OPERATIONS + ENGINES - 1) / ENGINES + 1 + retries) * (2 * longest + SEARCH_FIXED + COMMIT_QUEUE)
+              + START_ALLOWANCE + ready_low;
         burst = int'(last_issue_cycle - enable_done);
         if (issued_total >= OPERATIONS && burst > bound)
             fail($sformatf("%s: burst of %0d cycles, bound %0d", label, burst, bound));
@@ -588,10 +607,11 @@ module slot_choice_tb;
             $display("%0.1f ns: %s: enable write taken at +%0d, answered at +%0d, first issue at +%0d, last at +%0d",
                      $realtime, label, enable_taken - enable_start, enable_done - enable_start,
                      first_issue_cycle - enable_start, last_issue_offset);
-        $display("%0.1f ns: %s: first slots H+%0d H+%0d H+%0d H+%0d, retries %0d, longest path %0d steps, burst %0d cycles (bound %0d), %0.2f cycles per operation",
-                 $realtime, label, (issue_slot[0] - start_head) & 127, (issue_slot[1] - start_head) & 127,
-                 (issue_slot[2] - start_head) & 127, (issue_slot[3] - start_head) & 127, retries, longest, burst,
-                 bound, real'(burst) / OPERATIONS);
+        first_slots = "";
+        for (int i = 0; i < ENGINES; i++)
+            first_slots = {first_slots, $sformatf(" H+%0d", (issue_slot[i] - start_head) & 127)};
+        $display("%0.1f ns: %s: first slots%s, retries %0d, longest path %0d steps, burst %0d cycles (bound %0d), %0.2f cycles per operation",
+                 $realtime, label, first_slots, retries, longest, burst, bound, real'(burst) / OPERATIONS);
 
         // Tick until every scoreboard entry is back at the head plus 2, so the next burst starts the same way
         send_ticks(furthest);
@@ -607,7 +627,7 @@ module slot_choice_tb;
         longint unused;
         bit [31:0] word;
 
-        $display("%0.1f ns: slot choice bench, core_clk period %0.3f ns", $realtime, period_ns);
+        $display("%0.1f ns: slot choice bench, %0d engines, core_clk period %0.3f ns", $realtime, ENGINES, period_ns);
         build_layout();
 
         // reset both domains
@@ -618,6 +638,11 @@ module slot_choice_tb;
         while (instr_ready !== 1'b1 && cycle < 2000) core_cycles(1);
         if (instr_ready !== 1'b1) fail("intake never ready after reset");
         $display("%0.1f ns: initialisation done after %0d cycles", $realtime, cycle);
+
+        // the engine count the bench is built for
+        read_reg(REG_CAPABILITY, word);
+        if (word != CAPABILITY)
+            fail($sformatf("CAPABILITY reads %h, expected %h for %0d engines", word, CAPABILITY, ENGINES));
 
         // load the tile map and all 128 patch entries
         for (int w = 0; w < 16; w++) begin

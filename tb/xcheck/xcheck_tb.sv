@@ -10,8 +10,15 @@ module xcheck_tb;
   localparam bit [11:0] REG_ISSUED     = 12'h010;
   localparam bit [11:0] REG_TICKS      = 12'h020;
   localparam bit [11:0] REG_UNMAPPED   = 12'h0FC;
-  localparam bit [31:0] CAPABILITY     = 32'h4080_1004;
   localparam int        AXI_TIMEOUT    = 400;
+
+  // Design under test and its engine count, from the bench defines of the design file
+`ifdef LSS_ENGINES
+  localparam int        ENGINES        = `LSS_ENGINES;
+`else
+  localparam int        ENGINES        = 0;
+`endif
+  localparam bit [31:0] CAPABILITY     = {8'd64, 8'd128, 8'd16, 8'(ENGINES)};
 
   logic core_clk = 0;
   logic cfg_clk = 0;
@@ -49,7 +56,8 @@ module xcheck_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  lss_scheduler dut (
+`ifdef LSS_DUT
+  `LSS_DUT dut (
     .core_clk      (core_clk),
     .cfg_clk       (cfg_clk),
     .core_rst_n    (core_rst_n),
@@ -83,6 +91,15 @@ module xcheck_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+`endif
+
+  // Stop a build without the defines, which would otherwise check a default top against a count of its own
+`ifndef LSS_DUT
+  initial $fatal(1, "xcheck_tb: LSS_DUT is not defined, build the bench with the bench defines of the design file");
+`endif
+`ifndef LSS_ENGINES
+  initial $fatal(1, "xcheck_tb: LSS_ENGINES is not defined, build the bench with the bench defines of the design file");
+`endif
 
   // Run core_clk at 1.25 ns and cfg_clk at 2.5 ns, rising together
   initial forever begin

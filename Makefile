@@ -67,7 +67,7 @@ include tools/flow.mk
 .DEFAULT_GOAL := all
 .PHONY: all cells synth synth-units floorplan place equiv census model test-cell-list test-census test-guards test clean \
 	check-floorplan test-check-floorplan bench early ci ci-tools ci-test ci-bench ci-synth ci-place ci-check-floorplan \
-	ci-guards ci-equiv ci-early \
+	ci-guards ci-equiv ci-early ci-n5-unit-bench ci-n5-bench \
 	tool-versions
 
 all: place census
@@ -317,6 +317,10 @@ ci-test: test test-guards test-check-floorplan test-hold-census test-clock-repor
 ci-bench: bench
 ci-sim: sim
 ci-unit-bench: unit-bench
+ci-n5-unit-bench:
+	$(MAKE) --no-print-directory DESIGN=lss_scheduler_n5 unit-bench
+ci-n5-bench:
+	signoff run signoff/lss_scheduler_n5_1000.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/n5_bench
 ci-synth: synth census
 ci-place: place
 ci-check-floorplan: check-floorplan

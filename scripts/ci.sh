@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(tools test sim unit-bench bench synth place check-floorplan equiv early)
+steps=(tools test sim unit-bench n5-unit-bench bench n5-bench synth place check-floorplan equiv early)
 passed=0
 failed=0
 failures=()

@@ -64,6 +64,7 @@ done
 dir=$design_dir
 views=$handoff_dir
 step gate-check make --no-print-directory gate-check
+step bench-engines make --no-print-directory bench-engines
 step census make --no-print-directory census CENSUS_NETLIST="$dir/6_final.v"
 step floorplan env CHECK_FLOORPLAN_DEF="$dir/6_final.def" make --no-print-directory THREADS="$flow_threads" check-floorplan
 step clocks make --no-print-directory THREADS="$flow_threads" clock-report CLOCK_DEF="$dir/6_final.def" \

@@ -762,3 +762,64 @@ part of this repository.
        second entry's valid bit as in 3.3, and that the fallback was not
        needed.
      - *lss_scheduler specification*, section Issue
+
+Five-engine derivative
+======================
+
+The plan of release 5.0, the derivative ``lss_scheduler_n5`` with five
+engines, ten SRAMs and its own outline at 56% in the three grades of 4.0,
+beside the unchanged four-engine block, was reviewed against the
+requirements and the whole plan (D1 to D3). The covers below are those of
+the derivative's first part, which reaches a trial placement and changes no
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A change made for five engines, proved equal at N = 4, still renames
+       registers or renumbers cells. The flow finds the dispatch fence and
+       the pool centres by register name, so the 4.0 layout moves, and it
+       keeps only +32.4 ps at 1 GHz.
+     - High
+     - ``make signoff`` compares the rebuilt routed DEF and the 26 hand-off
+       views with the sums of the 4.0 release build
+       (``handoff/release_4.0.sha256``) and fails on a difference. The
+       derivative's top, descriptions and layout settings are files of its
+       own (``rtl/n5/``, ``design_n5*.json``, ``flow/n5/settings.tcl``), and
+       ``rtl/*.v`` is unchanged.
+     - ``make check-release``: all 27 files equal after the synthesis,
+       floorplan and clock tree scripts changed for the derivative;
+       ``make test-release-sums`` fails on a DEF with one line more. Both
+       run in ``make signoff``
+   * - D2
+     - A bench that instantiates ``lss_scheduler`` reads 4 from the
+       capability register at its default, checks it against itself and
+       passes every run, and its gate-level runs do not link against a
+       netlist whose module is ``lss_scheduler_n5``.
+     - High
+     - Every bench of the top takes ``LSS_DUT`` and ``LSS_ENGINES`` from the
+       design file's bench defines, stops at time 0 without them and checks
+       ``CAPABILITY.engines`` against the count.
+     - ``make bench-engines``: a bench built for five engines on the
+       four-engine top (and the reverse) fails ``axi``, and one built
+       without defines stops. At N = 5 the 12 runs pass on the RTL and on
+       the trial's synthesized netlist from four starts (sign-off ``bench``
+       and ``gatesim``), the unit benches pass on the RTL, and the scan
+       shift and four-state benches pass on the trial's placed netlist
+   * - D3
+     - The plan said that each engine's tile array lies against its store
+       and that the ring copies stay central, as in 4.0. In 4.0 the engines
+       stand unfenced between their stores, and the ring copies are flush
+       east. A fenced 18 µm column gives the lone engine about 840 µm².
+     - Low
+     - The plan states 4.0's arrangement. Engine 4 faces a region of 26 x
+       46.8 µm (1,217 µm²) of its own, no fence is used, and the ring
+       copies' place comes from the trial's wire lengths.
+     - Run record *Trial of the five-engine derivative at 1 GHz*

@@ -374,3 +374,14 @@ is in this folder under the title given.
      - 0 (173 gcell edges over the adjusted capacity, free tracks)
      - 0
      - 52,745 placed cells, 1,897 spares
+   * - Trial of the five-engine derivative at 1000 ps, placed, with its
+       clock tree and global routes (record *Trial of the five-engine
+       derivative at 1 GHz*)
+     - ``cf86e0b``
+     - global route, flow figures
+     - +19.0 placed, -35.3 on the global routes before repair
+     - -109.3 on the global routes
+     - +15.0 (clock tree)
+     - 0 (363 gcell edges over the adjusted capacity, free tracks)
+     - not run
+     - 58,292 placed cells, 7,391.4 standard cells (scan), 35,279 die

@@ -132,9 +132,14 @@ acted, as the port checks above show.
 You build and run it from the repository root::
 
     verilator --binary --timing -Wno-fatal --top-module lss_tb -j 4 \
+      -DLSS_DUT=lss_scheduler -DLSS_ENGINES=4 \
       --Mdir build/tb/obj_dir -o lss_tb \
       model/lss_model.sv tb/lss_tb.sv rtl/*.v tb/macros/*.v
     build/tb/obj_dir/lss_tb +test=workload +period_ns=1.25
+
+For the five-engine derivative, give ``-DLSS_DUT=lss_scheduler_n5
+-DLSS_ENGINES=5`` and add ``rtl/n5/lss_scheduler_n5.v``. A bench built
+without the two defines stops at time 0.
 
 ``+seed=N`` changes the random stimulus, and ``+axi_trace`` prints the
 AXI4-Lite signals at every ``cfg_clk`` edge.
@@ -1742,3 +1747,98 @@ What was not run, or not seen failing, for 4.0:
   netlists, so the gate-level runs rely on the sign-off's ``equiv`` and
   ``rtl`` proofs for them.
 * The timer correlation was run against the 1 GHz record run only.
+
+Five-engine derivative (release 5.0, in progress)
+=================================================
+
+The one bench serves the block and the derivative ``lss_scheduler_n5``.
+Every bench that instantiates the top (``lss_tb``, the unit benches
+``slot_choice`` and ``move_retry``, ``scan_shift_tb`` and ``xcheck_tb``)
+takes the design under test and its engine count from the bench defines of
+the design file, ``LSS_DUT`` and ``LSS_ENGINES`` (``lss_scheduler`` and 4 in
+``design*.json``, ``lss_scheduler_n5`` and 5 in ``design_n5*.json``). A bench
+built without them stops at time 0, and ``CAPABILITY.engines`` must read the
+defined count in ``axi``, ``workload`` and the unit benches. The runs are
+written for four and five engines.
+
+The runs that assumed four engines now follow N:
+
+* ``commit_tick``: one merge for each engine lands in H + 2 to H + N + 1,
+  and one more merge, held to H + N + 1 or to one of H + 3 to H + N, must
+  land in H + N + 2. N ticks go across N searches, starting 4N + 4 cycles
+  after the transfers, and the disable case uses 2N merges. Injects from a
+  patch's own tile run in every engine.
+* ``slots``: the parked merge runs in engines 1 to N - 1. During the
+  scoreboard sweep, whose concurrent searches push the entries outwards, the
+  bench sends a tick only while the model holds an operation whose qubit is
+  free beyond the horizon, where dispatch must wait for one. That never
+  happens at N = 4 and happened once at N = 5.
+* ``floods``: every flood site runs once in each engine. Where N does not
+  divide the number of sites, a window of N sites slides by one. At N = 5
+  the corner frame gets a straight filler inject, and the corner injects
+  start six tiles along the edge, because their two-step searches otherwise
+  ended before the fifth launch.
+* ``slot_choice``: the commit-queue term, the bound and the first slots
+  follow N. At N = 5 it drives all five engines free after a ring clear with
+  16 independent merges and a tick at each offset (93 bursts, 79 of the 90
+  tick bursts with one retry, each within its bound).
+
+Two cases end ``floods``. In *move retry at F*, qubit 1 is held at H + 63,
+the ring is cleared and a 63-step move starts in H + 2 while the split of
+qubit 1 commits in H + 63. The move must issue at the furthest committed
+slot after exactly one retry, with no tick, within 600 cycles. This is the
+branch of ``rtl/dispatch.v`` that starts a move's retry at that slot. In
+*last candidate*, N - 1 long west merges hold H + 3 to H + N + 1 and a
+walled-off merge in the last engine must retry into H + N + 2, its last
+candidate, after exactly one retry.
+
+At N = 4 every run prints the lines of the 4.0 bench apart from those two
+cases. You reproduce the comparison with::
+
+    make bench-engines
+
+which runs ``tests/bench_engines/compare_n4.sh``. It builds the bench of
+``7bb933f`` and ``tb/lss_tb.sv`` with Verilator at N = 4, runs the 12 runs of
+``design_1000.json`` at 1.0 ns on both, diffs the logs run by run and fails
+if a run fails or if lines other than the new cases' differ. Its output must
+equal the saved ``tests/bench_engines/n4_logs.diff``. Eleven runs are equal.
+In ``floods`` the diff holds the 80 lines of the two cases and the closing
+count (39,237 cycles and 1,265 operations against 35,547 and 1,191). The
+script failed, as it should, on a copy with one changed line in ``axi``.
+
+The same target builds the bench for five engines on the four-engine top
+and for four on the derivative's top, and ``axi`` fails both (``CAPABILITY:
+register 000 reads 40801004, expected 40801005`` and the reverse). A bench
+built without defines stops with ``LSS_DUT is not defined``. The bench of
+4.0 passes all three, which is review finding D2. It also applies
+``tests/unit_bench/move_retry_no_furthest.patch`` and
+``tests/bench_engines/last_candidate_stale.patch`` to copies of the RTL, and
+``floods`` fails on each at N = 4 and N = 5, while the 4.0 bench passes
+both.
+
+.. list-table:: Function checks on the RTL and the trial netlist
+   :header-rows: 1
+
+   * - Check
+     - N = 4, ``signoff/lss_scheduler_1000.toml``
+     - N = 5, ``signoff/lss_scheduler_n5_1000.toml``
+   * - Sign-off ``bench``, 12 runs
+     - 16 of 16 items, 15.22 cycles per operation
+     - 16 of 16 items, 13.27 cycles per operation
+   * - Sign-off ``coverage``, lines and branches
+     - 100%, 99.7% (876 of 876, 369 of 370)
+     - 100%, 99.7%
+   * - Sign-off ``gatesim`` on the trial's synthesized netlist, four starts
+     - (release layout: 24 of 24 in the record runs)
+     - 12 of 13 items; the item of the routed netlist cannot run, since the
+       trial is not routed
+   * - The 12 runs in the four-state simulator (``make sim``)
+     - passed
+     - 12 of 12 (``make DESIGN=lss_scheduler_n5 sim``)
+   * - Unit benches (``make unit-bench``)
+     - passed
+     - passed (``make DESIGN=lss_scheduler_n5 unit-bench``)
+   * - Scan shift and four-state runs on the placed netlist
+     - passed on the routed release netlist
+     - 16 of 16 chains of 572 to 634 flops, 13 of 13 outputs known, on
+       ``build/lss_scheduler_n5/3_place.v``

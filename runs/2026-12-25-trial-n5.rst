@@ -370,6 +370,116 @@ loads and a chain of AND4 and AND5 cells with 6 to 8 fF of wire. In 4.0 the
 same engine path was +17.1 ps in the flow at placement and +46.8 ps routed
 (census on the flow's extraction).
 
+Workload at five engines
+------------------------
+
+The bench's workload run on the RTL as it stands (sign-off ``bench`` of
+``signoff/lss_scheduler_n5_1000.toml``) gives 13.27 cycles per operation,
+so five engines take 66.35 engine cycles per operation against the limit of
+64, and the block would issue 75.4 operations per microsecond at 1 GHz
+against the goal of 78.125. Four engines give 15.22 and 60.88 on the same
+run.
+
+Every cycle of every engine was classified in the simulator, in an analysis
+copy of the 4.0 bench that reads inner signals and the counters
+(``ISSUED``, ``RETRIES``, ``TICKS``). The copy is not part of the
+repository. The cycles add up to the run's window times N, and ``RETRIES``
+equals the failed floods plus the searches that commit sent back.
+
+.. list-table:: Engine cycles per operation on the workload run (seed 1), and over 40 seeds of 1,200 operations
+   :header-rows: 1
+
+   * - Engine cycles spent
+     - N = 4
+     - N = 5
+     - N = 4, 40 seeds
+     - N = 5, 40 seeds
+   * - Searching for operations that commit
+     - 47.50
+     - 48.35
+     - 47.41
+     - 48.03
+   * - Waiting for commit, and in commit
+     - 4.38
+     - 4.72
+     - 4.49
+     - 4.62
+   * - Failed floods and their retry launch
+     - 7.41
+     - 12.41
+     - 8.19
+     - 14.99
+   * - Sent back by commit
+     - 1.53
+     - 0.74
+     - 2.43
+     - 0.88
+   * - Idle
+     - 0.07
+     - 0.11
+     - 0.08
+     - 0.31
+   * - Total
+     - 60.90
+     - 66.33
+     - 62.59
+     - 68.82
+
+The engines wait on themselves. At N = 5 the 240 operations of the window
+took 135 retries (132 failed floods) against 82 at N = 4, and the failed
+floods alone add 5.0 engine cycles per operation. A slot must carry about
+2.4 paths at the five-engine rate against 2.1 at four, and a flood into a
+row that already holds two paths fails 70% of the time (31% with one, 92%
+with three or more). Commit is busy 30.9% of cycles (27.0% at N = 4), one
+engine waits for it in 17% of cycles, and the window always held a ready
+operation. Empty windows, dependencies, the slot choice, ticks and a full
+issue buffer cost no engine cycle on this run. The run holds
+``issue_ready`` high.
+
+Seed 1 is a favourable draw at both counts. Over 200 seeds of the same run,
+four engines average 62.6 engine cycles per operation (23 seeds above 64)
+and five engines 68.9 (every seed above 64).
+
+Changes for the next round were tried on copies of the RTL in the simulator
+only, without synthesis or timing:
+
+.. list-table:: Cycles per operation at N = 5 with changes tried in the simulator (mean of 200 seeds, and 40 seeds of 1,200 operations)
+   :header-rows: 1
+
+   * - Change
+     - 200 seeds
+     - 1,200 operations
+   * - None (4.0 RTL)
+     - 13.77
+     - 13.77
+   * - A flood from the target as well, which ends a search with no path early
+     - 13.35
+     - 13.40
+   * - That, with the retry launched in the failure cycle and a new operation launched in the cycle its engine's commit succeeds
+     - 13.17
+     - 13.18
+   * - Those, with the row read requested in the start cycle
+     - 12.97
+     - 13.02
+   * - All of them, and new searches that skip rows holding two paths within 8 slots
+     - 11.87
+     - 12.81
+
+The change to make first is the target-side flood with the retry in the
+failure cycle and the launch at commit. It cuts the cost of a failed flood
+directly and passes the 12 bench runs at N = 4 unchanged, but it reaches
+only 65.9 engine cycles per operation in the long runs. The second flood
+costs about half an engine in cells (about 14,000 cells for five engines)
+and a second loop of the same shape as the engines' worst placed path. The
+retry in the failure cycle repeated a decision in its first form (a search
+taken twice, seen in 10 of 200 seeds), so it needs an assertion against a
+second hand-over as review H2 asks. Reaching 64 needs the crowded-row slot
+choice as well, which adds a lookup to dispatch's preparation, its worst
+routed path, and fails five bench runs at N = 4 that predict exact slots,
+so it changes the bench's expectations. The specification's Workload
+section says that a row has room for several disjoint paths of 20 tiles;
+at five engines two paths in a row already make most floods fail.
+
 Not run
 -------
 

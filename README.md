@@ -34,7 +34,7 @@ the 1 GHz grade, neither of which adds a cycle to any decision:
   Dispatch).
 
 The RTL of 4.0 is frozen at commit `5b8a6a4`; later commits change the
-benches, the flow, the views and the documents, not `rtl/`. Release 3.3
+benches, the flow, the views and the documents, not the block's RTL (`rtl/*.v`); `rtl/n5/` holds the derivative's top. Release 3.3
 stays buildable from its release commit `444acd6` (see Use), and its views
 are in `handoff/3.3`.
 
@@ -53,7 +53,9 @@ whose console log the script itself had emptied; its report gave SIGNOFF
 PASS, and `cf76ca2` fixes the script. `make signoff` in a clean clone of
 `cf76ca2` then passed 23 of 23 steps with **SIGNOFF PASS** printed for all
 three (run record *Release 4.0*). Later
-commits change only documents and that script. One item of the requirements is not met and is listed in
+commits add the five-engine derivative (below) and change the bench, the
+synthesis, floorplan and clock tree scripts for it, and the 4.0 layout and
+views rebuilt from them are equal to the release build. One item of the requirements is not met and is listed in
 `signoff/pending`: the outline starts at 65.1% of the die, not at the
 requirements' 56%, because the specification's die-area limit (26,300 um2)
 cannot be met from a 56% start (see below).
@@ -110,6 +112,42 @@ estimates. The power includes the specification's SRAM allowance for the
 static drop (28.1 mW at 1 GHz, 25.3 mW at 900 MHz, 22.5 mW at 800 MHz), which
 does not depend on use.
 
+## Five-engine derivative (release 5.0, in progress)
+
+Release 5.0 adds a second product of the same RTL, `lss_scheduler_n5`, with
+five wavefront engines and ten SRAMs, its own outline at the requirements'
+56% and the three grades of 4.0 on one layout built to 1 GHz. Its top is
+`rtl/n5/lss_scheduler_n5.v`, its descriptions `design_n5*.json`, its
+configurations `signoff/lss_scheduler_n5_1000.toml`, `_900` and the 800 MHz
+`signoff/lss_scheduler_n5.toml`, and it builds with `make
+DESIGN=lss_scheduler_n5` into `build/lss_scheduler_n5` with the layout
+settings of `flow/n5/settings.tcl`. The derivative is not released and has
+no views yet. Version 4.0 above stays the released product, and `make
+signoff` checks that its rebuilt routed DEF and 26 hand-off views are equal
+to the sums of the 4.0 release build (`handoff/release_4.0.sha256`).
+
+The first part reaches a trial placement at 1.000 ns, with no RTL changed
+for the derivative (run record *Trial of the five-engine derivative at 1
+GHz*, build of `cf86e0b`):
+
+| Figure | Derivative, trial | Limit or 4.0 |
+|---|---|---|
+| Synthesized cells, area | 50,025 cells, 18,725.6 um2 with macros | at most 120,000 cells; 4.0: 16,437.9 um2 |
+| Standard cells with scan flops, macros | 7,391.4 um2, 12,317.2 um2 | 4.0: 6,564.6 um2, 10,761.1 um2 |
+| Outline at 56%, 1.5:1 | 230.04 x 153.36 um (35,279 um2) | fixed at the derivative's RTL freeze |
+| Placed standard cells, SLVT share | 58,292, 6.8% | SLVT at most 32% |
+| Flow's worst setup at placement, on the global routes before repair | +19.0 ps, -35.3 ps | 4.0: +34.6 ps, -22.4 ps |
+| Gcell edges over the adjusted capacity, global route | 363, all with free tracks | 4.0: 282 |
+| Engine cycles per operation, workload | 66.35 (13.27 cycles x 5) | at most 64 |
+| Operations per microsecond at 1 GHz | 75.4 | at least 78.125 |
+
+The throughput goal is not met on the RTL as it stands. The engines lose
+the extra cycles to floods that fail in rows that already hold two paths,
+and the run record gives the change tried for the next round. The bench
+serves both products: each design file names the design under test and its
+engine count as bench defines, and the bench checks the capability register
+against that count.
+
 ## Open items and limits of the evidence
 
 `signoff/pending` holds one row of the project's own, `starting_utilization`.
@@ -121,12 +159,13 @@ not judge this row, and every configuration passes it. `tb/pending` is the
 locked list. These limits of the sign-off evidence remain:
 
 - Two control mutants of the retry preparation in dispatch survive in all
-  three record runs (18 of 20): the branch that starts a move's retry at the
-  furthest committed slot, stuck off. The locked bench never sends a move
-  back while later slots are committed. The move retry bench (`make
-  unit-bench`) reaches that case and fails on the same fault, with two or
-  three retries where one is due (`make test-unit-bench`), but the sign-off
-  counts mutants against the locked bench only.
+  three record runs of 4.0 (18 of 20), with the bench of 4.0. The bench now
+  ends `floods` with a move sent back while later slots are committed and a
+  retry that must take its last candidate, and the 1 GHz configuration
+  catches 30 of 30 and 19 of 20. Survivor 104 remains: it forces engine 3's
+  first in-range flag from the furthest committed slot to 1, which it always
+  is, because that slot lies within 63 slots of the head. This is an
+  argument, not a proof.
 - The kit ships typical-only, layout-free SRAM views. SRAM timing is derated
   by 1.5 and counts as an estimate, the SRAMs are black boxes in DRC and LVS,
   and their power rests on their Liberty and the specification's figures for
@@ -179,14 +218,17 @@ The test command, which `.ci/run` calls, is
 
 It runs the checks' own tests (the bench checks, the unit benches and the
 SRAM gate checks on faulted RTL among them), the bench in the four-state
-simulator, the unit benches, the 1 GHz configuration's lock, design,
-bench, coverage and mutants, synthesis with the cell census, placement at
+simulator, the unit benches at four and five engines, the 1 GHz
+configuration's lock, design, bench, coverage and mutants, the lock, design
+and bench of the five-engine derivative at 1 GHz, synthesis with the cell census, placement at
 1000 ps, the floorplan check, the equivalence proof of the placed netlist and
 the early sign-off run, and ends with a pass and fail count. `make signoff`
 rebuilds every stage from a clean checkout to the GDS at a pinned eight
-threads, builds the hand-off views and compares the abstract with 3.0's, runs
+threads, builds the hand-off views, compares the routed DEF and the views
+with the sums of the 4.0 release build and the abstract with 3.0's, runs
 the whole sign-off of the three configurations side by side and then the
-project's own checks on the layout: census, SRAM gate checks, floorplan and
+project's own checks on the layout: census, SRAM gate checks, the bench's
+engine-count checks, floorplan and
 scan targets, clock arrivals, scan shift through every chain, four-state
 simulation, hold census, spare census, and for each grade the power census,
 the hand-off SDC against its sign-off and the timing model against flat
@@ -197,6 +239,10 @@ timing. Give `THREADS=12` to run each configuration with three threads. Stages r
 |---|---|
 | `make synth`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | one flow stage each, with a database saved after each; `eco` is the routed repair |
 | `make bench` | testbench, coverage and mutants through the 1 GHz configuration |
+| `make bench-engines` | the 12 runs at N = 4 against the 4.0 bench's logs (`tests/bench_engines/n4_logs.diff`), benches built for the wrong engine count, and the move retry cases on faulted RTL |
+| `make check-release`, `test-release-sums` | the rebuilt 4.0 routed DEF and hand-off views against `handoff/release_4.0.sha256`, and the same check on a changed DEF |
+| `make DESIGN=lss_scheduler_n5 place` | any stage or check of the five-engine derivative, in `build/lss_scheduler_n5` |
+| `make global-route` | global routes on the clock tree stage alone, for a trial's congestion and wire-demand maps |
 | `make unit-bench`, `test-unit-bench` | the unit benches (dispatch's slot choice after a ring clear, a move's retry behind the furthest committed slot), and the same on copies of the RTL with the faults that they must catch |
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make path-census` | setup endpoints under 200 ps by path class and unit, at placement or on a routed DEF with its extraction |
@@ -238,19 +284,20 @@ to the released ones (run record *Release 2.0*).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL, one module per file, and the five-engine derivative's top in `rtl/n5/` |
 | `tb/`, `model/` | the top-level testbench, its reference model, the unit benches, gate-level benches, macro models and the Murphi models |
 | `constraints/` | the clocks of each grade, and the SDC of the `func` and `shift` modes |
-| `flow/` | one layout script per stage, settings by stage, and the layout guards |
+| `flow/` | one layout script per stage, settings by stage, the layout guards, and the derivative's settings in `flow/n5/` |
 | `scripts/` | cell list, census, floorplan check and tables, clock report, scan trace, GDS merge, extraction, path census, timer correlation, hand-off constraints and checks, hold census, path and DRC window summaries |
 | `tools/` | everything that names the EDA tools |
-| `signoff/` | the configurations of the 1 GHz, 900 MHz and 800 MHz grades, the specification's limits of each grade, the bump feed points and the pending list |
+| `signoff/` | the configurations of the 1 GHz, 900 MHz and 800 MHz grades of the block and of the derivative, the specification's limits of each, the bump feed points and the pending list |
 | `handoff/` | the committed hand-off views of 4.0 (LEF, Liberty, SDC of each grade, mode and corner), generated by `make handoff`, and those of 3.3 to 1.0 in `handoff/3.3` to `handoff/1.0` |
 | `doc/` | specification, interface, integration notes, floorplan, verification, review table, Murphi models, release notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | the bad inputs that the project's checks are shown failing on |
 | `tests/faults/` | planted faults for the sign-off's `faults` check, each a deliberate test bug |
 | `tests/bench_faults/` | faults that make the bench checks and RTL assertions of `make bench-faults` fail, each a deliberate test bug |
+| `tests/bench_engines/` | the engine-count checks of the bench, the saved N = 4 log comparison and a faulted copy that the last-candidate case must catch, a deliberate test bug |
 | `tests/unit_bench/` | the fault that the slot choice bench must catch, a deliberate test bug |
 | `tests/gate_check/` | faulted SRAM gates that the wrappers' checks must stop, each a deliberate test bug |
 | `tests/timing_model/` | the test top that compares the timing model with flat timing (not shipped) |

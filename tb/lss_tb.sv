@@ -3199,6 +3199,24 @@ module lss_tb;
     test_longest_search();
     test_move_at_furthest();
     test_last_candidate();
+    end_if_failed();
+    test_reverse_floods();
+    end_if_failed();
+    test_moves_onto_patches();
+    end_if_failed();
+    test_read_at_rewrite();
+    end_if_failed();
+
+    // load the lattice for the rest
+    old_code = layout_code;
+    old_patch = layout_patch;
+    lattice_layout();
+    change_layout(old_code, old_patch);
+    test_late_wrap();
+    end_if_failed();
+    test_ticks_alone();
+    end_if_failed();
+    test_candidate_sweep();
   endtask
 
   // A corridor that snakes over rows 0 to 6, walled by defects, so an inject from (0, 1) into the patch at
@@ -3481,6 +3499,412 @@ module lss_tb;
     else $display("%0.1f ns: last candidate: retry in the last candidate, pass", $realtime);
     send_ticks(8);
     check_counters("after the last candidate");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Flood directions, patch map, patch-table reads, late count, tick counts and retry candidates
+
+  // End the run at the first failed case. The cases below judge the counters against the model, so after
+  // a failure they would only wait out their limits.
+  task automatic end_if_failed();
+    if (bench_errors + model.errors > 0) finish_run();
+  endtask
+
+  // Load the layout that replaces old_code and old_patch, on an empty ring
+  task automatic change_layout(input bit [1:0] old_code [256], input bit [9:0] old_patch [128]);
+    disable_and_wait_idle();
+    send_ticks(6);
+    write_layout_changes(old_code, old_patch);
+    write_reg(REG_COMMAND, 32'h1);
+    model.ring_clear();
+    enable_scheduler();
+  endtask
+
+  // Straight injects to the west along every row and to the north along every column. With the straight
+  // floods above, every tile is entered from each of its neighbours in every engine.
+  task automatic test_reverse_floods();
+    bit [1:0] old_code [256];
+    bit [9:0] old_patch [128];
+    bit [63:0] sites [$];
+
+    $display("%0.1f ns: reverse floods: straight injects to the west and to the north across every tile", $realtime);
+    for (int frame = 0; frame < 2; frame++) begin
+      old_code = layout_code;
+      old_patch = layout_patch;
+      clear_layout();
+      sites.delete();
+      for (int i = 0; i < 16; i++) begin
+        if (frame == 0) place(i, i, 0, 1'b1);
+        else place(i, 0, i, 1'b0);
+        sites.push_back(make_instr(OP_INJECT, 7'(i), 7'd0, 1'b0, 1'b0, 8'((frame == 0) ? 16 * i + 15 : 240 + i),
+                                   24'd0));
+      end
+      change_layout(old_code, old_patch);
+      foreach (sites[i]) begin
+        tiles_t path;
+        if (!model.expected_path(sites[i], model.head + 2, '0, path) || popcount(path) != 16)
+          fail($sformatf("reverse floods: frame %0d site %0d is not a straight path of 16 tiles", frame, i));
+      end
+      run_in_every_engine(sites);
+    end
+    check_counters("after the reverse floods");
+  endtask
+
+  // A move onto the tile of each of 128 patches is illegal. The patches fill the odd rows, and then the even
+  // rows numbered from the south, so that the rebuild sweep sets a patch's bit before it sets the bits of
+  // later patches in the same column.
+  localparam int PATCH_MOVE_POLLS = 100;
+
+  task automatic test_moves_onto_patches();
+    bit [1:0] old_code [256];
+    bit [9:0] old_patch [128];
+
+    for (int parity = 0; parity < 2; parity++) begin
+      string rows = parity ? "even" : "odd";
+      bit [31:0] count;
+      int polls = 0;
+
+      $display("%0.1f ns: patch map: a move onto each of 128 patches on the %s rows", $realtime, rows);
+      old_code = layout_code;
+      old_patch = layout_patch;
+      clear_layout();
+      for (int q = 0; q < 128; q++) place(q, parity ? 14 - 2 * (q / 16) : 2 * (q / 16) + 1, q % 16, 1'b0);
+      change_layout(old_code, old_patch);
+      for (int q = 0; q < 128; q++) send(op(OP_MOVE, 0, 0, 0, 0, layout_patch[q][7:0]));
+      wait_sent();
+
+      // wait for the design, which rejects one move at a time
+      do begin
+        core_cycles(100);
+        read_reg(REG_ILLEGAL, count);
+        polls++;
+      end while (count < model.count_illegal && polls < PATCH_MOVE_POLLS);
+      core_cycles(20);
+      $display("%0.1f ns: patch map: %s rows: ILLEGAL %0d, expected %0d", $realtime, rows, count, model.count_illegal);
+      check_counters($sformatf("after the moves onto the patches of the %s rows", rows));
+    end
+  endtask
+
+  // Illegal injects stream through dispatch, one patch-table read every four cycles, while a move commits
+  // and rewrites its entry. The stream starts at a later offset from the move each time, so that some read
+  // falls in the cycle of the rewrite. That read must wait, because a read in a write cycle returns the
+  // moved qubit's old entry, which is valid and would launch the inject.
+  localparam int REWRITE_OFFSETS = 12;
+  localparam int REWRITE_STREAM = 12;
+
+  task automatic test_read_at_rewrite();
+    bit [1:0] old_code [256];
+    bit [9:0] old_patch [128];
+    bit [31:0] count;
+    int polls = 0;
+
+    $display("%0.1f ns: read at rewrite: %0d illegal injects behind each of %0d moves", $realtime, REWRITE_STREAM,
+             REWRITE_OFFSETS);
+    old_code = layout_code;
+    old_patch = layout_patch;
+    clear_layout();
+    place(0, 8, 0, 1'b0);
+    change_layout(old_code, old_patch);
+
+    // step qubit 0 east along row 8, one tile per offset
+    for (int offset = 0; offset < REWRITE_OFFSETS; offset++) begin
+      send(op(OP_MOVE, 0, 0, 0, 0, 129 + offset));
+      core_cycles(offset);
+      for (int i = 0; i < REWRITE_STREAM; i++) send(op(OP_INJECT, 64 + i, 0, 0, 0, 255));
+      wait_drained();
+      core_cycles(4 * REWRITE_STREAM);
+      while (model.move_pending()) send_ticks(1);
+    end
+
+    do begin
+      read_reg(REG_ILLEGAL, count);
+      polls++;
+    end while (count < model.count_illegal && polls < 10);
+    $display("%0.1f ns: read at rewrite: ILLEGAL %0d, expected %0d", $realtime, count, model.count_illegal);
+    check_counters("after the reads at the rewrites");
+  endtask
+
+  // Two merges wait in the issue buffer, one at the port and one behind it, while the head passes their
+  // slots and, 128 ticks later, comes round to the same slot numbers. Each is one late issue.
+  localparam int WRAP_TICKS = 140;
+  localparam int WRAP_POLLS = 20;
+
+  task automatic test_late_wrap();
+    int late_before = model.count_late;
+    int polls = 0;
+    bit [31:0] pushed_before, pushed;
+    bit [63:0] first = op(OP_MERGE, 9, 20, 1, 0);
+    bit [63:0] second = op(OP_MERGE, 27, 45, 0, 0);
+
+    $display("%0.1f ns: late wrap: two buffered merges held for %0d ticks", $realtime, WRAP_TICKS);
+    late_allowed = 1'b1;
+    ready_percent = 0;
+    read_reg(REG_ISSUED, pushed_before);
+    send(first);
+    send(second);
+    wait_sent();
+
+    // tick once both are in the buffer, which ISSUED counts
+    do begin
+      core_cycles(50);
+      read_reg(REG_ISSUED, pushed);
+      polls++;
+    end while (pushed != pushed_before + 2 && polls < WRAP_POLLS);
+    if (pushed != pushed_before + 2) fail($sformatf("late wrap: %0d merges pushed, expected 2", pushed - pushed_before));
+    send_ticks(WRAP_TICKS);
+    ready_percent = 100;
+    wait_drained();
+    late_allowed = 1'b0;
+    $display("%0.1f ns: late wrap: %0d late issues, expected 2", $realtime, model.count_late - late_before);
+    if (model.count_late != late_before + 2) fail("late wrap: the bench did not make both merges late");
+    check_counters("after the late merges held past a head wrap");
+    write_reg(REG_COMMAND, 32'h2);
+    model.error_clear();
+  endtask
+
+  // A long merge alone in engine k sees two ticks and commits, so it sets the lead to 4. Merges of 10 or 11
+  // tiles hold engines 0 to k - 1 until it launches and commit before the ticks, which come at least
+  // ALONE_LAUNCH cycles after its transfer. Splits of its first qubit hold it out to H + 6, so that the
+  // ticks do not send it back.
+  localparam int ALONE_TICKS = 2;
+  localparam int ALONE_BUSY_TILES = 11;
+  localparam int ALONE_LAUNCH = 16;
+
+  task automatic test_ticks_alone();
+    bit [63:0] skip = '0;
+    bit [63:0] long_one [$];
+    bit [63:0] busy [$];
+
+    $display("%0.1f ns: ticks alone: a merge in each engine sees %0d ticks while the other engines are free",
+             $realtime, ALONE_TICKS);
+    skip[50] = 1'b1;
+    skip[62] = 1'b1;
+    skip[63] = 1'b1;
+    long_merges(1, skip, long_one);
+    if (long_one.size() < 1) begin
+      fail("ticks alone: the lattice gives no long merge");
+      return;
+    end
+    skip[long_one[0][60:54]] = 1'b1;
+    skip[long_one[0][53:47]] = 1'b1;
+    long_merges(ENGINES - 1, skip, busy, ALONE_BUSY_TILES);
+    if (busy.size() < ENGINES - 1) begin
+      fail($sformatf("ticks alone: the lattice gives %0d short merges, %0d needed", busy.size(), ENGINES - 1));
+      return;
+    end
+
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      bit [63:0] merge = long_one[0];
+      bit [63:0] ahead [$];
+      bit [31:0] retries_before, retries_after;
+      longint head_before, distance;
+      bit seen;
+
+      // hold the merge's first qubit, with no tick
+      send_ticks(8);
+      repeat (4) send(op(OP_SPLIT, merge[60:54]));
+      wait_drained();
+      head_before = model.head;
+      read_reg(REG_RETRIES, retries_before);
+
+      // send the short merges and the long one, and tick once the short ones are issued
+      for (int k = 0; k < engine; k++) begin
+        bit [63:0] short_merge = busy[k];
+        short_merge[23:0] = 24'(++next_tag);
+        ahead.push_back(short_merge);
+        send(short_merge);
+      end
+      merge[23:0] = 24'(++next_tag);
+      send(merge);
+      wait_sent();
+      foreach (ahead[k]) begin
+        wait_issued(ahead[k][23:0], 400, seen);
+        if (!seen) fail($sformatf("ticks alone: engine %0d: merge %0d ahead not issued", engine, k));
+      end
+      while (cycle < accept_cycle_of[int'(merge[23:0])] + ALONE_LAUNCH) @(posedge drive_clk);
+      tick_requests = ALONE_TICKS;
+      while (tick_requests > 0 || tick) @(posedge drive_clk);
+      wait_issued(merge[23:0], 1000, seen);
+      read_reg(REG_RETRIES, retries_after);
+      if (!seen || retries_after != retries_before) begin
+        fail($sformatf("ticks alone: engine %0d: case not reached, the long merge %s after %0d retries", engine,
+                       seen ? "issued" : "not issued", retries_after - retries_before));
+        continue;
+      end
+
+      // probe the lead that the merge set
+      probe_lead(distance);
+      $display("%0.1f ns: ticks alone: engine %0d: merge in H + %0d, next search at H + %0d, expected H + %0d",
+               $realtime, engine, model.issue_slot_of[int'(merge[23:0])] - head_before, distance,
+               lead_after(ALONE_TICKS));
+      if (distance != lead_after(ALONE_TICKS))
+        fail($sformatf("ticks alone: engine %0d: next search at H + %0d, expected H + %0d after %0d ticks", engine,
+                       distance, lead_after(ALONE_TICKS), ALONE_TICKS));
+    end
+    check_counters("after the ticks seen alone");
+  endtask
+
+  // An inject of the given length into a patch that skip leaves free
+  function automatic bit [63:0] short_inject(input bit [63:0] skip, input int length);
+    for (int q = 0; q < 64; q++)
+      for (int t = 0; t < 256 && !skip[q]; t++) begin
+        bit [63:0] probe = make_instr(OP_INJECT, 7'(q), 7'd0, 1'b0, 1'b0, 8'(t), 24'd0);
+        tiles_t path;
+        if (layout_code[t] == 2'd0 && !model.patch_map[t] && model.expected_path(probe, model.head + 2, '0, path) &&
+            popcount(path) == length)
+          return probe;
+      end
+    return '0;
+  endfunction
+
+  // A retry in engine j takes its last candidate while the other engines search its first N - 1, for every
+  // engine j and every rotation of the others over those slots. Splits of their first qubits hold the long
+  // merges to H + 3 to H + N + 1, and merge 63-62 launches in engine j in H + 2, where an inject from tile
+  // 239 has taken the only exit of qubit 63. Unless j is the last engine, an inject of 6 tiles ahead of it
+  // keeps engine j busy until the later merges have launched. Merge 63-62 fails at once, and its retry must
+  // pass the searched slots and issue in H + N + 2 after exactly one retry.
+  // The retry is judged by its slot, because the mutant runs leave out the slot assertion of dispatch. The
+  // first pass puts H + 3 at 0 modulo 16 and the second at 12, so that bits 2 and 3 of the compared slots
+  // take both values.
+  localparam int SWEEP_SHORT_TILES = 6;
+  localparam int SWEEP_ISSUE_LIMIT = 400;
+
+  task automatic test_candidate_sweep();
+    bit [63:0] skip = '0;
+    bit [63:0] held [$];
+    bit [63:0] short_op;
+    int passed = 0;
+    int rounds = 0;
+
+    skip[50] = 1'b1;
+    skip[55] = 1'b1;
+    skip[62] = 1'b1;
+    skip[63] = 1'b1;
+    long_merges(ENGINES - 1, skip, held);
+    foreach (held[i]) begin
+      skip[held[i][60:54]] = 1'b1;
+      skip[held[i][53:47]] = 1'b1;
+    end
+    short_op = short_inject(skip, SWEEP_SHORT_TILES);
+    if (held.size() < ENGINES - 1 || short_op == '0) begin
+      fail("candidate sweep: the lattice gives too few merges");
+      return;
+    end
+
+    $display("%0.1f ns: candidate sweep: a retry in each engine behind %0d searched slots in every order", $realtime,
+             ENGINES - 1);
+    for (int pass = 0; pass < 2 && passed == rounds; pass++)
+      for (int engine = 0; engine < ENGINES && passed == rounds; engine++)
+        for (int rotation = 0; rotation < ENGINES - 1 && passed == rounds; rotation++) begin
+          bit ok;
+          candidate_round(pass ? 12 : 0, engine, rotation, held, short_op, ok);
+          rounds++;
+          if (ok) passed++;
+        end
+    if (passed == rounds) $display("%0.1f ns: candidate sweep: %0d of %0d rounds pass", $realtime, passed, rounds);
+    else $display("%0.1f ns: candidate sweep: %0d of %0d rounds pass, stopped at the first failed round", $realtime,
+                  passed, rounds);
+    check_counters("after the candidate sweep");
+  endtask
+
+  task automatic candidate_round(input int base, input int engine, input int rotation, input bit [63:0] held [$],
+                                 input bit [63:0] short_op, output bit ok);
+    bit [63:0] sent [$];
+    bit [63:0] exit_taken;
+    bit [63:0] retried;
+    bit [63:0] ahead;
+    int slot_of [$];
+    int launches_after = ENGINES - 1 - engine;
+    int ticks = ENGINES + 2;
+    bit [31:0] retries_before, retries_after;
+    longint head_before;
+    bit seen;
+    string what = $sformatf("candidate sweep: H + 3 at %0d modulo 16, engine %0d, rotation %0d", base, engine,
+                            rotation);
+
+    ok = 1'b0;
+
+    // bring H + 3 to the pass's position, with every entry back at H + 2, and set L back to 2
+    ticks += ((base - (model.head_slot() + ticks + 3)) % 16 + 16) % 16;
+    send_ticks(ticks);
+    send(op(OP_MEASURE, 50));
+    wait_drained();
+    head_before = model.head;
+
+    // take the exit of qubit 63 in H + 2
+    exit_taken = op(OP_INJECT, 55, 0, 1, 0, 239);
+    send(exit_taken);
+    wait_drained();
+    if (model.issue_slot_of[int'(exit_taken[23:0])] != head_before + 2) begin
+      fail($sformatf("%s: case not reached, the inject from tile 239 in H + %0d", what,
+                     model.issue_slot_of[int'(exit_taken[23:0])] - head_before));
+      return;
+    end
+
+    // hold the other engines' merges to their slots, one qubit at a time
+    foreach (held[m]) begin
+      slot_of.push_back(3 + (m + rotation) % (ENGINES - 1));
+      repeat (slot_of[m] - 2) send(op(OP_SPLIT, held[m][60:54]));
+      wait_drained();
+    end
+    foreach (held[m])
+      if (model.earliest_of(held[m][60:54]) != head_before + slot_of[m]) begin
+        fail($sformatf("%s: case not reached, merge %0d held to H + %0d", what, m,
+                       model.earliest_of(held[m][60:54]) - head_before));
+        return;
+      end
+
+    // send one operation per engine in launch order, then merge 63-62
+    read_reg(REG_RETRIES, retries_before);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (e == engine) begin
+        if (launches_after == 0) continue;
+        ahead = short_op;
+        ahead[23:0] = 24'(++next_tag);
+        send(ahead);
+      end else begin
+        bit [63:0] merge = held[(e < engine) ? e : e - 1];
+        merge[23:0] = 24'(++next_tag);
+        sent.push_back(merge);
+        send(merge);
+      end
+    end
+    retried = op(OP_MERGE, 63, 62, 0, 0);
+    send(retried);
+    wait_sent();
+    wait_issued(retried[23:0], SWEEP_ISSUE_LIMIT, seen);
+    wait_drained();
+    read_reg(REG_RETRIES, retries_after);
+    if (!seen) begin
+      fail($sformatf("%s: merge 63-62 not issued, RETRIES rose by %0d", what, retries_after - retries_before));
+      return;
+    end
+
+    // check the slots, then the retry count
+    foreach (sent[m])
+      if (!was_issued(sent[m][23:0]) || model.issue_slot_of[int'(sent[m][23:0])] != head_before + slot_of[m]) begin
+        fail($sformatf("%s: case not reached, merge %0d in slot %0d, expected H + %0d", what, m,
+                       model.issue_slot_of[int'(sent[m][23:0])], slot_of[m]));
+        return;
+      end
+    if (launches_after > 0 && model.issue_slot_of[int'(ahead[23:0])] != head_before + 2) begin
+      fail($sformatf("%s: case not reached, the operation ahead in H + %0d, expected H + 2", what,
+                     model.issue_slot_of[int'(ahead[23:0])] - head_before));
+      return;
+    end
+    if (model.head != head_before) begin
+      fail($sformatf("%s: case not reached, %0d ticks during the round", what, model.head - head_before));
+      return;
+    end
+    if (model.issue_slot_of[int'(retried[23:0])] != head_before + ENGINES + 2 || retries_after - retries_before != 1)
+    begin
+      fail($sformatf("%s: merge 63-62 in H + %0d after %0d retries, expected H + %0d after exactly 1", what,
+                     model.issue_slot_of[int'(retried[23:0])] - head_before, retries_after - retries_before,
+                     ENGINES + 2));
+      return;
+    end
+    $display("%0.1f ns: %s: retry in H + %0d, pass", $realtime, what, ENGINES + 2);
+    ok = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------

@@ -39,13 +39,16 @@ wait $new_build || fail "$bench did not build, see $out/new/build.log"
 # Run each plusargs entry on both
 for args in "${runs[@]}"; do
     name=$(echo "$args" | tr -d '+' | tr ' =' '_-')
+    pids=()
     for side in old new; do
         # shellcheck disable=SC2086
         timeout 300 "$out/$side/obj/lss_tb" $args "+period_ns=$period" > "$out/$side/$name.log" 2>&1 &
+        pids+=($!)
     done
-    wait -n
+    # Wait for each run by its id, since a run that ends first is otherwise missed
+    wait "${pids[0]}"
     first=$?
-    wait -n
+    wait "${pids[1]}"
     second=$?
     echo "compare: $args ran, exit $first and $second"
 done

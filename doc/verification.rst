@@ -1783,7 +1783,8 @@ The runs that assumed four engines now follow N:
   16 independent merges and a tick at each offset (93 bursts, 79 of the 90
   tick bursts with one retry, each within its bound).
 
-Two cases end ``floods``. In *move retry at F*, qubit 1 is held at H + 63,
+Eight cases end ``floods``; the six of `Cases for the five-engine
+mutants`_ follow these two. In *move retry at F*, qubit 1 is held at H + 63,
 the ring is cleared and a 63-step move starts in H + 2 while the split of
 qubit 1 commits in H + 63. The move must issue at the furthest committed
 slot after exactly one retry, with no tick, within 600 cycles. This is the
@@ -1792,7 +1793,7 @@ branch of ``rtl/dispatch.v`` that starts a move's retry at that slot. In
 walled-off merge in the last engine must retry into H + N + 2, its last
 candidate, after exactly one retry.
 
-At N = 4 every run prints the lines of the 4.0 bench apart from those two
+At N = 4 every run prints the lines of the 4.0 bench apart from those eight
 cases. You reproduce the comparison with::
 
     make bench-engines
@@ -1802,9 +1803,9 @@ which runs ``tests/bench_engines/compare_n4.sh``. It builds the bench of
 ``design_1000.json`` at 1.0 ns on both, diffs the logs run by run and fails
 if a run fails or if lines other than the new cases' differ. Its output must
 equal the saved ``tests/bench_engines/n4_logs.diff``. Eleven runs are equal.
-In ``floods`` the diff holds the 80 lines of the two cases and the closing
-count (39,237 cycles and 1,265 operations against 35,547 and 1,191). The
-script failed, as it should, on a copy with one changed line in ``axi``.
+In ``floods`` the diff holds the 598 lines of the eight cases and the
+closing count (63,035 cycles against 35,547). The script failed, as it
+should, on a copy with one changed line in ``axi``.
 
 The same target builds the bench for five engines on the four-engine top
 and for four on the derivative's top, and ``axi`` fails both (``CAPABILITY:
@@ -1842,3 +1843,114 @@ both.
      - passed on the routed release netlist
      - 16 of 16 chains of 572 to 634 flops, 13 of 13 outputs known, on
        ``build/lss_scheduler_n5/3_place.v``
+
+Cases for the five-engine mutants
+---------------------------------
+
+The first mutant draw of ``signoff/lss_scheduler_n5_1000.toml`` caught 24 of
+30 mutants over all modules and 18 of 20 in control logic, below the bar of
+26. Six more cases therefore follow the two above at the end of ``floods``.
+They run at both engine counts. At N = 4 they add 598 lines to the log of
+``floods`` (63,035 cycles), and the other eleven runs print the lines of the
+4.0 bench unchanged. A failure in one of the late cases ends the run there,
+because the cases after it judge the counters against the model.
+
+.. list-table:: Cases at the end of ``floods``
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Case
+     - Stimulus and check
+     - Survivor answered
+   * - *reverse floods*
+     - Straight injects to the west along every row and to the north along
+       every column in every engine, each a path of 16 tiles
+     - 23: engine 4 never entered tile 252 from the east
+   * - *patch map*
+     - 128 patches on the odd rows, then on the even rows, and a move of
+       qubit 0 onto every patch. All 256 moves must be illegal.
+     - 9: the bit of tile 144 cleared by a later update of column 0
+   * - *read at rewrite*
+     - Qubit 0 steps east along row 8 twelve times, each move followed 0 to
+       11 cycles later by 12 illegal injects, so that a patch-table read
+       meets the move's rewrite. Every inject must be rejected.
+     - 3: a read granted in a write cycle
+   * - *late wrap*
+     - Two merges wait in the issue buffer with ``issue_ready`` low for 140
+       ticks, until the head comes round to their slot numbers again.
+       ``LATE_ISSUE`` must rise by 2.
+     - 29: the second entry's late flag kept for one cycle only
+   * - *ticks alone*
+     - A merge of 25 tiles in engine k sees two ticks while the other
+       engines are free. The next search must start at H + 4.
+     - 17: engine 2 counting from engine 3's ticks
+   * - *candidate sweep*
+     - For every engine j and every rotation of the others over its first
+       N - 1 retry candidates, merge 63-62 fails in engine j in H + 2 and
+       must issue in H + N + 2 after exactly one retry. Two passes put H + 3
+       at 0 and at 12 modulo 16.
+     - 96 and 21: terms of the retry candidates
+
+The mutant runs leave out the RTL assertions, so the sweep judges each retry
+by its issue slot. A first form of the sweep that relied on dispatch's slot
+assertion caught a hand-made copy of survivor 96 and missed the sign-off's.
+
+.. list-table:: Mutants caught (sign-off ``mutants``, lock, design, bench and coverage passed in the same runs)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Configuration and bench
+     - All modules (bar 26)
+     - Control (bar 14)
+   * - ``lss_scheduler_1000``, bench of 4.0 (record runs)
+     - 30 of 30
+     - 18 of 20 (94, 104)
+   * - ``lss_scheduler_1000``, with the move retry and last-candidate cases
+     - 30 of 30
+     - 19 of 20 (104)
+   * - ``lss_scheduler_n5_1000``, with those two cases
+     - 24 of 30, fails
+     - 18 of 20 (96, 108)
+   * - ``lss_scheduler_n5_1000``, with all eight cases
+     - 30 of 30, 1 proved equivalent
+     - 19 of 20 (108)
+   * - ``lss_scheduler_1000``, with all eight cases
+     - 30 of 30
+     - 19 of 20 (104)
+
+Survivor 104 forces the in-range flag of engine 3's first candidate from
+the furthest committed slot to 1, which it always is, because that slot lies
+within 63 slots of the head. Survivor 108 inverts the condition that loads
+the moved qubit and entry in commit. Both registers are read only in the
+cycle after a successful move. In the cycle before the success,
+``view_select`` and the selected record are those of the success, so the
+registers already hold the value that is written, and no port can differ.
+Neither argument was checked by a formal tool, and the sign-off's own proof
+did not decide either mutant, so both count as survivors.
+
+With all eight cases the 12 runs take 16.1 s of the sign-off's RTL
+simulation at N = 5 and 10.3 s at N = 4, against 40 s.
+
+What was not run, or not seen failing, in this part:
+
+* The other cases of ``floods`` were seen failing on hand-made copies of
+  their mutants in a scratch folder only. Those copies are not kept, apart
+  from the two patches of ``make bench-engines``.
+* The patch-map case catches a lost patch bit only where a later patch in
+  the same column follows it, so rows 0 and 15 are not covered that way.
+  The candidate sweep drives bits 2 and 3 of the compared slots through both
+  values, and the other bits take what the head gives. The bench does not
+  report at which offset *read at rewrite* meets the rewrite.
+* Which engine runs a site, an inject or a parked merge is inferred from the
+  launch order. At N = 5 an analysis copy of the bench that reads inner
+  signals confirmed it (256 of 256 flood sites in every engine); that copy is
+  not part of the repository.
+* The horizon ticks of ``slots`` could hide a lost wake at the horizon
+  during the sweep; other runs cover that wake.
+* The runs serve four and five engines only, and ``compare_n4.sh`` builds
+  without the sign-off's ``--x-initial unique`` option.
+* The reference model accepts a split or measure of an invalid qubit, which
+  dispatch rejects. No run sends one.
+* ``gatesim`` at N = 5 ran on the trial's synthesized netlist only; the
+  derivative has no routed netlist yet, and its ``goals`` check was not run
+  (the workload gives 66.35 engine cycles per operation against 64).

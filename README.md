@@ -141,12 +141,31 @@ GHz*, build of `cf86e0b`):
 | Engine cycles per operation, workload | 66.35 (13.27 cycles x 5) | at most 64 |
 | Operations per microsecond at 1 GHz | 75.4 | at least 78.125 |
 
-The throughput goal is not met on the RTL as it stands. The engines lose
+With the bench of this release, the derivative's mutant draw catches 30 of
+30 and 19 of 20 in control logic, and the block's 30 of 30 and 19 of 20
+(*Verification*, section Cases for the five-engine mutants). The throughput
+goal is not met on the RTL as it stands. The engines lose
 the extra cycles to floods that fail in rows that already hold two paths,
 and the run record gives the change tried for the next round. The bench
 serves both products: each design file names the design under test and its
 engine count as bench defines, and the bench checks the capability register
 against that count.
+
+Open in the derivative:
+
+- The throughput goal: 66.35 engine cycles per operation against 64 and
+  75.4 operations per microsecond against 78.125. The changes tried in the
+  simulator and their costs are in the run record; no RTL was changed.
+- The workload figure rests on one seed. Over 200 seeds of the same run,
+  five engines average 68.9 engine cycles per operation, and four engines
+  62.6, with 23 of the 200 seeds above 64 for the released block as well.
+- The trial was not routed in detail and was not proved equal to the RTL.
+  Its flow and the path census disagree by 31 ps on one engine path at
+  placement.
+- Survivor 108 of the five-engine draw rests on an argument, not a proof.
+- The outline, the spare grid's pitch and the pools follow the trial and
+  are fixed at the derivative's RTL freeze; its die-area goal is not locked
+  yet.
 
 ## Open items and limits of the evidence
 

@@ -1829,10 +1829,11 @@ both.
    * - Sign-off ``coverage``, lines and branches
      - 100%, 99.7% (876 of 876, 369 of 370)
      - 100%, 99.7%
-   * - Sign-off ``gatesim`` on the trial's synthesized netlist, four starts
-     - (release layout: 24 of 24 in the record runs)
-     - 12 of 13 items; the item of the routed netlist cannot run, since the
-       trial is not routed
+   * - Sign-off ``gatesim``, four starts
+     - 24 of 24 on the release layout's synthesized and routed netlists,
+       with the bench of this release
+     - 12 of 13 items on the trial's synthesized netlist; the item of the
+       routed netlist cannot run, since the trial is not routed
    * - The 12 runs in the four-state simulator (``make sim``)
      - passed
      - 12 of 12 (``make DESIGN=lss_scheduler_n5 sim``)

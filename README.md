@@ -55,7 +55,10 @@ PASS, and `cf76ca2` fixes the script. `make signoff` in a clean clone of
 three (run record *Release 4.0*). Later
 commits add the five-engine derivative (below) and change the bench, the
 synthesis, floorplan and clock tree scripts for it, and the 4.0 layout and
-views rebuilt from them are equal to the release build. One item of the requirements is not met and is listed in
+views rebuilt from them are equal to the release build. At `7938e29`,
+`THREADS=12 make signoff` on the rebuilt layout passed 26 of 26 steps, the
+release sums and the bench's engine-count checks among them, with **SIGNOFF
+PASS** for the three configurations (31 passed each) and the bench of 5.0. One item of the requirements is not met and is listed in
 `signoff/pending`: the outline starts at 65.1% of the die, not at the
 requirements' 56%, because the specification's die-area limit (26,300 um2)
 cannot be met from a 56% start (see below).

@@ -336,8 +336,9 @@ Tick
 
 Every ``core_clk`` cycle in which ``tick`` is high is one tick. ``tick`` is
 registered at the pin, and the registered tick advances the head by one, clears
-the row of the old head and is counted in ``TICKS``. A tick while
-``core_rst_n`` is low is ignored. The tick period is the fabric's logical cycle.
+the row of the old head and is counted in ``TICKS``. A tick at an edge that
+samples ``core_rst_n`` low is ignored, and a tick at the first edge that
+samples it high is counted. The tick period is the fabric's logical cycle.
 The throughput workload uses 32 ``core_clk`` cycles.
 
 Tick pulses must be at least 8 ``core_clk`` cycles apart. A logical cycle is

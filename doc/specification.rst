@@ -628,8 +628,12 @@ register during the reset or the initialisation is held until both have ended.
 Because ``CONTROL.enable`` is not reset, a scheduler that was enabled turns on
 again by itself once initialisation ends.
 
-A tick while ``core_rst_n`` is low is ignored. A tick during initialisation
-advances the head, is counted and clears the head row, as any tick does. The
+A tick while ``core_rst_n`` is low is ignored. The tick register masks the
+pin with the reset pin itself, not with its register, so a tick at the first
+edge that samples ``core_rst_n`` high is counted, and the head stays in step
+with the fabric's count of the ticks that it sends. A tick during
+initialisation advances the head, is counted and clears the head row, as any
+tick does. The
 initialisation sweep may write that row as fully occupied afterwards, which
 only blocks more. A row left empty is also safe, because the slot that it then
 serves starts 63 ticks later, when the fabric has executed every operation

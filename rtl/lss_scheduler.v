@@ -52,8 +52,11 @@ module lss_scheduler #(
         cfg_reset_n <= cfg_rst_n;
     end
 
+    // Mask the tick with the reset pin, not its register
+    // The first edge that samples core_rst_n high still sees the pin register low, and a tick taken at
+    // that edge must count.
     always @(posedge core_clk) begin
-        tick_pin <= tick & core_reset_n;
+        tick_pin <= tick & core_rst_n;
     end
 
     // Tie off the scan outputs until the flow stitches the chains

@@ -638,8 +638,12 @@ resource. Where it says that the order is free, either outcome is correct.
      - Cannot meet. ``PATCH`` accesses need the scheduler disabled and idle,
        and a move writes only from commit.
    * - ``PATCH`` access and a patch-map rebuild
-     - Cannot meet. A rebuild at enable runs with the scheduler enabled, so the
-       access gets SLVERR, and a rebuild after a core reset holds the access.
+     - OKAY, with the current entry for a read. A rebuild at enable runs on
+       when ``CONTROL.enable`` is cleared before it ends (``STATUS`` idle 1 and
+       ``init_busy`` 1), and an access then meets it. The access delays the
+       rebuild by one cycle, and the rebuilt map holds every entry as the
+       rebuild read it. A write marks the table as changed, so the next enable
+       rebuilds the map again. A rebuild after a core reset holds the access.
    * - Dispatch read of the patch table and a move's write, same cycle
      - The write goes first and the read waits one cycle. Both cannot address
        the same entry, because no operation on the moving qubit is ready

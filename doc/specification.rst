@@ -511,6 +511,9 @@ The map is kept as it is when the scheduler is disabled and enabled again. It is
 rebuilt from copy A of the patch table, by a sweep over the 128 entries that
 takes about 130 cycles, after a core reset and when the scheduler is enabled
 after software wrote the patch table. A rebuild drops the pending releases.
+A ``PATCH`` access or a table write takes copy A from the sweep for its cycle,
+and the sweep reads that entry again in the next cycle, so every entry reaches
+the map.
 Software can therefore read the current patch positions from the table while
 the scheduler is idle, and load new ones, and idle includes an empty release
 queue so that a rebuild cannot free a tile the fabric still holds (see

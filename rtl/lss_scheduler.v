@@ -164,6 +164,7 @@ module lss_scheduler #(
     wire           patch_granted;
     wire           sweep_read;
     wire [6:0]     sweep_qubit;
+    wire           sweep_granted;
     wire           config_patch_read;
     wire           config_patch_write;
     wire [6:0]     config_patch_qubit;
@@ -183,6 +184,7 @@ module lss_scheduler #(
         .dispatch_granted (patch_granted),
         .sweep_read       (sweep_read),
         .sweep_qubit      (sweep_qubit),
+        .sweep_granted    (sweep_granted),
         .config_read      (config_patch_read),
         .config_write     (config_patch_write),
         .config_qubit     (config_patch_qubit),
@@ -216,6 +218,7 @@ module lss_scheduler #(
         .rebuild_busy    (rebuild_busy),
         .sweep_read      (sweep_read),
         .sweep_qubit     (sweep_qubit),
+        .sweep_granted   (sweep_granted),
         .entry_valid     (entry_a[9]),
         .entry_tile      (entry_a[7:0]),
         .mark_valid      (mark_valid),

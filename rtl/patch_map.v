@@ -9,6 +9,7 @@ module patch_map (
     output reg         rebuild_busy,
     output             sweep_read,
     output     [6:0]   sweep_qubit,
+    input              sweep_granted,
     input              entry_valid,
     input      [7:0]   entry_tile,
     input              mark_valid,
@@ -27,7 +28,8 @@ module patch_map (
 
     // Sweep the patch table
     // Reset starts the sweep as well, since the table keeps its contents
-    // through a core reset.
+    // through a core reset. An entry whose read lost copy A's port to a
+    // write or a configuration read is read again in the next cycle.
     reg  [7:0]  sweep_index;
     reg         sweep_data;
 
@@ -37,8 +39,8 @@ module patch_map (
             sweep_index <= 8'd0;
             sweep_data <= 1'b0;
         end else if (rebuild_busy) begin
-            sweep_index <= sweep_index + {7'b0, ~sweep_index[7]};
-            sweep_data <= ~sweep_index[7];
+            sweep_index <= sweep_index + {7'b0, sweep_granted};
+            sweep_data <= sweep_granted;
             rebuild_busy <= ~sweep_index[7] | sweep_data;
         end
     end

@@ -9,6 +9,7 @@ module patch_table (
     output       dispatch_granted,
     input        sweep_read,
     input  [6:0] sweep_qubit,
+    output       sweep_granted,
     input        config_read,
     input        config_write,
     input  [6:0] config_qubit,
@@ -28,10 +29,13 @@ module patch_table (
 
     // Arbitrate copy A
     // Writes go to both copies. Reads from the rebuild sweep and from the
-    // configuration port use copy A alone and never meet a dispatch.
+    // configuration port use copy A alone and never meet a dispatch. A write
+    // or a configuration read takes the port from the sweep, which then
+    // holds its entry for the next cycle.
     wire        read_a = config_read | sweep_read | dispatch_read;
     wire [6:0]  read_a_qubit = config_read ? config_qubit : (sweep_read ? sweep_qubit : dispatch_qubit_a);
 
+    assign sweep_granted = sweep_read & ~write & ~config_read;
     assign dispatch_granted = dispatch_read & ~write & ~config_read & ~sweep_read;
 
     /* verilator lint_off UNUSEDSIGNAL */

@@ -264,7 +264,9 @@ specification*, section Resets).
      - 4 ``core_clk`` cycles
      - Clears the scheduler, then writes the ring as fully occupied and rebuilds
        the patch occupancy map. ``instr_ready`` stays low and accesses to
-       ``core_clk`` registers are held until this ends.
+       ``core_clk`` registers are held until this ends. Operations still in
+       the issue buffer are dropped, and a dropped move leaves its patch on
+       its old tile in the patch table.
    * - ``cfg_rst_n``
      - 2 ``cfg_clk`` cycles
      - Resets the AXI4-Lite slave, the tile map and ``CONTROL``. Running
@@ -307,8 +309,8 @@ Bring-up
 To change the configuration later, clear ``CONTROL.enable`` and wait for
 ``STATUS.idle``. Keep ``tick`` running meanwhile, because ``idle`` also waits
 for the source tiles of recent moves to be released as the head passes their
-slots. You can then read the patch table, which holds the tile of each
-committed move, and write new tile-map words and patch entries. When you enable
+slots. You can then read the patch table, which holds the tile of each move
+that the fabric has taken, and write new tile-map words and patch entries. When you enable
 again without writing the patch table, the scheduler keeps its patch occupancy
 map as it was.
 

@@ -603,7 +603,9 @@ Bits that are not listed read as zero and are ignored on writes.
 
 Counters are 32 bits wide and wrap. ``PATCH[q]`` is at 0x400 + 4q, and a write
 goes to both copies of the table. A ``PATCH`` read returns the current entry,
-including the tile of each committed move. The patch table has no reset.
+including the tile of each move that has left through the issue port. A move
+that a core reset drops from the issue buffer never reaches the table, and its
+patch keeps its old tile. The patch table has no reset.
 Write all 128 entries before the first enable. ``STATUS.init_busy`` is seen high
 only during a ring clear or a rebuild at enable, because accesses are held
 during the initialisation after a core reset.
@@ -636,7 +638,8 @@ resource. Where it says that the order is free, either outcome is correct.
        later than the tick's H + 2.
    * - ``PATCH`` write over AXI4-Lite and a move's patch-table write
      - Cannot meet. ``PATCH`` accesses need the scheduler disabled and idle,
-       and a move writes only from commit.
+       and a move writes in the cycle after it leaves through the issue port,
+       while the issue buffer still counts as busy.
    * - ``PATCH`` access and a patch-map rebuild
      - OKAY, with the current entry for a read. A rebuild at enable runs on
        when ``CONTROL.enable`` is cleared before it ends (``STATUS`` idle 1 and
@@ -647,7 +650,7 @@ resource. Where it says that the order is free, either outcome is correct.
    * - Dispatch read of the patch table and a move's write, same cycle
      - The write goes first and the read waits one cycle. Both cannot address
        the same entry, because no operation on the moving qubit is ready
-       before the move commits.
+       before the move's write.
    * - ``TILE_MAP`` write while the scheduler is enabled or still finishing
        operations
      - SLVERR, no change. The engines keep the copy loaded at the last

@@ -132,7 +132,9 @@ older move is in the window or in flight. Moves are therefore handled one at a t
 The oldest ready entry is selected through the age matrix and registered.
 Operations on one qubit therefore issue in instruction order. An entry leaves
 the window when its operation commits, is retired as unroutable or is rejected
-as illegal.
+as illegal. A move's entry leaves only when the move has left through the
+issue port and its new tile is written into the patch table (see `Patch
+table and patch occupancy`_).
 
 Slots, head and horizon
 -----------------------
@@ -376,8 +378,9 @@ are counted from the grant.
      - Compare the slot with the head, counting a tick registered in this
        cycle. Without a collision and with 2 <= d(slot) <= 63, write the new row
        to both ring copies, push the operation into the issue buffer, update the
-       scoreboard, *F* and (for a move) the patch map and patch table, and
-       release the window entry and the engine. Otherwise the engine retries.
+       scoreboard, *F* and (for a move) the patch map, and release the engine
+       and, unless the operation is a move, its window entry. Otherwise the
+       engine retries.
 
 The own end tiles are the operand patches' tiles (both tiles for a merge, the
 tile of ``qubit_a`` for the other opcodes).
@@ -476,7 +479,7 @@ A rejected operation releases its qubits, sets the sticky illegal bit,
 increments the illegal counter and leaves its instruction readable, in the same
 way as an unroutable one.
 
-Every older move has committed before a move dispatches, so only the release
+Every older move has left through the issue port before a move dispatches, so only the release
 queue can still free a marked destination. Without the last rule such a move
 would retry forever and hold back every later move. A move whose destination is
 the source of a pending release is legal. It fails its commit check and retries
@@ -487,10 +490,13 @@ Patch table and patch occupancy
 
 The patch table has 128 entries, one for each qubit, in two SRAM copies. An entry
 holds the tile, the orientation and a valid bit. Software writes both copies over
-AXI4-Lite while the scheduler is disabled and idle, and a committed move writes
-the new tile of ``qubit_a`` into both copies. A dispatch read never meets a
-move's write to the same entry, because no operation on the moving qubit is
-ready until the move has committed.
+AXI4-Lite while the scheduler is disabled and idle. A move writes the new tile
+of ``qubit_a`` into both copies in the cycle after it leaves through the issue
+port, and its window entry leaves in the same cycle. A core reset empties the
+issue buffer, so the table then holds, for each qubit, the tile of the last
+move that reached the fabric. A dispatch read never meets a move's write to
+the same entry, because no operation on the moving qubit is ready until that
+write.
 
 The patch occupancy map has one bit for each tile on which a patch stands. It is
 kept in flops on ``core_clk`` and masks each flood. The rules for keeping it

@@ -50,9 +50,8 @@ module commit_unit #(
     output                           release_push,
     output     [6:0]                 release_slot,
     output     [7:0]                 release_tile,
-    output reg                       patch_write,
-    output reg [6:0]                 patch_qubit,
-    output reg [9:0]                 patch_entry,
+    output                           issue_move,
+    output     [8:0]                 issue_move_entry,
     output reg [6:0]                 furthest,
     output                           idle
 );
@@ -237,23 +236,12 @@ module commit_unit #(
     assign release_slot = view_slot;
     assign release_tile = view_source;
 
-    // Rewrite the moved patch one cycle later
-    // The dispatch read of the patch table takes a cycle without a write,
-    // and no operation on the moved qubit can reach it before this write.
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            patch_write <= 1'b0;
-        end else begin
-            patch_write <= success & is_move;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (success & is_move) begin
-            patch_qubit <= view_qubit_a;
-            patch_entry <= {1'b1, view_orientation, view_target};
-        end
-    end
+    // Hand the moved patch to the issue buffer
+    // The patch table takes the new tile only when the move leaves through
+    // the port, so a core reset that empties the buffer leaves the patch on
+    // its old tile in the table, as on the fabric.
+    assign issue_move = success & is_move;
+    assign issue_move_entry = {view_orientation, view_target};
 
     // Track the furthest committed slot
     always @(posedge clk) begin

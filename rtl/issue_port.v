@@ -10,19 +10,34 @@ module issue_port (
     input              push,
     input      [63:0]  push_header,
     input      [255:0] push_path,
+    input              push_move,
+    input      [8:0]   push_move_entry,
+    input      [3:0]   push_index,
     output             space,
     output             empty,
     output reg         issue_valid,
     output reg [63:0]  issue_header,
     output reg [255:0] issue_path,
     input              issue_ready,
-    output     [1:0]   late_count
+    output     [1:0]   late_count,
+    output             landed,
+    output     [6:0]   landed_qubit,
+    output     [9:0]   landed_entry,
+    output     [3:0]   landed_index
 );
 
     // Hold the younger entry in the spare
     reg          spare_valid;
     reg  [63:0]  spare_header;
     reg  [255:0] spare_path;
+    reg          spare_move;
+    reg  [8:0]   spare_move_entry;
+    reg  [3:0]   spare_index;
+
+    // Keep each entry's move and its window entry beside the header
+    reg          port_move;
+    reg  [8:0]   port_move_entry;
+    reg  [3:0]   port_index;
 
     // Take issue_ready at the east edge only
     // The ready that the fabric returns arrives late in the cycle, so it drives the output register's load
@@ -76,6 +91,9 @@ module issue_port (
     always @(posedge port_clk) begin
         issue_header <= spare_valid ? spare_header : push_header;
         issue_path <= spare_valid ? spare_path : push_path;
+        port_move <= spare_valid ? spare_move : push_move;
+        port_move_entry <= spare_valid ? spare_move_entry : push_move_entry;
+        port_index <= spare_valid ? spare_index : push_index;
     end
 
     // Load the spare on every push
@@ -93,7 +111,48 @@ module issue_port (
     always @(posedge spare_clk) begin
         spare_header <= push_header;
         spare_path <= push_path;
+        spare_move <= push_move;
+        spare_move_entry <= push_move_entry;
+        spare_index <= push_index;
     end
+
+    // Write a move's new tile once it has left through the port
+    // The port entry is copied in every cycle in which it is offered, and
+    // the registered transfer then picks the copy, so issue_ready reaches
+    // no more registers than before. The write follows the transfer by one
+    // cycle, and also comes when the edge of the transfer starts a reset.
+    reg          sent_move;
+    reg  [6:0]   sent_qubit;
+    reg  [8:0]   sent_move_entry;
+    reg  [3:0]   sent_index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sent_move <= 1'b0;
+        end else begin
+            sent_move <= issue_valid & port_move;
+        end
+    end
+
+    wire         sent_clk;
+
+    clock_gate sent_gate (
+        .clk         (clk),
+        .enable      (issue_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sent_clk)
+    );
+
+    always @(posedge sent_clk) begin
+        sent_qubit <= issue_header[60:54];
+        sent_move_entry <= port_move_entry;
+        sent_index <= port_index;
+    end
+
+    assign landed = taken & sent_move;
+    assign landed_qubit = sent_qubit;
+    assign landed_entry = {1'b1, sent_move_entry};
+    assign landed_index = sent_index;
 
     // Catch entries whose slot becomes the head
     // An entry that leaves through the port in the tick cycle is in time. Each entry is counted once, one
@@ -141,6 +200,6 @@ module issue_port (
         else $fatal(1, "issue check: %m: a push while the spare holds an entry");
 
     assign space = ~spare_valid;
-    assign empty = ~issue_valid;
+    assign empty = ~issue_valid & ~landed;
 
 endmodule

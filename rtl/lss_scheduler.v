@@ -102,6 +102,10 @@ module lss_scheduler #(
     wire [3:0]     command_index;
     wire           commit_remove;
     wire [3:0]     commit_index;
+    wire           landed;
+    wire [6:0]     landed_qubit;
+    wire [9:0]     landed_entry;
+    wire [3:0]     landed_index;
     wire [15:0]    move_pending;
 
     window window (
@@ -129,6 +133,8 @@ module lss_scheduler #(
         .command_index (command_index),
         .commit_remove (commit_remove),
         .commit_index  (commit_index),
+        .landed_remove (landed),
+        .landed_index  (landed_index),
         .move_pending  (move_pending)
     );
 
@@ -169,9 +175,6 @@ module lss_scheduler #(
     wire           config_patch_write;
     wire [6:0]     config_patch_qubit;
     wire [9:0]     config_patch_entry;
-    wire           move_write;
-    wire [6:0]     move_qubit;
-    wire [9:0]     move_entry;
     wire [9:0]     entry_a;
     wire [9:0]     entry_b;
 
@@ -189,9 +192,9 @@ module lss_scheduler #(
         .config_write     (config_patch_write),
         .config_qubit     (config_patch_qubit),
         .config_entry     (config_patch_entry),
-        .move_write       (move_write),
-        .move_qubit       (move_qubit),
-        .move_entry       (move_entry),
+        .move_write       (landed),
+        .move_qubit       (landed_qubit),
+        .move_entry       (landed_entry),
         .entry_a          (entry_a),
         .entry_b          (entry_b)
     );
@@ -420,6 +423,8 @@ module lss_scheduler #(
     wire           issue_push;
     wire [63:0]    push_header;
     wire [255:0]   push_path;
+    wire           issue_move;
+    wire [8:0]     issue_move_entry;
     wire           commit_idle;
 
     commit_unit #(
@@ -472,14 +477,16 @@ module lss_scheduler #(
         .release_push     (release_push),
         .release_slot     (release_slot),
         .release_tile     (release_tile),
-        .patch_write      (move_write),
-        .patch_qubit      (move_qubit),
-        .patch_entry      (move_entry),
+        .issue_move       (issue_move),
+        .issue_move_entry (issue_move_entry),
         .furthest         (furthest),
         .idle             (commit_idle)
     );
 
-    assign commit_remove = commit_success;
+    // Release the window entry at commit, or a move's once it has left
+    // Operations on a moving qubit wait in the window until the patch table
+    // holds the move's new tile.
+    assign commit_remove = commit_success & ~issue_move;
     assign commit_index = view_index;
 
     // Issue port
@@ -487,22 +494,29 @@ module lss_scheduler #(
     wire [1:0]     late_events;
 
     issue_port issue (
-        .clk          (core_clk),
-        .rst_n        (core_reset_n),
-        .port_rst_n   (core_rst_n),
-        .scan_en      (scan_en),
-        .tick         (tick_pin),
-        .head         (head),
-        .push         (issue_push),
-        .push_header  (push_header),
-        .push_path    (push_path),
-        .space        (issue_space),
-        .empty        (issue_empty),
-        .issue_valid  (issue_valid),
-        .issue_header (issue_header),
-        .issue_path   (issue_path),
-        .issue_ready  (issue_ready),
-        .late_count   (late_events)
+        .clk             (core_clk),
+        .rst_n           (core_reset_n),
+        .port_rst_n      (core_rst_n),
+        .scan_en         (scan_en),
+        .tick            (tick_pin),
+        .head            (head),
+        .push            (issue_push),
+        .push_header     (push_header),
+        .push_path       (push_path),
+        .push_move       (issue_move),
+        .push_move_entry (issue_move_entry),
+        .push_index      (view_index),
+        .space           (issue_space),
+        .empty           (issue_empty),
+        .issue_valid     (issue_valid),
+        .issue_header    (issue_header),
+        .issue_path      (issue_path),
+        .issue_ready     (issue_ready),
+        .late_count      (late_events),
+        .landed          (landed),
+        .landed_qubit    (landed_qubit),
+        .landed_entry    (landed_entry),
+        .landed_index    (landed_index)
     );
 
     // Configuration and counters

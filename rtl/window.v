@@ -27,6 +27,8 @@ module window (
     input      [3:0]  command_index,
     input             commit_remove,
     input      [3:0]  commit_index,
+    input             landed_remove,
+    input      [3:0]  landed_index,
     output     [15:0] move_pending
 );
 
@@ -78,9 +80,11 @@ module window (
 
     // Decode the removal and return commands
     wire [15:0] commit_hot = 16'b1 << commit_index;
+    wire [15:0] landed_hot = 16'b1 << landed_index;
     wire [15:0] command_hot = 16'b1 << command_index;
 
     assign remove = (commit_hot & {16{commit_remove}})
+                  | (landed_hot & {16{landed_remove}})
                   | (command_hot & {16{command_valid && command_kind == COMMAND_REMOVE}});
     assign returned = command_hot & {16{command_valid && command_kind != COMMAND_REMOVE}};
     assign parked = command_hot & {16{command_valid && command_kind == COMMAND_WAIT}};

@@ -376,8 +376,8 @@ initialisation after it has ended, an access to such a register, or a
 ``TILE_MAP`` write, is held. Its address is not accepted (``s_axi_awready`` or
 ``s_axi_arready`` stays low) and no response is given until both have ended.
 Accesses to the other ``cfg_clk`` registers are accepted and answered as usual
-in that time. While ``cfg_rst_n`` is low the port accepts nothing and gives no
-response.
+in that time. From the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low,
+and while it stays low, the port accepts nothing and gives no response.
 
 Address map
 -----------
@@ -499,9 +499,10 @@ Bits that are not listed read as zero and are ignored on writes.
    * - ``CONTROL``
      - 0
      - ``enable``
-     - 1 lets the scheduler run. It starts when it is idle and no
-       initialisation or ring clear runs. 0 stops dispatch at once, and the
-       operations in flight finish.
+     - 1 lets the scheduler run. It starts once no engine, commit or
+       issue-buffer entry is busy and no initialisation, ring clear or
+       patch-map rebuild runs. Moves awaiting release do not delay it. 0
+       stops dispatch at once, and the operations in flight finish.
    * - ``COMMAND``
      - 0
      - ``ring_clear``
@@ -668,8 +669,9 @@ resource. Where it says that the order is free, either outcome is correct.
        takes effect, otherwise it is lost. The order is free.
    * - ``CONTROL.enable`` set to 1 while the scheduler is still busy, or during
        a ring clear or initialisation
-     - OKAY. The scheduler starts when it is idle and the ring clear or
-       initialisation has ended.
+     - OKAY. The scheduler starts once no engine, commit or issue-buffer
+       entry is busy and no initialisation, ring clear or patch-map rebuild
+       runs. Moves awaiting release do not delay it.
    * - ``CONTROL.enable`` cleared while operations are in flight
      - OKAY. Dispatch stops at once, and ``STATUS.idle`` rises when the
        engines, commit, the issue buffer and the release queue are empty.

@@ -573,10 +573,12 @@ Enable
 
 ``STATUS.running`` shows the ``core_clk`` copy of ``CONTROL.enable``. The core
 follows ``CONTROL.enable`` as a level, not as an edge. The copy turns on in the
-first cycle in which ``CONTROL.enable`` is 1, the scheduler is idle, and no
-reset, initialisation or ring clear runs. In that cycle the routable tiles are
-copied from the tile map, and a rebuild of the patch occupancy map starts if
-the patch table was written since the last rebuild. The copy turns off as soon
+first cycle in which ``CONTROL.enable`` is 1, no engine, commit or
+issue-buffer entry is busy and no reset, initialisation, ring clear or
+patch-map rebuild runs. Moves awaiting release do not delay it. In that
+cycle the routable tiles are copied from the tile map, and a rebuild of the
+patch occupancy map starts if the patch table was written since the last
+rebuild. The copy turns off as soon
 as ``CONTROL.enable`` is 0. Dispatch then stops, and the operations in the
 engines, in commit and in the issue buffer finish.
 

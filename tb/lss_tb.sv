@@ -264,11 +264,12 @@ module lss_tb;
     if (tick && core_rst_n) last_tick_cycle = cycle;
 
     // issue transfer, and an offer not taken must stay as it is
+    // The edge that first samples core_rst_n low still takes an offer, because issue_valid clears at that edge.
     if (core_rst_n && held_valid && hold_checks) begin
       if (issue_valid !== 1'b1 || issue_header !== held_header || issue_path !== held_path)
         fail("issue port withdrew or changed an offer that was not taken");
     end
-    if (issue_valid === 1'b1 && issue_ready && core_rst_n && ports_live) begin
+    if (issue_valid === 1'b1 && issue_ready && (core_rst_n || core_reset_edges == 1) && ports_live) begin
       model.issue(issue_header, issue_path, late_allowed);
       issue_cycle_of[int'(issue_header[23:0])] = cycle;
       issue_order.push_back(int'(issue_header[23:0]));
@@ -2943,6 +2944,191 @@ module lss_tb;
     offer_traffic(20, 1'b1);
     wait_drained();
     check_counters("after the core reset cases");
+
+    test_move_at_reset();
+    test_tick_at_release();
+  endtask
+
+  // A move that has not crossed the issue port when a core reset comes is dropped with the issue buffer. Its
+  // patch stays on the old tile in the patch table, in the map that initialisation rebuilds and for every later
+  // operation. On the lattice each move goes one tile west, onto a routing column.
+  task automatic test_move_at_reset();
+    bit [63:0] move;
+    int waited = 0;
+
+    $display("%0.1f ns: move at reset: a core reset while a move is offered and issue_ready is low", $realtime);
+    ready_percent = 0;
+    move = op(OP_MOVE, 5, 0, 0, 0, model.patch_entry[5][7:0] - 1);
+    send(move);
+    while (!(issue_valid === 1'b1 && issue_header[23:0] == move[23:0]) && waited < 2000) begin
+      @(posedge drive_clk);
+      waited++;
+    end
+    if (waited >= 2000) fail("move at reset: case not reached, the move of qubit 5 was never offered");
+    core_rst_n = 1'b0;
+    core_cycles(4);
+    core_rst_n = 1'b1;
+    ready_percent = 100;
+    model.power_up();
+    instr_queue.delete();
+    check_after_reset("move at reset: offered move", 5);
+
+    $display("%0.1f ns: move at reset: core_rst_n first sampled low at the edge at which commit pushes a move",
+             $realtime);
+    move_into_reset(19, 21, 0, move);
+    check_after_reset("move at reset: move at its push", 21);
+
+    $display("%0.1f ns: move at reset: core_rst_n first sampled low at the edge that takes a move", $realtime);
+    move_into_reset(35, 37, 1, move);
+    check_after_reset("move at reset: move taken at the reset", 37);
+  endtask
+
+  // Time a move of one qubit one tile west, then move another the same way with core_rst_n first sampled low
+  // at the given number of edges after the edge at which commit pushes it. The timing move follows a core reset,
+  // a ring clear, an inject and a measure in every case, and the second move follows it, so both are pushed at
+  // the same cycle after their transfer. With issue_ready high the bench first sees a push at its transfer.
+  task automatic move_into_reset(input int timed, input int qubit, input int offset, output bit [63:0] move);
+    bit [63:0] probe = op(OP_MOVE, timed, 0, 0, 0, model.patch_entry[timed][7:0] - 1);
+    longint push, accept, reset_cycle;
+    bit seen;
+
+    // time the push
+    send(probe);
+    wait_issued(probe[23:0], 1000, seen);
+    if (!seen) begin
+      fail($sformatf("move at reset: the timing move of qubit %0d was not issued", timed));
+      return;
+    end
+    push = issue_cycle_of[int'(probe[23:0])] - accept_cycle_of[int'(probe[23:0])];
+
+    // the same move of the other qubit, into the reset
+    move = op(OP_MOVE, qubit, 0, 0, 0, model.patch_entry[qubit][7:0] - 1);
+    send(move);
+    wait_sent();
+    accept = accept_cycle_of[int'(move[23:0])];
+    reset_cycle = accept + push - 2 + offset;
+    while (cycle < reset_cycle) @(posedge drive_clk);
+    if (cycle != reset_cycle)
+      fail($sformatf("move at reset: stimulus error, reset driven at %0d cycles after the transfer, %0d wanted",
+                     cycle - accept, reset_cycle - accept));
+    core_rst_n = 1'b0;
+    core_cycles(4);
+    core_rst_n = 1'b1;
+    model.power_up();
+    instr_queue.delete();
+    $display("%0.1f ns: move at reset: push %0d cycles after the transfer, reset first sampled %0d edges after it, move of qubit %0d %s",
+             $realtime, push, offset, qubit, was_issued(move[23:0]) ?
+             $sformatf("taken %0d cycles after the transfer", issue_cycle_of[int'(move[23:0])] - accept) : "never offered");
+
+    // Check the edge: a reset at the push leaves nothing offered, and one an edge later takes the move
+    if (offset == 0 && was_issued(move[23:0]))
+      fail($sformatf("move at reset: case not reached, the move of qubit %0d was offered before the reset", qubit));
+    if (offset == 1 && !(was_issued(move[23:0]) && issue_cycle_of[int'(move[23:0])] == accept + push))
+      fail($sformatf("move at reset: case not reached, the move of qubit %0d was not taken at the edge that first samples the reset low",
+                     qubit));
+  endtask
+
+  // After a core reset: the patch table entry, the rebuilt map and a measure of the qubit, against the model
+  task automatic check_after_reset(input string what, input int qubit);
+    int tile = model.patch_entry[qubit][7:0];
+    int errors_before = bench_errors + model.errors;
+    bit [31:0] data;
+    bit [63:0] probe;
+    bit [63:0] measure;
+    tiles_t expected;
+    tiles_t alone = '0;
+    bit seen;
+
+    wait_init();
+    disable_and_wait_idle();
+    read_reg(REG_PATCH + 12'(4 * qubit), data);
+    if (data != {22'd0, model.patch_entry[qubit]})
+      fail($sformatf("%s: PATCH[%0d] reads %h after the core reset, expected %h", what, qubit, data,
+                     {22'd0, model.patch_entry[qubit]}));
+    write_reg(REG_COMMAND, 32'h1);
+    model.ring_clear();
+    enable_scheduler();
+
+    // an inject into a neighbour that would cut across the tile if the rebuilt map had left it out
+    probe = crossing_inject(tile, expected);
+    if (probe == '0) fail($sformatf("%s: no inject on the lattice cuts across tile %0d", what, tile));
+    else begin
+      probe[23:0] = 24'(++next_tag);
+      send(probe);
+      wait_issued(probe[23:0], 1000, seen);
+      if (!seen) fail($sformatf("%s: the inject from tile %0d into qubit %0d was not issued", what, probe[44:37],
+                                probe[60:54]));
+      else if (model.issue_path_of[int'(probe[23:0])] != expected)
+        fail($sformatf("%s: the inject from tile %0d into qubit %0d took tiles%s, expected%s with qubit %0d on tile %0d",
+                       what, probe[44:37], probe[60:54], tiles_list(model.issue_path_of[int'(probe[23:0])]),
+                       tiles_list(expected), qubit, tile));
+    end
+
+    // a measure on the table's tile
+    measure = op(OP_MEASURE, qubit);
+    alone[tile] = 1'b1;
+    send(measure);
+    wait_issued(measure[23:0], 1000, seen);
+    if (!seen) fail($sformatf("%s: the measure of qubit %0d was not issued", what, qubit));
+    else if (model.issue_path_of[int'(measure[23:0])] != alone)
+      fail($sformatf("%s: measure of qubit %0d on tiles%s, expected tile %0d alone", what, qubit,
+                     tiles_list(model.issue_path_of[int'(measure[23:0])]), tile));
+    if (bench_errors + model.errors == errors_before)
+      $display("%0.1f ns: %s: PATCH[%0d], the patch map and a measure keep qubit %0d on tile %0d, pass", $realtime,
+               what, qubit, qubit, tile);
+  endtask
+
+  // An inject from a free neighbour of the tile into a patch near it, whose path is shorter across the tile. The
+  // ring is empty, so its path is the same in every slot.
+  function automatic bit [63:0] crossing_inject(input int tile, output tiles_t path);
+    tiles_t across = '0;
+    across[tile] = 1'b1;
+    for (int q = 0; q < 128; q++) begin
+      int target = model.patch_entry[q][7:0];
+      int rows = target / 16 - tile / 16;
+      int columns = target % 16 - tile % 16;
+      if (!model.patch_entry[q][9] || target == tile || rows * rows + columns * columns > 8) continue;
+      for (int side = 0; side < 4; side++) begin
+        int source = neighbour(tile, side);
+        if (source < 0 || !model.routable[source] || model.patch_map[source]) continue;
+        for (int basis = 0; basis < 2; basis++) begin
+          bit [63:0] probe = make_instr(OP_INJECT, 7'(q), 7'd0, 1'(basis), 1'b0, 8'(source), 24'd0);
+          tiles_t shortcut;
+          if (model.expected_path(probe, model.head + 2, '0, path) &&
+              model.expected_path(probe, model.head + 2, across, shortcut) && shortcut[tile] &&
+              popcount(shortcut) < popcount(path))
+            return probe;
+        end
+      end
+    end
+    path = '0;
+    return '0;
+  endfunction
+
+  // A tick sampled at the first edge that samples core_rst_n high is counted and advances the head
+  task automatic test_tick_at_release();
+    bit [31:0] ticks, status;
+
+    $display("%0.1f ns: tick at release: a tick at the first edge that samples core_rst_n high", $realtime);
+    core_cycles(8);
+    core_rst_n = 1'b0;
+    core_cycles(4);
+
+    // Release after the tick driver has run at this edge, so that it ends the pulse at the next one
+    #(period_ns / 8.0);
+    core_rst_n = 1'b1;
+    tick = 1'b1;
+    model.power_up();
+    instr_queue.delete();
+    wait_init();
+    if (last_tick_cycle != core_release_cycle + 1 || model.count_ticks != 1)
+      fail("tick at release: stimulus error, the tick was not sampled at the first edge with core_rst_n high");
+    read_reg(REG_TICKS, ticks);
+    read_reg(REG_STATUS, status);
+    if (ticks != model.count_ticks || status[14:8] != 7'(model.head_slot()))
+      fail($sformatf("tick at release: TICKS %0d and STATUS.head %0d after the initialisation, expected %0d and %0d",
+                     ticks, status[14:8], model.count_ticks, model.head_slot()));
+    else $display("%0.1f ns: tick at release: TICKS %0d and STATUS.head %0d, pass", $realtime, ticks, status[14:8]);
   endtask
 
   // both resets at their minimum length, alone and together, from random states
@@ -3203,6 +3389,8 @@ module lss_tb;
     test_reverse_floods();
     end_if_failed();
     test_moves_onto_patches();
+    end_if_failed();
+    test_reads_at_rebuild();
     end_if_failed();
     test_read_at_rewrite();
     end_if_failed();
@@ -3583,6 +3771,63 @@ module lss_tb;
       $display("%0.1f ns: patch map: %s rows: ILLEGAL %0d, expected %0d", $realtime, rows, count, model.count_illegal);
       check_counters($sformatf("after the moves onto the patches of the %s rows", rows));
     end
+  endtask
+
+  // Clearing CONTROL.enable while the rebuild that the enable started still runs leaves the scheduler idle, so
+  // PATCH reads are answered during the sweep. On the 128 patches that the moves above leave on the even rows,
+  // a move onto each patch must still be illegal after the next enable, which does not rebuild the map again.
+  localparam int REBUILD_READS = 8;
+
+  task automatic test_reads_at_rebuild();
+    bit [31:0] status, count, data;
+    int resp;
+    int polls = 0;
+    int wrong = 0;
+
+    $display("%0.1f ns: reads at rebuild: PATCH reads while the rebuild at enable runs", $realtime);
+    disable_and_wait_idle();
+    write_reg(REG_PATCH + 12'(4 * 64), {22'd0, layout_patch[64]});
+    model.write_patch(64, layout_patch[64]);
+    enable_scheduler();
+    write_reg(REG_CONTROL, 32'h0);
+    model.cfg_enable = 1'b0;
+    model.disable_scheduler();
+
+    // reads back to back, from a STATUS that shows the rebuild running with the scheduler idle
+    read_reg(REG_STATUS, status);
+    if (!(status[0] && status[2])) begin
+      fail($sformatf("reads at rebuild: case not reached, STATUS %h before the reads, expected idle and init_busy",
+                     status));
+      return;
+    end
+    for (int i = 0; i < REBUILD_READS; i++) begin
+      int q = (37 * i + 5) % 128;
+      axi_read(REG_PATCH + 12'(4 * q), data, resp);
+      if (resp != RESP_OKAY || data != {22'd0, model.patch_entry[q]}) begin
+        fail($sformatf("reads at rebuild: PATCH[%0d] read during the rebuild: response %0d data %h, expected OKAY and %h",
+                       q, resp, data, {22'd0, model.patch_entry[q]}));
+        wrong++;
+      end
+    end
+    read_reg(REG_STATUS, status);
+    $display("%0.1f ns: reads at rebuild: %0d PATCH reads, %0d wrong, rebuild %s after them", $realtime, REBUILD_READS,
+             wrong, status[2] ? "still running" : "ended");
+
+    // enable without a PATCH write since, then a move onto every patch
+    enable_scheduler();
+    for (int q = 0; q < 128; q++) send(op(OP_MOVE, 0, 0, 0, 0, layout_patch[q][7:0]));
+    wait_sent();
+    do begin
+      core_cycles(100);
+      read_reg(REG_ILLEGAL, count);
+      polls++;
+    end while (count < model.count_illegal && polls < PATCH_MOVE_POLLS);
+    core_cycles(20);
+    if (count != model.count_illegal)
+      fail($sformatf("reads at rebuild: ILLEGAL %0d, expected %0d, so %0d moves onto patches were not rejected", count,
+                     model.count_illegal, model.count_illegal - count));
+    else $display("%0.1f ns: reads at rebuild: ILLEGAL %0d, every move onto a patch rejected, pass", $realtime, count);
+    check_counters("after the moves behind the reads at the rebuild");
   endtask
 
   // Illegal injects stream through dispatch, one patch-table read every four cycles, while a move commits

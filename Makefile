@@ -481,13 +481,23 @@ clock-report: finish
 signoff:
 	scripts/signoff.sh
 
-# Clock report on the tree with one SRAM clock gate moved into the core's second row
+# Clock report on the tree with one SRAM clock gate moved into the core's second row, with the core_clk pin
+# driving the root and the SRAM taps again, and with the core_clk pin buffer moved to the far side of the core
 test-clock-report: cts
 	@mkdir -p $(TEST_DIR)/clock
 	@python3 tests/cases/clock/edge_buffer.py --buffer '(queue|copy_[ab]|step_store)\.gate\.icg$$' \
 		$(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/edge_gate.def
 	$(call expect_failure,clock_report_edge_gate,lies within 2 rows of the core edge,\
 		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/edge_gate.def openroad -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/clock_report.tcl)
+	@python3 tests/cases/clock/pin_load.py --port core_clk $(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/pin_load.def
+	$(call expect_failure,clock_report_pin_load,the core_clk pin drives .* cells .*not one buffer,\
+		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/pin_load.def openroad -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/clock_report.tcl)
+	@python3 tests/cases/clock/edge_buffer.py --buffer '^core_clk_pin_buffer[0-9]+$$' --row 470 \
+		$(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/far_pin_buffer.def
+	$(call expect_failure,clock_report_far_pin_buffer,behind a BUFx4_ASAP7_75t_R on both pins the clocks. means differ,\
+		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/far_pin_buffer.def openroad -no_init -no_splash -exit -threads $(THREADS) \
 		scripts/clock_report.tcl)
 
 .PHONY: bump-sources clock-report signoff test-clock-report

@@ -175,6 +175,30 @@ foreach {pin clock_port macro} $sram_gate_pins {
     [$tap getName] [$gate getName] $offset]
 }
 
+# Give each clock pin a buffer of its own beside it
+# The chip drives each pin with a cell whose delay follows the pin's load, so each pin drives only a buffer of
+# the same master over a short wire, and the trees are balanced behind the buffers. Like the SRAM taps, the
+# buffers stay clear of the edge rows.
+set pin_buffer_nets [dict create]
+foreach port {core_clk cfg_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set buffer_y [expr {double([clear_of_edge_rows [$pin_box yMin]]) / $dbu}]
+  set port_net [$bterm getNet]
+  insert_buffer -net [$port_net getName] -buffer_cell $clock_pin_buffer -location [list $buffer_x $buffer_y] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_buffered
+  set loads [lmap iterm [$port_net getITerms] {$iterm getInst}]
+  if {[llength $loads] != 1} {
+    error "cts: the $port pin drives [llength $loads] cells, not its buffer alone"
+  }
+  set pin_buffer [lindex $loads 0]
+  set buffered_net [[$pin_buffer findITerm Y] getNet]
+  dict set pin_buffer_nets $port [$buffered_net getName]
+  puts [format "cts: %s drives %s (%s) at %.2f %.2f um, which drives %d cells" $port [$pin_buffer getName] \
+    $clock_pin_buffer $buffer_x $buffer_y [expr {[llength [$buffered_net getITerms]] - 1}]]
+}
+
 # Read the constraints again so that the port budgets follow the tree
 set ::clock_tree_built 1
 tee -variable sdc_messages [list read_sdc $::env(SDC)]
@@ -198,7 +222,7 @@ proc clock_arrival_gap {stage} {
 }
 
 # Balance the two trees at their roots
-# The cfg_clk tree is far smaller than the core_clk tree, so its root is delayed by buffers
+# The cfg_clk tree is far smaller than the core_clk tree, so its root is delayed by buffers behind its pin buffer
 # until the mean arrivals agree within half the limit at both corners.
 set gap [clock_arrival_gap "tree"]
 set steps 0
@@ -208,8 +232,7 @@ while {abs($gap) > $clock_balance_limit / 2.0 && $steps < $clock_balance_step_li
   } else {
     set early_clock core_clk
   }
-  set root_net [[$block findBTerm $early_clock] getNet]
-  insert_buffer -net [$root_net getName] -buffer_cell $clock_buffer \
+  insert_buffer -net [dict get $pin_buffer_nets $early_clock] -buffer_cell $clock_buffer \
     -buffer_name ${early_clock}_balance -net_name ${early_clock}_balance
   incr steps
   estimate_parasitics -placement
@@ -350,6 +373,11 @@ puts "cts: $trunk_count of $clock_net_count clock nets are trunk nets, given dou
 # Report the tree and timing
 estimate_parasitics -placement
 clock_arrival_gap "final"
+foreach port {core_clk cfg_clk} {
+  foreach corner {slow fast} {
+    report_net -scene $corner -digits 2 $port
+  }
+}
 report_clock_latency
 report_clock_skew
 report_clock_skew -hold

@@ -151,13 +151,23 @@ set clock_max_skew 30
 set clock_skew_limit 50
 set clock_balance_limit 30
 set clock_balance_step_limit 8
+# Each clock pin drives one buffer beside it and nothing else, so that both pins load the chip's driver alike. The
+# core_clk pin buffer drives the root, the nine SRAM taps and some 50 um of wire, about 25 fF at the slow corner, so
+# it takes the root buffer's master, which drives that load 5 ps faster than the tree's buffer, with 27 ps of slew
+# against 36 ps.
+set clock_pin_buffer BUFx16f_ASAP7_75t_L
+# The chip may let the two pins' edges differ by this much, so the clock report holds the register means within
+# the rest of clock_balance_limit behind each of these drivers, the same cell on both pins.
+set clock_pin_allowance 7
+set clock_pin_drivers {BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # Hold repair aims 15 ps above the check. The flow's estimate reads hold 4 to 6 ps better than the sign-off
 # extraction, and a block's hold reads up to 6 ps worse in flat timing at the top than alone.
 set hold_margin 15
 # The SRAMs ask 50 ps of hold, so their clock branches leave the tree at this depth, counted in buffers
-# from the clock port, and reach each SRAM through a buffer beside the tap and the SRAM's clock gate beside
-# its clock pin. That clocks them ahead of the registers that write them. The gate is about 30 ps slower
-# than the leaf buffer that it replaced, so the branches leave at the port net, ahead of the root buffer.
+# from the clock port before its pin buffer is added, and reach each SRAM through a buffer beside the tap and
+# the SRAM's clock gate beside its clock pin. That clocks them ahead of the registers that write them. The gate
+# is about 30 ps slower than the leaf buffer that it replaced, so the branches leave at the port net, ahead of
+# the root buffer, and hang behind the pin buffer with the root.
 set sram_clock_tap_depth 0
 # Each SRAM's clock gate ends its branch beside the clock pin. Legalization may move it a few sites, and the
 # clock tree stage stops if it stands farther than this from its planned place (um).

@@ -80,11 +80,13 @@ def main():
           f"{arguments.transition:g} ps input transition")
     print(f"{'corner':8} {'cell':22} {'core_clk fF':>11} {'delay ps':>9} {'slew ps':>8} "
           f"{'cfg_clk fF':>10} {'delay ps':>9} {'slew ps':>8} {'core - cfg':>10}")
+    largest_load = largest_delay = 0.0
     for corner, process in CORNERS.items():
         model = os.path.join(arguments.handoff, f"lss_scheduler_{corner}.lib")
         if not os.path.isfile(model):
             fail(f"no timing model {model}")
         loads = {pin: round(pin_capacitance(model, pin) + arguments.wire, 3) for pin in ("core_clk", "cfg_clk")}
+        largest_load = max(largest_load, abs(loads["core_clk"] - loads["cfg_clk"]))
         for cell in arguments.cells:
             flavour = {"R": "RVT", "L": "LVT", "SL": "SLVT"}[cell.rsplit("_", 1)[1]]
             library = os.path.join(arguments.lib_dir, f"asap7sc7p5t_INVBUF_{flavour}_{process}_nldm_220122.lib.gz")
@@ -93,9 +95,16 @@ def main():
             figures = time_driver(library, cell, loads, arguments.transition,
                                   os.path.join(arguments.work, corner))
             core, cfg = figures["core_clk"], figures["cfg_clk"]
+            largest_delay = max(largest_delay, core["delay"] - cfg["delay"], key=abs)
             print(f"{corner:8} {cell:22} {loads['core_clk']:11.2f} {core['delay']:9.1f} {core['slew']:8.1f} "
                   f"{loads['cfg_clk']:10.2f} {cfg['delay']:9.1f} {cfg['slew']:8.1f} "
                   f"{core['delay'] - cfg['delay']:+10.1f}")
+
+    # The models hold the pins' loads but no path to a register, so the gap between the trees is not timed here
+    print(f"clock_driver: the pins' loads differ by up to {largest_load:.2f} fF, so one cell on both pins switches "
+          f"core_clk up to {largest_delay:+.1f} ps from cfg_clk")
+    print("clock_driver: the models give no register arrival behind the pins; make clock-report gives the two trees' "
+          "register means behind each driver")
 
 
 if __name__ == "__main__":

@@ -45,6 +45,7 @@ foreach clock_name {core_clk cfg_clk} {
   foreach pin $registers {
     dict set register_pins $clock_name [get_full_name $pin] 1
   }
+  dict set clock_registers $clock_name $registers
   foreach corner {slow fast} {
     set arrivals {}
     foreach pin [concat $registers $macro_pins] {
@@ -208,12 +209,50 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Compare the two clocks' means at each corner
-foreach corner {slow fast} {
-  set gap [expr {[dict get $means $corner cfg_clk] - [dict get $means $corner core_clk]}]
-  puts [format "clock_report: %s corner, cfg_clk mean minus core_clk mean %+.1f ps (limit %s ps)" $corner $gap $clock_balance_limit]
-  if {abs($gap) > $clock_balance_limit} {
-    lappend faults [format "the clocks' means differ by %.1f ps at the %s corner, over the %s ps limit" $gap $corner $clock_balance_limit]
+# Check that each clock pin drives its buffer alone, and give the pin's load
+foreach port {core_clk cfg_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+  set capacitance {}
+  foreach corner {slow fast} {
+    with_output_to_variable text [list report_net -scene $corner -digits 3 $port]
+    if {![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $text -> low high]} {
+      error "clock_report: no capacitance for the $port net in the $corner corner"
+    }
+    lappend capacitance $high
+  }
+  puts [format "clock_report: %s pin loads its driver with %.2f fF at the slow corner and %.2f fF at the fast, through %s" \
+    $port {*}$capacitance [join $loads ", "]]
+  if {[llength $loads] != 1 || ![string match BUF* [[[$block findInst [lindex $loads 0]] getMaster] getName]]} {
+    lappend faults "the $port pin drives [llength $loads] cells ([join $loads {, }]), not one buffer"
+  }
+}
+
+# Compare the two clocks' register means behind each chip driver, the same cell on both pins
+set gap_limit [expr {$clock_balance_limit - $clock_pin_allowance}]
+puts [format "%-22s %-5s %12s %12s %9s %9s" "driver on both pins" corner "core_clk ps" "cfg_clk ps" "gap ps" "limit ps"]
+foreach cell $clock_pin_drivers {
+  set_driving_cell -lib_cell $cell -pin Y [get_ports {core_clk cfg_clk}]
+  foreach corner {slow fast} {
+    set clock_means {}
+    foreach clock_name {core_clk cfg_clk} {
+      set times {}
+      foreach pin [dict get $clock_registers $clock_name] {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+          error "clock_report: no rising $clock_name arrival at [get_full_name $pin] behind $cell in the $corner corner"
+        }
+        lappend times [expr {($early + $late) / 2.0}]
+      }
+      dict set clock_means $clock_name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set gap [expr {[dict get $clock_means cfg_clk] - [dict get $clock_means core_clk]}]
+    puts [format "%-22s %-5s %12.1f %12.1f %+9.1f %9s" $cell $corner [dict get $clock_means core_clk] \
+      [dict get $clock_means cfg_clk] $gap $gap_limit]
+    if {abs($gap) > $gap_limit} {
+      lappend faults [format "behind a %s on both pins the clocks' means differ by %+.1f ps at the %s corner, over the %s ps limit" \
+        $cell $gap $corner $gap_limit]
+    }
   }
 }
 

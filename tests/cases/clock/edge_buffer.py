@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout with one SRAM clock gate or buffer moved into an edge row"""
+"""Layout with one clock gate or buffer moved to another row, such as an edge row"""
 
 import argparse
 import re

@@ -223,10 +223,13 @@ proc clock_arrival_gap {stage} {
 
 # Balance the two trees at their roots
 # The cfg_clk tree is far smaller than the core_clk tree, so its root is delayed by buffers behind its pin buffer
-# until the mean arrivals agree within half the limit at both corners.
+# until the mean arrivals agree within half the limit at both corners. One buffer moves the gap by about 20 ps, so
+# a gap still larger than half the last step gets one more, which brings it nearer zero. The chip's pin allowance
+# is what the limit leaves of the gap.
 set gap [clock_arrival_gap "tree"]
 set steps 0
-while {abs($gap) > $clock_balance_limit / 2.0 && $steps < $clock_balance_step_limit} {
+set last_step 0.0
+while {(abs($gap) > $clock_balance_limit / 2.0 || abs($gap) > $last_step / 2.0) && $steps < $clock_balance_step_limit} {
   if {$gap < 0} {
     set early_clock cfg_clk
   } else {
@@ -236,7 +239,9 @@ while {abs($gap) > $clock_balance_limit / 2.0 && $steps < $clock_balance_step_li
     -buffer_name ${early_clock}_balance -net_name ${early_clock}_balance
   incr steps
   estimate_parasitics -placement
+  set previous_gap $gap
   set gap [clock_arrival_gap "balance step $steps on $early_clock"]
+  set last_step [expr {abs($gap - $previous_gap)}]
 }
 if {abs($gap) > $clock_balance_limit} {
   error "cts: the clocks' mean arrivals differ by [format %.1f $gap] ps, over the $clock_balance_limit ps limit"

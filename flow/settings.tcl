@@ -158,7 +158,7 @@ set clock_balance_step_limit 8
 set clock_pin_buffer BUFx16f_ASAP7_75t_L
 # The chip may let the two pins' edges differ by this much, so the clock report holds the register means within
 # the rest of clock_balance_limit behind each of these drivers, the same cell on both pins.
-set clock_pin_allowance 7
+set clock_pin_allowance 15
 set clock_pin_drivers {BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # Hold repair aims 15 ps above the check. The flow's estimate reads hold 4 to 6 ps better than the sign-off
 # extraction, and a block's hold reads up to 6 ps worse in flat timing at the top than alone.

@@ -627,8 +627,9 @@ test-compare-abstracts:
 .PHONY: compare-abstract test-compare-abstracts
 
 # The 4.0 release layout, rebuilt, against the sums committed from its release build
-# The GDS is left out, because its header holds the date it was written.
-RELEASE_SUMS := handoff/release_4.0.sha256
+# The GDS is left out, because its header holds the date it was written. The 4.0 layout is built up to commit
+# 75a7ad0, so these targets run there and are no longer part of make signoff.
+RELEASE_SUMS := handoff/4.0/release.sha256
 RELEASE_FILES = $(BUILD)/lss_scheduler/6_final.def $(BUILD)/handoff/lss_scheduler.lef \
 	$(HANDOFF_CORNERS:%=$(BUILD)/handoff/lss_scheduler_%.lib) \
 	$(foreach grade,$(GRADES),$(foreach mode,func shift,$(HANDOFF_CORNERS:%=$(BUILD)/handoff/lss_scheduler_$(grade)_$(mode)_%.sdc))) \

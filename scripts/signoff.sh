@@ -37,10 +37,6 @@ step build make --no-print-directory THREADS="$flow_threads" gds
 step handoff make --no-print-directory THREADS="$flow_threads" handoff
 step abstract make --no-print-directory compare-abstract
 
-# Compare the rebuilt layout with the sums of the 4.0 release build, then see the check fail on a changed DEF
-step release-layout make --no-print-directory check-release
-step release-layout-test make --no-print-directory test-release-sums
-
 # Run the sign-off command for each grade and layout, side by side
 # Give RECORD=1 to renew runs/signoff.csv from this run
 record=()

@@ -788,16 +788,17 @@ RTL.
        the pool centres by register name, so the 4.0 layout moves, and it
        keeps only +32.4 ps at 1 GHz.
      - High
-     - ``make signoff`` compares the rebuilt routed DEF and the 26 hand-off
-       views with the sums of the 4.0 release build
-       (``handoff/release_4.0.sha256``) and fails on a difference. The
+     - ``make check-release`` compares the rebuilt routed DEF and the 26
+       hand-off views with the sums of the 4.0 release build
+       (``handoff/4.0/release.sha256``) and fails on a difference. The
        derivative's top, descriptions and layout settings are files of its
        own (``rtl/n5/``, ``design_n5*.json``, ``flow/n5/settings.tcl``), and
        ``rtl/*.v`` is unchanged.
      - ``make check-release``: all 27 files equal after the synthesis,
        floorplan and clock tree scripts changed for the derivative;
        ``make test-release-sums`` fails on a DEF with one line more. Both
-       run in ``make signoff``
+       ran in ``make signoff`` up to commit ``75a7ad0``. Release 4.1 changes
+       the RTL and the layout on purpose, so they no longer run there
    * - D2
      - A bench that instantiates ``lss_scheduler`` reads 4 from the
        capability register at its default, checks it against itself and

@@ -294,14 +294,17 @@ Clock tree
 The clock tree stage builds the register tree of each clock and then gives
 every SRAM a branch of its own from the ``core_clk`` port: a tap buffer beside
 the root buffer, on the port net, and the SRAM's clock gate beside its clock
-pin. The SRAMs ask 50 ps of hold, and in 1.x, where each SRAM hung on a
+pin. Each clock pin then gets one ``BUFx16f_ASAP7_75t_L`` beside it
+(``clock_pin_buffer``), which drives the root, the SRAM taps and the balance
+buffers, so that both pins load the chip's driver with about 2.5 fF and
+switch together behind any one driver cell. The SRAMs ask 50 ps of hold, and in 1.x, where each SRAM hung on a
 register leaf, they were clocked after the register mean and took most of the
 hold buffers. On their own branches they are clocked ahead of the mean. The
 hold buffers on SRAM inputs fell from 1,664 on the first 900 MHz layout to 200
 in the 2.0 record run (run record *SRAM clock branches and hold buffers*) and
 to 63 in the 3.0 record run (run record *Hold buffers of the compact
-outline*). The 4.0 release layout has 54 of its 1,612 hold buffers on SRAM
-inputs (``make hold-census``), against 55 of 1,346 in 3.2.
+outline*). The 4.1 layout has 53 of its 1,182 hold buffers on SRAM
+inputs (``make hold-census``), against 54 of 1,612 in 4.0.
 
 Since 3.1 the branch ends at the SRAM's gate instead of a leaf buffer. The
 placement stage puts each gate 1 µm off the SRAM's pin edge, level with the
@@ -316,16 +319,24 @@ than 3 µm from its place (``sram_gate_offset_limit``) and then fixes it.
 ``make clock-report`` lists each SRAM's gate with its rows from both core
 edges and the arrivals of the gate and the SRAM at both corners.
 
-The 4.0 release layout keeps these branches at 1 GHz. Its clock report
-gives the 7,806 ``core_clk`` registers a mean arrival of 265.6 ps at SS with
-28.7 ps of skew, and the nine SRAM clock pins 162.5 to 198.5 ps, so the SRAMs
-are clocked 67.1 to 103.1 ps ahead of the register mean at SS and 33.5 to
-64.0 ps ahead at FF. In 3.1 the lead was 55.6 to 101.7 ps at SS and 26.4 to
-65.1 ps at FF. The ring and queue SRAMs in the north-east and north-west
-corners have the smallest lead (``intake.queue`` 67.1 ps, ``ring.copy_a``
-69.1 ps at SS) and the engine 3 step store the largest. The ``cfg_clk``
-registers have a mean of 261.2 ps at SS, so ``cfg_clk`` is -4.4 ps from
-``core_clk`` at SS and +3.3 ps at FF against the specification's 30 ps.
+The clock report of the 4.1 layout gives the 7,837 ``core_clk`` registers
+a mean arrival of 251.2 ps at SS with 25.8 ps of skew, and the nine SRAM
+clock pins 155.5 to 185.8 ps, so the SRAMs are clocked 65.4 to 95.7 ps ahead
+of the register mean at SS and 33.9 to 59.4 ps ahead at FF (4.0: 67.1 to
+103.1 ps and 33.5 to 64.0 ps). The ring and queue SRAMs in the north-east and
+north-west corners have the smallest lead (``ring.copy_a`` 65.4 ps,
+``intake.queue`` 68.7 ps at SS) and the engine 3 step store the largest.
+
+The two trees are balanced behind the pin buffers. The stage adds
+``BUFx12_ASAP7_75t_L`` buffers behind the ``cfg_clk`` pin buffer, each moving
+the gap by about 22 ps at SS, until the means agree within 15 ps and within
+half the last step. The 634 ``cfg_clk`` registers have a mean of 253.6 ps at
+SS, so ``cfg_clk`` is +2.5 ps from ``core_clk`` at SS and -2.3 ps at FF,
+with the sign-off's ``BUFx4_ASAP7_75t_R`` on both pins, and within 0.3 ps of
+that behind a ``BUFx12_ASAP7_75t_L`` or ``BUFx16f_ASAP7_75t_L`` on both.
+``make clock-report`` fails if either pin drives more than its buffer, or if
+the gap behind any of the three cells exceeds the specification's 30 ps less
+the chip's 15 ps pin allowance (``clock_pin_allowance``).
 
 The SRAM gates and tap buffers stay out of the edge rows, because the 1.1
 drop peak sat at an SRAM clock buffer in edge row 1. The placement stage puts
@@ -341,12 +352,12 @@ section Edge rows).
 After global placement, the registers that drive ``issue_valid``,
 ``issue_header`` and ``issue_path``, and those that ``issue_ready`` steers,
 are moved to within 10 µm of the east edge (``issue_register_edge_distance``),
-level with their pins. Only those farther out are moved, 51 of 325 in the
-4.0 release layout (103 of 359 in 3.0). The issue port keeps 310 ps at
+level with their pins. Only those farther out are moved, 64 of 325 in the
+4.1 layout (51 of 325 in 4.0). The issue port keeps 310 ps at
 1 GHz, and a register at the edge has a short wire to its pin and a clock
-near the mean arrival. The clock report of the 4.0 release layout puts the
-324 issue registers at -7.8 to +5.0 ps from the mean at SS (3.0: +0.3 to
-+4.6 ps).
+near the mean arrival. The clock report of the 4.1 layout puts the
+324 issue registers at -4.3 to -1.8 ps from the mean at SS (4.0: -7.8 to
++5.0 ps).
 
 Scan
 ====

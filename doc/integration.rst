@@ -11,45 +11,48 @@ The outline is frozen as a size for the netlist of commit ``c43f551``
 are given in *lss_scheduler interface*, and the macros, pins and power straps
 of the layout in *lss_scheduler floorplan*.
 
-Release 4.0 is a new layout of the block, built to a 1 GHz grade and signed
-off at 1 GHz, 900 MHz and 800 MHz on that one layout. Its RTL holds the
-function of release 3.3, with the issue port and dispatch's slot choice
-changed so that they close at 1 GHz without a cycle more (*lss_scheduler
-specification*, sections Issue and Dispatch). Its LEF is byte-equal to that
-of 3.0, so 4.0 drops into the 3.0 footprint with no change to placement, pin
-wiring or grid contacts. What the chip must take anew:
+Release 4.1 is a new layout of the block in the 4.0 footprint, signed off
+at 1 GHz, 900 MHz and 800 MHz on that one layout. Its RTL is that of 4.0
+with three faults mended: a tick at the first edge after a core reset is
+counted, a move reaches the patch table only once it has left through the
+issue port, and a ``PATCH`` access no longer spoils a patch-map rebuild
+(*lss_scheduler release notes*, Version 4.1). Its LEF is byte-equal to that
+of 3.0 and 4.0, so it drops into the same footprint with no change to
+placement, pin wiring or grid contacts. What the chip must take anew:
 
-* the SDC of the grade at which it runs the block, now one of three
-  (`Clocks`_),
-* the new mean clock arrivals and timing models, whose ``core_clk`` pin needs
-  a stronger driver at 1 GHz than the one the SDC assumes (`Clock driver`_),
-* the power of each grade (`Supply`_),
-* the late-issue event, which ``LATE_ISSUE`` and ``STATUS.err_late_issue``
-  now show one cycle after the tick that makes an operation late
-  (`Fabric obligations`_).
+* the new mean clock arrivals, timing models and SDC (`Clocks`_),
+* the clock pins, which now load the driver alike, about 2.5 fF each, so
+  drive both with the same cell (`Clock driver`_).
 
-The tick obligation is 8 cycles, as in 3.3, and the ports, registers,
-modes and timing budgets are otherwise those of 3.3.
+The ports, registers, modes, the tick obligation of 8 cycles and the timing
+budgets are those of 4.0. Release 4.0 added the 1 GHz grade to 3.3, with
+its issue port and dispatch's slot choice changed to close at 1 GHz, and it
+moved the late-issue event, which ``LATE_ISSUE`` and ``STATUS.err_late_issue``
+show one cycle after the tick that makes an operation late (`Fabric
+obligations`_).
 
-Releases 3.1 to 3.3 share the 3.0 footprint with 4.0. Release 3.1 added a
+Releases 3.1 to 4.0 share the 3.0 footprint with 4.1. Release 3.1 added a
 clock gate in front of each SRAM, 3.2 placed spare cells in the base layers,
 and 3.3 widened dispatch's tick lead by a change in metal and vias over the
 3.2 base. Release 3.0 put the 1.1 RTL into an outline 14% smaller than that
 of 1.x and 2.0 and did not drop into a 2.0 footprint.
 
-The views of 4.0 are in ``handoff/``. Those of 3.3 are in ``handoff/3.3``,
-and those of 3.2 down to 1.0 in ``handoff/3.2`` to ``handoff/1.0``. Release
-3.3 is built from commit ``444acd6``, 3.2 from ``5eb83d3``, 3.1 from
-``3fc5287``, 3.0 from ``e496406`` and 2.0 from ``a3e40f8``.
+The views of 4.1 are in ``handoff/``. Those of 4.0 are in ``handoff/4.0``,
+and those of 3.3 down to 1.0 in ``handoff/3.3`` to ``handoff/1.0``. Release
+4.0 is built from commit ``7bb933f``, 3.3 from ``444acd6``, 3.2 from
+``5eb83d3``, 3.1 from ``3fc5287``, 3.0 from ``e496406`` and 2.0 from
+``a3e40f8``.
 
-The evidence for 4.0 is the record runs of the three configurations
-(``signoff run CONFIG --record``) on the layout of commit ``d48b175`` with the
-views of ``8c2b8e9``, whose figures are committed in ``runs/signoff.csv``
-at ``060b56e``, and the project's own checks on that layout. All three ended
-in SIGNOFF PASS with 30 checks passed. They are called the record run below,
-and each figure names it or another source. The verdicts from a clean clone
-of the release commit are given in *lss_scheduler release notes*, Version
-4.0.
+The evidence for 4.1 is ``THREADS=12 make signoff`` at commit ``18d86eb``:
+the sign-off of the three configurations, all SIGNOFF PASS with 31 checks
+passed, and the project's own checks on that layout (run record *Layout and
+sign-off of 4.1*). The clock sections below give its figures. Sections
+Supply, Scan and Timing models give the figures of the 4.0 record runs (the
+layout of commit ``d48b175``, figures in ``runs/signoff.csv``); on the 4.1
+layout the power census, the scan shift through every chain, the hand-off
+SDC and the timing model against flat timing passed the same checks in every
+grade, and the sign-off figures of power and drop are in *lss_scheduler
+release notes*, Version 4.1.
 
 Clocks
 ======
@@ -92,12 +95,13 @@ floorplan*, section Pins), as in every release since 3.0.
 
 The port budgets are counted from the mean arrival of each clock at the
 block's registers, not from its clock pin. The sign-off timed the block with
-both clock pins switching at the same instant and measured these mean
-register arrivals on the extracted wires. The table gives the means over the
-port registers (407 of ``core_clk`` and 101 of ``cfg_clk``) in the sign-off
-``clocks`` check of the record run, which are the same in the three grades:
+both clock pins switching at the same instant, each behind a
+``BUFx4_ASAP7_75t_R``, and measured these mean register arrivals on the
+extracted wires. The table gives the means over the port registers (407 of
+``core_clk`` and 101 of ``cfg_clk``) in the sign-off ``clocks`` check, which
+are the same in the three grades:
 
-.. list-table:: Mean port register arrival after the clock pin, 4.0
+.. list-table:: Mean port register arrival after the clock pin, 4.1
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -106,20 +110,20 @@ port registers (407 of ``core_clk`` and 101 of ``cfg_clk``) in the sign-off
      - ``cfg_clk``
      - ``cfg_clk`` minus ``core_clk``
    * - SS, 0.63 V, 100 °C
-     - 248.4 ps
-     - 245.6 ps
-     - -2.7 ps
+     - 231.1 ps
+     - 239.6 ps
+     - +8.5 ps
    * - TT
-     - 180.9 ps
-     - 184.1 ps
-     - +3.1 ps
+     - 174.7 ps
+     - 179.6 ps
+     - +4.9 ps
    * - FF
-     - 144.7 ps
-     - 149.8 ps
-     - +5.1 ps
+     - 143.6 ps
+     - 146.6 ps
+     - +3.0 ps
 
-Release 3.3 gave 238.4 ps and 243.7 ps at SS, so a chip tree balanced to 3.3
-must be balanced again for 4.0.
+Release 4.0 gave 248.4 ps and 245.6 ps at SS, so a chip tree balanced to 4.0
+must be balanced again for 4.1.
 
 Balance the chip's clock tree so that the block's clock pins see each edge
 this much earlier than the chip registers that exchange data with the block.
@@ -128,122 +132,149 @@ difference between the chip's clock and the block's register clock comes out
 of the budget of the port.
 
 The mean register arrivals of the two clocks must stay within 30 ps of each
-other at every corner (*lss_scheduler specification*, section Clocks). The
-clock tree stage adds buffers at the root of the earlier clock, up to eight,
-until the two agree within 15 ps, half of the 30 ps limit
-(``clock_balance_limit`` in ``flow/settings.tcl``), and stops with an error if
-they still differ by more than 30 ps. In the 4.0 release layout the
-``cfg_clk`` register mean is -4.4 ps from that of ``core_clk`` at SS and
-+3.3 ps at FF (``make clock-report``, all registers of each clock). A
-difference between the arrivals at the two clock pins adds to this directly.
-Keep the two pins within 15 ps of each other at every corner, which is the
-specification's 30 ps less the 15 ps to which the clock tree stage balances
-them. This allowance is derived from the limit and was not timed with skewed
-pins.
+other at every corner (*lss_scheduler specification*, section Clocks). Each
+clock pin drives one buffer beside it, and the clock tree stage balances the
+two trees behind these buffers. In the 4.1 layout the ``cfg_clk`` register
+mean is +2.5 ps from that of ``core_clk`` at SS and -2.3 ps at FF
+(``make clock-report``, all registers of each clock), the same within 0.3 ps
+whichever of the cells of `Clock driver`_ drives both pins. A difference
+between the edges at the two clock pins adds to this directly. Keep the two
+pins within 15 ps of each other at every corner. The clock report fails if
+the two means differ by more than the remaining 15 ps behind any of those
+cells.
 
-Each SRAM has its own clock branch from the ``core_clk`` port, so the SRAMs
-are clocked ahead of the registers (*lss_scheduler floorplan*, section Clock
-tree). This is inside the block and asks nothing of the chip, but it puts
-the nine SRAM branches on the ``core_clk`` pin.
+Each SRAM has its own clock branch from the ``core_clk`` pin buffer, so the
+SRAMs are clocked ahead of the registers (*lss_scheduler floorplan*, section
+Clock tree). This is inside the block and asks nothing of the chip.
 
 In scan shift both clocks run at 10 ns with aligned rising edges.
 
 Clock driver
 ------------
 
-The ``core_clk`` pin of the 4.0 timing models loads its driver with 20.93 fF
-at the slow corner, 21.92 fF at the typical and 23.45 fF at the fast one,
-against 1.41, 1.50 and 1.64 fF on ``cfg_clk`` (3.1: 19.11 and 1.40 fF at the
-slow corner). A weak driver therefore delays ``core_clk`` well beyond
-``cfg_clk``, and that difference adds to the two clocks' 30 ps limit as
-above. ``make clock-driver`` (``scripts/clock_driver.py``) timed three
-candidate cells, the same cell on each pin, into these loads:
+Each clock pin drives one ``BUFx16f_ASAP7_75t_L`` beside it and nothing else,
+so both pins load the chip's driver alike:
+
+.. list-table:: Clock pin capacitance of the 4.1 timing models
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``cfg_clk``
+   * - SS
+     - 2.41 fF
+     - 2.53 fF
+   * - TT
+     - 2.60 fF
+     - 2.71 fF
+   * - FF
+     - 2.87 fF
+     - 2.98 fF
+
+Drive both pins with the same cell. Any cell from ``BUFx4_ASAP7_75t_R`` up
+will do, since it then delays both pins alike and the register means of the
+sign-off hold. ``make clock-driver`` (``scripts/clock_driver.py``) timed
+three cells into these loads:
 
 .. list-table:: Rise delay and output slew into the clock pins (``make clock-driver``)
    :header-rows: 1
 
    * - Corner
      - Driver
-     - ``core_clk`` delay
-     - ``core_clk`` slew
-     - ``cfg_clk`` delay
+     - Delay
+     - Slew
      - ``core_clk`` minus ``cfg_clk``
    * - SS
      - ``BUFx4_ASAP7_75t_R``
-     - 67.2 ps
-     - 83.2 ps
-     - 32.2 ps
-     - +35.0 ps
+     - 34.3 ps
+     - 19.6 ps
+     - -0.2 ps
    * - SS
      - ``BUFx12_ASAP7_75t_L``
-     - 33.2 ps
-     - 30.2 ps
-     - 22.1 ps
-     - +11.1 ps
+     - 22.7 ps
+     - 11.8 ps
+     - -0.1 ps
    * - SS
      - ``BUFx16f_ASAP7_75t_L``
-     - 26.2 ps
-     - 23.9 ps
-     - 18.4 ps
-     - +7.9 ps
+     - 18.8 ps
+     - 9.1 ps
+     - -0.1 ps
    * - TT
      - ``BUFx4_ASAP7_75t_R``
-     - 46.6 ps
-     - 54.5 ps
-     - 23.5 ps
-     - +23.1 ps
-   * - TT
-     - ``BUFx12_ASAP7_75t_L``
-     - 25.1 ps
-     - 21.5 ps
-     - 17.2 ps
-     - +7.9 ps
+     - 25.0 ps
+     - 13.1 ps
+     - -0.2 ps
    * - TT
      - ``BUFx16f_ASAP7_75t_L``
-     - 20.2 ps
-     - 17.5 ps
-     - 14.4 ps
-     - +5.8 ps
+     - 14.7 ps
+     - 6.6 ps
+     - 0.0 ps
    * - FF
      - ``BUFx4_ASAP7_75t_R``
-     - 35.1 ps
-     - 40.2 ps
-     - 18.3 ps
-     - +16.8 ps
-   * - FF
-     - ``BUFx12_ASAP7_75t_L``
-     - 20.3 ps
-     - 17.4 ps
-     - 14.2 ps
-     - +6.0 ps
+     - 19.5 ps
+     - 9.8 ps
+     - -0.1 ps
    * - FF
      - ``BUFx16f_ASAP7_75t_L``
-     - 16.6 ps
-     - 14.5 ps
-     - 12.1 ps
-     - +4.6 ps
+     - 12.3 ps
+     - 5.4 ps
+     - 0.0 ps
 
-Drive ``core_clk`` and ``cfg_clk`` with a ``BUFx16f_ASAP7_75t_L`` each, or a
-driver at least as strong. It reaches ``core_clk`` in 26.2 ps with a 23.9 ps
-slew at SS and delays it 7.9 ps more than ``cfg_clk`` (5.8 ps at TT, 4.6 ps
-at FF), which leaves about 7 ps of the 15 ps pin allowance for the wires and
-the chip's own skew. ``BUFx12_ASAP7_75t_L`` is the smallest of the three
-that keeps the pins within 15 ps (+11.1 ps at SS). Do not drive ``core_clk`` with a
-``BUFx4_ASAP7_75t_R``: at SS it delays ``core_clk`` 35.0 ps more than
-``cfg_clk``, more than twice the 15 ps allowance and more than the
-specification's 30 ps on its own.
+``make clock-report`` times the same three cells on both pins of the routed
+layout and gives the two trees' register means behind each:
 
-Each driver was timed alone, on its rising edge, with a 10 ps input
-transition, into the pin capacitance of each corner's timing model as a
-lumped load with no wire, on OpenSTA's ``report_dcalc`` with the kit's INVBUF
-Liberty of the driver's threshold and corner. The wire from the driver to the
-pin, the chip's tree ahead of the driver and its skew, the falling edge, any
-derate on the driver and the block's own tree behind the recommended driver
-were not timed. The sign-off and the hand-off SDC drive every input,
-the clock pins included, with a ``BUFx4_ASAP7_75t_R``, so the arrivals of
-this section were measured with that cell at the pins, and no run has timed
-the block behind a ``BUFx12`` or ``BUFx16f``. Time the drivers with the
-chip's own wires, and keep the two clocks' register means within 30 ps.
+.. list-table:: Mean register arrival behind the clock pins, the same cell on both (``make clock-report``, 4.1)
+   :header-rows: 1
+
+   * - Corner
+     - Driver
+     - ``core_clk``
+     - ``cfg_clk``
+     - ``cfg_clk`` minus ``core_clk``
+   * - SS
+     - ``BUFx4_ASAP7_75t_R``
+     - 251.2 ps
+     - 253.6 ps
+     - +2.5 ps
+   * - SS
+     - ``BUFx12_ASAP7_75t_L``
+     - 246.0 ps
+     - 248.2 ps
+     - +2.2 ps
+   * - SS
+     - ``BUFx16f_ASAP7_75t_L``
+     - 244.7 ps
+     - 246.9 ps
+     - +2.2 ps
+   * - FF
+     - ``BUFx4_ASAP7_75t_R``
+     - 160.1 ps
+     - 157.8 ps
+     - -2.3 ps
+   * - FF
+     - ``BUFx12_ASAP7_75t_L``
+     - 157.9 ps
+     - 155.5 ps
+     - -2.4 ps
+   * - FF
+     - ``BUFx16f_ASAP7_75t_L``
+     - 157.3 ps
+     - 154.9 ps
+     - -2.4 ps
+
+A stronger cell clocks both trees earlier by the same amount, 6.5 ps at SS
+and 2.8 ps at FF for a ``BUFx16f_ASAP7_75t_L`` against the sign-off's
+``BUFx4_ASAP7_75t_R``. The port budgets count from the sign-off's means, so
+this difference adds to the chip's side of each budget of `Pins and
+budgets`_.
+
+Each driver was timed on its rising edge with a 10 ps input transition, into
+the pin capacitance of each corner's timing model as a lumped load with no
+wire, on OpenSTA's ``report_dcalc`` with the kit's INVBUF Liberty of the
+driver's threshold and corner. The wire from the driver to the pin, the
+chip's tree ahead of the driver, the falling edge and any derate on the
+driver were not timed. Time the drivers with the chip's own wires, and keep
+the two pins within 15 ps of each other.
 
 Resets
 ======

@@ -287,7 +287,11 @@ Runs
        write during initialisation and a ``CONTROL`` write answered during it,
        the same reset followed by a ring clear,
        then a reset of minimum length in each of 24 cycles of a ``TICKS`` read
-       and of a ``PATCH`` write.
+       and of a ``PATCH`` write. Then a move caught by a reset while it is
+       offered with ``issue_ready`` low, one whose push meets the first edge of
+       the reset and one taken at that edge, each followed by its ``PATCH``
+       entry, an inject that crosses the tile and a measure, and a tick at the
+       first edge that samples ``core_rst_n`` high.
      - R5
      - S6
    * - ``reset_random``
@@ -317,7 +321,9 @@ Runs
        corner, then cross every tile in each engine. A move onto every tile of
        a fully defective map is illegal. Qubit 0 steps along row 8 and qubit 1
        follows onto the tile it left, with that tile's release in each of the
-       8 release-queue entries.
+       8 release-queue entries. Eight further cases end the run (see
+       `Cases for the five-engine mutants`_), with ``PATCH`` reads during a
+       rebuild among them.
      -
      -
 
@@ -1955,3 +1961,73 @@ What was not run, or not seen failing, in this part:
 * ``gatesim`` at N = 5 ran on the trial's synthesized netlist only; the
   derivative has no routed netlist yet, and its ``goals`` check was not run
   (the workload gives 66.35 engine cycles per operation against 64).
+
+Release 4.1
+===========
+
+Three cases of the bench cover the faults that 4.1 mends. Each failed on the
+4.0 RTL at four and at five engines and passes on the RTL of 4.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Case
+     - What it checks
+     - Failure on the 4.0 RTL
+   * - *tick at release*, end of ``core_reset``
+     - ``core_rst_n`` low for four edges, a one-cycle tick at the fifth, which
+       samples it high. ``TICKS`` and ``STATUS.head`` must read 1 after the
+       initialisation. A stimulus check confirms that the tick was sampled
+       at that edge.
+     - ``TICKS 0 and STATUS.head 0 after the initialisation, expected 1 and 1``
+   * - *move at reset*, ``core_reset``
+     - A one-tile move caught by a core reset while it is offered with
+       ``issue_ready`` low, one whose push meets the first edge of the reset
+       with ``issue_ready`` high, and one taken at that edge. After each
+       reset the ``PATCH`` entry, an inject whose path would cross the tile
+       if the rebuilt map were wrong, and a measure must put the qubit on the
+       tile of the last move that the fabric took. The push edge is timed
+       from an equal move sent just before, and the third case checks that
+       timing.
+     - ``PATCH[5] reads 0000031a after the core reset, expected 0000031b``,
+       an inject on the wrong tiles and a measure on tile 26; the same at
+       the push (``PATCH[21] reads 0000035a``)
+   * - *reads at rebuild*, ``floods``
+     - On the 128 patches that the moves before it leave, a ``PATCH`` write,
+       an enable cleared while its rebuild runs, ``STATUS`` idle 1 and
+       ``init_busy`` 1, eight ``PATCH`` reads answered OKAY with the right
+       entry, then an enable without a write and a move onto every patch,
+       each of which must be rejected as illegal.
+     - ``ILLEGAL 633, expected 640, so 7 moves onto patches were not
+       rejected``
+
+The bench's monitor now also records an operation taken at the edge that
+first samples ``core_rst_n`` low, where ``issue_valid`` is still high. The
+cases add 1,130 cycles to ``core_reset`` and 910 to ``floods`` at either
+engine count. At N = 4 the comparison with the 4.0 bench finds 9 of 12 runs
+equal; ``core_reset`` differs by its 23 new lines and one issue line,
+``reset_random`` by one issue line and ``floods`` by 601 lines. The script
+accepts an added issue line anywhere, and fails on a changed or dropped one
+(seen on two copies of the ``reset_random`` log).
+
+The sign-off of 4.1 runs the bench on the RTL and on the synthesized and
+routed netlists (``gatesim``, from three random starts and all ones), with
+100% line and 99.7% branch coverage (373 of 374) and 30 of 30 and 19 of 20
+control mutants caught at every grade. At five engines the bench passes 16
+of 16 items of the sign-off ``bench`` and 12 of 13 of ``gatesim`` on the
+derivative's synthesized netlist of the 4.1 RTL.
+
+What these cases do not cover:
+
+* *move at reset* relies on two equal moves being pushed at the same cycle
+  after their transfer. The case after it fails with "case not reached" if
+  that drifts, and on the 4.1 RTL the case at the push cannot tell a reset
+  one edge early from the exact edge.
+* *tick at release* drives the reset and the tick an eighth of a period
+  after the bench's usual drive point, to keep clear of the tick driver.
+* Which entries *reads at rebuild* meets depends on the read timing (seven
+  on the 4.0 RTL), and the case relies on the layout that the case before it
+  leaves.
+* A ``PATCH`` write during a rebuild is taken into the map by the rebuild at
+  the next enable; no case checks the map between the two.

@@ -385,3 +385,13 @@ is in this folder under the title given.
      - 0 (363 gcell edges over the adjusted capacity, free tracks)
      - not run
      - 58,292 placed cells, 7,391.4 standard cells (scan), 35,279 die
+   * - 4.1, mended RTL and clock pin buffers, ``THREADS=12 make signoff``
+       24 of 24 (record *Layout and sign-off of 4.1*)
+     - ``18d86eb``
+     - sign-off, PASS for all three grades
+     - +35.8
+     - 0
+     - +15.1
+     - 0 (245 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 52,568 placed cells, 7,421.5 standard cells, 26,041 core

@@ -46,9 +46,12 @@ and those of 3.3 down to 1.0 in ``handoff/3.3`` to ``handoff/1.0``. Release
 The evidence for 4.1 is ``THREADS=12 make signoff`` at commit ``18d86eb``:
 the sign-off of the three configurations, all SIGNOFF PASS with 31 checks
 passed, and the project's own checks on that layout (run record *Layout and
-sign-off of 4.1*). The clock sections below give its figures. Sections
+sign-off of 4.1*), repeated in a clean clone of ``a3db1e0`` with the same
+layout and figures, which are recorded in ``runs/signoff.csv``. The clock
+sections below give its figures. Sections
 Supply, Scan and Timing models give the figures of the 4.0 record runs (the
-layout of commit ``d48b175``, figures in ``runs/signoff.csv``); on the 4.1
+layout of commit ``d48b175``, figures in ``runs/signoff.csv`` at
+``060b56e``); on the 4.1
 layout the power census, the scan shift through every chain, the hand-off
 SDC and the timing model against flat timing passed the same checks in every
 grade, and the sign-off figures of power and drop are in *lss_scheduler

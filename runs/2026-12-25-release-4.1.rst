@@ -193,9 +193,13 @@ routed layout).
 Not run or not checked
 ----------------------
 
-* No clean clone of the final commit was built and signed off in this run.
-* ``runs/signoff.csv`` was not renewed by this run. Its 4.0 figures lie
-  within the tolerances of the ``record`` check, which passed.
+* The run above did not renew ``runs/signoff.csv``; its 4.0 figures lay
+  within the tolerances of the ``record`` check, which passed. A clean clone
+  of ``a3db1e0`` then ran ``RECORD=1 THREADS=12 make signoff``: the routed
+  DEF and netlist were byte-equal to those above, 24 of 24 steps passed with
+  SIGNOFF PASS for the three configurations (30 passed each; ``record`` is
+  not applicable while recording), and its ``runs/signoff.csv`` is
+  committed.
 * The derivative's trial was not laid out again with the mended RTL; its
   figures are of the 4.0 RTL.
 * The chip's clock drivers were timed into the pins as lumped loads without

@@ -395,3 +395,13 @@ is in this folder under the title given.
      - 0 (245 gcell edges over the adjusted capacity, free tracks)
      - 0
      - 52,568 placed cells, 7,421.5 standard cells, 26,041 core
+   * - 4.1, clean clone, ``RECORD=1 THREADS=12 make signoff`` 24 of 24, the
+       record runs (record *Layout and sign-off of 4.1*)
+     - ``a3db1e0``
+     - sign-off, PASS for all three grades, recorded
+     - +35.8
+     - 0
+     - +15.1
+     - 0 (245 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - routed DEF and netlist byte-equal to the row above

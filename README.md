@@ -42,9 +42,12 @@ make signoff` at commit `18d86eb`, which rebuilt every stage from the
 committed scripts at eight threads and passed 24 of 24 steps with
 **SIGNOFF PASS** for the three configurations (31 checks passed each; not
 applicable: frozen, antenna, levels; run record *Layout and sign-off of
-4.1*). No clean clone of a later commit has been signed off yet, and
-`runs/signoff.csv` still holds the record runs of 4.0, within whose
-tolerances the 4.1 figures lie (the `record` check passed).
+4.1*). A clean clone of commit `a3db1e0`, with `build/` linked to an empty
+folder, then ran `RECORD=1 THREADS=12 make signoff`: it rebuilt a routed DEF
+and netlist byte-equal to those of the run above, passed 24 of 24 steps with
+**SIGNOFF PASS** for the three configurations (30 passed each; `record` not
+applicable in a recording run) and renewed `runs/signoff.csv` with the same
+figures.
 
 Version 4.0 stays buildable from its release commit `7bb933f`, and its views
 and the sums of its release build are in `handoff/4.0`; `make check-release`

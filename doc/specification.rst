@@ -578,7 +578,9 @@ issue-buffer entry is busy and no reset, initialisation, ring clear or
 patch-map rebuild runs. Moves awaiting release do not delay it. In that
 cycle the routable tiles are copied from the tile map, and a rebuild of the
 patch occupancy map starts if the patch table was written since the last
-rebuild. The copy turns off as soon
+rebuild. ``STATUS.idle`` reads 0 from that cycle while the copy is on, and
+``STATUS.init_busy`` reads 1 from that cycle until such a rebuild ends, so
+dispatch and the bring-up wait for the same rebuild. The copy turns off as soon
 as ``CONTROL.enable`` is 0. Dispatch then stops, and the operations in the
 engines, in commit and in the issue buffer finish.
 

@@ -330,7 +330,7 @@ module config_regs #(
 
     wire [31:0]  status = {11'b0, window_occupancy, 1'b0, head, 2'b0,
                            sticky_illegal, sticky_late, sticky_unroutable,
-                           sweep_busy | rebuild_busy, enable, core_idle};
+                           sweep_busy | rebuild_start | rebuild_busy, enable, core_idle};
 
     reg  [31:0]  register_data;
     always @(*) begin
@@ -427,13 +427,14 @@ module config_regs #(
     // Report idle only once the release queue has drained
     // A patch-table write leads to a rebuild, which empties the queue, so
     // the table stays closed while a moved patch still holds its old tile.
+    // Idle falls at the edge at which the copy turns on, not one later.
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             init_phase <= 1'b1;
             core_idle <= 1'b1;
         end else begin
             init_phase <= init_phase & (sweep_busy | rebuild_busy);
-            core_idle <= ~enable & units_idle & ~release_pending;
+            core_idle <= ~enable & ~switch_on & units_idle & ~release_pending;
         end
     end
 

@@ -524,7 +524,8 @@ module lss_scheduler #(
     wire           units_idle = dispatch_idle & commit_idle & issue_empty & ~|engine_busy;
     wire [1:0]     retry_events = {1'b0, commit_result & ~commit_success} + {1'b0, dispatch_retry};
 
-    assign go = enable & ~rebuild_busy & ~sweep_busy;
+    // Hold dispatch from the edge at which a rebuild is started
+    assign go = enable & ~rebuild_start & ~rebuild_busy & ~sweep_busy;
 
     config_regs #(
         .ENGINES (ENGINES)

@@ -474,7 +474,7 @@ CLOCK_DEF ?= $(DESIGN_DIR)/6_final.def
 CLOCK_LOG ?= $(DESIGN_DIR)/6_final_clocks.log
 
 clock-report: finish
-	CLOCK_REPORT_DEF=$(CLOCK_DEF) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	CLOCK_REPORT_DEF=$(CLOCK_DEF) $(PNR_RUN) \
 		scripts/clock_report.tcl 2>&1 | tee $(CLOCK_LOG)
 
 # The whole sign-off from a clean build: the command for each grade, then the project's own checks
@@ -488,17 +488,14 @@ test-clock-report: cts
 	@python3 tests/cases/clock/edge_buffer.py --buffer '(queue|copy_[ab]|step_store)\.gate\.icg$$' \
 		$(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/edge_gate.def
 	$(call expect_failure,clock_report_edge_gate,lies within 2 rows of the core edge,\
-		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/edge_gate.def openroad -no_init -no_splash -exit -threads $(THREADS) \
-		scripts/clock_report.tcl)
+		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/edge_gate.def $(PNR_RUN) scripts/clock_report.tcl)
 	@python3 tests/cases/clock/pin_load.py --port core_clk $(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/pin_load.def
 	$(call expect_failure,clock_report_pin_load,the core_clk pin drives .* cells .*not one buffer,\
-		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/pin_load.def openroad -no_init -no_splash -exit -threads $(THREADS) \
-		scripts/clock_report.tcl)
+		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/pin_load.def $(PNR_RUN) scripts/clock_report.tcl)
 	@python3 tests/cases/clock/edge_buffer.py --buffer '^core_clk_pin_buffer[0-9]+$$' --row 470 \
 		$(DESIGN_DIR)/4_cts.def $(TEST_DIR)/clock/far_pin_buffer.def
 	$(call expect_failure,clock_report_far_pin_buffer,behind a BUFx4_ASAP7_75t_R on both pins the clocks. means differ,\
-		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/far_pin_buffer.def openroad -no_init -no_splash -exit -threads $(THREADS) \
-		scripts/clock_report.tcl)
+		CLOCK_REPORT_DEF=$(TEST_DIR)/clock/far_pin_buffer.def $(PNR_RUN) scripts/clock_report.tcl)
 
 .PHONY: bump-sources clock-report signoff test-clock-report
 

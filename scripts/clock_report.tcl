@@ -11,6 +11,10 @@ set_platform_limits
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Price the clock trunks on their own layers, as the tree stage does
+# Priced as M5 wire alone, the gap between the clocks read about 6 ps below the extracted layout's.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
 # Measure each register's arrival, midway between early and late, at each corner

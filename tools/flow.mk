@@ -40,8 +40,7 @@ XCHECK_RECIPE = $(SIM_RUN) $(BENCH_DEFINES) -f $(XCHECK_DIR)/files.f --top xchec
 	2>&1 | tee $(XCHECK_DIR)/xcheck.log
 
 # Clock tree with its report, routing, routed repair and finishing
-CLOCK_REPORT_RECIPE = CLOCK_REPORT_DEF=$(DESIGN_DIR)/4_cts.def openroad -no_init -no_splash -exit -threads $(THREADS) \
-	scripts/clock_report.tcl 2>&1 | tee $(DESIGN_DIR)/4_cts_clocks.log
+CLOCK_REPORT_RECIPE = CLOCK_REPORT_DEF=$(DESIGN_DIR)/4_cts.def $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(DESIGN_DIR)/4_cts_clocks.log
 CTS_RECIPE = CTS_HOOK=tools/hooks/cts.tcl $(PNR_RUN) -log $(DESIGN_DIR)/4_cts.log flow/4_cts.tcl && $(CLOCK_REPORT_RECIPE)
 ROUTE_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/5_route.log flow/5_route.tcl
 ECO_RECIPE = $(PNR_RUN) -log $(DESIGN_DIR)/7_eco.log flow/7_eco.tcl

@@ -747,7 +747,8 @@ bench-engines:
 
 # A metal-only change on the routed layout, as patches applied to a copy of the sources
 # ECO names the change's folder, with its patches and new_registers.txt (the registers that the change adds).
-# Release 3.3's change, the last one made this way, is eco/tick_lead at commit 444acd6.
+# The changes in eco/ run at their release commits only (eco/retry_lead at a6a8b23, eco/tick_lead at 444acd6),
+# and neither the build nor make ci runs these targets or their tests (make test-eco).
 ECO ?=
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
@@ -826,9 +827,9 @@ test-eco-map:
 	$(call expect_failure,eco_map_unknown_cell,unknown cell NAND2x1_ASAP7_75t_Q,\
 		$(ECO_MAP) --patched $(ECO_MAP_CASES)/unknown_cell.v)
 
-test: test-eco-map
+test-eco: test-eco-map
 
-.PHONY: test-eco-map
+.PHONY: test-eco test-eco-map
 
 # Spare census of a layout, against the cells of the 3.3 change's trial netlist unless SPARE_REQUIRED is empty
 # A placed layout needs SPARE_FLAGS=--before-cts, because its spare flops hang on the clock port until the tree is built.
@@ -910,7 +911,7 @@ test-eco-map-arrivals:
 	$(call expect_failure,eco_map_short_arrival_line,arrivals_short_line.txt: cannot parse line 18,\
 		$(ECO_MAP_LATE) --arrivals $(ECO_MAP_CASES)/arrivals_short_line.txt)
 
-test: test-eco-map-arrivals
+test-eco: test-eco-map-arrivals
 
 .PHONY: test-eco-map-arrivals
 
@@ -969,7 +970,7 @@ test-eco-map-spares:
 	$(call expect_failure,eco_map_used_spare,no free spare left for eco_cell_4,\
 		$(ECO_MAP_SPARES) --base $(ECO_MAP_CASES)/base_used_spare.v)
 
-test: test-eco-map-spares
+test-eco: test-eco-map-spares
 
 .PHONY: eco-map test-eco-map-spares
 
@@ -989,6 +990,6 @@ test-eco-map-split:
 	@echo "test: eco_map_split: ok, 2 buffers"
 	$(call expect_failure,eco_map_split_no_buffer,0 masters that can serve as buffer,$(ECO_MAP_SPLIT))
 
-test: test-eco-map-split
+test-eco: test-eco-map-split
 
 .PHONY: test-eco-map-split

@@ -1,0 +1,2 @@
+# Registers whose next state the change alters
+dispatch.retry_distance*

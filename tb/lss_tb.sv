@@ -179,6 +179,13 @@ module lss_tb;
   bit         horizon_ticks;
   int         horizon_tick_count;
 
+  // STATUS reads at the turn-on of the enable copy
+  bit         status_watch;
+  longint     status_taken [$];
+  int         ready_after_status;
+  int         ready_countdown;
+  longint     ready_raised_cycle;
+
   function automatic void fail(string text);
     bench_errors++;
     if (bench_errors <= 40) $display("ERROR %0.1f ns: %s", $realtime, text);
@@ -296,6 +303,19 @@ module lss_tb;
       if (ready_percent >= 100) issue_ready = 1'b1;
       else if (ready_percent < 0) issue_ready = !issue_ready;
       else issue_ready = ($urandom_range(99) < ready_percent);
+
+      // Note each STATUS address that the next edge takes, and raise issue_ready for one edge a set number of
+      // cycles after that one. The readies are cfg_clk registers, so they hold until the edge.
+      if (status_watch && !cfg_clk && s_axi_arvalid && s_axi_arready === 1'b1 && s_axi_araddr == REG_STATUS) begin
+        status_taken.push_back(cycle);
+        if (ready_after_status >= 0) ready_countdown = ready_after_status;
+        ready_after_status = -1;
+      end
+      if (ready_countdown == 0) begin
+        issue_ready = 1'b1;
+        ready_raised_cycle = cycle;
+      end
+      if (ready_countdown >= 0) ready_countdown--;
     end
 
     // ticks
@@ -1238,6 +1258,295 @@ module lss_tb;
     send(op(OP_MERGE, 1, 4, 1, 0));
     wait_drained();
     check_counters("after re-enable");
+
+    test_idle_at_turn_on();
+    test_rebuild_at_turn_on();
+    test_dispatch_at_rebuild();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STATUS and dispatch in the first cycle of the enable copy
+
+  // Two patches seven tiles apart on row 2 of an all-routing map
+  function automatic void turn_on_layout();
+    clear_layout();
+    place(0, 2, 2, 1'b0);
+    place(1, 2, 9, 1'b0);
+  endfunction
+
+  // Poll STATUS as bring-up does, until the copy is on and no rebuild runs
+  task automatic wait_running(input string what);
+    bit [31:0] status;
+    int polls = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      polls++;
+    end while (!(status[1] && !status[2]) && polls < 40);
+    if (!(status[1] && !status[2]))
+      fail($sformatf("%s: STATUS %h after %0d polls, expected running 1 and init_busy 0", what, status, polls));
+  endtask
+
+  task automatic clear_enable();
+    write_reg(REG_CONTROL, 32'h0);
+    model.cfg_enable = 1'b0;
+    model.disable_scheduler();
+  endtask
+
+  // A merge that the issue buffer holds while the copy waits to turn on, taken a set number of cycles after the
+  // edge that takes the address of a STATUS read
+  task automatic idle_round(input int offset, output bit [31:0] word, output bit reached);
+    bit [63:0] merge = op(OP_MERGE, 0, 1);
+    int tag = merge[23:0];
+    bit [31:0] status;
+    int waited = 0;
+    bit seen;
+
+    reached = 1'b0;
+    ready_percent = 0;
+    send(merge);
+    while (!(issue_valid === 1'b1 && issue_header[23:0] == 24'(tag)) && waited < 1000) begin
+      @(posedge drive_clk);
+      waited++;
+    end
+    if (waited >= 1000) begin
+      fail("idle at turn-on: case not reached, the merge was never offered");
+      ready_percent = 100;
+      return;
+    end
+
+    // enable again behind the offered merge
+    clear_enable();
+    enable_scheduler();
+    read_reg(REG_STATUS, status);
+    if (status[2:0] != 3'b000)
+      fail($sformatf("idle at turn-on: STATUS reads %h while the merge is offered, expected idle 0, running 0 and init_busy 0",
+                     status));
+
+    // read STATUS with the transfer timed from its address edge
+    status_taken.delete();
+    status_watch = 1'b1;
+    ready_after_status = offset;
+    read_reg(REG_STATUS, word);
+    status_watch = 1'b0;
+    ready_after_status = -1;
+    wait_issued(tag, 200, seen);
+    ready_percent = 100;
+    if (!seen) fail("idle at turn-on: merge not issued once issue_ready rose");
+    else if (status_taken.size() != 1 || ready_raised_cycle != status_taken[0] + offset
+             || issue_cycle_of[tag] != ready_raised_cycle + 1)
+      fail($sformatf("idle at turn-on: case not reached, the merge was not taken at address edge + %0d", offset));
+    else reached = 1'b1;
+    if (word[0] && word[1])
+      fail($sformatf("idle at turn-on: STATUS reads %h with the merge taken at address edge + %0d, expected idle 0 with running 1",
+                     word, offset));
+    wait_running("idle at turn-on: after the merge left");
+  endtask
+
+  // Issue buffer draining into a pending enable. The transfer moves one cycle later each round until the read
+  // sees the copy still off, so the round before took its word in the first cycle of the copy. The read samples
+  // on one phase of cfg_clk only, so a transfer at the address edge itself can miss that cycle.
+  localparam int IDLE_OFFSETS = 6;
+
+  task automatic test_idle_at_turn_on();
+    bit [1:0] old_code [256];
+    bit [9:0] old_patch [128];
+    bit [31:0] word = '0;
+    bit [31:0] at_turn_on;
+    bit reached;
+    int offset = 0;
+    int errors_before = bench_errors + model.errors;
+
+    $display("%0.1f ns: idle at turn-on: STATUS read while the issue buffer empties into a pending enable", $realtime);
+    old_code = layout_code;
+    old_patch = layout_patch;
+    turn_on_layout();
+    change_layout(old_code, old_patch);
+    wait_running("idle at turn-on: after the layout");
+
+    do begin
+      at_turn_on = word;
+      idle_round(offset, word, reached);
+      $display("%0.1f ns: idle at turn-on: merge taken at address edge + %0d, STATUS %h", $realtime, offset, word);
+      offset++;
+    end while (reached && word[1] && offset < IDLE_OFFSETS);
+    if (!reached) return;
+    if (word[1] || offset == 1)
+      fail($sformatf("idle at turn-on: case not reached, running %0d with the merge taken at address edge + %0d", word[1],
+                     offset - 1));
+    else if (bench_errors + model.errors == errors_before)
+      $display("%0.1f ns: idle at turn-on: STATUS %h in the first cycle of the copy, pass", $realtime, at_turn_on);
+  endtask
+
+  // Enable during a rebuild that a cleared enable left running, after a PATCH write and reads. The STATUS reads
+  // start a given number of cfg_clk cycles after the enable and run until two after the first with running 1.
+  // Positions are core cycles from the address edge of the STATUS read that shows the first rebuild.
+  localparam int TURN_ON_READS = 16;
+  localparam int TURN_ON_DELAYS = 8;
+
+  task automatic rebuild_round(input int patch_reads, input int delay, output longint off_at, output longint on_at);
+    bit [31:0] status, data;
+    bit [31:0] words [$];
+    int resp;
+    int first_on = -1;
+
+    off_at = -1;
+    on_at = -1;
+    disable_and_wait_idle();
+    status_taken.delete();
+    status_watch = 1'b1;
+
+    // leave a rebuild running
+    write_reg(REG_PATCH, {22'd0, model.patch_entry[0]});
+    model.write_patch(0, model.patch_entry[0]);
+    enable_scheduler();
+    clear_enable();
+    read_reg(REG_STATUS, status);
+    if (status[2:0] != 3'b101) begin
+      if (!status[2]) fail($sformatf("rebuild at turn-on: case not reached, STATUS %h after the enable, expected init_busy",
+                                     status));
+      else fail($sformatf("rebuild at turn-on: STATUS reads %h with the enable cleared during the rebuild, expected idle 1, running 0 and init_busy 1",
+                          status));
+      status_watch = 1'b0;
+      wait_running("rebuild at turn-on: after the rebuild");
+      return;
+    end
+
+    // meet the rebuild with PATCH accesses
+    axi_write(REG_PATCH + 12'h4, {22'd0, model.patch_entry[1]}, resp);
+    if (resp != RESP_OKAY) fail($sformatf("rebuild at turn-on: PATCH[1] write during the rebuild: response %0d, expected OKAY",
+                                          resp));
+    else model.write_patch(1, model.patch_entry[1]);
+    for (int q = 2; q < 2 + patch_reads; q++) begin
+      axi_read(REG_PATCH + 12'(4 * q), data, resp);
+      if (resp != RESP_OKAY || data != {22'd0, model.patch_entry[q]})
+        fail($sformatf("rebuild at turn-on: PATCH[%0d] read during the rebuild: response %0d data %h, expected OKAY and %h",
+                       q, resp, data, {22'd0, model.patch_entry[q]}));
+    end
+
+    // enable, then read STATUS back to back
+    enable_scheduler();
+    core_cycles(2 * delay);
+    while (words.size() < TURN_ON_READS && (first_on < 0 || words.size() < first_on + 3)) begin
+      read_reg(REG_STATUS, status);
+      if (status[1] && first_on < 0) first_on = words.size();
+      words.push_back(status);
+    end
+    status_watch = 1'b0;
+
+    // A rebuild lasts about 130 cycles, so it covers these reads once the copy is on.
+    foreach (words[i])
+      if (words[i][1] && (words[i][0] || !words[i][2]))
+        fail($sformatf("rebuild at turn-on: STATUS read %0d after the enable reads %h, expected idle 0 and init_busy 1 with running 1",
+                       i + 1, words[i]));
+    if (first_on > 0 && !words[0][1] && words[0][2] && status_taken.size() == words.size() + 1) begin
+      off_at = status_taken[first_on] - status_taken[0];
+      on_at = status_taken[first_on + 1] - status_taken[0];
+    end
+    wait_running("rebuild at turn-on: after the second rebuild");
+  endtask
+
+  task automatic test_rebuild_at_turn_on();
+    int errors_before = bench_errors + model.errors;
+
+    $display("%0.1f ns: rebuild at turn-on: STATUS reads back to back across an enable that meets a rebuild", $realtime);
+
+    // Each PATCH read delays the rebuild by a cycle, so four and five reads put the turn-on at both phases of
+    // cfg_clk. The delays step the reads by a cfg_clk cycle until the last read that shows the copy off and the
+    // first that shows it on, over all rounds, lie one cfg_clk cycle apart.
+    for (int patch_reads = 4; patch_reads <= 5; patch_reads++) begin
+      longint last_off = -1;
+      longint first_on = -1;
+      int rounds = 0;
+      while (rounds < TURN_ON_DELAYS && !(last_off >= 0 && first_on == last_off + 2)) begin
+        longint off_at, on_at;
+        rebuild_round(patch_reads, rounds, off_at, on_at);
+        rounds++;
+        if (off_at < 0) continue;
+        if (off_at > last_off) last_off = off_at;
+        if (first_on < 0 || on_at < first_on) first_on = on_at;
+      end
+      if (!(last_off >= 0 && first_on == last_off + 2))
+        fail($sformatf("rebuild at turn-on: case not reached, with %0d PATCH reads the copy turned on between reads at %0d and %0d after %0d rounds",
+                       patch_reads, last_off, first_on, rounds));
+      else
+        $display("%0.1f ns: rebuild at turn-on: %0d PATCH reads, copy turned on between reads at %0d and %0d, %0d rounds",
+                 $realtime, patch_reads, last_off, first_on, rounds);
+    end
+    if (bench_errors + model.errors == errors_before)
+      $display("%0.1f ns: rebuild at turn-on: idle 0 and init_busy 1 in every read with running 1, pass", $realtime);
+  endtask
+
+  // A merge waits in the window while an enable starts a rebuild and is cleared again. Qubit 1 then moves
+  // from tile 0x29 to 0x39, after the sweep has read its entry, so the merge crosses tile 0x29 only if the next
+  // enable rebuilds the map.
+  task automatic test_dispatch_at_rebuild();
+    bit [63:0] merge;
+    bit [9:0] moved = {1'b1, 1'b0, 8'h39};
+    bit [31:0] status, data;
+    longint slot;
+    tiles_t path;
+    int retries;
+    int resp;
+    int polls = 0;
+    bit seen;
+    int errors_before = bench_errors + model.errors;
+
+    $display("%0.1f ns: dispatch at rebuild: a merge waits in the window while an enable meets a rebuild", $realtime);
+    disable_and_wait_idle();
+    merge = op(OP_MERGE, 0, 1);
+    send(merge);
+    wait_sent();
+    do begin
+      read_reg(REG_STATUS, status);
+      polls++;
+    end while (status[20:16] != 1 && polls < 10);
+    if (status[20:16] != 1) begin
+      fail($sformatf("dispatch at rebuild: case not reached, STATUS %h, expected one window entry", status));
+      return;
+    end
+
+    // leave a rebuild running
+    write_reg(REG_PATCH, {22'd0, model.patch_entry[0]});
+    model.write_patch(0, model.patch_entry[0]);
+    enable_scheduler();
+    clear_enable();
+    read_reg(REG_STATUS, status);
+    if (!status[2]) begin
+      fail($sformatf("dispatch at rebuild: case not reached, STATUS %h after the enable, expected init_busy", status));
+      return;
+    end
+    if (status[2:0] != 3'b101 || status[20:16] != 1)
+      fail($sformatf("dispatch at rebuild: STATUS reads %h during the rebuild, expected idle 1, running 0, init_busy 1 and one window entry",
+                     status));
+
+    // move qubit 1 during the rebuild
+    axi_write(REG_PATCH + 12'h4, {22'd0, moved}, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("dispatch at rebuild: PATCH[1] write during the rebuild: response %0d, expected OKAY", resp));
+    else model.write_patch(1, moved);
+    axi_read(REG_PATCH + 12'h4, data, resp);
+    if (resp != RESP_OKAY || data != {22'd0, moved})
+      fail($sformatf("dispatch at rebuild: PATCH[1] read after the write: response %0d data %h, expected OKAY and %h", resp,
+                     data, {22'd0, moved}));
+    read_reg(REG_STATUS, status);
+    if (!status[2])
+      fail($sformatf("dispatch at rebuild: case not reached, STATUS %h after the PATCH accesses, expected init_busy",
+                     status));
+
+    // enable and place the merge
+    enable_scheduler();
+    if (model.predict(merge, -1, slot, path, retries) != OUTCOME_ISSUE || retries != 0)
+      fail("dispatch at rebuild: the model does not place the merge at once");
+    else if (model.patch_entry[1] == moved && !path[8'h29])
+      fail("dispatch at rebuild: the merge's path does not cross tile 0x29");
+    wait_issued(merge[23:0], 2000, seen);
+    if (!seen) fail("dispatch at rebuild: merge not issued after the next enable");
+    else if (model.issue_slot_of[merge[23:0]] != slot)
+      fail($sformatf("dispatch at rebuild: merge issued in slot %0d, expected %0d", model.issue_slot_of[merge[23:0]], slot));
+    else if (bench_errors + model.errors == errors_before)
+      $display("%0.1f ns: dispatch at rebuild: idle 1 during the rebuild, PATCH[1] moved, merge on tile 0x39, pass",
+               $realtime);
+    check_counters("after the turn-on cases");
   endtask
 
   // boundary sides, injects, moves, splits, measures and illegal operations
@@ -4697,6 +5006,10 @@ module lss_tb;
     axi_trace = $test$plusargs("axi_trace");
     horizon_ticks = 1'b0;
     horizon_tick_count = 0;
+    status_watch = 1'b0;
+    ready_after_status = -1;
+    ready_countdown = -1;
+    ready_raised_cycle = -1;
     void'($urandom(seed));
     $display("%0.1f ns: test %s, seed %0d, core_clk period %0.3f ns", $realtime, test_name, seed, period_ns);
 

@@ -61,8 +61,8 @@ out, saved, release, bench, design, period, closing = sys.argv[1:8]
 runs = sys.argv[8:]
 closing = re.compile(closing)
 summary = re.compile(r"ns: \d+ core cycles, \d+ operations issued, \d+ check failures$")
-# The first line of the cases added since 4.0, which end floods and core_reset
-labels = ("move retry at F: ", "move at reset: ")
+# The first line of the cases added since 4.0, which end axi, floods and core_reset
+labels = ("idle at turn-on: ", "move retry at F: ", "move at reset: ")
 # The bench now also records an operation taken at the edge that first samples core_rst_n low, where issue_valid
 # is still high, so its issue line may be added anywhere.
 issued = re.compile(r"^[0-9.]+ ns: issued tag \d+ ")

@@ -34,42 +34,42 @@ set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeram*]
 # Budgets from the mean register clock arrival of the routed block at this corner
 # The late arrival goes into each -max figure and the early one into each -min figure, inputs and
 # outputs alike, as the timer takes them from a reference pin at the mean.
-#   cfg_clk: early 135.86, late 157.37 (634 registers)
-#   core_clk: early 131.61, late 155.52 (7837 registers)
+#   cfg_clk: early 126.33, late 146.97 (634 registers)
+#   core_clk: early 133.23, late 157.84 (7839 registers)
 
 # Instruction port
 set instr_in [get_ports {instr_valid instr_data[*]}]
-set_input_delay -clock core_clk -max 655.52 $instr_in
-set_input_delay -clock core_clk -min 131.61 $instr_in
-set_output_delay -clock core_clk -max 344.48 [get_ports instr_ready]
-set_output_delay -clock core_clk -min -131.61 [get_ports instr_ready]
+set_input_delay -clock core_clk -max 657.84 $instr_in
+set_input_delay -clock core_clk -min 133.23 $instr_in
+set_output_delay -clock core_clk -max 342.16 [get_ports instr_ready]
+set_output_delay -clock core_clk -min -133.23 [get_ports instr_ready]
 
 # Issue port
 set issue_out [get_ports {issue_valid issue_header[*] issue_path[*]}]
-set_output_delay -clock core_clk -max 494.48 $issue_out
-set_output_delay -clock core_clk -min -131.61 $issue_out
-set_input_delay -clock core_clk -max 805.52 [get_ports issue_ready]
-set_input_delay -clock core_clk -min 131.61 [get_ports issue_ready]
+set_output_delay -clock core_clk -max 492.16 $issue_out
+set_output_delay -clock core_clk -min -133.23 $issue_out
+set_input_delay -clock core_clk -max 807.84 [get_ports issue_ready]
+set_input_delay -clock core_clk -min 133.23 [get_ports issue_ready]
 
 # Tick
-set_input_delay -clock core_clk -max 705.52 [get_ports tick]
-set_input_delay -clock core_clk -min 131.61 [get_ports tick]
+set_input_delay -clock core_clk -max 707.84 [get_ports tick]
+set_input_delay -clock core_clk -min 133.23 [get_ports tick]
 
 # AXI4-Lite port
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
                        s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
                         s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock cfg_clk -max 1257.37 $axi_in
-set_input_delay -clock cfg_clk -min 135.86 $axi_in
-set_output_delay -clock cfg_clk -max 942.63 $axi_out
-set_output_delay -clock cfg_clk -min -135.86 $axi_out
+set_input_delay -clock cfg_clk -max 1246.97 $axi_in
+set_input_delay -clock cfg_clk -min 126.33 $axi_in
+set_output_delay -clock cfg_clk -max 953.03 $axi_out
+set_output_delay -clock cfg_clk -min -126.33 $axi_out
 
 # Resets
-set_input_delay -clock core_clk -max 705.52 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 131.61 [get_ports core_rst_n]
-set_input_delay -clock cfg_clk -max 707.37 [get_ports cfg_rst_n]
-set_input_delay -clock cfg_clk -min 135.86 [get_ports cfg_rst_n]
+set_input_delay -clock core_clk -max 707.84 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 133.23 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk -max 696.97 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 126.33 [get_ports cfg_rst_n]
 
 # Scan ports, chain 15 on cfg_clk
 set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
@@ -78,11 +78,11 @@ set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                               scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                               scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock core_clk -max 705.52 $scan_core_in
-set_input_delay -clock core_clk -min 131.61 $scan_core_in
-set_output_delay -clock core_clk -max 494.48 $scan_core_out
-set_output_delay -clock core_clk -min -131.61 $scan_core_out
-set_input_delay -clock cfg_clk -max 707.37 [get_ports {scan_in[15]}]
-set_input_delay -clock cfg_clk -min 135.86 [get_ports {scan_in[15]}]
-set_output_delay -clock cfg_clk -max 492.63 [get_ports {scan_out[15]}]
-set_output_delay -clock cfg_clk -min -135.86 [get_ports {scan_out[15]}]
+set_input_delay -clock core_clk -max 707.84 $scan_core_in
+set_input_delay -clock core_clk -min 133.23 $scan_core_in
+set_output_delay -clock core_clk -max 492.16 $scan_core_out
+set_output_delay -clock core_clk -min -133.23 $scan_core_out
+set_input_delay -clock cfg_clk -max 696.97 [get_ports {scan_in[15]}]
+set_input_delay -clock cfg_clk -min 126.33 [get_ports {scan_in[15]}]
+set_output_delay -clock cfg_clk -max 503.03 [get_ports {scan_out[15]}]
+set_output_delay -clock cfg_clk -min -126.33 [get_ports {scan_out[15]}]

@@ -35,42 +35,42 @@ set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeram*]
 # Budgets from the mean register clock arrival of the routed block at this corner
 # The late arrival goes into each -max figure and the early one into each -min figure, inputs and
 # outputs alike, as the timer takes them from a reference pin at the mean.
-#   cfg_clk: early 221.43, late 257.87 (634 registers)
-#   core_clk: early 211.06, late 251.12 (7837 registers)
+#   cfg_clk: early 206.63, late 241.96 (634 registers)
+#   core_clk: early 211.22, late 251.41 (7839 registers)
 
 # Instruction port
 set instr_in [get_ports {instr_valid instr_data[*]}]
-set_input_delay -clock core_clk -max 751.12 $instr_in
-set_input_delay -clock core_clk -min 211.06 $instr_in
-set_output_delay -clock core_clk -max 248.88 [get_ports instr_ready]
-set_output_delay -clock core_clk -min -211.06 [get_ports instr_ready]
+set_input_delay -clock core_clk -max 751.41 $instr_in
+set_input_delay -clock core_clk -min 211.22 $instr_in
+set_output_delay -clock core_clk -max 248.59 [get_ports instr_ready]
+set_output_delay -clock core_clk -min -211.22 [get_ports instr_ready]
 
 # Issue port
 set issue_out [get_ports {issue_valid issue_header[*] issue_path[*]}]
-set_output_delay -clock core_clk -max 398.88 $issue_out
-set_output_delay -clock core_clk -min -211.06 $issue_out
-set_input_delay -clock core_clk -max 901.12 [get_ports issue_ready]
-set_input_delay -clock core_clk -min 211.06 [get_ports issue_ready]
+set_output_delay -clock core_clk -max 398.59 $issue_out
+set_output_delay -clock core_clk -min -211.22 $issue_out
+set_input_delay -clock core_clk -max 901.41 [get_ports issue_ready]
+set_input_delay -clock core_clk -min 211.22 [get_ports issue_ready]
 
 # Tick
-set_input_delay -clock core_clk -max 801.12 [get_ports tick]
-set_input_delay -clock core_clk -min 211.06 [get_ports tick]
+set_input_delay -clock core_clk -max 801.41 [get_ports tick]
+set_input_delay -clock core_clk -min 211.22 [get_ports tick]
 
 # AXI4-Lite port
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
                        s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
                         s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock cfg_clk -max 1357.87 $axi_in
-set_input_delay -clock cfg_clk -min 221.43 $axi_in
-set_output_delay -clock cfg_clk -max 842.13 $axi_out
-set_output_delay -clock cfg_clk -min -221.43 $axi_out
+set_input_delay -clock cfg_clk -max 1341.96 $axi_in
+set_input_delay -clock cfg_clk -min 206.63 $axi_in
+set_output_delay -clock cfg_clk -max 858.04 $axi_out
+set_output_delay -clock cfg_clk -min -206.63 $axi_out
 
 # Resets
-set_input_delay -clock core_clk -max 801.12 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 211.06 [get_ports core_rst_n]
-set_input_delay -clock cfg_clk -max 807.87 [get_ports cfg_rst_n]
-set_input_delay -clock cfg_clk -min 221.43 [get_ports cfg_rst_n]
+set_input_delay -clock core_clk -max 801.41 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 211.22 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk -max 791.96 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 206.63 [get_ports cfg_rst_n]
 
 # Scan ports, chain 15 on cfg_clk
 set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
@@ -79,11 +79,11 @@ set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                               scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                               scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock core_clk -max 801.12 $scan_core_in
-set_input_delay -clock core_clk -min 211.06 $scan_core_in
-set_output_delay -clock core_clk -max 398.88 $scan_core_out
-set_output_delay -clock core_clk -min -211.06 $scan_core_out
-set_input_delay -clock cfg_clk -max 807.87 [get_ports {scan_in[15]}]
-set_input_delay -clock cfg_clk -min 221.43 [get_ports {scan_in[15]}]
-set_output_delay -clock cfg_clk -max 392.13 [get_ports {scan_out[15]}]
-set_output_delay -clock cfg_clk -min -221.43 [get_ports {scan_out[15]}]
+set_input_delay -clock core_clk -max 801.41 $scan_core_in
+set_input_delay -clock core_clk -min 211.22 $scan_core_in
+set_output_delay -clock core_clk -max 398.59 $scan_core_out
+set_output_delay -clock core_clk -min -211.22 $scan_core_out
+set_input_delay -clock cfg_clk -max 791.96 [get_ports {scan_in[15]}]
+set_input_delay -clock cfg_clk -min 206.63 [get_ports {scan_in[15]}]
+set_output_delay -clock cfg_clk -max 408.04 [get_ports {scan_out[15]}]
+set_output_delay -clock cfg_clk -min -206.63 [get_ports {scan_out[15]}]

@@ -35,42 +35,42 @@ set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeram*]
 # Budgets from the mean register clock arrival of the routed block at this corner
 # The late arrival goes into each -max figure and the early one into each -min figure, inputs and
 # outputs alike, as the timer takes them from a reference pin at the mean.
-#   cfg_clk: early 166.25, late 193.03 (634 registers)
-#   core_clk: early 159.77, late 189.58 (7837 registers)
+#   cfg_clk: early 155.01, late 180.79 (634 registers)
+#   core_clk: early 161.00, late 190.80 (7839 registers)
 
 # Instruction port
 set instr_in [get_ports {instr_valid instr_data[*]}]
-set_input_delay -clock core_clk -max 689.58 $instr_in
-set_input_delay -clock core_clk -min 159.77 $instr_in
-set_output_delay -clock core_clk -max 310.42 [get_ports instr_ready]
-set_output_delay -clock core_clk -min -159.77 [get_ports instr_ready]
+set_input_delay -clock core_clk -max 690.80 $instr_in
+set_input_delay -clock core_clk -min 161.00 $instr_in
+set_output_delay -clock core_clk -max 309.20 [get_ports instr_ready]
+set_output_delay -clock core_clk -min -161.00 [get_ports instr_ready]
 
 # Issue port
 set issue_out [get_ports {issue_valid issue_header[*] issue_path[*]}]
-set_output_delay -clock core_clk -max 460.42 $issue_out
-set_output_delay -clock core_clk -min -159.77 $issue_out
-set_input_delay -clock core_clk -max 839.58 [get_ports issue_ready]
-set_input_delay -clock core_clk -min 159.77 [get_ports issue_ready]
+set_output_delay -clock core_clk -max 459.20 $issue_out
+set_output_delay -clock core_clk -min -161.00 $issue_out
+set_input_delay -clock core_clk -max 840.80 [get_ports issue_ready]
+set_input_delay -clock core_clk -min 161.00 [get_ports issue_ready]
 
 # Tick
-set_input_delay -clock core_clk -max 739.58 [get_ports tick]
-set_input_delay -clock core_clk -min 159.77 [get_ports tick]
+set_input_delay -clock core_clk -max 740.80 [get_ports tick]
+set_input_delay -clock core_clk -min 161.00 [get_ports tick]
 
 # AXI4-Lite port
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
                        s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
                         s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock cfg_clk -max 1293.03 $axi_in
-set_input_delay -clock cfg_clk -min 166.25 $axi_in
-set_output_delay -clock cfg_clk -max 906.97 $axi_out
-set_output_delay -clock cfg_clk -min -166.25 $axi_out
+set_input_delay -clock cfg_clk -max 1280.79 $axi_in
+set_input_delay -clock cfg_clk -min 155.01 $axi_in
+set_output_delay -clock cfg_clk -max 919.21 $axi_out
+set_output_delay -clock cfg_clk -min -155.01 $axi_out
 
 # Resets
-set_input_delay -clock core_clk -max 739.58 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 159.77 [get_ports core_rst_n]
-set_input_delay -clock cfg_clk -max 743.03 [get_ports cfg_rst_n]
-set_input_delay -clock cfg_clk -min 166.25 [get_ports cfg_rst_n]
+set_input_delay -clock core_clk -max 740.80 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 161.00 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk -max 730.79 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 155.01 [get_ports cfg_rst_n]
 
 # Scan ports, chain 15 on cfg_clk
 set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
@@ -79,11 +79,11 @@ set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                               scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                               scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock core_clk -max 739.58 $scan_core_in
-set_input_delay -clock core_clk -min 159.77 $scan_core_in
-set_output_delay -clock core_clk -max 460.42 $scan_core_out
-set_output_delay -clock core_clk -min -159.77 $scan_core_out
-set_input_delay -clock cfg_clk -max 743.03 [get_ports {scan_in[15]}]
-set_input_delay -clock cfg_clk -min 166.25 [get_ports {scan_in[15]}]
-set_output_delay -clock cfg_clk -max 456.97 [get_ports {scan_out[15]}]
-set_output_delay -clock cfg_clk -min -166.25 [get_ports {scan_out[15]}]
+set_input_delay -clock core_clk -max 740.80 $scan_core_in
+set_input_delay -clock core_clk -min 161.00 $scan_core_in
+set_output_delay -clock core_clk -max 459.20 $scan_core_out
+set_output_delay -clock core_clk -min -161.00 $scan_core_out
+set_input_delay -clock cfg_clk -max 730.79 [get_ports {scan_in[15]}]
+set_input_delay -clock cfg_clk -min 155.01 [get_ports {scan_in[15]}]
+set_output_delay -clock cfg_clk -max 469.21 [get_ports {scan_out[15]}]
+set_output_delay -clock cfg_clk -min -155.01 [get_ports {scan_out[15]}]

@@ -30,8 +30,8 @@ set_timing_derate -late 1.50 -cell_check [get_lib_cells */fakeram*]
 # Budgets from the mean register clock arrival of the routed block at this corner
 # The late arrival goes into each -max figure and the early one into each -min figure, inputs and
 # outputs alike, as the timer takes them from a reference pin at the mean.
-#   cfg_clk: early 166.25, late 193.03 (634 registers)
-#   core_clk: early 159.77, late 189.58 (7837 registers)
+#   cfg_clk: early 155.01, late 180.79 (634 registers)
+#   core_clk: early 161.00, late 190.80 (7839 registers)
 
 # Ports on core_clk
 set core_in [get_ports {instr_valid instr_data[*] issue_ready tick core_rst_n scan_en
@@ -42,17 +42,17 @@ set core_out [get_ports {instr_ready issue_valid issue_header[*] issue_path[*]
                          scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                          scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                          scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock core_clk -max 2189.58 $core_in
-set_input_delay -clock core_clk -min 159.77 $core_in
-set_output_delay -clock core_clk -max 1810.42 $core_out
-set_output_delay -clock core_clk -min -159.77 $core_out
+set_input_delay -clock core_clk -max 2190.80 $core_in
+set_input_delay -clock core_clk -min 161.00 $core_in
+set_output_delay -clock core_clk -max 1809.20 $core_out
+set_output_delay -clock core_clk -min -161.00 $core_out
 
 # Ports on cfg_clk
 set cfg_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
                        s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready cfg_rst_n scan_in[15]}]
 set cfg_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
                         s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] scan_out[15]}]
-set_input_delay -clock cfg_clk -max 2193.03 $cfg_in
-set_input_delay -clock cfg_clk -min 166.25 $cfg_in
-set_output_delay -clock cfg_clk -max 1806.97 $cfg_out
-set_output_delay -clock cfg_clk -min -166.25 $cfg_out
+set_input_delay -clock cfg_clk -max 2180.79 $cfg_in
+set_input_delay -clock cfg_clk -min 155.01 $cfg_in
+set_output_delay -clock cfg_clk -max 1819.21 $cfg_out
+set_output_delay -clock cfg_clk -min -155.01 $cfg_out

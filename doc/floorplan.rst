@@ -303,8 +303,9 @@ hold buffers. On their own branches they are clocked ahead of the mean. The
 hold buffers on SRAM inputs fell from 1,664 on the first 900 MHz layout to 200
 in the 2.0 record run (run record *SRAM clock branches and hold buffers*) and
 to 63 in the 3.0 record run (run record *Hold buffers of the compact
-outline*). The 4.1 layout has 53 of its 1,182 hold buffers on SRAM
-inputs (``make hold-census``), against 54 of 1,612 in 4.0.
+outline*). The 4.2 layout has 39 of its 1,688 hold buffers on SRAM
+inputs (``make hold-census``), against 53 of 1,182 in 4.1 and 54 of 1,612 in
+4.0.
 
 Since 3.1 the branch ends at the SRAM's gate instead of a leaf buffer. The
 placement stage puts each gate 1 µm off the SRAM's pin edge, level with the
@@ -319,21 +320,24 @@ than 3 µm from its place (``sram_gate_offset_limit``) and then fixes it.
 ``make clock-report`` lists each SRAM's gate with its rows from both core
 edges and the arrivals of the gate and the SRAM at both corners.
 
-The clock report of the 4.1 layout gives the 7,837 ``core_clk`` registers
-a mean arrival of 251.2 ps at SS with 25.8 ps of skew, and the nine SRAM
-clock pins 155.5 to 185.8 ps, so the SRAMs are clocked 65.4 to 95.7 ps ahead
-of the register mean at SS and 33.9 to 59.4 ps ahead at FF (4.0: 67.1 to
-103.1 ps and 33.5 to 64.0 ps). The ring and queue SRAMs in the north-east and
-north-west corners have the smallest lead (``ring.copy_a`` 65.4 ps,
-``intake.queue`` 68.7 ps at SS) and the engine 3 step store the largest.
+The clock report of the 4.2 layout gives the 7,839 ``core_clk`` registers
+a mean arrival of 233.9 ps at SS with 17.7 ps of skew, and the nine SRAM
+clock pins 147.8 to 171.3 ps, so the SRAMs are clocked 62.6 to 86.1 ps ahead
+of the register mean at SS and 34.3 to 53.2 ps ahead at FF. The patch table's
+copy A and the ring's copy B in the south row have the smallest lead (63.1
+and 62.6 ps at SS) and the engine 1 step store the largest. The report
+prices clock trunks on their layers, as the clock tree stage does; the
+figures of earlier releases priced every clock wire as M5 and read the
+``core_clk`` register mean about 17 ps later.
 
 The two trees are balanced behind the pin buffers. The stage adds
 ``BUFx12_ASAP7_75t_L`` buffers behind the ``cfg_clk`` pin buffer, each moving
 the gap by about 22 ps at SS, until the means agree within 15 ps and within
-half the last step. The 634 ``cfg_clk`` registers have a mean of 253.6 ps at
-SS, so ``cfg_clk`` is +2.5 ps from ``core_clk`` at SS and -2.3 ps at FF,
-with the sign-off's ``BUFx4_ASAP7_75t_R`` on both pins, and within 0.3 ps of
-that behind a ``BUFx12_ASAP7_75t_L`` or ``BUFx16f_ASAP7_75t_L`` on both.
+half the last step. In the 4.2 layout three of them give the 634
+``cfg_clk`` registers a mean of 224.6 ps at SS, so ``cfg_clk`` is -9.3 ps
+from ``core_clk`` at SS and -9.9 ps at FF, with the sign-off's
+``BUFx4_ASAP7_75t_R`` on both pins, and within 0.2 ps of that behind a
+``BUFx12_ASAP7_75t_L`` or ``BUFx16f_ASAP7_75t_L`` on both.
 ``make clock-report`` fails if either pin drives more than its buffer, or if
 the gap behind any of the three cells exceeds the specification's 30 ps less
 the chip's 15 ps pin allowance (``clock_pin_allowance``).
@@ -352,12 +356,11 @@ section Edge rows).
 After global placement, the registers that drive ``issue_valid``,
 ``issue_header`` and ``issue_path``, and those that ``issue_ready`` steers,
 are moved to within 10 µm of the east edge (``issue_register_edge_distance``),
-level with their pins. Only those farther out are moved, 64 of 325 in the
-4.1 layout (51 of 325 in 4.0). The issue port keeps 310 ps at
+level with their pins. Only those farther out are moved, 38 of 325 in the
+4.2 layout (64 of 325 in 4.1). The issue port keeps 310 ps at
 1 GHz, and a register at the edge has a short wire to its pin and a clock
-near the mean arrival. The clock report of the 4.1 layout puts the
-324 issue registers at -4.3 to -1.8 ps from the mean at SS (4.0: -7.8 to
-+5.0 ps).
+near the mean arrival. The clock report of the 4.2 layout puts the
+324 issue registers at -9.1 to +4.4 ps from the mean at SS.
 
 Scan
 ====
@@ -550,9 +553,9 @@ placement cannot carry them away from the pool. Other cells, spares among
 them, may stand inside the fence. The census also checks that every spare
 flop is clocked by a buffer of the tree, that every free spare's inputs are
 tied and that the spares are at least 1.5% of the placed cells. In the
-release layout the 112 spare flops hang on ``BUFx12_ASAP7_75t_L`` leaf
-buffers and are clocked at 255.2 to 267.0 ps at SS, beside the dispatch
-register mean of 263.8 ps (``make clock-report``).
+4.2 layout the 114 spare flops hang on ``BUFx12_ASAP7_75t_L`` leaf buffers
+and are clocked at 225.4 to 234.9 ps at SS, beside the dispatch register
+mean of 231.7 ps (``make clock-report``).
 
 Release 3.2 placed 768 grid cells on a 17 µm lattice and one pool of 872
 cells within 10.5 µm, with 87 tie cells (run records *Trial netlist of the

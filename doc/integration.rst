@@ -11,51 +11,52 @@ The outline is frozen as a size for the netlist of commit ``c43f551``
 are given in *lss_scheduler interface*, and the macros, pins and power straps
 of the layout in *lss_scheduler floorplan*.
 
-Release 4.1 is a new layout of the block in the 4.0 footprint, signed off
-at 1 GHz, 900 MHz and 800 MHz on that one layout. Its RTL is that of 4.0
-with three faults mended: a tick at the first edge after a core reset is
-counted, a move reaches the patch table only once it has left through the
-issue port, and a ``PATCH`` access no longer spoils a patch-map rebuild
-(*lss_scheduler release notes*, Version 4.1). Its LEF is byte-equal to that
-of 3.0 and 4.0, so it drops into the same footprint with no change to
-placement, pin wiring or grid contacts. What the chip must take anew:
+Release 4.2 is a new layout of the block in the 4.1 footprint, signed off
+at 1 GHz, 900 MHz and 800 MHz on that one layout. Its RTL is that of 4.1
+with the first cycle of the enable copy mended: ``STATUS`` shows the
+scheduler busy, and a rebuild that the turn-on starts, from that cycle, and
+dispatch holds from it (*lss_scheduler release notes*, Version 4.2). Its LEF
+is byte-equal to that of 3.0 to 4.1, so it drops into the same footprint
+with no change to placement, pin wiring or grid contacts. What the chip must
+take anew are the new mean clock arrivals, timing models and SDC
+(`Clocks`_): the ``cfg_clk`` registers are clocked 15.3 ps earlier at SS
+than in 4.1.
 
-* the new mean clock arrivals, timing models and SDC (`Clocks`_),
-* the clock pins, which now load the driver alike, about 2.5 fF each, so
-  drive both with the same cell (`Clock driver`_).
-
-The ports, registers, modes, the tick obligation of 8 cycles and the timing
-budgets are those of 4.0. Release 4.0 added the 1 GHz grade to 3.3, with
+Release 4.1 mended three faults of the 4.0 RTL (a tick at the first edge
+after a core reset, a move dropped by a core reset, a ``PATCH`` access during
+a rebuild) and gave each clock pin one buffer, so that both pins load the
+driver alike, about 2.5 fF each (`Clock driver`_). The ports, registers,
+modes, the tick obligation of 8 cycles and the timing budgets are those of
+4.0. Release 4.0 added the 1 GHz grade to 3.3, with
 its issue port and dispatch's slot choice changed to close at 1 GHz, and it
 moved the late-issue event, which ``LATE_ISSUE`` and ``STATUS.err_late_issue``
 show one cycle after the tick that makes an operation late (`Fabric
 obligations`_).
 
-Releases 3.1 to 4.0 share the 3.0 footprint with 4.1. Release 3.1 added a
+Releases 3.1 to 4.1 share the 3.0 footprint with 4.2. Release 3.1 added a
 clock gate in front of each SRAM, 3.2 placed spare cells in the base layers,
 and 3.3 widened dispatch's tick lead by a change in metal and vias over the
 3.2 base. Release 3.0 put the 1.1 RTL into an outline 14% smaller than that
 of 1.x and 2.0 and did not drop into a 2.0 footprint.
 
-The views of 4.1 are in ``handoff/``. Those of 4.0 are in ``handoff/4.0``,
-and those of 3.3 down to 1.0 in ``handoff/3.3`` to ``handoff/1.0``. Release
-4.0 is built from commit ``7bb933f``, 3.3 from ``444acd6``, 3.2 from
+The views of 4.2 are in ``handoff/``. Those of 4.1 are in ``handoff/4.1``,
+those of 4.0 in ``handoff/4.0``, and those of 3.3 down to 1.0 in
+``handoff/3.3`` to ``handoff/1.0``. Release 4.1 is built from commit
+``2cfb4c4``, 4.0 from ``7bb933f``, 3.3 from ``444acd6``, 3.2 from
 ``5eb83d3``, 3.1 from ``3fc5287``, 3.0 from ``e496406`` and 2.0 from
 ``a3e40f8``.
 
-The evidence for 4.1 is ``THREADS=12 make signoff`` at commit ``18d86eb``:
+The evidence for 4.2 is ``THREADS=12 make signoff`` at commit ``0ea47cc``:
 the sign-off of the three configurations, all SIGNOFF PASS with 31 checks
 passed, and the project's own checks on that layout (run record *Layout and
-sign-off of 4.1*), repeated in a clean clone of ``a3db1e0`` with the same
-layout and figures, which are recorded in ``runs/signoff.csv``. The clock
-sections below give its figures. Sections
+sign-off of 4.2*). The clock sections below give its figures. Sections
 Supply, Scan and Timing models give the figures of the 4.0 record runs (the
 layout of commit ``d48b175``, figures in ``runs/signoff.csv`` at
-``060b56e``); on the 4.1
+``060b56e``); on the 4.2
 layout the power census, the scan shift through every chain, the hand-off
 SDC and the timing model against flat timing passed the same checks in every
 grade, and the sign-off figures of power and drop are in *lss_scheduler
-release notes*, Version 4.1.
+release notes*, Version 4.2.
 
 Clocks
 ======
@@ -104,7 +105,7 @@ extracted wires. The table gives the means over the port registers (407 of
 ``core_clk`` and 101 of ``cfg_clk``) in the sign-off ``clocks`` check, which
 are the same in the three grades:
 
-.. list-table:: Mean port register arrival after the clock pin, 4.1
+.. list-table:: Mean port register arrival after the clock pin, 4.2
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -113,20 +114,20 @@ are the same in the three grades:
      - ``cfg_clk``
      - ``cfg_clk`` minus ``core_clk``
    * - SS, 0.63 V, 100 °C
-     - 231.1 ps
-     - 239.6 ps
-     - +8.5 ps
+     - 231.3 ps
+     - 224.3 ps
+     - -7.0 ps
    * - TT
-     - 174.7 ps
-     - 179.6 ps
-     - +4.9 ps
+     - 175.9 ps
+     - 167.9 ps
+     - -8.0 ps
    * - FF
-     - 143.6 ps
-     - 146.6 ps
-     - +3.0 ps
+     - 145.5 ps
+     - 136.6 ps
+     - -8.9 ps
 
-Release 4.0 gave 248.4 ps and 245.6 ps at SS, so a chip tree balanced to 4.0
-must be balanced again for 4.1.
+Release 4.1 gave 231.1 ps and 239.6 ps at SS, so a chip tree balanced to
+4.1 must be balanced again for ``cfg_clk``.
 
 Balance the chip's clock tree so that the block's clock pins see each edge
 this much earlier than the chip registers that exchange data with the block.
@@ -137,9 +138,9 @@ of the budget of the port.
 The mean register arrivals of the two clocks must stay within 30 ps of each
 other at every corner (*lss_scheduler specification*, section Clocks). Each
 clock pin drives one buffer beside it, and the clock tree stage balances the
-two trees behind these buffers. In the 4.1 layout the ``cfg_clk`` register
-mean is +2.5 ps from that of ``core_clk`` at SS and -2.3 ps at FF
-(``make clock-report``, all registers of each clock), the same within 0.3 ps
+two trees behind these buffers. In the 4.2 layout the ``cfg_clk`` register
+mean is -9.3 ps from that of ``core_clk`` at SS and -9.9 ps at FF
+(``make clock-report``, all registers of each clock), the same within 0.2 ps
 whichever of the cells of `Clock driver`_ drives both pins. A difference
 between the edges at the two clock pins adds to this directly. Keep the two
 pins within 15 ps of each other at every corner. The clock report fails if
@@ -158,7 +159,7 @@ Clock driver
 Each clock pin drives one ``BUFx16f_ASAP7_75t_L`` beside it and nothing else,
 so both pins load the chip's driver alike:
 
-.. list-table:: Clock pin capacitance of the 4.1 timing models
+.. list-table:: Clock pin capacitance of the 4.2 timing models
    :header-rows: 1
 
    * - Corner
@@ -168,7 +169,7 @@ so both pins load the chip's driver alike:
      - 2.41 fF
      - 2.53 fF
    * - TT
-     - 2.60 fF
+     - 2.59 fF
      - 2.71 fF
    * - FF
      - 2.87 fF
@@ -226,7 +227,7 @@ three cells into these loads:
 ``make clock-report`` times the same three cells on both pins of the routed
 layout and gives the two trees' register means behind each:
 
-.. list-table:: Mean register arrival behind the clock pins, the same cell on both (``make clock-report``, 4.1)
+.. list-table:: Mean register arrival behind the clock pins, the same cell on both (``make clock-report``, 4.2)
    :header-rows: 1
 
    * - Corner
@@ -236,36 +237,36 @@ layout and gives the two trees' register means behind each:
      - ``cfg_clk`` minus ``core_clk``
    * - SS
      - ``BUFx4_ASAP7_75t_R``
-     - 251.2 ps
-     - 253.6 ps
-     - +2.5 ps
+     - 233.9 ps
+     - 224.6 ps
+     - -9.3 ps
    * - SS
      - ``BUFx12_ASAP7_75t_L``
-     - 246.0 ps
-     - 248.2 ps
-     - +2.2 ps
+     - 228.8 ps
+     - 219.4 ps
+     - -9.4 ps
    * - SS
      - ``BUFx16f_ASAP7_75t_L``
-     - 244.7 ps
-     - 246.9 ps
-     - +2.2 ps
+     - 227.6 ps
+     - 218.1 ps
+     - -9.5 ps
    * - FF
      - ``BUFx4_ASAP7_75t_R``
-     - 160.1 ps
-     - 157.8 ps
-     - -2.3 ps
+     - 147.5 ps
+     - 137.5 ps
+     - -9.9 ps
    * - FF
      - ``BUFx12_ASAP7_75t_L``
-     - 157.9 ps
-     - 155.5 ps
-     - -2.4 ps
+     - 145.3 ps
+     - 135.3 ps
+     - -10.0 ps
    * - FF
      - ``BUFx16f_ASAP7_75t_L``
-     - 157.3 ps
-     - 154.9 ps
-     - -2.4 ps
+     - 144.7 ps
+     - 134.7 ps
+     - -10.0 ps
 
-A stronger cell clocks both trees earlier by the same amount, 6.5 ps at SS
+A stronger cell clocks both trees earlier by the same amount, 6.3 ps at SS
 and 2.8 ps at FF for a ``BUFx16f_ASAP7_75t_L`` against the sign-off's
 ``BUFx4_ASAP7_75t_R``. The port budgets count from the sign-off's means, so
 this difference adds to the chip's side of each budget of `Pins and

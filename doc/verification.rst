@@ -2031,3 +2031,87 @@ What these cases do not cover:
   leaves.
 * A ``PATCH`` write during a rebuild is taken into the map by the rebuild at
   the next enable; no case checks the map between the two.
+
+Release 4.2
+===========
+
+Three cases at the end of the ``axi`` run cover the first ``core_clk`` cycle
+of the enable copy. Each failed on the 4.1 RTL at four and at five engines
+and passes on the RTL of 4.2. They run on two patches (tiles 0x22 and 0x29)
+in a map of routing tiles only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Case
+     - What it checks
+     - Failure on the 4.1 RTL
+   * - *idle at turn-on*
+     - A merge held in the issue buffer keeps a new enable from turning the
+       copy on. A ``STATUS`` read is sent, and the merge is taken at the
+       read's address edge plus 0, 1, 2 cycles until the read sees the copy
+       still off, so that the round before read the first cycle of the copy.
+       No word may show idle 1 with running 1.
+     - ``STATUS reads 00000b03 with the merge taken at address edge + 1,
+       expected idle 0 with running 1``
+   * - *rebuild at turn-on*
+     - An enable meets the rebuild that a cleared enable left running, after
+       a ``PATCH`` write and four or five ``PATCH`` reads, and ``STATUS`` is
+       read back to back across the turn-on. The reads are stepped by a
+       ``cfg_clk`` cycle until the turn-on lies between two reads one cycle
+       apart, at both ``cfg_clk`` phases. Every word with running 1 must show
+       idle 0 and ``init_busy`` 1.
+     - ``STATUS read 5 after the enable reads 00000b03, expected idle 0 and
+       init_busy 1 with running 1``
+   * - *dispatch at rebuild*
+     - A merge waits in the window while an enable starts a rebuild and is
+       cleared again. ``STATUS`` must read idle 1 and ``init_busy`` 1 with
+       one window entry, a ``PATCH`` write that moves qubit 1 to tile 0x39
+       must be answered OKAY and read back, and the next enable must rebuild
+       the map and issue the merge across tile 0x29 in the slot that the
+       model gives.
+     - ``STATUS reads 00010b04 during the rebuild, expected idle 1, running
+       0, init_busy 1 and one window entry``, then SLVERR for the write and
+       the read
+
+Each case fails with "case not reached" when its timing is not met. On RTL
+with only part of the mend, the cases split as expected: with only the idle
+bit mended, *rebuild at turn-on* and *dispatch at rebuild* fail; with idle
+and ``init_busy`` mended, *dispatch at rebuild* fails; with only dispatch held,
+the first two fail. A ``PATCH`` write during a rebuild that does not mark the
+table as changed fails *rebuild at turn-on*, and *dispatch at rebuild* with a
+path that differs from the model's. These partial and faulted copies were
+run once and are not kept.
+
+The cases add 3,766 cycles to ``axi`` (5,177 to 8,943). The sign-off's RTL
+simulation of all runs takes 11.9 s at N = 4 and 14.5 s at N = 5, against
+its 40 s limit. At N = 4 the comparison with the 4.0 bench still finds 9 of
+12 runs equal. ``axi`` differs by the new cases, whose first line the script
+now takes as the start of that run's allowed differences. ``reset_random``
+is now equal to the 4.0 log, and ``core_reset`` and ``floods`` shift by a few
+nanoseconds. The mended RTL takes the first operation after an enable that
+starts a rebuild from the window a few cycles later than 4.1 did.
+
+The sign-off of 4.2 runs the bench on the RTL and on the synthesized and
+routed netlists (``gatesim``), with 100% line and 99.7% branch coverage and
+30 of 30 and 19 of 20 control mutants caught at every grade (survivor 103,
+the change that 4.1 numbered 104). At five engines the bench passes 16 of 16
+items of the sign-off ``bench`` and 12 of 13 of ``gatesim`` on the
+derivative's synthesized netlist of the 4.2 RTL.
+
+What these cases do not cover:
+
+* *idle at turn-on* and *rebuild at turn-on* assume that the register bridge
+  samples ``STATUS`` a fixed time after the address edge and that the timing
+  repeats from round to round. The first tries offsets 0 to 5, the second at
+  most 8 rounds of 16 reads.
+* A window selection in the first cycle of the copy while the enable stays
+  set is not visible at the ports, so no case checks it directly.
+* The cases use no ticks, moves, release queue or ring clear, and none
+  turns the copy on after the initialisation that follows a core reset.
+* ``init_busy`` is checked only in the reads just after the turn-on.
+* ``STATUS.idle`` is defined by the engines, commit, the issue buffer and
+  the release queue. The expected idle 1 of *dispatch at rebuild* therefore
+  rests on the concurrency table (*lss_scheduler interface*, ``PATCH``
+  access and a patch-map rebuild), which states it for a cleared enable.

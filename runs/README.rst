@@ -405,3 +405,14 @@ is in this folder under the title given.
      - 0 (245 gcell edges over the adjusted capacity, free tracks)
      - 0
      - routed DEF and netlist byte-equal to the row above
+   * - 4.2, first cycle of the enable copy mended, new run from synthesis,
+       ``THREADS=12 make signoff`` 24 of 24 (record *Layout and sign-off of
+       4.2*)
+     - ``0ea47cc``
+     - sign-off, PASS for all three grades
+     - +36.0
+     - 0
+     - +16.7
+     - 0 (403 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - 53,719 placed cells, 7,513.7 standard cells, 26,041 core

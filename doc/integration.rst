@@ -49,7 +49,9 @@ those of 4.0 in ``handoff/4.0``, and those of 3.3 down to 1.0 in
 The evidence for 4.2 is ``THREADS=12 make signoff`` at commit ``0ea47cc``:
 the sign-off of the three configurations, all SIGNOFF PASS with 31 checks
 passed, and the project's own checks on that layout (run record *Layout and
-sign-off of 4.2*). The clock sections below give its figures. Sections
+sign-off of 4.2*), repeated in a clean clone of ``88ca7c3`` with the same
+layout and figures, which are recorded in ``runs/signoff.csv``. The clock
+sections below give its figures. Sections
 Supply, Scan and Timing models give the figures of the 4.0 record runs (the
 layout of commit ``d48b175``, figures in ``runs/signoff.csv`` at
 ``060b56e``); on the 4.2

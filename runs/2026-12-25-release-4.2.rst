@@ -188,6 +188,15 @@ items) and on the derivative's synthesized netlist of the 4.2 RTL (50,317
 cells; sign-off ``gatesim``, 12 of 13 items, the routed-netlist item cannot
 run without a routed layout).
 
+A clean clone of ``88ca7c3`` with ``build/`` linked to an empty folder then
+ran ``RECORD=1 THREADS=12 make signoff``. Its routed DEF and netlist were
+byte-equal to those above, 24 of 24 steps passed with SIGNOFF PASS for the
+three configurations (30 passed each; ``record`` is not applicable while
+recording), and its ``runs/signoff.csv`` is committed. The first run above
+had read the 4.1 record, whose figures lay within the tolerances of the
+``record`` check. ``make ci`` in another clone of ``88ca7c3``, with an empty
+environment, passed 12 of 12 steps in about 11 minutes.
+
 Not run or not checked
 ----------------------
 

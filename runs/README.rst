@@ -416,3 +416,13 @@ is in this folder under the title given.
      - 0 (403 gcell edges over the adjusted capacity, free tracks)
      - 0
      - 53,719 placed cells, 7,513.7 standard cells, 26,041 core
+   * - 4.2, clean clone, ``RECORD=1 THREADS=12 make signoff`` 24 of 24, the
+       record runs (record *Layout and sign-off of 4.2*)
+     - ``88ca7c3``
+     - sign-off, PASS for all three grades, recorded
+     - +36.0
+     - 0
+     - +16.7
+     - 0 (403 gcell edges over the adjusted capacity, free tracks)
+     - 0
+     - routed DEF and netlist byte-equal to the row above

@@ -45,9 +45,12 @@ five-engine derivative's top. The figures below come from `THREADS=12 make
 signoff` at commit `0ea47cc`, which rebuilt every stage from the committed
 scripts at eight threads and passed 24 of 24 steps with **SIGNOFF PASS** for
 the three configurations (31 checks passed each; not applicable: frozen,
-antenna, levels; run record *Layout and sign-off of 4.2*).
-`runs/signoff.csv` still holds the 4.1 record runs, whose figures lie within
-the tolerances of the sign-off's `record` check, which passed.
+antenna, levels; run record *Layout and sign-off of 4.2*). A clean clone of
+commit `88ca7c3`, with `build/` linked to an empty folder, then ran
+`RECORD=1 THREADS=12 make signoff`: it rebuilt a routed DEF and netlist
+byte-equal to those of the run above, passed 24 of 24 steps with **SIGNOFF
+PASS** for the three configurations (30 passed each; `record` not applicable
+in a recording run) and renewed `runs/signoff.csv` with the same figures.
 
 Version 4.1 stays buildable from commit `2cfb4c4`, and its views are in
 `handoff/4.1`; version 4.0 from its release commit `7bb933f`, with its views
